@@ -1,0 +1,53 @@
+{
+  "top": "drammen_rtr",
+  "files": [
+    "rtl/rtr_pkg.sv",
+    "rtl/rtr_sync.sv",
+    "rtl/rtr_rst_sync.sv",
+    "rtl/rtr_clkgate.sv",
+    "rtl/rtr_clkmux.sv",
+    "rtl/rtr_crc.sv",
+    "rtl/rtr_afifo.sv",
+    "rtl/rtr_route.sv",
+    "rtl/rtr_txclk.sv",
+    "rtl/rtr_rx.sv",
+    "rtl/rtr_tx.sv",
+    "rtl/rtr_link.sv",
+    "rtl/rtr_credit.sv",
+    "rtl/rtr_port.sv",
+    "rtl/rtr_sram_2p.sv",
+    "rtl/rtr_inbuf.sv",
+    "rtl/rtr_alloc.sv",
+    "rtl/rtr_xbar.sv",
+    "rtl/rtr_nic.sv",
+    "rtl/rtr_regs.sv",
+    "rtl/drammen_rtr.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.1765, "target_ns": 1.1765},
+    {"port": "lnk_fast_clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "lnk_slow_clk", "period_ns": 1.6, "target_ns": 1.6},
+    {"port": "rx_clk_xn", "period_ns": 0.9998, "target_ns": 0.9998},
+    {"port": "rx_clk_xp", "period_ns": 0.9998, "target_ns": 0.9998},
+    {"port": "rx_clk_yn", "period_ns": 0.9998, "target_ns": 0.9998},
+    {"port": "rx_clk_yp", "period_ns": 0.9998, "target_ns": 0.9998},
+    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "lnk_rst_n", "active": "low", "sync": false},
+    {"port": "rx_rst_n_xn", "active": "low", "sync": false},
+    {"port": "rx_rst_n_xp", "active": "low", "sync": false},
+    {"port": "rx_rst_n_yn", "active": "low", "sync": false},
+    {"port": "rx_rst_n_yp", "active": "low", "sync": false}
+  ],
+  "bench": null,
+  "spec": "doc/plan.rst",
+  "model": "model/rtr_model.py",
+  "macros": ["fakeregfile_128x64", "rtr_port"],
+  "platform": "asap7",
+  "flow": null,
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}

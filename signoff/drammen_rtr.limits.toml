@@ -1,0 +1,123 @@
+kind = "block"
+kit = "asap7"
+cells = 34000                  # twice the top level's estimate of 17,000
+
+[limits]
+ir_drop_pct = 2.0              # top share of 3% per rail, rtr_port holds the other 1.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[timing]
+max_delay_ns = 1.0
+
+[power]
+macro_mw.fakeregfile_128x64 = 1.5
+
+# clocks, 3% setup and 10 ps hold uncertainty
+[[timing.clock]]
+name = "core_clk"
+modes = ["fast", "compat"]
+period_ns = 1.1765
+uncertainty_ns = [0.010, 0.0353]
+
+[[timing.clock]]
+name = "lnk_fast_clk"
+modes = ["fast", "compat"]
+period_ns = 1.000
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "lnk_slow_clk"
+modes = ["fast", "compat"]
+period_ns = 1.600
+uncertainty_ns = [0.010, 0.048]
+
+[[timing.clock]]
+name = "rx_clk*"               # 1.0 GHz + 200 ppm
+modes = ["fast"]
+period_ns = 0.9998
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "rx_clk*"               # 625 MHz + 200 ppm
+modes = ["compat"]
+period_ns = 1.5996
+uncertainty_ns = [0.010, 0.048]
+
+[[timing.clock]]
+name = "tx_fwd_clk*"
+modes = ["fast"]
+period_ns = 1.000
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "tx_fwd_clk*"
+modes = ["compat"]
+period_ns = 1.600
+uncertainty_ns = [0.010, 0.048]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.300]
+
+# phy receive, against rx_clk at its pin
+[[timing.port]]
+name = "phyrx_*"
+modes = ["fast"]
+input_ns = [0.060, 0.450]
+against = "pin"
+
+[[timing.port]]
+name = "phyrx_*"
+modes = ["compat"]
+input_ns = [0.060, 0.720]
+against = "pin"
+
+# phy transmit, against the forwarded clock
+[[timing.port]]
+name = "phytx_*"
+modes = ["fast"]
+output_ns = [-0.060, 0.400]
+against = "pin"
+
+[[timing.port]]
+name = "phytx_*"
+modes = ["compat"]
+output_ns = [-0.060, 0.640]
+against = "pin"
+
+# nic
+[[timing.port]]
+name = "nic_*"
+modes = ["fast", "compat"]
+input_ns = [0.0, 0.410]
+output_ns = [0.0, 0.410]
+
+# scan
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# bench figures
+[[goal]]
+figure = "bench_head_latency_fast_ns"      # largest uncontended head-flit latency, phy receive pin to another port's transmit pin
+max = 28.0
+
+[[goal]]
+figure = "bench_head_latency_compat_ns"
+max = 35.0
+
+[[goal]]
+figure = "bench_inject_flits_per_cycle"    # sustained through the workload run
+min = 1.0

@@ -165,14 +165,16 @@ Each port is DOWN, INIT or UP.
      - state after
    * - any reset that reaches the port, ``enable`` cleared, a CRC failure in INIT or UP, a wrong first-word bit while UP, or, while UP, an INIT whose epoch differs from the peer epoch recorded or whose ack is 0 or whose ack epoch differs from the own epoch
      - DOWN
-   * - DOWN with ``enable`` set and every open received packet closed
+   * - INIT after the credits were loaded, on an INIT of the recorded peer epoch whose ack is 0 or whose ack epoch differs from the own epoch
+     - DOWN
+   * - DOWN for at least 1,024 core cycles since the last reset or entry into DOWN, with ``enable`` set and every open received packet closed
      - INIT
    * - INIT, after an acknowledged INIT has been sent and an INIT with ack set and ack epoch equal to the own epoch has been received, both for the current peer epoch
      - UP
 
-Each entry into DOWN increments the own epoch (modulo 8), forgets the peer's epoch and clears the credits. In DOWN the port sends idle pairs. In INIT it sends an INIT pair whenever its transmit FIFO is empty, and idle pairs otherwise.
+Each entry into DOWN increments the own epoch (modulo 8), forgets the peer's epoch and clears the credits. A core reset sets the epoch to 0. In DOWN the port sends idle pairs and ignores every pair it receives. DOWN lasts at least 1,024 core cycles (1.2 us), longer than a link round trip of two flight times (256 ns each) and both ends' pipelines, so nothing that either end sent before the other could see the DOWN survives into the next exchange. The epoch alone cannot ensure this, because it restarts at 0 after a core reset. In INIT the port sends an INIT pair whenever its transmit FIFO is empty, and idle pairs otherwise.
 
-The first INIT received in INIT state, and any INIT with a different epoch, records the peer's epoch and restarts the exchange for that epoch. The first acknowledged INIT that a port sends for a given peer epoch carries its snapshot of free slots, and slots freed later are returned by the return bits of later pairs. The receiving port loads its credits from the first INIT it receives with ack set and ack epoch equal to its own epoch (for the recorded peer epoch), and counts return bits only in pairs received after that one. An UP port ignores further INIT pairs that repeat the recorded peer epoch with the correct acknowledge.
+The first INIT received in INIT state, and any INIT with a different epoch, records the peer's epoch and restarts the exchange for that epoch. The first acknowledged INIT that a port sends for a given peer epoch carries its snapshot of free slots, and slots freed later are returned by the return bits of later pairs. A later acknowledged INIT reports the free slots less the returns still owed after that pair, so a peer that loads from it and counts the returns that follow is exact as well. Return bits ride on INIT pairs after the snapshot, and return-only pairs are sent only while UP. The receiving port loads its credits from the first INIT it receives with ack set and ack epoch equal to its own epoch (for the recorded peer epoch), and counts return bits in every pair received after that one, INIT pairs included. An UP port ignores further INIT pairs that repeat the recorded peer epoch with the correct acknowledge.
 
 A received flit is accepted only while the port is UP. While not UP the receiver aligns to pairs on the first-word bit and discards words with first-word bit 0 that do not follow a first word. While UP, a word with the wrong first-word bit is a CRC failure.
 

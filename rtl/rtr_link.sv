@@ -58,6 +58,7 @@ module rtr_link
 );
 
   localparam int VCS = 6;
+  localparam int DOWN_HOLD_CYCLES = 1023;
 
   // FIFO read register
   logic         read_valid;
@@ -109,6 +110,8 @@ module rtr_link
   logic       count_returns;
   logic       take_snapshot;
   logic       any_open;
+  logic       init_stale;
+  logic [9:0] down_hold;
 
   assign port_reset = !rx_side_rst_n || !tx_side_rst_n;
   assign is_error = read_valid && (read_entry.kind == KIND_ERROR);
@@ -120,10 +123,22 @@ module rtr_link
   assign init_ack_ok = init_ack && (init_ack_epoch == own_epoch);
   assign init_new_peer = !peer_known || (init_epoch != peer_epoch);
   assign up_init_bad = is_init && (init_new_peer || !init_ack_ok);
+  assign init_stale = (state == LINK_INIT) && loaded && is_init && !init_new_peer && !init_ack_ok;
 
-  assign down_cause = port_reset || !cfg_enable || is_error || ((state == LINK_UP) && up_init_bad);
+  assign down_cause = port_reset || !cfg_enable || is_error || ((state == LINK_UP) && up_init_bad) || init_stale;
   assign go_down = (state != LINK_DOWN) && down_cause;
-  assign go_init = (state == LINK_DOWN) && !port_reset && cfg_enable && !any_open;
+  assign go_init = (state == LINK_DOWN) && !port_reset && cfg_enable && !any_open && (down_hold == 10'd0);
+
+  // DOWN lasts longer than a link round trip and ignores all it receives, so no INIT or
+  // flit sent before the peer could see this DOWN survives into the next exchange. The
+  // epoch alone cannot ensure that, because a core reset returns it to 0.
+  always_ff @(posedge clk) begin
+    if (!rst_n || go_down || port_reset) begin
+      down_hold <= 10'(DOWN_HOLD_CYCLES);
+    end else if (down_hold != 10'd0) begin
+      down_hold <= down_hold - 10'd1;
+    end
+  end
   assign restart = (state == LINK_INIT) && !go_down && is_init && init_new_peer;
   assign load_now = (state == LINK_INIT) && !go_down && is_init && init_ack_ok && (init_new_peer || !loaded);
   assign loaded_next = restart ? load_now : (loaded || load_now);
@@ -368,6 +383,18 @@ module rtr_link
   assign take_snapshot = write_init && peer_known && !snap_sent;
 
   assign tx_wr_en = write_flit || write_init || write_return;
+
+  // A repeated acknowledged INIT reports the free slots less the returns still owed after
+  // this pair, so a peer that loads from it and then counts later returns stays exact.
+  logic [1:0] init_free_esc;
+  logic [3:0] init_free_sh;
+  logic [1:0] owed_esc;
+  logic [3:0] owed_sh;
+
+  assign owed_esc = snap_sent ? (pending_esc - {1'b0, send_esc}) : 2'd0;
+  assign owed_sh = snap_sent ? (pending_sh - {3'd0, send_sh}) : 4'd0;
+  assign init_free_esc = (free_esc_slots > owed_esc) ? (free_esc_slots - owed_esc) : 2'd0;
+  assign init_free_sh = (free_sh_slots > owed_sh) ? (free_sh_slots - owed_sh) : 4'd0;
   assign send_esc = tx_wr_en && snap_sent && (pending_esc != 2'd0);
   assign send_sh = tx_wr_en && snap_sent && (pending_sh != 4'd0);
 
@@ -387,8 +414,8 @@ module rtr_link
       tx_wr_data.data[2:0] = own_epoch;
       tx_wr_data.data[3] = peer_known;
       tx_wr_data.data[6:4] = peer_epoch;
-      tx_wr_data.data[9:8] = free_esc_slots;
-      tx_wr_data.data[15:12] = free_sh_slots;
+      tx_wr_data.data[9:8] = init_free_esc;
+      tx_wr_data.data[15:12] = init_free_sh;
     end
   end
 

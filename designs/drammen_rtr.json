@@ -42,12 +42,18 @@
     {"port": "rx_rst_n_yn", "active": "low", "sync": false},
     {"port": "rx_rst_n_yp", "active": "low", "sync": false}
   ],
-  "bench": null,
+  "bench": {
+    "top": "drammen_rtr_tb",
+    "files": ["tb/rtr_tb_pkg.sv", "tb/rtr_tb_neighbor.sv", "tb/rtr_tb_nic.sv", "tb/drammen_rtr_tb.sv"],
+    "inc": [],
+    "plusargs": ["+test=workload", "+test=compat", "+test=latency", "+test=rate_switch", "+test=resets", "+test=reset_phases", "+test=crc", "+test=registers"],
+    "timescale": "1ns/1fs"
+  },
   "spec": "doc/plan.rst",
   "model": "model/rtr_model.py",
   "macros": ["fakeregfile_128x64", "rtr_port"],
   "platform": "asap7",
-  "flow": null,
+  "flow": {"config": "flow/drammen_rtr/setup.tcl", "sdc": ["constraints/drammen_rtr/fast.sdc"]},
   "goal": null,
   "lineage": {"kind": "own", "documents": []}
 }

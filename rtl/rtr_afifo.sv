@@ -150,9 +150,10 @@ module rtr_afifo #(
   assign rd_empty = rd_match || !wr_ready_seen;
   assign rd_data = storage[rd_address];
 
-  // checks
+  // A write is dropped while the read side is not yet seen out of reset. The link is DOWN
+  // then and ignores what it receives, so only a write into a full FIFO is an error.
   always_ff @(posedge wr_clk) begin
-    if (wr_rst_n) begin
+    if (wr_rst_n && rd_ready_seen) begin
       assert (!(wr_en && wr_free == 4'd0));
     end
   end

@@ -1,0 +1,2 @@
+set sdc_mode fast
+source [file join [file dirname [info script]] common.sdc]

@@ -1,0 +1,109 @@
+Drammen-RTR design review
+=========================
+
+The plan was reviewed before design work by reading the requirements and the plan and working concrete cases through them, which gave DR-1 to DR-10. DR-11 was found while the specification was written, DR-12 to DR-17 come from a second review of the plan, and DR-18 from model checking of the link protocol. Each finding below has its failing case, its severity, the fix now in the specification (Drammen-RTR design plan and Drammen-RTR interface) or the reason for none, and the test, assertion or run that answers it. Testbench runs are named by their ``+test`` plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A head with two productive directions is offered to both outputs, both grant it, and the packet is delivered twice.
+     - high
+     - Allocation is input first. An input offers its chosen packet to exactly one output and output VC.
+     - Testbench scoreboard (each packet once) in every run, the directed two-direction packet in ``test=latency``, and the allocator's assertion on an input granted twice.
+   * - DR-2
+     - Every VC1 head around a ring needs a shared slot that no neighbor has, the input keeps offering VC1, and the escape traffic behind it stops (deadlock).
+     - high
+     - An input offers only a packet that passes the credit and bubble checks on a free output.
+     - ``test=workload`` phase with the neighbors' shared slots held full while escape traffic moves.
+   * - DR-3
+     - An input that is free again only after its tail reads 8 flits in 9 cycles and one-flit packets at half rate.
+     - medium
+     - The input and the output are free for a new grant in the cycle that reads the tail.
+     - FIGURE ``inject_flits_per_cycle`` in ``test=workload``, with back-to-back packets of every length.
+   * - DR-4
+     - A granted packet waits behind a full transmit FIFO beyond the allocator's subtraction window, the count still shows its slot, and a second packet is granted into it.
+     - high
+     - Each grant sends its slot class to ``rtr_credit`` as a strobe a fixed number of cycles after the grant, and ``rtr_credit`` counts strobes.
+     - Neighbor models assert credit overflow in both classes in every run, ``test=compat`` with short packets at full load, and the credit-loop Murphi model.
+   * - DR-5
+     - A port reset takes one end DOWN, its INIT is ignored by the UP peer, and the link hangs with a slot held.
+     - high
+     - INIT carries an acknowledge. An UP port that receives an INIT without the right acknowledge goes DOWN.
+     - ``test=resets`` (each reset alone in mid-traffic, retraining, scoreboard and LOST counts) and the link Murphi model.
+   * - DR-6
+     - A receive reset released on the second word of a pair joins words across pairs, every pair fails CRC and the link never comes UP.
+     - high
+     - Every word has a first-word bit. The receiver aligns on it while not UP. While UP a wrong bit is a CRC failure.
+     - ``test=crc`` (release and relock on each word phase, a dropped word while UP).
+   * - DR-7
+     - The rate switch idles only one direction, and a packet from the far end is lost when the near end switches.
+     - high
+     - Both ends are held until both transmit sides are idle, the flight time has passed and neither receiver has an open packet, then both are disabled, switched and enabled.
+     - ``test=rate_switch`` with traffic both ways on the switched link and on the other ports.
+   * - DR-8
+     - One pair returns three shared slots and a Gray-coded count steps three codes at once across the crossing.
+     - high
+     - A pair carries at most one return of each class. Returns now cross in FIFO entries (DR-11), so no count crosses outside the FIFO.
+     - ``test=compat`` bursts of slot frees, with the neighbor model's check of at most one return of each class per pair.
+   * - DR-9
+     - The plan's top area cannot hold the corridor, channels and SRAMs.
+     - high
+     - Utilization is taken over the true L with partitions and SRAMs as macros. The corner holds allocator and crossbar, SRAM pairs sit side by side in the west arm, and the outline follows from the SRAMs and the corridor.
+     - The floorplan check script and the placed utilization and channel figures of both levels in the run records.
+   * - DR-10
+     - The planned units may fall short of the cell estimates.
+     - medium
+     - Both levels are counted at first synthesis, FIFO_DEPTH is set in range to come nearest 22,000 cells per partition, and the sizes are corrected from the counts. Nothing is padded or cut.
+     - The first synthesis record under runs/.
+   * - DR-11
+     - Credit returns crossed into the core as Gray counts outside the FIFO. A return released just after the snapshot INIT was written could be sent in a pair ahead of it, and after a DOWN, returns still waiting in the transmit domain could follow the next snapshot, so one slot is counted twice.
+     - high
+     - INIT words, flits and credit returns share the crossing FIFO of each direction, so they keep their order from core to core.
+     - The link Murphi model (no overflow) and the neighbor models' overflow assertions.
+   * - DR-12
+     - A truncated packet is closed with a poisoned tail, but the link word has no poison bit, so the next router receives an ordinary tail and ejects a short packet as good.
+     - high
+     - The flit pair carries a poison bit under the CRC, kept on every hop and shown on ``nic_ej_side``.
+     - ``test=crc`` truncated packet, checked poisoned at the neighbor model and at the NIC.
+   * - DR-13
+     - A reset asserted asynchronously reaches the synchronous-reset logic between edges, so a pointer takes a mix of reset and next values, and a mux enable can cut a clock pulse.
+     - high
+     - ``rtr_rst_sync`` has two stages with asynchronous clear followed by two plain stages, and every register takes its reset from the last plain stage. The mux enables are reset through it in their own domains.
+     - ``test=resets`` with resets asserted in each cycle phase, and the shortest-phase assertion on every ``tx_clk_p``.
+   * - DR-14
+     - A core reset alone restarts the router's NIC credit counters while the NIC keeps its own, so the router over-fills the NIC or the NIC loses injection credits for good.
+     - high
+     - ``nic_up`` is 0 during reset. When it rises both sides start from no credits and each receiver returns credits for its free room.
+     - ``test=resets`` core reset with the NIC model holding credits, and an injection in the first cycle after ``nic_up`` rises.
+   * - DR-15
+     - A CRC failure of the first acknowledged INIT restarts only the receiver, the sender's next INIT reports a slot that it also returns, and the slot is counted twice.
+     - high
+     - INIT carries the sender's epoch and the acknowledged epoch. Only an acknowledge of the current epoch counts, and a new epoch restarts the snapshot and the returns.
+     - ``test=crc`` corruption of the first acknowledged INIT, and the link Murphi model.
+   * - DR-16
+     - The idle check before a rate switch misses a flit that has left the transmit side but not reached the far receiver.
+     - high
+     - After both transmit sides are idle, software waits for the link's flight time (256 ns) before checking for open packets.
+     - ``test=rate_switch`` with a one-way link delay near the flight time.
+   * - DR-17
+     - The top's static IR run sees only its own cells and the SRAMs, while the partitions draw most of the current through the top's grid.
+     - high
+     - Each ``rtr_port`` instance is loaded with its own sign-off run's power, which sign-off takes by default for a hardened block.
+     - The top's sign-off ``ir`` check, once both levels are routed.
+   * - DR-18
+     - Found by the link model after DR-15's fix. A port answers with an acknowledged INIT, its core is reset within a flight time, and its epoch returns to 0. The peer loads from the stale INIT, goes UP and sends a flit, which the restarted port discards, and one slot is lost for good.
+     - high
+     - DOWN lasts at least 1,024 core cycles and ignores what it receives, longer than a round trip. Repeated acknowledged INITs report free slots less the returns still owed, and an INIT that contradicts loaded credits takes the port DOWN.
+     - The link Murphi model (``make model``), and ``test=resets`` with a core reset inside the flight time of an acknowledged INIT.
+
+Noted below the serious level
+-----------------------------
+
+A packet waiting to enter an escape ring can wait behind continuing traffic, which follows from the bubble rule. For one-flit packets the 14 shared slots do not cover a credit loop of about 45 ns at the fast link rate, so such traffic runs below link rate. The slot count is fixed by the requirements.

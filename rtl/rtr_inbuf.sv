@@ -1,0 +1,372 @@
+module rtr_inbuf #(
+  parameter int PORT = 0
+) (
+  input  logic            clk,
+  input  logic            rst_n,
+
+  input  logic            in_valid,
+  input  logic            in_head,
+  input  logic            in_tail,
+  input  logic [2:0]      in_vc,
+  input  logic            in_poison,
+  input  logic [127:0]    in_data,
+  input  logic [4:0]      in_route_min,
+  input  logic [2:0]      in_route_esc,
+
+  output logic [5:0]      head_valid,
+  output logic [5:0][4:0] head_min,
+  output logic [5:0][2:0] head_esc,
+  output logic [5:0]      head_cont,
+
+  input  logic            gnt,
+  input  logic [5:0]      gnt_vc,
+  input  logic [4:0]      gnt_out,
+  input  logic [2:0]      gnt_ovc,
+  input  logic [4:0]      out_stop,
+
+  output logic            busy,
+  output logic            read,
+  output logic            tail_read,
+  output logic [4:0]      rd_out,
+
+  output logic            xb_valid,
+  output logic [4:0]      xb_out,
+  output logic            xb_head,
+  output logic            xb_tail,
+  output logic [2:0]      xb_vc,
+  output logic            xb_poison,
+  output logic [127:0]    xb_data,
+
+  output logic            free_esc,
+  output logic            free_sh
+);
+
+  logic [15:0]      used;
+  logic [15:0][3:0] written;
+  logic [15:0]      tail_seen;
+  logic [15:0]      slot_poison;
+  logic [15:0][4:0] slot_min;
+  logic [15:0][2:0] slot_esc;
+  logic [15:0]      slot_cont;
+  logic [15:0][3:0] slot_next;
+
+  logic [5:0][3:0]  open_slot;
+  logic [5:0][2:0]  open_flit;
+  logic [5:0][3:0]  queue_head;
+  logic [5:0][3:0]  queue_tail;
+
+  logic [5:0]       vc_hot;
+  logic [15:0]      class_free;
+  logic [3:0]       new_slot;
+  logic             new_found;
+  logic [3:0]       write_slot;
+  logic [2:0]       write_flit;
+  logic             write;
+  logic             push;
+  logic             cont;
+  logic [3:0]       push_tail;
+  logic             push_qvalid;
+  logic             push_single;
+  logic             push_pop;
+  logic             link;
+
+  logic [5:0]       pop;
+  logic [5:0]       single;
+  logic [5:0][3:0]  second;
+
+  logic             active;
+  logic [3:0]       rd_slot;
+  logic [2:0]       rd_flit;
+  logic [2:0]       rd_ovc;
+  logic [3:0]       rd_count;
+  logic             rd_avail;
+  logic             rd_last;
+  logic             rd_stop;
+  logic [3:0]       gnt_slot;
+  logic [15:0]      one_flit_next;
+  logic             first_tail;
+  logic             next_tail;
+  logic             just_granted;
+  logic             first_tail_q;
+  logic             next_tail_q;
+
+  logic [63:0]      rdata_lo;
+  logic [63:0]      rdata_hi;
+
+  // write side
+  always_comb begin
+    for (int v = 0; v < 6; v++) begin
+      vc_hot[v] = in_vc == 3'(v);
+    end
+
+    if (in_vc == 3'd0) begin
+      class_free = ~used & 16'h0003;
+    end else begin
+      class_free = ~used & 16'hfffc;
+    end
+    new_found = class_free != '0;
+    new_slot = lowest_index(class_free[14:0]);
+
+    write_slot = new_slot;
+    write_flit = 3'd0;
+    if (!in_head) begin
+      write_slot = '0;
+      write_flit = '0;
+      for (int v = 0; v < 6; v++) begin
+        write_slot = write_slot | (open_slot[v] & {4{vc_hot[v]}});
+        write_flit = write_flit | (open_flit[v] & {3{vc_hot[v]}});
+      end
+    end
+
+    write = in_valid & (vc_hot != '0) & (!in_head | new_found);
+    push = write & in_head;
+    cont = (PORT < 4) && (in_vc == 3'd0) && (in_route_esc == 3'(PORT ^ 1));
+
+    push_tail = '0;
+    push_qvalid = 1'b0;
+    push_single = 1'b0;
+    push_pop = 1'b0;
+    for (int v = 0; v < 6; v++) begin
+      push_tail = push_tail | (queue_tail[v] & {4{vc_hot[v]}});
+      push_qvalid = push_qvalid | (head_valid[v] & vc_hot[v]);
+      push_single = push_single | (single[v] & vc_hot[v]);
+      push_pop = push_pop | (pop[v] & vc_hot[v]);
+    end
+    link = push & push_qvalid & !(push_pop & push_single);
+  end
+
+  function automatic logic [3:0] lowest_index(input logic [14:0] bits);
+    logic [6:0] byte_bits;
+    logic [2:0] nibble_bits;
+    logic       low_bit;
+    lowest_index[3] = bits[7:0] == '0;
+    byte_bits = lowest_index[3] ? bits[14:8] : bits[6:0];
+    lowest_index[2] = byte_bits[3:0] == '0;
+    nibble_bits = lowest_index[2] ? byte_bits[6:4] : byte_bits[2:0];
+    lowest_index[1] = nibble_bits[1:0] == '0;
+    low_bit = lowest_index[1] ? nibble_bits[2] : nibble_bits[0];
+    lowest_index[0] = !low_bit;
+  endfunction
+
+  // queues pop when granted
+  always_comb begin
+    for (int v = 0; v < 6; v++) begin
+      pop[v] = gnt & gnt_vc[v];
+      single[v] = queue_head[v] == queue_tail[v];
+      second[v] = slot_next[queue_head[v]];
+    end
+  end
+
+  // slot state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      used <= '0;
+      written <= '0;
+      tail_seen <= '0;
+    end else begin
+      for (int s = 0; s < 16; s++) begin
+        if (write && write_slot == 4'(s)) begin
+          written[s] <= {1'b0, write_flit} + 4'd1;
+          if (in_head) begin
+            used[s] <= 1'b1;
+          end
+          if (in_tail) begin
+            tail_seen[s] <= 1'b1;
+          end
+        end
+        if (tail_read && rd_slot == 4'(s)) begin
+          used[s] <= 1'b0;
+          written[s] <= '0;
+          tail_seen[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 16; s++) begin
+      if (push && new_slot == 4'(s)) begin
+        slot_min[s] <= in_route_min;
+        slot_esc[s] <= in_route_esc;
+        slot_cont[s] <= cont;
+      end
+      if (write && in_tail && write_slot == 4'(s)) begin
+        slot_poison[s] <= in_poison;
+      end
+      if (link && push_tail == 4'(s)) begin
+        slot_next[s] <= new_slot;
+      end
+    end
+  end
+
+  // open packet per VC
+  always_ff @(posedge clk) begin
+    for (int v = 0; v < 6; v++) begin
+      if (write && vc_hot[v]) begin
+        open_slot[v] <= write_slot;
+        open_flit[v] <= write_flit + 3'd1;
+      end
+    end
+  end
+
+  // per-VC packet queues, oldest first
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= '0;
+      queue_head <= '0;
+      queue_tail <= '0;
+    end else begin
+      for (int v = 0; v < 6; v++) begin
+        if (push && vc_hot[v]) begin
+          queue_tail[v] <= new_slot;
+          head_valid[v] <= 1'b1;
+        end else if (pop[v] && single[v]) begin
+          head_valid[v] <= 1'b0;
+        end
+
+        if (push && vc_hot[v] && (!head_valid[v] || (pop[v] && single[v]))) begin
+          queue_head[v] <= new_slot;
+        end else if (pop[v] && !single[v]) begin
+          queue_head[v] <= second[v];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int v = 0; v < 6; v++) begin
+      head_min[v] = slot_min[queue_head[v]];
+      head_esc[v] = slot_esc[queue_head[v]];
+      head_cont[v] = slot_cont[queue_head[v]];
+    end
+  end
+
+  // read side
+  always_comb begin
+    rd_count = written[rd_slot];
+    rd_avail = rd_count != {1'b0, rd_flit};
+    rd_last = tail_seen[rd_slot] & (rd_count == {1'b0, rd_flit} + 4'd1);
+    rd_stop = |(rd_out & out_stop);
+    read = active & rd_avail & !rd_stop;
+    tail_read = (just_granted ? first_tail_q : next_tail_q) & !rd_stop;
+    free_esc = tail_read & (rd_slot < 4'd2);
+    free_sh = tail_read & (rd_slot >= 4'd2);
+
+    gnt_slot = '0;
+    for (int v = 0; v < 6; v++) begin
+      gnt_slot = gnt_slot | (queue_head[v] & {4{gnt_vc[v]}});
+    end
+  end
+
+  // whether the next read is a written tail is worked out a cycle ahead and registered,
+  // because the allocator needs tail_read early in its cycle to free the input and output
+  always_comb begin
+    logic [3:0] count_next;
+    logic [2:0] flit_next;
+    logic       seen_next;
+
+    for (int s = 0; s < 16; s++) begin
+      logic written_here;
+      written_here = write && write_slot == 4'(s);
+      one_flit_next[s] = (tail_seen[s] | (written_here & in_tail)) & (written_here ? write_flit == 3'd0 : written[s] == 4'd1);
+    end
+    first_tail = 1'b0;
+    for (int v = 0; v < 6; v++) begin
+      first_tail = first_tail | (gnt_vc[v] & one_flit_next[queue_head[v]]);
+    end
+
+    count_next = (write && write_slot == rd_slot) ? {1'b0, write_flit} + 4'd1 : rd_count;
+    seen_next = tail_seen[rd_slot] | (write && write_slot == rd_slot && in_tail);
+    flit_next = rd_flit + {2'b00, read};
+    next_tail = active & !tail_read & seen_next & (count_next == {1'b0, flit_next} + 4'd1);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      just_granted <= 1'b0;
+      first_tail_q <= 1'b0;
+      next_tail_q <= 1'b0;
+    end else begin
+      just_granted <= gnt;
+      first_tail_q <= first_tail;
+      next_tail_q <= next_tail;
+    end
+  end
+
+  assign busy = active;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      rd_slot <= '0;
+      rd_flit <= '0;
+      rd_out <= '0;
+      rd_ovc <= '0;
+    end else if (gnt) begin
+      active <= 1'b1;
+      rd_slot <= gnt_slot;
+      rd_flit <= '0;
+      rd_out <= gnt_out;
+      rd_ovc <= gnt_ovc;
+    end else if (tail_read) begin
+      active <= 1'b0;
+      rd_out <= '0;
+    end else if (read) begin
+      rd_flit <= rd_flit + 3'd1;
+    end
+  end
+
+  // flit control beside the SRAM data
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      xb_valid <= 1'b0;
+      xb_out <= '0;
+      xb_head <= 1'b0;
+      xb_tail <= 1'b0;
+      xb_vc <= '0;
+      xb_poison <= 1'b0;
+    end else begin
+      xb_valid <= read;
+      xb_out <= rd_out;
+      xb_head <= rd_flit == 3'd0;
+      xb_tail <= rd_last;
+      xb_vc <= rd_ovc;
+      xb_poison <= rd_last & slot_poison[rd_slot];
+    end
+  end
+
+  rtr_sram_2p u_sram_lo (
+    .clk   (clk),
+    .ren   (read),
+    .raddr ({rd_slot, rd_flit}),
+    .rdata (rdata_lo),
+    .wen   (write),
+    .waddr ({write_slot, write_flit}),
+    .wdata (in_data[63:0])
+  );
+
+  rtr_sram_2p u_sram_hi (
+    .clk   (clk),
+    .ren   (read),
+    .raddr ({rd_slot, rd_flit}),
+    .rdata (rdata_hi),
+    .wen   (write),
+    .waddr ({write_slot, write_flit}),
+    .wdata (in_data[127:64])
+  );
+
+  assign xb_data = {rdata_hi, rdata_lo};
+
+  // buffer checks
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(in_valid && in_head && (vc_hot != '0)) || new_found)
+        else $error("head on input %0d with no free slot of its class", PORT);
+      assert (!gnt || !active || tail_read)
+        else $error("input %0d granted while reading", PORT);
+      assert (tail_read == (read && rd_last))
+        else $error("input %0d tail read out of step", PORT);
+    end
+  end
+
+endmodule

@@ -1,0 +1,1062 @@
+module drammen_rtr_tb;
+  import rtr_tb_pkg::*;
+
+  localparam int ID = 8'h00;
+  localparam int COORD = 8'h01;
+  localparam int PORT_CTRL = 8'h04;
+  localparam int PORT_STATUS = 8'h08;
+  localparam int CRC_ERRORS = 8'h0C;
+  localparam int DROPPED = 8'h10;
+  localparam int LOST = 8'h14;
+
+  logic core_clk = 0;
+  logic lnk_fast_clk = 0;
+  logic lnk_slow_clk = 0;
+  logic scan_clk = 0;
+  logic core_rst_n = 1;
+  logic lnk_rst_n = 1;
+  logic [3:0] rx_rst_n = 4'hF;
+  logic checking = 0;
+  logic phase_checking = 0;
+
+  real last_edge[4] = '{-1.0, -1.0, -1.0, -1.0};
+  int  tx_edges[4];
+  wire [3:0]  rx_clk;
+  wire [63:0] phyrx_data [4];
+  wire [15:0] phyrx_ctl [4];
+  wire [3:0]  tx_clk;
+  wire [63:0] phytx_data [4];
+  wire [15:0] phytx_ctl [4];
+
+  wire         nic_up;
+  wire         nic_inj_valid;
+  wire [127:0] nic_inj_flit;
+  wire [15:0]  nic_inj_side;
+  wire [1:0]   nic_inj_credit;
+  wire         nic_ej_valid;
+  wire [127:0] nic_ej_flit;
+  wire [15:0]  nic_ej_side;
+  wire         nic_ej_credit;
+
+  logic        reg_req = 0;
+  logic        reg_we = 0;
+  logic [7:0]  reg_addr = 0;
+  logic [31:0] reg_wdata = 0;
+  wire         reg_ack;
+  wire [31:0]  reg_rdata;
+  wire [19:0]  scan_out;
+
+  drammen_rtr dut (
+    .core_clk       (core_clk),
+    .lnk_fast_clk   (lnk_fast_clk),
+    .lnk_slow_clk   (lnk_slow_clk),
+    .scan_clk       (scan_clk),
+    .core_rst_n     (core_rst_n),
+    .lnk_rst_n      (lnk_rst_n),
+    .rx_clk_xn      (rx_clk[0]),
+    .rx_clk_xp      (rx_clk[1]),
+    .rx_clk_yn      (rx_clk[2]),
+    .rx_clk_yp      (rx_clk[3]),
+    .rx_rst_n_xn    (rx_rst_n[0]),
+    .rx_rst_n_xp    (rx_rst_n[1]),
+    .rx_rst_n_yn    (rx_rst_n[2]),
+    .rx_rst_n_yp    (rx_rst_n[3]),
+    .phyrx_xn_data  (phyrx_data[0]),
+    .phyrx_xn_ctl   (phyrx_ctl[0]),
+    .phyrx_xp_data  (phyrx_data[1]),
+    .phyrx_xp_ctl   (phyrx_ctl[1]),
+    .phyrx_yn_data  (phyrx_data[2]),
+    .phyrx_yn_ctl   (phyrx_ctl[2]),
+    .phyrx_yp_data  (phyrx_data[3]),
+    .phyrx_yp_ctl   (phyrx_ctl[3]),
+    .tx_clk_xn      (tx_clk[0]),
+    .tx_clk_xp      (tx_clk[1]),
+    .tx_clk_yn      (tx_clk[2]),
+    .tx_clk_yp      (tx_clk[3]),
+    .phytx_xn_data  (phytx_data[0]),
+    .phytx_xn_ctl   (phytx_ctl[0]),
+    .phytx_xp_data  (phytx_data[1]),
+    .phytx_xp_ctl   (phytx_ctl[1]),
+    .phytx_yn_data  (phytx_data[2]),
+    .phytx_yn_ctl   (phytx_ctl[2]),
+    .phytx_yp_data  (phytx_data[3]),
+    .phytx_yp_ctl   (phytx_ctl[3]),
+    .nic_up         (nic_up),
+    .nic_inj_valid  (nic_inj_valid),
+    .nic_inj_flit   (nic_inj_flit),
+    .nic_inj_side   (nic_inj_side),
+    .nic_inj_credit (nic_inj_credit),
+    .nic_ej_valid   (nic_ej_valid),
+    .nic_ej_flit    (nic_ej_flit),
+    .nic_ej_side    (nic_ej_side),
+    .nic_ej_credit  (nic_ej_credit),
+    .reg_req        (reg_req),
+    .reg_we         (reg_we),
+    .reg_addr       (reg_addr),
+    .reg_wdata      (reg_wdata),
+    .reg_ack        (reg_ack),
+    .reg_rdata      (reg_rdata),
+    .test_mode      (1'b0),
+    .scan_en        (1'b0),
+    .scan_in        (20'h0),
+    .scan_out       (scan_out)
+  );
+
+  for (genvar p = 0; p < 4; p++) begin : g_link
+    rtr_tb_neighbor u_neighbor (
+      .port    (p),
+      .rx_clk  (rx_clk[p]),
+      .rx_data (phyrx_data[p]),
+      .rx_ctl  (phyrx_ctl[p]),
+      .tx_clk  (tx_clk[p]),
+      .tx_data (phytx_data[p]),
+      .tx_ctl  (phytx_ctl[p])
+    );
+
+    // shortest phase of the forwarded clock
+    always @(tx_clk[p]) begin
+      if (phase_checking && last_edge[p] >= 0.0 && $realtime - last_edge[p] < 0.4999)
+        fail($sformatf("tx_clk port %0d: phase of %0.4f ns", p, $realtime - last_edge[p]));
+      last_edge[p] = $realtime;
+      tx_edges[p]++;
+    end
+  end
+
+  rtr_tb_nic u_nic (
+    .core_clk       (core_clk),
+    .checking       (checking),
+    .nic_up         (nic_up),
+    .nic_inj_valid  (nic_inj_valid),
+    .nic_inj_flit   (nic_inj_flit),
+    .nic_inj_side   (nic_inj_side),
+    .nic_inj_credit (nic_inj_credit),
+    .nic_ej_valid   (nic_ej_valid),
+    .nic_ej_flit    (nic_ej_flit),
+    .nic_ej_side    (nic_ej_side),
+    .nic_ej_credit  (nic_ej_credit)
+  );
+
+  // clocks
+  real core_period = 1.1765;
+  real ppm[4] = '{200.0, -200.0, 110.0, -60.0};
+  real link_delay[4];
+
+  initial forever #(core_period / 2.0) core_clk = ~core_clk;
+  initial forever #0.5 lnk_fast_clk = ~lnk_fast_clk;
+  initial forever #0.8 lnk_slow_clk = ~lnk_slow_clk;
+
+  function automatic real link_period(int port, int rate);
+    return (rate != 0 ? 1.6 : 1.0) * (1.0 + ppm[port] * 1.0e-6);
+  endfunction
+
+  function automatic void set_link_rate(int port, int rate);
+    nbr_period[port] = link_period(port, rate);
+    nbr_delay_words[port] = int'(link_delay[port] / nbr_period[port]);
+  endfunction
+
+  // register port
+  always @(posedge reg_ack)
+    if (checking && !reg_req)
+      fail("reg_ack rose without a request");
+
+  always @(negedge core_clk)
+    if (checking && !nic_up && reg_ack)
+      fail("reg_ack high while the core is in reset");
+
+  task automatic reg_access(input bit write, input int address, input logic [31:0] wdata, output logic [31:0] rdata);
+    int cycles;
+    reg_we = write;
+    reg_addr = address[7:0];
+    reg_wdata = wdata;
+    #0.2;
+    reg_req = 1;
+    cycles = 0;
+    while (!reg_ack) begin
+      @(negedge core_clk);
+      cycles++;
+      if (cycles > 64) begin
+        fail($sformatf("register %02h not acknowledged", address));
+        break;
+      end
+    end
+    if (cycles > 6)
+      fail($sformatf("register %02h acknowledged after %0d cycles", address, cycles));
+    rdata = reg_rdata;
+    #0.2;
+    reg_req = 0;
+    cycles = 0;
+    while (reg_ack) begin
+      @(negedge core_clk);
+      cycles++;
+      if (cycles > 64) begin
+        fail($sformatf("register %02h: reg_ack stuck high", address));
+        break;
+      end
+    end
+  endtask
+
+  task automatic reg_write(int address, logic [31:0] wdata);
+    logic [31:0] unused;
+    reg_access(1, address, wdata, unused);
+  endtask
+
+  task automatic reg_read(int address, output logic [31:0] rdata);
+    reg_access(0, address, '0, rdata);
+  endtask
+
+  task automatic reg_expect(int address, logic [31:0] expected, string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value !== expected)
+      fail($sformatf("%s: register %02h reads %h, expected %h", what, address, value, expected));
+  endtask
+
+  // traffic sources (0 to 3 the neighbors, 4 the nic)
+  bit gen_on[5];
+  int gen_load[5] = '{100, 100, 100, 100, 100};
+  int gen_depth[5] = '{4, 4, 4, 4, 8};
+  int gen_len_min = 1;
+  int gen_len_max = 8;
+  int gen_vc0_pct[5] = '{15, 15, 15, 15, 15};
+  int gen_dest[5];
+  int gen_poison_pct[5];
+
+  localparam int DEST_ANY = 0;
+  localparam int DEST_SELF = 1;
+  localparam int DEST_AWAY = 2;
+
+  function automatic int queue_size(int source);
+    return source == NIC ? nic_queue.size() : nbr_queue[source].size();
+  endfunction
+
+  function automatic void random_packet(int source);
+    int x;
+    int y;
+    int vc;
+    do begin
+      x = $urandom_range(size_x - 1);
+      y = $urandom_range(size_y - 1);
+    end while ((gen_dest[source] == DEST_AWAY && x == my_x && y == my_y));
+    if (gen_dest[source] == DEST_SELF) begin
+      x = my_x;
+      y = my_y;
+    end
+    vc = $urandom_range(99) < gen_vc0_pct[source] ? 0 : $urandom_range(5, 1);
+    void'(new_packet(source, vc, $urandom_range(gen_len_max, gen_len_min), x, y,
+                     $urandom_range(99) < gen_poison_pct[source]));
+  endfunction
+
+  always @(negedge core_clk)
+    for (int source = 0; source <= NIC; source++)
+      if (gen_on[source] && queue_size(source) < gen_depth[source] && $urandom_range(99) < gen_load[source])
+        random_packet(source);
+
+  function automatic void traffic(bit on, int dest, int load);
+    for (int source = 0; source <= NIC; source++) begin
+      gen_on[source] = on;
+      gen_dest[source] = dest;
+      gen_load[source] = load;
+    end
+  endfunction
+
+  // link bring-up
+  int rate_of[4];
+
+  task automatic wait_up(int mask, real timeout);
+    logic [31:0] status;
+    real start;
+    bit done;
+    start = $realtime;
+    do begin
+      done = 1;
+      for (int port = 0; port < 4; port++)
+        if (mask[port] && nbr_state[port] != UP)
+          done = 0;
+      if (done)
+        for (int port = 0; port < 4; port++)
+          if (mask[port]) begin
+            reg_read(PORT_STATUS + port, status);
+            if (status[1:0] != 2'd2)
+              done = 0;
+          end
+      if (!done)
+        #20;
+    end while (!done && $realtime - start < timeout);
+    if (!done)
+      fail($sformatf("links %b not up after %0.0f ns", mask, timeout));
+  endtask
+
+  task automatic wait_clock_on(int port, int rate);
+    logic [31:0] status;
+    int tries;
+    tries = 0;
+    do begin
+      reg_read(PORT_STATUS + port, status);
+      tries++;
+    end while (!(status[3] && status[2] == rate[0]) && tries < 50);
+    if (!(status[3] && status[2] == rate[0]))
+      fail($sformatf("port %0d: transmit clock not on at rate %0d (status %h)", port, rate, status));
+  endtask
+
+  task automatic configure(int x, int y, int sx, int sy);
+    my_x = x;
+    my_y = y;
+    size_x = sx;
+    size_y = sy;
+    reg_write(COORD, {2'b0, 6'(sy), 2'b0, 6'(sx), 2'b0, 6'(y), 2'b0, 6'(x)});
+    for (int port = 0; port < 4; port++) begin
+      reg_write(PORT_CTRL + port, rate_of[port] << 1);
+      set_link_rate(port, rate_of[port]);
+    end
+    for (int port = 0; port < 4; port++)
+      wait_clock_on(port, rate_of[port]);
+    for (int port = 0; port < 4; port++) begin
+      nbr_enable[port] = 1;
+      reg_write(PORT_CTRL + port, 1 | (rate_of[port] << 1));
+    end
+    wait_up(4'hF, 5000.0);
+  endtask
+
+  // resets
+  task automatic wait_nic_up(output int cycles);
+    cycles = 0;
+    while (!nic_up && cycles < 40) begin
+      @(negedge core_clk);
+      cycles++;
+    end
+    if (!nic_up)
+      fail("nic_up did not rise after reset");
+  endtask
+
+  task automatic after_core_reset(int x, int y, int sx, int sy);
+    int cycles;
+    int id;
+    logic [31:0] value;
+    bit sources[5];
+    for (int source = 0; source <= NIC; source++) begin
+      sources[source] = gen_on[source];
+      gen_on[source] = 0;
+    end
+    nic_queue.delete();
+    for (int port = 0; port < 4; port++) begin
+      nbr_enable[port] = 0;
+      nbr_queue[port].delete();
+    end
+    my_x = 0;
+    my_y = 0;
+    size_x = 4;
+    size_y = 4;
+    nic_hold = 0;
+    id = new_packet(NIC, 2, 3, 0, 0, 0);
+    @(negedge core_clk);
+    wait_nic_up(cycles);
+    if (cycles > 7)
+      fail($sformatf("nic_up rose %0d cycles after the reset pin", cycles));
+
+    // first-cycle accesses
+    reg_read(ID, value);
+    if (value != 32'h44520001)
+      fail($sformatf("ID reads %h in the first access after reset", value));
+    if (nic_first_inject_cycle < 0 || nic_first_inject_cycle > nic_first_credit_cycle + 1)
+      fail($sformatf("first injection in cycle %0d, first credit in cycle %0d", nic_first_inject_cycle,
+                     nic_first_credit_cycle));
+    while (!finished(id) && cycles < 200) begin
+      @(negedge core_clk);
+      cycles++;
+    end
+    if (!finished(id))
+      fail("packet injected right after nic_up was not ejected");
+    for (int port = 0; port < 4; port++) begin
+      reg_expect(PORT_CTRL + port, 0, "after core reset");
+      reg_expect(LOST + port, 0, "after core reset");
+    end
+    nic_hold = 1;
+    configure(x, y, sx, sy);
+    nic_hold = 0;
+    for (int source = 0; source <= NIC; source++)
+      gen_on[source] = sources[source];
+  endtask
+
+  // counters
+  int lost_base[4];
+  int first_id;
+
+  task automatic counters_base();
+    logic [31:0] value;
+    for (int port = 0; port < 4; port++) begin
+      reg_read(LOST + port, value);
+      lost_base[port] = int'(value);
+    end
+    for (int port = 0; port <= NIC; port++)
+      poisoned_from[port] = 0;
+    first_id = next_id;
+  endtask
+
+  task automatic check_quiet_counters();
+    for (int port = 0; port < 4; port++) begin
+      reg_expect(CRC_ERRORS + port, 0, "quiet run");
+      reg_expect(DROPPED + port, 0, "quiet run");
+      reg_expect(LOST + port, 0, "quiet run");
+    end
+  endtask
+
+  task automatic check_lost_accounting();
+    logic [31:0] value;
+    int counted;
+    int damaged;
+    counted = 0;
+    for (int port = 0; port < 4; port++) begin
+      reg_read(LOST + port, value);
+      counted += int'(value) - lost_base[port];
+      if (int'(value) - lost_base[port] < poisoned_from[port])
+        fail($sformatf("port %0d: LOST grew by %0d, %0d packets from it arrived poisoned", port,
+                       int'(value) - lost_base[port], poisoned_from[port]));
+    end
+    damaged = 0;
+    foreach (packets[id])
+      if (id >= first_id && packets[id].at_risk && packets[id].intact == 0 && packets[id].sent_flits > 0)
+        damaged++;
+    if (counted > damaged)
+      fail($sformatf("LOST counters grew by %0d, but only %0d packets were damaged or missing", counted, damaged));
+    $display("accounting: LOST grew by %0d, %0d packets damaged or missing", counted, damaged);
+  endtask
+
+  // drain and final checks
+  task automatic drain(real timeout);
+    real start;
+    logic [31:0] value;
+    traffic(0, DEST_ANY, 0);
+    for (int port = 0; port < 4; port++) begin
+      nbr_keep_shared[port] = 0;
+      nbr_keep_all[port] = 0;
+      nbr_hold[port] = 0;
+    end
+    nic_hold = 0;
+    nic_ej_hold = 0;
+    start = $realtime;
+    while ((waiting() > 0 || outstanding(1) > 0) && $realtime - start < timeout)
+      #50;
+    if (waiting() > 0 || outstanding(1) > 0) begin
+      foreach (packets[id])
+        if (!finished(id) && packets[id].sent_flits > 0 && !packets[id].at_risk)
+          $display("outstanding: packet %0d from %0d vc %0d len %0d to (%0d,%0d), head in at %0.1f ns", id, packets[id].src,
+                   packets[id].vc, packets[id].len, packets[id].dst_x, packets[id].dst_y, packets[id].time_in);
+      for (int port = 0; port < 4; port++)
+        $display("port %0d: state %0d, router slots seen %0d escape %0d shared, own free %0d escape %0d shared, %0d %0d returns pending, %0d queued",
+                 port, nbr_state[port], nbr_cred_esc[port], nbr_cred_sh[port], nbr_free_esc[port], nbr_free_sh[port],
+                 nbr_pending_esc[port], nbr_pending_sh[port], nbr_queue[port].size());
+      $display("nic: %0d escape %0d shared injection credits, %0d queued", nic_cred_esc, nic_cred_sh, nic_queue.size());
+      for (int port = 0; port < 4; port++) begin
+        reg_read(PORT_STATUS + port, value);
+        $display("PORT_STATUS %0d: %h", port, value);
+      end
+      fail($sformatf("traffic did not drain: %0d queued, %0d in flight", waiting(), outstanding(1)));
+    end
+    #400;
+    foreach (packets[id]) begin
+      if (packets[id].sent_flits == 0)
+        continue;
+      if (packets[id].expect_poison && (packets[id].poisoned != 1 || packets[id].intact != 0))
+        fail($sformatf("cut packet %0d: %0d poisoned and %0d intact deliveries", id, packets[id].poisoned,
+                       packets[id].intact));
+      if (!packets[id].at_risk && packets[id].intact != 1)
+        fail($sformatf("packet %0d delivered %0d times", id, packets[id].intact));
+    end
+
+    // no slot or credit leaks
+    for (int port = 0; port < 4; port++)
+      if (nbr_state[port] != UP || nbr_cred_esc[port] != 2 || nbr_cred_sh[port] != 14)
+        fail($sformatf("port %0d after drain: state %0d, credits %0d escape %0d shared", port, nbr_state[port],
+                       nbr_cred_esc[port], nbr_cred_sh[port]));
+    if (nic_cred_esc != 2 || nic_cred_sh != 14)
+      fail($sformatf("nic after drain: %0d escape and %0d shared injection credits", nic_cred_esc, nic_cred_sh));
+  endtask
+
+  function automatic int count_at_risk();
+    int count;
+    count = 0;
+    foreach (packets[id])
+      if (packets[id].at_risk && packets[id].sent_flits > 0 && packets[id].intact == 0)
+        count++;
+    return count;
+  endfunction
+
+  // uncontended head latency from each port to each other port
+  task automatic latency_sweep(int rounds);
+    int id;
+    int x;
+    int y;
+    real start;
+    latency_on = 1;
+    for (int round = 0; round < rounds; round++)
+      for (int from = 0; from < 4; from++)
+        for (int to = 0; to < 4; to++) begin
+          if (to == from)
+            continue;
+          x = my_x;
+          y = my_y;
+          case (to)
+            0: x = (my_x + size_x - 1) % size_x;
+            1: x = (my_x + 1) % size_x;
+            2: y = (my_y + size_y - 1) % size_y;
+            default: y = (my_y + 1) % size_y;
+          endcase
+          id = new_packet(from, round == 1 ? 0 : 1 + (from + to) % 5, round == 0 ? 1 : 8, x, y, 0);
+          start = $realtime;
+          while (!finished(id) && $realtime - start < 1000.0)
+            #5;
+          if (!finished(id))
+            fail($sformatf("latency packet %0d from %0d to %0d not delivered", id, from, to));
+          #($urandom_range(7000) / 1000.0);
+        end
+    latency_on = 0;
+  endtask
+
+  // rate switch of one link, with this bench as the far end
+  task automatic switch_rate(int port, int rate);
+    logic [31:0] status;
+    int old;
+    real start;
+    old = rate_of[port];
+    reg_write(PORT_CTRL + port, 1 | (old << 1) | 4);
+    nbr_hold[port] = 1;
+    start = $realtime;
+    do begin
+      reg_read(PORT_STATUS + port, status);
+    end while (!(status[4] && !nbr_sending[port]) && $realtime - start < 5000.0);
+    if (!status[4])
+      fail($sformatf("port %0d: transmit not idle under hold", port));
+    #256;
+    start = $realtime;
+    do begin
+      reg_read(PORT_STATUS + port, status);
+    end while ((status[5] || nbr_rx_open[port] != 0) && $realtime - start < 5000.0);
+    if (status[5] || nbr_rx_open[port] != 0)
+      fail($sformatf("port %0d: receive packet still open under hold", port));
+    reg_write(PORT_CTRL + port, (old << 1) | 4);
+    nbr_enable[port] = 0;
+    reg_write(PORT_CTRL + port, (rate << 1) | 4);
+    rate_of[port] = rate;
+    set_link_rate(port, rate);
+    wait_clock_on(port, rate);
+    #(link_delay[port] + 20.0);
+    reg_write(PORT_CTRL + port, 1 | (rate << 1) | 4);
+    nbr_enable[port] = 1;
+    wait_up(1 << port, 5000.0);
+    reg_write(PORT_CTRL + port, 1 | (rate << 1));
+    nbr_hold[port] = 0;
+    $display("port %0d: rate %0d from %0.1f ns", port, rate, $realtime);
+  endtask
+
+  // a reset of one port's receive domain in mid-traffic
+  task automatic rx_reset(int port, real offset);
+    logic [31:0] status;
+    open_window(port);
+    #(offset);
+    $display("rx_rst_n port %0d low at %0.3f ns", port, $realtime);
+    rx_rst_n[port] = 0;
+    #32;
+    rx_rst_n[port] = 1;
+    reg_read(PORT_STATUS + port, status);
+    if (status[1:0] == 2'd2)
+      fail($sformatf("port %0d still up right after its receive reset", port));
+    wait_up(1 << port, 5000.0);
+    #100;
+    close_window(port);
+  endtask
+
+  task automatic lnk_reset(real offset);
+    logic [31:0] status;
+    for (int port = 0; port < 4; port++)
+      open_window(port);
+    #(offset);
+    $display("lnk_rst_n low at %0.3f ns", $realtime);
+    lnk_rst_n = 0;
+    #6;
+    for (int port = 0; port < 4; port++)
+      tx_edges[port] = 0;
+    #26;
+    for (int port = 0; port < 4; port++)
+      if (tx_edges[port] != 0)
+        fail($sformatf("tx_clk port %0d ran during lnk_rst_n", port));
+    lnk_rst_n = 1;
+    reg_read(PORT_STATUS, status);
+    if (status[1:0] == 2'd2)
+      fail("port xn still up right after lnk_rst_n");
+    wait_up(4'hF, 5000.0);
+    #100;
+    for (int port = 0; port < 4; port++)
+      close_window(port);
+  endtask
+
+  task automatic core_reset(real offset, bit everything);
+    open_all_windows();
+    #(offset);
+    if (everything)
+      $display("every reset low at %0.3f ns", $realtime);
+    else
+      $display("core_rst_n low at %0.3f ns", $realtime);
+    core_rst_n = 0;
+    if (everything) begin
+      lnk_rst_n = 0;
+      rx_rst_n = 4'h0;
+    end
+    #32;
+    core_rst_n = 1;
+    lnk_rst_n = 1;
+    rx_rst_n = 4'hF;
+    after_core_reset(my_x, my_y, size_x, size_y);
+    #100;
+    close_all_windows();
+    counters_base();
+  endtask
+
+  task automatic wait_head_at(int port);
+    int heads;
+    real start;
+    heads = nbr_heads_in[port];
+    start = $realtime;
+    while (nbr_heads_in[port] == heads && $realtime - start < 2000.0)
+      #0.05;
+  endtask
+
+  // runs
+  string test_name;
+  int seed = 1;
+  real limit_ns = 40000.0;
+
+  initial begin
+    real period;
+    if ($value$plusargs("period_ns=%f", period))
+      core_period = period;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+  end
+
+  initial begin
+    #(limit_ns);
+    fail($sformatf("watchdog: run %s still going at %0.0f ns", test_name, limit_ns));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    #0.01;
+    for (int port = 0; port < 4; port++) begin
+      link_delay[port] = 8.0 + 3.0 * port;
+      rate_of[port] = test_name == "compat" ? 1 : 0;
+    end
+    if (test_name == "rate_switch")
+      link_delay[1] = 240.0;
+    for (int port = 0; port < 4; port++)
+      set_link_rate(port, rate_of[port]);
+
+    // all resets together at minimum length from an unknown start
+    #($urandom_range(2000, 8000) / 1000.0);
+    core_rst_n = 0;
+    lnk_rst_n = 0;
+    rx_rst_n = 4'h0;
+    #6;
+    checking = 1;
+    phase_checking = 1;
+    #26;
+    core_rst_n = 1;
+    lnk_rst_n = 1;
+    rx_rst_n = 4'hF;
+    @(negedge core_clk);
+    begin
+      int cycles;
+      wait_nic_up(cycles);
+    end
+
+    case (test_name)
+      "workload": run_workload();
+      "compat": run_compat();
+      "latency": run_latency();
+      "rate_switch": run_rate_switch();
+      "resets": run_resets();
+      "reset_phases": run_reset_phases();
+      "crc": run_crc();
+      "registers": run_registers();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("delivered %0d packets (%0d to the nic), %0d damaged or missing under disturbance", delivered_total,
+             delivered_at[NIC], count_at_risk());
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+  task automatic run_workload();
+    int nic_ready;
+    int delivered;
+    int escape;
+    configure(2, 3, 8, 6);
+    counters_base();
+
+    // nic loopback at full rate while the links carry their own traffic
+    traffic(1, DEST_AWAY, 100);
+    gen_dest[NIC] = DEST_SELF;
+    gen_vc0_pct[NIC] = 10;
+    #300;
+    nic_measure = 1;
+    #2000;
+    nic_measure = 0;
+    $display("nic injection: %0d flits in %0d cycles, %0d idle with an empty queue, %0d waiting for a credit",
+             nic_measure_flits, nic_measure_cycles, nic_idle_empty, nic_idle_credit);
+    $display("FIGURE inject_flits_per_cycle %0.3f", real'(nic_measure_flits) / real'(nic_measure_cycles));
+
+    // mixed traffic, some of it poisoned at the source
+    traffic(1, DEST_ANY, 100);
+    for (int source = 0; source <= NIC; source++)
+      gen_poison_pct[source] = 3;
+    #2000;
+    for (int source = 0; source <= NIC; source++)
+      gen_poison_pct[source] = 0;
+
+    // shared slots of every neighbor held full, escape traffic must still move
+    traffic(1, DEST_AWAY, 100);
+    for (int source = 0; source <= NIC; source++)
+      gen_vc0_pct[source] = 30;
+    for (int port = 0; port < 4; port++)
+      nbr_keep_shared[port] = 1;
+    #500;
+    delivered = delivered_total - delivered_at[NIC];
+    escape = delivered_vc0;
+    #1000;
+    $display("shared slots held: %0d packets and %0d on vc0 delivered to the links in 1000 ns",
+             delivered_total - delivered_at[NIC] - delivered, delivered_vc0 - escape);
+    if (delivered_vc0 - escape < 10)
+      fail("escape traffic stalled while the neighbors' shared slots were full");
+    drain(6000.0);
+    check_quiet_counters();
+  endtask
+
+  task automatic run_compat();
+    configure(4, 0, 5, 7);
+    counters_base();
+    latency_sweep(2);
+    $display("FIGURE head_latency_compat_ns %0.3f", latency_max);
+
+    // short packets at full load into slow outputs
+    gen_len_max = 1;
+    traffic(1, DEST_AWAY, 100);
+    #1500;
+    gen_len_max = 8;
+
+    // bursts of slot frees on two ports
+    traffic(0, DEST_ANY, 0);
+    for (int burst = 0; burst < 3; burst++) begin
+      nic_ej_hold = 1;
+      #200;
+      for (int count = 0; count < 16; count++) begin
+        void'(new_packet(0, count < 2 ? 0 : 1 + count % 5, 1, my_x, my_y, 0));
+        void'(new_packet(3, count < 2 ? 0 : 1 + count % 5, 1, my_x, my_y, 0));
+      end
+      #400;
+      nic_ej_hold = 0;
+      #300;
+    end
+    drain(6000.0);
+    check_quiet_counters();
+  endtask
+
+  task automatic run_latency();
+    int id;
+    real start;
+    configure(2, 3, 8, 6);
+    counters_base();
+    latency_sweep(3);
+    $display("FIGURE head_latency_fast_ns %0.3f", latency_max);
+
+    // one packet with two productive directions
+    id = new_packet(0, 1, 4, my_x + 1, my_y + 1, 0);
+    start = $realtime;
+    while (!finished(id) && $realtime - start < 1000.0)
+      #5;
+    #300;
+    drain(2000.0);
+    check_quiet_counters();
+  endtask
+
+  task automatic run_rate_switch();
+    configure(2, 3, 8, 6);
+    counters_base();
+    traffic(1, DEST_ANY, 60);
+    #1500;
+    switch_rate(1, 1);
+    #1500;
+    switch_rate(1, 0);
+    #1000;
+    drain(16000.0);
+    check_quiet_counters();
+  endtask
+
+  task automatic run_resets();
+    configure(2, 3, 8, 6);
+    counters_base();
+    traffic(1, DEST_ANY, 60);
+    #500;
+    for (int port = 0; port < 4; port++) begin
+      rx_reset(port, $urandom_range(3000) / 1000.0);
+      #200;
+    end
+    lnk_reset($urandom_range(3000) / 1000.0);
+    #200;
+    check_lost_accounting();
+    core_reset($urandom_range(3000) / 1000.0, 0);
+    #300;
+    core_reset($urandom_range(3000) / 1000.0, 1);
+    #300;
+    drain(6000.0);
+    check_lost_accounting();
+  endtask
+
+  task automatic run_reset_phases();
+    configure(2, 3, 8, 6);
+    counters_base();
+    traffic(1, DEST_ANY, 60);
+    #300;
+
+    // receive crossing, one reset in each phase after a head enters
+    for (int phase = 0; phase < 5; phase++) begin
+      wait_head_at(1);
+      rx_reset(1, phase * 1.37);
+      #100;
+    end
+
+    // transmit crossing
+    for (int phase = 0; phase < 5; phase++) begin
+      wait_head_at(0);
+      lnk_reset(8.0 + phase * 2.61);
+      #100;
+    end
+    check_lost_accounting();
+
+    // core side of both crossings
+    for (int phase = 0; phase < 3; phase++) begin
+      wait_head_at(2);
+      core_reset(phase * 3.3, phase == 2);
+      #100;
+    end
+    drain(6000.0);
+    check_lost_accounting();
+  endtask
+
+  task automatic run_crc();
+    int id;
+    int downs;
+    real start;
+    logic [31:0] value;
+    configure(2, 3, 8, 6);
+    counters_base();
+    traffic(1, DEST_ANY, 40);
+    #300;
+
+    // corrupted flit in mid-packet, forwarded poisoned to the next hop
+    open_window(0);
+    id = new_packet(0, 1, 4, my_x + 1, my_y, 0);
+    nbr_corrupt_id[0] = id;
+    nbr_corrupt_flit[0] = 2;
+    start = $realtime;
+    while (!finished(id) && $realtime - start < 2000.0)
+      #5;
+    wait_up(1, 5000.0);
+    #100;
+    close_window(0);
+
+    // dropped first word, then dropped second word
+    for (int phase = 1; phase <= 2; phase++) begin
+      open_window(1);
+      downs = nbr_downs[1];
+      nbr_drop_word[1] = phase;
+      start = $realtime;
+      while (nbr_downs[1] == downs && $realtime - start < 2500.0)
+        #5;
+      if (nbr_downs[1] == downs)
+        fail($sformatf("dropped word %0d did not restart the link", phase));
+      wait_up(2, 5000.0);
+      #100;
+      close_window(1);
+    end
+
+    // receive reset released on each word phase
+    for (int phase = 0; phase < 2; phase++) begin
+      open_window(2);
+      rx_rst_n[2] = 0;
+      #32;
+      while (nbr_pin_phase[2] != phase)
+        @(posedge rx_clk[2]);
+      #0.4;
+      rx_rst_n[2] = 1;
+      wait_up(4, 5000.0);
+      #100;
+      close_window(2);
+    end
+
+    // first acknowledged init of a new exchange fails its crc
+    open_window(3);
+    downs = nbr_downs[3];
+    nbr_corrupt_ack_init[3] = 1;
+    nbr_restart[3] = 1;
+    #50;
+    wait_up(8, 5000.0);
+    #100;
+    close_window(3);
+
+    // packets cut by a restart at their source, to the nic and to the next hop
+    open_window(2);
+    id = new_packet(2, 2, 6, my_x, my_y, 0);
+    nbr_cut_id[2] = id;
+    nbr_cut_after[2] = 3;
+    start = $realtime;
+    while (!finished(id) && $realtime - start < 2000.0)
+      #5;
+    wait_up(4, 5000.0);
+    #100;
+    close_window(2);
+    open_window(3);
+    id = new_packet(3, 3, 5, (my_x + size_x - 1) % size_x, my_y, 0);
+    nbr_cut_id[3] = id;
+    nbr_cut_after[3] = 2;
+    start = $realtime;
+    while (!finished(id) && $realtime - start < 2000.0)
+      #5;
+    wait_up(8, 5000.0);
+    #100;
+    close_window(3);
+
+    drain(6000.0);
+    reg_expect(CRC_ERRORS + 0, 1, "one corrupted flit on xn");
+    reg_read(CRC_ERRORS + 1, value);
+    if (value < 2)
+      fail($sformatf("CRC_ERRORS xp reads %0d after two dropped words", value));
+    reg_expect(CRC_ERRORS + 2, 0, "receive resets on yn");
+    reg_expect(CRC_ERRORS + 3, 1, "one corrupted init on yp");
+    check_lost_accounting();
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] value;
+    int outcome[2];
+
+    // reset values
+    #100;
+    reg_expect(ID, 32'h44520001, "reset value");
+    reg_expect(COORD, 32'h04040000, "reset value");
+    for (int port = 0; port < 4; port++) begin
+      reg_expect(PORT_CTRL + port, 0, "reset value");
+      reg_expect(PORT_STATUS + port, 32'h18, "status after reset");
+      reg_expect(CRC_ERRORS + port, 0, "reset value");
+      reg_expect(DROPPED + port, 0, "reset value");
+      reg_expect(LOST + port, 0, "reset value");
+    end
+
+    // read-only and unused addresses
+    reg_write(ID, 32'hFFFFFFFF);
+    reg_expect(ID, 32'h44520001, "write to ID");
+    for (int port = 0; port < 4; port++) begin
+      reg_write(PORT_STATUS + port, 32'hFFFFFFFF);
+      reg_expect(PORT_STATUS + port, 32'h18, "write to PORT_STATUS");
+    end
+    for (int address = 2; address < 256; address = address == 3 ? 8'h18 : address + 29) begin
+      reg_write(address, 32'hFFFFFFFF);
+      reg_expect(address, 0, "unused address");
+    end
+    reg_write(8'hFF, 32'hFFFFFFFF);
+    reg_expect(8'hFF, 0, "unused address");
+
+    // field masks
+    reg_write(COORD, 32'hFFFFFFFF);
+    reg_expect(COORD, 32'h3F3F3F3F, "COORD mask");
+    for (int port = 0; port < 4; port++) begin
+      reg_write(CRC_ERRORS + port, 32'hFFFF1234 + port);
+      reg_expect(CRC_ERRORS + port, 32'h1234 + port, "CRC_ERRORS write");
+      reg_write(DROPPED + port, 32'hFFFF2345 + port);
+      reg_expect(DROPPED + port, 32'h2345 + port, "DROPPED write");
+      reg_write(LOST + port, 32'hFFFF3456 + port);
+      reg_expect(LOST + port, 32'h3456 + port, "LOST write");
+    end
+    open_all_windows();
+    for (int port = 0; port < 4; port++) begin
+      reg_write(PORT_CTRL + port, 32'hFFFFFFF8 | (port == 0 ? 2 : 4));
+      reg_expect(PORT_CTRL + port, port == 0 ? 2 : 4, "PORT_CTRL mask");
+      reg_write(PORT_CTRL + port, 0);
+    end
+    close_all_windows();
+    for (int port = 0; port < 4; port++) begin
+      reg_write(CRC_ERRORS + port, 0);
+      reg_write(DROPPED + port, 0);
+      reg_write(LOST + port, 0);
+    end
+    configure(2, 3, 8, 6);
+
+    // saturation
+    reg_write(DROPPED + 0, 32'hFFFE);
+    nbr_stray[0] = 3;
+    #40;
+    reg_expect(DROPPED + 0, 32'hFFFF, "DROPPED saturation");
+
+    // a write in the cycle of an increment: the event is not counted
+    outcome = '{0, 0};
+    for (int offset = 0; offset < 20; offset++) begin
+      reg_write(DROPPED + 1, 0);
+      nbr_stray[1] = 1;
+      while (nbr_stray[1] != 0)
+        @(posedge rx_clk[1]);
+      #(offset * 1.3);
+      reg_write(DROPPED + 1, 32'h100 + offset);
+      #40;
+      reg_read(DROPPED + 1, value);
+      if (value == 32'h100 + offset)
+        outcome[0]++;
+      else if (value == 32'h101 + offset)
+        outcome[1]++;
+      else
+        fail($sformatf("DROPPED reads %h after writing %h next to one event", value, 32'h100 + offset));
+    end
+    $display("write next to an increment: %0d times the event came first, %0d times the write", outcome[0], outcome[1]);
+
+    // a port reset keeps the counters
+    reg_write(CRC_ERRORS + 3, 32'h55);
+    rx_reset(3, 1.0);
+    reg_expect(CRC_ERRORS + 3, 32'h55, "CRC_ERRORS across a receive reset");
+    reg_write(CRC_ERRORS + 3, 0);
+    reg_write(DROPPED + 0, 0);
+    reg_write(DROPPED + 1, 0);
+
+    // a request held high through a core reset is never performed
+    open_all_windows();
+    reg_we = 1;
+    reg_addr = COORD;
+    reg_wdata = 32'h01020304;
+    #0.2;
+    reg_req = 1;
+    #1;
+    core_rst_n = 0;
+    #32;
+    core_rst_n = 1;
+    for (int cycle = 0; cycle < 60; cycle++) begin
+      @(negedge core_clk);
+      if (reg_ack)
+        fail("request held through reset was acknowledged");
+    end
+    reg_req = 0;
+    #5;
+    reg_expect(COORD, 32'h04040000, "request held through reset");
+    for (int port = 0; port < 4; port++)
+      nbr_enable[port] = 0;
+    configure(2, 3, 8, 6);
+    #200;
+    close_all_windows();
+    traffic(1, DEST_ANY, 30);
+    #500;
+    drain(3000.0);
+  endtask
+
+endmodule

@@ -1,0 +1,479 @@
+module rtr_tb_neighbor
+  import rtr_tb_pkg::*;
+(
+  input  int          port,
+  output logic        rx_clk,
+  output logic [63:0] rx_data,
+  output logic [15:0] rx_ctl,
+  input  logic        tx_clk,
+  input  logic [63:0] tx_data,
+  input  logic [15:0] tx_ctl
+);
+
+  int         state;
+  logic [2:0] own_epoch;
+  logic [2:0] peer_epoch;
+  bit         peer_valid;
+  bit         sent_ack;
+  bit         got_ack;
+  int         pending_esc;
+  int         pending_sh;
+  int         free_esc = 2;
+  int         free_sh = 14;
+  int         cred_esc;
+  int         cred_sh;
+
+  bit         sending;
+  int         tx_id;
+  int         tx_flit;
+  int         tx_stop;
+  bit         word_phase;
+  logic [63:0] next_data;
+  logic [15:0] next_ctl;
+  int         next_tag;
+
+  logic [63:0] line_data[$];
+  logic [15:0] line_ctl[$];
+  int          line_tag[$];
+  int          line_phase[$];
+  int          pin_tag;
+  logic [63:0] rx_data_w0;
+  logic [15:0] rx_ctl_w0;
+  int          rx_tag_w0;
+
+  bit         rx_open[8];
+  bit         rx_class[8];
+  real        free_at[$];
+  bit         free_class[$];
+
+  real        last_rise;
+  logic [63:0] rxq_data[$];
+  logic [15:0] rxq_ctl[$];
+  real        rxq_at[$];
+  event       rx_wake;
+  bit         have_first;
+  logic [63:0] first_data;
+  logic [15:0] first_ctl;
+
+  // link clock of the far end
+  initial begin
+    rx_clk = 0;
+    rx_data = '0;
+    rx_ctl = '0;
+    forever begin
+      #(nbr_period[port] / 2.0);
+      rx_clk = ~rx_clk;
+    end
+  end
+
+  function automatic void go_down(string why, bit planned);
+    if (!planned && !window[port])
+      fail($sformatf("neighbor %0d: link down on a quiet link (%s)", port, why));
+    state = DOWN;
+    own_epoch = own_epoch + 3'd1;
+    peer_valid = 0;
+    sent_ack = 0;
+    got_ack = 0;
+    cred_esc = 0;
+    cred_sh = 0;
+    pending_esc = 0;
+    pending_sh = 0;
+    nbr_downs[port]++;
+    for (int vc = 0; vc < 8; vc++)
+      if (rx_open[vc]) begin
+        cut_open(port, vc);
+        rx_open[vc] = 0;
+        free_at.push_back($realtime + nbr_free_delay[port]);
+        free_class.push_back(rx_class[vc]);
+      end
+    if (sending) begin
+      sending = 0;
+      packets[tx_id].expect_poison = 0;
+    end
+  endfunction
+
+  function automatic void check_up();
+    if (state == INIT && sent_ack && got_ack)
+      state = UP;
+  endfunction
+
+  // pair build
+  function automatic void seal(inout logic [63:0] data0, inout logic [63:0] data1,
+                               inout logic [15:0] ctl0, inout logic [15:0] ctl1, input bit corrupt);
+    logic [15:0] crc;
+    ctl0[0] = 1;
+    ctl1 = '0;
+    crc = crc16(data1, data0, ctl0[14:0]);
+    if (corrupt)
+      crc = crc ^ 16'h0100;
+    ctl0[15] = crc[15];
+    ctl1[15:1] = crc[14:0];
+  endfunction
+
+  function automatic void take_returns(inout logic [15:0] ctl0);
+    if (!sent_ack)
+      return;
+    if (pending_esc > 0) begin
+      ctl0[9] = 1;
+      pending_esc--;
+    end
+    if (pending_sh > 0) begin
+      ctl0[10] = 1;
+      pending_sh--;
+    end
+  endfunction
+
+  function automatic void build_pair(output logic [63:0] data0, output logic [63:0] data1,
+                                     output logic [15:0] ctl0, output logic [15:0] ctl1, output int tag);
+    bit corrupt;
+    bit last;
+    int id;
+    int index;
+    logic [127:0] flit;
+    data0 = '0;
+    data1 = '0;
+    ctl0 = '0;
+    ctl1 = '0;
+    tag = 0;
+    corrupt = 0;
+
+    if (nbr_restart[port]) begin
+      nbr_restart[port] = 0;
+      go_down("own restart", 1);
+    end
+    if (state == DOWN && nbr_enable[port])
+      state = INIT;
+    if (state != DOWN && !nbr_enable[port])
+      go_down("disabled", 1);
+
+    if (state == INIT) begin
+      ctl0[2:1] = 2'd1;
+      data0[2:0] = own_epoch;
+      if (peer_valid) begin
+        data0[3] = 1;
+        data0[6:4] = peer_epoch;
+      end
+      data0[9:8] = free_esc[1:0];
+      data0[15:12] = free_sh[3:0];
+      if (peer_valid && !sent_ack) begin
+        sent_ack = 1;
+        pending_esc = 0;
+        pending_sh = 0;
+        corrupt = nbr_corrupt_ack_init[port];
+        nbr_corrupt_ack_init[port] = 0;
+        check_up();
+      end else begin
+        take_returns(ctl0);
+      end
+    end else if (state == UP) begin
+      take_returns(ctl0);
+      if (!sending && !nbr_hold[port]) begin
+        index = 0;
+        while (index < nbr_queue[port].size() && (packets[nbr_queue[port][index]].vc == 0 ? cred_esc == 0 : cred_sh == 0))
+          index++;
+        if (index < nbr_queue[port].size()) begin
+          id = nbr_queue[port][index];
+          nbr_queue[port].delete(index);
+          if (packets[id].vc == 0)
+            cred_esc--;
+          else
+            cred_sh--;
+          sending = 1;
+          tx_id = id;
+          tx_flit = 0;
+          tx_stop = packets[id].len;
+          if (nbr_cut_id[port] == id) begin
+            tx_stop = nbr_cut_after[port];
+            packets[id].expect_poison = 1;
+          end
+        end
+      end
+      if (!sending && nbr_stray[port] > 0) begin
+        nbr_stray[port]--;
+        ctl0[2:1] = 2'd2;
+        ctl0[7:5] = 3'd3;
+        data0 = 64'hD0D0_0000_0000_0000 | 64'(nbr_stray[port]);
+      end else if (sending && !(tx_flit > 0 && $urandom_range(99) < nbr_gap_pct[port])) begin
+        id = tx_id;
+        flit = flit_data(id, tx_flit);
+        last = tx_flit == packets[id].len - 1;
+        ctl0[2:1] = 2'd2;
+        ctl0[3] = tx_flit == 0;
+        ctl0[4] = last;
+        ctl0[7:5] = packets[id].vc[2:0];
+        ctl0[8] = last && packets[id].poison_sent;
+        data0 = flit[63:0];
+        data1 = flit[127:64];
+        if (tx_flit == 0)
+          tag = id;
+        if (nbr_corrupt_id[port] == id && nbr_corrupt_flit[port] == tx_flit) begin
+          corrupt = 1;
+          nbr_corrupt_id[port] = 0;
+          packets[id].expect_poison = 1;
+        end
+        tx_flit++;
+        packets[id].sent_flits = tx_flit;
+        if (last)
+          sending = 0;
+        else if (tx_flit == tx_stop) begin
+          sending = 0;
+          nbr_restart[port] = 1;
+        end
+      end
+    end
+    seal(data0, data1, ctl0, ctl1, corrupt);
+  endfunction
+
+  // slot frees after the programmed delay
+  function automatic void free_slots();
+    int index;
+    index = 0;
+    while (index < free_at.size()) begin
+      if (free_at[index] <= $realtime && !nbr_keep_all[port] && !(free_class[index] && nbr_keep_shared[port])) begin
+        if (free_class[index]) begin
+          free_sh++;
+          if (sent_ack)
+            pending_sh++;
+        end else begin
+          free_esc++;
+          if (sent_ack)
+            pending_esc++;
+        end
+        free_at.delete(index);
+        free_class.delete(index);
+      end else begin
+        index++;
+      end
+    end
+  endfunction
+
+  // transmit words through the link delay
+  always @(posedge rx_clk) begin
+    logic [63:0] data1;
+    logic [15:0] ctl1;
+    free_slots();
+    if (!word_phase) begin
+      build_pair(rx_data_w0, data1, rx_ctl_w0, ctl1, rx_tag_w0);
+      next_data = data1;
+      next_ctl = ctl1;
+      push_word(rx_data_w0, rx_ctl_w0, rx_tag_w0, 0);
+    end else begin
+      push_word(next_data, next_ctl, 0, 1);
+    end
+    word_phase = !word_phase;
+
+    while (line_data.size() > nbr_delay_words[port] + 1) begin
+      void'(line_data.pop_front());
+      void'(line_ctl.pop_front());
+      void'(line_tag.pop_front());
+      void'(line_phase.pop_front());
+    end
+    if (line_data.size() > nbr_delay_words[port]) begin
+      #0.2;
+      rx_data = line_data.pop_front();
+      rx_ctl = line_ctl.pop_front();
+      pin_tag = line_tag.pop_front();
+      nbr_pin_phase[port] = line_phase.pop_front();
+    end
+
+    nbr_state[port] = state;
+    nbr_cred_esc[port] = cred_esc;
+    nbr_cred_sh[port] = cred_sh;
+    nbr_free_esc[port] = free_esc;
+    nbr_free_sh[port] = free_sh;
+    nbr_pending_esc[port] = pending_esc;
+    nbr_pending_sh[port] = pending_sh;
+    nbr_sending[port] = sending;
+  end
+
+  function automatic void push_word(logic [63:0] data, logic [15:0] ctl, int tag, int phase);
+    if (nbr_drop_word[port] == phase + 1) begin
+      nbr_drop_word[port] = 0;
+      return;
+    end
+    line_data.push_back(data);
+    line_ctl.push_back(ctl);
+    line_tag.push_back(tag);
+    line_phase.push_back(phase);
+  endfunction
+
+  // the word at the pins is captured on the next rising edge
+  always @(posedge rx_clk)
+    if (pin_tag != 0) begin
+      head_at_input(pin_tag, $realtime);
+      nbr_heads_in[port]++;
+      pin_tag = 0;
+    end
+
+  // receive, sampled mid-cycle and delivered after the link delay
+  always @(posedge tx_clk)
+    last_rise = $realtime;
+
+  always @(negedge tx_clk) begin
+    rxq_data.push_back(tx_data);
+    rxq_ctl.push_back(tx_ctl);
+    rxq_at.push_back($realtime + nbr_delay_words[port] * nbr_period[port]);
+    if (tx_ctl[0] && tx_ctl[2:1] == 2'd2 && tx_ctl[3])
+      head_at_output(int'(tx_data[63:32]), port, last_rise);
+    ->rx_wake;
+  end
+
+  initial begin
+    forever begin
+      if (rxq_data.size() == 0)
+        @(rx_wake);
+      else if (rxq_at[0] > $realtime + 1.0e-6)
+        #(rxq_at[0] - $realtime);
+      else begin
+        receive_word(rxq_data.pop_front(), rxq_ctl.pop_front());
+        void'(rxq_at.pop_front());
+      end
+    end
+  end
+
+  function automatic void receive_word(logic [63:0] data, logic [15:0] ctl);
+    if (!have_first) begin
+      if (ctl[0]) begin
+        first_data = data;
+        first_ctl = ctl;
+        have_first = 1;
+      end else if (state == UP) begin
+        link_error("second word without a first word");
+      end
+    end else if (ctl[0]) begin
+      if (state == UP)
+        link_error("first word where a second word was due");
+      first_data = data;
+      first_ctl = ctl;
+    end else begin
+      have_first = 0;
+      receive_pair(first_data, data, first_ctl, ctl);
+    end
+  endfunction
+
+  function automatic void link_error(string why);
+    nbr_link_errors[port]++;
+    if (state != DOWN)
+      go_down(why, 0);
+  endfunction
+
+  function automatic void receive_pair(logic [63:0] data0, logic [63:0] data1, logic [15:0] ctl0, logic [15:0] ctl1);
+    logic [15:0] crc;
+    int kind;
+    crc = crc16(data1, data0, ctl0[14:0]);
+    kind = int'(ctl0[2:1]);
+    if (crc != {ctl0[15], ctl1[15:1]} || kind == 3) begin
+      link_error("crc");
+      return;
+    end
+    if (ctl0[14:11] != 0)
+      fail($sformatf("neighbor %0d: control bits 14 to 11 set in %h", port, ctl0));
+    if (kind != 2 && ctl0[8:3] != 0)
+      fail($sformatf("neighbor %0d: flit fields set in a pair of kind %0d", port, kind));
+
+    // returns count only after the pair that loaded the credits
+    if (got_ack) begin
+      if (ctl0[9])
+        cred_esc++;
+      if (ctl0[10])
+        cred_sh++;
+      if (cred_esc > 2 || cred_sh > 14)
+        fail($sformatf("neighbor %0d: router returned more slots than it has (escape %0d, shared %0d)",
+                       port, cred_esc, cred_sh));
+    end
+
+    case (kind)
+      0: if (data0 != 0 || data1 != 0)
+           fail($sformatf("neighbor %0d: idle pair with data", port));
+      1: receive_init(data0, data1);
+      2: receive_flit(data0, data1, ctl0);
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void receive_init(logic [63:0] data0, logic [63:0] data1);
+    logic [2:0] epoch;
+    bit ack;
+    logic [2:0] ack_epoch;
+    epoch = data0[2:0];
+    ack = data0[3];
+    ack_epoch = data0[6:4];
+    if (data1 != 0 || data0[63:16] != 0 || data0[11:10] != 0 || data0[7] != 0 || (!ack && ack_epoch != 0))
+      fail($sformatf("neighbor %0d: malformed init %h", port, data0[15:0]));
+    if (data0[9:8] > 2 || data0[15:12] > 14)
+      fail($sformatf("neighbor %0d: init reports %0d escape and %0d shared slots", port, data0[9:8], data0[15:12]));
+    if (state == DOWN)
+      return;
+    if (state == UP) begin
+      if (epoch != peer_epoch || !ack || ack_epoch != own_epoch)
+        go_down("init from a restarted router", 0);
+      return;
+    end
+    if (!peer_valid || epoch != peer_epoch) begin
+      peer_valid = 1;
+      peer_epoch = epoch;
+      sent_ack = 0;
+      got_ack = 0;
+      cred_esc = 0;
+      cred_sh = 0;
+      pending_esc = 0;
+      pending_sh = 0;
+    end
+    if (ack && ack_epoch == own_epoch && !got_ack) begin
+      got_ack = 1;
+      cred_esc = int'(data0[9:8]);
+      cred_sh = int'(data0[15:12]);
+    end
+    check_up();
+  endfunction
+
+  function automatic void receive_flit(logic [63:0] data0, logic [63:0] data1, logic [15:0] ctl0);
+    bit head;
+    bit tail;
+    int vc;
+    int id;
+    int need;
+    head = ctl0[3];
+    tail = ctl0[4];
+    vc = int'(ctl0[7:5]);
+    if (state != UP) begin
+      if (!window[port])
+        fail($sformatf("neighbor %0d: flit received while the link is not up", port));
+      return;
+    end
+    if (head) begin
+      id = int'(data0[63:32]);
+      if (vc == 0) begin
+        if (free_esc == 0)
+          fail($sformatf("neighbor %0d: escape slot overrun by packet %0d", port, id));
+        need = 2;
+        if (packets.exists(id) && packets[id].src == opposite(port) && packets[id].vc == 0)
+          need = 1;
+        if (free_esc < need)
+          fail($sformatf("neighbor %0d: bubble rule broken by packet %0d (%0d free, %0d needed)", port, id, free_esc, need));
+        free_esc--;
+      end else begin
+        if (free_sh == 0)
+          fail($sformatf("neighbor %0d: shared slot overrun by packet %0d", port, id));
+        free_sh--;
+      end
+      rx_open[vc & 7] = 1;
+      rx_class[vc & 7] = vc != 0;
+    end
+    deliver_flit(port, vc, head, tail, ctl0[8], {data1, data0}, -1);
+    if (tail && rx_open[vc & 7]) begin
+      rx_open[vc & 7] = 0;
+      free_at.push_back($realtime + nbr_free_delay[port]);
+      free_class.push_back(rx_class[vc & 7]);
+    end
+  endfunction
+
+  always @(posedge rx_clk) begin
+    int count;
+    count = 0;
+    for (int vc = 0; vc < 8; vc++)
+      count += int'(rx_open[vc]);
+    nbr_rx_open[port] = count;
+  end
+
+endmodule

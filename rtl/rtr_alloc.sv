@@ -77,8 +77,10 @@ module rtr_alloc (
       out_tail[o] = 1'b0;
       out_read[o] = 1'b0;
       for (int i = 0; i < 5; i++) begin
-        out_tail[o] = out_tail[o] | (in_tail_read[i] & in_out[i][o]);
-        out_read[o] = out_read[o] | (in_read[i] & in_out[i][o]);
+        logic [4:0] route;
+        route = in_out[i];
+        out_tail[o] = out_tail[o] | (in_tail_read[i] & route[o]);
+        out_read[o] = out_read[o] | (in_read[i] & route[o]);
       end
       out_free[o] = !obusy[o] | out_tail[o];
     end
@@ -103,11 +105,12 @@ module rtr_alloc (
       sh_left = {1'b0, cred_sh[o]} - {2'b00, sh_pending};
       sh_next[o] = sh_left[4] ? 4'd0 : sh_left[3:0];
     end
-    for (int p = 0; p < 4; p++) begin
-      for (int o = 0; o < 4; o++) begin
-        more_next[p][o] = sh_next[p] > sh_next[o];
-        more2_next[p][o] = {1'b0, sh_next[p]} > {1'b0, sh_next[o]} + 5'd1;
-      end
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : g_more
+    for (genvar o = 0; o < 4; o++) begin : g_than
+      assign more_next[p][o] = sh_next[p] > sh_next[o];
+      assign more2_next[p][o] = {1'b0, sh_next[p]} > {1'b0, sh_next[o]} + 5'd1;
     end
   end
 
@@ -125,20 +128,19 @@ module rtr_alloc (
     end
   end
 
-  always_comb begin
-    for (int o = 0; o < 4; o++) begin
-      esc_one[o] = grant_esc[o] ? esc_base[o][1] : esc_base[o] != 2'd0;
-      esc_two[o] = !grant_esc[o] & esc_base[o][1];
-      sh_one[o] = grant_sh[o] ? sh_base[o] > 4'd1 : sh_base[o] != 4'd0;
-      oavail[o] = out_free[o] & !hold[o] & link_up[o];
-    end
-    oavail[4] = out_free[4] & ej_ready;
+  for (genvar o = 0; o < 4; o++) begin : g_room
+    assign esc_one[o] = grant_esc[o] ? esc_base[o][1] : esc_base[o] != 2'd0;
+    assign esc_two[o] = !grant_esc[o] & esc_base[o][1];
+    assign sh_one[o] = grant_sh[o] ? sh_base[o] > 4'd1 : sh_base[o] != 4'd0;
+    assign oavail[o] = out_free[o] & !hold[o] & link_up[o];
   end
 
+  assign oavail[4] = out_free[4] & ej_ready;
+
   // minimal output order: more free shared slots, then xp, yp, xn, yn
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      for (int o = 0; o < 4; o++) begin
+  for (genvar p = 0; p < 4; p++) begin : g_beats
+    for (genvar o = 0; o < 4; o++) begin : g_over
+      always_comb begin
         logic greater;
         logic not_less;
         case ({grant_sh[p], grant_sh[o]})
@@ -172,15 +174,16 @@ module rtr_alloc (
   endfunction
 
   // eligibility of each VC's oldest packet
-  always_comb begin
-    for (int i = 0; i < 5; i++) begin
-      for (int v = 0; v < 6; v++) begin
+  for (genvar i = 0; i < 5; i++) begin : g_elig
+    for (genvar v = 0; v < 6; v++) begin : g_vc
+      always_comb begin
         logic [4:0] min_ok;
         logic [4:0] min_sel;
         logic [4:0] esc_out;
         logic       esc_ok;
         logic       use_min;
         logic [2:0] e;
+        logic [3:0] ahead;
 
         min_ok = '0;
         if (v != 0) begin
@@ -193,8 +196,9 @@ module rtr_alloc (
         for (int o = 0; o < 4; o++) begin
           min_sel[o] = min_ok[o] & !min_ok[4];
           for (int p = 0; p < 4; p++) begin
+            ahead = beats[p];
             if (p != o) begin
-              min_sel[o] = min_sel[o] & !(min_ok[p] & beats[p][o]);
+              min_sel[o] = min_sel[o] & !(min_ok[p] & ahead[o]);
             end
           end
         end
@@ -227,8 +231,8 @@ module rtr_alloc (
   end
 
   // input stage: one VC per input, round robin after the last sent
-  always_comb begin
-    for (int i = 0; i < 5; i++) begin
+  for (genvar i = 0; i < 5; i++) begin : g_pick
+    always_comb begin
       logic [5:0] above;
       logic [5:0] upper;
       logic [5:0] chosen;
@@ -256,11 +260,9 @@ module rtr_alloc (
   end
 
   // output stage: one input per output, round robin after the last granted
-  always_comb begin
-    for (int o = 0; o < 5; o++) begin
-      for (int i = 0; i < 5; i++) begin
-        out_req[o][i] = offer[i] & offer_out[i][o];
-      end
+  for (genvar o = 0; o < 5; o++) begin : g_req
+    for (genvar i = 0; i < 5; i++) begin : g_from
+      assign out_req[o][i] = offer[i] & offer_out[i][o];
     end
   end
 
@@ -285,7 +287,9 @@ module rtr_alloc (
     for (int i = 0; i < 5; i++) begin
       gnt[i] = 1'b0;
       for (int o = 0; o < 5; o++) begin
-        gnt[i] = gnt[i] | out_gnt[o][i];
+        logic [4:0] granted;
+        granted = out_gnt[o];
+        gnt[i] = gnt[i] | granted[i];
       end
     end
   end

@@ -22,13 +22,11 @@ module rtr_xbar (
   logic [4:0][4:0] sel;
   logic [4:0]      any;
 
-  always_comb begin
-    for (int o = 0; o < 5; o++) begin
-      for (int i = 0; i < 5; i++) begin
-        sel[o][i] = in_valid[i] & in_out[i][o];
-      end
-      any[o] = sel[o] != '0;
+  for (genvar o = 0; o < 5; o++) begin : g_sel
+    for (genvar i = 0; i < 5; i++) begin : g_in
+      assign sel[o][i] = in_valid[i] & in_out[i][o];
     end
+    assign any[o] = sel[o] != '0;
   end
 
   // flit control
@@ -46,15 +44,17 @@ module rtr_xbar (
         logic       tail;
         logic [2:0] vc;
         logic       poison;
+        logic [4:0] inputs;
+        inputs = sel[o];
         head = 1'b0;
         tail = 1'b0;
         vc = '0;
         poison = 1'b0;
         for (int i = 0; i < 5; i++) begin
-          head = head | (sel[o][i] & in_head[i]);
-          tail = tail | (sel[o][i] & in_tail[i]);
-          vc = vc | (in_vc[i] & {3{sel[o][i]}});
-          poison = poison | (sel[o][i] & in_poison[i]);
+          head = head | (inputs[i] & in_head[i]);
+          tail = tail | (inputs[i] & in_tail[i]);
+          vc = vc | (in_vc[i] & {3{inputs[i]}});
+          poison = poison | (inputs[i] & in_poison[i]);
         end
         out_valid[o] <= any[o];
         out_head[o] <= head;
@@ -71,9 +71,11 @@ module rtr_xbar (
     for (int o = 0; o < 5; o++) begin
       if (any[o]) begin
         logic [127:0] data;
+        logic [4:0]   inputs;
         data = '0;
+        inputs = sel[o];
         for (int i = 0; i < 5; i++) begin
-          data = data | (in_data[i] & {128{sel[o][i]}});
+          data = data | (in_data[i] & {128{inputs[i]}});
         end
         out_data[o] <= data;
       end

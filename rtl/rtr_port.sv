@@ -1,7 +1,7 @@
 module rtr_port
   import rtr_pkg::*;
 #(
-  parameter int FIFO_DEPTH = 12
+  parameter int FIFO_DEPTH = 15
 ) (
   input  logic         rx_clk,
   input  logic         rx_rst_n,

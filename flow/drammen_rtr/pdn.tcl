@@ -1,0 +1,38 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $out_dir/1_floorplan.odb
+
+connect_supplies
+set_voltage_domain -name Core -power VDD -ground VSS
+
+# Rails and M5/M6 straps in the top's own area as in the partition, M7 straps
+# over the whole die, and an M8/M9 mesh whose M9 straps are the supply pins.
+# Vias above M6 get a wider cut pitch, because pdngen's default arrays break
+# the via spacing rules there.
+define_pdn_grid -name core -voltage_domains Core -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# partitions: their M6 pins meet the M7 straps
+define_pdn_grid -name partition -voltage_domains Core -macro -cells rtr_port
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
+
+# SRAMs: their M4 rails meet the M5 straps
+define_pdn_grid -name sram -voltage_domains Core -macro -cells fakeregfile_128x64 -halo {2.16 2.16 2.16 2.16}
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+
+check_supplies
+write_db $out_dir/2_pdn.odb

@@ -1,0 +1,45 @@
+set design drammen_rtr
+set flow_dir [file normalize [file join [file dirname [info script]] ..]]
+set out_dir $::env(LEVEL_DIR)
+set synth_dir $::env(SYNTH_DIR)
+set sdc_dir $::env(SDC_DIR)
+set port_views $::env(PORT_VIEWS)
+
+source $flow_dir/lib/libraries.tcl
+source $flow_dir/lib/constraints.tcl
+source $flow_dir/lib/pins.tcl
+source $flow_dir/lib/report.tcl
+source $flow_dir/lib/checks.tcl
+source $flow_dir/lib/spares.tcl
+source $flow_dir/lib/keepouts.tcl
+source $flow_dir/scan.tcl
+
+set_thread_count 8
+set macro_lefs [list $sram_lef $port_views/rtr_port.lef]
+set macro_libs [list $sram_lib $port_views/rtr_port_CORNER.lib]
+
+# floorplan
+set utilization 0.52
+set core_margin 2.16
+set channel 4.32
+set corridor_height 33.75
+set sram_gap 4.32
+set macro_halo 2.16
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# scan chains: clocks, then chain numbers
+set scan_chains {
+  {{core_clk} {0 1 2 3}}
+}
+
+# placement
+set place_density 0.60
+
+# outline written by the floorplan: core_polygon, notch and keepouts
+set keepouts {}
+if {[file exists $out_dir/geometry.tcl]} {
+  source $out_dir/geometry.tcl
+}

@@ -1,0 +1,8 @@
+source [file join [file dirname [info script]] .. $::env(LEVEL) setup.tcl]
+
+read_db $::env(ODB)
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set units [$block getDbUnitsPerMicron]
+set longest [expr {max([$die dx], [$die dy]) / double($units)}]
+save_image -resolution [expr {$longest / 1000.0}] $::env(IMAGE)

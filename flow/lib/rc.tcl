@@ -1,0 +1,5 @@
+source $platform/setRC.tcl
+
+# the platform leaves M8 and M9 without resistance, which stops grid analysis
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

@@ -1,0 +1,36 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $out_dir/2_pdn.odb
+read_timing SS
+read_constraints $sdc_dir/fast.sdc
+apply_derates
+source $flow_dir/lib/rc.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+# wirelength placement for the chain order
+global_placement -density $place_density
+write_db $out_dir/3_1_global.odb
+
+scan_stitch $scan_chains 10.0 $out_dir/scan_chains.txt
+write_db $out_dir/3_2_scan.odb
+
+global_placement -incremental -timing_driven -routability_driven -density $place_density
+write_db $out_dir/3_3_timing.odb
+
+# ports buffered, then slew, capacitance and fanout repaired
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+write_db $out_dir/3_4_repair.odb
+
+# spares
+set spare_masters {INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R}
+place_spares $spare_masters 6
+
+detailed_placement
+optimize_mirroring
+check_legal
+write_db $out_dir/3_place.odb
+
+write_figures $out_dir/place.txt [utilization_figures [core_area_um2]]

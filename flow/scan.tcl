@@ -1,0 +1,207 @@
+# Instance prefixes that stay out of the chains, as written by synthesis:
+# every flop under a sync prefix, and those under a control prefix that are
+# not clocked by one of the core clocks.
+proc scan_exclusions {path} {
+  set handle [open $path]
+  set lines [split [string trim [read $handle]] "\n"]
+  close $handle
+  return $lines
+}
+
+proc under_prefix {name prefix} {
+  return [expr {[string first "$prefix." $name] == 0}]
+}
+
+proc scan_excluded {inst exclusions core_flops} {
+  set name [$inst getName]
+  foreach line $exclusions {
+    lassign $line kind prefix
+    if {![under_prefix $name $prefix]} {
+      continue
+    }
+    if {$kind eq "sync" || ![dict exists $core_flops $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc port_net {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  return [$bterm getNet]
+}
+
+# Swap each plain flop for its scan twin and put every test enable on scan_en.
+proc scan_swap {exclude_file core_clocks} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set exclusions [scan_exclusions $exclude_file]
+  set core_flops [dict create]
+  foreach inst [scan_domain_flops $core_clocks DFF*] {
+    dict set core_flops [$inst getName] 1
+  }
+  set scan_en [port_net scan_en]
+  set swapped 0
+  set kept 0
+  set gates 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    if {[regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} $master -> drive vt]} {
+      if {[scan_excluded $inst $exclusions $core_flops]} {
+        incr kept
+        continue
+      }
+      # the twin has two more pins, so odb cannot swap it in place
+      set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+      set nets {}
+      foreach pin {CLK D QN} {
+        lappend nets $pin [[$inst findITerm $pin] getNet]
+      }
+      odb::dbInst_destroy $inst
+      set inst [odb::dbInst_create $block $twin $name]
+      foreach {pin net} $nets {
+        if {$net ne "NULL"} {
+          [$inst findITerm $pin] connect $net
+        }
+      }
+      [$inst findITerm SE] connect $scan_en
+      incr swapped
+    } elseif {[string match ICG* $master]} {
+      set enable [$inst findITerm SE]
+      if {[$enable getNet] ne $scan_en} {
+        $enable disconnect
+        $enable connect $scan_en
+      }
+      incr gates
+    } elseif {[string match DFF* $master] && ![scan_excluded $inst $exclusions $core_flops]} {
+      error "flop $name ($master) has no scan twin"
+    }
+  }
+  puts "scan: $swapped flops swapped, $kept synchronizer and clock control flops kept, $gates clock gates on scan_en"
+}
+
+# Registers by capture clock, from the loaded constraints.
+proc scan_domain_flops {clocks {pattern SDFH*}} {
+  set flops {}
+  foreach clock $clocks {
+    foreach cell [all_registers -clock [get_clocks $clock] -cells] {
+      set inst [sta::sta_to_db_inst $cell]
+      if {[string match $pattern [[$inst getMaster] getName]]} {
+        lappend flops $inst
+      }
+    }
+  }
+  return [lsort -unique $flops]
+}
+
+# Serpentine order in bands, starting at the south edge.
+proc scan_order {flops band_um} {
+  set block [ord::get_db_block]
+  set band [expr {round($band_um * [$block getDbUnitsPerMicron])}]
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $band}]
+    if {$row % 2} {
+      set x [expr {-$x}]
+    }
+    lappend keyed [list $row $x [$inst getName] $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 3]
+  }
+  return $ordered
+}
+
+proc output_net {inst} {
+  set output [$inst findITerm QN]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_qn"]
+    $output connect $net
+  }
+  return $net
+}
+
+# Join one ordered list of flops from scan_in[index] to scan_out[index].
+proc scan_link {index flops} {
+  set block [ord::get_db_block]
+  set previous [port_net "scan_in\[$index\]"]
+  foreach inst $flops {
+    set input [$inst findITerm SI]
+    $input disconnect
+    $input connect $previous
+    set previous [output_net $inst]
+  }
+
+  # the port was tied low until now
+  set port [$block findBTerm "scan_out\[$index\]"]
+  set tie_net [$port getNet]
+  $port disconnect
+  $port connect $previous
+  if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
+    set loads 0
+    foreach iterm [$tie_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      foreach iterm [$tie_net getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+      odb::dbNet_destroy $tie_net
+    }
+  }
+}
+
+# Stitch by location. Each entry of chains is a list of clocks and the chain
+# numbers that share them, which are cut from one serpentine in equal parts.
+proc scan_stitch {chains band_um report} {
+  set handle [open $report w]
+  puts $handle "chain\tclocks\tflops\tfirst\tlast"
+  set total 0
+  set taken [dict create]
+  foreach entry $chains {
+    lassign $entry clocks indices
+    set flops [scan_domain_flops $clocks]
+    foreach inst $flops {
+      if {[dict exists $taken $inst]} {
+        error "scan flop [$inst getName] is clocked by [dict get $taken $inst] and $clocks"
+      }
+      dict set taken $inst $clocks
+    }
+    set ordered [scan_order $flops $band_um]
+    set parts [llength $indices]
+    set length [expr {int(ceil([llength $ordered] / double($parts)))}]
+    foreach index $indices {
+      set part [lrange $ordered 0 [expr {$length - 1}]]
+      set ordered [lrange $ordered $length end]
+      if {[llength $part] == 0} {
+        error "scan chain $index has no flops on $clocks"
+      }
+      scan_link $index $part
+      puts $handle "$index\t[join $clocks ,]\t[llength $part]\t[[lindex $part 0] getName]\t[[lindex $part end] getName]"
+      incr total [llength $part]
+    }
+  }
+  close $handle
+
+  # every scan flop must be on exactly one chain
+  set block [ord::get_db_block]
+  set unstitched {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] eq "NULL"} {
+      lappend unstitched [$inst getName]
+    }
+  }
+  if {[llength $unstitched] > 0} {
+    error "[llength $unstitched] scan flops on no chain, such as [lindex $unstitched 0]"
+  }
+  puts "scan: $total flops on [llength [concat {*}[lmap entry $chains {lindex $entry 1}]]] chains"
+}

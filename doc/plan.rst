@@ -196,7 +196,7 @@ The outline is an L whose southeast notch, about a third of its bounding box, ho
 Power
 -----
 
-``rtr_port`` has M1 and M2 rails, M5 and M6 straps and its supply pins on M6. The top has the same in its own area, M7 straps over the whole die that join the partitions' M6 pins, and an M8 and M9 mesh. Static IR drop is held to 2.0% at the top (bumps to cells and partition pins) and 1.0% in ``rtr_port`` (its pins to its cells), 3% per rail in all, with each SRAM taken at 1.5 mW.
+``rtr_port`` has M1 and M2 rails, M5 and M6 straps and its supply pins on M6. The top has the same in its own area, M7 straps over the whole die that join the partitions' M6 pins, and an M8 and M9 mesh. Static IR drop is held to 2.0% at the top (bumps to cells and partition pins) and 1.0% in ``rtr_port`` (its pins to its cells), 3% per rail in all, with each SRAM taken at 1.5 mW. The top's run loads each ``rtr_port`` instance with the power of the partition's own sign-off run on the workload, since the partitions draw most of the current through the top's grid, and a macro without a stated load fails the run. The feed points are the bump array of the integration notes.
 
 Test
 ----

@@ -1,0 +1,69 @@
+# The project's own checks, on a level's database or netlist. Each prints a
+# PASS or FAIL line and stops make on a failure.
+
+STAGE ?= 6_final
+TREE_STAGE ?= 4_cts
+PORT_ODB ?= $(PORT)/$(STAGE).odb
+TOP_ODB ?= $(TOP)/$(STAGE).odb
+PORT_TREE_ODB ?= $(PORT)/$(TREE_STAGE).odb
+TOP_TREE_ODB ?= $(TOP)/$(TREE_STAGE).odb
+PORT_SPEF ?=
+TOP_SPEF ?=
+CHECKS := build/checks
+CHECK_ENV = THREADS=$(THREADS) LIB_DIR=$(LIB_DIR)
+
+# Prerequisites name the libraries' path in full, because flow.mk, which
+# sets LIB_DIR, is read after this file.
+
+# parasitics estimated from placement stand in while extracted ones are not given
+SPEF_ARGS = $(if $(PORT_SPEF),--port-spef $(PORT_SPEF)) $(if $(TOP_SPEF),--top-spef $(TOP_SPEF))
+
+scan-shift-port: build/flow/lib/.done
+	$(CHECK_ENV) python3 scripts/scan_shift.py --level rtr_port --odb $(PORT_ODB)
+
+scan-shift-top: build/flow/lib/.done
+	$(CHECK_ENV) python3 scripts/scan_shift.py --level drammen_rtr --odb $(TOP_ODB) --port-odb $(PORT_ODB)
+
+scan-shift: scan-shift-port scan-shift-top
+
+xcheck-netlist: build/flow/lib/.done
+	$(CHECK_ENV) python3 scripts/xcheck.py --top-odb $(TOP_ODB) --port-odb $(PORT_ODB)
+
+flat-timing: build/flow/lib/.done
+	$(CHECK_ENV) python3 scripts/flat_timing.py --top-odb $(TOP_ODB) --port-odb $(PORT_ODB) \
+	  $(if $(and $(PORT_SPEF),$(TOP_SPEF)),$(SPEF_ARGS),--estimate) $(FLAT_ARGS)
+
+clock-tree: build/flow/lib/.done
+	$(CHECK_ENV) python3 scripts/clock_tree.py --port-odb $(PORT_TREE_ODB) --top-odb $(TOP_TREE_ODB) $(SPEF_ARGS)
+
+figures: build/flow/lib/.done
+	$(CHECK_ENV) python3 scripts/figures.py --port-odb $(PORT_ODB) --top-odb $(TOP_ODB)
+
+own-checks: scan-shift xcheck-netlist flat-timing clock-tree figures
+
+# Each check must fail on its own bad input. A case passes when the check
+# stops with its FAIL line.
+define expect_fail
+	@mkdir -p $(CHECKS)/cases
+	@if $(1) > $(CHECKS)/cases/$(2).log 2>&1; then \
+	  echo "CASE FAIL $(2): the check passed on a bad input"; exit 1; \
+	elif grep -q "$(3) FAIL" $(CHECKS)/cases/$(2).log; then \
+	  echo "CASE PASS $(2): $$(grep -m1 '$(3) FAIL' $(CHECKS)/cases/$(2).log)"; \
+	else \
+	  echo "CASE FAIL $(2): the check stopped without its FAIL line"; tail -n 5 $(CHECKS)/cases/$(2).log; exit 1; \
+	fi
+endef
+
+check-cases: build/flow/lib/.done
+	$(call expect_fail,$(CHECK_ENV) python3 scripts/scan_shift.py --level rtr_port --odb $(PORT_ODB) \
+	  --edit tests/cases/scan_shift_se_low.sed --out $(CHECKS)/cases/scan_shift,scan_shift_se_low,SCAN SHIFT)
+	$(call expect_fail,$(CHECK_ENV) python3 scripts/xcheck.py --top-odb $(TOP_ODB) --port-odb $(PORT_ODB) \
+	  --harness tests/cases/xcheck_no_reset_tb.sv --out $(CHECKS)/cases/xcheck,xcheck_no_reset,XCHECK)
+	$(call expect_fail,$(CHECK_ENV) python3 scripts/flat_timing.py --top-odb $(TOP_ODB) --port-odb $(PORT_ODB) \
+	  --top-spef $(CHECKS)/cases/missing.spef --port-spef $(CHECKS)/cases/missing.spef --out $(CHECKS)/cases/flat,flat_timing_no_parasitics,FLAT TIMING)
+	$(call expect_fail,$(CHECK_ENV) python3 scripts/clock_tree.py --port-odb $(PORT)/3_place.odb --top-odb $(TOP)/3_place.odb \
+	  --out $(CHECKS)/cases/clock_tree,clock_tree_no_tree,CLOCK TREE)
+	$(call expect_fail,$(CHECK_ENV) python3 scripts/figures.py --port-odb $(PORT_ODB) --top-odb $(PORT_ODB) \
+	  --out $(CHECKS)/cases/figures,figures_wrong_level,FIGURES)
+
+.PHONY: scan-shift-port scan-shift-top scan-shift xcheck-netlist flat-timing clock-tree figures own-checks check-cases

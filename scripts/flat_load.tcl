@@ -1,0 +1,65 @@
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set sides {xn xp yn yp}
+
+# the flow's library list names OpenROAD's message filter, which sta spells differently
+proc suppress_message {tool id} {
+  suppress_msg $id
+}
+source [file join [file dirname [info script]] .. flow lib libraries.tcl]
+set macro_libs [list $sram_lib]
+read_timing $corner
+
+# both levels, linked flat
+read_verilog $::env(PORT_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design drammen_rtr
+foreach side $sides {
+  if {[llength [get_cells -quiet u_port_$side]] != 1} {
+    error "no partition u_port_$side in the top netlist"
+  }
+}
+
+# parasitics, the top's and one copy of the partition's under each instance
+set parasitics none
+if {$::env(TOP_SPEF) ne "" && $::env(PORT_SPEF) ne ""} {
+  read_spef $::env(TOP_SPEF)
+  foreach side $sides {
+    read_spef -path u_port_$side $::env(PORT_SPEF)
+  }
+  set parasitics spef
+}
+
+set sdc_mode $mode
+source constraints/drammen_rtr/common.sdc
+
+# The partitions' own constraints, which the top reads only through their
+# timing model, are applied to each copy here. They are taken from the
+# partition's constraints for the same mode.
+if {$mode eq "fast"} {
+  set_case_analysis 0 [get_pins u_port_*/u_txclk.u_gate_slow.*/ENA]
+} elseif {$mode eq "compat"} {
+  set_case_analysis 0 [get_pins u_port_*/u_txclk.u_gate_fast.*/ENA]
+}
+
+# The top's set_sense on the partitions' clock pins names hierarchical pins,
+# which sta ignores when it links flat. The case analysis above keeps the idle
+# link clock off the transmit domain in its place.
+
+# crossings inside the partitions
+# the partition bounds every path between unrelated clocks to 1.0 ns without latency. The top has
+# no register on a receive or link clock, so these pairs only match paths inside the partitions.
+if {$mode eq "shift"} {
+  set clock_pairs {scan_clk lnk_fast_clk scan_clk lnk_slow_clk lnk_fast_clk lnk_slow_clk}
+} else {
+  set clock_pairs {core_clk lnk_fast_clk core_clk lnk_slow_clk lnk_fast_clk lnk_slow_clk}
+  foreach side $sides {
+    lappend clock_pairs rx_clk_$side core_clk
+  }
+}
+foreach {first second} $clock_pairs {
+  set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks $first] -to [get_clocks $second]
+  set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks $second] -to [get_clocks $first]
+  set_false_path -hold -from [get_clocks $first] -to [get_clocks $second]
+  set_false_path -hold -from [get_clocks $second] -to [get_clocks $first]
+}

@@ -2,8 +2,13 @@ set mode $::env(MODE)
 set corner $::env(CORNER)
 set scope $::env(SCOPE)
 
-# Late arrival of a rising edge at each clock pin, under the mode's derates.
+# Late arrival of a rising edge at each clock pin. The tree is measured
+# without the derates of the constraints, which are margins for timing. Pin
+# properties are read only after a full update, since sta can crash on a
+# property read before it.
 proc arrivals {pins} {
+  unset_timing_derate
+  worst_slack -max
   set values {}
   foreach pin $pins {
     set value [get_property $pin arrival_max_rise]

@@ -37,6 +37,11 @@ def fail(message):
 # netlists and parasitics
 top_netlist, port_netlist = arguments.top_netlist, arguments.port_netlist
 top_spef, port_spef = arguments.top_spef, arguments.port_spef
+for path in (top_netlist, port_netlist, top_spef, port_spef):
+    if path and not pathlib.Path(path).exists():
+        fail(f"no file {path}")
+if bool(top_spef) != bool(port_spef) or (arguments.estimate and top_spef):
+    fail("parasitics are needed for both levels or for neither, either extracted or estimated")
 try:
     if not top_netlist:
         top_netlist, estimate = write_views("drammen_rtr", arguments.top_odb, out, port_odb=arguments.port_odb,
@@ -47,11 +52,6 @@ try:
         port_spef = port_spef or (str(estimate) if estimate else "")
 except (FileNotFoundError, RuntimeError, TypeError) as error:
     fail(f"no netlist: {error}")
-for path in (top_netlist, port_netlist, top_spef, port_spef):
-    if path and not pathlib.Path(path).exists():
-        fail(f"no file {path}")
-if bool(top_spef) != bool(port_spef):
-    fail("parasitics are needed for both levels or for neither")
 
 # one session a mode and corner
 environment = dict(os.environ, TOP_NETLIST=str(top_netlist), PORT_NETLIST=str(port_netlist),

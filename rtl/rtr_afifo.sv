@@ -30,6 +30,8 @@ module rtr_afifo #(
   logic [4:0] rd_position_seen;
   logic [4:0] wr_used;
   logic [4:0] wr_position_next;
+  logic [4:0] wr_position_after;
+  logic [3:0] wr_room;
   logic [4:0] wr_index_next;
   logic [ADDRESS_WIDTH-1:0] wr_address;
   logic       wr_accept;
@@ -116,10 +118,23 @@ module rtr_afifo #(
     .q     (rd_gray_sync)
   );
 
+  // The free count is registered so that the write enable, which fans out to every
+  // storage row, starts from a flop. It already counts this cycle's write, and a read
+  // shows a cycle later, so it never overstates the room.
   assign rd_position_seen = gray_to_position(rd_gray_sync);
-  assign wr_wrapped = (wr_position < rd_position_seen);
-  assign wr_used = wr_position - rd_position_seen + (wr_wrapped ? 5'(2 * DEPTH) : 5'd0);
-  assign wr_free = rd_ready_seen ? 4'(5'(DEPTH) - wr_used) : 4'd0;
+  assign wr_position_after = wr_accept ? wr_position_next : wr_position;
+  assign wr_wrapped = (wr_position_after < rd_position_seen);
+  assign wr_used = wr_position_after - rd_position_seen + (wr_wrapped ? 5'(2 * DEPTH) : 5'd0);
+
+  always_ff @(posedge wr_clk) begin
+    if (!wr_rst_n) begin
+      wr_room <= 4'd0;
+    end else begin
+      wr_room <= 4'(5'(DEPTH) - wr_used);
+    end
+  end
+
+  assign wr_free = rd_ready_seen ? wr_room : 4'd0;
 
   // read side
   assign rd_address = position_to_address(rd_position);

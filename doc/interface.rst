@@ -468,7 +468,7 @@ Partition ports
      - the neighbor's free escape and shared slots, less every grant strobe seen; reflects the strobes up to two cycles earlier
    * - ``p2t_tx_stop``
      - 1
-     - the top must read no flit for this output in the cycle after it sees the stop
+     - the top must read no flit for this output from the second cycle after it captures the stop
    * - ``p2t_link_state``
      - 2
      - 0 DOWN, 1 INIT, 2 UP
@@ -482,4 +482,4 @@ Partition ports
      - 1 each
      - one-cycle strobes that increment the counters
 
-The allocator subtracts from ``p2t_cred_*`` the grants of the three allocation cycles before the count that it sees, so a grant is never made past the neighbor's room. The transmit FIFO keeps at least 6 entries free for flits already granted when it raises ``p2t_tx_stop``, and the top's output pipeline has at most 5 flits in flight between the read decision and the partition's FIFO write.
+The allocator subtracts from ``p2t_cred_*`` the grants of the three allocation cycles before the count that it sees, so a grant is never made past the neighbor's room. The transmit FIFO raises ``p2t_tx_stop`` while fewer than 7 entries are free after this cycle's write, and the top's output pipeline has at most 6 flits in flight between the read decision and the partition's FIFO write, so one entry is always left over. The free count is registered, so it shows a read a cycle late and never overstates the room.

@@ -121,7 +121,9 @@ module drammen_rtr (
   logic [4:0][5:0]      gnt_vc;
   logic [4:0][4:0]      gnt_out;
   logic [4:0][2:0]      gnt_ovc;
-  logic [4:0]           in_busy;
+  logic [4:0]           in_ready;
+  logic [4:0]           in_tail_next;
+  logic [4:0]           in_tail_first;
   logic [4:0]           in_read;
   logic [4:0]           in_tail_read;
   logic [4:0][4:0]      in_out;
@@ -475,7 +477,9 @@ module drammen_rtr (
     .gnt_out      (gnt_out[0]),
     .gnt_ovc      (gnt_ovc[0]),
     .out_stop     ({1'b0, tx_stop}),
-    .busy         (in_busy[0]),
+    .ready        (in_ready[0]),
+    .tail_next    (in_tail_next[0]),
+    .tail_first   (in_tail_first[0]),
     .read         (in_read[0]),
     .tail_read    (in_tail_read[0]),
     .rd_out       (in_out[0]),
@@ -512,7 +516,9 @@ module drammen_rtr (
     .gnt_out      (gnt_out[1]),
     .gnt_ovc      (gnt_ovc[1]),
     .out_stop     ({1'b0, tx_stop}),
-    .busy         (in_busy[1]),
+    .ready        (in_ready[1]),
+    .tail_next    (in_tail_next[1]),
+    .tail_first   (in_tail_first[1]),
     .read         (in_read[1]),
     .tail_read    (in_tail_read[1]),
     .rd_out       (in_out[1]),
@@ -549,7 +555,9 @@ module drammen_rtr (
     .gnt_out      (gnt_out[2]),
     .gnt_ovc      (gnt_ovc[2]),
     .out_stop     ({1'b0, tx_stop}),
-    .busy         (in_busy[2]),
+    .ready        (in_ready[2]),
+    .tail_next    (in_tail_next[2]),
+    .tail_first   (in_tail_first[2]),
     .read         (in_read[2]),
     .tail_read    (in_tail_read[2]),
     .rd_out       (in_out[2]),
@@ -586,7 +594,9 @@ module drammen_rtr (
     .gnt_out      (gnt_out[3]),
     .gnt_ovc      (gnt_ovc[3]),
     .out_stop     ({1'b0, tx_stop}),
-    .busy         (in_busy[3]),
+    .ready        (in_ready[3]),
+    .tail_next    (in_tail_next[3]),
+    .tail_first   (in_tail_first[3]),
     .read         (in_read[3]),
     .tail_read    (in_tail_read[3]),
     .rd_out       (in_out[3]),
@@ -623,7 +633,9 @@ module drammen_rtr (
     .gnt_out      (gnt_out[4]),
     .gnt_ovc      (gnt_ovc[4]),
     .out_stop     ({1'b0, tx_stop}),
-    .busy         (in_busy[4]),
+    .ready        (in_ready[4]),
+    .tail_next    (in_tail_next[4]),
+    .tail_first   (in_tail_first[4]),
     .read         (in_read[4]),
     .tail_read    (in_tail_read[4]),
     .rd_out       (in_out[4]),
@@ -656,7 +668,9 @@ module drammen_rtr (
     .head_min     (head_min),
     .head_esc     (head_esc),
     .head_cont    (head_cont),
-    .in_busy      (in_busy),
+    .in_ready     (in_ready),
+    .in_tail_next (in_tail_next),
+    .in_tail_first (in_tail_first),
     .in_read      (in_read),
     .in_tail_read (in_tail_read),
     .in_out       (in_out),

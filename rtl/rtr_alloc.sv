@@ -6,7 +6,9 @@ module rtr_alloc (
   input  logic [4:0][5:0][4:0] head_min,
   input  logic [4:0][5:0][2:0] head_esc,
   input  logic [4:0][5:0]      head_cont,
-  input  logic [4:0]           in_busy,
+  input  logic [4:0]           in_ready,
+  input  logic [4:0]           in_tail_next,
+  input  logic [4:0]           in_tail_first,
   input  logic [4:0]           in_read,
   input  logic [4:0]           in_tail_read,
   input  logic [4:0][4:0]      in_out,
@@ -32,6 +34,7 @@ module rtr_alloc (
   logic [4:0]      out_tail;
   logic [4:0]      out_read;
   logic [4:0]      out_free;
+  logic [4:0]      out_free_next;
   logic [4:0]      in_free;
   logic [4:0]      oavail;
 
@@ -71,23 +74,39 @@ module rtr_alloc (
 
   logic [3:0][2:0] drain;
 
-  // free inputs and outputs, released in the tail's read cycle
+  // Inputs and outputs are released in the tail's read cycle. Both are registered a
+  // cycle ahead from the buffers' tail predictions, so allocation starts from flops.
   always_comb begin
     for (int o = 0; o < 5; o++) begin
+      logic holder_tail;
+      logic granted_tail;
       out_tail[o] = 1'b0;
       out_read[o] = 1'b0;
+      holder_tail = 1'b0;
+      granted_tail = 1'b0;
       for (int i = 0; i < 5; i++) begin
         logic [4:0] route;
+        logic [4:0] granted;
         route = in_out[i];
+        granted = out_gnt[o];
         out_tail[o] = out_tail[o] | (in_tail_read[i] & route[o]);
         out_read[o] = out_read[o] | (in_read[i] & route[o]);
+        holder_tail = holder_tail | (in_tail_next[i] & route[o]);
+        granted_tail = granted_tail | (in_tail_first[i] & granted[i]);
       end
-      out_free[o] = !obusy[o] | out_tail[o];
-    end
-    for (int i = 0; i < 5; i++) begin
-      in_free[i] = !in_busy[i] | in_tail_read[i];
+      out_free_next[o] = out_any[o] ? granted_tail : (!(obusy[o] & !out_tail[o]) | holder_tail);
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_free <= '1;
+    end else begin
+      out_free <= out_free_next;
+    end
+  end
+
+  assign in_free = in_ready;
 
   // credit checks start from a register, so the count captured in the cycle before is used
   // less the four grants it cannot show yet, and only the newest grant is taken off here.
@@ -230,19 +249,33 @@ module rtr_alloc (
     end
   end
 
+  // Round robin, first the request after the last granted. Each grant is an AND-OR over
+  // the last positions, which keeps the arbiter two gates deep after the requests.
+  function automatic logic [5:0] round_robin(input logic [5:0] request, input logic [5:0] last, input int width);
+    logic [5:0] grant;
+    grant = '0;
+    for (int i = 0; i < width; i++) begin
+      for (int k = 0; k < width; k++) begin
+        logic blocked;
+        int   distance;
+        blocked = 1'b0;
+        distance = (i - k - 1 + width) % width;
+        for (int d = 0; d < width - 1; d++) begin
+          if (d < distance) begin
+            blocked = blocked | request[(k + 1 + d) % width];
+          end
+        end
+        grant[i] = grant[i] | (last[k] & request[i] & !blocked);
+      end
+    end
+    return grant;
+  endfunction
+
   // input stage: one VC per input, round robin after the last sent
   for (genvar i = 0; i < 5; i++) begin : g_pick
     always_comb begin
-      logic [5:0] above;
-      logic [5:0] upper;
       logic [5:0] chosen;
-      above = ~(last_vc[i] | (last_vc[i] - 6'd1));
-      upper = cand_elig[i] & above;
-      if (upper != '0) begin
-        chosen = upper & (~upper + 6'd1);
-      end else begin
-        chosen = cand_elig[i] & (~cand_elig[i] + 6'd1);
-      end
+      chosen = round_robin(cand_elig[i], last_vc[i], 6);
       pick[i] = chosen;
 
       offer[i] = (cand_elig[i] != '0) & in_free[i];
@@ -268,15 +301,9 @@ module rtr_alloc (
 
   always_comb begin
     for (int o = 0; o < 5; o++) begin
-      logic [4:0] above;
-      logic [4:0] upper;
-      above = ~(last_in[o] | (last_in[o] - 5'd1));
-      upper = out_req[o] & above;
-      if (upper != '0) begin
-        out_gnt[o] = upper & (~upper + 5'd1);
-      end else begin
-        out_gnt[o] = out_req[o] & (~out_req[o] + 5'd1);
-      end
+      logic [5:0] chosen;
+      chosen = round_robin({1'b0, out_req[o]}, {1'b0, last_in[o]}, 5);
+      out_gnt[o] = chosen[4:0];
       out_any[o] = out_gnt[o] != '0;
     end
 
@@ -393,6 +420,8 @@ module rtr_alloc (
           else $error("output %0d granted two inputs", o);
         assert (!out_any[o] || out_free[o])
           else $error("output %0d granted while busy", o);
+        assert (out_free[o] == (!obusy[o] | out_tail[o]))
+          else $error("output %0d free out of step", o);
       end
       for (int o = 0; o < 4; o++) begin
         assert (!out_any[o] || (out_gnt_esc[o] ? esc_one[o] : sh_one[o]))

@@ -24,7 +24,9 @@ module rtr_inbuf #(
   input  logic [2:0]      gnt_ovc,
   input  logic [4:0]      out_stop,
 
-  output logic            busy,
+  output logic            ready,
+  output logic            tail_next,
+  output logic            tail_first,
   output logic            read,
   output logic            tail_read,
   output logic [4:0]      rd_out,
@@ -89,6 +91,10 @@ module rtr_inbuf #(
   logic             just_granted;
   logic             first_tail_q;
   logic             next_tail_q;
+  logic             first_stop;
+  logic             next_stop;
+  logic             first_stop_q;
+  logic             next_stop_q;
 
   logic [63:0]      rdata_lo;
   logic [63:0]      rdata_hi;
@@ -233,11 +239,19 @@ module rtr_inbuf #(
     end
   end
 
-  always_comb begin
+  // The head packet's route is kept in its own registers, so that allocation starts from
+  // a flop rather than a lookup by the queue head.
+  always_ff @(posedge clk) begin
     for (int v = 0; v < 6; v++) begin
-      head_min[v] = slot_min[queue_head[v]];
-      head_esc[v] = slot_esc[queue_head[v]];
-      head_cont[v] = slot_cont[queue_head[v]];
+      if (push && vc_hot[v] && (!head_valid[v] || (pop[v] && single[v]))) begin
+        head_min[v] <= in_route_min;
+        head_esc[v] <= in_route_esc;
+        head_cont[v] <= cont;
+      end else if (pop[v] && !single[v]) begin
+        head_min[v] <= slot_min[second[v]];
+        head_esc[v] <= slot_esc[second[v]];
+        head_cont[v] <= slot_cont[second[v]];
+      end
     end
   end
 
@@ -246,9 +260,9 @@ module rtr_inbuf #(
     rd_count = written[rd_slot];
     rd_avail = rd_count != {1'b0, rd_flit};
     rd_last = tail_seen[rd_slot] & (rd_count == {1'b0, rd_flit} + 4'd1);
-    rd_stop = |(rd_out & out_stop);
+    rd_stop = just_granted ? first_stop_q : next_stop_q;
     read = active & rd_avail & !rd_stop;
-    tail_read = (just_granted ? first_tail_q : next_tail_q) & !rd_stop;
+    tail_read = just_granted ? first_tail_q : next_tail_q;
     free_esc = tail_read & (rd_slot < 4'd2);
     free_sh = tail_read & (rd_slot >= 4'd2);
 
@@ -258,8 +272,10 @@ module rtr_inbuf #(
     end
   end
 
-  // whether the next read is a written tail is worked out a cycle ahead and registered,
-  // because the allocator needs tail_read early in its cycle to free the input and output
+  // Whether the next read is a written tail, and whether the output's stop holds it, are
+  // worked out a cycle ahead and registered, because the allocator frees the input and
+  // output on tail_read early in its cycle. A stop therefore takes effect on reads in the
+  // second cycle after the top captures it.
   always_comb begin
     logic [3:0] count_next;
     logic [2:0] flit_next;
@@ -279,6 +295,9 @@ module rtr_inbuf #(
     seen_next = tail_seen[rd_slot] | (write && write_slot == rd_slot && in_tail);
     flit_next = rd_flit + {2'b00, read};
     next_tail = active & !tail_read & seen_next & (count_next == {1'b0, flit_next} + 4'd1);
+
+    first_stop = |(gnt_out & out_stop);
+    next_stop = |(rd_out & out_stop);
   end
 
   always_ff @(posedge clk) begin
@@ -286,14 +305,30 @@ module rtr_inbuf #(
       just_granted <= 1'b0;
       first_tail_q <= 1'b0;
       next_tail_q <= 1'b0;
+      first_stop_q <= 1'b0;
+      next_stop_q <= 1'b0;
     end else begin
       just_granted <= gnt;
-      first_tail_q <= first_tail;
-      next_tail_q <= next_tail;
+      first_tail_q <= tail_first;
+      next_tail_q <= tail_next;
+      first_stop_q <= first_stop;
+      next_stop_q <= next_stop;
     end
   end
 
-  assign busy = active;
+  // ready is registered for the allocator's next cycle: free, or reading its tail then
+  assign tail_next = next_tail & !next_stop;
+  assign tail_first = first_tail & !first_stop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready <= 1'b1;
+    end else if (gnt) begin
+      ready <= tail_first;
+    end else begin
+      ready <= !(active && !tail_read) || tail_next;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -364,8 +399,14 @@ module rtr_inbuf #(
         else $error("head on input %0d with no free slot of its class", PORT);
       assert (!gnt || !active || tail_read)
         else $error("input %0d granted while reading", PORT);
+      assert (ready == (!active || tail_read))
+        else $error("input %0d ready out of step", PORT);
       assert (tail_read == (read && rd_last))
         else $error("input %0d tail read out of step", PORT);
+      for (int v = 0; v < 6; v++) begin
+        assert (!head_valid[v] || (head_min[v] == slot_min[queue_head[v]] && head_esc[v] == slot_esc[queue_head[v]] && head_cont[v] == slot_cont[queue_head[v]]))
+          else $error("input %0d VC %0d head route out of step", PORT, v);
+      end
     end
   end
 

@@ -11,7 +11,7 @@ package rtr_pkg;
 
   localparam logic [1:0] ESC_SLOTS = 2'd2;
   localparam logic [3:0] SH_SLOTS = 4'd14;
-  localparam int TX_STOP_FREE = 6;
+  localparam int TX_STOP_FREE = 7;
 
   // CRC of the all-zero message, the correction for a sum of two partial CRCs
   localparam logic [15:0] CRC_ZERO = 16'hAAC5;

@@ -68,7 +68,7 @@ if {$scope eq "core"} {
   }
   report_group core top $top
   foreach side $sides {
-    report_group core u_port_$side [lsearch -all -inline -glob $values u_port_$side/*]
+    report_group core u_port_$side [lsearch -all -inline -glob -index 0 $values u_port_$side/*]
   }
 } else {
   # a partition alone, from its link clock pins through the transmit mux

@@ -1,5 +1,3 @@
-"""Simulation models of the ASAP7 cells, made from their Liberty."""
-
 import glob
 import gzip
 import os
@@ -39,7 +37,6 @@ def liberty_files(corner="TT"):
 
 
 def cell_models(out_dir):
-    """Write cells.v once and return its path."""
     out = pathlib.Path(out_dir)
     out.mkdir(parents=True, exist_ok=True)
     models = out / "cells.v"
@@ -66,7 +63,6 @@ def cell_models(out_dir):
 
 
 def port_declarations(netlist, module):
-    """Inputs and outputs of one module of a structural netlist, as (direction, width, name)."""
     text = pathlib.Path(netlist).read_text()
     start = re.search(rf"^module {re.escape(module)}\b", text, re.MULTILINE)
     if start is None:
@@ -83,7 +79,6 @@ def port_declarations(netlist, module):
 
 
 def write_views(level, odb, out_dir, port_odb=None, spef=False):
-    """Netlist, and estimated parasitics if asked, written from a database by OpenROAD."""
     odb = pathlib.Path(odb)
     if not odb.exists():
         raise FileNotFoundError(f"no database {odb}")

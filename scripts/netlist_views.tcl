@@ -10,7 +10,10 @@ puts "netlist: $::env(NETLIST)"
 # Placement estimates stand in for extraction until a routed database has
 # its SPEF, so figures from this file are estimates.
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  read_timing SS
+  # the partition's timing model is left out, since wires need no cell views
+  foreach lib [liberty_files SS] {
+    read_liberty $lib
+  }
   source $flow_dir/lib/rc.tcl
   set_routing_layers -signal $signal_layers -clock $clock_layers
   estimate_parasitics -placement -spef_file $::env(SPEF)

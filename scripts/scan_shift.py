@@ -41,7 +41,6 @@ def run(command, log, **options):
 
 
 def level_views(level, odb):
-    """Netlist and chain trace of one database."""
     try:
         netlist, _ = write_views(level, odb, out, port_odb=arguments.port_odb)
     except (FileNotFoundError, RuntimeError) as error:
@@ -65,7 +64,6 @@ def level_views(level, odb):
 
 
 def expected_chains(trace, port_trace):
-    """Length in flops and inversion parity of each chain, through the partitions at the top."""
     chains = []
     for chain in trace["chains"]:
         length = 0

@@ -1,5 +1,3 @@
-"""usage: openroad -python -exit scripts/scan_trace.py LEVEL DATABASE SCAN_EXCLUDE OUT.json"""
-
 import json
 import sys
 
@@ -18,7 +16,6 @@ def output_iterm(inst):
 
 
 def scan_loads(net, parity=0, depth=0):
-    """Scan inputs, block pins and ports reached from a net through buffers and inverters."""
     found = []
     for bterm in net.getBTerms():
         if bterm.getIoType() == "OUTPUT":
@@ -43,7 +40,6 @@ def scan_loads(net, parity=0, depth=0):
 
 
 def clock_source(iterm):
-    """Walk a clock pin back through the tree to a port or to the first cell that is not a buffer or gate."""
     for _ in range(128):
         net = iterm.getNet()
         if net is None:
@@ -65,7 +61,6 @@ def clock_source(iterm):
 
 
 def clock_domain(inst, cache):
-    """A flop's domain: the clock root mux that feeds it, named by its functional clock."""
     root, name = clock_source(inst.findITerm("CLK"))
     if root is None:
         return name
@@ -73,7 +68,7 @@ def clock_domain(inst, cache):
         return cache[name]
     domain = name
     if master_name(root).startswith("AO22"):
-        # rtr_clkmux: A1 carries the functional clock, B1 scan_clk
+        # rtr_clkmux takes the functional clock on A1 and scan_clk on B1
         source, source_name = clock_source(root.findITerm("A1"))
         domain = source_name
     cache[name] = domain
@@ -99,6 +94,7 @@ def main():
     problems = []
     domains = {}
 
+    # flops kept out of scan
     scan_flops = set()
     plain_flops = {"sync": 0, "control": 0, "other": 0}
     for inst in block.getInsts():
@@ -114,6 +110,7 @@ def main():
                 plain_flops["other"] += 1
                 problems.append(f"flop {inst.getName()} ({name}) is neither a scan flop nor excluded")
 
+    # each chain from its scan input
     chains = []
     seen = set()
     index = 0
@@ -176,6 +173,7 @@ def main():
         chains.append({"index": index, "segments": segments, "inversions": inversions, "domains": chain_domains})
         index += 1
 
+    # every scan flop on exactly one chain
     missing = scan_flops - seen
     if missing:
         problems.append(f"{len(missing)} scan flops on no chain, such as {sorted(missing)[0]}")

@@ -10,11 +10,17 @@ proc arrivals {pins} {
   unset_timing_derate
   worst_slack -max
   set values {}
+  set unreached {}
   foreach pin $pins {
     set value [get_property $pin arrival_max_rise]
-    if {$value ne "" && $value < 1e20} {
+    if {[string is double -strict $value] && abs($value) < 1e20} {
       lappend values [list [get_full_name $pin] $value]
+    } else {
+      lappend unreached [get_full_name $pin]
     }
+  }
+  if {[llength $unreached] > 0} {
+    error "[llength $unreached] clock pins without an arrival, such as [lindex $unreached 0]"
   }
   return $values
 }
@@ -45,6 +51,13 @@ if {$scope eq "core"} {
   require_tree clkbuf* "the top netlist"
   require_tree u_port_xn/clkbuf* "the partition netlist"
   set_propagated_clock [all_clocks]
+
+  # OpenSTA passes no rising edge through an ICG whose test enable is held
+  # at 1, so scan_en is released here. It selects only data and the gates'
+  # test enable, never a clock path.
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+  }
 
   # In shift the core tree carries scan_clk, so its sinks are those that
   # core_clk reaches in the functional modes.

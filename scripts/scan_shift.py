@@ -204,12 +204,11 @@ if "SCAN DONE" not in log or sorted(results) != [index for index, _, _ in chains
 report = ["chain\tflops\tinverted\tdomain\tsimulated"]
 failed = 0
 for index, length, parity in chains:
-    domains = trace["chains"][index]["domains"]
-    blocks = [f"{segment['instance']}[{segment['chain']}]" for segment in trace["chains"][index]["segments"]
-              if segment["kind"] == "block"]
-    if blocks:
-        inner = port_trace["chains"][trace["chains"][index]["segments"][-1]["chain"]]
-        domains = {**domains, **{f"{blocks[0]} {name}": value for name, value in inner["domains"].items()}}
+    domains = dict(trace["chains"][index]["domains"])
+    for segment in trace["chains"][index]["segments"]:
+        if segment["kind"] == "block":
+            inner = port_trace["chains"][segment["chain"]]["domains"]
+            domains.update({f"{segment['instance']}[{segment['chain']}] {name}": value for name, value in inner.items()})
     verdict = "ok" if results[index].endswith(" ok") else results[index].split("inverted", 1)[1].split(" ", 2)[2]
     failed += verdict != "ok"
     report.append(f"{index}\t{length}\t{parity}\t{', '.join(domains)}\t{verdict}")

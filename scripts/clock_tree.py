@@ -42,7 +42,7 @@ port_spef = arguments.port_spef or str(port_estimate)
 top_spef = arguments.top_spef or str(top_estimate or "")
 
 environment = dict(os.environ, PORT_NETLIST=str(port_netlist), PORT_SPEF=port_spef,
-                   TOP_NETLIST=str(top_netlist or ""), TOP_SPEF=top_spef)
+                   TOP_NETLIST=str(top_netlist or ""), TOP_SPEF=top_spef, PROPAGATED="1")
 threads = environment.get("THREADS", "2")
 sessions = [("link", mode, corner) for mode in ("fast", "compat") for corner in CORNERS]
 if top_netlist:

@@ -97,6 +97,7 @@ if {$scope eq "core"} {
   if {$::env(PORT_SPEF) ne ""} {
     read_spef $::env(PORT_SPEF)
   }
+  set clock_tree_built 1
   set sdc_mode $mode
   source constraints/rtr_port/common.sdc
   set_propagated_clock [all_clocks]

@@ -30,6 +30,10 @@ if {$::env(TOP_SPEF) ne "" && $::env(PORT_SPEF) ne ""} {
   set parasitics spef
 }
 
+# port budgets count from the mean arrival of a built tree
+if {[info exists ::env(PROPAGATED)] && $::env(PROPAGATED) eq "1"} {
+  set clock_tree_built 1
+}
 set sdc_mode $mode
 source constraints/drammen_rtr/common.sdc
 

@@ -80,11 +80,14 @@ module rtr_inbuf #(
   logic [3:0]       rd_slot;
   logic [2:0]       rd_flit;
   logic [2:0]       rd_ovc;
+  logic [2:0]       rd_vc;
+  logic             rd_write;
   logic [3:0]       rd_count;
   logic             rd_avail;
   logic             rd_last;
   logic             rd_stop;
   logic [3:0]       gnt_slot;
+  logic [2:0]       gnt_vc_number;
   logic [15:0]      one_flit_next;
   logic             first_tail;
   logic             next_tail;
@@ -267,10 +270,18 @@ module rtr_inbuf #(
     free_sh = tail_read & (rd_slot >= 4'd2);
 
     gnt_slot = '0;
+    gnt_vc_number = '0;
     for (int v = 0; v < 6; v++) begin
       gnt_slot = gnt_slot | (queue_head[v] & {4{gnt_vc[v]}});
+      gnt_vc_number = gnt_vc_number | (3'(v) & {3{gnt_vc[v]}});
     end
   end
+
+  // A granted head was written in an earlier cycle, so a packet granted now is a single
+  // flit only if its tail is already in. The packet being read takes a write only while
+  // its tail is still to come, as the open packet of its VC. Neither needs this cycle's
+  // slot decode.
+  assign rd_write = in_valid && !in_head && (in_vc == rd_vc) && !tail_seen[rd_slot];
 
   // Whether the next read is a written tail, and whether the output's stop holds it, are
   // worked out a cycle ahead and registered, because the allocator frees the input and
@@ -282,17 +293,15 @@ module rtr_inbuf #(
     logic       seen_next;
 
     for (int s = 0; s < 16; s++) begin
-      logic written_here;
-      written_here = write && write_slot == 4'(s);
-      one_flit_next[s] = (tail_seen[s] | (written_here & in_tail)) & (written_here ? write_flit == 3'd0 : written[s] == 4'd1);
+      one_flit_next[s] = tail_seen[s] & (written[s] == 4'd1);
     end
     first_tail = 1'b0;
     for (int v = 0; v < 6; v++) begin
       first_tail = first_tail | (gnt_vc[v] & one_flit_next[queue_head[v]]);
     end
 
-    count_next = (write && write_slot == rd_slot) ? {1'b0, write_flit} + 4'd1 : rd_count;
-    seen_next = tail_seen[rd_slot] | (write && write_slot == rd_slot && in_tail);
+    count_next = rd_write ? {1'b0, open_flit[rd_vc]} + 4'd1 : rd_count;
+    seen_next = tail_seen[rd_slot] | (rd_write & in_tail);
     flit_next = rd_flit + {2'b00, read};
     next_tail = active & !tail_read & seen_next & (count_next == {1'b0, flit_next} + 4'd1);
 
@@ -337,9 +346,11 @@ module rtr_inbuf #(
       rd_flit <= '0;
       rd_out <= '0;
       rd_ovc <= '0;
+      rd_vc <= '0;
     end else if (gnt) begin
       active <= 1'b1;
       rd_slot <= gnt_slot;
+      rd_vc <= gnt_vc_number;
       rd_flit <= '0;
       rd_out <= gnt_out;
       rd_ovc <= gnt_ovc;
@@ -401,6 +412,10 @@ module rtr_inbuf #(
         else $error("input %0d granted while reading", PORT);
       assert (ready == (!active || tail_read))
         else $error("input %0d ready out of step", PORT);
+      assert (!active || rd_write == (write && write_slot == rd_slot))
+        else $error("input %0d write to the packet being read out of step", PORT);
+      assert (!(gnt && write && write_slot == gnt_slot && write_flit == 3'd0))
+        else $error("input %0d granted a head written in the same cycle", PORT);
       assert (tail_read == (read && rd_last))
         else $error("input %0d tail read out of step", PORT);
       for (int v = 0; v < 6; v++) begin

@@ -105,7 +105,7 @@ The top's pipeline, in core cycles, is as follows.
    * - R + 1
      - SRAM data through the crossbar into its output registers, which drive ``t2p`` and the ejection port
 
-A packet's input and output are released in the cycle R that reads its tail, so the allocator may grant them again in that cycle and the next packet's first read follows in the next cycle. Back-to-back packets of any length, one-flit packets included, then pass one flit per cycle. The slot is freed at the end of that cycle and its credit strobe leaves from a register in the next.
+A packet's input and output are released in the cycle R that reads its tail, so the allocator may grant them again in that cycle and the next packet's first read follows in the next cycle. Back-to-back packets of any length, one-flit packets included, then pass one flit per cycle. Each input buffer predicts a cycle ahead whether its next read is a written tail that no transmit stop holds, and the allocator's input-ready and output-free flags are registered from that prediction, so allocation starts from flops. A transmit stop therefore holds reads from the second cycle after the top captures it. The slot is freed at the end of that cycle and its credit strobe leaves from a register in the next.
 
 The grant's credit strobe ``t2p_grant_*`` is driven by the grant register, in cycle A + 1. The partition captures it in A + 2 and its count register changes in A + 3, and the top's capture register shows that count in A + 4. The allocator therefore subtracts the grants of cycles A + 1 to A + 3 from the count it sees in A + 4. Because the strobe is tied to the grant, not to the head flit, a grant whose flits wait behind a stopped transmit FIFO is still charged at once.
 

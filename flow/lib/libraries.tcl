@@ -61,3 +61,22 @@ proc connect_supplies {} {
   add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
   global_connect
 }
+
+# Several corners in one session, for repair. Forwarded clocks and views are
+# judged with one corner loaded, because a generated clock's latency mixes the
+# corners here.
+proc read_corners {corners} {
+  global macro_libs
+  # the fast RVT library adds an unconditional arc to each XOR beside the
+  # conditional ones that the slow library shares, so the extra arc is unused
+  suppress_message STA 1111
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [liberty_files $corner] {
+      read_liberty -corner $corner $lib
+    }
+    foreach lib $macro_libs {
+      read_liberty -corner $corner [string map [list CORNER $corner] $lib]
+    }
+  }
+}

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 read_db $out_dir/2_pdn.odb
-read_timing SS
+read_corners {SS FF}
 read_constraints $sdc_dir/fast.sdc
 apply_derates
 source $flow_dir/lib/rc.tcl
@@ -23,6 +23,12 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
 write_db $out_dir/3_4_repair.odb
+
+# setup on ideal clocks, where the fast corner adds nothing but sizes
+repair_timing -setup -setup_margin $place_setup_margin -max_utilization $max_utilization
+report_worst_slack -max -digits 1
+report_tns -digits 1
+write_db $out_dir/3_5_timing.odb
 
 # spares
 set spare_masters {INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R}

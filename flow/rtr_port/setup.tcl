@@ -13,7 +13,7 @@ source $flow_dir/lib/spares.tcl
 source $flow_dir/lib/keepouts.tcl
 source $flow_dir/scan.tcl
 
-set_thread_count 8
+set_thread_count $::env(THREADS)
 set macro_libs {}
 set keepouts {}
 
@@ -35,3 +35,17 @@ set scan_chains {
 
 # placement
 set place_density 0.66
+set place_setup_margin 20.0
+set max_utilization 70
+
+# clock tree
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_wire_layer M5
+set hold_margin 15.0
+set cts_setup_margin 10.0
+
+# routing
+set global_route_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.25 M6 0.25}
+set route_iterations 64
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

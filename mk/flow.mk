@@ -1,7 +1,8 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-THREADS ?= 8
+THREADS ?= 5
+export THREADS
 FLOW_OUT := build/flow
 LIB_DIR := $(FLOW_OUT)/lib
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -95,6 +96,23 @@ place-port: pdn-port
 	  $(PORT_ENV) LEVEL=rtr_port ODB=$(PORT)/3_place.odb IMAGE=$(PORT)/rtr_port_placed.png $(call openroad_run,$(PORT)/image,flow/lib/image.tcl))
 	@cat $(PORT)/place.txt $(PORT)/timing_*.tsv
 
+# clock tree, then setup and hold repair in each mode and corner in turn, each
+# in a session of its own because constraints cannot be unloaded
+REPAIR_MODES := fast compat shift
+REPAIR_CORNERS := SS FF
+cts-port: place-port
+	$(call stage,$(PORT),cts,$(PORT)/place.key flow/rtr_port/cts.tcl,,\
+	  $(PORT_ENV) $(call openroad_run,$(PORT)/cts,flow/rtr_port/cts.tcl))
+	$(call stage,$(PORT),cts_repair,$(PORT)/cts.key flow/rtr_port/repair.tcl,$(REPAIR_MODES) $(REPAIR_CORNERS),\
+	  input=$(PORT)/4_1_tree.odb; \
+	  for mode in $(REPAIR_MODES); do for corner in $(REPAIR_CORNERS); do \
+	    $(PORT_ENV) MODE=$$mode CORNER=$$corner INPUT_ODB=$$input OUTPUT_ODB=$(PORT)/4_2_$${mode}_$$corner.odb \
+	      $(call openroad_run,$(PORT)/repair_$${mode}_$$corner,flow/rtr_port/repair.tcl) || exit 1; \
+	    input=$(PORT)/4_2_$${mode}_$$corner.odb; \
+	  done; done; \
+	  cp $$input $(PORT)/4_cts.odb)
+	@cat $(PORT)/tree.txt; grep -h "^slack" $(PORT)/repair_*.log
+
 # CI: the partition through placement, held to its constraints, macros,
 # supplies and floorplan targets
 check-port: place-port
@@ -104,16 +122,47 @@ check-port: place-port
 
 ci-place: check-port
 
-# Abstract for the top: LEF and one timing model per corner, each corner in
-# a session of its own. The models are written from constraints without the
-# input driving cell, which would otherwise be counted into every arc.
-VIEW_SDC := $(PORT)/views/sdc
-abstract-port: place-port
-	$(call stage,$(PORT),abstract,$(PORT)/place.key flow/lib/abstract.tcl $(SDC_PORT),,\
-	  mkdir -p $(VIEW_SDC) && cp $(SDC_DIR_PORT)/fast.sdc $(VIEW_SDC)/ && \
-	  sed '/set_driving_cell/d' $(SDC_DIR_PORT)/common.sdc > $(VIEW_SDC)/common.sdc && \
-	  for corner in SS TT FF; do \
-	    $(PORT_ENV) LEVEL=rtr_port CORNER=$$corner ODB=$(PORT)/3_place.odb SDC=$(VIEW_SDC)/fast.sdc \
+# routing on M2 to M6, global then detailed
+route-port: cts-port
+	$(call stage,$(PORT),global_route,$(PORT)/cts_repair.key flow/rtr_port/global_route.tcl,,\
+	  $(PORT_ENV) $(call openroad_run,$(PORT)/global_route,flow/rtr_port/global_route.tcl))
+	$(call stage,$(PORT),detail_route,$(PORT)/global_route.key flow/rtr_port/detail_route.tcl,,\
+	  $(PORT_ENV) $(call openroad_run,$(PORT)/detail_route,flow/rtr_port/detail_route.tcl))
+	@grep -h "^slack" $(PORT)/global_route.log; grep -E "Total wire length|Number of violations|DRT-0199" $(PORT)/detail_route.log | tail -n 3
+
+# fill, extraction, timing per mode and corner on the extracted parasitics,
+# picture and GDS
+FINAL_CORNERS := SS FF
+PORT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PORT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+final-port: route-port
+	$(call stage,$(PORT),finish,$(PORT)/detail_route.key flow/rtr_port/finish.tcl,,\
+	  $(PORT_ENV) $(call openroad_run,$(PORT)/finish,flow/rtr_port/finish.tcl))
+	$(call stage,$(PORT),final_report,$(PORT)/finish.key flow/lib/report_mode.tcl flow/lib/report.tcl $(SDC_PORT),$(FINAL_CORNERS),\
+	  for mode in $(MODES); do for corner in $(FINAL_CORNERS); do \
+	    $(PORT_ENV) LEVEL=rtr_port MODE=$$mode CORNER=$$corner REPORT_DIR=$(PORT)/final ODB=$(PORT)/6_final.odb SPEF=$(PORT)/views/rtr_port_$$corner.spef \
+	      $(call openroad_run,$(PORT)/final/report_$${mode}_$$corner,flow/lib/report_mode.tcl) || exit 1; \
+	  done; done)
+	$(call stage,$(PORT),final_image,$(PORT)/finish.key flow/lib/image.tcl,,\
+	  $(PORT_ENV) LEVEL=rtr_port ODB=$(PORT)/6_final.odb IMAGE=$(PORT)/rtr_port_routed.png $(call openroad_run,$(PORT)/final_image,flow/lib/image.tcl))
+	$(call stage,$(PORT),gds,$(PORT)/finish.key,$(PORT_GDS),\
+	  sed -e 's|<base-path>.*</base-path>|<base-path>$(PLATFORM_DIR)/KLayout</base-path>|' \
+	    -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(PORT_LEFS),<lef-files>$(lef)</lef-files>)|' \
+	    $(PLATFORM_DIR)/KLayout/asap7.lyt > $(PORT)/asap7.lyt && \
+	  klayout -zz -rd design_name=rtr_port -rd in_def=$(PORT)/6_final.def -rd in_files="$(PORT_GDS)" \
+	    -rd seal_file="" -rd layer_map="" -rd tech_file=$(PORT)/asap7.lyt -rd out_file=$(PORT)/6_final.gds \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(PORT)/gds.log 2>&1 || { tail -n 5 $(PORT)/gds.log; false; })
+	@cat $(PORT)/final.txt; cat $(PORT)/final/timing_*_tns.rpt | grep -i "slack\|tns" | head -n 40
+
+# Views for the top: LEF and one timing model per corner, each corner in a
+# session of its own, from the routed database and its parasitics. The views
+# constraints carry no input driving cell, which would otherwise be counted
+# into every arc.
+VIEW_CORNERS := SS TT FF
+abstract-port: final-port
+	$(call stage,$(PORT),abstract,$(PORT)/finish.key flow/lib/abstract.tcl $(SDC_PORT),$(VIEW_CORNERS),\
+	  for corner in $(VIEW_CORNERS); do \
+	    $(PORT_ENV) LEVEL=rtr_port CORNER=$$corner ODB=$(PORT)/6_final.odb SPEF=$(PORT)/views/rtr_port_$$corner.spef SDC=$(SDC_DIR_PORT)/views.sdc \
 	      $(call openroad_run,$(PORT)/abstract_$$corner,flow/lib/abstract.tcl) || exit 1; \
 	  done)
 
@@ -144,5 +193,6 @@ check-top: place-top
 	  $(call openroad_run,$(TOP)/check,flow/lib/check_placed.tcl) || { grep -E "^CHECK FAILED|^Error" $(TOP)/check.log; exit 1; }
 	openroad -python -exit scripts/check_floorplan.py drammen_rtr $(TOP)/3_place.odb $(TOP)/synth
 
-.PHONY: synth-port synth-top count-port floorplan-port pdn-port place-port check-port ci-place abstract-port
+.PHONY: synth-port synth-top count-port floorplan-port pdn-port place-port check-port ci-place
+.PHONY: cts-port route-port final-port abstract-port
 .PHONY: floorplan-top pdn-top place-top check-top

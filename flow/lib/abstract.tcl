@@ -6,10 +6,21 @@ file mkdir $views
 
 read_db $::env(ODB)
 read_timing $corner
-read_constraints $::env(SDC)
 source $flow_dir/lib/rc.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-estimate_parasitics -placement
+
+# The views are written from the routed tree and its extracted parasitics, so
+# each register's clock arrival through the transmit mux is in its arcs.
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+  set ::clock_tree_built 1
+} else {
+  estimate_parasitics -placement
+}
+read_constraints $::env(SDC)
+if {[info exists ::env(SPEF)]} {
+  set_propagated_clock [all_clocks]
+}
 
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef

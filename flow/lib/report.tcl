@@ -92,3 +92,13 @@ proc core_area_um2 {} {
   set core [ord::get_db_core]
   return [expr {[$core dx] * [$core dy] / double($units * $units)}]
 }
+
+# worst setup and hold of each loaded corner, in ps
+proc report_corner_slacks {label} {
+  foreach name [sta::scenes] {
+    set scene [sta::find_scene $name]
+    set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+    puts [format "slack %s %s setup %.1f hold %.1f" $label $name $setup $hold]
+  }
+}

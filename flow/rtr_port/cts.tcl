@@ -1,0 +1,98 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+# Each clock mux is moved to the middle of the registers that it clocks, so
+# that the tree starts there and not at the pins of its static selects.
+proc move_to_sinks {driver cells} {
+  set block [ord::get_db_block]
+  set net [[$block findITerm $driver] getNet]
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] sink_x sink_y
+      incr x $sink_x
+      incr y $sink_y
+      incr count
+    }
+  }
+  set x [expr {$x / $count}]
+  set y [expr {$y / $count}]
+  foreach name $cells {
+    set inst [$block findInst $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  puts [format "clock mux %s moved to %.2f %.2f, amid %d sinks" [lindex $cells 0] [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}] $count]
+}
+
+read_db $out_dir/3_place.odb
+read_corners {SS FF}
+read_constraints $sdc_dir/fast.sdc
+apply_derates
+source $flow_dir/lib/rc.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+# The placer leaves the receive and transmit muxes by their static selects at
+# the south edge, far from their registers along the phy pins in the north.
+move_to_sinks u_rx_clk_mux.u_ao/Y {u_rx_clk_mux.u_ao u_rx_clk_mux.u_inv}
+move_to_sinks u_txclk.u_test_mux.u_ao/Y {u_txclk.u_test_mux.u_ao u_txclk.u_test_mux.u_inv u_txclk.u_or u_txclk.u_gate_fast.u_icg u_txclk.u_gate_slow.u_icg}
+detailed_placement
+
+# The platform takes clock wires at 51 ohm/um, about the M2 figure, while the
+# trunks are routed on M4 to M6. Estimating them at M5 keeps the builder from
+# adding levels that the routed tree does not need.
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+# trees for core_clk, rx_clk and both link clocks through the transmit mux
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -balance_levels -dont_use_dummy_load
+repair_clock_nets
+
+# The forwarded clock is taken from the transmit tree's leaf nearest the
+# tx_clk pin, not from the mux. Its edge then leaves with the phytx data, and
+# the mux no longer drives a wire across the partition.
+set block [ord::get_db_block]
+set port_buffer [[[[$block findBTerm tx_clk] getNet] getFirstOutput] getInst]
+lassign [$port_buffer getLocation] port_x port_y
+set nets [list [[$block findITerm u_txclk.u_test_mux.u_ao/Y] getNet]]
+set leaf_net NULL
+set nearest 0
+while {[llength $nets] > 0} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getInst] eq $port_buffer} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend nets [[$inst findITerm Y] getNet]
+    } elseif {[regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+      if {$leaf_net eq "NULL" || $distance < $nearest} {
+        set leaf_net $net
+        set nearest $distance
+      }
+    }
+  }
+}
+set port_input [$port_buffer findITerm A]
+$port_input disconnect
+$port_input connect $leaf_net
+puts "tx_clk buffer [$port_buffer getName] on [$leaf_net getName]"
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+detailed_placement
+check_legal
+write_db $out_dir/4_1_tree.odb
+
+report_cts -out_file $out_dir/cts.rpt
+report_clock_latency -include_internal_latency > $out_dir/clock_latency.rpt
+report_clock_skew -setup -digits 1 > $out_dir/clock_skew.rpt
+write_figures $out_dir/tree.txt [utilization_figures [core_area_um2]]

@@ -1,0 +1,21 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $out_dir/5_route.odb
+
+# fill, with the supplies joined again for the new cells
+filler_placement $filler_cells
+connect_supplies
+check_legal
+write_db $out_dir/6_final.odb
+write_def $out_dir/6_final.def
+write_verilog $out_dir/6_final.v
+write_figures $out_dir/final.txt [utilization_figures [core_area_um2]]
+
+# The kit has one set of extraction rules, so every timing corner reads the
+# same parasitics.
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+file mkdir $out_dir/views
+foreach corner {SS TT FF} {
+  write_spef $out_dir/views/${design}_$corner.spef
+}

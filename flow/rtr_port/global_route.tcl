@@ -1,0 +1,46 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $out_dir/4_cts.odb
+read_timing SS
+source $flow_dir/lib/rc.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints $sdc_dir/fast.sdc
+apply_derates
+set_propagated_clock [all_clocks]
+
+# track reserve by layer
+foreach {layer adjustment} $global_route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+pin_access
+global_route -congestion_report_file $out_dir/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corner_slacks "global route"
+
+# repair on routed estimates
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/congestion_repair_design.rpt
+estimate_parasitics -global_routing
+
+repair_timing -setup -setup_margin 0 -max_utilization $max_utilization
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/congestion_repair_timing.rpt
+estimate_parasitics -global_routing
+report_corner_slacks "global route repaired"
+
+# The kit's technology LEF has no antenna rules and its library no diode, so
+# this check counts nothing and there is nothing for repair_antennas to insert.
+check_antennas -report_file $out_dir/antenna_global.rpt
+
+check_legal
+write_db $out_dir/5_1_grt.odb
+write_figures $out_dir/global_route.txt [utilization_figures [core_area_um2]]

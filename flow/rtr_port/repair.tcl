@@ -1,0 +1,37 @@
+set mode $::env(MODE)
+set corner $::env(CORNER)
+source [file join [file dirname [info script]] setup.tcl]
+
+# One corner a session. With both loaded, the forwarded clock's latency mixes
+# them, and hold at the phytx ports reads 240 ps worse than at either corner.
+read_db $::env(INPUT_ODB)
+read_timing $corner
+source $flow_dir/lib/rc.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+estimate_parasitics -placement
+
+# Port delays count from the registers' mean clock arrival once the tree is
+# built, so the constraints are read only now.
+set ::clock_tree_built 1
+read_constraints $sdc_dir/$mode.sdc
+apply_derates
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_corner_slacks "$mode $corner before"
+
+# setup at the slow corner, hold at both
+if {$corner eq "SS"} {
+  repair_design
+  if {$mode ne "shift"} {
+    repair_timing -setup -setup_margin $cts_setup_margin -max_utilization $max_utilization
+  }
+}
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+
+detailed_placement
+check_legal
+estimate_parasitics -placement
+report_corner_slacks "$mode $corner"
+write_db $::env(OUTPUT_ODB)

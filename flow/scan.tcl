@@ -99,21 +99,49 @@ proc scan_domain_flops {clocks {pattern SDFH*}} {
 }
 
 # Serpentine order in bands, starting at the south edge.
-proc scan_order {flops band_um} {
-  set block [ord::get_db_block]
-  set band [expr {round($band_um * [$block getDbUnitsPerMicron])}]
+proc serpentine {items band} {
   set keyed {}
-  foreach inst $flops {
-    lassign [$inst getLocation] x y
+  foreach item $items {
+    lassign $item x y
     set row [expr {$y / $band}]
     if {$row % 2} {
       set x [expr {-$x}]
     }
-    lappend keyed [list $row $x [$inst getName] $inst]
+    lappend keyed [list $row $x $item]
+  }
+  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+}
+
+# Flops that share a clock net stay together, groups in serpentine order of
+# their centres. A link between two gated branches would see their skew as
+# hold time, and nearly every link would need a hold buffer.
+proc scan_order {flops band_um} {
+  set block [ord::get_db_block]
+  set band [expr {round($band_um * [$block getDbUnitsPerMicron])}]
+  set groups [dict create]
+  foreach inst $flops {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set centres {}
+  dict for {net members} $groups {
+    set x 0
+    set y 0
+    foreach inst $members {
+      lassign [$inst getLocation] inst_x inst_y
+      incr x $inst_x
+      incr y $inst_y
+    }
+    set count [llength $members]
+    lappend centres [list [expr {$x / $count}] [expr {$y / $count}] $net]
   }
   set ordered {}
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend ordered [lindex $item 3]
+  foreach centre [serpentine $centres $band] {
+    set points [lmap inst [dict get $groups [lindex $centre 2]] {
+      concat [$inst getLocation] [list $inst]
+    }]
+    foreach point [serpentine $points $band] {
+      lappend ordered [lindex $point 2]
+    }
   }
   return $ordered
 }

@@ -93,6 +93,8 @@ check_legal
 write_db $out_dir/4_1_tree.odb
 
 report_cts -out_file $out_dir/cts.rpt
-report_clock_latency -include_internal_latency > $out_dir/clock_latency.rpt
-report_clock_skew -setup -digits 1 > $out_dir/clock_skew.rpt
+foreach corner {SS FF} {
+  report_clock_latency -scenes $corner -include_internal_latency -digits 1 > $out_dir/clock_latency_$corner.rpt
+  report_clock_skew -scenes $corner -setup -digits 1 > $out_dir/clock_skew_$corner.rpt
+}
 write_figures $out_dir/tree.txt [utilization_figures [core_area_um2]]

@@ -28,7 +28,9 @@ if {$corner eq "SS"} {
     repair_timing -setup -setup_margin $cts_setup_margin -max_utilization $max_utilization
   }
 }
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+# Nearly every scan link needs a hold buffer at the fast corner, which is
+# more than the default cap of a fifth of the cells.
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization -max_buffer_percent 40
 
 detailed_placement
 check_legal

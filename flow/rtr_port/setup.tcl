@@ -42,7 +42,7 @@ set max_utilization 70
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_wire_layer M5
-set hold_margin 10.0
+set hold_margin 5.0
 set cts_setup_margin 10.0
 
 # routing

@@ -46,6 +46,6 @@ set hold_margin 5.0
 set cts_setup_margin 10.0
 
 # routing
-set global_route_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.25 M6 0.25}
+set global_route_adjustments {M2 0.35 M3 0.2 M4 0.2 M5 0.2 M6 0.2}
 set route_iterations 64
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

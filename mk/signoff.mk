@@ -1,0 +1,26 @@
+# Full rebuild and sign-off of both levels. It takes hours, so it runs
+# outside CI. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 8
+SIGNOFF_OUT := build/signoff
+
+# A failing verdict does not stop the other level or the own checks, and the
+# last step prints every verdict.
+signoff-port: abstract-port
+	@mkdir -p $(SIGNOFF_OUT)
+	-signoff run signoff/rtr_port.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/rtr_port \
+	  2>&1 | tee $(SIGNOFF_OUT)/rtr_port.log
+
+signoff-top: final-top signoff-port
+	-signoff run signoff/drammen_rtr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/drammen_rtr \
+	  2>&1 | tee $(SIGNOFF_OUT)/drammen_rtr.log
+
+signoff-own: final-top
+	@mkdir -p $(SIGNOFF_OUT)
+	-$(MAKE) own-checks PORT_SPEF=$(PORT)/views/rtr_port_SS.spef TOP_SPEF=$(TOP)/6_final.spef \
+	  2>&1 | tee $(SIGNOFF_OUT)/own_checks.log
+
+signoff: signoff-port signoff-top signoff-own
+	@grep -h -E "^SIGNOFF|PASS|FAIL" $(SIGNOFF_OUT)/rtr_port.log $(SIGNOFF_OUT)/drammen_rtr.log $(SIGNOFF_OUT)/own_checks.log | grep -v "^ "
+
+.PHONY: signoff signoff-port signoff-top signoff-own

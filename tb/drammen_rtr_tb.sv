@@ -16,11 +16,16 @@ module drammen_rtr_tb;
   logic core_rst_n = 1;
   logic lnk_rst_n = 1;
   logic [3:0] rx_rst_n = 4'hF;
+  logic test_mode = 0;
+  logic scan_en = 0;
   logic checking = 0;
   logic phase_checking = 0;
 
   real last_edge[4] = '{-1.0, -1.0, -1.0, -1.0};
+  real phase_floor[4] = '{0.4999, 0.4999, 0.4999, 0.4999};
   int  tx_edges[4];
+  real rise_at[4];
+  real rise_period[4];
   wire [3:0]  rx_clk;
   wire [63:0] phyrx_data [4];
   wire [15:0] phyrx_ctl [4];
@@ -96,8 +101,8 @@ module drammen_rtr_tb;
     .reg_wdata      (reg_wdata),
     .reg_ack        (reg_ack),
     .reg_rdata      (reg_rdata),
-    .test_mode      (1'b0),
-    .scan_en        (1'b0),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .scan_in        (20'h0),
     .scan_out       (scan_out)
   );
@@ -115,10 +120,14 @@ module drammen_rtr_tb;
 
     // shortest phase of the forwarded clock
     always @(tx_clk[p]) begin
-      if (phase_checking && last_edge[p] >= 0.0 && $realtime - last_edge[p] < 0.4999)
+      if (phase_checking && last_edge[p] >= 0.0 && $realtime - last_edge[p] < phase_floor[p])
         fail($sformatf("tx_clk port %0d: phase of %0.4f ns", p, $realtime - last_edge[p]));
       last_edge[p] = $realtime;
       tx_edges[p]++;
+      if (tx_clk[p] === 1'b1) begin
+        rise_period[p] = $realtime - rise_at[p];
+        rise_at[p] = $realtime;
+      end
     end
   end
 
@@ -141,9 +150,34 @@ module drammen_rtr_tb;
   real ppm[4] = '{200.0, -200.0, 110.0, -60.0};
   real link_delay[4];
 
+  bit  fast_paused;
+  bit  slow_paused;
+  bit  scan_running;
+  int  scan_edges;
+  real core_rise_at;
+
+  // a paused link clock stops low, as a stalled PLL output would
   initial forever #(core_period / 2.0) core_clk = ~core_clk;
-  initial forever #0.5 lnk_fast_clk = ~lnk_fast_clk;
-  initial forever #0.8 lnk_slow_clk = ~lnk_slow_clk;
+  initial forever begin
+    #0.5;
+    if (!fast_paused || lnk_fast_clk)
+      lnk_fast_clk = ~lnk_fast_clk;
+  end
+  initial forever begin
+    #0.8;
+    if (!slow_paused || lnk_slow_clk)
+      lnk_slow_clk = ~lnk_slow_clk;
+  end
+  initial forever begin
+    #5.0;
+    if (scan_running || scan_clk) begin
+      scan_clk = ~scan_clk;
+      scan_edges++;
+    end
+  end
+
+  always @(posedge core_clk)
+    core_rise_at = $realtime;
 
   function automatic real link_period(int port, int rate);
     return (rate != 0 ? 1.6 : 1.0) * (1.0 + ppm[port] * 1.0e-6);
@@ -155,9 +189,13 @@ module drammen_rtr_tb;
   endfunction
 
   // register port
-  always @(posedge reg_ack)
+  real reg_ack_at;
+
+  always @(posedge reg_ack) begin
+    reg_ack_at = $realtime;
     if (checking && !reg_req)
       fail("reg_ack rose without a request");
+  end
 
   always @(negedge core_clk)
     if (checking && !nic_up && reg_ack)
@@ -296,7 +334,21 @@ module drammen_rtr_tb;
     end while (!(status[3] && status[2] == rate[0]) && tries < 50);
     if (!(status[3] && status[2] == rate[0]))
       fail($sformatf("port %0d: transmit clock not on at rate %0d (status %h)", port, rate, status));
+    else
+      check_clock_rate(port, rate);
   endtask
+
+  // clock on must mean that tx_clk runs at the written rate at its pin
+  function automatic void check_clock_rate(int port, int rate);
+    real period;
+    period = rate != 0 ? 1.6 : 1.0;
+    if (test_mode)
+      return;
+    if ($realtime - rise_at[port] > 2.0 * period || rise_period[port] < 0.99 * period ||
+        rise_period[port] > 1.01 * period)
+      fail($sformatf("port %0d: clock on at rate %0d, but tx_clk last rose %0.2f ns ago with period %0.3f ns", port,
+                     rate, $realtime - rise_at[port], rise_period[port]));
+  endfunction
 
   task automatic configure(int x, int y, int sx, int sy);
     my_x = x;
@@ -680,6 +732,8 @@ module drammen_rtr_tb;
       "reset_phases": run_reset_phases();
       "crc": run_crc();
       "registers": run_registers();
+      "clocks": run_clocks();
+      "restart": run_restart();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -766,6 +820,53 @@ module drammen_rtr_tb;
     check_quiet_counters();
   endtask
 
+  // held packets on every adaptive vc leave in round-robin order after the vc last sent
+  task automatic vc_rotation(int source, int last_vc);
+    int output_port;
+    int x;
+    int y;
+    int id;
+    int ids[$];
+    int order[$];
+    int expected;
+    real start;
+    output_port = source == 1 ? 3 : 1;
+    x = output_port == 1 ? (my_x + 1) % size_x : my_x;
+    y = output_port == 3 ? (my_y + 1) % size_y : my_y;
+    id = new_packet(source, last_vc, 1, x, y, 0);
+    start = $realtime;
+    while (!finished(id) && $realtime - start < 1000.0)
+      #5;
+    reg_write(PORT_CTRL + output_port, 1 | (rate_of[output_port] << 1) | 4);
+    for (int round = 0; round < 2; round++)
+      for (int vc = 1; vc <= 5; vc++)
+        ids.push_back(new_packet(source, vc, 1 + round, x, y, 0));
+    start = $realtime;
+    while (packets[ids[$]].sent_flits < packets[ids[$]].len && $realtime - start < 1000.0)
+      #5;
+    #100;
+    departures.delete();
+    reg_write(PORT_CTRL + output_port, 1 | (rate_of[output_port] << 1));
+    start = $realtime;
+    foreach (ids[index])
+      while (!finished(ids[index]) && $realtime - start < 1000.0)
+        #5;
+    foreach (departures[index])
+      if (departures[index] / 100 == output_port)
+        order.push_back(departures[index] % 100);
+    if (order.size() != 10)
+      fail($sformatf("input %0d: %0d of 10 held packets left on output %0d", source, order.size(), output_port));
+    else
+      for (int count = 0; count < 10; count++) begin
+        expected = source * 10 + (last_vc + count) % 5 + 1;
+        if (order[count] != expected) begin
+          fail($sformatf("input %0d after vc %0d: held packet %0d left from input %0d vc %0d, vc %0d expected", source,
+                         last_vc, count, order[count] / 10, order[count] % 10, expected % 10));
+          break;
+        end
+      end
+  endtask
+
   task automatic run_latency();
     int id;
     real start;
@@ -780,6 +881,9 @@ module drammen_rtr_tb;
     while (!finished(id) && $realtime - start < 1000.0)
       #5;
     #300;
+
+    for (int source = 0; source <= NIC; source++)
+      vc_rotation(source, source + 1);
     drain(2000.0);
     check_quiet_counters();
   endtask
@@ -939,6 +1043,185 @@ module drammen_rtr_tb;
     reg_expect(CRC_ERRORS + 2, 0, "receive resets on yn");
     reg_expect(CRC_ERRORS + 3, 1, "one corrupted init on yp");
     check_lost_accounting();
+  endtask
+
+  // every reset at its minimum length, as at the start of a run
+  task automatic reset_all();
+    core_rst_n = 0;
+    lnk_rst_n = 0;
+    rx_rst_n = 4'h0;
+    #6;
+    checking = 1;
+    #26;
+    core_rst_n = 1;
+    lnk_rst_n = 1;
+    rx_rst_n = 4'hF;
+    @(negedge core_clk);
+    begin
+      int cycles;
+      wait_nic_up(cycles);
+    end
+  endtask
+
+  // scan_clk under test_mode with scan_en low
+  task automatic scan_clock_phase();
+    logic [31:0] value;
+    bit followed[4];
+    checking = 0;
+    phase_checking = 0;
+    #20;
+    test_mode = 1;
+    #20;
+    for (int port = 0; port < 4; port++)
+      tx_edges[port] = 0;
+    #100;
+    for (int port = 0; port < 4; port++)
+      if (tx_edges[port] != 0)
+        fail($sformatf("tx_clk port %0d ran under test_mode with scan_clk stopped", port));
+
+    // the core runs from scan_clk, so a request waits for it
+    reg_we = 0;
+    reg_addr = ID;
+    #0.2;
+    reg_req = 1;
+    #100;
+    if (reg_ack)
+      fail("register request acknowledged under test_mode with scan_clk stopped");
+    scan_edges = 0;
+    for (int port = 0; port < 4; port++)
+      tx_edges[port] = 0;
+    scan_running = 1;
+    while (!reg_ack && scan_edges < 40)
+      #1;
+    if (!reg_ack)
+      fail("register request not acknowledged on scan_clk under test_mode");
+    else if (scan_edges > 12)
+      fail($sformatf("register request acknowledged after %0d scan_clk edges", scan_edges));
+    if (reg_rdata !== 32'h44520001)
+      fail($sformatf("ID reads %h under test_mode", reg_rdata));
+    reg_req = 0;
+    while (reg_ack && scan_edges < 80)
+      #1;
+    if (reg_ack)
+      fail("reg_ack stuck high under test_mode");
+
+    // every forwarded clock is scan_clk
+    for (int port = 0; port < 4; port++)
+      followed[port] = 1;
+    repeat (20) begin
+      @(scan_clk);
+      #0.01;
+      for (int port = 0; port < 4; port++)
+        if (followed[port] && tx_clk[port] !== scan_clk) begin
+          fail($sformatf("tx_clk port %0d is %b while scan_clk is %b under test_mode", port, tx_clk[port], scan_clk));
+          followed[port] = 0;
+        end
+    end
+    scan_running = 0;
+    #20;
+    for (int port = 0; port < 4; port++)
+      if (tx_edges[port] != scan_edges)
+        fail($sformatf("tx_clk port %0d made %0d edges for %0d of scan_clk", port, tx_edges[port], scan_edges));
+    $display("test_mode: %0d scan_clk edges, forwarded on every port", scan_edges);
+
+    // state is arbitrary after the mode change, so every reset is applied
+    test_mode = 0;
+    #20;
+    reset_all();
+    #50;
+    phase_checking = 1;
+  endtask
+
+  // rate change while the old source is stopped: the new one must not start
+  task automatic paused_switch(int from_rate);
+    logic [31:0] status;
+    int to_rate;
+    to_rate = 1 - from_rate;
+    for (int port = 0; port < 4; port++)
+      reg_write(PORT_CTRL + port, from_rate << 1);
+    for (int port = 0; port < 4; port++)
+      wait_clock_on(port, from_rate);
+    if (from_rate == 0)
+      fast_paused = 1;
+    else
+      slow_paused = 1;
+    #4;
+    for (int port = 0; port < 4; port++)
+      tx_edges[port] = 0;
+    for (int port = 0; port < 4; port++)
+      reg_write(PORT_CTRL + port, to_rate << 1);
+    #150;
+    for (int port = 0; port < 4; port++) begin
+      if (tx_edges[port] != 0)
+        fail($sformatf("port %0d: tx_clk made %0d edges while the rate %0d clock was stopped", port, tx_edges[port],
+                       from_rate));
+      reg_read(PORT_STATUS + port, status);
+      if (status[3])
+        fail($sformatf("port %0d: clock on while the switch to rate %0d waits for a stopped clock", port, to_rate));
+    end
+    fast_paused = 0;
+    slow_paused = 0;
+    for (int port = 0; port < 4; port++)
+      wait_clock_on(port, to_rate);
+  endtask
+
+  // a rate written back while the switch is under way
+  task automatic rate_bounce();
+    logic [31:0] status;
+    for (int port = 0; port < 4; port++) begin
+      reg_write(PORT_CTRL + port, 2);
+      reg_read(PORT_STATUS + port, status);
+      if (status[3])
+        check_clock_rate(port, 1);
+      #(port * 6.0);
+      reg_write(PORT_CTRL + port, 0);
+      reg_read(PORT_STATUS + port, status);
+      if (status[3])
+        check_clock_rate(port, 0);
+    end
+    for (int port = 0; port < 4; port++)
+      wait_clock_on(port, 0);
+  endtask
+
+  // lnk_rst_n at mixed rates: each clock restarts at its own rate
+  task automatic restart_rates();
+    for (int port = 0; port < 4; port++)
+      reg_write(PORT_CTRL + port, (port < 2 ? 1 : 0) << 1);
+    for (int port = 0; port < 4; port++)
+      wait_clock_on(port, port < 2 ? 1 : 0);
+    lnk_rst_n = 0;
+    #32;
+    for (int port = 0; port < 4; port++)
+      phase_floor[port] = port < 2 ? 0.7999 : 0.4999;
+    lnk_rst_n = 1;
+    #200;
+    for (int port = 0; port < 4; port++)
+      wait_clock_on(port, port < 2 ? 1 : 0);
+    for (int port = 0; port < 4; port++)
+      phase_floor[port] = 0.4999;
+  endtask
+
+  task automatic run_clocks();
+    scan_clock_phase();
+    paused_switch(0);
+    paused_switch(1);
+    rate_bounce();
+    configure(2, 3, 8, 6);
+    counters_base();
+    traffic(1, DEST_ANY, 50);
+    #1000;
+    drain(4000.0);
+    check_quiet_counters();
+  endtask
+
+  task automatic run_restart();
+    restart_rates();
+    configure(2, 3, 8, 6);
+    counters_base();
+    traffic(1, DEST_ANY, 50);
+    #1000;
+    drain(4000.0);
+    check_quiet_counters();
   endtask
 
   task automatic run_registers();

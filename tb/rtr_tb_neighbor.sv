@@ -93,8 +93,11 @@ module rtr_tb_neighbor
   endfunction
 
   function automatic void check_up();
-    if (state == INIT && sent_ack && got_ack)
+    if (state == INIT && sent_ack && got_ack) begin
       state = UP;
+      nbr_router_epoch[port] = int'(peer_epoch);
+      nbr_ups[port]++;
+    end
   endfunction
 
   // pair build
@@ -261,6 +264,7 @@ module rtr_tb_neighbor
       push_word(next_data, next_ctl, 0, 1);
     end
     word_phase = !word_phase;
+    nbr_build_next[port] = !word_phase;
 
     while (line_data.size() > nbr_delay_words[port] + 1) begin
       void'(line_data.pop_front());
@@ -284,6 +288,7 @@ module rtr_tb_neighbor
     nbr_pending_esc[port] = pending_esc;
     nbr_pending_sh[port] = pending_sh;
     nbr_sending[port] = sending;
+    nbr_tx_flit[port] = sending ? tx_flit : 0;
   end
 
   function automatic void push_word(logic [63:0] data, logic [15:0] ctl, int tag, int phase);
@@ -313,6 +318,8 @@ module rtr_tb_neighbor
     rxq_data.push_back(tx_data);
     rxq_ctl.push_back(tx_ctl);
     rxq_at.push_back($realtime + nbr_delay_words[port] * nbr_period[port]);
+    if (tx_ctl[0] && tx_ctl[2:1] == 2'd2)
+      nbr_last_flit_at[port] = last_rise;
     if (tx_ctl[0] && tx_ctl[2:1] == 2'd2 && tx_ctl[3])
       head_at_output(int'(tx_data[63:32]), port, last_rise);
     ->rx_wake;

@@ -45,6 +45,7 @@ package rtr_tb_pkg;
   int delivered_total;
   int delivered_at[5];
   int delivered_vc0;
+  int departures[$];
 
   // latency
   bit latency_on;
@@ -84,6 +85,11 @@ package rtr_tb_pkg;
   int  nbr_downs[4];
   int  nbr_pin_phase[4];
   int  nbr_heads_in[4];
+  int  nbr_tx_flit[4];
+  bit  nbr_build_next[4];
+  int  nbr_router_epoch[4];
+  int  nbr_ups[4];
+  real nbr_last_flit_at[4];
 
   // nic controls and status
   int  nic_queue[$];
@@ -306,6 +312,7 @@ package rtr_tb_pkg;
       last_seq[source][source_vc][out][vc] = packets[id].seq;
       if (finished(id))
         fail($sformatf("packet %0d delivered again on output %0d", id, out));
+      departures.push_back(out * 100 + source * 10 + source_vc);
       open_packet[out][vc] = 1;
       open_id[out][vc] = id;
       open_count[out][vc] = 0;

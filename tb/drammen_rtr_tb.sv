@@ -734,6 +734,7 @@ module drammen_rtr_tb;
       "registers": run_registers();
       "clocks": run_clocks();
       "restart": run_restart();
+      "counters": run_counters();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -1224,9 +1225,157 @@ module drammen_rtr_tb;
     check_quiet_counters();
   endtask
 
+  // a stray flit on xp, sent on a pair that starts at a fixed phase of core_clk so that
+  // its DROPPED event lands in the same core cycle of every trial
+  task automatic phased_stray(output real reference);
+    real edge_at;
+    real phase;
+    forever begin
+      @(posedge rx_clk[1]);
+      #0.05;
+      if (nbr_build_next[1]) begin
+        edge_at = $realtime - 0.05 + nbr_period[1];
+        phase = edge_at - core_rise_at;
+        phase = phase - $floor(phase / core_period) * core_period;
+        if (phase >= 0.30 && phase < 0.42) begin
+          nbr_stray[1] = 1;
+          reference = edge_at - phase;
+          return;
+        end
+      end
+    end
+  endtask
+
+  // A read in the event's cycle still returns the old count, and a write in that cycle
+  // drops the event, so the first write cycle that keeps its value is one before the first
+  // read cycle that sees the event.
+  task automatic collision_sweep();
+    logic [31:0] value;
+    real reference;
+    int cycle;
+    int first_new;
+    int last_old;
+    int first_kept;
+    int last_counted;
+    first_new = 1000;
+    last_old = -1000;
+    first_kept = 1000;
+    last_counted = -1000;
+    for (int write = 0; write < 2; write++)
+      for (int offset = 0; offset < 22; offset++) begin
+        reg_write(DROPPED + 1, 32'h200);
+        #20;
+        phased_stray(reference);
+        #(8.0 + offset * 1.0);
+        if (write)
+          reg_write(DROPPED + 1, 32'h300 + offset);
+        else
+          reg_read(DROPPED + 1, value);
+        cycle = int'((reg_ack_at - reference) / core_period);
+        if (!write) begin
+          if (value == 32'h201 && cycle < first_new)
+            first_new = cycle;
+          else if (value == 32'h200 && cycle > last_old)
+            last_old = cycle;
+          else if (value != 32'h200 && value != 32'h201)
+            fail($sformatf("DROPPED reads %h next to one event on %h", value, 32'h200));
+        end
+        #60;
+        if (write) begin
+          reg_read(DROPPED + 1, value);
+          if (value == 32'h300 + offset && cycle < first_kept)
+            first_kept = cycle;
+          else if (value == 32'h301 + offset && cycle > last_counted)
+            last_counted = cycle;
+          else if (value != 32'h300 + offset && value != 32'h301 + offset)
+            fail($sformatf("DROPPED reads %h after writing %h next to one event", value, 32'h300 + offset));
+        end
+      end
+    $display("write next to an increment: reads see the event from cycle %0d (old up to %0d), writes keep their value from cycle %0d (counted up to %0d)",
+             first_new, last_old, first_kept, last_counted);
+    if (first_new == 1000 || last_old == -1000 || first_kept == 1000 || last_counted == -1000)
+      fail("write next to an increment: the sweep did not cross the event");
+    else if (last_old >= first_new || last_counted >= first_kept)
+      fail("write next to an increment: outcomes are not ordered in time");
+    else if (first_kept != first_new - 1)
+      fail($sformatf("write in cycle %0d keeps its value, but the event is first seen by a read in cycle %0d",
+                     first_kept, first_new));
+    reg_write(DROPPED + 1, 0);
+  endtask
+
+  // each entry into DOWN steps the router's epoch by one
+  task automatic expect_epoch(int port, int previous, int downs);
+    if (nbr_router_epoch[port] != (previous + downs) % 8)
+      fail($sformatf("port %0d: epoch %0d after %0d entries into DOWN from epoch %0d", port, nbr_router_epoch[port],
+                     downs, previous));
+  endtask
+
+  // One corrupted flit in mid-packet on every link at once. Each port then counts one CRC
+  // failure, one lost packet, and one dropped flit (the tail, which arrives while DOWN).
+  task automatic corrupt_round();
+    int ids[4];
+    int epochs[4];
+    real start;
+    for (int port = 0; port < 4; port++) begin
+      epochs[port] = nbr_router_epoch[port];
+      open_window(port);
+    end
+    for (int port = 0; port < 4; port++) begin
+      ids[port] = new_packet(port, 1, 4, my_x, my_y, 0);
+      nbr_corrupt_id[port] = ids[port];
+      nbr_corrupt_flit[port] = 2;
+    end
+    start = $realtime;
+    for (int port = 0; port < 4; port++)
+      while (!finished(ids[port]) && $realtime - start < 3000.0)
+        #5;
+    wait_up(4'hF, 5000.0);
+    #100;
+    for (int port = 0; port < 4; port++) begin
+      close_window(port);
+      expect_epoch(port, epochs[port], 1);
+    end
+  endtask
+
+  task automatic expect_counters(logic [15:0] value, string what);
+    for (int port = 0; port < 4; port++) begin
+      reg_expect(CRC_ERRORS + port, value, what);
+      reg_expect(DROPPED + port, value, what);
+      reg_expect(LOST + port, value, what);
+    end
+  endtask
+
+  task automatic write_counters(logic [15:0] value);
+    for (int port = 0; port < 4; port++) begin
+      reg_write(CRC_ERRORS + port, value);
+      reg_write(DROPPED + port, value);
+      reg_write(LOST + port, value);
+    end
+  endtask
+
+  task automatic run_counters();
+    configure(2, 3, 8, 6);
+    counters_base();
+    corrupt_round();
+    expect_counters(16'h0001, "one corrupted flit");
+    write_counters(16'hFFFE);
+    corrupt_round();
+    expect_counters(16'hFFFF, "count from FFFE");
+    corrupt_round();
+    expect_counters(16'hFFFF, "saturation");
+    write_counters(16'h7FFF);
+    corrupt_round();
+    expect_counters(16'h8000, "count from 7FFF");
+    write_counters(16'h0000);
+    counters_base();
+    traffic(1, DEST_ANY, 50);
+    #800;
+    drain(4000.0);
+    check_quiet_counters();
+  endtask
+
   task automatic run_registers();
     logic [31:0] value;
-    int outcome[2];
 
     // reset values
     #100;
@@ -1285,25 +1434,7 @@ module drammen_rtr_tb;
     #40;
     reg_expect(DROPPED + 0, 32'hFFFF, "DROPPED saturation");
 
-    // a write in the cycle of an increment: the event is not counted
-    outcome = '{0, 0};
-    for (int offset = 0; offset < 20; offset++) begin
-      reg_write(DROPPED + 1, 0);
-      nbr_stray[1] = 1;
-      while (nbr_stray[1] != 0)
-        @(posedge rx_clk[1]);
-      #(offset * 1.3);
-      reg_write(DROPPED + 1, 32'h100 + offset);
-      #40;
-      reg_read(DROPPED + 1, value);
-      if (value == 32'h100 + offset)
-        outcome[0]++;
-      else if (value == 32'h101 + offset)
-        outcome[1]++;
-      else
-        fail($sformatf("DROPPED reads %h after writing %h next to one event", value, 32'h100 + offset));
-    end
-    $display("write next to an increment: %0d times the event came first, %0d times the write", outcome[0], outcome[1]);
+    collision_sweep();
 
     // a port reset keeps the counters
     reg_write(CRC_ERRORS + 3, 32'h55);
@@ -1334,6 +1465,32 @@ module drammen_rtr_tb;
     reg_expect(COORD, 32'h04040000, "request held through reset");
     for (int port = 0; port < 4; port++)
       nbr_enable[port] = 0;
+
+    // a request raised while nic_up is still low is never performed either
+    for (int step = 0; step < 16; step++) begin
+      core_rst_n = 0;
+      #32;
+      core_rst_n = 1;
+      #(step * 0.5);
+      reg_we = 1;
+      reg_addr = COORD;
+      reg_wdata = 32'h01020304 + step;
+      #0.2;
+      if (nic_up)
+        break;
+      reg_req = 1;
+      for (int cycle = 0; cycle < 40; cycle++) begin
+        @(negedge core_clk);
+        if (reg_ack) begin
+          fail($sformatf("request raised %0.1f ns after the reset pin rose, before nic_up, was acknowledged",
+                         step * 0.5 + 0.2));
+          break;
+        end
+      end
+      reg_req = 0;
+      #5;
+    end
+    reg_expect(COORD, 32'h04040000, "request raised before nic_up");
     configure(2, 3, 8, 6);
     #200;
     close_all_windows();

@@ -258,6 +258,7 @@ module drammen_rtr_tb;
   int gen_vc0_pct[5] = '{15, 15, 15, 15, 15};
   int gen_dest[5];
   int gen_poison_pct[5];
+  bit gen_avoid[4];
 
   localparam int DEST_ANY = 0;
   localparam int DEST_SELF = 1;
@@ -267,6 +268,13 @@ module drammen_rtr_tb;
     return source == NIC ? nic_queue.size() : nbr_queue[source].size();
   endfunction
 
+  function automatic bit avoided(int x, int y);
+    for (int port = 0; port < 4; port++)
+      if (gen_avoid[port] && reaches(x, y, port))
+        return 1;
+    return 0;
+  endfunction
+
   function automatic void random_packet(int source);
     int x;
     int y;
@@ -274,7 +282,7 @@ module drammen_rtr_tb;
     do begin
       x = $urandom_range(size_x - 1);
       y = $urandom_range(size_y - 1);
-    end while ((gen_dest[source] == DEST_AWAY && x == my_x && y == my_y));
+    end while ((gen_dest[source] == DEST_AWAY && x == my_x && y == my_y) || avoided(x, y));
     if (gen_dest[source] == DEST_SELF) begin
       x = my_x;
       y = my_y;
@@ -420,11 +428,14 @@ module drammen_rtr_tb;
       fail("packet injected right after nic_up was not ejected");
     for (int port = 0; port < 4; port++) begin
       reg_expect(PORT_CTRL + port, 0, "after core reset");
+      reg_expect(CRC_ERRORS + port, 0, "after core reset");
       reg_expect(LOST + port, 0, "after core reset");
     end
     nic_hold = 1;
     configure(x, y, sx, sy);
     nic_hold = 0;
+    for (int port = 0; port < 4; port++)
+      expect_epoch(port, 0, 0);
     for (int source = 0; source <= NIC; source++)
       gen_on[source] = sources[source];
   endtask
@@ -432,6 +443,55 @@ module drammen_rtr_tb;
   // counters
   int lost_base[4];
   int first_id;
+
+  // counters at the end of the last disturbance
+  bit snapshot_valid;
+  int crc_seen[4];
+  int dropped_seen[4];
+  int lost_seen[4];
+
+  task automatic take_snapshot();
+    logic [31:0] value;
+    for (int port = 0; port < 4; port++) begin
+      reg_read(CRC_ERRORS + port, value);
+      crc_seen[port] = int'(value);
+      reg_read(DROPPED + port, value);
+      dropped_seen[port] = int'(value);
+      reg_read(LOST + port, value);
+      lost_seen[port] = int'(value);
+    end
+    snapshot_valid = 1;
+  endtask
+
+  // Ports outside the mask count nothing. A reset counts no CRC failure, because the port
+  // is DOWN while its words are unaligned, and drops no more flits than its neighbor sent
+  // in packets that were not delivered whole.
+  task automatic check_disturbed(int mask);
+    logic [31:0] value;
+    int sent;
+    if (!snapshot_valid)
+      return;
+    for (int port = 0; port < 4; port++) begin
+      reg_read(CRC_ERRORS + port, value);
+      if (int'(value) != crc_seen[port])
+        fail($sformatf("port %0d: CRC_ERRORS went from %0d to %0d in a reset", port, crc_seen[port], value));
+      reg_read(DROPPED + port, value);
+      sent = 0;
+      foreach (packets[id])
+        if (id >= first_id && packets[id].src == port && packets[id].at_risk && packets[id].intact == 0)
+          sent += packets[id].sent_flits;
+      if (!mask[port] && int'(value) != dropped_seen[port])
+        fail($sformatf("port %0d: DROPPED went from %0d to %0d in a reset of other ports", port, dropped_seen[port],
+                       value));
+      else if (int'(value) - dropped_seen[port] > sent)
+        fail($sformatf("port %0d: DROPPED grew by %0d, its neighbor sent %0d flits of damaged packets", port,
+                       int'(value) - dropped_seen[port], sent));
+      reg_read(LOST + port, value);
+      if (!mask[port] && int'(value) != lost_seen[port])
+        fail($sformatf("port %0d: LOST went from %0d to %0d in a reset of other ports", port, lost_seen[port], value));
+    end
+    take_snapshot();
+  endtask
 
   task automatic counters_base();
     logic [31:0] value;
@@ -442,6 +502,7 @@ module drammen_rtr_tb;
     for (int port = 0; port <= NIC; port++)
       poisoned_from[port] = 0;
     first_id = next_id;
+    take_snapshot();
   endtask
 
   task automatic check_quiet_counters();
@@ -568,8 +629,10 @@ module drammen_rtr_tb;
   task automatic switch_rate(int port, int rate);
     logic [31:0] status;
     int old;
+    int epoch;
     real start;
     old = rate_of[port];
+    epoch = nbr_router_epoch[port];
     reg_write(PORT_CTRL + port, 1 | (old << 1) | 4);
     nbr_hold[port] = 1;
     start = $realtime;
@@ -597,12 +660,15 @@ module drammen_rtr_tb;
     wait_up(1 << port, 5000.0);
     reg_write(PORT_CTRL + port, 1 | (rate << 1));
     nbr_hold[port] = 0;
+    expect_epoch(port, epoch, 1);
     $display("port %0d: rate %0d from %0.1f ns", port, rate, $realtime);
   endtask
 
   // a reset of one port's receive domain in mid-traffic
   task automatic rx_reset(int port, real offset);
     logic [31:0] status;
+    int epoch;
+    epoch = nbr_router_epoch[port];
     open_window(port);
     #(offset);
     $display("rx_rst_n port %0d low at %0.3f ns", port, $realtime);
@@ -615,12 +681,17 @@ module drammen_rtr_tb;
     wait_up(1 << port, 5000.0);
     #100;
     close_window(port);
+    expect_epoch(port, epoch, 1);
+    check_disturbed(1 << port);
   endtask
 
   task automatic lnk_reset(real offset);
     logic [31:0] status;
-    for (int port = 0; port < 4; port++)
+    int epochs[4];
+    for (int port = 0; port < 4; port++) begin
+      epochs[port] = nbr_router_epoch[port];
       open_window(port);
+    end
     #(offset);
     $display("lnk_rst_n low at %0.3f ns", $realtime);
     lnk_rst_n = 0;
@@ -637,8 +708,11 @@ module drammen_rtr_tb;
       fail("port xn still up right after lnk_rst_n");
     wait_up(4'hF, 5000.0);
     #100;
-    for (int port = 0; port < 4; port++)
+    for (int port = 0; port < 4; port++) begin
       close_window(port);
+      expect_epoch(port, epochs[port], 1);
+    end
+    check_disturbed(4'hF);
   endtask
 
   task automatic core_reset(real offset, bit everything);
@@ -663,6 +737,25 @@ module drammen_rtr_tb;
     counters_base();
   endtask
 
+  task automatic wait_all_receiving();
+    real start;
+    bit ready;
+    for (int port = 0; port < 4; port++)
+      nbr_gap_pct[port] = 70;
+    gen_len_min = 8;
+    start = $realtime;
+    do begin
+      #1;
+      ready = 1;
+      for (int port = 0; port < 4; port++)
+        if (nbr_tx_flit[port] < 3)
+          ready = 0;
+    end while (!ready && $realtime - start < 3000.0);
+    if (!ready)
+      fail("no moment with a packet open at every receiver");
+    #15;
+  endtask
+
   task automatic wait_head_at(int port);
     int heads;
     real start;
@@ -675,7 +768,7 @@ module drammen_rtr_tb;
   // runs
   string test_name;
   int seed = 1;
-  real limit_ns = 40000.0;
+  real limit_ns = 60000.0;
 
   initial begin
     real period;
@@ -889,12 +982,67 @@ module drammen_rtr_tb;
     check_quiet_counters();
   endtask
 
+  // Once PORT_STATUS shows transmit idle under hold, no flit may leave the port later
+  // than the words already on their way out of the transmit FIFO.
+  task automatic idle_after_tail(int port, int trials);
+    logic [31:0] status;
+    int id;
+    int x;
+    int y;
+    real start;
+    real idle_at;
+    real margin;
+    margin = 2.0 * (rate_of[port] != 0 ? 1.6 : 1.0);
+    x = my_x;
+    y = my_y;
+    case (port)
+      0: x = (my_x + size_x - 1) % size_x;
+      1: x = (my_x + 1) % size_x;
+      2: y = (my_y + size_y - 1) % size_y;
+      default: y = (my_y + 1) % size_y;
+    endcase
+    for (int trial = 0; trial < trials; trial++) begin
+      nic_gap_pct = trial % 2 == 0 ? 60 : 0;
+      id = new_packet(NIC, 1 + trial % 5, 8, x, y, 0);
+      start = $realtime;
+      while (packets[id].sent_flits < 2 && $realtime - start < 500.0)
+        #1;
+      #(trial * 1.3);
+      reg_write(PORT_CTRL + port, 1 | (rate_of[port] << 1) | 4);
+      start = $realtime;
+      do begin
+        reg_read(PORT_STATUS + port, status);
+        idle_at = reg_ack_at;
+      end while (!status[4] && $realtime - start < 2000.0);
+      #(link_delay[port] + 100.0);
+      if (!status[4])
+        fail($sformatf("port %0d: transmit not idle under hold", port));
+      else if (nbr_last_flit_at[port] > idle_at + margin)
+        fail($sformatf("port %0d: flit left at %0.2f ns, after transmit idle was read at %0.2f ns", port,
+                       nbr_last_flit_at[port], idle_at));
+      if (!finished(id))
+        fail($sformatf("port %0d: packet %0d not delivered before transmit idle", port, id));
+      reg_write(PORT_CTRL + port, 1 | (rate_of[port] << 1));
+    end
+    nic_gap_pct = 0;
+  endtask
+
   task automatic run_rate_switch();
+    real start;
     configure(2, 3, 8, 6);
     counters_base();
     traffic(1, DEST_ANY, 60);
     #1500;
     switch_rate(1, 1);
+
+    // transmit idle on quiet outputs, port xp at the slow rate
+    traffic(0, DEST_ANY, 0);
+    start = $realtime;
+    while ((waiting() > 0 || outstanding(1) > 0) && $realtime - start < 4000.0)
+      #50;
+    for (int port = 0; port < 4; port++)
+      idle_after_tail(port, 6);
+    traffic(1, DEST_ANY, 60);
     #1500;
     switch_rate(1, 0);
     #1000;
@@ -949,11 +1097,61 @@ module drammen_rtr_tb;
       core_reset(phase * 3.3, phase == 2);
       #100;
     end
+
+    // core reset with a packet open at every receiver
+    wait_all_receiving();
+    core_reset(0.0, 0);
+    for (int port = 0; port < 4; port++)
+      nbr_gap_pct[port] = 0;
+    gen_len_min = 1;
+    #100;
     drain(6000.0);
     check_lost_accounting();
   endtask
 
+  // random traffic kept off one link, so that its counters and epoch are exact
+  bit isolated_source[4];
+
+  task automatic isolate(int port, output int base[4]);
+    logic [31:0] value;
+    real start;
+    bit busy;
+    gen_avoid[port] = 1;
+    isolated_source[port] = gen_on[port];
+    gen_on[port] = 0;
+    start = $realtime;
+    do begin
+      busy = 0;
+      foreach (packets[id])
+        if (id >= first_id && !finished(id) && may_use(id, port) &&
+            (!packets[id].at_risk || packets[id].sent_flits < packets[id].len))
+          busy = 1;
+      if (busy)
+        #20;
+    end while (busy && $realtime - start < 4000.0);
+    if (busy)
+      fail($sformatf("port %0d: traffic through it did not stop", port));
+    #200;
+    reg_read(CRC_ERRORS + port, value);
+    base[0] = int'(value);
+    reg_read(DROPPED + port, value);
+    base[1] = int'(value);
+    reg_read(LOST + port, value);
+    base[2] = int'(value);
+    base[3] = nbr_router_epoch[port];
+  endtask
+
+  task automatic expect_isolated(int port, int base[4], int crc, int dropped, int lost, int downs, string what);
+    reg_expect(CRC_ERRORS + port, base[0] + crc, what);
+    reg_expect(DROPPED + port, base[1] + dropped, what);
+    reg_expect(LOST + port, base[2] + lost, what);
+    expect_epoch(port, base[3], downs);
+    gen_avoid[port] = 0;
+    gen_on[port] = isolated_source[port];
+  endtask
+
   task automatic run_crc();
+    int base[4];
     int id;
     int downs;
     real start;
@@ -964,6 +1162,7 @@ module drammen_rtr_tb;
     #300;
 
     // corrupted flit in mid-packet, forwarded poisoned to the next hop
+    isolate(0, base);
     open_window(0);
     id = new_packet(0, 1, 4, my_x + 1, my_y, 0);
     nbr_corrupt_id[0] = id;
@@ -974,9 +1173,11 @@ module drammen_rtr_tb;
     wait_up(1, 5000.0);
     #100;
     close_window(0);
+    expect_isolated(0, base, 1, 1, 1, 1, "corrupted flit");
 
     // dropped first word, then dropped second word
     for (int phase = 1; phase <= 2; phase++) begin
+      isolate(1, base);
       open_window(1);
       downs = nbr_downs[1];
       nbr_drop_word[1] = phase;
@@ -988,10 +1189,12 @@ module drammen_rtr_tb;
       wait_up(2, 5000.0);
       #100;
       close_window(1);
+      expect_isolated(1, base, 1, 0, 0, 1, "dropped word");
     end
 
     // receive reset released on each word phase
     for (int phase = 0; phase < 2; phase++) begin
+      isolate(2, base);
       open_window(2);
       rx_rst_n[2] = 0;
       #32;
@@ -1002,9 +1205,12 @@ module drammen_rtr_tb;
       wait_up(4, 5000.0);
       #100;
       close_window(2);
+      expect_isolated(2, base, 0, 0, 0, 1, "receive reset");
     end
 
-    // first acknowledged init of a new exchange fails its crc
+    // First acknowledged init of a new exchange fails its crc. The peer's restart takes the
+    // port DOWN once, and the failed init once more.
+    isolate(3, base);
     open_window(3);
     downs = nbr_downs[3];
     nbr_corrupt_ack_init[3] = 1;
@@ -1013,8 +1219,10 @@ module drammen_rtr_tb;
     wait_up(8, 5000.0);
     #100;
     close_window(3);
+    expect_isolated(3, base, 1, 0, 0, 2, "corrupted init");
 
     // packets cut by a restart at their source, to the nic and to the next hop
+    isolate(2, base);
     open_window(2);
     id = new_packet(2, 2, 6, my_x, my_y, 0);
     nbr_cut_id[2] = id;
@@ -1025,6 +1233,8 @@ module drammen_rtr_tb;
     wait_up(4, 5000.0);
     #100;
     close_window(2);
+    expect_isolated(2, base, 0, 0, 1, 1, "cut packet");
+    isolate(3, base);
     open_window(3);
     id = new_packet(3, 3, 5, (my_x + size_x - 1) % size_x, my_y, 0);
     nbr_cut_id[3] = id;
@@ -1035,12 +1245,11 @@ module drammen_rtr_tb;
     wait_up(8, 5000.0);
     #100;
     close_window(3);
+    expect_isolated(3, base, 0, 0, 1, 1, "cut packet");
 
     drain(6000.0);
     reg_expect(CRC_ERRORS + 0, 1, "one corrupted flit on xn");
-    reg_read(CRC_ERRORS + 1, value);
-    if (value < 2)
-      fail($sformatf("CRC_ERRORS xp reads %0d after two dropped words", value));
+    reg_expect(CRC_ERRORS + 1, 2, "two dropped words on xp");
     reg_expect(CRC_ERRORS + 2, 0, "receive resets on yn");
     reg_expect(CRC_ERRORS + 3, 1, "one corrupted init on yp");
     check_lost_accounting();

@@ -16,11 +16,16 @@ module drammen_rtr_tb;
   logic core_rst_n = 1;
   logic lnk_rst_n = 1;
   logic [3:0] rx_rst_n = 4'hF;
+  logic test_mode = 0;
+  logic scan_en = 0;
   logic checking = 0;
   logic phase_checking = 0;
 
   real last_edge[4] = '{-1.0, -1.0, -1.0, -1.0};
+  real phase_floor[4] = '{0.4999, 0.4999, 0.4999, 0.4999};
   int  tx_edges[4];
+  real rise_at[4];
+  real rise_period[4];
   wire [3:0]  rx_clk;
   wire [63:0] phyrx_data [4];
   wire [15:0] phyrx_ctl [4];
@@ -96,8 +101,8 @@ module drammen_rtr_tb;
     .reg_wdata      (reg_wdata),
     .reg_ack        (reg_ack),
     .reg_rdata      (reg_rdata),
-    .test_mode      (1'b0),
-    .scan_en        (1'b0),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .scan_in        (20'h0),
     .scan_out       (scan_out)
   );
@@ -115,10 +120,14 @@ module drammen_rtr_tb;
 
     // shortest phase of the forwarded clock
     always @(tx_clk[p]) begin
-      if (phase_checking && last_edge[p] >= 0.0 && $realtime - last_edge[p] < 0.4999)
+      if (phase_checking && last_edge[p] >= 0.0 && $realtime - last_edge[p] < phase_floor[p])
         fail($sformatf("tx_clk port %0d: phase of %0.4f ns", p, $realtime - last_edge[p]));
       last_edge[p] = $realtime;
       tx_edges[p]++;
+      if (tx_clk[p] === 1'b1) begin
+        rise_period[p] = $realtime - rise_at[p];
+        rise_at[p] = $realtime;
+      end
     end
   end
 
@@ -141,9 +150,34 @@ module drammen_rtr_tb;
   real ppm[4] = '{200.0, -200.0, 110.0, -60.0};
   real link_delay[4];
 
+  bit  fast_paused;
+  bit  slow_paused;
+  bit  scan_running;
+  int  scan_edges;
+  real core_rise_at;
+
+  // a paused link clock stops low, as a stalled PLL output would
   initial forever #(core_period / 2.0) core_clk = ~core_clk;
-  initial forever #0.5 lnk_fast_clk = ~lnk_fast_clk;
-  initial forever #0.8 lnk_slow_clk = ~lnk_slow_clk;
+  initial forever begin
+    #0.5;
+    if (!fast_paused || lnk_fast_clk)
+      lnk_fast_clk = ~lnk_fast_clk;
+  end
+  initial forever begin
+    #0.8;
+    if (!slow_paused || lnk_slow_clk)
+      lnk_slow_clk = ~lnk_slow_clk;
+  end
+  initial forever begin
+    #5.0;
+    if (scan_running || scan_clk) begin
+      scan_clk = ~scan_clk;
+      scan_edges++;
+    end
+  end
+
+  always @(posedge core_clk)
+    core_rise_at = $realtime;
 
   function automatic real link_period(int port, int rate);
     return (rate != 0 ? 1.6 : 1.0) * (1.0 + ppm[port] * 1.0e-6);
@@ -155,9 +189,13 @@ module drammen_rtr_tb;
   endfunction
 
   // register port
-  always @(posedge reg_ack)
+  real reg_ack_at;
+
+  always @(posedge reg_ack) begin
+    reg_ack_at = $realtime;
     if (checking && !reg_req)
       fail("reg_ack rose without a request");
+  end
 
   always @(negedge core_clk)
     if (checking && !nic_up && reg_ack)
@@ -220,6 +258,7 @@ module drammen_rtr_tb;
   int gen_vc0_pct[5] = '{15, 15, 15, 15, 15};
   int gen_dest[5];
   int gen_poison_pct[5];
+  bit gen_avoid[4];
 
   localparam int DEST_ANY = 0;
   localparam int DEST_SELF = 1;
@@ -229,6 +268,13 @@ module drammen_rtr_tb;
     return source == NIC ? nic_queue.size() : nbr_queue[source].size();
   endfunction
 
+  function automatic bit avoided(int x, int y);
+    for (int port = 0; port < 4; port++)
+      if (gen_avoid[port] && reaches(x, y, port))
+        return 1;
+    return 0;
+  endfunction
+
   function automatic void random_packet(int source);
     int x;
     int y;
@@ -236,7 +282,7 @@ module drammen_rtr_tb;
     do begin
       x = $urandom_range(size_x - 1);
       y = $urandom_range(size_y - 1);
-    end while ((gen_dest[source] == DEST_AWAY && x == my_x && y == my_y));
+    end while ((gen_dest[source] == DEST_AWAY && x == my_x && y == my_y) || avoided(x, y));
     if (gen_dest[source] == DEST_SELF) begin
       x = my_x;
       y = my_y;
@@ -296,7 +342,21 @@ module drammen_rtr_tb;
     end while (!(status[3] && status[2] == rate[0]) && tries < 50);
     if (!(status[3] && status[2] == rate[0]))
       fail($sformatf("port %0d: transmit clock not on at rate %0d (status %h)", port, rate, status));
+    else
+      check_clock_rate(port, rate);
   endtask
+
+  // clock on must mean that tx_clk runs at the written rate at its pin
+  function automatic void check_clock_rate(int port, int rate);
+    real period;
+    period = rate != 0 ? 1.6 : 1.0;
+    if (test_mode)
+      return;
+    if ($realtime - rise_at[port] > 2.0 * period || rise_period[port] < 0.99 * period ||
+        rise_period[port] > 1.01 * period)
+      fail($sformatf("port %0d: clock on at rate %0d, but tx_clk last rose %0.2f ns ago with period %0.3f ns", port,
+                     rate, $realtime - rise_at[port], rise_period[port]));
+  endfunction
 
   task automatic configure(int x, int y, int sx, int sy);
     my_x = x;
@@ -368,11 +428,14 @@ module drammen_rtr_tb;
       fail("packet injected right after nic_up was not ejected");
     for (int port = 0; port < 4; port++) begin
       reg_expect(PORT_CTRL + port, 0, "after core reset");
+      reg_expect(CRC_ERRORS + port, 0, "after core reset");
       reg_expect(LOST + port, 0, "after core reset");
     end
     nic_hold = 1;
     configure(x, y, sx, sy);
     nic_hold = 0;
+    for (int port = 0; port < 4; port++)
+      expect_epoch(port, 0, 0);
     for (int source = 0; source <= NIC; source++)
       gen_on[source] = sources[source];
   endtask
@@ -380,6 +443,55 @@ module drammen_rtr_tb;
   // counters
   int lost_base[4];
   int first_id;
+
+  // counters at the end of the last disturbance
+  bit snapshot_valid;
+  int crc_seen[4];
+  int dropped_seen[4];
+  int lost_seen[4];
+
+  task automatic take_snapshot();
+    logic [31:0] value;
+    for (int port = 0; port < 4; port++) begin
+      reg_read(CRC_ERRORS + port, value);
+      crc_seen[port] = int'(value);
+      reg_read(DROPPED + port, value);
+      dropped_seen[port] = int'(value);
+      reg_read(LOST + port, value);
+      lost_seen[port] = int'(value);
+    end
+    snapshot_valid = 1;
+  endtask
+
+  // Ports outside the mask count nothing. A reset counts no CRC failure, because the port
+  // is DOWN while its words are unaligned, and drops no more flits than its neighbor sent
+  // in packets that were not delivered whole.
+  task automatic check_disturbed(int mask);
+    logic [31:0] value;
+    int sent;
+    if (!snapshot_valid)
+      return;
+    for (int port = 0; port < 4; port++) begin
+      reg_read(CRC_ERRORS + port, value);
+      if (int'(value) != crc_seen[port])
+        fail($sformatf("port %0d: CRC_ERRORS went from %0d to %0d in a reset", port, crc_seen[port], value));
+      reg_read(DROPPED + port, value);
+      sent = 0;
+      foreach (packets[id])
+        if (id >= first_id && packets[id].src == port && packets[id].at_risk && packets[id].intact == 0)
+          sent += packets[id].sent_flits;
+      if (!mask[port] && int'(value) != dropped_seen[port])
+        fail($sformatf("port %0d: DROPPED went from %0d to %0d in a reset of other ports", port, dropped_seen[port],
+                       value));
+      else if (int'(value) - dropped_seen[port] > sent)
+        fail($sformatf("port %0d: DROPPED grew by %0d, its neighbor sent %0d flits of damaged packets", port,
+                       int'(value) - dropped_seen[port], sent));
+      reg_read(LOST + port, value);
+      if (!mask[port] && int'(value) != lost_seen[port])
+        fail($sformatf("port %0d: LOST went from %0d to %0d in a reset of other ports", port, lost_seen[port], value));
+    end
+    take_snapshot();
+  endtask
 
   task automatic counters_base();
     logic [31:0] value;
@@ -390,6 +502,7 @@ module drammen_rtr_tb;
     for (int port = 0; port <= NIC; port++)
       poisoned_from[port] = 0;
     first_id = next_id;
+    take_snapshot();
   endtask
 
   task automatic check_quiet_counters();
@@ -516,8 +629,10 @@ module drammen_rtr_tb;
   task automatic switch_rate(int port, int rate);
     logic [31:0] status;
     int old;
+    int epoch;
     real start;
     old = rate_of[port];
+    epoch = nbr_router_epoch[port];
     reg_write(PORT_CTRL + port, 1 | (old << 1) | 4);
     nbr_hold[port] = 1;
     start = $realtime;
@@ -545,12 +660,15 @@ module drammen_rtr_tb;
     wait_up(1 << port, 5000.0);
     reg_write(PORT_CTRL + port, 1 | (rate << 1));
     nbr_hold[port] = 0;
+    expect_epoch(port, epoch, 1);
     $display("port %0d: rate %0d from %0.1f ns", port, rate, $realtime);
   endtask
 
   // a reset of one port's receive domain in mid-traffic
   task automatic rx_reset(int port, real offset);
     logic [31:0] status;
+    int epoch;
+    epoch = nbr_router_epoch[port];
     open_window(port);
     #(offset);
     $display("rx_rst_n port %0d low at %0.3f ns", port, $realtime);
@@ -563,12 +681,17 @@ module drammen_rtr_tb;
     wait_up(1 << port, 5000.0);
     #100;
     close_window(port);
+    expect_epoch(port, epoch, 1);
+    check_disturbed(1 << port);
   endtask
 
   task automatic lnk_reset(real offset);
     logic [31:0] status;
-    for (int port = 0; port < 4; port++)
+    int epochs[4];
+    for (int port = 0; port < 4; port++) begin
+      epochs[port] = nbr_router_epoch[port];
       open_window(port);
+    end
     #(offset);
     $display("lnk_rst_n low at %0.3f ns", $realtime);
     lnk_rst_n = 0;
@@ -585,8 +708,11 @@ module drammen_rtr_tb;
       fail("port xn still up right after lnk_rst_n");
     wait_up(4'hF, 5000.0);
     #100;
-    for (int port = 0; port < 4; port++)
+    for (int port = 0; port < 4; port++) begin
       close_window(port);
+      expect_epoch(port, epochs[port], 1);
+    end
+    check_disturbed(4'hF);
   endtask
 
   task automatic core_reset(real offset, bit everything);
@@ -611,6 +737,25 @@ module drammen_rtr_tb;
     counters_base();
   endtask
 
+  task automatic wait_all_receiving();
+    real start;
+    bit ready;
+    for (int port = 0; port < 4; port++)
+      nbr_gap_pct[port] = 70;
+    gen_len_min = 8;
+    start = $realtime;
+    do begin
+      #1;
+      ready = 1;
+      for (int port = 0; port < 4; port++)
+        if (nbr_tx_flit[port] < 3)
+          ready = 0;
+    end while (!ready && $realtime - start < 3000.0);
+    if (!ready)
+      fail("no moment with a packet open at every receiver");
+    #15;
+  endtask
+
   task automatic wait_head_at(int port);
     int heads;
     real start;
@@ -623,7 +768,7 @@ module drammen_rtr_tb;
   // runs
   string test_name;
   int seed = 1;
-  real limit_ns = 40000.0;
+  real limit_ns = 60000.0;
 
   initial begin
     real period;
@@ -680,6 +825,9 @@ module drammen_rtr_tb;
       "reset_phases": run_reset_phases();
       "crc": run_crc();
       "registers": run_registers();
+      "clocks": run_clocks();
+      "restart": run_restart();
+      "counters": run_counters();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -766,6 +914,53 @@ module drammen_rtr_tb;
     check_quiet_counters();
   endtask
 
+  // held packets on every adaptive vc leave in round-robin order after the vc last sent
+  task automatic vc_rotation(int source, int last_vc);
+    int output_port;
+    int x;
+    int y;
+    int id;
+    int ids[$];
+    int order[$];
+    int expected;
+    real start;
+    output_port = source == 1 ? 3 : 1;
+    x = output_port == 1 ? (my_x + 1) % size_x : my_x;
+    y = output_port == 3 ? (my_y + 1) % size_y : my_y;
+    id = new_packet(source, last_vc, 1, x, y, 0);
+    start = $realtime;
+    while (!finished(id) && $realtime - start < 1000.0)
+      #5;
+    reg_write(PORT_CTRL + output_port, 1 | (rate_of[output_port] << 1) | 4);
+    for (int round = 0; round < 2; round++)
+      for (int vc = 1; vc <= 5; vc++)
+        ids.push_back(new_packet(source, vc, 1 + round, x, y, 0));
+    start = $realtime;
+    while (packets[ids[$]].sent_flits < packets[ids[$]].len && $realtime - start < 1000.0)
+      #5;
+    #100;
+    departures.delete();
+    reg_write(PORT_CTRL + output_port, 1 | (rate_of[output_port] << 1));
+    start = $realtime;
+    foreach (ids[index])
+      while (!finished(ids[index]) && $realtime - start < 1000.0)
+        #5;
+    foreach (departures[index])
+      if (departures[index] / 100 == output_port)
+        order.push_back(departures[index] % 100);
+    if (order.size() != 10)
+      fail($sformatf("input %0d: %0d of 10 held packets left on output %0d", source, order.size(), output_port));
+    else
+      for (int count = 0; count < 10; count++) begin
+        expected = source * 10 + (last_vc + count) % 5 + 1;
+        if (order[count] != expected) begin
+          fail($sformatf("input %0d after vc %0d: held packet %0d left from input %0d vc %0d, vc %0d expected", source,
+                         last_vc, count, order[count] / 10, order[count] % 10, expected % 10));
+          break;
+        end
+      end
+  endtask
+
   task automatic run_latency();
     int id;
     real start;
@@ -780,16 +975,74 @@ module drammen_rtr_tb;
     while (!finished(id) && $realtime - start < 1000.0)
       #5;
     #300;
+
+    for (int source = 0; source <= NIC; source++)
+      vc_rotation(source, source + 1);
     drain(2000.0);
     check_quiet_counters();
   endtask
 
+  // Once PORT_STATUS shows transmit idle under hold, no flit may leave the port later
+  // than the words already on their way out of the transmit FIFO.
+  task automatic idle_after_tail(int port, int trials);
+    logic [31:0] status;
+    int id;
+    int x;
+    int y;
+    real start;
+    real idle_at;
+    real margin;
+    margin = 2.0 * (rate_of[port] != 0 ? 1.6 : 1.0);
+    x = my_x;
+    y = my_y;
+    case (port)
+      0: x = (my_x + size_x - 1) % size_x;
+      1: x = (my_x + 1) % size_x;
+      2: y = (my_y + size_y - 1) % size_y;
+      default: y = (my_y + 1) % size_y;
+    endcase
+    for (int trial = 0; trial < trials; trial++) begin
+      nic_gap_pct = trial % 2 == 0 ? 60 : 0;
+      id = new_packet(NIC, 1 + trial % 5, 8, x, y, 0);
+      start = $realtime;
+      while (packets[id].sent_flits < 2 && $realtime - start < 500.0)
+        #1;
+      #(trial * 1.3);
+      reg_write(PORT_CTRL + port, 1 | (rate_of[port] << 1) | 4);
+      start = $realtime;
+      do begin
+        reg_read(PORT_STATUS + port, status);
+        idle_at = reg_ack_at;
+      end while (!status[4] && $realtime - start < 2000.0);
+      #(link_delay[port] + 100.0);
+      if (!status[4])
+        fail($sformatf("port %0d: transmit not idle under hold", port));
+      else if (nbr_last_flit_at[port] > idle_at + margin)
+        fail($sformatf("port %0d: flit left at %0.2f ns, after transmit idle was read at %0.2f ns", port,
+                       nbr_last_flit_at[port], idle_at));
+      if (!finished(id))
+        fail($sformatf("port %0d: packet %0d not delivered before transmit idle", port, id));
+      reg_write(PORT_CTRL + port, 1 | (rate_of[port] << 1));
+    end
+    nic_gap_pct = 0;
+  endtask
+
   task automatic run_rate_switch();
+    real start;
     configure(2, 3, 8, 6);
     counters_base();
     traffic(1, DEST_ANY, 60);
     #1500;
     switch_rate(1, 1);
+
+    // transmit idle on quiet outputs, port xp at the slow rate
+    traffic(0, DEST_ANY, 0);
+    start = $realtime;
+    while ((waiting() > 0 || outstanding(1) > 0) && $realtime - start < 4000.0)
+      #50;
+    for (int port = 0; port < 4; port++)
+      idle_after_tail(port, 6);
+    traffic(1, DEST_ANY, 60);
     #1500;
     switch_rate(1, 0);
     #1000;
@@ -844,11 +1097,61 @@ module drammen_rtr_tb;
       core_reset(phase * 3.3, phase == 2);
       #100;
     end
+
+    // core reset with a packet open at every receiver
+    wait_all_receiving();
+    core_reset(0.0, 0);
+    for (int port = 0; port < 4; port++)
+      nbr_gap_pct[port] = 0;
+    gen_len_min = 1;
+    #100;
     drain(6000.0);
     check_lost_accounting();
   endtask
 
+  // random traffic kept off one link, so that its counters and epoch are exact
+  bit isolated_source[4];
+
+  task automatic isolate(int port, output int base[4]);
+    logic [31:0] value;
+    real start;
+    bit busy;
+    gen_avoid[port] = 1;
+    isolated_source[port] = gen_on[port];
+    gen_on[port] = 0;
+    start = $realtime;
+    do begin
+      busy = 0;
+      foreach (packets[id])
+        if (id >= first_id && !finished(id) && may_use(id, port) &&
+            (!packets[id].at_risk || packets[id].sent_flits < packets[id].len))
+          busy = 1;
+      if (busy)
+        #20;
+    end while (busy && $realtime - start < 4000.0);
+    if (busy)
+      fail($sformatf("port %0d: traffic through it did not stop", port));
+    #200;
+    reg_read(CRC_ERRORS + port, value);
+    base[0] = int'(value);
+    reg_read(DROPPED + port, value);
+    base[1] = int'(value);
+    reg_read(LOST + port, value);
+    base[2] = int'(value);
+    base[3] = nbr_router_epoch[port];
+  endtask
+
+  task automatic expect_isolated(int port, int base[4], int crc, int dropped, int lost, int downs, string what);
+    reg_expect(CRC_ERRORS + port, base[0] + crc, what);
+    reg_expect(DROPPED + port, base[1] + dropped, what);
+    reg_expect(LOST + port, base[2] + lost, what);
+    expect_epoch(port, base[3], downs);
+    gen_avoid[port] = 0;
+    gen_on[port] = isolated_source[port];
+  endtask
+
   task automatic run_crc();
+    int base[4];
     int id;
     int downs;
     real start;
@@ -859,6 +1162,7 @@ module drammen_rtr_tb;
     #300;
 
     // corrupted flit in mid-packet, forwarded poisoned to the next hop
+    isolate(0, base);
     open_window(0);
     id = new_packet(0, 1, 4, my_x + 1, my_y, 0);
     nbr_corrupt_id[0] = id;
@@ -869,9 +1173,11 @@ module drammen_rtr_tb;
     wait_up(1, 5000.0);
     #100;
     close_window(0);
+    expect_isolated(0, base, 1, 1, 1, 1, "corrupted flit");
 
     // dropped first word, then dropped second word
     for (int phase = 1; phase <= 2; phase++) begin
+      isolate(1, base);
       open_window(1);
       downs = nbr_downs[1];
       nbr_drop_word[1] = phase;
@@ -883,10 +1189,12 @@ module drammen_rtr_tb;
       wait_up(2, 5000.0);
       #100;
       close_window(1);
+      expect_isolated(1, base, 1, 0, 0, 1, "dropped word");
     end
 
     // receive reset released on each word phase
     for (int phase = 0; phase < 2; phase++) begin
+      isolate(2, base);
       open_window(2);
       rx_rst_n[2] = 0;
       #32;
@@ -897,9 +1205,12 @@ module drammen_rtr_tb;
       wait_up(4, 5000.0);
       #100;
       close_window(2);
+      expect_isolated(2, base, 0, 0, 0, 1, "receive reset");
     end
 
-    // first acknowledged init of a new exchange fails its crc
+    // First acknowledged init of a new exchange fails its crc. The peer's restart takes the
+    // port DOWN once, and the failed init once more.
+    isolate(3, base);
     open_window(3);
     downs = nbr_downs[3];
     nbr_corrupt_ack_init[3] = 1;
@@ -908,8 +1219,10 @@ module drammen_rtr_tb;
     wait_up(8, 5000.0);
     #100;
     close_window(3);
+    expect_isolated(3, base, 1, 0, 0, 2, "corrupted init");
 
     // packets cut by a restart at their source, to the nic and to the next hop
+    isolate(2, base);
     open_window(2);
     id = new_packet(2, 2, 6, my_x, my_y, 0);
     nbr_cut_id[2] = id;
@@ -920,6 +1233,8 @@ module drammen_rtr_tb;
     wait_up(4, 5000.0);
     #100;
     close_window(2);
+    expect_isolated(2, base, 0, 0, 1, 1, "cut packet");
+    isolate(3, base);
     open_window(3);
     id = new_packet(3, 3, 5, (my_x + size_x - 1) % size_x, my_y, 0);
     nbr_cut_id[3] = id;
@@ -930,20 +1245,346 @@ module drammen_rtr_tb;
     wait_up(8, 5000.0);
     #100;
     close_window(3);
+    expect_isolated(3, base, 0, 0, 1, 1, "cut packet");
 
     drain(6000.0);
     reg_expect(CRC_ERRORS + 0, 1, "one corrupted flit on xn");
-    reg_read(CRC_ERRORS + 1, value);
-    if (value < 2)
-      fail($sformatf("CRC_ERRORS xp reads %0d after two dropped words", value));
+    reg_expect(CRC_ERRORS + 1, 2, "two dropped words on xp");
     reg_expect(CRC_ERRORS + 2, 0, "receive resets on yn");
     reg_expect(CRC_ERRORS + 3, 1, "one corrupted init on yp");
     check_lost_accounting();
   endtask
 
+  // every reset at its minimum length, as at the start of a run
+  task automatic reset_all();
+    core_rst_n = 0;
+    lnk_rst_n = 0;
+    rx_rst_n = 4'h0;
+    #6;
+    checking = 1;
+    #26;
+    core_rst_n = 1;
+    lnk_rst_n = 1;
+    rx_rst_n = 4'hF;
+    @(negedge core_clk);
+    begin
+      int cycles;
+      wait_nic_up(cycles);
+    end
+  endtask
+
+  // scan_clk under test_mode with scan_en low
+  task automatic scan_clock_phase();
+    logic [31:0] value;
+    bit followed[4];
+    checking = 0;
+    phase_checking = 0;
+    #20;
+    test_mode = 1;
+    #20;
+    for (int port = 0; port < 4; port++)
+      tx_edges[port] = 0;
+    #100;
+    for (int port = 0; port < 4; port++)
+      if (tx_edges[port] != 0)
+        fail($sformatf("tx_clk port %0d ran under test_mode with scan_clk stopped", port));
+
+    // the core runs from scan_clk, so a request waits for it
+    reg_we = 0;
+    reg_addr = ID;
+    #0.2;
+    reg_req = 1;
+    #100;
+    if (reg_ack)
+      fail("register request acknowledged under test_mode with scan_clk stopped");
+    scan_edges = 0;
+    for (int port = 0; port < 4; port++)
+      tx_edges[port] = 0;
+    scan_running = 1;
+    while (!reg_ack && scan_edges < 40)
+      #1;
+    if (!reg_ack)
+      fail("register request not acknowledged on scan_clk under test_mode");
+    else if (scan_edges > 12)
+      fail($sformatf("register request acknowledged after %0d scan_clk edges", scan_edges));
+    if (reg_rdata !== 32'h44520001)
+      fail($sformatf("ID reads %h under test_mode", reg_rdata));
+    reg_req = 0;
+    while (reg_ack && scan_edges < 80)
+      #1;
+    if (reg_ack)
+      fail("reg_ack stuck high under test_mode");
+
+    // every forwarded clock is scan_clk
+    for (int port = 0; port < 4; port++)
+      followed[port] = 1;
+    repeat (20) begin
+      @(scan_clk);
+      #0.01;
+      for (int port = 0; port < 4; port++)
+        if (followed[port] && tx_clk[port] !== scan_clk) begin
+          fail($sformatf("tx_clk port %0d is %b while scan_clk is %b under test_mode", port, tx_clk[port], scan_clk));
+          followed[port] = 0;
+        end
+    end
+    scan_running = 0;
+    #20;
+    for (int port = 0; port < 4; port++)
+      if (tx_edges[port] != scan_edges)
+        fail($sformatf("tx_clk port %0d made %0d edges for %0d of scan_clk", port, tx_edges[port], scan_edges));
+    $display("test_mode: %0d scan_clk edges, forwarded on every port", scan_edges);
+
+    // state is arbitrary after the mode change, so every reset is applied
+    test_mode = 0;
+    #20;
+    reset_all();
+    #50;
+    phase_checking = 1;
+  endtask
+
+  // rate change while the old source is stopped: the new one must not start
+  task automatic paused_switch(int from_rate);
+    logic [31:0] status;
+    int to_rate;
+    to_rate = 1 - from_rate;
+    for (int port = 0; port < 4; port++)
+      reg_write(PORT_CTRL + port, from_rate << 1);
+    for (int port = 0; port < 4; port++)
+      wait_clock_on(port, from_rate);
+    if (from_rate == 0)
+      fast_paused = 1;
+    else
+      slow_paused = 1;
+    #4;
+    for (int port = 0; port < 4; port++)
+      tx_edges[port] = 0;
+    for (int port = 0; port < 4; port++)
+      reg_write(PORT_CTRL + port, to_rate << 1);
+    #150;
+    for (int port = 0; port < 4; port++) begin
+      if (tx_edges[port] != 0)
+        fail($sformatf("port %0d: tx_clk made %0d edges while the rate %0d clock was stopped", port, tx_edges[port],
+                       from_rate));
+      reg_read(PORT_STATUS + port, status);
+      if (status[3])
+        fail($sformatf("port %0d: clock on while the switch to rate %0d waits for a stopped clock", port, to_rate));
+    end
+    fast_paused = 0;
+    slow_paused = 0;
+    for (int port = 0; port < 4; port++)
+      wait_clock_on(port, to_rate);
+  endtask
+
+  // a rate written back while the switch is under way
+  task automatic rate_bounce();
+    logic [31:0] status;
+    for (int port = 0; port < 4; port++) begin
+      reg_write(PORT_CTRL + port, 2);
+      reg_read(PORT_STATUS + port, status);
+      if (status[3])
+        check_clock_rate(port, 1);
+      #(port * 6.0);
+      reg_write(PORT_CTRL + port, 0);
+      reg_read(PORT_STATUS + port, status);
+      if (status[3])
+        check_clock_rate(port, 0);
+    end
+    for (int port = 0; port < 4; port++)
+      wait_clock_on(port, 0);
+  endtask
+
+  // lnk_rst_n at mixed rates: each clock restarts at its own rate
+  task automatic restart_rates();
+    for (int port = 0; port < 4; port++)
+      reg_write(PORT_CTRL + port, (port < 2 ? 1 : 0) << 1);
+    for (int port = 0; port < 4; port++)
+      wait_clock_on(port, port < 2 ? 1 : 0);
+    lnk_rst_n = 0;
+    #32;
+    for (int port = 0; port < 4; port++)
+      phase_floor[port] = port < 2 ? 0.7999 : 0.4999;
+    lnk_rst_n = 1;
+    #200;
+    for (int port = 0; port < 4; port++)
+      wait_clock_on(port, port < 2 ? 1 : 0);
+    for (int port = 0; port < 4; port++)
+      phase_floor[port] = 0.4999;
+  endtask
+
+  task automatic run_clocks();
+    scan_clock_phase();
+    paused_switch(0);
+    paused_switch(1);
+    rate_bounce();
+    configure(2, 3, 8, 6);
+    counters_base();
+    traffic(1, DEST_ANY, 50);
+    #1000;
+    drain(4000.0);
+    check_quiet_counters();
+  endtask
+
+  task automatic run_restart();
+    restart_rates();
+    configure(2, 3, 8, 6);
+    counters_base();
+    traffic(1, DEST_ANY, 50);
+    #1000;
+    drain(4000.0);
+    check_quiet_counters();
+  endtask
+
+  // a stray flit on xp, sent on a pair that starts at a fixed phase of core_clk so that
+  // its DROPPED event lands in the same core cycle of every trial
+  task automatic phased_stray(output real reference);
+    real edge_at;
+    real phase;
+    forever begin
+      @(posedge rx_clk[1]);
+      #0.05;
+      if (nbr_build_next[1]) begin
+        edge_at = $realtime - 0.05 + nbr_period[1];
+        phase = edge_at - core_rise_at;
+        phase = phase - $floor(phase / core_period) * core_period;
+        if (phase >= 0.30 && phase < 0.42) begin
+          nbr_stray[1] = 1;
+          reference = edge_at - phase;
+          return;
+        end
+      end
+    end
+  endtask
+
+  // A read in the event's cycle still returns the old count, and a write in that cycle
+  // drops the event, so the first write cycle that keeps its value is one before the first
+  // read cycle that sees the event.
+  task automatic collision_sweep();
+    logic [31:0] value;
+    real reference;
+    int cycle;
+    int first_new;
+    int last_old;
+    int first_kept;
+    int last_counted;
+    first_new = 1000;
+    last_old = -1000;
+    first_kept = 1000;
+    last_counted = -1000;
+    for (int write = 0; write < 2; write++)
+      for (int offset = 0; offset < 22; offset++) begin
+        reg_write(DROPPED + 1, 32'h200);
+        #20;
+        phased_stray(reference);
+        #(8.0 + offset * 1.0);
+        if (write)
+          reg_write(DROPPED + 1, 32'h300 + offset);
+        else
+          reg_read(DROPPED + 1, value);
+        cycle = int'((reg_ack_at - reference) / core_period);
+        if (!write) begin
+          if (value == 32'h201 && cycle < first_new)
+            first_new = cycle;
+          else if (value == 32'h200 && cycle > last_old)
+            last_old = cycle;
+          else if (value != 32'h200 && value != 32'h201)
+            fail($sformatf("DROPPED reads %h next to one event on %h", value, 32'h200));
+        end
+        #60;
+        if (write) begin
+          reg_read(DROPPED + 1, value);
+          if (value == 32'h300 + offset && cycle < first_kept)
+            first_kept = cycle;
+          else if (value == 32'h301 + offset && cycle > last_counted)
+            last_counted = cycle;
+          else if (value != 32'h300 + offset && value != 32'h301 + offset)
+            fail($sformatf("DROPPED reads %h after writing %h next to one event", value, 32'h300 + offset));
+        end
+      end
+    $display("write next to an increment: reads see the event from cycle %0d (old up to %0d), writes keep their value from cycle %0d (counted up to %0d)",
+             first_new, last_old, first_kept, last_counted);
+    if (first_new == 1000 || last_old == -1000 || first_kept == 1000 || last_counted == -1000)
+      fail("write next to an increment: the sweep did not cross the event");
+    else if (last_old >= first_new || last_counted >= first_kept)
+      fail("write next to an increment: outcomes are not ordered in time");
+    else if (first_kept != first_new - 1)
+      fail($sformatf("write in cycle %0d keeps its value, but the event is first seen by a read in cycle %0d",
+                     first_kept, first_new));
+    reg_write(DROPPED + 1, 0);
+  endtask
+
+  // each entry into DOWN steps the router's epoch by one
+  task automatic expect_epoch(int port, int previous, int downs);
+    if (nbr_router_epoch[port] != (previous + downs) % 8)
+      fail($sformatf("port %0d: epoch %0d after %0d entries into DOWN from epoch %0d", port, nbr_router_epoch[port],
+                     downs, previous));
+  endtask
+
+  // One corrupted flit in mid-packet on every link at once. Each port then counts one CRC
+  // failure, one lost packet, and one dropped flit (the tail, which arrives while DOWN).
+  task automatic corrupt_round();
+    int ids[4];
+    int epochs[4];
+    real start;
+    for (int port = 0; port < 4; port++) begin
+      epochs[port] = nbr_router_epoch[port];
+      open_window(port);
+    end
+    for (int port = 0; port < 4; port++) begin
+      ids[port] = new_packet(port, 1, 4, my_x, my_y, 0);
+      nbr_corrupt_id[port] = ids[port];
+      nbr_corrupt_flit[port] = 2;
+    end
+    start = $realtime;
+    for (int port = 0; port < 4; port++)
+      while (!finished(ids[port]) && $realtime - start < 3000.0)
+        #5;
+    wait_up(4'hF, 5000.0);
+    #100;
+    for (int port = 0; port < 4; port++) begin
+      close_window(port);
+      expect_epoch(port, epochs[port], 1);
+    end
+  endtask
+
+  task automatic expect_counters(logic [15:0] value, string what);
+    for (int port = 0; port < 4; port++) begin
+      reg_expect(CRC_ERRORS + port, value, what);
+      reg_expect(DROPPED + port, value, what);
+      reg_expect(LOST + port, value, what);
+    end
+  endtask
+
+  task automatic write_counters(logic [15:0] value);
+    for (int port = 0; port < 4; port++) begin
+      reg_write(CRC_ERRORS + port, value);
+      reg_write(DROPPED + port, value);
+      reg_write(LOST + port, value);
+    end
+  endtask
+
+  task automatic run_counters();
+    configure(2, 3, 8, 6);
+    counters_base();
+    corrupt_round();
+    expect_counters(16'h0001, "one corrupted flit");
+    write_counters(16'hFFFE);
+    corrupt_round();
+    expect_counters(16'hFFFF, "count from FFFE");
+    corrupt_round();
+    expect_counters(16'hFFFF, "saturation");
+    write_counters(16'h7FFF);
+    corrupt_round();
+    expect_counters(16'h8000, "count from 7FFF");
+    write_counters(16'h0000);
+    counters_base();
+    traffic(1, DEST_ANY, 50);
+    #800;
+    drain(4000.0);
+    check_quiet_counters();
+  endtask
+
   task automatic run_registers();
     logic [31:0] value;
-    int outcome[2];
 
     // reset values
     #100;
@@ -1002,25 +1643,7 @@ module drammen_rtr_tb;
     #40;
     reg_expect(DROPPED + 0, 32'hFFFF, "DROPPED saturation");
 
-    // a write in the cycle of an increment: the event is not counted
-    outcome = '{0, 0};
-    for (int offset = 0; offset < 20; offset++) begin
-      reg_write(DROPPED + 1, 0);
-      nbr_stray[1] = 1;
-      while (nbr_stray[1] != 0)
-        @(posedge rx_clk[1]);
-      #(offset * 1.3);
-      reg_write(DROPPED + 1, 32'h100 + offset);
-      #40;
-      reg_read(DROPPED + 1, value);
-      if (value == 32'h100 + offset)
-        outcome[0]++;
-      else if (value == 32'h101 + offset)
-        outcome[1]++;
-      else
-        fail($sformatf("DROPPED reads %h after writing %h next to one event", value, 32'h100 + offset));
-    end
-    $display("write next to an increment: %0d times the event came first, %0d times the write", outcome[0], outcome[1]);
+    collision_sweep();
 
     // a port reset keeps the counters
     reg_write(CRC_ERRORS + 3, 32'h55);
@@ -1051,6 +1674,32 @@ module drammen_rtr_tb;
     reg_expect(COORD, 32'h04040000, "request held through reset");
     for (int port = 0; port < 4; port++)
       nbr_enable[port] = 0;
+
+    // a request raised while nic_up is still low is never performed either
+    for (int step = 0; step < 16; step++) begin
+      core_rst_n = 0;
+      #32;
+      core_rst_n = 1;
+      #(step * 0.5);
+      reg_we = 1;
+      reg_addr = COORD;
+      reg_wdata = 32'h01020304 + step;
+      #0.2;
+      if (nic_up)
+        break;
+      reg_req = 1;
+      for (int cycle = 0; cycle < 40; cycle++) begin
+        @(negedge core_clk);
+        if (reg_ack) begin
+          fail($sformatf("request raised %0.1f ns after the reset pin rose, before nic_up, was acknowledged",
+                         step * 0.5 + 0.2));
+          break;
+        end
+      end
+      reg_req = 0;
+      #5;
+    end
+    reg_expect(COORD, 32'h04040000, "request raised before nic_up");
     configure(2, 3, 8, 6);
     #200;
     close_all_windows();

@@ -32,7 +32,7 @@
     {"port": "rx_clk_xp", "period_ns": 0.9998, "target_ns": 0.9998},
     {"port": "rx_clk_yn", "period_ns": 0.9998, "target_ns": 0.9998},
     {"port": "rx_clk_yp", "period_ns": 0.9998, "target_ns": 0.9998},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [

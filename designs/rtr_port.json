@@ -22,7 +22,7 @@
     {"port": "lnk_fast_clk", "period_ns": 1.0, "target_ns": 1.0},
     {"port": "lnk_slow_clk", "period_ns": 1.6, "target_ns": 1.6},
     {"port": "rx_clk", "period_ns": 0.9998, "target_ns": 0.9998},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [

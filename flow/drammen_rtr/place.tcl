@@ -25,8 +25,11 @@ set phy_nets [get_nets {phyrx_* phytx_* rx_clk_* tx_clk_*}]
 set_dont_touch $phy_nets
 buffer_ports -inputs -outputs
 repair_design
-unset_dont_touch $phy_nets
 write_db $out_dir/3_4_repair.odb
+
+repair_timing -setup -repair_tns 100
+unset_dont_touch $phy_nets
+write_db $out_dir/3_5_timing_repair.odb
 
 # spares
 set spare_masters {INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R}

@@ -14,7 +14,7 @@ source $flow_dir/lib/spares.tcl
 source $flow_dir/lib/keepouts.tcl
 source $flow_dir/scan.tcl
 
-set_thread_count 8
+set_thread_count $::env(THREADS)
 set macro_lefs [list $sram_lef $port_views/rtr_port.lef]
 set macro_libs [list $sram_lib $port_views/rtr_port_CORNER.lib]
 
@@ -37,6 +37,18 @@ set scan_chains {
 
 # placement
 set place_density 0.60
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set sram_clock_pins {rclk wclk}
+
+# timing repair, in ps
+set corners {SS FF}
+set hold_margin 15.0
+
+# routing
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
 # outline written by the floorplan: core_polygon, notch and keepouts
 set keepouts {}

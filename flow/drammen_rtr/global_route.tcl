@@ -1,0 +1,55 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/lib/top_timing.tcl
+
+read_db $out_dir/4_cts.odb
+read_corners $corners
+source $flow_dir/lib/rc.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_constraints $sdc_dir/fast.sdc
+apply_derates
+set_propagated_clock [all_clocks]
+
+# routing resources
+set_global_routing_layer_adjustment M2-M7 0.25
+pin_access
+global_route -congestion_report_file $out_dir/congestion.rpt -congestion_iterations 50 -verbose
+write_db $out_dir/5_1_global.odb
+
+estimate_parasitics -global_routing
+set figures [dict create]
+dict for {key value} [slack_figures] {
+  dict set figures routed_${key} $value
+}
+
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/congestion_repair_timing.rpt
+
+# ASAP7 has no antenna rules and no diode cell, so this only confirms that
+# nothing is flagged.
+check_antennas -report_file $out_dir/antenna_global.rpt
+
+check_legal
+write_db $out_dir/5_1_grt.odb
+
+estimate_parasitics -global_routing
+set figures [dict merge $figures [utilization_figures [core_area_um2]] [slack_figures]]
+foreach corner $corners {
+  lassign [core_clock_figures $corner] latency skew log
+  dict set figures core_clk_insertion_${corner}_ps $latency
+  dict set figures core_clk_skew_${corner}_ps $skew
+}
+write_figures $out_dir/grt.txt $figures

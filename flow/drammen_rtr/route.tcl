@@ -1,0 +1,24 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $out_dir/5_1_grt.odb
+
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 \
+  -output_drc $out_dir/route_drc.rpt -output_maze $out_dir/route_maze.log -verbose 1
+write_db $out_dir/5_2_route.odb
+
+check_antennas -report_file $out_dir/antenna_route.rpt
+
+# Fillers go in after routing. They carry only the rails, so no wire has to
+# move for them.
+filler_placement $filler_cells
+connect_supplies
+check_legal
+write_db $out_dir/5_route.odb
+
+set violations 0
+if {[file exists $out_dir/route_drc.rpt]} {
+  set handle [open $out_dir/route_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+}
+write_figures $out_dir/route.txt [dict merge [utilization_figures [core_area_um2]] [dict create router_violations $violations]]

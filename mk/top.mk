@@ -1,0 +1,55 @@
+export THREADS
+
+# The top is built against the partition's routed views. PORT_SOURCE names
+# another build of the partition to take them from; left empty, the views
+# are those that this checkout's partition flow wrote.
+PORT_SOURCE ?=
+PORT_VIEW_FILES := views/rtr_port.lef views/rtr_port_SS.lib views/rtr_port_TT.lib views/rtr_port_FF.lib 6_final.gds
+TOP_VIEWS := $(addprefix $(PORT)/views/,rtr_port.lef rtr_port_SS.lib rtr_port_FF.lib)
+TOP_STAGE_LIB := flow/lib/top_timing.tcl
+
+import-port: abstract-port
+ifneq ($(PORT_SOURCE),)
+	@for file in $(PORT_VIEW_FILES); do \
+	  if ! cmp -s $(PORT_SOURCE)/$$file $(PORT)/$$file; then \
+	    install -D -m 644 $(PORT_SOURCE)/$$file $(PORT)/$$file || exit 1; \
+	    rm -f $(TOP)/floorplan.key; \
+	    echo "import-port: $$file from $(PORT_SOURCE)"; \
+	  fi; \
+	done
+endif
+
+floorplan-top: import-port
+
+# clock tree
+cts-top: place-top
+	$(call stage,$(TOP),cts,$(TOP)/place.key flow/drammen_rtr/cts.tcl $(TOP_STAGE_LIB) $(TOP_VIEWS) $(SDC_TOP),,\
+	  $(TOP_ENV) $(call openroad_run,$(TOP)/cts,flow/drammen_rtr/cts.tcl))
+	@cat $(TOP)/cts.txt
+
+# global route with repair, judged before the detailed route starts
+grt-top: cts-top
+	$(call stage,$(TOP),grt,$(TOP)/cts.key flow/drammen_rtr/global_route.tcl $(TOP_STAGE_LIB),,\
+	  $(TOP_ENV) $(call openroad_run,$(TOP)/grt,flow/drammen_rtr/global_route.tcl))
+	@cat $(TOP)/grt.txt
+
+route-top: grt-top
+	$(call stage,$(TOP),route,$(TOP)/grt.key flow/drammen_rtr/route.tcl,,\
+	  $(TOP_ENV) $(call openroad_run,$(TOP)/route,flow/drammen_rtr/route.tcl))
+	@cat $(TOP)/route.txt
+
+# final database, parasitics, reports per mode and corner, picture and GDS
+final-top: route-top
+	$(call stage,$(TOP),finish,$(TOP)/route.key flow/drammen_rtr/finish.tcl $(TOP_STAGE_LIB),,\
+	  $(TOP_ENV) $(call openroad_run,$(TOP)/finish,flow/drammen_rtr/finish.tcl))
+	$(call stage,$(TOP),final_report,$(TOP)/finish.key flow/drammen_rtr/final_report.tcl $(TOP_STAGE_LIB) $(SDC_TOP),,\
+	  for mode in $(MODES); do for corner in SS FF; do \
+	    $(TOP_ENV) MODE=$$mode CORNER=$$corner $(call openroad_run,$(TOP)/final_$${mode}_$$corner,flow/drammen_rtr/final_report.tcl) || exit 1; \
+	  done; done)
+	$(call stage,$(TOP),final_image,$(TOP)/finish.key flow/lib/image.tcl,,\
+	  $(TOP_ENV) LEVEL=drammen_rtr ODB=$(TOP)/6_final.odb IMAGE=$(TOP)/drammen_rtr_routed.png $(call openroad_run,$(TOP)/final_image,flow/lib/image.tcl))
+	$(call stage,$(TOP),gds,$(TOP)/finish.key flow/lib/top_gds.py $(PORT)/6_final.gds,,\
+	  $(PYTHON_EXE) flow/lib/top_gds.py $(TOP)/6_final.def $(TOP)/6_final.gds $(PORT)/6_final.gds $(PORT)/views/rtr_port.lef > $(TOP)/gds.log 2>&1)
+	@cat $(TOP)/finish.txt $(TOP)/final_*_SS.txt $(TOP)/final_*_FF.txt
+
+.PHONY: import-port cts-top grt-top route-top final-top

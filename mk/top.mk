@@ -21,15 +21,26 @@ endif
 
 floorplan-top: import-port
 
-# clock tree
+# Clock tree, then setup and hold repair in each mode and corner in turn,
+# each in a session of its own.
+TOP_REPAIR_MODES := fast compat shift
+TOP_REPAIR_CORNERS := SS FF
 cts-top: place-top
 	$(call stage,$(TOP),cts,$(TOP)/place.key flow/drammen_rtr/cts.tcl $(TOP_STAGE_LIB) $(TOP_VIEWS) $(SDC_TOP),,\
 	  $(TOP_ENV) $(call openroad_run,$(TOP)/cts,flow/drammen_rtr/cts.tcl))
-	@cat $(TOP)/cts.txt
+	$(call stage,$(TOP),cts_repair,$(TOP)/cts.key flow/drammen_rtr/repair.tcl,$(TOP_REPAIR_MODES) $(TOP_REPAIR_CORNERS),\
+	  input=$(TOP)/4_1_tree.odb; \
+	  for mode in $(TOP_REPAIR_MODES); do for corner in $(TOP_REPAIR_CORNERS); do \
+	    $(TOP_ENV) MODE=$$mode CORNER=$$corner INPUT_ODB=$$input OUTPUT_ODB=$(TOP)/4_2_$${mode}_$$corner.odb \
+	      $(call openroad_run,$(TOP)/repair_$${mode}_$$corner,flow/drammen_rtr/repair.tcl) || exit 1; \
+	    input=$(TOP)/4_2_$${mode}_$$corner.odb; \
+	  done; done; \
+	  cp $$input $(TOP)/4_cts.odb)
+	@cat $(TOP)/tree.txt $(TOP)/4_2_*.odb.txt
 
 # global route with repair, judged before the detailed route starts
 grt-top: cts-top
-	$(call stage,$(TOP),grt,$(TOP)/cts.key flow/drammen_rtr/global_route.tcl $(TOP_STAGE_LIB),,\
+	$(call stage,$(TOP),grt,$(TOP)/cts_repair.key flow/drammen_rtr/global_route.tcl $(TOP_STAGE_LIB),,\
 	  $(TOP_ENV) $(call openroad_run,$(TOP)/grt,flow/drammen_rtr/global_route.tcl))
 	@cat $(TOP)/grt.txt
 

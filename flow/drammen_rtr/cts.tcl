@@ -33,7 +33,6 @@ puts "sram clock pins: [expr {[llength $sram_pins] / 2}] taken off"
 
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
-write_db $out_dir/4_1_tree.odb
 
 # Leaves of each SRAM's former net, reached through buffers only, so that no
 # SRAM lands behind a clock gate.
@@ -100,6 +99,11 @@ foreach {iterm net} $sram_pins {
     [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+detailed_placement
+optimize_mirroring
+check_legal
+write_db $out_dir/4_1_tree.odb
+
 # port budgets now follow the tree
 set ::clock_tree_built 1
 estimate_parasitics -placement
@@ -108,29 +112,12 @@ apply_derates
 set_propagated_clock [all_clocks]
 
 set handle [open $out_dir/clock_tree.rpt w]
-foreach corner $corners {
-  lassign [core_clock_figures $corner] latency skew log
-  puts $handle "corner $corner\n$log"
-  puts [format "core_clk at %s before repair: insertion %.1f ps, skew %.1f ps" $corner $latency $skew]
-}
-close $handle
-report_clock_skew -setup -digits 1 >> $out_dir/clock_tree.rpt
-
-detailed_placement
-estimate_parasitics -placement
-
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-optimize_mirroring
-check_legal
-write_db $out_dir/4_cts.odb
-
-estimate_parasitics -placement
 set figures [utilization_figures [core_area_um2]]
 foreach corner $corners {
   lassign [core_clock_figures $corner] latency skew log
+  puts $handle "corner $corner\n$log"
   dict set figures core_clk_insertion_${corner}_ps $latency
   dict set figures core_clk_skew_${corner}_ps $skew
 }
-write_figures $out_dir/cts.txt [dict merge $figures [slack_figures]]
+close $handle
+write_figures $out_dir/tree.txt [dict merge $figures [slack_figures]]

@@ -37,12 +37,21 @@ proc snap {value step} {
 # utilization leaves, taps counted at about 0.4% of the area between macros.
 set row_height 0.27
 set site_width 0.054
+
+# Partition origins lie on the M3 and M5 track grids (0.144 um for both) and
+# on the site grid. Off the grid, every partition pin sits half a track from
+# the top's tracks and some get no access point. The channel is narrowed to
+# the grid for this.
+set track_step 0.144
+set origin_step 0.432
+set port_pitch [expr {floor(($port_width + $channel) / $track_step + 1e-9) * $track_step}]
+set channel [expr {$port_pitch - $port_width}]
 set row_width [expr {4 * $port_width + 3 * $channel}]
 set notch_height [snap [expr {5 * $sram_height + 4 * $sram_gap}] $row_height]
 set north_height [snap [expr {$port_height + $corridor_height}] $row_height]
 set core_height [expr {$notch_height + $north_height}]
 set l_area [expr {($cell_area + 0.996 * $macro_area) / ($utilization - 0.004)}]
-set west_width [snap [expr {($l_area - $row_width * $north_height) / $core_height}] $site_width]
+set west_width [snap [expr {($l_area - $row_width * $north_height) / $core_height}] $origin_step]
 set core_width [expr {$west_width + $row_width}]
 set notch_share [expr {$row_width * $notch_height / ($core_width * $core_height)}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, west arm %.2f um, row %.2f um, notch %.2f x %.2f um (%.0f%% of the box)" \
@@ -77,7 +86,7 @@ odb::dbBlockage_create $block $x0 $y0 $x1 $y1
 set sides {xn xp yn yp}
 set port_y [expr {$m + $core_height - $port_height}]
 for {set k 0} {$k < 4} {incr k} {
-  set x [expr {$m + $west_width + $k * ($port_width + $channel)}]
+  set x [expr {$m + $west_width + $k * $port_pitch}]
   place_macro -macro_name u_port_[lindex $sides $k] -location [list $x $port_y] -orientation R0 -exact
 }
 
@@ -98,7 +107,7 @@ foreach inst [$block getInsts] {
 set die_top [expr {$core_height + 2 * $m}]
 for {set k 0} {$k < 4} {incr k} {
   set side [lindex $sides $k]
-  set x [expr {$m + $west_width + $k * ($port_width + $channel)}]
+  set x [expr {$m + $west_width + $k * $port_pitch}]
   set middle [expr {$x + $port_width / 2}]
   set receive [ports_matching [list phyrx_${side}_ctl* phyrx_${side}_data*]]
   set receive [linsert $receive [expr {[llength $receive] / 2}] rx_clk_$side]

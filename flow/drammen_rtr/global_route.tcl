@@ -1,8 +1,10 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/lib/top_timing.tcl
 
+# One corner, for the reason given in the repair script. Hold at the fast
+# corner was repaired after the tree and is checked again at the end.
 read_db $out_dir/4_cts.odb
-read_corners $corners
+read_corners SS
 source $flow_dir/lib/rc.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -47,9 +49,7 @@ write_db $out_dir/5_1_grt.odb
 
 estimate_parasitics -global_routing
 set figures [dict merge $figures [utilization_figures [core_area_um2]] [slack_figures]]
-foreach corner $corners {
-  lassign [core_clock_figures $corner] latency skew log
-  dict set figures core_clk_insertion_${corner}_ps $latency
-  dict set figures core_clk_skew_${corner}_ps $skew
-}
+lassign [core_clock_figures SS] latency skew log
+dict set figures core_clk_insertion_SS_ps $latency
+dict set figures core_clk_skew_SS_ps $skew
 write_figures $out_dir/grt.txt $figures

@@ -1,0 +1,38 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/lib/top_timing.tcl
+
+set mode $::env(MODE)
+set corner $::env(CORNER)
+
+# One mode and one corner a session, because constraints cannot be unloaded
+# and a forwarded clock's latency mixes the corners when both are loaded.
+read_db $::env(INPUT_ODB)
+read_corners $corner
+source $flow_dir/lib/rc.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_constraints $sdc_dir/$mode.sdc
+apply_derates
+set_propagated_clock [all_clocks]
+set before [slack_figures]
+
+# setup at the slow corner, hold at both
+if {$corner eq "SS" && $mode ne "shift"} {
+  repair_timing -setup -repair_tns 100
+}
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+
+detailed_placement
+check_legal
+write_db $::env(OUTPUT_ODB)
+
+estimate_parasitics -placement
+set figures [utilization_figures [core_area_um2]]
+dict for {key value} $before {
+  dict set figures before_$key $value
+}
+write_figures $::env(OUTPUT_ODB).txt [dict merge $figures [slack_figures]]

@@ -2,7 +2,8 @@ export THREADS
 
 # The top is built against the partition's routed views. PORT_SOURCE names
 # another build of the partition to take them from; left empty, the views
-# are those that this checkout's partition flow wrote.
+# are those that this checkout's partition flow wrote. A new LEF rebuilds
+# the top from its floorplan, new timing views from its clock tree.
 PORT_SOURCE ?=
 PORT_VIEW_FILES := views/rtr_port.lef views/rtr_port_SS.lib views/rtr_port_TT.lib views/rtr_port_FF.lib 6_final.gds
 TOP_VIEWS := $(addprefix $(PORT)/views/,rtr_port.lef rtr_port_SS.lib rtr_port_FF.lib)
@@ -13,7 +14,7 @@ ifneq ($(PORT_SOURCE),)
 	@for file in $(PORT_VIEW_FILES); do \
 	  if ! cmp -s $(PORT_SOURCE)/$$file $(PORT)/$$file; then \
 	    install -D -m 644 $(PORT_SOURCE)/$$file $(PORT)/$$file || exit 1; \
-	    rm -f $(TOP)/floorplan.key; \
+	    case $$file in *.lef) rm -f $(TOP)/floorplan.key ;; esac; \
 	    echo "import-port: $$file from $(PORT_SOURCE)"; \
 	  fi; \
 	done
@@ -21,20 +22,22 @@ endif
 
 floorplan-top: import-port
 
-# Clock tree, then setup and hold repair in each mode and corner in turn,
-# each in a session of its own.
-TOP_REPAIR_MODES := fast compat shift
-TOP_REPAIR_CORNERS := SS FF
+# Clock tree, then repair one mode and corner a session: setup and hold in
+# fast at SS, hold in fast at FF and in shift at FF. Compat is left out,
+# because the top's own logic runs on core_clk alone and its link ports go
+# straight to the partitions.
+TOP_REPAIRS := fast:SS fast:FF shift:FF
 cts-top: place-top
 	$(call stage,$(TOP),cts,$(TOP)/place.key flow/drammen_rtr/cts.tcl $(TOP_STAGE_LIB) $(TOP_VIEWS) $(SDC_TOP),,\
 	  $(TOP_ENV) $(call openroad_run,$(TOP)/cts,flow/drammen_rtr/cts.tcl))
-	$(call stage,$(TOP),cts_repair,$(TOP)/cts.key flow/drammen_rtr/repair.tcl,$(TOP_REPAIR_MODES) $(TOP_REPAIR_CORNERS),\
+	$(call stage,$(TOP),cts_repair,$(TOP)/cts.key flow/drammen_rtr/repair.tcl,$(TOP_REPAIRS),\
 	  input=$(TOP)/4_1_tree.odb; \
-	  for mode in $(TOP_REPAIR_MODES); do for corner in $(TOP_REPAIR_CORNERS); do \
-	    $(TOP_ENV) MODE=$$mode CORNER=$$corner INPUT_ODB=$$input OUTPUT_ODB=$(TOP)/4_2_$${mode}_$$corner.odb \
+	  for repair in $(TOP_REPAIRS); do \
+	    mode=$${repair%:*}; corner=$${repair#*:}; output=$(TOP)/4_2_$${mode}_$$corner.odb; \
+	    $(TOP_ENV) MODE=$$mode CORNER=$$corner INPUT_ODB=$$input OUTPUT_ODB=$$output \
 	      $(call openroad_run,$(TOP)/repair_$${mode}_$$corner,flow/drammen_rtr/repair.tcl) || exit 1; \
-	    input=$(TOP)/4_2_$${mode}_$$corner.odb; \
-	  done; done; \
+	    input=$$output; \
+	  done; \
 	  cp $$input $(TOP)/4_cts.odb)
 	@cat $(TOP)/tree.txt $(TOP)/4_2_*.odb.txt
 

@@ -24,7 +24,13 @@ estimate_parasitics -placement
 set phy_nets [get_nets {phyrx_* phytx_* rx_clk_* tx_clk_*}]
 set_dont_touch $phy_nets
 buffer_ports -inputs -outputs
+
+# scan_en is held by case analysis in every mode, so repair would leave its
+# 4,700 loads on the port. The case is lifted for the repair of slew and
+# capacitance alone.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 write_db $out_dir/3_4_repair.odb
 
 repair_timing -setup -repair_tns 100

@@ -1,8 +1,9 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 read_db $out_dir/5_1_grt.odb
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 \
+detailed_route -droute_end_iter 64 \
   -output_drc $out_dir/route_drc.rpt -output_maze $out_dir/route_maze.log -verbose 1
 write_db $out_dir/5_2_route.odb
 

@@ -24,9 +24,18 @@ estimate_parasitics -placement
 set phy_nets [get_nets {phyrx_* phytx_* rx_clk_* tx_clk_*}]
 set_dont_touch $phy_nets
 buffer_ports -inputs -outputs
+
+# scan_en is held by case analysis in every mode, so repair would leave its
+# 4,700 loads on the port. The case is lifted for the repair of slew and
+# capacitance alone.
+unset_case_analysis [get_ports scan_en]
 repair_design
-unset_dont_touch $phy_nets
+set_case_analysis 0 [get_ports scan_en]
 write_db $out_dir/3_4_repair.odb
+
+repair_timing -setup -repair_tns 100
+unset_dont_touch $phy_nets
+write_db $out_dir/3_5_timing_repair.odb
 
 # spares
 set spare_masters {INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R}

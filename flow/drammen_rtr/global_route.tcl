@@ -1,0 +1,62 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/lib/top_timing.tcl
+
+# One corner, for the reason given in the repair script. Hold at the fast
+# corner was repaired after the tree and is checked again at the end.
+read_db $out_dir/4_cts.odb
+read_corners SS
+source $flow_dir/lib/rc.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_constraints $sdc_dir/fast.sdc
+apply_derates
+set_propagated_clock [all_clocks]
+
+# Routing resources. With 0.25 on every layer, the first passes overflowed
+# on M6 and M4 where the corridor meets the corner, so the upper layers keep
+# less in reserve.
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M5 0.15
+set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M7 0.10
+pin_access
+global_route -congestion_report_file $out_dir/congestion.rpt -congestion_iterations 50 -verbose
+write_db $out_dir/5_1_global.odb
+
+estimate_parasitics -global_routing
+set figures [dict create]
+dict for {key value} [slack_figures] {
+  dict set figures routed_${key} $value
+}
+
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/congestion_repair_timing.rpt
+
+# ASAP7 has no antenna rules and no diode cell, so this only confirms that
+# nothing is flagged.
+check_antennas -report_file $out_dir/antenna_global.rpt
+
+check_legal
+write_db $out_dir/5_1_grt.odb
+
+estimate_parasitics -global_routing
+set figures [dict merge $figures [utilization_figures [core_area_um2]] [slack_figures]]
+lassign [core_clock_figures SS] latency skew log
+dict set figures core_clk_insertion_SS_ps $latency
+dict set figures core_clk_skew_SS_ps $skew
+write_figures $out_dir/grt.txt $figures

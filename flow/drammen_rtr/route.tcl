@@ -1,0 +1,27 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $out_dir/5_1_grt.odb
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ROUTE_ITERATIONS caps the router's passes for a first, knowingly unclean route
+set route_iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 64}]
+detailed_route -droute_end_iter $route_iterations \
+  -output_drc $out_dir/route_drc.rpt -output_maze $out_dir/route_maze.log -verbose 1
+write_db $out_dir/5_2_route.odb
+
+check_antennas -report_file $out_dir/antenna_route.rpt
+
+# Fillers go in after routing. They carry only the rails, so no wire has to
+# move for them.
+filler_placement $filler_cells
+connect_supplies
+check_legal
+write_db $out_dir/5_route.odb
+
+set violations 0
+if {[file exists $out_dir/route_drc.rpt]} {
+  set handle [open $out_dir/route_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+}
+write_figures $out_dir/route.txt [dict merge [utilization_figures [core_area_um2]] [dict create router_violations $violations]]

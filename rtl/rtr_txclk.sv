@@ -66,7 +66,11 @@ module rtr_txclk (
     .rst_n_sync  (fast_rst_n)
   );
 
-  rtr_sync u_sync_rate_fast (
+  // The synchronized rate resets to COMPAT, so that after a link reset the fast gate
+  // waits for the real rate rather than opening for the cycles the synchronizer takes.
+  rtr_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_sync_rate_fast (
     .clk   (lnk_fast_clk),
     .rst_n (fast_rst_n),
     .d     (rate_sel),

@@ -1,7 +1,7 @@
 Drammen-RTR runs
 ================
 
-One row for each run that decided something. Slack is the worst setup slack at SS with 5% OCV in FAST (the worst mode), TNS its total, both in ns. Hold, overflow and DRC need a clock tree and routing and have not been measured yet. Area is standard cell area without macros.
+One row for each run that decided something. Slack is the worst setup slack at SS with 5% OCV in FAST (the worst mode), TNS its total, and hold the worst hold slack at SS, all in ns. Area is standard cell area without macros.
 
 .. list-table::
    :header-rows: 1
@@ -83,3 +83,80 @@ One row for each run that decided something. Slack is the worst setup slack at S
      - 
      - 
      - First mutants
+   * - placement, CRC and FIFO fixes
+     - rtr_port
+     - 09a63f4
+     - detailed placement
+     - +0.032
+     - 0.00
+     - not timed
+     - 
+     - 
+     - 3,320
+     - RTL timing fixes at placement
+   * - placement, allocator fixes
+     - drammen_rtr
+     - 09a63f4
+     - detailed placement
+     - −0.866
+     - 
+     - not timed
+     - 
+     - 
+     - 4,553
+     - RTL timing fixes at placement
+   * - setup repair pass on the placed top
+     - drammen_rtr
+     - 09a63f4
+     - detailed placement
+     - −0.051 (own flops)
+     - −0.48 (own flops)
+     - not timed
+     - 
+     - 
+     - 
+     - RTL timing fixes at placement
+   * - clock tree and global route
+     - rtr_port
+     - 9dc5e3c
+     - global route
+     - +0.007
+     - 0.00
+     - +0.024
+     - 0
+     - 
+     - 
+     - First back-end pass
+   * - detailed route, 64 passes allowed
+     - rtr_port
+     - 9dc5e3c
+     - detailed route, second pass
+     - 
+     - 
+     - 
+     - 
+     - 9,849 after the first pass
+     - 
+     - First back-end pass
+   * - clock tree and global route
+     - drammen_rtr
+     - c4ab920
+     - global route, no repair after the tree
+     - −0.197
+     - −34.23
+     - −0.197
+     - 0
+     - 
+     - 4,981
+     - First back-end pass
+   * - directed testbench runs
+     - drammen_rtr
+     - 6281008
+     - RTL simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Directed testbench runs

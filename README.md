@@ -4,41 +4,45 @@ Drammen-RTR is the four-port router of a 2D-torus supercomputer node, built in A
 
 <img src="runs/drammen_rtr_placed.png" width="240" alt="drammen_rtr after placement">
 
-The design is not signed off. It is placed at both levels, with timing far from met, and has no clock tree, routing or GDS yet.
+The design is not signed off. Both levels meet their periods at placement, within 5% at the top, and have been taken through clock trees and global routing. Detailed routing, GDS and the sign-off runs of the routed levels are not complete (see What is open).
 
 ## Targets
 
-Figures are from commit 346e909 (placement) and its testbench runs, except where a row says otherwise. The run records under `runs/` give the reports behind them.
+Each row names the run behind its figure. Placement figures are from `make place-top` at commit 09a63f4 (run record RTL timing fixes at placement). Clock-tree and global-route figures are from the first back-end pass (run record First back-end pass): the partition's flow at 9dc5e3c on the RTL of 053c15b, the top's at c4ab920 on the RTL of a5f189c, with the partition's clock-tree views. Testbench figures are from `signoff run --only bench` at 9054c5d.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| core_clk setup at SS with 5% OCV, 3% uncertainty | slack ≥ 0 | placed: −460 ps in `rtr_port`, −1,299 ps at the top | open |
-| link clock setup at SS, FAST | slack ≥ 0 | placed `rtr_port`: `rx_clk` −830 ps, `lnk_fast_clk` −594 ps | open |
-| link clock setup at SS, COMPAT | slack ≥ 0 | placed `rtr_port`: `rx_clk` −248 ps, `lnk_slow_clk` −12 ps | open |
-| SHIFT setup | slack ≥ 0 | placed: +473 ps (`rtr_port`), +162 ps (top) | met at placement |
-| hold at SS and FF (10 ps) | slack ≥ 0 | not measured, no clock tree | open |
-| core_clk insertion and skew | ≤ 600 ps, ≤ 100 ps | no clock tree | open |
-| link clock insertion and skew | ≤ 420 ps, ≤ 80 ps | no clock tree | open |
-| utilization | 58% partition, 52% top | 58.8%, 52.8% placed | met |
-| channels between partitions | ≤ 12 um | 4.32 um | met |
-| SLVT share | ≤ 25% | 7.4% partition, 6.4% top (synthesis) | met at synthesis |
+| core_clk setup at SS, 5% OCV, 3% uncertainty | slack ≥ 0 | placed: +81.3 ps partition, −50.6 ps top after a setup repair pass (26 of 4,511 flops); global route: +6.8 ps partition, −196.8 ps top with no repair after the tree | open at the top |
+| link clock setup at SS, FAST and COMPAT | slack ≥ 0 | placed: `rx_clk` +31.6 ps, `lnk_fast_clk` +118.6 ps; after the tree every mode +5.2 ps or more | met before detailed routing |
+| SHIFT setup | slack ≥ 0 | +48.8 ps partition after the tree, +192 ps top placed | met before detailed routing |
+| hold at SS and FF | slack ≥ 0 | partition +23.5 ps SS at global route, +4.5 ps FF after the tree; top −196.6 ps SS with no repair after the tree | open at the top |
+| core_clk insertion and skew | ≤ 600 ps, ≤ 100 ps | 581.9 ps and 181.1 ps at SS in FAST, 668.9 ps and 272.6 ps in SHIFT (own script, both clock-tree databases) | open |
+| link clock insertion and skew | ≤ 420 ps, ≤ 80 ps | 446.8 ps and 35.0 ps at SS (own script) | open |
+| utilization | 58% partition, 52% top | 58.97% and 52.90% placed; 64.78% and 53.38% at global route | open in the partition |
+| channels between partitions | ≤ 12 um | 4.248 um | met |
+| SLVT share | ≤ 25% | 5.46% over both levels after the tree | met |
 | static IR per rail | 1.0% partition, 2.0% top | not run | open |
-| head latency, FAST | ≤ 28 ns | 20.8 ns (testbench on RTL) | met on RTL |
-| head latency, COMPAT | ≤ 35 ns | 26.4 ns (testbench on RTL) | met on RTL |
-| sustained injection | 1.0 flit per cycle | 1.000 (testbench on RTL) | met on RTL |
+| head latency, FAST | ≤ 28 ns | 21.799 ns on RTL | met on RTL |
+| head latency, COMPAT | ≤ 35 ns | 26.406 ns on RTL | met on RTL |
+| sustained injection | 1.0 flit per cycle | 1.000 on RTL | met on RTL |
 | rate switch, no phase under 500 ps, no flit lost | RTL and netlist | passes on RTL; netlist not run | open |
-| cells | 22,000 partition, 17,000 top, 105,000 total | 17,549 and 31,880 placed, 102,076 total | estimates, see below |
-| mutants caught | 85% of 30, 70% of 20 control | `rtr_port` 80%, top 73%; control met | open |
-| four-state reset check | no control output unknown | passes (612 samples) | met on RTL |
+| cells | 22,000 partition, 17,000 top, 105,000 total | 21,370, 34,209 and 119,689 after the tree | estimates, see below |
+| mutants caught | 85% of 30, 70% of 20 control | see the mutant rows of `signoff/pending` | see pending |
+| scan shift through every chain | every chain | 20 chains pass on the clock-tree netlists | met before routing |
+| four-state reset check | no control output unknown | passes on RTL and on the clock-tree netlists (612 samples) | met before routing |
+| flat timing | slack ≥ 0 | setup −187.3 ps, hold −125.0 ps at SS on the clock-tree netlists | open |
 
-The partition is about 4,500 cells under its estimate with the crossing FIFO at its largest accepted depth (15), and the top is about 15,000 over, mostly in the five input buffers. Nothing was padded or cut.
+The partition reached its cell estimate only with the repair and clock buffers of the back end. At synthesis it has 17,847 cells with the crossing FIFO at its largest accepted depth (15). The top is about twice its estimate, mostly in the five input buffers. Nothing was padded or cut.
 
 ## What is open
 
-- **Timing.** The top's allocation path (transmit stop, tail read, eligibility, both round robins and the queue update) is about 2.5 ns deep, twice the core period. The partition's CRC check and generation are about 60 gates deep at 1.0 GHz, and the write decode of the transmit FIFO at depth 15 misses by 460 ps. These need pipeline changes in the RTL.
-- **Back end.** Clock trees, routing, GDS, the sign-off run of each level, flat timing, gate-level simulation, coverage and static IR have not been run.
-- **Mutants.** Both levels are below the bar and listed in `signoff/pending`, with the surviving classes named there.
-- **Top check.** `make check-top` reports the partitions' `tx_clk` register pins as unclocked and their reset pins as unconstrained, because the partition's timing model from placement loses the path through the transmit clock mux.
+- **Routing and GDS.** Detailed routing converges slowly at both levels. The partition's long wires run north to south on M3 and M5 in an outline 37.8 um wide, and its first pass left 9,849 violations, most on M2 and M3. The top's route was started capped at three passes as a first unclean route. Fill, extraction, GDS and the routed views are scripted (`make final-port`, `make abstract-port`, `make final-top`) but have not completed a run.
+- **Sign-off.** `signoff run` has not completed on a routed database at either level, so `runs/signoff.csv` does not exist yet.
+- **Top timing after the tree.** Setup repair after the tree did not finish in 20 minutes at the top. The partition's clock-tree views give its clock pins 0.9 to 1.6 ns of latency, which is not fit for balancing the top's tree. Both need the routed partition's views.
+- **Clock targets.** `core_clk` skew across the hierarchy and the link clock's insertion miss their targets. The link clock's worst insertion is at the ten control registers ahead of the transmit mux.
+- **Utilization.** About 2,000 hold buffers and 770 clock buffers take the partition from 59% to 65%.
+- **Testbench on netlists, coverage, IR.** Gate-level simulation, coverage and static IR are signoff's checks and have not run on routed netlists.
+- **RTL.** The transmit clock fix (9054c5d) came after the back-end pass, so the routed partition carries the earlier RTL, whose `test=restart` fails. The RTL is not frozen.
 
 ## Repository
 
@@ -49,14 +53,15 @@ The partition is about 4,500 cells under its estimate with the crossing FIFO at 
 | `tb/` | testbench and the project's SRAM model |
 | `model/` | Python reference model and Murphi models of the link exchange and the credit loop |
 | `constraints/` | SDC by level and mode |
-| `flow/`, `mk/`, `Makefile` | synthesis, floorplan, power grid, scan and placement |
+| `flow/`, `mk/`, `Makefile` | synthesis, floorplan, power grid, scan, placement, clock tree, repair, routing, finish, GDS and views |
 | `signoff/` | sign-off configuration, locked limits and pending items |
-| `scripts/` | four-state check and floorplan check |
+| `scripts/` | own checks: four-state simulation, floorplan, scan shift, flat timing, clock insertion and skew, figures |
+| `tests/cases/` | bad inputs that the own checks must reject |
 | `runs/` | run table, run records and layout pictures |
 
 ## Tools
 
-The project needs `signoff`, the project's sign-off command, and OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog 13, Python 3 with pytest, and the ASAP7 platform in `$FLOW_HOME`. `make model` also needs rumur, which runs outside CI.
+The project needs `signoff`, the project's sign-off command, and OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog 13, KLayout with its Python module, Python 3 with pytest, and the ASAP7 platform in `$FLOW_HOME`. `make model` also needs rumur, which runs outside CI.
 
 ## Test command
 
@@ -66,4 +71,6 @@ bash .ci/run
 
 It installs what it uses, runs the model tests, the testbench and mutants at both levels, the partition's flow through placement, the early constraint checks of both levels, the four-state check and the floorplan check, and ends with a line `N passed, N failed`.
 
-`make place-top` rebuilds both levels through placement from a clean checkout.
+## Building
+
+`make place-top` rebuilds both levels through placement from a clean checkout. `make final-top` takes both levels to GDS, and `make signoff` then runs the sign-off command on both levels and the own checks (`make own-checks`) on the final databases. It takes hours and runs outside CI.

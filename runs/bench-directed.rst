@@ -49,4 +49,4 @@ Follow-up
 
 The restart failure was fixed in the RTL at 9054c5d: the fast side's rate synchronizer now resets to COMPAT, so the fast gate waits for the synchronized rate. The design files give ``scan_clk`` its 10 ns period. With both, ``--only bench`` passes 21 of 21 items (11 runs), with 1.000 flits per cycle, 21.799 ns FAST and 26.406 ns COMPAT.
 
-Mutants at 9054c5d: ``rtr_port`` catches 26 of 30 (87%), with the control mutants met, so its pending row was removed. ``drammen_rtr`` catches 23 of 30 (77%), with the control mutants met. Its survivors are the escape-VC eligibility when no minimal output is free (95, 106), a blocking term of the round robin (104), an output-read term (96), synchronizer and credit resets (5, 24), the rate-switch hold in the clock-on status (15), a reset synchronizer stage (17), a close-VC bit (21), the receive FIFO's free count (22) and a route bit (4). Each mutant that the new checks catch was also their first failing input, and the checks that catch none have still not been seen to fail.
+Mutants at 9054c5d: ``rtr_port`` catches 26 of 30 (87%), with the control mutants met, so its pending row was removed. ``drammen_rtr`` catches 23 of 30 (77%), with the control mutants met. Its survivors are the escape-VC eligibility when no minimal output is free (95, 106), a blocking term of the round robin (104), an output-read term (96), synchronizer and credit resets (5, 24), the rate-switch hold in the clock-on status (15), a reset synchronizer stage (17), a close-VC bit (21), the receive FIFO's free count (22) and a route bit (4). Which check caught which mutant was not traced, so apart from ``test=restart`` the new checks have not each been seen to fail on a bad input.

@@ -129,7 +129,7 @@ Top level
 The top's core is an L, 2.16 um in from the die on every side. Its sizes follow from the partition, the SRAMs and the corridor.
 
 Partition row
-  Four partitions of 37.80 um with three channels of 4.32 um make a row of 164.16 um. The macro halo (2.16 um) covers each channel, so the channels hold no rows and carry only wires.
+  Four partitions of 37.80 um with three channels of 4.248 um make a row of 163.94 um. The partition pitch is rounded down to the 0.144 um step of the M3 and M5 tracks, because a partition placed off that grid has its pins half a track off the top's tracks, and some of them then have no access point. The macro halo (2.16 um) covers each channel, so the channels hold no rows and carry only wires.
 
 Corridor
   The corridor below the row carries 324 signals from each partition (159 ``p2t``, 139 ``t2p`` and 26 ``cfg``), 1,296 where it enters the corner. M2, M4 and M6 give 25.9, 20.8 and 15.6 tracks per um of height. Taking half of M2 and 70% of M4 and M6 (the rest is left to cells, repeaters and the M6 straps) gives 38.4 wires per um, so the corridor is 33.75 um high (1,296 / 38.4).
@@ -142,7 +142,7 @@ West arm and notch
 
 The west arm's width then follows from the 52% utilization. Utilization is cells, taps and macros over the L core, so the core area is the cell area plus the macro area (ten SRAMs of 280.9 um2 and four partitions) over 0.52, less an allowance of 0.4% for taps. The west arm is that area, less the north arm east of the corner, over the core height.
 
-.. list-table:: Top-level sizes at FIFO depth 15
+.. list-table:: Top-level sizes at FIFO depth 15, from the synthesis of commit 346e909
    :header-rows: 1
 
    * - quantity
@@ -163,6 +163,8 @@ The west arm's width then follows from the 52% utilization. Utilization is cells
      - 241.38 um by 378.81 um
    * - notch
      - 164.16 um by 185.49 um, 34% of the bounding box
+
+The floorplan script works these sizes out again from each synthesis. With the RTL of a5f189c and the channel of 4.248 um, it gives a west arm of 75.17 um and a notch of 33%.
 
 The notch comes out at about a third. At depth 12 the shorter partitions gave 37%, and a third would then have needed partitions of about 30 um width, which the pin pitch on their south edge rules out.
 

@@ -27,7 +27,8 @@ Each row names the run behind its figure. Placement figures are from `make place
 | sustained injection | 1.0 flit per cycle | 1.000 on RTL | met on RTL |
 | rate switch, no phase under 500 ps, no flit lost | RTL and netlist | passes on RTL; netlist not run | open |
 | cells | 22,000 partition, 17,000 top, 105,000 total | 21,370, 34,209 and 119,689 after the tree | estimates, see below |
-| mutants caught | 85% of 30, 70% of 20 control | see the mutant rows of `signoff/pending` | see pending |
+| mutants caught | 85% of 30, 70% of 20 control | partition 26 of 30 (87%), top 23 of 30 (77%), control met at both (`--only mutants` at 9054c5d) | open at the top |
+| coverage of lines and branches | ≥ 90% | top 98.6% and 97.0%, partition 97.2% and 94.9% (`--only coverage` at 9054c5d) | met on RTL |
 | scan shift through every chain | every chain | 20 chains pass on the clock-tree netlists | met before routing |
 | four-state reset check | no control output unknown | passes on RTL and on the clock-tree netlists (612 samples) | met before routing |
 | flat timing | slack ≥ 0 | setup −187.3 ps, hold −125.0 ps at SS on the clock-tree netlists | open |
@@ -41,7 +42,8 @@ The partition reached its cell estimate only with the repair and clock buffers o
 - **Top timing after the tree.** Setup repair after the tree did not finish in 20 minutes at the top. The partition's clock-tree views give its clock pins 0.9 to 1.6 ns of latency, which is not fit for balancing the top's tree. Both need the routed partition's views.
 - **Clock targets.** `core_clk` skew across the hierarchy and the link clock's insertion miss their targets. The link clock's worst insertion is at the ten control registers ahead of the transmit mux.
 - **Utilization.** About 2,000 hold buffers and 770 clock buffers take the partition from 59% to 65%.
-- **Testbench on netlists, coverage, IR.** Gate-level simulation, coverage and static IR are signoff's checks and have not run on routed netlists.
+- **Testbench on netlists, IR.** Gate-level simulation and static IR are signoff's checks and have not run on routed netlists. Coverage has been measured on RTL only.
+- **Mutants.** The top catches 23 of 30 and is listed in `signoff/pending` with its survivors, chiefly the escape-VC eligibility when no minimal output is free.
 - **RTL.** The transmit clock fix (9054c5d) came after the back-end pass, so the routed partition carries the earlier RTL, whose `test=restart` fails. The RTL is not frozen.
 
 ## Repository

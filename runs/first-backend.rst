@@ -58,7 +58,14 @@ After the tree, COMPAT gave +68.3 / +20.6 ps and SHIFT +48.8 / +5.5 ps at SS. At
 
 The link clock's 446 ps comes from the ten control registers ahead of the transmit mux, which the tree builder padded with 25 delay buffers to match the gated transmit branch. The 420 ps target is therefore not met at SS.
 
-Detailed routing of the partition, on 5 threads, reached 70% of its first pass in 24 minutes and stopped when its session ended. A rerun on 8 threads left 9,849 violations after the first pass and 2,722 part-way through the second. Most were on M2 and M3 (short, end-of-line and spacing). The partition is tall and narrow, and its long wires run north to south on M3 and M5, so M3 carries 70,000 um of the 152,000 um of wire. The result of that run is given in the README when it ends.
+Detailed routing of the partition, on 5 threads, reached 70% of its first pass in 24 minutes and stopped when its session ended. A rerun on 8 threads left 9,849 violations after the first pass, 1,188 after the second and 722 after the third, each pass taking 24 to 33 minutes, and was still running when this record was written. Most violations were on M2 and M3 (short, end-of-line and spacing)::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    Metal Spacing        7    168      0    710      0    179      0    150
+    Short                0    562     39    382     17    104     24    131
+    eolKeepOut           0   1347      0    411      0    312      0     75
+
+The partition is tall and narrow, and its long wires run north to south on M3 and M5, so M3 carries 70,000 um of the 152,000 um of wire after the first pass.
 
 Top
 ---
@@ -87,7 +94,7 @@ The top was built against the partition's views from its clock-tree stage, so ev
 
 The placed worst path is ``u_regs.cfg_enable[3]`` to ``u_port_yp/cfg_enable``, across the die. Setup repair after the tree did not finish in 20 minutes at fast SS, twice, so the global route above has no repair after placement. The clock-tree views of the partition give the partition's clock pins 0.9 to 1.6 ns of internal latency, which the tree builder balanced with about 90 delay buffers ahead of the root mux. Those views are not fit for balancing, so these runs used ``-no_insertion_delay``. The committed script balances against the views and is untested on routed views. Global routing had no overflow after the layer reserves were cut to 0.25 on M2 and M3, 0.15 on M4 and M5 and 0.10 on M6 and M7. A first pass at 0.25 everywhere left 305 overflow, 280 of it on M6 where the corridor meets the corner.
 
-A detailed route at full iterations was halfway through its first pass with 7,418 violations after 21 minutes and was stopped. A route capped at three passes (``ROUTE_ITERATIONS=3``) was started on the same database, as a knowingly unclean first route for the rest of the flow.
+A detailed route at full iterations was halfway through its first pass with 7,418 violations after 21 minutes and was stopped. A route capped at three passes (``ROUTE_ITERATIONS=3``, 6 threads) was started on the same database as a knowingly unclean first route for the rest of the flow. Its first pass took 47 minutes and left 15,733 violations, and its second pass was running when this record was written.
 
 Own checks
 ----------

@@ -130,12 +130,12 @@ One row for each run that decided something. Slack is the worst setup slack at S
    * - detailed route, 64 passes allowed
      - rtr_port
      - 9dc5e3c
-     - detailed route, second pass
+     - detailed route, fourth pass
      - 
      - 
      - 
      - 
-     - 9,849 after the first pass
+     - 9,849, 1,188 and 722 after passes 1 to 3
      - 
      - First back-end pass
    * - clock tree and global route
@@ -160,3 +160,14 @@ One row for each run that decided something. Slack is the worst setup slack at S
      - 
      - 
      - Directed testbench runs
+   * - detailed route, 3 passes allowed
+     - drammen_rtr
+     - 5008840
+     - detailed route, second pass
+     - 
+     - 
+     - 
+     - 
+     - 15,733 after the first pass
+     - 
+     - First back-end pass

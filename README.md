@@ -37,7 +37,7 @@ The partition reached its cell estimate only with the repair and clock buffers o
 
 ## What is open
 
-- **Routing and GDS.** Detailed routing converges slowly at both levels. The partition's long wires run north to south on M3 and M5 in an outline 37.8 um wide, and its first pass left 9,849 violations, most on M2 and M3. The top's route was started capped at three passes as a first unclean route. Fill, extraction, GDS and the routed views are scripted (`make final-port`, `make abstract-port`, `make final-top`) but have not completed a run.
+- **Routing and GDS.** Detailed routing converges slowly at both levels. The partition's long wires run north to south on M3 and M5 in an outline 37.8 um wide, and its route left 9,849, 1,188 and 722 violations after its first three passes, most on M2 and M3. The top's route, capped at three passes as a first unclean route, left 15,733 after its first. Neither had finished at commit time. Fill, extraction, GDS and the routed views are scripted (`make final-port`, `make abstract-port`, `make final-top`) but have not completed a run.
 - **Sign-off.** `signoff run` has not completed on a routed database at either level, so `runs/signoff.csv` does not exist yet.
 - **Top timing after the tree.** Setup repair after the tree did not finish in 20 minutes at the top. The partition's clock-tree views give its clock pins 0.9 to 1.6 ns of latency, which is not fit for balancing the top's tree. Both need the routed partition's views.
 - **Clock targets.** `core_clk` skew across the hierarchy and the link clock's insertion miss their targets. The link clock's worst insertion is at the ten control registers ahead of the transmit mux.

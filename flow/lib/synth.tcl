@@ -42,6 +42,12 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $top
 
+# The CRC instances are taken into their parents, so that the zero padding of
+# the first word's message folds away instead of feeding 490 XOR inputs from
+# one tie cell.
+flatten */t:rtr_crc*
+hierarchy -top $top
+
 # generic synthesis, hierarchy kept
 synth -top $top -noabc
 opt_clean -purge

@@ -30,7 +30,9 @@ global_route -end_incremental -congestion_report_file $out_dir/congestion_repair
 estimate_parasitics -global_routing
 
 repair_timing -setup -setup_margin 0 -max_utilization $max_utilization
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+set_dont_use [get_lib_cells $hold_cells]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repair_timing.rpt

@@ -21,7 +21,13 @@ write_db $out_dir/3_3_timing.odb
 # ports buffered, then slew, capacitance and fanout repaired
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+
+# scan_en is held by case analysis in every mode, so repair would leave its
+# 5,500 loads on one net, which the router then struggles with. The case is
+# lifted for the repair of slew and capacitance alone.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 write_db $out_dir/3_4_repair.odb
 
 # setup on ideal clocks, where the fast corner adds nothing but sizes

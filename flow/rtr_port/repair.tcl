@@ -28,9 +28,13 @@ if {$corner eq "SS"} {
     repair_timing -setup -setup_margin $cts_setup_margin -max_utilization $max_utilization
   }
 }
-# Nearly every scan link needs a hold buffer at the fast corner, which is
-# more than the default cap of a fifth of the cells.
+# The phyrx inputs need about 250 ps of delay each at SS, because their
+# budget counts from rx_clk at its pin. The kit's delay cells, barred with
+# the other weak cells, are freed for hold repair alone, so that each input
+# takes a few of them in place of eight or more buffers.
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization -max_buffer_percent 40
+set_dont_use [get_lib_cells $hold_cells]
 
 detailed_placement
 check_legal

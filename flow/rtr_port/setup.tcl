@@ -43,9 +43,10 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_wire_layer M5
 set hold_margin 5.0
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set cts_setup_margin 10.0
 
 # routing
-set global_route_adjustments {M2 0.35 M3 0.2 M4 0.2 M5 0.2 M6 0.2}
+set global_route_adjustments {M2 0.6 M3 0.45 M4 0.15 M5 0.15 M6 0.15}
 set route_iterations 64
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

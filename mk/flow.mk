@@ -59,8 +59,8 @@ synth-port: $(LIB_DIR)/.done
 	  yosys -q -l $(PORT)/synth.log -c flow/lib/synth.tcl)
 
 synth-top: $(LIB_DIR)/.done
-	$(call stage,$(TOP),synth,flow/lib/synth.tcl $(RTL_ALL),,\
-	  DESIGN=drammen_rtr SYNTH_DIR=$(TOP)/synth RTL_FILES="$(RTL_ALL)" BLACKBOXES="rtr_port" BLACKBOX_PARAMS="FIFO_DEPTH" PARAMS="" \
+	$(call stage,$(TOP),synth,flow/lib/synth.tcl $(RTL_ALL),CLOCK_GATE_MIN=16,\
+	  CLOCK_GATE_MIN=16 DESIGN=drammen_rtr SYNTH_DIR=$(TOP)/synth RTL_FILES="$(RTL_ALL)" BLACKBOXES="rtr_port" BLACKBOX_PARAMS="FIFO_DEPTH" PARAMS="" \
 	  MACRO_LIBS="$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib" \
 	  yosys -q -l $(TOP)/synth.log -c flow/lib/synth.tcl)
 
@@ -160,7 +160,7 @@ final-port: route-port
 # into every arc.
 VIEW_CORNERS := SS TT FF
 abstract-port: final-port
-	$(call stage,$(PORT),abstract,$(PORT)/finish.key flow/lib/abstract.tcl $(SDC_PORT),$(VIEW_CORNERS),\
+	$(call stage,$(PORT),abstract,$(PORT)/finish.key flow/lib/abstract.tcl flow/lib/clock_output_arcs.py $(SDC_PORT),$(VIEW_CORNERS),\
 	  for corner in $(VIEW_CORNERS); do \
 	    $(PORT_ENV) LEVEL=rtr_port CORNER=$$corner ODB=$(PORT)/6_final.odb SPEF=$(PORT)/views/rtr_port_$$corner.spef SDC=$(SDC_DIR_PORT)/views.sdc \
 	      $(call openroad_run,$(PORT)/abstract_$$corner,flow/lib/abstract.tcl) || exit 1; \

@@ -41,8 +41,10 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -max_iterations 250
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells $hold_cells]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repair_timing.rpt

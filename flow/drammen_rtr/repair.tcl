@@ -21,10 +21,15 @@ set_propagated_clock [all_clocks]
 set before [slack_figures]
 
 # setup at the slow corner, hold at both
+# After the tree each move costs a full update of required times here, about
+# 2.4 s, so the setup repair is capped.
 if {$corner eq "SS" && $mode ne "shift"} {
-  repair_timing -setup -repair_tns 100
+  repair_timing -setup -repair_tns 100 -max_iterations 250
 }
+# the kit's delay cells are freed for hold repair alone, as in the partition
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+set_dont_use [get_lib_cells $hold_cells]
 
 detailed_placement
 check_legal

@@ -6,7 +6,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # ROUTE_ITERATIONS caps the router's passes for a first, knowingly unclean route
 set route_iterations [expr {[info exists ::env(ROUTE_ITERATIONS)] ? $::env(ROUTE_ITERATIONS) : 64}]
 detailed_route -droute_end_iter $route_iterations \
-  -output_drc $out_dir/route_drc.rpt -verbose 1
+  -output_drc $out_dir/route_drc.rpt -drc_report_iter_step 1 -verbose 1
 write_db $out_dir/5_2_route.odb
 
 check_antennas -report_file $out_dir/antenna_route.rpt

@@ -46,6 +46,7 @@ set sram_clock_pins {rclk wclk}
 # timing repair, in ps
 set corners {SS FF}
 set hold_margin 15.0
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # routing
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -26,3 +26,8 @@ if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+
+# the forwarded clock leaves as a clock, not as data of either edge
+if {$design eq "rtr_port"} {
+  exec python3 $flow_dir/lib/clock_output_arcs.py $views/${design}_$corner.lib tx_clk
+}

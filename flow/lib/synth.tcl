@@ -53,7 +53,11 @@ synth -top $top -noabc
 opt_clean -purge
 
 # clock gates
-clockgate -pos ICGx1_ASAP7_75t_L ENA:CLK:GCLK -tie_lo SE -min_net_size 4
+# At the top, groups under 16 flops keep an enable mux. Their enables come
+# late from the allocator, and a gate's clock pin is about 150 ps ahead of
+# the flops it feeds, which cost up to 137 ps of setup after the tree.
+set clock_gate_min [expr {[info exists ::env(CLOCK_GATE_MIN)] ? $::env(CLOCK_GATE_MIN) : 4}]
+clockgate -pos ICGx1_ASAP7_75t_L ENA:CLK:GCLK -tie_lo SE -min_net_size $clock_gate_min
 
 # register names follow the RTL
 splitnets

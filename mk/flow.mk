@@ -139,6 +139,7 @@ final-port: route-port
 	$(call stage,$(PORT),finish,$(PORT)/detail_route.key flow/rtr_port/finish.tcl,,\
 	  $(PORT_ENV) $(call openroad_run,$(PORT)/finish,flow/rtr_port/finish.tcl))
 	$(call stage,$(PORT),final_report,$(PORT)/finish.key flow/lib/report_mode.tcl flow/lib/report.tcl $(SDC_PORT),$(FINAL_CORNERS),\
+	  mkdir -p $(PORT)/final; \
 	  for mode in $(MODES); do for corner in $(FINAL_CORNERS); do \
 	    $(PORT_ENV) LEVEL=rtr_port MODE=$$mode CORNER=$$corner REPORT_DIR=$(PORT)/final ODB=$(PORT)/6_final.odb SPEF=$(PORT)/views/rtr_port_$$corner.spef \
 	      $(call openroad_run,$(PORT)/final/report_$${mode}_$$corner,flow/lib/report_mode.tcl) || exit 1; \

@@ -4,7 +4,13 @@ read_db $out_dir/5_route.odb
 connect_supplies
 write_db $out_dir/6_final.odb
 write_def $out_dir/6_final.def
-write_verilog -remove_cells [list {*}$filler_cells $tap_cell] $out_dir/6_final.v
+set fillers {}
+foreach cell $filler_cells {
+  foreach flavour {R L SL} {
+    lappend fillers [regsub {_R$} $cell _$flavour]
+  }
+}
+write_verilog -remove_cells [list {*}$fillers $tap_cell] $out_dir/6_final.v
 
 # ASAP7 has one set of extraction rules, so the slow and fast corners read
 # the same parasitics.

@@ -13,7 +13,13 @@ check_antennas -report_file $out_dir/antenna_route.rpt
 
 # Fillers go in after routing. They carry only the rails, so no wire has to
 # move for them.
-filler_placement $filler_cells
+set fillers {}
+foreach cell $filler_cells {
+  foreach flavour {R L SL} {
+    lappend fillers [regsub {_R$} $cell _$flavour]
+  }
+}
+filler_placement $fillers
 connect_supplies
 check_legal
 write_db $out_dir/5_route.odb

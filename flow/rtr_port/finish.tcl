@@ -3,7 +3,15 @@ source [file join [file dirname [info script]] setup.tcl]
 read_db $out_dir/5_route.odb
 
 # fill, with the supplies joined again for the new cells
-filler_placement $filler_cells
+# The filler placer needs a filler of each threshold flavour in use, to match
+# the implant of the cells on either side of a gap.
+set fillers {}
+foreach cell $filler_cells {
+  foreach flavour {R L SL} {
+    lappend fillers [regsub {_R$} $cell _$flavour]
+  }
+}
+filler_placement $fillers
 connect_supplies
 check_legal
 write_db $out_dir/6_final.odb

@@ -93,6 +93,11 @@ from = ["u_rxfifo.wr_gray", "u_rxfifo.rd_gray", "u_txfifo.wr_gray", "u_txfifo.rd
 reason = "Gray pointers, one bit changes per step, through the two-flop rtr_sync of the other side"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_rxfifo.wr_ready", "u_rxfifo.rd_ready", "u_txfifo.wr_ready", "u_txfifo.rd_ready"]
+reason = "each side's out-of-reset flag, a level that changes only at a reset of its own domain, through the two-flop rtr_sync of the other side"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_rxfifo.storage*", "u_txfifo.storage*"]
 reason = "FIFO words, read only after the synchronized write pointer shows them written"
@@ -115,3 +120,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after placement, and the ports stand tied in the RTL until then"
+
+# structure
+[[allow]]
+what = "unread_input"
+names = ["port_id"]
+reason = "the port's direction, tied at the top for each copy; no logic of this revision reads it, and the pin stays as the interface gives it"

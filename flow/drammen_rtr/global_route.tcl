@@ -37,7 +37,7 @@ dict for {key value} [slack_figures] {
 
 repair_design
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
@@ -46,7 +46,7 @@ unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use [get_lib_cells $hold_cells]
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repair_timing.rpt
 
 # ASAP7 has no antenna rules and no diode cell, so this only confirms that

@@ -31,7 +31,10 @@ unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 set_dont_use [get_lib_cells $hold_cells]
 
-detailed_placement
+# About 1,400 SRAM data and address pins need a hold cell at FF, and the rows
+# along the SRAMs' pin edges fill up, so new cells may move further than the
+# placer's default of 500 sites and 100 rows.
+detailed_placement -max_displacement {2000 400}
 check_legal
 write_db $::env(OUTPUT_ODB)
 

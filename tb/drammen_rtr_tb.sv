@@ -788,6 +788,9 @@ module drammen_rtr_tb;
   end
 
   initial begin
+    // The start state is random, so the design's own assertions stay off until the
+    // first reset has reached every domain.
+    $assertoff;
     #0.01;
     for (int port = 0; port < 4; port++) begin
       link_delay[port] = 8.0 + 3.0 * port;
@@ -804,6 +807,7 @@ module drammen_rtr_tb;
     lnk_rst_n = 0;
     rx_rst_n = 4'h0;
     #6;
+    $asserton;
     checking = 1;
     phase_checking = 1;
     #26;

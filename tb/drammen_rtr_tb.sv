@@ -803,6 +803,7 @@ module drammen_rtr_tb;
 
     // all resets together at minimum length from an unknown start
     #($urandom_range(2000, 8000) / 1000.0);
+    resets_asserted = 1;
     core_rst_n = 0;
     lnk_rst_n = 0;
     rx_rst_n = 4'h0;

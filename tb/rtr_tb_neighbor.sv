@@ -314,15 +314,27 @@ module rtr_tb_neighbor
   always @(posedge tx_clk)
     last_rise = $realtime;
 
+  // Words sent before the transmit side took the first reset come from its random start
+  // state, and so does a pair cut by that reset. Two all-zero words show the reset, and
+  // receiving starts with them.
+  bit listening;
+  int zero_words;
+
   always @(negedge tx_clk) begin
-    rxq_data.push_back(tx_data);
-    rxq_ctl.push_back(tx_ctl);
-    rxq_at.push_back($realtime + nbr_delay_words[port] * nbr_period[port]);
-    if (tx_ctl[0] && tx_ctl[2:1] == 2'd2)
-      nbr_last_flit_at[port] = last_rise;
-    if (tx_ctl[0] && tx_ctl[2:1] == 2'd2 && tx_ctl[3])
-      head_at_output(int'(tx_data[63:32]), port, last_rise);
-    ->rx_wake;
+    if (!listening) begin
+      zero_words = resets_asserted && tx_data == '0 && tx_ctl == '0 ? zero_words + 1 : 0;
+      listening = zero_words == 2;
+    end
+    if (listening) begin
+      rxq_data.push_back(tx_data);
+      rxq_ctl.push_back(tx_ctl);
+      rxq_at.push_back($realtime + nbr_delay_words[port] * nbr_period[port]);
+      if (tx_ctl[0] && tx_ctl[2:1] == 2'd2)
+        nbr_last_flit_at[port] = last_rise;
+      if (tx_ctl[0] && tx_ctl[2:1] == 2'd2 && tx_ctl[3])
+        head_at_output(int'(tx_data[63:32]), port, last_rise);
+      ->rx_wake;
+    end
   end
 
   initial begin

@@ -24,6 +24,7 @@ package rtr_tb_pkg;
   } packet_t;
 
   int errors;
+  bit resets_asserted;
 
   // coordinates as written to COORD
   int my_x = 0;

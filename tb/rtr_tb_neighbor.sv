@@ -466,8 +466,9 @@ module rtr_tb_neighbor
         if (free_esc == 0)
           fail($sformatf("neighbor %0d: escape slot overrun by packet %0d", port, id));
         need = 2;
-        if (packets.exists(id) && packets[id].src == opposite(port) && packets[id].vc == 0)
-          need = 1;
+        if (packets.exists(id))
+          if (packets[id].src == opposite(port) && packets[id].vc == 0)
+            need = 1;
         if (free_esc < need)
           fail($sformatf("neighbor %0d: bubble rule broken by packet %0d (%0d free, %0d needed)", port, id, free_esc, need));
         free_esc--;

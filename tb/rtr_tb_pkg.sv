@@ -261,7 +261,11 @@ package rtr_tb_pkg;
 
   function automatic void head_at_output(int id, int port, real at);
     real latency;
-    if (!latency_on || !packets.exists(id) || !packets[id].timed || packets[id].src == NIC)
+    // The lookup has its own test, because Verilator reads packets[id] even when the
+    // exists() before it fails, and that read adds an entry.
+    if (!latency_on || !packets.exists(id))
+      return;
+    if (!packets[id].timed || packets[id].src == NIC)
       return;
     if (packets[id].src == port)
       return;

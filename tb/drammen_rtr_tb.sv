@@ -788,6 +788,9 @@ module drammen_rtr_tb;
   end
 
   initial begin
+    // The start state is random, so the design's own assertions stay off until the
+    // first reset has reached every domain.
+    $assertoff;
     #0.01;
     for (int port = 0; port < 4; port++) begin
       link_delay[port] = 8.0 + 3.0 * port;
@@ -800,10 +803,12 @@ module drammen_rtr_tb;
 
     // all resets together at minimum length from an unknown start
     #($urandom_range(2000, 8000) / 1000.0);
+    resets_asserted = 1;
     core_rst_n = 0;
     lnk_rst_n = 0;
     rx_rst_n = 4'h0;
     #6;
+    $asserton;
     checking = 1;
     phase_checking = 1;
     #26;

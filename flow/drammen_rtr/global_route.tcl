@@ -35,19 +35,10 @@ dict for {key value} [slack_figures] {
   dict set figures routed_${key} $value
 }
 
-repair_design
-global_route -start_incremental
-detailed_placement -max_displacement {2000 400}
-global_route -end_incremental -congestion_report_file $out_dir/congestion_repair_design.rpt
-
-estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -max_iterations 250
-unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use [get_lib_cells $hold_cells]
-global_route -start_incremental
-detailed_placement -max_displacement {2000 400}
-global_route -end_incremental -congestion_report_file $out_dir/congestion_repair_timing.rpt
+# No repair here. With global-route parasitics each repeater that
+# repair_design inserts reroutes its nets at once, and the first pass had not
+# finished after 10 minutes at the top. Setup and hold were repaired after the
+# tree, and what the routed database still misses is left to an ECO.
 
 # ASAP7 has no antenna rules and no diode cell, so this only confirms that
 # nothing is flagged.

@@ -1521,7 +1521,9 @@ module drammen_rtr_tb;
 
   // One corrupted flit in mid-packet on every link at once. Each port then counts one CRC
   // failure, one lost packet, and one dropped flit (the tail, which arrives while DOWN).
-  task automatic corrupt_round();
+  // The cut packet is the only one open at each receiver, so its poisoned tail must close
+  // exactly that VC.
+  task automatic corrupt_round(int vc);
     int ids[4];
     int epochs[4];
     real start;
@@ -1530,7 +1532,7 @@ module drammen_rtr_tb;
       open_window(port);
     end
     for (int port = 0; port < 4; port++) begin
-      ids[port] = new_packet(port, 1, 4, my_x, my_y, 0);
+      ids[port] = new_packet(port, vc, 4, my_x, my_y, 0);
       nbr_corrupt_id[port] = ids[port];
       nbr_corrupt_flit[port] = 2;
     end
@@ -1565,15 +1567,15 @@ module drammen_rtr_tb;
   task automatic run_counters();
     configure(2, 3, 8, 6);
     counters_base();
-    corrupt_round();
+    corrupt_round(1);
     expect_counters(16'h0001, "one corrupted flit");
     write_counters(16'hFFFE);
-    corrupt_round();
+    corrupt_round(4);
     expect_counters(16'hFFFF, "count from FFFE");
-    corrupt_round();
+    corrupt_round(5);
     expect_counters(16'hFFFF, "saturation");
     write_counters(16'h7FFF);
-    corrupt_round();
+    corrupt_round(0);
     expect_counters(16'h8000, "count from 7FFF");
     write_counters(16'h0000);
     counters_base();

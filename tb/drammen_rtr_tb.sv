@@ -914,27 +914,53 @@ module drammen_rtr_tb;
     check_quiet_counters();
   endtask
 
-  // held packets on every adaptive vc leave in round-robin order after the vc last sent
-  task automatic vc_rotation(int source, int last_vc);
+  // the neighbor's coordinates through one port
+  function automatic int hop_x(int port);
+    if (port == 0)
+      return (my_x + size_x - 1) % size_x;
+    return port == 1 ? (my_x + 1) % size_x : my_x;
+  endfunction
+
+  function automatic int hop_y(int port);
+    if (port == 2)
+      return (my_y + size_y - 1) % size_y;
+    return port == 3 ? (my_y + 1) % size_y : my_y;
+  endfunction
+
+  // one hop whose minimal and escape output is xp, or yp for input xp
+  function automatic int straight_output(int source);
+    return source == 1 ? 3 : 1;
+  endfunction
+
+  function automatic int straight_x(int source);
+    return hop_x(straight_output(source));
+  endfunction
+
+  function automatic int straight_y(int source);
+    return hop_y(straight_output(source));
+  endfunction
+
+  // Packets held on the given VCs of one input leave in round-robin order, starting after
+  // the VC that the input last sent and wrapping through VC0.
+  task automatic vc_order(int source, int last_vc, int vcs[$]);
     int output_port;
-    int x;
-    int y;
     int id;
     int ids[$];
+    int waiting[6];
+    int expected[$];
     int order[$];
-    int expected;
+    int last;
     real start;
-    output_port = source == 1 ? 3 : 1;
-    x = output_port == 1 ? (my_x + 1) % size_x : my_x;
-    y = output_port == 3 ? (my_y + 1) % size_y : my_y;
-    id = new_packet(source, last_vc, 1, x, y, 0);
+    output_port = straight_output(source);
+    id = new_packet(source, last_vc, 1, straight_x(source), straight_y(source), 0);
     start = $realtime;
     while (!finished(id) && $realtime - start < 1000.0)
       #5;
     reg_write(PORT_CTRL + output_port, 1 | (rate_of[output_port] << 1) | 4);
-    for (int round = 0; round < 2; round++)
-      for (int vc = 1; vc <= 5; vc++)
-        ids.push_back(new_packet(source, vc, 1 + round, x, y, 0));
+    foreach (vcs[index]) begin
+      ids.push_back(new_packet(source, vcs[index], 1 + index % 2, straight_x(source), straight_y(source), 0));
+      waiting[vcs[index]]++;
+    end
     start = $realtime;
     while (packets[ids[$]].sent_flits < packets[ids[$]].len && $realtime - start < 1000.0)
       #5;
@@ -945,20 +971,79 @@ module drammen_rtr_tb;
     foreach (ids[index])
       while (!finished(ids[index]) && $realtime - start < 1000.0)
         #5;
+
+    // the rule, one grant at a time
+    last = last_vc;
+    repeat (vcs.size()) begin
+      int step;
+      step = 1;
+      while (step < 6 && waiting[(last + step) % 6] == 0)
+        step++;
+      last = (last + step) % 6;
+      waiting[last]--;
+      expected.push_back(last);
+    end
+
     foreach (departures[index])
-      if (departures[index] / 100 == output_port)
-        order.push_back(departures[index] % 100);
-    if (order.size() != 10)
-      fail($sformatf("input %0d: %0d of 10 held packets left on output %0d", source, order.size(), output_port));
+      if (departures[index] / 100 == output_port && departures[index] / 10 % 10 == source)
+        order.push_back(departures[index] % 10);
+    if (order.size() != vcs.size())
+      fail($sformatf("input %0d after vc %0d: %0d of %0d held packets left on output %0d", source, last_vc,
+                     order.size(), vcs.size(), output_port));
     else
-      for (int count = 0; count < 10; count++) begin
-        expected = source * 10 + (last_vc + count) % 5 + 1;
-        if (order[count] != expected) begin
-          fail($sformatf("input %0d after vc %0d: held packet %0d left from input %0d vc %0d, vc %0d expected", source,
-                         last_vc, count, order[count] / 10, order[count] % 10, expected % 10));
+      foreach (expected[index])
+        if (order[index] != expected[index]) begin
+          fail($sformatf("input %0d after vc %0d: held packet %0d left from vc %0d, vc %0d expected", source,
+                         last_vc, index, order[index], expected[index]));
           break;
         end
+  endtask
+
+  // With every shared slot of the xp and yp neighbors held, an adaptive packet whose only
+  // minimal output is one of them must leave on that port's escape VC, from every input
+  // and on every adaptive VC.
+  task automatic escape_fallback();
+    int id;
+    int ids[$];
+    int escape;
+    real start;
+    #300;
+    nbr_keep_shared[1] = 1;
+    nbr_keep_shared[3] = 1;
+
+    // one packet at a time, so that each finds its shared slot
+    for (int count = 0; count < 14; count++)
+      for (int output_port = 1; output_port <= 3; output_port += 2) begin
+        id = new_packet(NIC, 1 + count % 5, 1, hop_x(output_port), hop_y(output_port), 0);
+        start = $realtime;
+        while (!finished(id) && $realtime - start < 500.0)
+          #5;
       end
+    #100;
+    if (nbr_free_sh[1] != 0 || nbr_free_sh[3] != 0)
+      fail($sformatf("shared slots not filled: xp %0d and yp %0d free", nbr_free_sh[1], nbr_free_sh[3]));
+
+    ids.delete();
+    escape = delivered_vc0;
+    for (int source = 0; source <= NIC; source++)
+      for (int vc = 1; vc <= 5; vc++)
+        ids.push_back(new_packet(source, vc, 2, straight_x(source), straight_y(source), 0));
+    start = $realtime;
+    foreach (ids[index])
+      while (!finished(ids[index]) && $realtime - start < 4000.0)
+        #5;
+    foreach (ids[index])
+      if (!finished(ids[index])) begin
+        id = ids[index];
+        fail($sformatf("packet %0d from %0d vc %0d not sent on the escape VC of output %0d while its shared slots are full",
+                       id, packets[id].src, packets[id].vc, straight_output(packets[id].src)));
+      end
+    if (delivered_vc0 - escape != ids.size())
+      fail($sformatf("%0d of %0d packets left on VC0 while the shared slots were full", delivered_vc0 - escape,
+                     ids.size()));
+    nbr_keep_shared[1] = 0;
+    nbr_keep_shared[3] = 0;
+    #200;
   endtask
 
   task automatic run_latency();
@@ -976,8 +1061,15 @@ module drammen_rtr_tb;
       #5;
     #300;
 
-    for (int source = 0; source <= NIC; source++)
-      vc_rotation(source, source + 1);
+    // round robin over the VCs of each input, with and without a wrap through VC0
+    for (int source = 0; source <= NIC; source++) begin
+      vc_order(source, source + 1, '{1, 2, 3, 4, 5, 1, 2, 3, 4, 5});
+      vc_order(source, 3, '{1, 2});
+      vc_order(source, 5, '{4, 2, 0});
+      vc_order(source, 1, '{5, 0, 3});
+      vc_order(source, 0, '{4, 3});
+    end
+    escape_fallback();
     drain(2000.0);
     check_quiet_counters();
   endtask

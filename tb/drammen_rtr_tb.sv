@@ -1119,6 +1119,51 @@ module drammen_rtr_tb;
     nic_gap_pct = 0;
   endtask
 
+  // The same rule with the status read swept in core cycles across the tail of a packet
+  // whose flits are spaced wider than the link sends them, so the transmit FIFO runs empty
+  // between flits and only the tail in flight inside the router keeps the output busy.
+  task automatic idle_sweep(int port);
+    logic [31:0] status;
+    int id;
+    int idle_reads;
+    int busy_reads;
+    real start;
+    real idle_at;
+    real margin;
+    margin = 2.0 * (rate_of[port] != 0 ? 1.6 : 1.0);
+    idle_reads = 0;
+    busy_reads = 0;
+    nic_gap_cycles = 12;
+    for (int offset = 0; offset < 24; offset++) begin
+      id = new_packet(NIC, 1 + offset % 5, 4, hop_x(port), hop_y(port), 0);
+      start = $realtime;
+      while (packets[id].sent_flits < packets[id].len && $realtime - start < 500.0)
+        @(negedge core_clk);
+      repeat (offset)
+        @(negedge core_clk);
+      reg_read(PORT_STATUS + port, status);
+      idle_at = reg_ack_at;
+      start = $realtime;
+      while (!finished(id) && $realtime - start < 500.0)
+        #1;
+      #(link_delay[port] + 20.0);
+      if (!finished(id))
+        fail($sformatf("port %0d: packet %0d not delivered", port, id));
+      if (status[4] && idle_reads == 0)
+        $display("port %0d: transmit idle first read %0d cycles after the tail was injected", port, offset);
+      if (status[4])
+        idle_reads++;
+      else
+        busy_reads++;
+      if (status[4] && nbr_last_flit_at[port] > idle_at + margin)
+        fail($sformatf("port %0d: tail left at %0.2f ns, after transmit idle was read at %0.2f ns (read %0d cycles after the tail was injected)",
+                       port, nbr_last_flit_at[port], idle_at, offset));
+    end
+    nic_gap_cycles = 0;
+    if (idle_reads == 0 || busy_reads == 0)
+      fail($sformatf("port %0d: transmit idle sweep read %0d idle and %0d busy", port, idle_reads, busy_reads));
+  endtask
+
   task automatic run_rate_switch();
     real start;
     configure(2, 3, 8, 6);
@@ -1134,6 +1179,8 @@ module drammen_rtr_tb;
       #50;
     for (int port = 0; port < 4; port++)
       idle_after_tail(port, 6);
+    for (int port = 0; port < 4; port++)
+      idle_sweep(port);
     traffic(1, DEST_ANY, 60);
     #1500;
     switch_rate(1, 0);

@@ -20,6 +20,7 @@ module rtr_tb_nic
   int got_sh;
   int tx_id;
   int tx_flit;
+  int gap_left;
   int router_ej_credits;
   int owed_pulses;
   int free_in[$];
@@ -48,6 +49,7 @@ module rtr_tb_nic
       ej_open = 0;
       was_up = 0;
       nic_sending = 0;
+      gap_left = 0;
       nic_cred_esc = 0;
       nic_cred_sh = 0;
       router_ej_credits = 0;
@@ -144,7 +146,10 @@ module rtr_tb_nic
           tx_flit = 0;
         end
       end
-      if (nic_sending && !(tx_flit > 0 && $urandom_range(99) < nic_gap_pct)) begin
+      if (nic_sending && gap_left > 0) begin
+        gap_left--;
+      end else if (nic_sending && !(tx_flit > 0 && $urandom_range(99) < nic_gap_pct)) begin
+        gap_left = nic_gap_cycles;
         id = tx_id;
         flit = flit_data(id, tx_flit);
         last = tx_flit == packets[id].len - 1;

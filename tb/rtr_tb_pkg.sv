@@ -97,6 +97,7 @@ package rtr_tb_pkg;
   bit  nic_ej_hold;
   int  nic_ej_free_cycles = 2;
   int  nic_gap_pct;
+  int  nic_gap_cycles;
   bit  nic_measure;
   int  nic_measure_flits;
   int  nic_measure_cycles;

@@ -1532,6 +1532,49 @@ module drammen_rtr_tb;
       wait_clock_on(port, 0);
   endtask
 
+  // A rate written once clock on reads 1 starts its switch at once, and the new clock must
+  // reach the pin within 16 cycles of the slower source, counted from the access cycle. The
+  // first status poll is delayed by 0 to 8 core cycles across trials, so that some poll sees
+  // clock on in its first cycle.
+  task automatic prompt_switch();
+    logic [31:0] status;
+    int rate;
+    int tries;
+    real written;
+    real period;
+    real took;
+    real longest;
+    longest = 0.0;
+    for (int trial = 0; trial < 18; trial++)
+      for (int port = 0; port < 4; port++) begin
+        rate = trial % 2;
+        period = rate != 0 ? 1.6 : 1.0;
+        reg_write(PORT_CTRL + port, rate << 1);
+        wait_clock_on(port, rate);
+        reg_write(PORT_CTRL + port, (1 - rate) << 1);
+        repeat (trial / 2)
+          @(negedge core_clk);
+        tries = 0;
+        do begin
+          reg_read(PORT_STATUS + port, status);
+          tries++;
+        end while (!(status[3] && status[2] != rate[0]) && tries < 50);
+        reg_write(PORT_CTRL + port, rate << 1);
+        written = reg_ack_at - core_period;
+        while (!(rise_at[port] > written && rise_period[port] > 0.99 * period && rise_period[port] < 1.01 * period) &&
+               $realtime - written < 100.0)
+          #0.05;
+        took = rise_at[port] - rise_period[port] - written;
+        if (took > longest)
+          longest = took;
+        if (took > 16 * 1.6)
+          fail($sformatf("port %0d: rate %0d written after clock on, its clock reached the pin %0.2f ns later", port,
+                         rate, took));
+        wait_clock_on(port, rate);
+      end
+    $display("rate written after clock on: new clock at the pin within %0.2f ns", longest);
+  endtask
+
   // lnk_rst_n at mixed rates: each clock restarts at its own rate
   task automatic restart_rates();
     for (int port = 0; port < 4; port++)
@@ -1555,6 +1598,7 @@ module drammen_rtr_tb;
     paused_switch(0);
     paused_switch(1);
     rate_bounce();
+    prompt_switch();
     configure(2, 3, 8, 6);
     counters_base();
     traffic(1, DEST_ANY, 50);

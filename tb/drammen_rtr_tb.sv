@@ -919,27 +919,53 @@ module drammen_rtr_tb;
     check_quiet_counters();
   endtask
 
-  // held packets on every adaptive vc leave in round-robin order after the vc last sent
-  task automatic vc_rotation(int source, int last_vc);
+  // the neighbor's coordinates through one port
+  function automatic int hop_x(int port);
+    if (port == 0)
+      return (my_x + size_x - 1) % size_x;
+    return port == 1 ? (my_x + 1) % size_x : my_x;
+  endfunction
+
+  function automatic int hop_y(int port);
+    if (port == 2)
+      return (my_y + size_y - 1) % size_y;
+    return port == 3 ? (my_y + 1) % size_y : my_y;
+  endfunction
+
+  // one hop whose minimal and escape output is xp, or yp for input xp
+  function automatic int straight_output(int source);
+    return source == 1 ? 3 : 1;
+  endfunction
+
+  function automatic int straight_x(int source);
+    return hop_x(straight_output(source));
+  endfunction
+
+  function automatic int straight_y(int source);
+    return hop_y(straight_output(source));
+  endfunction
+
+  // Packets held on the given VCs of one input leave in round-robin order, starting after
+  // the VC that the input last sent and wrapping through VC0.
+  task automatic vc_order(int source, int last_vc, int vcs[$]);
     int output_port;
-    int x;
-    int y;
     int id;
     int ids[$];
+    int waiting[6];
+    int expected[$];
     int order[$];
-    int expected;
+    int last;
     real start;
-    output_port = source == 1 ? 3 : 1;
-    x = output_port == 1 ? (my_x + 1) % size_x : my_x;
-    y = output_port == 3 ? (my_y + 1) % size_y : my_y;
-    id = new_packet(source, last_vc, 1, x, y, 0);
+    output_port = straight_output(source);
+    id = new_packet(source, last_vc, 1, straight_x(source), straight_y(source), 0);
     start = $realtime;
     while (!finished(id) && $realtime - start < 1000.0)
       #5;
     reg_write(PORT_CTRL + output_port, 1 | (rate_of[output_port] << 1) | 4);
-    for (int round = 0; round < 2; round++)
-      for (int vc = 1; vc <= 5; vc++)
-        ids.push_back(new_packet(source, vc, 1 + round, x, y, 0));
+    foreach (vcs[index]) begin
+      ids.push_back(new_packet(source, vcs[index], 1 + index % 2, straight_x(source), straight_y(source), 0));
+      waiting[vcs[index]]++;
+    end
     start = $realtime;
     while (packets[ids[$]].sent_flits < packets[ids[$]].len && $realtime - start < 1000.0)
       #5;
@@ -950,20 +976,79 @@ module drammen_rtr_tb;
     foreach (ids[index])
       while (!finished(ids[index]) && $realtime - start < 1000.0)
         #5;
+
+    // the rule, one grant at a time
+    last = last_vc;
+    repeat (vcs.size()) begin
+      int step;
+      step = 1;
+      while (step < 6 && waiting[(last + step) % 6] == 0)
+        step++;
+      last = (last + step) % 6;
+      waiting[last]--;
+      expected.push_back(last);
+    end
+
     foreach (departures[index])
-      if (departures[index] / 100 == output_port)
-        order.push_back(departures[index] % 100);
-    if (order.size() != 10)
-      fail($sformatf("input %0d: %0d of 10 held packets left on output %0d", source, order.size(), output_port));
+      if (departures[index] / 100 == output_port && departures[index] / 10 % 10 == source)
+        order.push_back(departures[index] % 10);
+    if (order.size() != vcs.size())
+      fail($sformatf("input %0d after vc %0d: %0d of %0d held packets left on output %0d", source, last_vc,
+                     order.size(), vcs.size(), output_port));
     else
-      for (int count = 0; count < 10; count++) begin
-        expected = source * 10 + (last_vc + count) % 5 + 1;
-        if (order[count] != expected) begin
-          fail($sformatf("input %0d after vc %0d: held packet %0d left from input %0d vc %0d, vc %0d expected", source,
-                         last_vc, count, order[count] / 10, order[count] % 10, expected % 10));
+      foreach (expected[index])
+        if (order[index] != expected[index]) begin
+          fail($sformatf("input %0d after vc %0d: held packet %0d left from vc %0d, vc %0d expected", source,
+                         last_vc, index, order[index], expected[index]));
           break;
         end
+  endtask
+
+  // With every shared slot of the xp and yp neighbors held, an adaptive packet whose only
+  // minimal output is one of them must leave on that port's escape VC, from every input
+  // and on every adaptive VC.
+  task automatic escape_fallback();
+    int id;
+    int ids[$];
+    int escape;
+    real start;
+    #300;
+    nbr_keep_shared[1] = 1;
+    nbr_keep_shared[3] = 1;
+
+    // one packet at a time, so that each finds its shared slot
+    for (int count = 0; count < 14; count++)
+      for (int output_port = 1; output_port <= 3; output_port += 2) begin
+        id = new_packet(NIC, 1 + count % 5, 1, hop_x(output_port), hop_y(output_port), 0);
+        start = $realtime;
+        while (!finished(id) && $realtime - start < 500.0)
+          #5;
       end
+    #100;
+    if (nbr_free_sh[1] != 0 || nbr_free_sh[3] != 0)
+      fail($sformatf("shared slots not filled: xp %0d and yp %0d free", nbr_free_sh[1], nbr_free_sh[3]));
+
+    ids.delete();
+    escape = delivered_vc0;
+    for (int source = 0; source <= NIC; source++)
+      for (int vc = 1; vc <= 5; vc++)
+        ids.push_back(new_packet(source, vc, 2, straight_x(source), straight_y(source), 0));
+    start = $realtime;
+    foreach (ids[index])
+      while (!finished(ids[index]) && $realtime - start < 4000.0)
+        #5;
+    foreach (ids[index])
+      if (!finished(ids[index])) begin
+        id = ids[index];
+        fail($sformatf("packet %0d from %0d vc %0d not sent on the escape VC of output %0d while its shared slots are full",
+                       id, packets[id].src, packets[id].vc, straight_output(packets[id].src)));
+      end
+    if (delivered_vc0 - escape != ids.size())
+      fail($sformatf("%0d of %0d packets left on VC0 while the shared slots were full", delivered_vc0 - escape,
+                     ids.size()));
+    nbr_keep_shared[1] = 0;
+    nbr_keep_shared[3] = 0;
+    #200;
   endtask
 
   task automatic run_latency();
@@ -981,8 +1066,15 @@ module drammen_rtr_tb;
       #5;
     #300;
 
-    for (int source = 0; source <= NIC; source++)
-      vc_rotation(source, source + 1);
+    // round robin over the VCs of each input, with and without a wrap through VC0
+    for (int source = 0; source <= NIC; source++) begin
+      vc_order(source, source + 1, '{1, 2, 3, 4, 5, 1, 2, 3, 4, 5});
+      vc_order(source, 3, '{1, 2});
+      vc_order(source, 5, '{4, 2, 0});
+      vc_order(source, 1, '{5, 0, 3});
+      vc_order(source, 0, '{4, 3});
+    end
+    escape_fallback();
     drain(2000.0);
     check_quiet_counters();
   endtask
@@ -1032,6 +1124,51 @@ module drammen_rtr_tb;
     nic_gap_pct = 0;
   endtask
 
+  // The same rule with the status read swept in core cycles across the tail of a packet
+  // whose flits are spaced wider than the link sends them, so the transmit FIFO runs empty
+  // between flits and only the tail in flight inside the router keeps the output busy.
+  task automatic idle_sweep(int port);
+    logic [31:0] status;
+    int id;
+    int idle_reads;
+    int busy_reads;
+    real start;
+    real idle_at;
+    real margin;
+    margin = 2.0 * (rate_of[port] != 0 ? 1.6 : 1.0);
+    idle_reads = 0;
+    busy_reads = 0;
+    nic_gap_cycles = 12;
+    for (int offset = 0; offset < 24; offset++) begin
+      id = new_packet(NIC, 1 + offset % 5, 4, hop_x(port), hop_y(port), 0);
+      start = $realtime;
+      while (packets[id].sent_flits < packets[id].len && $realtime - start < 500.0)
+        @(negedge core_clk);
+      repeat (offset)
+        @(negedge core_clk);
+      reg_read(PORT_STATUS + port, status);
+      idle_at = reg_ack_at;
+      start = $realtime;
+      while (!finished(id) && $realtime - start < 500.0)
+        #1;
+      #(link_delay[port] + 20.0);
+      if (!finished(id))
+        fail($sformatf("port %0d: packet %0d not delivered", port, id));
+      if (status[4] && idle_reads == 0)
+        $display("port %0d: transmit idle first read %0d cycles after the tail was injected", port, offset);
+      if (status[4])
+        idle_reads++;
+      else
+        busy_reads++;
+      if (status[4] && nbr_last_flit_at[port] > idle_at + margin)
+        fail($sformatf("port %0d: tail left at %0.2f ns, after transmit idle was read at %0.2f ns (read %0d cycles after the tail was injected)",
+                       port, nbr_last_flit_at[port], idle_at, offset));
+    end
+    nic_gap_cycles = 0;
+    if (idle_reads == 0 || busy_reads == 0)
+      fail($sformatf("port %0d: transmit idle sweep read %0d idle and %0d busy", port, idle_reads, busy_reads));
+  endtask
+
   task automatic run_rate_switch();
     real start;
     configure(2, 3, 8, 6);
@@ -1047,6 +1184,8 @@ module drammen_rtr_tb;
       #50;
     for (int port = 0; port < 4; port++)
       idle_after_tail(port, 6);
+    for (int port = 0; port < 4; port++)
+      idle_sweep(port);
     traffic(1, DEST_ANY, 60);
     #1500;
     switch_rate(1, 0);
@@ -1398,6 +1537,49 @@ module drammen_rtr_tb;
       wait_clock_on(port, 0);
   endtask
 
+  // A rate written once clock on reads 1 starts its switch at once, and the new clock must
+  // reach the pin within 16 cycles of the slower source, counted from the access cycle. The
+  // first status poll is delayed by 0 to 8 core cycles across trials, so that some poll sees
+  // clock on in its first cycle.
+  task automatic prompt_switch();
+    logic [31:0] status;
+    int rate;
+    int tries;
+    real written;
+    real period;
+    real took;
+    real longest;
+    longest = 0.0;
+    for (int trial = 0; trial < 18; trial++)
+      for (int port = 0; port < 4; port++) begin
+        rate = trial % 2;
+        period = rate != 0 ? 1.6 : 1.0;
+        reg_write(PORT_CTRL + port, rate << 1);
+        wait_clock_on(port, rate);
+        reg_write(PORT_CTRL + port, (1 - rate) << 1);
+        repeat (trial / 2)
+          @(negedge core_clk);
+        tries = 0;
+        do begin
+          reg_read(PORT_STATUS + port, status);
+          tries++;
+        end while (!(status[3] && status[2] != rate[0]) && tries < 50);
+        reg_write(PORT_CTRL + port, rate << 1);
+        written = reg_ack_at - core_period;
+        while (!(rise_at[port] > written && rise_period[port] > 0.99 * period && rise_period[port] < 1.01 * period) &&
+               $realtime - written < 100.0)
+          #0.05;
+        took = rise_at[port] - rise_period[port] - written;
+        if (took > longest)
+          longest = took;
+        if (took > 16 * 1.6)
+          fail($sformatf("port %0d: rate %0d written after clock on, its clock reached the pin %0.2f ns later", port,
+                         rate, took));
+        wait_clock_on(port, rate);
+      end
+    $display("rate written after clock on: new clock at the pin within %0.2f ns", longest);
+  endtask
+
   // lnk_rst_n at mixed rates: each clock restarts at its own rate
   task automatic restart_rates();
     for (int port = 0; port < 4; port++)
@@ -1421,6 +1603,7 @@ module drammen_rtr_tb;
     paused_switch(0);
     paused_switch(1);
     rate_bounce();
+    prompt_switch();
     configure(2, 3, 8, 6);
     counters_base();
     traffic(1, DEST_ANY, 50);
@@ -1526,7 +1709,9 @@ module drammen_rtr_tb;
 
   // One corrupted flit in mid-packet on every link at once. Each port then counts one CRC
   // failure, one lost packet, and one dropped flit (the tail, which arrives while DOWN).
-  task automatic corrupt_round();
+  // The cut packet is the only one open at each receiver, so its poisoned tail must close
+  // exactly that VC.
+  task automatic corrupt_round(int vc);
     int ids[4];
     int epochs[4];
     real start;
@@ -1535,7 +1720,7 @@ module drammen_rtr_tb;
       open_window(port);
     end
     for (int port = 0; port < 4; port++) begin
-      ids[port] = new_packet(port, 1, 4, my_x, my_y, 0);
+      ids[port] = new_packet(port, vc, 4, my_x, my_y, 0);
       nbr_corrupt_id[port] = ids[port];
       nbr_corrupt_flit[port] = 2;
     end
@@ -1570,15 +1755,15 @@ module drammen_rtr_tb;
   task automatic run_counters();
     configure(2, 3, 8, 6);
     counters_base();
-    corrupt_round();
+    corrupt_round(1);
     expect_counters(16'h0001, "one corrupted flit");
     write_counters(16'hFFFE);
-    corrupt_round();
+    corrupt_round(4);
     expect_counters(16'hFFFF, "count from FFFE");
-    corrupt_round();
+    corrupt_round(5);
     expect_counters(16'hFFFF, "saturation");
     write_counters(16'h7FFF);
-    corrupt_round();
+    corrupt_round(0);
     expect_counters(16'h8000, "count from 7FFF");
     write_counters(16'h0000);
     counters_base();

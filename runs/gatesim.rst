@@ -76,9 +76,11 @@ Results
      - 11 of 11
      -
 
+With the directed checks of the mutant work merged (c088b5c), the partition's whole sign-off run passed gatesim with 22 of 22 items, 11 runs on the synthesized and 11 on the final netlist of the routed partition.
+
 ``--only bench`` on the RTL passes 21 of 21 items at c17f706, with 1.000 flits per cycle, 21.799 ns FAST and 26.406 ns COMPAT, and ``--only design`` passes.
 
 Not checked
 -----------
 
-The final netlists do not exist yet, so that half of the check fails as a missing file at both levels. The top-level run read the partition's Liberty and LEF views from the routed partition of the main build, because this build holds only the synthesized netlists. The gate-level check gives no delays, so it says nothing about timing on the transmit clock path.
+The top's final netlist was not simulated when this record was written (see the routed pass record). The top-level run above read the partition's Liberty and LEF views from the routed partition of the main build, because this build holds only the synthesized netlists. The gate-level check gives no delays, so it says nothing about timing on the transmit clock path.

@@ -14,20 +14,8 @@ write_verilog -remove_cells [list {*}$fillers $tap_cell] $out_dir/6_final.v
 
 # ASAP7 has one set of extraction rules, so the slow and fast corners read
 # the same parasitics.
-source $flow_dir/lib/rc.tcl
+define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out_dir/6_final.spef
 
-set wire_length 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    incr wire_length [$wire getLength]
-  }
-}
-set units [[ord::get_db_block] getDbUnitsPerMicron]
-write_figures $out_dir/finish.txt [dict merge [utilization_figures [core_area_um2]] \
-  [dict create wire_length_um [expr {$wire_length / $units}]]]
+write_figures $out_dir/finish.txt [utilization_figures [core_area_um2]]

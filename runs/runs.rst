@@ -171,3 +171,47 @@ One row for each run that decided something. Slack is the worst setup slack at S
      - 15,733 after the first pass
      - 
      - First back-end pass
+   * - routed pass, ``make abstract-port``
+     - rtr_port
+     - 90f42e7
+     - routed, extracted, views
+     - +0.040
+     - 0
+     - +0.017
+     - 0
+     - 0 router violations
+     - 3,522
+     - Routed pass and first sign-off
+   * - ``signoff run``, whole, second run
+     - rtr_port
+     - c088b5c
+     - sign-off: OPEN (slack, electrical)
+     - +0.040
+     - 0
+     - −0.049 (SHIFT)
+     - 
+     - 0 judged
+     - 3,522
+     - Routed pass and first sign-off
+   * - routed pass, ``make final-top``
+     - drammen_rtr
+     - e6c978b
+     - routed, extracted, GDS
+     - −0.585
+     - −53.33
+     - −0.134
+     - 0
+     - 1 router violation
+     - 5,213
+     - Routed pass and first sign-off
+   * - ``signoff run``, whole
+     - drammen_rtr
+     - 233974e
+     - sign-off: FAIL (structure, routing, IR, slack, clocks, electrical)
+     - −0.585
+     - 
+     - −0.134
+     - 
+     - 1 (M2 spacing)
+     - 5,213
+     - Routed pass and first sign-off

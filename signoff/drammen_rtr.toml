@@ -62,3 +62,24 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after placement, and the ports stand tied in the RTL until then"
+
+# interface: NIC side bits beyond the six that the interface defines
+[[allow]]
+what = "unread_input"
+names = ["nic_inj_side[6]", "nic_inj_side[7]", "nic_inj_side[8]", "nic_inj_side[9]", "nic_inj_side[10]", "nic_inj_side[11]", "nic_inj_side[12]", "nic_inj_side[13]", "nic_inj_side[14]", "nic_inj_side[15]"]
+reason = "the interface (NIC port) gives nic_inj_side[0] head, [1] tail, [4:2] VC and [5] poison, and all other bits as ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[22]", "reg_wdata[23]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the interface (register map) has no writable field on these bits: COORD holds [5:0], [13:8], [21:16] and [29:24], and the other writable registers lie lower"
+
+[[allow]]
+what = "constant_output"
+names = ["nic_ej_side[9]", "nic_ej_side[10]", "nic_ej_side[11]", "nic_ej_side[12]", "nic_ej_side[13]", "nic_ej_side[14]", "nic_ej_side[15]"]
+reason = "the interface (NIC port) drives the ejection side bits above the source field as 0"
+
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[23]", "reg_rdata[31]"]
+reason = "the interface (register map): unused bits read 0, and no register has bit 23 or 31 set (ID is 0x44520001, COORD's fields end at bits 21 and 29)"

@@ -22,8 +22,9 @@ global_route -congestion_report_file $out_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corner_slacks "global route"
 
-# repair on routed estimates
-repair_design
+# repair on routed estimates; the margins cover the detailed route's longer
+# wires (20 slew pins at 0.461 ns and one capacitance pin remained without them)
+repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repair_design.rpt

@@ -42,7 +42,9 @@ set max_utilization 70
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_wire_layer M5
-set hold_margin 5.0
+# Routed hold at FF missed by 7.8 ps with a margin of 5 ps, and hold inside
+# the block reads 4 to 6 ps worse in flat timing than in the block alone.
+set hold_margin 15.0
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set cts_setup_margin 10.0
 

@@ -184,6 +184,8 @@ When a port leaves UP while a packet is being sent on it, the rest of that packe
 
 While the transmit side is in reset with its clock running, it sends all-zero words. While ``lnk_rst_n`` is low the transmit clock is stopped and the transmit outputs hold their last values.
 
+After ``lnk_rst_n`` rises, the first rising edge of ``tx_clk_p`` comes with the eighth rising edge of the selected link clock (``lnk_fast_clk`` in FAST, ``lnk_slow_clk`` in COMPAT), counting from the first edge after the reset rises. This holds when the reset rises at least 100 ps away from a rising edge of that clock and the rate in PORT_CTRL does not change while the reset is low.
+
 Timing at the PHY pins
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -314,6 +316,8 @@ A link changes rate with both ends idle and the core running. Software at both e
 6. Set ``enable`` at both ends, wait until the link state is UP, and clear ``hold``.
 
 The transmit clock switch stops the old source at a clock edge, waits until that is seen in the new source's domain, then starts the new source. No phase of ``tx_clk`` is shorter than 500 ps. It completes within 16 cycles of the slower source.
+
+A rate written while a switch is still under way is taken 32 core cycles after the rate before it was taken, and the clock then switches to it. ``clock on`` is 1 only once the clock runs at the rate last written.
 
 Resets
 ------

@@ -124,11 +124,14 @@ ci-place: check-port
 
 # routing on M2 to M6, global then detailed
 route-port: cts-port
-	$(call stage,$(PORT),global_route,$(PORT)/cts_repair.key flow/rtr_port/global_route.tcl,,\
-	  $(PORT_ENV) $(call openroad_run,$(PORT)/global_route,flow/rtr_port/global_route.tcl))
+	$(call stage,$(PORT),global_route,$(PORT)/cts_repair.key flow/rtr_port/global_route.tcl,SS FF,\
+	  for corner in SS FF; do \
+	    $(PORT_ENV) CORNER=$$corner $(call openroad_run,$(PORT)/global_route_$$corner,flow/rtr_port/global_route.tcl) || exit 1; \
+	  done; \
+	  cp $(PORT)/5_1_grt_FF.odb $(PORT)/5_1_grt.odb)
 	$(call stage,$(PORT),detail_route,$(PORT)/global_route.key flow/rtr_port/detail_route.tcl,,\
 	  $(PORT_ENV) $(call openroad_run,$(PORT)/detail_route,flow/rtr_port/detail_route.tcl))
-	@grep -h "^slack" $(PORT)/global_route.log; grep -E "Total wire length|Number of violations|DRT-0199" $(PORT)/detail_route.log | tail -n 3
+	@grep -h "^slack" $(PORT)/global_route_*.log; grep -E "Total wire length|Number of violations|DRT-0199" $(PORT)/detail_route.log | tail -n 3
 
 # fill, extraction, timing per mode and corner on the extracted parasitics,
 # picture and GDS

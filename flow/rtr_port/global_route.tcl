@@ -1,7 +1,14 @@
+set corner $::env(CORNER)
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $out_dir/4_cts.odb
-read_timing SS
+# Setup and hold at SS, then hold at FF in a session of its own, one corner
+# a session for the reason given in the repair script.
+if {$corner eq "SS"} {
+  read_db $out_dir/4_cts.odb
+} else {
+  read_db $out_dir/5_1_grt_SS.odb
+}
+read_timing $corner
 source $flow_dir/lib/rc.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -22,28 +29,34 @@ global_route -congestion_report_file $out_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corner_slacks "global route"
 
-# repair on routed estimates; the margins cover the detailed route's longer
-# wires (20 slew pins at 0.461 ns and one capacitance pin remained without them)
-repair_design -slew_margin 20 -cap_margin 10
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $out_dir/congestion_repair_design.rpt
-estimate_parasitics -global_routing
+if {$corner eq "SS"} {
+  # repair on routed estimates; the margins cover the detailed route's longer
+  # wires (20 slew pins at 0.461 ns and one capacitance pin remained without them)
+  repair_design -slew_margin 20 -cap_margin 10
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $out_dir/congestion_repair_design.rpt
+  estimate_parasitics -global_routing
 
-repair_timing -setup -setup_margin 0 -max_utilization $max_utilization
-unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
-set_dont_use [get_lib_cells $hold_cells]
+  repair_timing -setup -setup_margin 0 -max_utilization $max_utilization
+  unset_dont_use [get_lib_cells $hold_cells]
+  repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+  set_dont_use [get_lib_cells $hold_cells]
+} else {
+  unset_dont_use [get_lib_cells $hold_cells]
+  repair_timing -hold -hold_margin $grt_hold_margin -max_utilization $max_utilization
+  set_dont_use [get_lib_cells $hold_cells]
+}
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $out_dir/congestion_repair_timing.rpt
+global_route -end_incremental -congestion_report_file $out_dir/congestion_repair_timing_$corner.rpt
 estimate_parasitics -global_routing
-report_corner_slacks "global route repaired"
+report_corner_slacks "global route repaired $corner"
 
 # The kit's technology LEF has no antenna rules and its library no diode, so
 # this check counts nothing and there is nothing for repair_antennas to insert.
 check_antennas -report_file $out_dir/antenna_global.rpt
 
 check_legal
-write_db $out_dir/5_1_grt.odb
-write_figures $out_dir/global_route.txt [utilization_figures [core_area_um2]]
+write_db $out_dir/5_1_grt_$corner.odb
+write_figures $out_dir/global_route_$corner.txt [utilization_figures [core_area_um2]]

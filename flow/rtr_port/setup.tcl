@@ -42,13 +42,16 @@ set max_utilization 70
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_wire_layer M5
-# Routed hold at FF missed by 7.8 ps with a margin of 5 ps, and hold inside
-# the block reads 4 to 6 ps worse in flat timing than in the block alone.
-set hold_margin 15.0
+set hold_margin 5.0
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set cts_setup_margin 10.0
 
 # routing
 set global_route_adjustments {M2 0.6 M3 0.45 M4 0.15 M5 0.15 M6 0.15}
+# Routed hold at FF missed by 7.8 ps after repair with 5 ps on placement
+# estimates, and hold inside the block reads 4 to 6 ps worse in flat timing.
+# A margin of 15 ps after the tree took 3,578 hold buffers at FF and broke the
+# utilization cap, so the extra margin is spent on global-route estimates.
+set grt_hold_margin 12.0
 set route_iterations 64
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

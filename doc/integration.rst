@@ -192,7 +192,7 @@ Macros
 
 The notch's pins are drawn directly in the database, because the pin placer only knows the die's bounding box. A placement blockage covers the notch and its margin, since the global placer spreads cells over the bounding box.
 
-Signals route on M2 to M7. The power grid has M1 and M2 rails and M5 and M6 straps in the top's own area as in the partition, M7 straps (0.544 um at 10.8 um) over the whole die that join the partitions' M6 pins, and an M8 and M9 mesh (1.6 um straps at 21.6 um). Vias between M6 and M7 use a cut pitch of 0.078 um and those between M8 and M9 one of 0.114 um, because the default via arrays break the via spacing rules. The SRAMs' M4 rails are joined from the M5 straps over them. The M9 straps are the top's supply pins.
+Signals route on M2 to M7. The power grid has M1 and M2 rails and M5 and M6 straps in the top's own area as in the partition, M7 straps (0.544 um at 10.8 um) over the whole die that join the partitions' M6 pins, and an M8 and M9 mesh (2.0 um straps at 10.8 um, the widest strap that the layout rules allow on those layers). Vias between M6 and M7 use a cut pitch of 0.078 um and those between M8 and M9 one of 0.114 um, because the default via arrays break the via spacing rules. The SRAMs' M4 rails are joined from the M5 straps over them. The M9 straps are the top's supply pins.
 
 Static IR drop is taken from a bump array, not from the whole M9 straps. The bumps form two interleaved arrays at a 50 um pitch, VDD at (25 + 50i, 25 + 50j) um and VSS at (50 + 50i, 50 + 50j) um, wherever they fall over the L. Each bump feeds its net's nearest M9 strap at the bump's height. Each SRAM is taken at 1.5 mW.
 

@@ -11,7 +11,13 @@ signoff-port: abstract-port
 	-signoff run signoff/rtr_port.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/rtr_port \
 	  2>&1 | tee $(SIGNOFF_OUT)/rtr_port.log
 
+# The top's IR feed points follow its M9 straps, written into the
+# configuration by make bumps-top and checked before each top sign-off run.
+bumps-top: final-top
+	python3 flow/lib/bumps.py $(TOP)/6_final.def --write signoff/drammen_rtr.toml
+
 signoff-top: final-top signoff-port
+	python3 flow/lib/bumps.py $(TOP)/6_final.def --check signoff/drammen_rtr.toml
 	-signoff run signoff/drammen_rtr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/drammen_rtr \
 	  2>&1 | tee $(SIGNOFF_OUT)/drammen_rtr.log
 
@@ -23,4 +29,4 @@ signoff-own: final-top
 signoff: signoff-port signoff-top signoff-own
 	@grep -h -E "^SIGNOFF|PASS|FAIL" $(SIGNOFF_OUT)/rtr_port.log $(SIGNOFF_OUT)/drammen_rtr.log $(SIGNOFF_OUT)/own_checks.log | grep -v "^ "
 
-.PHONY: signoff signoff-port signoff-top signoff-own
+.PHONY: signoff signoff-port signoff-top signoff-own bumps-top

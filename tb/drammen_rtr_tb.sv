@@ -1522,6 +1522,7 @@ module drammen_rtr_tb;
   // a rate written back while the switch is under way
   task automatic rate_bounce();
     logic [31:0] status;
+    int tries;
     for (int port = 0; port < 4; port++) begin
       reg_write(PORT_CTRL + port, 2);
       reg_read(PORT_STATUS + port, status);
@@ -1529,7 +1530,13 @@ module drammen_rtr_tb;
         check_clock_rate(port, 1);
       #(port * 6.0);
       reg_write(PORT_CTRL + port, 0);
-      reg_read(PORT_STATUS + port, status);
+      tries = 0;
+      do begin
+        reg_read(PORT_STATUS + port, status);
+        tries++;
+        if (status[3] && status[2])
+          fail($sformatf("port %0d: clock on with rate 1 in use after rate 0 was written back", port));
+      end while (!status[3] && tries < 50);
       if (status[3])
         check_clock_rate(port, 0);
     end
@@ -1580,8 +1587,35 @@ module drammen_rtr_tb;
     $display("rate written after clock on: new clock at the pin within %0.2f ns", longest);
   endtask
 
-  // lnk_rst_n at mixed rates: each clock restarts at its own rate
+  // link clock rises after a lnk_rst_n release, by rate
+  bit  restart_watch;
+  real link_rise_at[2];
+  real link_rises[2][$];
+  real restart_rise_at[4];
+
+  always @(posedge lnk_fast_clk) begin
+    link_rise_at[0] = $realtime;
+    if (restart_watch)
+      link_rises[0].push_back($realtime);
+  end
+
+  always @(posedge lnk_slow_clk) begin
+    link_rise_at[1] = $realtime;
+    if (restart_watch)
+      link_rises[1].push_back($realtime);
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : g_restart
+    always @(posedge tx_clk[p])
+      if (restart_watch && restart_rise_at[p] < 0.0)
+        restart_rise_at[p] = $realtime;
+  end
+
+  // lnk_rst_n at mixed rates: each clock restarts at its own rate, with the eighth rise of
+  // its link clock
   task automatic restart_rates();
+    int rate;
+    int rises;
     for (int port = 0; port < 4; port++)
       reg_write(PORT_CTRL + port, (port < 2 ? 1 : 0) << 1);
     for (int port = 0; port < 4; port++)
@@ -1590,8 +1624,38 @@ module drammen_rtr_tb;
     #32;
     for (int port = 0; port < 4; port++)
       phase_floor[port] = port < 2 ? 0.7999 : 0.4999;
+
+    // The release is delayed until it is at least 100 ps from every rise of both link
+    // clocks, because the restart count is only defined with that margin.
+    while ($realtime - link_rise_at[0] < 0.1 || $realtime - link_rise_at[0] > 0.9 ||
+           $realtime - link_rise_at[1] < 0.1 || $realtime - link_rise_at[1] > 1.5)
+      #0.05;
+    for (int port = 0; port < 4; port++)
+      restart_rise_at[port] = -1.0;
+    link_rises[0].delete();
+    link_rises[1].delete();
+    restart_watch = 1;
     lnk_rst_n = 1;
+    $display("lnk_rst_n released at %0.3f ns", $realtime);
     #200;
+    restart_watch = 0;
+
+    // first tx_clk rise against the selected clock
+    for (int port = 0; port < 4; port++) begin
+      rate = port < 2 ? 1 : 0;
+      rises = 0;
+      for (int i = 0; i < link_rises[rate].size(); i++)
+        if (link_rises[rate][i] <= restart_rise_at[port])
+          rises++;
+      if (restart_rise_at[port] < 0.0) begin
+        fail($sformatf("port %0d: tx_clk did not restart within 200 ns of lnk_rst_n", port));
+      end else begin
+        $display("port %0d: tx_clk restarted with rise %0d of the rate %0d link clock", port, rises, rate);
+        if (rises != 8)
+          fail($sformatf("port %0d: tx_clk restarted with rise %0d of the rate %0d link clock, not the eighth", port,
+                         rises, rate));
+      end
+    end
     for (int port = 0; port < 4; port++)
       wait_clock_on(port, port < 2 ? 1 : 0);
     for (int port = 0; port < 4; port++)

@@ -114,3 +114,54 @@ Survivor 17 holds the first stage of the reset synchronizer of xp's slow mux con
 At 197fde6, ``--only bench`` passes 21 of 21 items with the eleven runs, which take 6.0 s of CPU time together (1.000 flits per cycle, 21.799 ns FAST, 26.406 ns COMPAT). ``signoff run signoff/rtr_port.toml --only bench,mutants`` passes 18 of 18 bench items and catches 26 of 30 and 19 of 20 mutants, as before.
 
 The top stays below the 85% bar, because four of its five survivors cannot be seen at its ports and the fifth needs a figure that the interface does not give. A rate that is written back while the previous switch has not finished is also not covered by a figure. The RTL holds such a write for 31 core cycles, so the old rate returns up to 41 ns after the second write, beyond the 16 slow cycles that the interface gives for a switch. The interface document should say what a rate write during a switch does, and how soon after a reset the transmit clock restarts.
+
+Transmit clock restart and rate bounce
+--------------------------------------
+
+The interface document now gives the restart of ``tx_clk_p`` after ``lnk_rst_n`` (Link states) and the outcome of a rate written during a switch (Rate switch). At 0fb0cf0 ``restart_rates`` in ``test=restart`` checks the restart on every port, with xn and xp at COMPAT and yn and yp at FAST. The release of ``lnk_rst_n`` is delayed until it lies at least 100 ps from every rising edge of both link clocks, and the first rising edge of each ``tx_clk_p`` is compared with the rising edges of that port's link clock after the release. On the RTL every port restarts with the eighth edge::
+
+    lnk_rst_n released at 147.297 ns
+    port 0: tx_clk restarted with rise 8 of the rate 1 link clock
+    port 1: tx_clk restarted with rise 8 of the rate 1 link clock
+    port 2: tx_clk restarted with rise 8 of the rate 0 link clock
+    port 3: tx_clk restarted with rise 8 of the rate 0 link clock
+
+``rate_bounce`` in ``test=clocks`` already required the clock at the written-back rate in the end, but its final wait for ``clock on`` passed over a status with ``clock on`` set and the old rate in use. It now polls PORT_STATUS from the write-back until ``clock on`` reads 1, and fails on such a status or on a pin period other than the written rate's.
+
+Both checks were seen failing on scratch copies of the RTL outside the repository. With the first stage of ``rtr_rst_sync`` bypassed everywhere, and then only in the fast mux control, the restart run fails::
+
+    port 0: tx_clk restarted with rise 7 of the rate 1 link clock, not the eighth
+    port 2: tx_clk restarted with rise 7 of the rate 0 link clock, not the eighth
+
+With the rate comparison removed from ``clock on``, ``test=clocks`` fails with ``port 0: clock on with rate 1 in use after rate 0 was written back``, while the bench of e3f9341 passes all 21 items on the same copy. Top mutant 17 (the first stage of xp's slow reset synchronizer stuck at 1) is now caught by ``test=restart`` with rise 7 on port 1, so the top meets its mutant bar. The first mutant run failed only on its pending row (``nothing fails under the pending row drammen_rtr:mutants: remove the row``). The row was removed, and the rerun passes 2 of 2 items. The runs were::
+
+    signoff run signoff/drammen_rtr.toml --only bench -j 4
+    signoff run signoff/drammen_rtr.toml --only mutants -j 4
+    signoff run signoff/rtr_port.toml --only bench,mutants -j 4
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - 197fde6
+     - 0fb0cf0
+   * - top bench
+     - 21 of 21
+     - 21 of 21 (7.6 s of simulation)
+   * - top mutants, all modules
+     - 25 of 30
+     - 26 of 30 (87%), survivors 4, 5, 22 and 24
+   * - top mutants, control logic
+     - 20 of 20
+     - 20 of 20
+   * - partition bench
+     - 18 of 18
+     - 18 of 18
+   * - partition mutants, all modules
+     - 26 of 30
+     - 26 of 30 (87%), survivors 5, 12, 15 and 19
+   * - partition mutants, control logic
+     - 19 of 20
+     - 19 of 20, survivor 110
+
+Gate-level simulation and coverage were not run. The time at which a rate written during a switch is taken (32 core cycles after the one before it) has no check of its own, and only its outcome, the final rate and ``clock on``, is tested.

@@ -8,6 +8,73 @@ source $flow_dir/lib/rc.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
+# The core clock mux goes beside the core_clk pin before placement. Left to
+# the placer, it sat among its 4,500 registers 70 um from the pin, and the
+# leaf of the port's tree that reached it (shared with a partition's pin)
+# gave it a 430 ps slew on the routed database of e6c978b, so the top's
+# registers were clocked 300 ps after the partitions'.
+proc place_beside_port {port_name inst_names} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port_name]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  set total 0
+  foreach name $inst_names {
+    incr total [[[$block findInst $name] getMaster] getWidth]
+  }
+  # nearest row, and in it the nearest free span of the cells' width
+  set best {}
+  foreach row [$block getRows] {
+    set rbox [$row getBBox]
+    set site_width [[$row getSite] getWidth]
+    set y [$rbox yMin]
+    if {abs($y - $py) > 10000} {
+      continue
+    }
+    set taken {}
+    foreach inst [$block getInsts] {
+      if {[$inst isPlaced]} {
+        set ibox [$inst getBBox]
+        if {[$ibox yMin] < [$rbox yMax] && [$ibox yMax] > $y} {
+          lappend taken [list [$ibox xMin] [$ibox xMax]]
+        }
+      }
+    }
+    set x [expr {min(max($px - $total, [$rbox xMin]), [$rbox xMax] - $total)}]
+    set x [expr {[$rbox xMin] + (($x - [$rbox xMin]) / $site_width) * $site_width}]
+    while {$x >= [$rbox xMin]} {
+      set clash 0
+      foreach span $taken {
+        if {[lindex $span 0] < $x + $total && [lindex $span 1] > $x} {
+          set clash 1
+        }
+      }
+      if {!$clash} {
+        break
+      }
+      set x [expr {$x - $site_width}]
+    }
+    if {$x < [$rbox xMin]} {
+      continue
+    }
+    set distance [expr {abs($x + $total - $px) + abs($y - $py)}]
+    if {$best eq {} || $distance < [lindex $best 0]} {
+      set best [list $distance $x $y [$row getOrient]]
+    }
+  }
+  lassign $best distance x y orient
+  foreach name $inst_names {
+    set inst [$block findInst $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    puts [format "placed %s at %.3f %.3f, beside %s" $name [expr {$x / 1000.0}] [expr {$y / 1000.0}] $port_name]
+    incr x [[$inst getMaster] getWidth]
+  }
+}
+place_beside_port core_clk {u_core_clk_mux.u_ao u_core_clk_mux.u_inv}
+
 # wirelength placement for the chain order
 global_placement -density $place_density
 write_db $out_dir/3_1_global.odb
@@ -25,12 +92,15 @@ set phy_nets [get_nets {phyrx_* phytx_* rx_clk_* tx_clk_*}]
 set_dont_touch $phy_nets
 buffer_ports -inputs -outputs
 
-# scan_en is held by case analysis in every mode, so repair would leave its
-# 4,700 loads on the port. The case is lifted for the repair of slew and
-# capacitance alone.
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
+# scan_en and test_mode are held by case analysis in every mode, so repair
+# would leave their loads on the ports (4,700 for scan_en; test_mode reached
+# the clock mux with a 1.47 ns slew on the routed database of e6c978b). The
+# cases are lifted for the repair of slew and capacitance alone. The top has
+# no repair after global routing, so the margins stand for the routed wires
+# (984 slew pins at SS on that database).
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 25 -cap_margin 15
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 write_db $out_dir/3_4_repair.odb
 
 repair_timing -setup -repair_tns 100

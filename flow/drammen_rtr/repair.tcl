@@ -20,6 +20,13 @@ apply_derates
 set_propagated_clock [all_clocks]
 set before [slack_figures]
 
+# The phy nets run straight from the partitions' own port buffers to the
+# pins. Hold repair had put HB4 cells on them, which drove the port load
+# with a 1.06 ns slew (phytx setup -584.6 ps on the routed database of
+# e6c978b), so no repair touches them here.
+set phy_nets [get_nets {phyrx_* phytx_* rx_clk_* tx_clk_*}]
+set_dont_touch $phy_nets
+
 # setup at the slow corner, hold at both
 # After the tree each move costs a full update of required times here, about
 # 2.4 s, so the setup repair is capped.
@@ -30,6 +37,11 @@ if {$corner eq "SS" && $mode ne "shift"} {
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 set_dont_use [get_lib_cells $hold_cells]
+
+# Slew and capacitance of the new cells' nets, with the margins of placement,
+# because the top has no repair after global routing.
+repair_design -slew_margin 25 -cap_margin 15
+unset_dont_touch $phy_nets
 
 # About 1,400 SRAM data and address pins need a hold cell at FF, and the rows
 # along the SRAMs' pin edges fill up, so new cells may move further than the

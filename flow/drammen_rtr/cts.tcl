@@ -31,8 +31,95 @@ foreach inst [$block getInsts] {
 }
 puts "sram clock pins: [expr {[llength $sram_pins] / 2}] taken off"
 
+# core_clk trunk to the partitions
+# The tree builder balanced the partitions' pins against the top's register
+# tree without their own insertion and clocked them 270 ps after the pin, so
+# the partitions get a fixed trunk of their own, and the tree is built only
+# below the mux and on the link clocks.
+proc add_buffer {block master name x y input output} {
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $inst
+}
+set port_net [$block findNet core_clk]
+set partition_pins {}
+foreach iterm [$port_net getITerms] {
+  if {[[[$iterm getInst] getMaster] getName] eq "rtr_port"} {
+    lassign [$iterm getAvgXY] found x y
+    lappend partition_pins [list $x $y $iterm]
+  }
+}
+set partition_pins [lsort -integer -index 0 $partition_pins]
+set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set trunk_net [odb::dbNet_create $block core_clk_trunk]
+$trunk_net setSigType CLOCK
+add_buffer $block BUFx16f_ASAP7_75t_L clk_trunk_root [expr {[$port_box xMin] - 3000}] [$port_box yMin] $port_net $trunk_net
+foreach side {west east} pair [list [lrange $partition_pins 0 1] [lrange $partition_pins 2 3]] {
+  set branch_net [odb::dbNet_create $block core_clk_$side]
+  $branch_net setSigType CLOCK
+  set x [expr {([lindex $pair 0 0] + [lindex $pair 1 0]) / 2}]
+  set y [expr {[lindex $pair 0 1] - 4000}]
+  add_buffer $block BUFx16f_ASAP7_75t_L clk_trunk_$side $x $y $trunk_net $branch_net
+  foreach pin $pair {
+    set iterm [lindex $pin 2]
+    $iterm disconnect
+    $iterm connect $branch_net
+  }
+}
+
+# The top's registers sit one mux and a shorter tree below the pin than the
+# partitions' registers below theirs, so the mux input is delayed by a chain
+# of clock buffers beside it. Two stages (about 55 ps at SS) put the top's
+# registers at 375 to 450 ps and the partitions' at 380 to 445 ps on
+# placement estimates.
+set core_clk_delay_stages 2
+set mux_pin [[$block findInst u_core_clk_mux.u_ao] findITerm A1]
+lassign [$mux_pin getAvgXY] found mux_x mux_y
+set chain_input $port_net
+for {set stage 0} {$stage < $core_clk_delay_stages} {incr stage} {
+  set chain_net [odb::dbNet_create $block core_clk_delay_$stage]
+  $chain_net setSigType CLOCK
+  add_buffer $block BUFx4_ASAP7_75t_L clk_delay_$stage [expr {$mux_x - 1000 * ($stage + 1)}] [expr {$mux_y - 2000}] $chain_input $chain_net
+  set chain_input $chain_net
+}
+$mux_pin disconnect
+$mux_pin connect $chain_input
+
+detailed_placement
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+puts "core_clk trunk: [llength $partition_pins] partition pins, tree on clk and [llength $gated_nets] gated nets"
+
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -clk_nets [list clk lnk_fast_clk lnk_slow_clk {*}$gated_nets] \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+
+# The tree builder balanced the five gated branches 75 ps ahead of the free
+# ones, so each gate's clock input is delayed by a chain of three buffers.
+set gate_delay_stages 3
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set chain_input [$clock_pin getNet]
+  lassign [$clock_pin getAvgXY] found gate_x gate_y
+  for {set stage 0} {$stage < $gate_delay_stages} {incr stage} {
+    set chain_net [odb::dbNet_create $block [$inst getName]_delay_$stage]
+    $chain_net setSigType CLOCK
+    add_buffer $block BUFx4_ASAP7_75t_L [$inst getName]_delay_$stage [expr {$gate_x - 1000 * ($stage + 1)}] $gate_y $chain_input $chain_net
+    set chain_input $chain_net
+  }
+  $clock_pin disconnect
+  $clock_pin connect $chain_input
+}
 
 # Leaves of each SRAM's former net, reached through buffers only, so that no
 # SRAM lands behind a clock gate.
@@ -75,10 +162,19 @@ proc net_driver {net} {
   return NULL
 }
 
+# Each SRAM gets a buffer of its own beside the leaves of its nearest
+# branch. Hung on a leaf itself, with 25 fF on each clock pin, the far ones
+# were clocked 130 ps after their neighbours.
 set leaves [dict create]
+set sram_buffers [dict create]
 foreach {iterm net} $sram_pins {
   if {![dict exists $leaves $net]} {
     dict set leaves $net [clock_leaves $net]
+  }
+  set inst [$iterm getInst]
+  if {[dict exists $sram_buffers [$inst getName]]} {
+    $iterm connect [dict get $sram_buffers [$inst getName]]
+    continue
   }
   lassign [$iterm getAvgXY] found x y
   set best NULL
@@ -92,11 +188,20 @@ foreach {iterm net} $sram_pins {
     }
   }
   if {$best eq "NULL"} {
-    error "no register leaf for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    error "no register leaf for [$inst getName]/[[$iterm getMTerm] getName]"
   }
-  $iterm connect $best
-  puts [format "sram clock: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  set leaf_driver [[net_driver $best] getInst]
+  set parent [[$leaf_driver findITerm A] getNet]
+  set sram_net [odb::dbNet_create $block [$inst getName]_clk]
+  $sram_net setSigType CLOCK
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] [$inst getName]_clkbuf]
+  $buffer setLocation [expr {int($x) + 2000}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $sram_net
+  $iterm connect $sram_net
+  dict set sram_buffers [$inst getName] $sram_net
+  puts [format "sram clock: %s from %s" [$inst getName] [$parent getName]]
 }
 
 detailed_placement

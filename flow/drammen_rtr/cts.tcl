@@ -55,21 +55,9 @@ foreach iterm [$port_net getITerms] {
 set partition_pins [lsort -integer -index 0 $partition_pins]
 set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 
-# The partitions' registers come about 230 to 300 ps after their pin at SS,
-# and the top's 450 to 550 ps after the core_clk pin on global-route
-# estimates, so the trunk starts with a chain of two clock buffers (about
-# 50 ps). Without it the partitions ran 45 ps ahead of the top's registers.
-set trunk_delay_stages 2
-set chain_input $port_net
-for {set stage 0} {$stage < $trunk_delay_stages} {incr stage} {
-  set chain_net [odb::dbNet_create $block core_clk_delay_$stage]
-  $chain_net setSigType CLOCK
-  add_buffer $block BUFx4_ASAP7_75t_L clk_delay_$stage [expr {[$port_box xMin] - 3000 - 1000 * ($stage + 1)}] [$port_box yMin] $chain_input $chain_net
-  set chain_input $chain_net
-}
 set trunk_net [odb::dbNet_create $block core_clk_trunk]
 $trunk_net setSigType CLOCK
-add_buffer $block BUFx16f_ASAP7_75t_L clk_trunk_root [expr {[$port_box xMin] - 3000}] [$port_box yMin] $chain_input $trunk_net
+add_buffer $block BUFx16f_ASAP7_75t_L clk_trunk_root [expr {[$port_box xMin] - 3000}] [$port_box yMin] $port_net $trunk_net
 foreach side {west east} pair [list [lrange $partition_pins 0 1] [lrange $partition_pins 2 3]] {
   set branch_net [odb::dbNet_create $block core_clk_$side]
   $branch_net setSigType CLOCK

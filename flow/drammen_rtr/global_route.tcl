@@ -35,10 +35,16 @@ dict for {key value} [slack_figures] {
   dict set figures routed_${key} $value
 }
 
-# No repair here. With global-route parasitics each repeater that
-# repair_design inserts reroutes its nets at once, and the first pass had not
-# finished after 10 minutes at the top. Setup and hold were repaired after the
-# tree, and what the routed database still misses is left to an ECO.
+# Setup only, capped. repair_design on these parasitics had not finished
+# its first pass after 10 minutes at the top, because each repeater reroutes
+# its nets at once. Hold read +33.1 ps here at SS with the flow of f2b595c.
+set phy_nets [get_nets {phyrx_* phytx_* rx_clk_* tx_clk_*}]
+set_dont_touch $phy_nets
+global_route -start_incremental
+repair_timing -setup -repair_tns 100 -max_iterations 150
+detailed_placement -max_displacement {2000 400}
+global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
+unset_dont_touch $phy_nets
 
 # ASAP7 has no antenna rules and no diode cell, so this only confirms that
 # nothing is flagged.

@@ -215,3 +215,69 @@ One row for each run that decided something. Slack is the worst setup slack at S
      - 1 (M2 spacing)
      - 5,213
      - Routed pass and first sign-off
+   * - routed pass, ``make abstract-port``
+     - rtr_port
+     - e100c90
+     - routed, extracted, views
+     - +0.014
+     - 0
+     - +0.023
+     - 0
+     - 0 router violations
+     - 3,614
+     - Second pass
+   * - ``signoff run``, whole, ``--record``
+     - rtr_port
+     - 0c280cb
+     - sign-off: OPEN (slack, electrical)
+     - +0.014
+     - 
+     - −0.004 (SHIFT FF)
+     - 
+     - 0 judged
+     - 3,614
+     - Second pass
+   * - mux beside the pin, partition trunk, old partition views
+     - drammen_rtr
+     - 17fb2e7
+     - global route, no repair after it
+     - −0.109
+     - −21.30
+     - −0.066
+     - 0
+     - 
+     - 5,335
+     - Second pass
+   * - trunk with two buffers at its head
+     - drammen_rtr
+     - f2b595c
+     - global route, no repair after it
+     - −0.119
+     - −17.88
+     - +0.033
+     - 0
+     - 
+     - 5,343
+     - Second pass
+   * - plain trunk, capped setup repair at global route
+     - drammen_rtr
+     - 0c280cb
+     - global route and repair
+     - −0.017
+     - −0.41
+     - +0.033
+     - 0
+     - 
+     - 5,347
+     - Second pass
+   * - detailed route, stopped
+     - drammen_rtr
+     - 0c280cb
+     - detailed route, pass 15
+     - 
+     - 
+     - 
+     - 
+     - 112 after pass 15
+     - 
+     - Second pass

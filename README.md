@@ -4,51 +4,54 @@ Drammen-RTR is the four-port router of a 2D-torus supercomputer node, built in A
 
 <img src="runs/drammen_rtr_routed.png" width="240" alt="drammen_rtr routed"> <img src="runs/rtr_port_routed.png" width="60" alt="rtr_port routed">
 
-The design is not signed off. Both levels are routed to GDS. The partition's sign-off run ends OPEN, with hold at FF and in SHIFT and a few slew and capacitance misses left, all in `signoff/pending`. The top is routed with one router violation and misses setup and hold after routing, chiefly because its core clock root was estimated 300 ps faster than it routes and because hold cells landed on the PHY outputs (see What is open). The RTL is not frozen yet.
+The design is not signed off. The partition is routed to GDS and its sign-off run ends OPEN with one SHIFT hold endpoint (−3.9 ps) and six slew pins left, both in `signoff/pending`. The top's clock has been rebuilt (core clock mux at its pin, a fixed trunk to the partitions, delay ahead of the clock gates, own buffers for the SRAMs), which takes it to −17.4 ps setup and +33.2 ps hold at global route, but that top's detailed route was stopped before it converged. The top's routed figures below are therefore still those of the previous routed pass. The RTL is ready to freeze at 9054c5d.
+
+The pictures show the top of the routed pass and the partition of this pass; `runs/drammen_rtr_placed.png` is the top of this pass after placement.
 
 ## Targets
 
-Each row names the run behind its figure. Routed figures come from the routed pass (run record Routed pass and first sign-off): the partition's flow at 90f42e7 and the top's at e6c978b, both on the RTL of 9054c5d, with the partition's sign-off run at c088b5c and the top's at 233974e. "Own" marks the project's scripts (`make own-checks` on the final databases and their extracted parasitics). Testbench figures are from the partition's sign-off run.
+Each row names the run behind its figure. The partition's figures come from its flow at e100c90 and its sign-off run at 0c280cb (run record Second pass). The top's routed figures come from the routed pass, with the top's flow at e6c978b and its sign-off run at 233974e (run record Routed pass and first sign-off); its global-route figures from the flow of 0c280cb are given where they differ. Both levels use the RTL of 9054c5d. "Own" marks the project's scripts (`make own-checks` on the final databases and their extracted parasitics).
 
 | target | limit | measured | state |
 |---|---|---|---|
-| core_clk setup at SS, 5% OCV, 3% uncertainty | slack ≥ 0 | partition +40.0 ps (sign-off); top −199.8 ps on `core_clk` paths (flow's final report), −557.8 ps flat on the PHY outputs (own) | open at the top |
-| link clock setup at SS, FAST and COMPAT | slack ≥ 0 | partition met in every mode (sign-off); at the top the forwarded outputs miss by up to 584.6 ps | open at the top |
-| SHIFT setup | slack ≥ 0 | partition +75.9 ps, top +21.8 ps (flow's final reports) | met |
-| hold at SS and FF | slack ≥ 0 | partition −7.8 ps at FF, −49.3 ps in SHIFT at SS (sign-off); top −134.1 ps at SS (flow), −150.8 ps flat (own) | open |
-| core_clk insertion and skew | ≤ 600 ps, ≤ 100 ps | 678.6 ps and 269.7 ps across the hierarchy at SS in FAST, 438.3 ps and 193.6 ps at FF (own) | open |
-| link clock insertion and skew | ≤ 420 ps, ≤ 80 ps | 405.8 ps and 26.0 ps at SS, 231.3 ps and 27.5 ps at FF (own, routed partition) | met |
-| utilization | 58% partition, 52% top | partition 60.37% placed, 65.20% routed; top 52.86% placed, 53.50% routed | open in the partition |
+| core_clk setup at SS, 5% OCV, 3% uncertainty | slack ≥ 0 | partition +14.5 ps (sign-off); top −199.8 ps on the routed pass, −17.4 ps at global route with the flow of 0c280cb | open at the top |
+| link clock setup at SS, FAST and COMPAT | slack ≥ 0 | partition met in every mode (sign-off); top −584.6 ps on the forwarded outputs on the routed pass, +147.4 ps after the tree with the rebuilt clock (17fb2e7) | open at the top |
+| SHIFT setup | slack ≥ 0 | partition +163.4 ps (flow's final report), top +21.8 ps (routed pass) | met |
+| hold at SS and FF | slack ≥ 0 | partition −3.9 ps at one SHIFT endpoint at FF, met elsewhere (sign-off); top −134.1 ps on the routed pass, +33.2 ps at SS at global route with the flow of 0c280cb | open |
+| core_clk insertion and skew | ≤ 600 ps, ≤ 100 ps | 678.6 ps and 269.7 ps across the hierarchy at SS on the routed pass (own); 454.1 ps and 135.5 ps at global route with the flow of 0c280cb (flow) | open |
+| link clock insertion and skew | ≤ 420 ps, ≤ 80 ps | 405.8 ps and 26.0 ps at SS, 231.3 ps and 27.5 ps at FF (own, routed pass) | met |
+| utilization | 58% partition, 52% top | partition 66.88% routed (flow, e100c90); top 53.72% at global route (0c280cb) | open in the partition |
 | channels between partitions | ≤ 12 um | 4.248 um | met |
-| SLVT share | ≤ 25% | 4.51% partition, 10.41% top, 6.48% in all (own) | met |
-| static IR per rail | 1.0% partition, 2.0% top | partition 0.23% (sign-off); top 2.48% at `u_inbuf_2.u_sram_hi` (sign-off) | open at the top |
+| SLVT share | ≤ 25% | 4.51% partition, 10.41% top, 6.48% in all (own, routed pass) | met |
+| static IR per rail | 1.0% partition, 2.0% top | partition 0.23% (sign-off, routed pass); top 5.94% on VDD and 9.84% on VSS fed from the bump array (sign-off items on the routed pass's database) | open at the top |
 | head latency, FAST | ≤ 28 ns | 21.799 ns | met on RTL and netlists |
 | head latency, COMPAT | ≤ 35 ns | 26.406 ns | met on RTL and netlists |
 | sustained injection | 1.0 flit per cycle | 1.000 | met |
-| rate switch, no phase under 500 ps, no flit lost | RTL and netlist | passes on RTL and on the synthesized and final netlists of both levels (gatesim) | met |
-| cells | 22,000 partition, 17,000 top, 105,000 total | synthesis 16,923 and 33,521; routed 19,351 and 38,841, 116,245 in all | estimates, see below |
-| mutants caught | 85% of 30, 70% of 20 control | partition 26 of 30 and 19 of 20; top 25 of 30 and 20 of 20 | open at the top |
-| coverage of lines and branches | ≥ 90% | partition 97.2% and 94.9%; top passes (sign-off) | met on RTL |
-| scan shift through every chain | every chain | 20 chains pass on the final netlists (own) | met |
-| four-state reset check | no control output unknown | passes on the final netlists, 612 samples (own) | met |
-| flat timing | slack ≥ 0 | setup −557.8 ps FAST SS, −215.8 ps COMPAT SS, +21.8 ps SHIFT SS; hold −150.8 ps SS, −125.8 ps FF (own) | open |
+| rate switch, no phase under 500 ps, no flit lost | RTL and netlist | passes on RTL and on the synthesized and final netlists of the partition (sign-off, this pass) and of the top (routed pass) | met |
+| cells | 22,000 partition, 17,000 top, 105,000 total | synthesis 16,923 and 33,521; partition 20,239 routed, top 39,846 at global route | estimates, see below |
+| mutants caught | 85% of 30, 70% of 20 control | partition 26 of 30 and 19 of 20; top 26 of 30 and 20 of 20 | met |
+| coverage of lines and branches | ≥ 90% | partition 97.2% and 94.9%; top passes (sign-off) | met on RTL, in CI |
+| scan shift through every chain | every chain | 20 chains pass on the final netlists (own, routed pass) | met |
+| four-state reset check | no control output unknown | passes on the final netlists, 612 samples (own, routed pass) | met |
+| flat timing | slack ≥ 0 | setup −557.8 ps FAST SS, hold −150.8 ps SS (own, routed pass) | open |
 
-The partition reaches its cell estimate only with the back end's repair and clock buffers. At synthesis it has 16,923 cells with the crossing FIFO at its largest accepted depth (15), since the CRC's zero padding now folds away. The top is about twice its estimate, mostly in the five input buffers and the enable muxes of small register groups. Nothing was padded or cut.
+The partition reaches its cell estimate only with the back end's repair and clock buffers. At synthesis it has 16,923 cells with the crossing FIFO at its largest accepted depth (15), since the CRC's zero padding folds away. The top is about twice its estimate, mostly in the five input buffers and the enable muxes of small register groups. Nothing was padded or cut.
 
 ## What is open
 
-By class, from the sign-off runs and own checks above.
+By class, from the sign-off runs, own checks and flow reports above.
 
-- **Top clock tree.** The core clock mux at the root drives an 18 to 23 fF wire to the first register buffer, 263 to 333 ps at SS on routed parasitics against the tree builder's 64 to 78 ps. The top's registers then arrive about 300 ps after the partitions' (setup skew 339 ps), which sets the worst `core_clk` setup (−199.8 ps) and hold (−134.1 ps into `in_data`). Moving the mux to its registers did not help, because the root buffer stays where the builder puts it.
-- **PHY outputs at the top.** Hold repair at FF put HB4 delay cells on some `phytx` nets, which then drive the port load with a 1.06 ns slew (setup −584.6 ps). The top reads hold on these outputs pessimistically through the views.
-- **Repair after global routing** stalls at the top (`repair_design` did not finish its first pass in 12 minutes), so the top has none, and sign-off finds 984 slew and 83 capacitance misses there.
-- **Partition hold and slew.** Hold at FF (−7.8 ps), SHIFT hold from `scan_in` into gated FIFO rows (−49.3 ps at SS), 20 slew pins and one capacitance pin. An ECO on the routed database is scripted outside the make flow and has not finished a session.
-- **Static IR at the top**: 2.48% at an SRAM against 2.0%. The sign-off configuration still feeds the top from its M9 supply pins, not from the bump array of the integration notes.
-- **Routing at the top**: one M2 spacing violation left after the router's 64 iterations, in the crowded strip along the SRAMs' pins.
-- **Structure at the top**: the ignored `nic_inj_side` bits and the constant `nic_ej_side` bits, which the interface gives as ignored and 0, are not yet listed as allowed.
-- **Utilization** in the partition is 65% routed against 58%, from hold and clock buffers.
-- **Mutants at the top**: 25 of 30. Survivors 4, 5, 22 and 24 are argued equivalent in the directed testbench record, and 17 needs a restart time for the transmit clock that the interface does not give.
-- **RTL freeze.** Not declared. The top's `core_clk` paths must be judged on a corrected clock tree before the RTL is frozen, and the interface leaves open a rate rewritten during an unfinished switch. Coverage joins CI at the freeze.
+- **Top detailed route.** With the rebuilt clock, the router stood at 112 violations after 15 passes and 2 hours 37 minutes, mostly M2 and M3 end-of-line keep-outs and shorts, and was stopped. The region that holds it up is not located yet. Until the top is routed again, its sign-off, flat timing, clock figures and pictures are those of the routed pass.
+- **Top timing** on the routed pass: `core_clk` setup −199.8 ps and hold −134.1 ps, both from the clock root that the rebuilt clock replaces, and −584.6 ps on the PHY outputs from hold cells on the PHY nets, which repair now leaves untouched. At global route the new flow has −17.4 ps left on an internal path (`in_vc` to `u_inbuf_3.slot_poison`) which at f2b595c had 80 ps of skew inside the top's own tree.
+- **core_clk skew across the hierarchy**: 135.5 ps at global route against 100 ps. The top's register tree alone spans about 100 ps, and the partitions' own latency spans about 60 ps.
+- **Electrical and clock slew at the top** on the routed pass (984 slew pins, clock slew 73.7 ps at TT). The new flow buffers `test_mode` and repairs with margins, not yet judged on a routed top.
+- **Static IR at the top**, fed from the bump array: 5.94% on VDD and 9.84% on VSS on the routed pass's grid, worst at the SRAM stack of the west arm. The M8 and M9 straps are now twice as dense and at the widest the layout rules allow; not yet judged.
+- **Partition hold and slew**: one SHIFT hold endpoint at FF (−3.9 ps, into a synchronizer's first stage) and six slew pins (0.368 ns). They are for an ECO on the routed database, which is not part of the make flow yet.
+- **Utilization** in the partition is 66.88% routed against 58%, from hold and clock buffers.
+- **Routing at the top** on the routed pass: one M2 spacing violation.
+- **Cells**: the top is about twice its estimate (see above).
+
+The RTL is ready to freeze at 9054c5d. No run, review finding or failing test of this pass called for an RTL change: the top's remaining `core_clk` miss at global route is a placement and clock matter, and the interface's open points (the transmit clock's restart after `lnk_rst_n`, a rate written during an unfinished switch) were settled in the interface document and the testbench. Coverage runs in CI from this freeze on.
 
 ## Repository
 
@@ -75,8 +78,8 @@ The project needs `signoff`, the project's sign-off command, and OpenROAD, Yosys
 bash .ci/run
 ```
 
-It installs what it uses, runs the model tests, the testbench and mutants at both levels, the partition's flow through placement, the early constraint checks of both levels, the four-state check and the floorplan check, and ends with a line `N passed, N failed`.
+It installs what it uses, runs the model tests, the testbench, coverage and mutants at both levels, the partition's flow through placement, the early constraint checks of both levels, the four-state check and the floorplan check, and ends with a line `N passed, N failed`.
 
 ## Building
 
-`make place-top` rebuilds both levels through placement from a clean checkout. `make final-top` takes both levels to GDS, and `make signoff` then runs the sign-off command on both levels and the own checks (`make own-checks`) on the final databases. It takes hours and runs outside CI.
+`make place-top` rebuilds both levels through placement from a clean checkout. `make final-top` takes both levels to GDS, `make bumps-top` writes the top's IR feed points from its final layout into the sign-off configuration, and `make signoff` then runs the sign-off command on both levels and the own checks (`make own-checks`) on the final databases. It takes hours and runs outside CI.

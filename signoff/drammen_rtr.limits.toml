@@ -121,3 +121,8 @@ max = 35.0
 [[goal]]
 figure = "bench_inject_flits_per_cycle"    # sustained through the workload run
 min = 1.0
+
+# outline
+[[goal]]
+figure = "die_area_um2"      # bounding box of the L at 52%, with partitions of 6,800 um2 and a notch of a third
+max = 106000.0

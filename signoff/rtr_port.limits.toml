@@ -60,3 +60,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
+
+# outline
+[[goal]]
+figure = "die_area_um2"      # routed cells of 3,614 um2 at 58% of the core, with the 1.08 um margin
+max = 6800.0

@@ -8,7 +8,7 @@ read_constraints $sdc_dir/fast.sdc
 # scan flops first, since they size the core
 scan_swap $synth_dir/scan_exclude.txt {core_clk}
 
-# core for the utilization, taps included
+# core for the utilization of the routed cells, taps included
 set cell_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set cell_area [expr {$cell_area + [master_area [$inst getMaster]]}]
@@ -16,11 +16,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 set row_height 0.27
 set tap_area_per_row [expr {(2 + $core_width / 50.0) * 0.108 * $row_height}]
 set row_area [expr {$core_width * $row_height}]
-set rows [expr {int(round($cell_area / ($utilization * $row_area - $tap_area_per_row)))}]
+set rows [expr {int(round($routed_cell_area / ($utilization * $row_area - $tap_area_per_row)))}]
 set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: %.1f um2 of cells, core %.3f x %.3f um, %d rows" $cell_area $core_width $core_height $rows]
+puts [format "floorplan: %.1f um2 of cells synthesized, %.1f um2 routed, core %.3f x %.3f um, %d rows" $cell_area $routed_cell_area $core_width $core_height $rows]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

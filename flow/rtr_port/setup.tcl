@@ -17,8 +17,12 @@ set_thread_count $::env(THREADS)
 set macro_libs {}
 set keepouts {}
 
-# floorplan
-set utilization 0.58
+# floorplan: the core is sized from the routed cell area of the last full
+# run (flow e100c90: 3,614.3 um2 without taps), since repair adds
+# about a fifth to the synthesized area. 59% leaves a point below the
+# routed share for the change in repair that the new outline brings.
+set routed_cell_area 3614.3
+set utilization 0.59
 set core_width 35.64
 set core_margin 1.08
 

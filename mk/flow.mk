@@ -27,10 +27,14 @@ export QT_QPA_PLATFORM := offscreen
 
 # A stage reruns only when the content of its inputs changes. Its key is the
 # hash of the input files, the keys of the stages it reads and its settings,
-# and is written to <stage>.key once the stage has passed.
+# and is written to <stage>.key once the stage has passed. Whole-line
+# comments of Tcl and SDC files are left out of the hash, so that a comment
+# edit reruns nothing.
 define stage
 	@mkdir -p $(1)
-	@key=$$( { sha256sum $(3); echo '$(strip $(4))'; } | sha256sum | cut -c1-64 ); \
+	@key=$$( { for file in $(3); do \
+	    case $$file in *.tcl|*.sdc) echo "$$file $$(sed -e '/^[[:space:]]*#/d' $$file | sha256sum)" ;; *) sha256sum $$file ;; esac; \
+	  done; echo '$(strip $(4))'; } | sha256sum | cut -c1-64 ); \
 	if [ -f $(1)/$(2).key ] && [ "$$(cat $(1)/$(2).key)" = "$$key" ]; then \
 	  echo "$(1) $(2): inputs unchanged"; \
 	else \

@@ -145,9 +145,12 @@ proc net_driver {net} {
   return NULL
 }
 
-# Each SRAM gets a buffer of its own beside the leaves of its nearest
-# branch. Hung on a leaf itself, with 25 fF on each clock pin, the far ones
-# were clocked 130 ps after their neighbours.
+# Each SRAM gets a buffer of its own, fed from a branch some levels above
+# its nearest leaf. Hung on a leaf itself, with 25 fF on each clock pin,
+# the far ones were clocked 130 ps after their neighbours. Fed from the
+# leaf's parent (0c280cb), the SRAMs were clocked about 35 ps after the
+# registers that write them, so 1,400 inputs took hold cells at FF, while
+# their write and read paths had over 600 ps of setup slack.
 set leaves [dict create]
 set sram_buffers [dict create]
 foreach {iterm net} $sram_pins {
@@ -173,8 +176,14 @@ foreach {iterm net} $sram_pins {
   if {$best eq "NULL"} {
     error "no register leaf for [$inst getName]/[[$iterm getMTerm] getName]"
   }
-  set leaf_driver [[net_driver $best] getInst]
-  set parent [[$leaf_driver findITerm A] getNet]
+  set parent $best
+  for {set level 0} {$level < $sram_clock_levels} {incr level} {
+    set driver [net_driver $parent]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set parent [[[$driver getInst] findITerm A] getNet]
+  }
   set sram_net [odb::dbNet_create $block [$inst getName]_clk]
   $sram_net setSigType CLOCK
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] [$inst getName]_clkbuf]

@@ -76,13 +76,15 @@ proc place_beside_port {port_name inst_names} {
 place_beside_port core_clk {u_core_clk_mux.u_ao u_core_clk_mux.u_inv}
 
 # wirelength placement for the chain order
-global_placement -density $place_density
+# A site of padding on each side spreads the crossbar's six-input muxes,
+# whose pins crowded M2 and M3 at the corner in the detailed route of 0c280cb.
+global_placement -density $place_density -pad_left 1 -pad_right 1
 write_db $out_dir/3_1_global.odb
 
 scan_stitch $scan_chains 10.0 $out_dir/scan_chains.txt
 write_db $out_dir/3_2_scan.odb
 
-global_placement -incremental -timing_driven -routability_driven -density $place_density
+global_placement -incremental -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
 write_db $out_dir/3_3_timing.odb
 
 # Ports buffered, then slew, capacitance and fanout repaired. The phy ports

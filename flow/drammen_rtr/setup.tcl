@@ -22,7 +22,11 @@ set macro_libs [list $sram_lib $port_views/rtr_port_CORNER.lib]
 set utilization 0.52
 set core_margin 2.16
 set channel 4.32
-set corridor_height 33.75
+# Every net between the west arm and the partitions crosses the corner on
+# M2, M4 and M6 below the partition row: 1,777 nets on the global route of
+# 0c280cb against about 1,780 tracks left by the layer adjustments over a
+# 33.75 um corridor, where its detailed route stopped at 112 violations.
+set corridor_height 49.95
 set sram_gap 4.32
 set macro_halo 2.16
 
@@ -42,6 +46,7 @@ set place_density 0.60
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set sram_clock_pins {rclk wclk}
+set sram_clock_levels 3
 
 # timing repair, in ps
 set corners {SS FF}

@@ -5,4 +5,7 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set units [$block getDbUnitsPerMicron]
 set longest [expr {max([$die dx], [$die dy]) / double($units)}]
-save_image -resolution [expr {$longest / 1000.0}] $::env(IMAGE)
+
+# the supply mesh hides everything under it
+save_image -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -resolution [expr {$longest / 1000.0}] $::env(IMAGE)

@@ -30,9 +30,15 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name partition -voltage_domains Core -macro -cells rtr_port
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
-# SRAMs: their M4 rails meet the M5 straps
+# SRAMs: M5 straps over each SRAM at 1.08 um join its 44 M4 rails of each
+# supply to the M6 straps. With the single core M5 strap of a supply that
+# crossed each SRAM (routed pass e6c978b), the SRAMs dropped 17 mV on VSS
+# while the logic beside them dropped 3 mV, even with whole M9 straps as
+# the feed. The first strap stays a micron off the pin edge.
 define_pdn_grid -name sram -voltage_domains Core -macro -cells fakeregfile_128x64 -halo {2.16 2.16 2.16 2.16}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 1.08
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 

@@ -178,7 +178,7 @@ abstract-port: final-port
 TOP_ENV = LEVEL_DIR=$(TOP) SYNTH_DIR=$(TOP)/synth SDC_DIR=$(SDC_DIR_TOP) PORT_VIEWS=$(PORT)/views
 
 floorplan-top: synth-top abstract-port
-	$(call stage,$(TOP),floorplan,$(TOP)/synth.key $(PORT)/abstract.key flow/drammen_rtr/setup.tcl flow/drammen_rtr/floorplan.tcl $(FLOW_LIB) $(SDC_TOP),,\
+	$(call stage,$(TOP),floorplan,$(TOP)/synth.key $(PORT)/views/rtr_port.lef flow/drammen_rtr/setup.tcl flow/drammen_rtr/floorplan.tcl $(FLOW_LIB) $(SDC_TOP),,\
 	  $(TOP_ENV) $(call openroad_run,$(TOP)/floorplan,flow/drammen_rtr/floorplan.tcl))
 
 pdn-top: floorplan-top
@@ -186,7 +186,7 @@ pdn-top: floorplan-top
 	  $(TOP_ENV) $(call openroad_run,$(TOP)/pdn,flow/drammen_rtr/pdn.tcl))
 
 place-top: pdn-top
-	$(call stage,$(TOP),place,$(TOP)/pdn.key flow/drammen_rtr/place.tcl,,\
+	$(call stage,$(TOP),place,$(TOP)/pdn.key flow/drammen_rtr/place.tcl $(TOP_VIEWS),,\
 	  $(TOP_ENV) $(call openroad_run,$(TOP)/place,flow/drammen_rtr/place.tcl))
 	$(call stage,$(TOP),report,$(TOP)/place.key flow/lib/report_mode.tcl flow/lib/report.tcl $(SDC_TOP),,\
 	  for mode in $(MODES); do \

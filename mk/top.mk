@@ -3,7 +3,7 @@ export THREADS
 # The top is built against the partition's routed views. PORT_SOURCE names
 # another build of the partition to take them from; left empty, the views
 # are those that this checkout's partition flow wrote. A new LEF rebuilds
-# the top from its floorplan, new timing views from its clock tree.
+# the top from its floorplan, new timing views from its placement.
 PORT_SOURCE ?=
 PORT_VIEW_FILES := views/rtr_port.lef views/rtr_port_SS.lib views/rtr_port_TT.lib views/rtr_port_FF.lib 6_final.gds
 TOP_VIEWS := $(addprefix $(PORT)/views/,rtr_port.lef rtr_port_SS.lib rtr_port_FF.lib)

@@ -29,7 +29,8 @@ export QT_QPA_PLATFORM := offscreen
 # hash of the input files, the keys of the stages it reads and its settings,
 # and is written to <stage>.key once the stage has passed. Whole-line
 # comments of Tcl and SDC files are left out of the hash, so that a comment
-# edit reruns nothing.
+# edit reruns nothing. <stage>.commit records the commit checked out when the
+# stage started, marked +modified when tracked files differed from it.
 define stage
 	@mkdir -p $(1)
 	@key=$$( { for file in $(3); do \
@@ -38,11 +39,13 @@ define stage
 	if [ -f $(1)/$(2).key ] && [ "$$(cat $(1)/$(2).key)" = "$$key" ]; then \
 	  echo "$(1) $(2): inputs unchanged"; \
 	else \
-	  echo "$(1) $(2)"; rm -f $(1)/$(2).key; \
+	  echo "$(1) $(2)"; rm -f $(1)/$(2).key $(1)/$(2).commit; \
+	  commit="$$(git rev-parse --short=7 HEAD)$$(git diff --quiet HEAD -- || echo +modified)"; \
 	  start=$$(date +%s); \
 	  $(5) || exit 1; \
 	  echo "$(2)	$$(( $$(date +%s) - start )) s" >> $(1)/times.txt; \
 	  echo $$key > $(1)/$(2).key; \
+	  echo $$commit > $(1)/$(2).commit; \
 	fi
 endef
 

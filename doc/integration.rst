@@ -25,6 +25,8 @@ Flow
      - ``check-port``, the check that CI runs
    * - ``count-port FIFO_DEPTH=n``
      - a synthesis of the partition at another crossing FIFO depth, for the count only
+   * - ``views``
+     - the hand-off views of both levels and their manifest, from the final databases (see Hand-off views below)
 
 Every stage writes its database under ``build/flow/<level>/`` and a key, the SHA-256 of its input files, the keys of the stages it reads and its settings. A stage runs again only when its key changes.
 
@@ -259,3 +261,50 @@ Checks
    * - chains
      - 4, each from ``scan_in`` to ``scan_out``, one clock root each, no synchronizer stage, every scan flop once
      - the same
+
+Hand-off views
+--------------
+
+``make views`` collects the views of both levels from the final databases and writes ``build/views/manifest.tsv``. It never runs the flow. A stage that has not passed (``finish``, ``gds`` or ``abstract`` of the partition, ``finish`` or ``gds`` of the top) stops it, so ``make final-top`` comes first. The partition's views are handed off where its flow wrote them, and these are the same files that the top's flow (``TOP_VIEWS`` and ``PORT_VIEWS``), its GDS merge and its sign-off configuration read. The target stops when any of those readers names a partition file that the manifest does not list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - ``rtr_port``
+     - ``drammen_rtr``
+     - written by
+   * - GDS
+     - ``build/flow/rtr_port/6_final.gds``
+     - ``build/flow/drammen_rtr/6_final.gds``, with the partition's layout merged in
+     - ``final-port``, ``final-top``
+   * - abstract
+     - ``build/flow/rtr_port/views/rtr_port.lef``
+     -
+     - ``abstract-port``
+   * - timing model
+     - ``build/flow/rtr_port/views/rtr_port_{SS,TT,FF}.lib``
+     -
+     - ``abstract-port``
+   * - netlist
+     - ``build/views/rtr_port/rtr_port.v``
+     - ``build/views/drammen_rtr/drammen_rtr.v``
+     - ``views``
+   * - parasitics
+     - ``build/flow/rtr_port/views/rtr_port_{SS,TT,FF}.spef``
+     - ``build/flow/drammen_rtr/6_final.spef``
+     - ``final-port``, ``final-top``
+   * - constraints
+     - ``build/views/rtr_port/rtr_port_{fast,compat,shift}.sdc``
+     - ``build/views/drammen_rtr/drammen_rtr_{fast,compat,shift}.sdc``
+     - ``views``
+
+The abstract has the partition's signal pins, obstructions on M1 to M6 and the supply pins VDD and VSS on M6. The netlists leave out fillers and taps, and the top's netlist instantiates ``rtr_port`` as a module. The kit has one set of extraction rules, so every corner has the same parasitics. The partition's three SPEF files differ only in their ``*DATE`` line, and the top's one file serves all three corners.
+
+The timing models are written from the routed partition and its parasitics with every clock running through the transmit mux and no case analysis, so that the top selects the mode at the partition's pins. ``tx_clk`` carries the forwarded clock. ``write_timing_model`` models it as data launched by both edges of each link clock, and the falling-edge arc then has a negative rise delay, which would make the top see the forwarded clock about 500 ps early. Each link clock (``lnk_fast_clk``, ``lnk_slow_clk``) and ``scan_clk`` therefore has one positive-unate combinational arc to ``tx_clk``, its rise taken from the rising-edge arc and its fall from the falling-edge arc. ``make views`` stops on a model whose ``tx_clk`` still has clock-edge arcs.
+
+The project's constraints source the sign-off helper and set mode variables, so the hand-off SDC is written afresh. For each level and mode, one OpenSTA session reads the routed database, the SS libraries, the parasitics and the mode's constraints, propagates the clocks and runs ``write_sdc``. The port delays then name the register clock pin that the helper chose at SS as their reference pin. A fresh session reads the file back without the helper and must give no warning, the same clocks and the same worst setup slack, hold slack and setup TNS at SS.
+
+Each line of the manifest gives the file, its level, its view, its corner or mode, the commit and the run that made it, and its SHA-256. The run is the stage and the first 12 digits of its key. Every stage records the commit that was checked out when it started, marked ``+modified`` when tracked files differed from it. A build made before stages kept that record needs its commits on the command line, as in ``make views PORT_COMMIT=e100c90 TOP_COMMIT=e6c978b``. ``make views-verify`` hashes every listed file again and fails on a missing or changed one. ``make check-views-cases`` runs the bad inputs of ``tests/cases/views_*.sed`` (an altered abstract, a missing layout, an SDC naming a gate the layout lacks, and a sign-off configuration that reads another partition build), and each must be rejected.
+
+The manifest does not show that the top's database was built against the partition views that it lists. A top routed against an earlier partition keeps that partition's abstract and timing in its database and that partition's layout in its GDS. The keys of the top's floorplan, clock tree and GDS stages cover the partition's abstract stage, timing models and layout, so ``make final-top`` reruns them when those views change.

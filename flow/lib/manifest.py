@@ -79,6 +79,8 @@ def provenance(stage, declared):
         commit = declared[folder]
     else:
         raise ViewError(f"{stage} has no .commit record; name the build's commit with --commit {folder}=COMMIT")
+    if not re.fullmatch(r"[0-9a-f]{7,40}(\+modified)?", commit):
+        raise ViewError(f"{stage}: '{commit}' is not a commit")
     return commit, f"{stage} {key[:12]}"
 
 

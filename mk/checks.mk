@@ -42,13 +42,13 @@ figures: build/flow/lib/.done
 own-checks: scan-shift xcheck-netlist flat-timing clock-tree figures
 
 # Each check must fail on its own bad input. A case passes when the check
-# stops with its FAIL line.
+# stops with its FAIL line, or with the line given as a fourth argument.
 define expect_fail
 	@mkdir -p $(CHECKS)/cases
 	@if $(1) > $(CHECKS)/cases/$(2).log 2>&1; then \
 	  echo "CASE FAIL $(2): the check passed on a bad input"; exit 1; \
-	elif grep -q "$(3) FAIL" $(CHECKS)/cases/$(2).log; then \
-	  echo "CASE PASS $(2): $$(grep -m1 '$(3) FAIL' $(CHECKS)/cases/$(2).log)"; \
+	elif grep -q '$(or $(4),$(3) FAIL)' $(CHECKS)/cases/$(2).log; then \
+	  echo "CASE PASS $(2): $$(grep -m1 '$(or $(4),$(3) FAIL)' $(CHECKS)/cases/$(2).log)"; \
 	else \
 	  echo "CASE FAIL $(2): the check stopped without its FAIL line"; tail -n 5 $(CHECKS)/cases/$(2).log; exit 1; \
 	fi
@@ -58,7 +58,7 @@ check-cases: build/flow/lib/.done
 	$(call expect_fail,$(CHECK_ENV) python3 scripts/scan_shift.py --level rtr_port --odb $(PORT_ODB) \
 	  --edit tests/cases/scan_shift_se_low.sed --out $(CHECKS)/cases/scan_shift,scan_shift_se_low,SCAN SHIFT)
 	$(call expect_fail,$(CHECK_ENV) python3 scripts/xcheck.py --top-odb $(TOP_ODB) --port-odb $(PORT_ODB) \
-	  --harness tests/cases/xcheck_no_reset_tb.sv --out $(CHECKS)/cases/xcheck,xcheck_no_reset,XCHECK)
+	  --edit tests/cases/xcheck_no_reset.sed --out $(CHECKS)/cases/xcheck,xcheck_no_reset,XCHECK,XCHECK FAIL [0-9]* of [0-9]* samples unknown)
 	$(call expect_fail,$(CHECK_ENV) python3 scripts/flat_timing.py --top-odb $(TOP_ODB) --port-odb $(PORT_ODB) \
 	  --top-spef $(CHECKS)/cases/missing.spef --port-spef $(CHECKS)/cases/missing.spef --out $(CHECKS)/cases/flat,flat_timing_no_parasitics,FLAT TIMING)
 	$(call expect_fail,$(CHECK_ENV) python3 scripts/clock_tree.py --port-odb $(PORT)/3_place.odb --top-odb $(TOP)/3_place.odb \

@@ -17,6 +17,7 @@ CELLS = ["asap7sc7p5t_INVBUF_RVT_TT_201020.v", "asap7sc7p5t_AO_RVT_TT_201020.v",
 parser = argparse.ArgumentParser()
 parser.add_argument("--design", default="designs/drammen_rtr.json")
 parser.add_argument("--harness", default="tests/cases/xcheck_tb.sv")
+parser.add_argument("--edit", help="sed script applied to the harness before simulation")
 parser.add_argument("--out", default=None)
 parser.add_argument("--top-odb", help="simulate the netlist of this database instead of the RTL")
 parser.add_argument("--port-odb", help="the partition's database, linked under the top's netlist")
@@ -33,6 +34,14 @@ def fail(message):
     print(f"XCHECK FAIL: {message}")
     sys.exit(1)
 
+
+harness = arguments.harness
+if arguments.edit:
+    edited = subprocess.run(["sed", "-f", arguments.edit, arguments.harness], cwd=ROOT, capture_output=True, text=True)
+    if edited.returncode != 0:
+        fail(f"the edit {arguments.edit} does not apply: {edited.stderr.strip()}")
+    harness = str(out / "harness.edited.sv")
+    pathlib.Path(harness).write_text(edited.stdout)
 
 # the macro model comes from the testbench folder, as in the sign-off configuration
 if netlist_mode:
@@ -51,13 +60,13 @@ if netlist_mode:
     for path in (top_netlist, port_netlist):
         if not pathlib.Path(path).exists():
             fail(f"no netlist {path}")
-    sources = [str(models), "tb/fakeregfile_128x64.sv", str(port_netlist), str(top_netlist), arguments.harness]
+    sources = [str(models), "tb/fakeregfile_128x64.sv", str(port_netlist), str(top_netlist), harness]
     libraries = []
     print(f"netlists {top_netlist} and {port_netlist}")
 else:
     design = json.loads((ROOT / arguments.design).read_text())
     cells = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog/stdcell"
-    sources = [*design["files"], "tb/fakeregfile_128x64.sv", arguments.harness]
+    sources = [*design["files"], "tb/fakeregfile_128x64.sv", harness]
     libraries = [str(cells / name) for name in CELLS]
 
 build = ["iverilog", "-g2012", "-o", str(out / "xcheck.vvp"), "-s", "xcheck_tb", *libraries, *sources]

@@ -83,7 +83,7 @@ Clocks
      - 10000
      - 300
 
-Hold uncertainty is 10 ps on every clock in every mode, and in SHIFT the setup uncertainty of every clock is 300 ps. The receive clocks are timed at the fast end of their ±200 ppm range. Every clock is asynchronous to every other, except that a forwarded clock follows its master.
+Hold uncertainty is 10 ps on every clock in every mode, and in SHIFT the setup uncertainty of every clock is 300 ps. The receive clocks are timed at the fast end of their ±200 ppm range. Every clock is asynchronous to every other, except that a forwarded clock follows its master. No clock groups are declared. The paths between unrelated clocks are bounded by the crossing exceptions below, so each one is still timed.
 
 Transmit clock mux
 ~~~~~~~~~~~~~~~~~~
@@ -95,7 +95,7 @@ At the top, the partitions' clock muxes are inside their timing model, which has
 Timing model views
 ~~~~~~~~~~~~~~~~~~
 
-The partition's Liberty views must be written from ``constraints/rtr_port/views.sdc``. It creates ``core_clk``, ``rx_clk``, ``scan_clk`` and both link clocks with no case analysis, no generated clock, no driving cell and no derate, so that every clock reaches the transmit registers and ``tx_clk`` and the top can select the mode at the partition pins. A view written from a mode file lacks the arcs of the other modes, and the generated clock on ``tx_clk`` turns that output into a clock pin of the model with no clock at the top.
+The partition's Liberty views must be written from ``constraints/rtr_port/views.sdc``. It creates ``core_clk``, ``rx_clk`` (at its FAST period), ``scan_clk`` and both link clocks with no case analysis, no generated clock, no driving cell, no uncertainty and no derate, so that every clock reaches the transmit registers and ``tx_clk`` and the top can select the mode at the partition pins. Outputs keep the 5 fF load, and no port budget or exception is set, because the views take only the partition's own arcs. A view written from a mode file lacks the arcs of the other modes, and the generated clock on ``tx_clk`` turns that output into a clock pin of the model with no clock at the top.
 
 Interfaces
 ----------
@@ -167,7 +167,7 @@ Port budgets of rtr_port
 
 Every ``p2t_*``, ``t2p_*`` and ``cfg_*`` signal runs from a register on one level to a register on the other in one core cycle. The cycle is 1176.5 ps, and after 35.3 ps of setup uncertainty 1141.2 ps remain between the two registers' mean clock arrivals. The top takes 790 ps of this and the partition 351.2 ps.
 
-The partition's part is its boundary register's clock-to-output and the port buffer for ``p2t``, or the port buffer and the capture register's setup for ``t2p`` and ``cfg``. Its core is 32.4 um wide and its core-side pins are on its south edge, so its boundary registers can be placed close to their pins. The top's part carries the corridor, which for ``u_port_yp`` spans the other three partitions and their channels to reach the northwest corner, and the skew between the two levels' clock trees, up to 100 ps, which falls on these paths because each level counts from its own mean arrival. The same split is used in both directions, so ``set_input_delay`` and ``set_output_delay`` are both 790 ps, and the partition's slack on these ports must be read together with the top's.
+The partition's part is its boundary register's clock-to-output and the port buffer for ``p2t``, or the port buffer and the capture register's setup for ``t2p`` and ``cfg``. Its core-side pins all lie on its south edge, so its boundary registers can be placed close to their pins. The top's part carries the corridor, which for ``u_port_yp`` spans the other three partitions and their channels to reach the northwest corner, and the skew between the two levels' clock trees, up to 100 ps, which falls on these paths because each level counts from its own mean arrival. The same split is used in both directions, so ``set_input_delay`` and ``set_output_delay`` are both 790 ps, and the partition's slack on these ports must be read together with the top's.
 
 The minimum delays are 0. The partition therefore meets hold at its pins by itself, with the top's wire counted as zero, and the hold of the whole path is checked at the top against the partition's model.
 
@@ -195,10 +195,10 @@ Exceptions
      - The idle link clock is kept off the transmit domain and ``tx_clk``.
    * - ``set_max_delay 1000 -ignore_clock_latency`` and ``set_false_path -hold`` between ``rx_clk`` and ``core_clk``
      - partition, functional
-     - Receive FIFO pointers through ``rtr_sync``, FIFO words released by them, and the link state into the receive side through ``u_rx.u_sync_up``.
+     - Receive FIFO pointers and out-of-reset flags through ``rtr_sync``, FIFO words released by them, and the link state into the receive side through ``u_rx.u_sync_up``.
    * - the same between ``core_clk`` and each link clock
      - partition, functional
-     - Transmit FIFO pointers and words, the rate request ``rate_sel`` into both link domains, and the mux enables ``en_fast`` and ``en_slow`` back into the core.
+     - Transmit FIFO pointers, out-of-reset flags and words, the rate request ``rate_sel`` into both link domains, and the mux enables ``en_fast`` and ``en_slow`` back into the core.
    * - the same between ``lnk_fast_clk`` and ``lnk_slow_clk``
      - partition, every mode
      - Each mux enable is synchronized into the other link domain before the other gate may open.

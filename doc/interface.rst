@@ -29,7 +29,7 @@ A packet has 1 to 8 flits of 128 data bits. Each flit carries four control field
      - 1
      - the packet was cut short. Set on the tail flit that closes a truncated packet, and carried unchanged on every later hop
 
-The head flit's data holds the destination: ``data[5:0]`` is the destination X coordinate and ``data[13:8]`` the destination Y coordinate. All other data bits are payload and are carried unchanged. VC values 6 and 7 are not used; a flit that carries one is treated as a flit with no open packet and dropped.
+The head flit's data holds the destination: ``data[5:0]`` is the destination X coordinate and ``data[13:8]`` the destination Y coordinate. All other data bits are payload and are carried unchanged. VC values 6 and 7 are not used. A link port discards a flit that carries one and counts it in DROPPED, and the NIC port ignores it.
 
 A packet is delivered whole, in order within its VC, exactly once, or it is counted as lost. A packet that arrives with ``poison`` set on its tail is damaged and must not be used.
 
@@ -94,9 +94,9 @@ In every core cycle, each input that is not sending a packet, or that sends its 
      - the packet's VC
      - at least 1 ejection credit
 
-A VC0 packet continues when it arrived on the port opposite to its escape output in the same dimension (input ``xn`` to output ``xp``, ``xp`` to ``xn``, ``yn`` to ``yp``, ``yp`` to ``yn``). Injected packets, dimension changes and moves from an adaptive VC to VC0 enter a ring. Where two minimal outputs are eligible, the one with more free shared slots downstream is offered, and ``xp`` or ``yp`` on a tie. Each output grants one of its offers in round-robin order over the inputs, starting after the input that it last granted. A granted packet holds its input and its output until its tail is read. Its flits are read one per cycle when they have been written, so a packet from the link can be forwarded before it has been received whole. The input and the output are free for a new grant in the cycle in which the tail is read.
+A VC0 packet continues when it arrived on the port opposite to its escape output in the same dimension (input ``xn`` to output ``xp``, ``xp`` to ``xn``, ``yn`` to ``yp``, ``yp`` to ``yn``). Injected packets, dimension changes and moves from an adaptive VC to VC0 enter a ring. Where two or more minimal outputs are eligible, the one with the most free shared slots downstream (as the allocator counts them, below) is offered, and on a tie the first of ``xp``, ``yp``, ``xn`` and ``yn``. Each output grants one of its offers in round-robin order over the inputs, starting after the input that it last granted. A granted packet holds its input and its output until its tail is read. Its flits are read one per cycle when they have been written, so a packet from the link can be forwarded before it has been received whole. The input and the output are free for a new grant in the cycle in which the tail is read.
 
-Where two inputs offer a packet to one output in one cycle, one of them is granted and the other offers again in a later cycle, possibly to another output. A credit return and a grant on one output in one cycle are both counted; the grant's credit check uses the count from before the return.
+Where two inputs offer a packet to one output in one cycle, one of them is granted and the other offers again in a later cycle, possibly to another output. A credit return and a grant on one output in one cycle are both counted. The credit check of an allocation cycle uses the count from the cycle before, less every grant that count does not show yet, so a return is counted one cycle after it reaches the top.
 
 PHY link ports
 --------------
@@ -151,7 +151,7 @@ In a flit pair, ``w0.data`` is flit data bits 63 to 0 and ``w1.data`` bits 127 t
    * - ``[15:12]``
      - free shared slots of the sender's input buffer, 0 to 14
 
-The CRC is CRC-16 with the polynomial ``x^16 + x^12 + x^5 + 1`` (0x1021), initial value 0xFFFF, no reflection and no final inversion. It is computed over the 143-bit message ``{w1.data, w0.data, w0.ctl[14:0]}``, most significant bit first. In each step the feedback is ``crc[15] ^ m[i]``, the register shifts left by one, and 0x1021 is added (XOR) when the feedback is 1. The CRC of 143 zero bits is the value that an all-zero message gives, so an all-zero pair (as sent in reset) fails the check by its first-word bits alone.
+The CRC is CRC-16 with the polynomial ``x^16 + x^12 + x^5 + 1`` (0x1021), initial value 0xFFFF, no reflection and no final inversion. It is computed over the 143-bit message ``{w1.data, w0.data, w0.ctl[14:0]}``, most significant bit first. In each step the feedback is ``crc[15] ^ m[i]``, the register shifts left by one, and 0x1021 is added (XOR) when the feedback is 1. All-zero words (as sent in reset) have the first-word bit 0, so they never form a pair, and while UP each is a wrong first-word bit.
 
 Link states
 ~~~~~~~~~~~
@@ -172,17 +172,17 @@ Each port is DOWN, INIT or UP.
    * - INIT, after an acknowledged INIT has been sent and an INIT with ack set and ack epoch equal to the own epoch has been received, both for the current peer epoch
      - UP
 
-Each entry into DOWN increments the own epoch (modulo 8), forgets the peer's epoch and clears the credits. A core reset sets the epoch to 0. In DOWN the port sends idle pairs and ignores every pair it receives. DOWN lasts at least 1,024 core cycles (1.2 us), longer than a link round trip of two flight times (256 ns each) and both ends' pipelines, so nothing that either end sent before the other could see the DOWN survives into the next exchange. The epoch alone cannot ensure this, because it restarts at 0 after a core reset. In INIT the port sends an INIT pair whenever its transmit FIFO is empty, and idle pairs otherwise.
+Each entry into DOWN increments the own epoch (modulo 8), forgets the peer's epoch and clears the credits. A core reset sets the epoch to 0. In DOWN the port writes nothing into its transmit FIFO, so it sends idle pairs once the FIFO is empty, and it takes no INIT, return or CRC failure from what it receives. DOWN lasts at least 1,024 core cycles (1.2 us), longer than a link round trip of two flight times (256 ns each) and both ends' pipelines, so nothing that either end sent before the other could see the DOWN survives into the next exchange. The epoch alone cannot ensure this, because it restarts at 0 after a core reset. In INIT the port sends an INIT pair whenever its transmit FIFO is empty, and idle pairs otherwise.
 
 The first INIT received in INIT state, and any INIT with a different epoch, records the peer's epoch and restarts the exchange for that epoch. The first acknowledged INIT that a port sends for a given peer epoch carries its snapshot of free slots, and slots freed later are returned by the return bits of later pairs. A later acknowledged INIT reports the free slots less the returns still owed after that pair, so a peer that loads from it and counts the returns that follow is exact as well. Return bits ride on INIT pairs after the snapshot, and return-only pairs are sent only while UP. The receiving port loads its credits from the first INIT it receives with ack set and ack epoch equal to its own epoch (for the recorded peer epoch), and counts return bits in every pair received after that one, INIT pairs included. An UP port ignores further INIT pairs that repeat the recorded peer epoch with the correct acknowledge.
 
-A received flit is accepted only while the port is UP. While not UP the receiver aligns to pairs on the first-word bit and discards words with first-word bit 0 that do not follow a first word. While UP, a word with the wrong first-word bit is a CRC failure.
+A received flit is accepted only while the port is UP, and one received in DOWN or INIT is discarded and counted in DROPPED. While not UP the receiver aligns to pairs on the first-word bit and discards words with first-word bit 0 that do not follow a first word. While UP, a word with the wrong first-word bit is a CRC failure, with one exception: a word with first-word bit 0 in the cycle right after a complete pair is discarded without effect, because the receiver writes its FIFO entries at least two cycles apart.
 
 The receiver keeps, for each VC, whether a packet is open and how many flits it has. A flit with head opens a packet. A flit with tail, or the eighth flit of a packet, closes it; an eighth flit without tail is forwarded with tail and poison set. A flit without head on a VC with no open packet is discarded and counted in DROPPED. A head on a VC that has an open packet is forwarded as a poisoned tail that closes the open packet, and its packet's later flits are discarded and counted. On every entry into DOWN, each open packet is closed with a poisoned tail flit (data 0) and counted in LOST. A head that arrives while its class has no free slot in this port's input buffer (the peer overran its credits) is discarded with its packet and counted in DROPPED.
 
 When a port leaves UP while a packet is being sent on it, the rest of that packet is discarded at the port and counted in LOST. Flits already in the transmit FIFO are still sent.
 
-While the transmit side is in reset with its clock running, it sends all-zero words. While ``lnk_rst_n`` is low the transmit clock is stopped and the transmit outputs hold their last values.
+While the transmit side is in reset with its clock running, it sends all-zero words. After ``lnk_rst_n`` falls, ``tx_clk_p`` makes at most four more rising edges, enough for the transmit side to take its reset, and then stops until the reset ends. The transmit outputs hold their last values (all zero) meanwhile.
 
 After ``lnk_rst_n`` rises, the first rising edge of ``tx_clk_p`` comes with the eighth rising edge of the selected link clock (``lnk_fast_clk`` in FAST, ``lnk_slow_clk`` in COMPAT), counting from the first edge after the reset rises. This holds when the reset rises at least 100 ps away from a rising edge of that clock and the rate in PORT_CTRL does not change while the reset is low.
 
@@ -251,7 +251,7 @@ Register port
 
 The register port is an asynchronous four-phase handshake. The requester sets ``reg_we``, ``reg_addr`` and ``reg_wdata``, then raises ``reg_req``, and holds them until ``reg_ack`` rises. The router performs the access and raises ``reg_ack``. For a read, ``reg_rdata`` is valid when ``reg_ack`` rises and is held while it is high. The requester then lowers ``reg_req`` and the router lowers ``reg_ack``. A new request may start once ``reg_ack`` is low.
 
-``reg_req`` passes a two-stage synchronizer into ``core_clk``, so the access takes place three to four core cycles after ``reg_req`` rises, and ``reg_ack`` rises in the cycle after it. While the core domain is in reset, ``reg_ack`` is 0 and no access takes place. After the reset ends, a request is taken only once ``reg_req`` has been seen low, so a request that was high through the reset is never performed and never acknowledged; the requester must lower ``reg_req`` and start again.
+``reg_req`` passes a two-stage synchronizer into ``core_clk``. The access takes place on the third core clock edge after ``reg_req`` rises (the fourth if the first stage misses it), where a write takes effect and ``reg_ack`` and ``reg_rdata`` are loaded. ``reg_ack`` falls on the third or fourth edge after ``reg_req`` falls. While the core domain is in reset, ``reg_ack`` is 0 and no access takes place. After the reset ends, a request is taken only once ``reg_req`` has been seen low, so a request that was high through the reset is never performed and never acknowledged; the requester must lower ``reg_req`` and start again.
 
 .. list-table:: Registers (``reg_addr`` is a word address)
    :header-rows: 1
@@ -301,7 +301,7 @@ Unused bits read 0. Other addresses read 0 and ignore writes, and are acknowledg
 
 COORD must not change while any port is enabled or the NIC injects.
 
-Writes to PORT_CTRL act at once. Clearing ``enable`` takes the link DOWN, cutting any packet in progress. Setting ``hold`` stops new grants to the output; a packet in progress completes. Writing ``rate`` starts the transmit clock switch at once; if the port is enabled at the time, the link will usually fail and retrain, and packets may be lost (and counted). ``clock on`` is 1 when the transmit clock runs at the rate last written. ``transmit idle`` is 1 when no packet is granted to the output and the transmit FIFO is empty. ``receive packet open`` is 1 while any VC of the receiver has an open packet.
+Writes to PORT_CTRL act at once. Clearing ``enable`` takes the link DOWN, cutting any packet in progress. Setting ``hold`` stops new grants to the output; a packet in progress completes. Writing ``rate`` starts the transmit clock switch at once; if the port is enabled at the time, the link will usually fail and retrain, and packets may be lost (and counted). ``clock on`` is 1 when the transmit clock runs at the rate last written. ``transmit idle`` is 1 when no packet is granted to the output, no flit has been read for it or granted to it in the last 7 core cycles (the crossbar and ``t2p`` stages and the partition's lag in reporting its FIFO empty), and the transmit FIFO is empty. ``receive packet open`` is 1 while any VC of the receiver has an open packet.
 
 Rate switch
 ~~~~~~~~~~~
@@ -338,13 +338,13 @@ All resets are active low and asynchronous at the pins. Each clock domain that a
    * - ``lnk_rst_n``
      - 32 ns
      - the four transmit domains, the transmit clock mux control, and both sides of the transmit FIFOs
-     - every link DOWN, ``tx_clk_p`` stopped while the reset is low; then the clock restarts at the rate in PORT_CTRL
+     - every link DOWN, ``tx_clk_p`` stopped while the reset is low (see PHY link ports); then the clock restarts at the rate in PORT_CTRL
    * - ``rx_rst_n_p``
      - 32 ns
      - port p's receive domain and both sides of its receive FIFO
      - link p DOWN; its open packets are closed with poisoned tails
 
-The minimum covers 20 periods of the slowest clock that the reset reaches (1.6 ns). A reset of one domain alone leaves the other domains running; the links that it reaches retrain through INIT and the rest of the router carries on. The core registers are reset only by ``core_rst_n``, so a port reset keeps the register values, counters included.
+The minimum covers 20 periods of the slowest clock that the reset reaches (1.6 ns). A reset of one domain alone leaves the other domains running; the links that it reaches retrain through INIT and the rest of the router carries on. The core registers are reset only by ``core_rst_n``, so a port reset keeps the register values, counters included. The transmit clocks keep running through a core reset. PORT_CTRL returns to rate 0, so a port that ran at COMPAT switches its transmit clock to FAST as after a rate write.
 
 Clocks and modes
 ----------------
@@ -431,7 +431,7 @@ Top-level ports
 Partition ports
 ---------------
 
-``rtr_port`` has the PHY ports without the suffix (``rx_clk``, ``rx_rst_n``, ``phyrx_data``, ``phyrx_ctl``, ``tx_clk``, ``phytx_data``, ``phytx_ctl``), the clocks and resets ``core_clk``, ``lnk_fast_clk``, ``lnk_slow_clk``, ``scan_clk``, ``core_rst_n`` and ``lnk_rst_n``, ``test_mode``, ``scan_en``, ``scan_in[3:0]`` and ``scan_out[3:0]`` (chains 0 and 1 core, 2 receive, 3 transmit), ``port_id[1:0]`` (0 ``xn`` to 3 ``yp``, tied at the top) and the buses below. Every ``p2t_*`` and ``cfg_*``/``t2p_*`` signal is driven by a register on one level and captured in a register on the other, with only wire and buffers between.
+``rtr_port`` has the PHY ports without the suffix (``rx_clk``, ``rx_rst_n``, ``phyrx_data``, ``phyrx_ctl``, ``tx_clk``, ``phytx_data``, ``phytx_ctl``), the clocks and resets ``core_clk``, ``lnk_fast_clk``, ``lnk_slow_clk``, ``scan_clk``, ``core_rst_n`` and ``lnk_rst_n``, ``test_mode``, ``scan_en``, ``scan_in[3:0]`` and ``scan_out[3:0]`` (chains 0 and 1 core, 2 receive, 3 transmit), ``port_id[1:0]`` (0 ``xn`` to 3 ``yp``, tied at the top and not used inside ``rtr_port``) and the buses below. Every ``p2t_*`` and ``cfg_*``/``t2p_*`` signal is driven by a register on one level and captured in a register on the other, with only wire and buffers between.
 
 .. list-table:: Configuration and ``t2p`` (top to partition, ``core_clk``)
    :header-rows: 1
@@ -469,7 +469,7 @@ Partition ports
      - with a head: minimal outputs (bit per output, bit 4 the NIC) and the escape output number
    * - ``p2t_cred_esc``, ``p2t_cred_sh``
      - 2, 4
-     - the neighbor's free escape and shared slots, less every grant strobe seen; reflects the strobes up to two cycles earlier
+     - the neighbor's free escape and shared slots, less every grant strobe seen while the link is UP; reflects the strobes up to two cycles earlier
    * - ``p2t_tx_stop``
      - 1
      - the top must read no flit for this output from the second cycle after it captures the stop
@@ -486,4 +486,4 @@ Partition ports
      - 1 each
      - one-cycle strobes that increment the counters
 
-The allocator subtracts from ``p2t_cred_*`` the grants of the three allocation cycles before the count that it sees, so a grant is never made past the neighbor's room. The transmit FIFO raises ``p2t_tx_stop`` while fewer than 7 entries are free after this cycle's write, and the top's output pipeline has at most 6 flits in flight between the read decision and the partition's FIFO write, so one entry is always left over. The free count is registered, so it shows a read a cycle late and never overstates the room.
+A grant strobe reaches the top's view of ``p2t_cred_*`` four cycles after its allocation cycle. The allocation in a cycle c uses the count that the top captured for cycle c − 1, less the grants of cycles c − 4 to c − 1, so a grant is never made past the neighbor's room. The transmit FIFO raises ``p2t_tx_stop`` while fewer than 7 entries are free after this cycle's write. The top reads no flit for the output from the second cycle after it captures the stop, and a read reaches the FIFO three cycles after it is made, so at most 5 flits are written after the cycle that raises the stop and at least one entry is left over. The free count is registered, so it shows a read a cycle late and never overstates the room.

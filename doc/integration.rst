@@ -1,118 +1,91 @@
 Drammen-RTR integration notes
 =============================
 
-Drammen-RTR is built in two levels. The partition ``rtr_port`` is synthesized and placed on its own, and its abstract (a LEF from the placed partition and one Liberty timing model per corner) is placed four times as a macro in the top level ``drammen_rtr``. The top's outline is an L. Its north arm holds the partition row over a corridor, and its west arm holds the ten SRAMs and the input buffers' logic. The southeast notch belongs to the NIC. This document derives the sizes of both levels, and gives their pins, power grids and utilization.
+Drammen-RTR is delivered as one hardened block, ``drammen_rtr``, whose outline is an L. The four port partitions (``rtr_port``, hardened once and placed four times) sit in a row along the north edge, the ten ``fakeregfile_128x64`` SRAMs and the router core fill the west arm, and the southeast notch is left to the NIC. The block routes signals on M2 to M7 and takes its supply on M9.
 
-The flow is a set of Tcl scripts under ``flow/`` driven by ``make``. Each level has ``setup.tcl`` (its settings), ``floorplan.tcl``, ``pdn.tcl`` and ``place.tcl``. Shared procedures (library lists, constraints, pins, scan, spares, reports and checks) are in ``flow/lib/`` and ``flow/scan.tcl``.
+Outline
+-------
 
-Flow
+The flow derives the sizes of both levels from each other, so a rebuild of the partition moves the top's. The partition is a rectangle. Its core width of 35.64 um is a setting, chosen so that the 343 core-side pins fit on its south edge, and its core is 1.08 um in from the die on every side. The number of rows follows from the routed cell area of the last full run, at 59% utilization with taps counted at two end caps and one tap per 50 um of row.
+
+.. list-table:: ``rtr_port`` (``flow/rtr_port/setup.tcl`` and ``floorplan.tcl``)
+   :header-rows: 1
+
+   * - quantity
+     - derivation
+     - value at 0a3bc2e
+   * - routed cell area
+     - cells without taps after routing, flow e100c90
+     - 3,614.3 um²
+   * - rows
+     - routed cell area / (0.59 × 35.64 × 0.27 − tap area per row), rounded
+     - 646
+   * - core
+     - 35.64 um by rows × 0.27 um
+     - 35.64 × 174.42 um
+   * - die
+     - core plus 1.08 um on every side
+     - 37.80 × 176.58 um
+
+This outline comes from commit 0a3bc2e and has not yet been through a full run. The last routed partition (flow e100c90) was 37.80 × 155.52 um at 66.88% utilization.
+
+The top reads the partition's width and height from its LEF, and the SRAM's from the kit, and derives the rest. Its core is 2.16 um in from the die.
+
+.. list-table:: ``drammen_rtr`` (``flow/drammen_rtr/setup.tcl`` and ``floorplan.tcl``)
+   :header-rows: 1
+
+   * - quantity
+     - derivation
+   * - partition pitch
+     - partition width plus a 4.32 um channel, rounded down to the 0.144 um grid of the M3 and M5 tracks, so that every partition pin lies on a top track
+   * - channel
+     - pitch less the partition width (4.248 um with a 37.80 um partition)
+   * - partition row
+     - four partitions and three channels
+   * - north arm height
+     - partition height plus the 33.75 um corridor for the ``p2t``, ``t2p`` and ``cfg`` buses, rounded up to whole rows
+   * - notch height
+     - five SRAMs of 33.6 um with four gaps of 4.32 um, rounded up to whole rows (185.49 um)
+   * - notch width
+     - the partition row
+   * - west arm width
+     - (cell area + 0.996 × macro area) / 0.516, less the north arm over the notch, over the core height, rounded up to 0.432 um. This is 52% utilization over the L with 0.4% allowed for taps.
+
+The last top floorplan (flow 0c280cb, with the 155.52 um partition) gave a west arm of 75.17 um, a row of 163.94 um, a die bounding box of 243.43 × 379.08 um and a notch of 34% of the box. With the partition of 0a3bc2e the same rules give a north arm of 210.33 um and a die about 400 um high, and the west arm grows with the partitions' area. These are worked from the rules and not yet built.
+
+The partitions are placed in R0 with ``u_port_xn`` to ``u_port_yp`` from the west, the first at the west arm's east edge. Each input buffer's two SRAMs sit at one height, the low half in MY against the west core edge and the high half in R0 against the edge that faces the notch, ``u_inbuf_0`` at the top of the stack and ``u_inbuf_4`` at the south edge. A placement blockage covers the notch and its margin.
+
+Pins
 ----
 
-.. list-table::
-   :header-rows: 1
+Pins are spread evenly over their stretch of an edge in bus order and moved to the nearest track.
 
-   * - target
-     - work
-   * - ``synth-port``, ``synth-top``
-     - Yosys synthesis at the slow corner, hierarchy kept for the count by unit, then flattened
-   * - ``place-port``, ``place-top``
-     - floorplan, power grid, global placement, scan stitching, timing-driven placement, repair, spares, detailed placement, and the timing report in each mode
-   * - ``abstract-port``
-     - the partition's LEF and its timing models at SS, TT and FF
-   * - ``check-port``, ``check-top``
-     - the placed level held to its constraints, macros, supplies and floorplan targets
-   * - ``ci-place``
-     - ``check-port``, the check that CI runs
-   * - ``count-port FIFO_DEPTH=n``
-     - a synthesis of the partition at another crossing FIFO depth, for the count only
-
-Every stage writes its database under ``build/flow/<level>/`` and a key, the SHA-256 of its input files, the keys of the stages it reads and its settings. A stage runs again only when its key changes.
-
-Synthesis reads the SS libraries of all three threshold voltages. The flops and clock gates are LVT, and the logic is mapped by ABC with a delay target of one core period (1176 ps). No adder cells are used. ``DFFHQx4`` is not used, so that every flop has a scan twin. Registers with a shared enable get an ``ICGx1`` clock gate (at least 4 registers a gate). Register names follow the RTL, with the Yosys cell suffix (``u_link.p2t_data[7]$_SDFF_PP0_``). Each run writes ``cells.txt`` with the count by unit and ``scan_exclude.txt`` with the instance paths of the synchronizers and of the transmit clock control.
-
-Cell counts
------------
-
-The first synthesis gives the counts below, before scan, repair and taps.
-
-.. list-table:: ``rtr_port`` by FIFO depth
-   :header-rows: 1
-
-   * - unit
-     - depth 8
-     - depth 12
-     - depth 15
-   * - ``u_rxfifo``
-     - 2,635
-     - 3,993
-     - 5,627
-   * - ``u_txfifo``
-     - 2,644
-     - 3,986
-     - 5,627
-   * - ``u_link``
-     - 1,551
-     - 1,536
-     - 1,535
-   * - ``u_tx``
-     - 1,183
-     - 1,183
-     - 1,183
-   * - ``u_rx``
-     - 793
-     - 793
-     - 793
-   * - ``u_route``
-     - 223
-     - 223
-     - 223
-   * - ``u_credit``
-     - 68
-     - 68
-     - 68
-   * - ``u_txclk``
-     - 52
-     - 52
-     - 52
-   * - partition total
-     - 11,000
-     - 13,685
-     - 16,959
-
-.. list-table:: ``drammen_rtr``, the partitions as black boxes
-   :header-rows: 1
-
-   * - unit
-     - cells
-   * - ``u_inbuf_0`` to ``u_inbuf_4``
-     - 3,539 to 3,745 each, 18,464 in all
-   * - ``u_xbar``
-     - 4,072
-   * - ``u_alloc``
-     - 2,810
-   * - ``u_regs``
-     - 1,828
-   * - ``u_nic``
-     - 782
-   * - top level's own cells
-     - 1,386
-   * - top total
-     - 29,579
-
-Each entry of a crossing FIFO adds about 820 cells to the partition. Depth 15, the largest accepted, comes nearest 22,000 cells and still leaves the partition about 5,000 short. The top is about 12,600 over its estimate of 17,000 before hold buffers and repeaters, mostly in the input buffers. With four partitions the design has 84,319 cells at depth 12 and 97,415 at depth 15, against about 105,000. The RTL uses depth 15. SLVT cells are 7.4% of the partition and 6.4% of the top after synthesis.
-
-Partition
----------
-
-The partition is a rectangle 37.80 um wide. Its core is 35.64 um wide, set by the pins of its south edge, and 1.08 um in from the die on every side. The south edge carries 343 pins (``p2t_*``, ``t2p_*``, ``cfg_*``, clocks, resets and test ports) at about 0.1 um, alternately on M5 and M3. A narrower partition would crowd these pins, and a wider one would lengthen the row beyond the notch of about a third (see the top level below).
-
-The core height is set for 58% utilization (cells and taps over the core) from the cell area after the scan flops are swapped in. Taps are counted at two end caps and one tap for each 50 um of row. At FIFO depth 15 the cells take 3,117 um2, so the core is 35.64 um by 153.09 um and the die is 37.80 um by 155.25 um. A change of depth changes only the height (at depth 12 the die was 130.68 um high).
-
-.. list-table:: ``rtr_port`` pins
+.. list-table:: ``drammen_rtr`` (p is ``xn``, ``xp``, ``yn`` or ``yp``)
    :header-rows: 1
 
    * - edge
-     - order (west to east)
+     - ports, in order
+     - layers
+   * - north, over each partition
+     - ``phyrx_p_ctl``, ``phyrx_p_data`` with ``rx_clk_p`` amid them on the west half, then ``phytx_p_data``, ``phytx_p_ctl`` with ``tx_clk_p`` amid them on the east half
+     - M5
+   * - north, over the channel between ``u_port_xp`` and ``u_port_yn``
+     - ``lnk_fast_clk``, ``lnk_slow_clk``
+     - M5
+   * - west, from the notch's height to the north corner
+     - ``core_rst_n``, ``lnk_rst_n``, ``rx_rst_n_*``, ``test_mode``, ``scan_en``, ``scan_clk``, ``scan_in[19:0]``, ``scan_out[19:0]``
+     - M4, M6
+   * - west arm's east edge, facing the notch, from the inner corner south
+     - ``core_clk``, ``nic_ej_*``, ``nic_up``, ``reg_*``, ``nic_inj_*``
+     - M4, M6
+
+The notch pins are drawn in the database directly, because the pin placer knows only the die's bounding box.
+
+.. list-table:: ``rtr_port``
+   :header-rows: 1
+
+   * - edge
+     - ports, in order
      - layers
    * - north
      - ``phyrx_ctl``, ``phyrx_data`` with ``rx_clk`` amid them, then ``phytx_data``, ``phytx_ctl`` with ``tx_clk`` amid them
@@ -121,141 +94,178 @@ The core height is set for 58% utilization (cells and taps over the core) from t
      - ``p2t_*``, ``cfg_*``, ``core_clk``, ``lnk_fast_clk``, ``lnk_slow_clk``, ``scan_clk``, ``core_rst_n``, ``lnk_rst_n``, ``rx_rst_n``, ``test_mode``, ``scan_en``, ``port_id``, ``scan_in``, ``scan_out``, ``t2p_*``
      - M5, M3
 
-Pins are spread evenly over their stretch of the edge in bus order and moved to the nearest track. Signals route on M2 to M6. The power grid has M1 and M2 rails, M5 straps (0.12 um) and M6 straps (0.288 um), both at a 5.4 um pitch. The M6 straps are the supply pins. Taps are placed every 25 um by ``tapcell``, so no cell is more than 30 um from one.
+The scan chains and the use of every port are given in the interface document (Drammen-RTR interface, Top-level ports).
 
-Top level
----------
+Partition abstract
+------------------
 
-The top's core is an L, 2.16 um in from the die on every side. Its sizes follow from the partition, the SRAMs and the corridor.
-
-Partition row
-  Four partitions of 37.80 um with three channels of 4.248 um make a row of 163.94 um. The partition pitch is rounded down to the 0.144 um step of the M3 and M5 tracks, because a partition placed off that grid has its pins half a track off the top's tracks, and some of them then have no access point. The macro halo (2.16 um) covers each channel, so the channels hold no rows and carry only wires.
-
-Corridor
-  The corridor below the row carries 324 signals from each partition (159 ``p2t``, 139 ``t2p`` and 26 ``cfg``), 1,296 where it enters the corner. M2, M4 and M6 give 25.9, 20.8 and 15.6 tracks per um of height. Taking half of M2 and 70% of M4 and M6 (the rest is left to cells, repeaters and the M6 straps) gives 38.4 wires per um, so the corridor is 33.75 um high (1,296 / 38.4).
-
-North arm
-  The partition height and the corridor give 189.00 um, rounded up to whole rows.
-
-West arm and notch
-  The five SRAM pairs are stacked from the south edge with 4.32 um between them, 185.28 um in all. The notch is as high as this stack, rounded up to whole rows (185.49 um), and as wide as the partition row.
-
-The west arm's width then follows from the 52% utilization. Utilization is cells, taps and macros over the L core, so the core area is the cell area plus the macro area (ten SRAMs of 280.9 um2 and four partitions) over 0.52, less an allowance of 0.4% for taps. The west arm is that area, less the north arm east of the corner, over the core height.
-
-.. list-table:: Top-level sizes at FIFO depth 15, from the synthesis of commit 346e909
-   :header-rows: 1
-
-   * - quantity
-     - value
-   * - cell area after scan swap
-     - 3,912 um2
-   * - macro area
-     - 26,283 um2
-   * - L core area
-     - 58,327 um2
-   * - west arm width
-     - 72.90 um
-   * - north arm height
-     - 189.00 um
-   * - core bounding box
-     - 237.06 um by 374.49 um
-   * - die bounding box
-     - 241.38 um by 378.81 um
-   * - notch
-     - 164.16 um by 185.49 um, 34% of the bounding box
-
-The floorplan script works these sizes out again from each synthesis. With the RTL of a5f189c and the channel of 4.248 um, it gives a west arm of 75.17 um and a notch of 33%.
-
-The notch comes out at about a third. At depth 12 the shorter partitions gave 37%, and a third would then have needed partitions of about 30 um width, which the pin pitch on their south edge rules out.
-
-Macros
-  The partitions are placed in R0 with their north edges on the core's north edge, ``u_port_xn`` to ``u_port_yp`` from the west, the first one at the corner's east edge. Each input buffer's pair of SRAMs sits at one height, ``u_inbuf_0`` at the top and ``u_inbuf_4`` at the south edge. The low half (``u_sram_lo``) is flush with the west core edge in MY, and the high half (``u_sram_hi``) is flush with the core edge that faces the notch in R0, so both have their pins toward the input buffer's logic between them.
-
-.. list-table:: ``drammen_rtr`` pins
-   :header-rows: 1
-
-   * - edge
-     - ports
-     - layers
-   * - north, over each partition
-     - that partition's ``phyrx_p_*``, ``rx_clk_p``, ``phytx_p_*`` and ``tx_clk_p``, in the partition's own order
-     - M5
-   * - north, at the middle channel
-     - ``lnk_fast_clk``, ``lnk_slow_clk``
-     - M5
-   * - west, beside the corner
-     - resets, ``test_mode``, ``scan_en``, ``scan_clk``, ``scan_in``, ``scan_out``
-     - M4, M6
-   * - notch, west side, from the inner corner south
-     - ``core_clk``, ``nic_ej_*``, ``nic_up``, ``reg_*``, ``nic_inj_*``
-     - M4, M6
-
-The notch's pins are drawn directly in the database, because the pin placer only knows the die's bounding box. A placement blockage covers the notch and its margin, since the global placer spreads cells over the bounding box.
-
-Signals route on M2 to M7. The power grid has M1 and M2 rails and M5 and M6 straps in the top's own area as in the partition, M7 straps (0.544 um at 10.8 um) over the whole die that join the partitions' M6 pins, and an M8 and M9 mesh (2.0 um straps at 10.8 um, the widest strap that the layout rules allow on those layers). Vias between M6 and M7 use a cut pitch of 0.078 um and those between M8 and M9 one of 0.114 um, because the default via arrays break the via spacing rules. The SRAMs' M4 rails are joined from the M5 straps over them. The M9 straps are the top's supply pins.
-
-Static IR drop is taken from a bump array, not from the whole M9 straps. The bumps form two interleaved arrays at a 50 um pitch, VDD at (25 + 50i, 25 + 50j) um and VSS at (50 + 50i, 50 + 50j) um, wherever they fall over the L. Each bump feeds its net's nearest M9 strap at the bump's height. Each SRAM is taken at 1.5 mW.
-
-Scan
-----
-
-Every flop becomes an ``SDFH`` scan flop of the same drive and threshold voltage, except the stages of ``rtr_sync`` and ``rtr_rst_sync`` and the transmit clock control, whose registers in the link domains stay plain. Its core-domain registers are scanned. The test enable of every clock gate is ``scan_en``. After the first global placement the flops of each clock domain are ordered in a serpentine of 10 um bands from the south edge and stitched from ``scan_in[i]`` to ``scan_out[i]``. The scan flops have only QN, so the data is inverted at every stage.
+``make abstract-port`` writes the partition's views from its routed database and extracted parasitics, one OpenROAD session per corner.
 
 .. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+   * - ``rtr_port.lef``
+     - outline, pins and obstructions, written at SS with occupied layers bloated, so M1 to M6 are blocked over the partition except at its pins
+   * - ``rtr_port_SS.lib``, ``rtr_port_TT.lib``, ``rtr_port_FF.lib``
+     - timing models from ``constraints/rtr_port/views.sdc``, with every clock through the muxes and no case analysis, so that the top selects the mode at the partition pins
+   * - ``6_final.gds``
+     - the partition layout, merged into the top's GDS
+
+The top is floorplanned from the LEF and timed from the Liberty files. ``make import-port PORT_SOURCE=DIR`` takes the views from another build of the partition. A new LEF reruns the top from its floorplan, and new timing views rerun it from its clock tree.
+
+No LEF or Liberty view of ``drammen_rtr`` itself is written. The block is handed over as its final GDS, DEF, netlist and extracted SPEF, with the constraints of the three modes (``constraints/drammen_rtr``).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - root
+     - clocks
+   * - ``core_clk``, 850 MHz
+     - notch edge, at the inner corner
+     - ``u_core_clk_mux`` beside the pin for the top's registers. The partitions' ``core_clk`` pins hang on a fixed trunk of three BUFx16f (one at the pin, one between each pair of partitions), and each partition has its own root mux.
+     - the core domain of both levels
+   * - ``lnk_fast_clk``, 1.0 GHz, and ``lnk_slow_clk``, 625 MHz
+     - north edge, middle channel
+     - the transmit clock mux ``u_txclk`` of each partition
+     - the transmit domain, forwarded on ``tx_clk_p``
+   * - ``rx_clk_p``, the link rate ±200 ppm
+     - north edge, over partition p
+     - ``u_rx_clk_mux`` in that partition
+     - port p's receive domain
+   * - ``scan_clk``, 100 MHz
+     - west edge
+     - every root mux, under ``test_mode``
+     - every scan register, in SHIFT only
+
+The input clocks are asynchronous to each other. Each level muxes ``scan_clk`` into its own roots, so the partitions' ``core_clk`` pins carry only ``core_clk``. The forwarded clock ``tx_clk_p`` leaves each partition with its PHY data, and the PHY budgets are taken against it at the top's pin (Drammen-RTR timing constraints, Interfaces).
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``, ``scan_en``
+     - case settings inside the partition
+     - case settings at the top
+   * - FAST
+     - 0, 0
+     - ENA of ``u_txclk.u_gate_slow`` at 0
+     - ``scan_clk`` at 0, ``lnk_slow_clk`` stopped at the partition pins
+   * - COMPAT
+     - 0, 0
+     - ENA of ``u_txclk.u_gate_fast`` at 0
+     - ``scan_clk`` at 0, ``lnk_fast_clk`` stopped at the partition pins
+   * - SHIFT
+     - 1, 1
+     - none, ``scan_clk`` reaches every root
+     - ``core_clk`` and ``rx_clk_*`` at 0, both link clocks stopped at the partition pins
+
+Each port selects its rate in PORT_CTRL, so ports may run in different link modes at once. Because every link domain is asynchronous to the rest, the FAST and COMPAT constraints also cover mixed rates.
+
+Resets
+------
+
+Every reset is active low, asserts asynchronously and is released synchronously by ``rtr_rst_sync`` in each clock domain that it reaches. The minimum low time covers 20 periods of the slowest clock that the reset reaches (1.6 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - source
+     - minimum low time
+     - clears
+   * - ``core_rst_n``
+     - chip
+     - 32 ns
+     - the core domain of both levels, and through it every link domain and crossing FIFO
+   * - ``lnk_rst_n``
+     - SerDes PLL lock
+     - 32 ns
+     - the four transmit domains and the transmit clock muxes, whose clocks stop until it ends
+   * - ``rx_rst_n_p``
+     - PHY receiver of port p
+     - 32 ns
+     - port p's receive domain and both sides of its receive FIFO
+
+What each reset does at the ports is given in the interface document (Drammen-RTR interface, Resets).
+
+Power grid
+----------
+
+Both levels share one supply pair, VDD and VSS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - ``rtr_port``
+     - ``drammen_rtr``
+   * - M1, M2
+     - rails on every row
+     - rails on every row in the top's own area
+   * - M5, M6
+     - straps of 0.12 um and 0.288 um at 5.4 um. The M6 straps are the supply pins.
+     - the same, in the top's own area. The M5 straps join the SRAMs' M4 rails.
+   * - M7
+     -
+     - straps of 0.544 um at 10.8 um over the whole die, joining the partitions' M6 pins
+   * - M8, M9
+     -
+     - straps of 2.0 um at 10.8 um, the widest that the layout rules allow. The M9 straps are the supply pins.
+
+Vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9 one of 0.114 um, because the default via arrays break the via spacing rules there.
+
+Static IR drop is held to 3% per rail, split as 2.0% for the top (from the bumps to its cells and the partitions' pins) and 1.0% for the partition (from its M6 pins to its cells), because the two drops add. Each SRAM is taken at 1.5 mW, and each partition at the power of its own sign-off run on the workload.
+
+The chip's bumps are not known yet, so the top's IR figures assume two interleaved bump arrays at a 50 um pitch, VDD at (25 + 50i, 25 + 50j) um and VSS at (50 + 50i, 50 + 50j) um from the die origin, wherever they fall over the L. Each bump feeds its net's nearest M9 strap at the bump's height. ``flow/lib/bumps.py`` writes these feed points from the final DEF into the ``[power]`` table of ``signoff/drammen_rtr.toml`` (``make bumps-top``), and ``make signoff-top`` stops if the table and the layout differ. The table in the repository was written from the layout of e6c978b and must be written again for a new outline or grid. Over the west arm the VSS bumps stand in one column, at x = 50 um.
+
+.. list-table:: Measured static IR drop
    :header-rows: 1
 
    * - level
-     - chain
-     - domain (clock in the fast mode)
+     - run
+     - drop
+     - limit
    * - ``rtr_port``
-     - 0, 1
-     - ``core_clk``, cut from one serpentine in two equal parts
-   * - ``rtr_port``
-     - 2
-     - ``rx_clk``
-   * - ``rtr_port``
-     - 3
-     - the transmit clock (``lnk_fast_clk`` or ``lnk_slow_clk`` through the mux)
-   * - ``drammen_rtr``
-     - 0 to 3
-     - ``core_clk``, four equal parts
+     - sign-off of the routed pass (flow 90f42e7), 6.22 mW on the workload
+     - 0.23% (1.6 mV)
+     - 1.0%
+   * - ``drammen_rtr``, whole M9 straps as sources
+     - sign-off of the routed pass (flow e6c978b), 98.0 mW
+     - 2.48% on VDD, 2.49% on VSS
+     - 2.0%
+   * - ``drammen_rtr``, fed from the bump array
+     - the same database, M8 and M9 straps of 1.6 um at 21.6 um
+     - 5.94% on VDD, 9.84% on VSS, worst at the SRAM stack
+     - 2.0%
 
-Spare cells
------------
+The M8 and M9 straps were widened and made twice as dense after these figures, and that grid has not been judged on a routed top.
 
-After repair, each level gets clusters of six spare gates (``INVx2``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AOI22x1``, ``OAI22x1``) with one tie cell each, six clusters in the partition and eight at the top. Their inputs are tied low and they are marked dont_touch. There are no spare flops.
+Timing views and their limits
+-----------------------------
 
-Checks
-------
+The top is timed with the partition's Liberty models and the SRAM's kit model. Both leave out things that a flat run sees.
 
-``flow/lib/check_placed.tcl`` fails the run when the constraints name an object that does not exist, when an endpoint is unconstrained or unclocked in the fast mode (the port of a forwarded clock excepted), when the placement is not legal, when a macro lies outside the die, in the notch, off the manufacturing grid or over another macro, or when a supply pin is not connected or a supply net fails ``check_power_grid``.
+Forwarded clock arcs
+  ``write_timing_model`` gives ``tx_clk``, a clock output, a rising-edge and a falling-edge arc from each link clock, and the falling-edge arc carried a rise delay of −496 ps. The top then read the forwarded clocks about 500 ps early and every ``phytx`` output missed setup by up to 714 ps. ``flow/lib/clock_output_arcs.py`` rewrites them as one positive-unate arc per link clock, its rise from the rising-edge arc and its fall from the falling-edge arc (about 420 ps and 440 ps at SS). The forwarded outputs then had +147 ps at the top's placement (run record Routed pass and first sign-off).
 
-``scripts/check_floorplan.py`` reads the placed database and the level's settings.
+Common clock path
+  The model holds the ``phytx`` data and the forwarded clock as separate arcs, so the top gets no credit for their common path inside the partition. On the routed pass flat setup at the PHY outputs was 25 to 27 ps better than the top read it, and flat hold from ``p2t_data`` into the top's input registers was 6 to 17 ps worse. Hold at the PHY outputs is read pessimistically at the top, where the partition's own run missed it by 1.9 ps.
 
-.. list-table::
-   :header-rows: 1
+Paths inside the partition
+  The model has no internal paths, so the top's slack leaves them out (on the routed pass, a SHIFT hold miss of −7.8 ps at FF inside the partition). The partition's own sign-off and the project's flat timing cover them.
 
-   * - item
-     - ``rtr_port``
-     - ``drammen_rtr``
-   * - placed utilization
-     - 58% to 63%
-     - 52% to 57%
-   * - instances
-     - inside the core
-     - inside the L core
-   * - pin sides
-     - as in the pin table
-     - as in the pin table
-   * - signal layers
-     - M2 to M6, pins at most on M6, supply pins on M6
-     - M2 to M7, pins at most on M7
-   * - SRAM orientation
-     -
-     - MY at the west edge, R0 at the notch edge, each flush with its edge
-   * - partition orientation
-     -
-     - R0
-   * - chains
-     - 4, each from ``scan_in`` to ``scan_out``, one clock root each, no synchronizer stage, every scan flop once
-     - the same
+SRAM views
+  ``fakeregfile_128x64`` has a typical Liberty view only. The top derates its cell delays by 10% early and late in every corner, and every figure that rests on it (the input buffers' read paths and the hold cells on about 1,400 SRAM data and address pins at FF) is an estimate. The SRAM's power (1.5 mW) is an assumption as well.
+
+Estimates
+  The top's timing, clock and IR figures rest on the partition abstract, the typical-only SRAM view and the assumed bump array, and are estimates. So are the cell counts, and the outline of the partition of 0a3bc2e and the top that follows from it, until they are built.

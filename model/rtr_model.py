@@ -225,7 +225,7 @@ def decode(pair):
 LATENCY_SEGMENTS = (
     ("capture, pairing, CRC and FIFO write", 4, "link"),
     ("write pointer into the core", 3, "core"),
-    ("FIFO read to transmit FIFO write", 9, "core"),
+    ("FIFO read to transmit FIFO write", 10, "core"),
     ("write pointer into the transmit domain", 3, "link"),
     ("read and first word out", 3, "link"),
 )

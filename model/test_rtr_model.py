@@ -309,16 +309,16 @@ def test_all_zero_pair_fails_crc_too():
 def test_latency_table():
     _, fast = m.latency_table("FAST")
     _, compat = m.latency_table("COMPAT")
-    assert round(fast, 1) == 24.1
-    assert round(compat, 1) == 30.1
+    assert round(fast, 1) == 25.3
+    assert round(compat, 1) == 31.3
     assert fast < m.LATENCY_LIMIT_NS["FAST"]
     assert compat < m.LATENCY_LIMIT_NS["COMPAT"]
-    assert round(m.latency_margin("FAST"), 1) == 3.9
-    assert round(m.latency_margin("COMPAT"), 1) == 4.9
+    assert round(m.latency_margin("FAST"), 1) == 2.7
+    assert round(m.latency_margin("COMPAT"), 1) == 3.7
 
 
 def test_latency_rows_match_plan():
     rows, _ = m.latency_table("FAST")
-    assert [round(row[3], 1) for row in rows] == [4.0, 3.5, 10.6, 3.0, 3.0]
+    assert [round(row[3], 1) for row in rows] == [4.0, 3.5, 11.8, 3.0, 3.0]
     rows, _ = m.latency_table("COMPAT")
-    assert [round(row[3], 1) for row in rows] == [6.4, 3.5, 10.6, 4.8, 4.8]
+    assert [round(row[3], 1) for row in rows] == [6.4, 3.5, 11.8, 4.8, 4.8]

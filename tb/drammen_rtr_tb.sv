@@ -338,13 +338,23 @@ module drammen_rtr_tb;
     tries = 0;
     do begin
       reg_read(PORT_STATUS + port, status);
+      check_clock_on(port, rate, status);
       tries++;
-    end while (!(status[3] && status[2] == rate[0]) && tries < 50);
-    if (!(status[3] && status[2] == rate[0]))
+    end while (!status[3] && tries < 50);
+    if (!status[3])
       fail($sformatf("port %0d: transmit clock not on at rate %0d (status %h)", port, rate, status));
+  endtask
+
+  // clock on must come with the written rate in use
+  function automatic void check_clock_on(int port, int rate, logic [31:0] status);
+    if (!status[3])
+      return;
+    if (status[2] != rate[0])
+      fail($sformatf("port %0d: clock on with rate %0d in use, rate %0d written (status %h)", port, status[2], rate,
+                     status));
     else
       check_clock_rate(port, rate);
-  endtask
+  endfunction
 
   // clock on must mean that tx_clk runs at the written rate at its pin
   function automatic void check_clock_rate(int port, int rate);
@@ -1526,19 +1536,15 @@ module drammen_rtr_tb;
     for (int port = 0; port < 4; port++) begin
       reg_write(PORT_CTRL + port, 2);
       reg_read(PORT_STATUS + port, status);
-      if (status[3])
-        check_clock_rate(port, 1);
+      check_clock_on(port, 1, status);
       #(port * 6.0);
       reg_write(PORT_CTRL + port, 0);
       tries = 0;
       do begin
         reg_read(PORT_STATUS + port, status);
+        check_clock_on(port, 0, status);
         tries++;
-        if (status[3] && status[2])
-          fail($sformatf("port %0d: clock on with rate 1 in use after rate 0 was written back", port));
       end while (!status[3] && tries < 50);
-      if (status[3])
-        check_clock_rate(port, 0);
     end
     for (int port = 0; port < 4; port++)
       wait_clock_on(port, 0);
@@ -1569,8 +1575,11 @@ module drammen_rtr_tb;
         tries = 0;
         do begin
           reg_read(PORT_STATUS + port, status);
+          check_clock_on(port, 1 - rate, status);
           tries++;
-        end while (!(status[3] && status[2] != rate[0]) && tries < 50);
+        end while (!status[3] && tries < 50);
+        if (!status[3])
+          fail($sformatf("port %0d: transmit clock not on at rate %0d (status %h)", port, 1 - rate, status));
         reg_write(PORT_CTRL + port, rate << 1);
         written = reg_ack_at - core_period;
         while (!(rise_at[port] > written && rise_period[port] > 0.99 * period && rise_period[port] < 1.01 * period) &&

@@ -281,3 +281,14 @@ One row for each run that decided something. Slack is the worst setup slack at S
      - 112 after pass 15
      - 
      - Second pass
+   * - clock-on check, CI bench step
+     - both
+     - dd710ea
+     - RTL simulation, coverage and mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Clock-on check in the testbench

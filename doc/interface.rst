@@ -338,7 +338,7 @@ All resets are active low and asynchronous at the pins. Each clock domain that a
    * - ``lnk_rst_n``
      - 32 ns
      - the four transmit domains, the transmit clock mux control, and both sides of the transmit FIFOs
-     - every link DOWN, ``tx_clk_p`` stopped while the reset is low (see PHY link ports); then the clock restarts at the rate in PORT_CTRL
+     - every link DOWN, ``tx_clk_p`` stopped while the reset is low (see PHY link ports), then restarted at the rate in PORT_CTRL
    * - ``rx_rst_n_p``
      - 32 ns
      - port p's receive domain and both sides of its receive FIFO
@@ -469,7 +469,7 @@ Partition ports
      - with a head: minimal outputs (bit per output, bit 4 the NIC) and the escape output number
    * - ``p2t_cred_esc``, ``p2t_cred_sh``
      - 2, 4
-     - the neighbor's free escape and shared slots, less every grant strobe seen while the link is UP; reflects the strobes up to two cycles earlier
+     - the neighbor's free escape and shared slots, less every grant strobe seen while the link is UP, each shown two cycles after its strobe
    * - ``p2t_tx_stop``
      - 1
      - the top must read no flit for this output from the second cycle after it captures the stop

@@ -2,11 +2,8 @@
 # PASS or FAIL line and stops make on a failure.
 
 STAGE ?= 6_final
-TREE_STAGE ?= 4_cts
 PORT_ODB ?= $(PORT)/$(STAGE).odb
 TOP_ODB ?= $(TOP)/$(STAGE).odb
-PORT_TREE_ODB ?= $(PORT)/$(TREE_STAGE).odb
-TOP_TREE_ODB ?= $(TOP)/$(TREE_STAGE).odb
 PORT_SPEF ?=
 TOP_SPEF ?=
 CHECKS := build/checks
@@ -33,8 +30,12 @@ flat-timing: build/flow/lib/.done
 	$(CHECK_ENV) python3 scripts/flat_timing.py --top-odb $(TOP_ODB) --port-odb $(PORT_ODB) \
 	  $(if $(and $(PORT_SPEF),$(TOP_SPEF)),$(SPEF_ARGS),--estimate) $(FLAT_ARGS)
 
+# The clock trees are judged only on routed databases with extracted
+# parasitics, by default the final ones and their SPEF.
+CLOCK_SPEF_ARGS = --port-spef $(or $(PORT_SPEF),$(PORT)/views/rtr_port_SS.spef) --top-spef $(or $(TOP_SPEF),$(TOP)/6_final.spef)
+
 clock-tree: build/flow/lib/.done
-	$(CHECK_ENV) python3 scripts/clock_tree.py --port-odb $(PORT_TREE_ODB) --top-odb $(TOP_TREE_ODB) $(SPEF_ARGS)
+	$(CHECK_ENV) python3 scripts/clock_tree.py --port-odb $(PORT_ODB) --top-odb $(TOP_ODB) $(CLOCK_SPEF_ARGS)
 
 figures: build/flow/lib/.done
 	$(CHECK_ENV) python3 scripts/figures.py --port-odb $(PORT_ODB) --top-odb $(TOP_ODB)
@@ -63,6 +64,8 @@ check-cases: build/flow/lib/.done
 	  --top-spef $(CHECKS)/cases/missing.spef --port-spef $(CHECKS)/cases/missing.spef --out $(CHECKS)/cases/flat,flat_timing_no_parasitics,FLAT TIMING)
 	$(call expect_fail,$(CHECK_ENV) python3 scripts/clock_tree.py --port-odb $(PORT)/3_place.odb --top-odb $(TOP)/3_place.odb \
 	  --out $(CHECKS)/cases/clock_tree,clock_tree_no_tree,CLOCK TREE)
+	$(call expect_fail,$(CHECK_ENV) python3 scripts/clock_tree.py --port-odb $(PORT_ODB) --top-odb $(TOP_ODB) $(CLOCK_SPEF_ARGS) \
+	  --edit tests/cases/clock_tree_gate_cut.sed --out $(CHECKS)/cases/clock_tree_gate_cut,clock_tree_gate_cut,CLOCK TREE)
 	$(call expect_fail,$(CHECK_ENV) python3 scripts/figures.py --port-odb $(PORT_ODB) --top-odb $(PORT_ODB) \
 	  --out $(CHECKS)/cases/figures,figures_wrong_level,FIGURES)
 

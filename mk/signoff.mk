@@ -23,7 +23,7 @@ signoff-top: final-top signoff-port
 
 signoff-own: final-top
 	@mkdir -p $(SIGNOFF_OUT)
-	-$(MAKE) own-checks TREE_STAGE=6_final PORT_SPEF=$(PORT)/views/rtr_port_SS.spef TOP_SPEF=$(TOP)/6_final.spef \
+	-$(MAKE) own-checks PORT_SPEF=$(PORT)/views/rtr_port_SS.spef TOP_SPEF=$(TOP)/6_final.spef \
 	  2>&1 | tee $(SIGNOFF_OUT)/own_checks.log
 
 signoff: signoff-port signoff-top signoff-own

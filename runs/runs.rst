@@ -281,3 +281,14 @@ One row for each run that decided something. Slack is the worst setup slack at S
      - 112 after pass 15
      - 
      - Second pass
+   * - clock check with traced sinks, on the routed partition and the routed pass's top
+     - both
+     - 5fd8f25
+     - routed (partition e100c90, top e6c978b)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Clock skew

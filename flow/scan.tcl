@@ -1,6 +1,4 @@
-# Instance prefixes that stay out of the chains, as written by synthesis:
-# every flop under a sync prefix, and those under a control prefix that are
-# not clocked by one of the core clocks.
+# exclusion list from synthesis
 proc scan_exclusions {path} {
   set handle [open $path]
   set lines [split [string trim [read $handle]] "\n"]
@@ -12,6 +10,7 @@ proc under_prefix {name prefix} {
   return [expr {[string first "$prefix." $name] == 0}]
 }
 
+# a sync prefix stays out whole, a control prefix keeps its core clock flops
 proc scan_excluded {inst exclusions core_flops} {
   set name [$inst getName]
   foreach line $exclusions {
@@ -34,7 +33,7 @@ proc port_net {name} {
   return [$bterm getNet]
 }
 
-# Swap each plain flop for its scan twin and put every test enable on scan_en.
+# scan twins, test enables on scan_en
 proc scan_swap {exclude_file core_clocks} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -84,7 +83,7 @@ proc scan_swap {exclude_file core_clocks} {
   puts "scan: $swapped flops swapped, $kept synchronizer and clock control flops kept, $gates clock gates on scan_en"
 }
 
-# Registers by capture clock, from the loaded constraints.
+# registers by capture clock
 proc scan_domain_flops {clocks {pattern SDFH*}} {
   set flops {}
   foreach clock $clocks {
@@ -98,7 +97,7 @@ proc scan_domain_flops {clocks {pattern SDFH*}} {
   return [lsort -unique $flops]
 }
 
-# Serpentine order in bands, starting at the south edge.
+# serpentine in bands from the south
 proc serpentine {items band} {
   set keyed {}
   foreach item $items {
@@ -112,9 +111,8 @@ proc serpentine {items band} {
   return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
 }
 
-# Flops that share a clock net stay together, groups in serpentine order of
-# their centres. A link between two gated branches would see their skew as
-# hold time, and nearly every link would need a hold buffer.
+# keep the flops of one clock net together, because a link between two gated
+# branches sees their skew as hold and nearly every link would need a buffer
 proc scan_order {flops band_um} {
   set block [ord::get_db_block]
   set band [expr {round($band_um * [$block getDbUnitsPerMicron])}]
@@ -156,7 +154,7 @@ proc output_net {inst} {
   return $net
 }
 
-# Join one ordered list of flops from scan_in[index] to scan_out[index].
+# chain index from scan_in to scan_out
 proc scan_link {index flops} {
   set block [ord::get_db_block]
   set previous [port_net "scan_in\[$index\]"]
@@ -188,8 +186,7 @@ proc scan_link {index flops} {
   }
 }
 
-# Stitch by location. Each entry of chains is a list of clocks and the chain
-# numbers that share them, which are cut from one serpentine in equal parts.
+# each entry is a clock list and its chains, cut from one serpentine equally
 proc scan_stitch {chains band_um report} {
   set handle [open $report w]
   puts $handle "chain\tclocks\tflops\tfirst\tlast"

@@ -9,8 +9,8 @@ read_timing $corner
 source $flow_dir/lib/rc.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# The views are written from the routed tree and its extracted parasitics, so
-# each register's clock arrival through the transmit mux is in its arcs.
+# views from the routed tree and its parasitics, so that clock arrival
+# through the transmit mux is in the arcs
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
   set ::clock_tree_built 1

@@ -1,5 +1,5 @@
-# Every endpoint is timed in the loaded mode. A forwarded clock's own port
-# has no check against its clock, so it alone is let through.
+# a forwarded clock's source port has no check against its own clock, so it
+# is the one endpoint let through
 proc check_constrained {} {
   set forwarded {}
   foreach clock [all_clocks] {
@@ -26,8 +26,7 @@ proc check_constrained {} {
   }
 }
 
-# Macros lie inside the die and out of its keep-outs (um), on the
-# manufacturing grid, and overlap nothing.
+# macro legality, keep-outs in um
 proc check_macros {{keepouts {}}} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
@@ -67,7 +66,7 @@ proc check_macros {{keepouts {}}} {
   puts "macros: [llength $boxes] placed legally"
 }
 
-# Every supply pin is on its net, and each net passes the grid check.
+# supply connections and grid
 proc check_supplies {} {
   set block [ord::get_db_block]
   set open 0
@@ -102,7 +101,7 @@ proc check_legal {} {
   }
 }
 
-# Run every check, then fail once with all that failed.
+# run all checks, then fail once
 proc run_checks {checks} {
   set failed {}
   foreach check $checks {

@@ -1,5 +1,5 @@
-# A constraint that matches nothing stops the run, because a silently empty
-# exception or delay leaves paths timed against the wrong budget.
+# stop on a constraint that matches nothing, because an empty exception or
+# delay leaves its paths timed against the wrong budget
 proc read_constraints {path} {
   sta::redirect_string_begin
   set failed [catch {read_sdc $path} message]

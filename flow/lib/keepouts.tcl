@@ -1,7 +1,6 @@
-# The global placer and the resizer both leave some cells in a keep-out (the
-# placer spreads over the core's bounding box, and repair buffers follow the
-# straight line of a net). Each such cell is moved to the nearer of the
-# keep-out's west or north edge before legalization.
+# move cells to the keep-out's nearer west or north edge before legalization,
+# because the placer spreads over the core's bounding box and repair buffers
+# follow a net's straight line
 proc move_out_of_keepouts {keepouts} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]

@@ -62,13 +62,12 @@ proc connect_supplies {} {
   global_connect
 }
 
-# Several corners in one session, for repair. Forwarded clocks and views are
-# judged with one corner loaded, because a generated clock's latency mixes the
-# corners here.
+# for repair only, since a generated clock's latency mixes the loaded corners
+# and forwarded clocks and views must be judged one corner at a time
 proc read_corners {corners} {
   global macro_libs
-  # the fast RVT library adds an unconditional arc to each XOR beside the
-  # conditional ones that the slow library shares, so the extra arc is unused
+  # the fast RVT library has an extra unconditional arc on each XOR, which
+  # goes unused
   suppress_message STA 1111
   define_corners {*}$corners
   foreach corner $corners {

@@ -18,9 +18,7 @@ proc ports_matching {patterns} {
   return $names
 }
 
-# Spread pins evenly over one stretch of an edge, on tracks of the given
-# layers in turn. Positions are in um along the edge, the other coordinate
-# being the edge itself.
+# pins spread evenly from start to end (um) along an edge, layers in turn
 proc place_edge_pins {names edge start end layers} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -62,8 +60,8 @@ proc place_edge_pins {names edge start end layers} {
   }
 }
 
-# Pins on the east-facing edge of the notch at x (um), from start to end
-# along it. place_pin takes only the outer box, so these are drawn in odb.
+# pins on the notch's east-facing edge at x (um), drawn in odb because
+# place_pin reaches only the outer box
 proc place_notch_pins {names x start end layers} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]

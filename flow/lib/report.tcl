@@ -3,8 +3,7 @@ proc master_area {master} {
   return [expr {[$master getWidth] * [$master getHeight] / double($units * $units)}]
 }
 
-# Utilization as the plan defines it: cells, taps and macros over the core.
-# The core is the die outline less its margin, so an L stays an L.
+# utilization over the true outline
 proc utilization_figures {core_area} {
   set cells 0.0
   set taps 0.0
@@ -38,7 +37,7 @@ proc write_figures {path figures} {
   }
 }
 
-# Worst setup path of each class and capture clock, one line each.
+# worst setup by path class and capture clock
 proc report_timing_classes {mode path} {
   group_path -name in2reg -from [all_inputs] -to [all_registers -data_pins]
   group_path -name reg2out -from [all_registers -clock_pins] -to [all_outputs]

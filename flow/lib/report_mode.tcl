@@ -16,8 +16,7 @@ read_timing $corner
 source $flow_dir/lib/rc.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# routed timing on extracted parasitics and the built tree, which the port
-# delays then count from
+# routed timing on extracted parasitics, port delays counted from the tree
 set routed [info exists ::env(SPEF)]
 if {$routed} {
   read_spef $::env(SPEF)

@@ -11,8 +11,8 @@ set ::clock_tree_built 1
 read_constraints $sdc_dir/$mode.sdc
 set_propagated_clock [all_clocks]
 
-# The port delays are written with the reference pins that the arrival
-# helper chose at SS, so the file no longer needs the helper.
+# port delays go out against the reference pins that the arrival helper
+# chose at SS, so the file stands without the helper
 write_sdc -no_timestamp -digits 4 $output
 
 # figures that the read-back session must reproduce

@@ -1,5 +1,4 @@
-# Spare gates in clusters spread over the rows, each with its own tie cell.
-# They are placed near their spot and legalized with the rest.
+# spare clusters over the rows, one tie cell each
 proc place_spares {masters clusters} {
   global tie_lo_cell
   set db [ord::get_db]

@@ -16,7 +16,7 @@ foreach tag $vt_tags {
 }
 set seq_lib [lindex [glob $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_*.lib] 0]
 
-# DFFHQx4 has no scan twin, so every flop is held to the DFFHQN family.
+# DFFHQx4 has no scan twin, so flops stay in the DFFHQN family
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 set dont_use_args {}
 foreach pattern $dont_use {
@@ -42,9 +42,8 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $top
 
-# The CRC instances are taken into their parents, so that the zero padding of
-# the first word's message folds away instead of feeding 490 XOR inputs from
-# one tie cell.
+# flatten the CRC into its parents, so the first word's zero padding folds
+# away instead of tying 490 XOR inputs to one tie cell
 flatten */t:rtr_crc*
 hierarchy -top $top
 
@@ -53,9 +52,8 @@ synth -top $top -noabc
 opt_clean -purge
 
 # clock gates
-# At the top, groups under 16 flops keep an enable mux. Their enables come
-# late from the allocator, and a gate's clock pin is about 150 ps ahead of
-# the flops it feeds, which cost up to 137 ps of setup after the tree.
+# the top keeps an enable mux on groups under 16 flops, because their enables
+# come late from the allocator and a gate clocks about 150 ps ahead of its flops
 set clock_gate_min [expr {[info exists ::env(CLOCK_GATE_MIN)] ? $::env(CLOCK_GATE_MIN) : 4}]
 clockgate -pos ICGx1_ASAP7_75t_L ENA:CLK:GCLK -tie_lo SE -min_net_size $clock_gate_min
 
@@ -84,9 +82,8 @@ insbuf -buf BUFx2_ASAP7_75t_L A Y
 tee -q -o $out/cells.txt stat {*}$liberty_args
 check -assert -mapped
 
-# Scan leaves synchronizer stages and the transmit clock control out of its
-# chains. Their instance paths are taken here, while the hierarchy still shows
-# them. Of the clock control, only the link-domain flops stay out.
+# scan exclusions, listed while the hierarchy still shows them (synchronizer
+# stages, and the link-domain flops of the transmit clock control)
 set handle [open $out/scan_exclude.txt w]
 foreach module [lsort [split [string trim [tee -q -s result.string select -list-mod =*]] "\n"]] {
   set kind [lindex [split $module "\$"] 0]
@@ -99,8 +96,7 @@ foreach module [lsort [split [string trim [tee -q -s result.string select -list-
 }
 close $handle
 
-# The hardened blocks are instantiated with their defaults, so the netlist
-# names no parameter on them.
+# hardened blocks take their defaults, so their parameters are dropped
 foreach module $::env(BLACKBOXES) {
   foreach param $::env(BLACKBOX_PARAMS) {
     setparam -unset $param t:$module

@@ -12,8 +12,7 @@ proc read_corners {corners} {
   }
 }
 
-# Insertion and skew of core_clk at every flop of the design, the
-# partitions' own latency taken from their views.
+# core_clk insertion and skew, partition latency from its views
 proc core_clock_figures {corner} {
   sta::redirect_string_begin
   report_clock_latency -clocks core_clk -include_internal_latency -scenes $corner -digits 1

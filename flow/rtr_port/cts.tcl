@@ -1,7 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-# Each clock mux is moved to the middle of the registers that it clocks, so
-# that the tree starts there and not at the pins of its static selects.
+# clock mux to the centre of its sinks
 proc move_to_sinks {driver cells} {
   set block [ord::get_db_block]
   set net [[$block findITerm $driver] getNet]
@@ -34,15 +33,14 @@ source $flow_dir/lib/rc.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
-# The placer leaves the receive and transmit muxes by their static selects at
-# the south edge, far from their registers along the phy pins in the north.
+# the placer leaves both muxes by their static selects on the south edge, far
+# from their registers along the north phy pins, and the tree would start there
 move_to_sinks u_rx_clk_mux.u_ao/Y {u_rx_clk_mux.u_ao u_rx_clk_mux.u_inv}
 move_to_sinks u_txclk.u_test_mux.u_ao/Y {u_txclk.u_test_mux.u_ao u_txclk.u_test_mux.u_inv u_txclk.u_or u_txclk.u_gate_fast.u_icg u_txclk.u_gate_slow.u_icg}
 detailed_placement
 
-# The platform takes clock wires at 51 ohm/um, about the M2 figure, while the
-# trunks are routed on M4 to M6. Estimating them at M5 keeps the builder from
-# adding levels that the routed tree does not need.
+# estimate clock wires at M5, where the trunks run, because the platform's
+# 51 ohm/um (about M2) makes the builder add levels that the route does not need
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
@@ -51,9 +49,8 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -balance_levels -dont_use_dummy_load
 repair_clock_nets
 
-# The forwarded clock is taken from the transmit tree's leaf nearest the
-# tx_clk pin, not from the mux. Its edge then leaves with the phytx data, and
-# the mux no longer drives a wire across the partition.
+# take tx_clk from the transmit leaf nearest its pin and not from the mux, so
+# its edge leaves with the phytx data
 set block [ord::get_db_block]
 set port_buffer [[[[$block findBTerm tx_clk] getNet] getFirstOutput] getInst]
 lassign [$port_buffer getLocation] port_x port_y

@@ -1,8 +1,7 @@
 set corner $::env(CORNER)
 source [file join [file dirname [info script]] setup.tcl]
 
-# Setup and hold at SS, then hold at FF in a session of its own, one corner
-# a session for the reason given in the repair script.
+# setup and hold at SS, then hold at FF, one corner a session as in repair
 if {$corner eq "SS"} {
   read_db $out_dir/4_cts.odb
 } else {
@@ -30,8 +29,8 @@ estimate_parasitics -global_routing
 report_corner_slacks "global route"
 
 if {$corner eq "SS"} {
-  # repair on routed estimates; the margins cover the detailed route's longer
-  # wires (20 slew pins at 0.461 ns and one capacitance pin remained without them)
+  # margins for the detailed route's longer wires, which left 20 slew pins and
+  # one capacitance pin without them
   repair_design -slew_margin 20 -cap_margin 10
   global_route -start_incremental
   detailed_placement
@@ -53,8 +52,7 @@ global_route -end_incremental -congestion_report_file $out_dir/congestion_repair
 estimate_parasitics -global_routing
 report_corner_slacks "global route repaired $corner"
 
-# The kit's technology LEF has no antenna rules and its library no diode, so
-# this check counts nothing and there is nothing for repair_antennas to insert.
+# no antenna rules in the kit
 check_antennas -report_file $out_dir/antenna_global.rpt
 
 check_legal

@@ -22,9 +22,8 @@ write_db $out_dir/3_3_timing.odb
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 
-# scan_en is held by case analysis in every mode, so repair would leave its
-# 5,500 loads on one net, which the router then struggles with. The case is
-# lifted for the repair of slew and capacitance alone.
+# lift the case on scan_en for electrical repair, or its 5,500 loads stay on
+# one net that the router struggles with
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]

@@ -2,8 +2,8 @@ set mode $::env(MODE)
 set corner $::env(CORNER)
 source [file join [file dirname [info script]] setup.tcl]
 
-# One corner a session. With both loaded, the forwarded clock's latency mixes
-# them, and hold at the phytx ports reads 240 ps worse than at either corner.
+# one corner a session, because with both loaded the forwarded clock's latency
+# mixes them and phytx hold reads 240 ps worse than at either corner
 read_db $::env(INPUT_ODB)
 read_timing $corner
 source $flow_dir/lib/rc.tcl
@@ -12,19 +12,16 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
 
-# Port delays count from the registers' mean clock arrival once the tree is
-# built, so the constraints are read only now.
+# constraints only now, since port delays count from the built tree's mean arrival
 set ::clock_tree_built 1
 read_constraints $sdc_dir/$mode.sdc
 apply_derates
 set_propagated_clock [all_clocks]
 
-# In shift, scan_en holds each clock gate's SE at 1, and OpenSTA then passes no
-# clock edge through the gate, so the FIFO rows behind the gates were left
-# untimed and their scan input hold unrepaired (sign-off times them: -49.3 ps
-# at SS on the routed database of 90f42e7). For repair, scan_en is held at the
-# scan flops alone, and the scan inputs are referred again to the mean clock
-# arrival of all registers, gated ones included, as sign-off measures it.
+# in shift, hold scan_en at the scan flops alone and refer scan_in to the mean
+# arrival of every register, gated ones included, as sign-off does, because
+# OpenSTA passes no clock through a gate with SE at 1 and would leave the FIFO
+# rows behind the gates without hold repair
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
   set scan_enables {}
@@ -46,10 +43,9 @@ if {$corner eq "SS"} {
     repair_timing -setup -setup_margin $cts_setup_margin -max_utilization $max_utilization
   }
 }
-# The phyrx inputs need about 250 ps of delay each at SS, because their
-# budget counts from rx_clk at its pin. The kit's delay cells, barred with
-# the other weak cells, are freed for hold repair alone, so that each input
-# takes a few of them in place of eight or more buffers.
+# free the delay cells for hold repair alone, because each phyrx input needs
+# about 250 ps at SS (its budget counts from rx_clk at the pin) and would
+# otherwise take eight or more buffers
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization -max_buffer_percent 40
 set_dont_use [get_lib_cells $hold_cells]

@@ -1,6 +1,3 @@
-# The project's own checks, on a level's database or netlist. Each prints a
-# PASS or FAIL line and stops make on a failure.
-
 STAGE ?= 6_final
 PORT_ODB ?= $(PORT)/$(STAGE).odb
 TOP_ODB ?= $(TOP)/$(STAGE).odb
@@ -9,8 +6,7 @@ TOP_SPEF ?=
 CHECKS := build/checks
 CHECK_ENV = THREADS=$(THREADS) LIB_DIR=$(LIB_DIR)
 
-# Prerequisites name the libraries' path in full, because flow.mk, which
-# sets LIB_DIR, is read after this file.
+# prerequisites give the library path in full, since flow.mk sets LIB_DIR later
 
 # parasitics estimated from placement stand in while extracted ones are not given
 SPEF_ARGS = $(if $(PORT_SPEF),--port-spef $(PORT_SPEF)) $(if $(TOP_SPEF),--top-spef $(TOP_SPEF))
@@ -30,8 +26,7 @@ flat-timing: build/flow/lib/.done
 	$(CHECK_ENV) python3 scripts/flat_timing.py --top-odb $(TOP_ODB) --port-odb $(PORT_ODB) \
 	  $(if $(and $(PORT_SPEF),$(TOP_SPEF)),$(SPEF_ARGS),--estimate) $(FLAT_ARGS)
 
-# The clock trees are judged only on routed databases with extracted
-# parasitics, by default the final ones and their SPEF.
+# clock trees judged on extracted parasitics only, the final SPEF by default
 CLOCK_SPEF_ARGS = --port-spef $(or $(PORT_SPEF),$(PORT)/views/rtr_port_SS.spef) --top-spef $(or $(TOP_SPEF),$(TOP)/6_final.spef)
 
 clock-tree: build/flow/lib/.done
@@ -42,8 +37,8 @@ figures: build/flow/lib/.done
 
 own-checks: scan-shift xcheck-netlist flat-timing clock-tree figures
 
-# Each check must fail on its own bad input. A case passes when the check
-# stops with its FAIL line, or with the line given as a fourth argument.
+# a case passes when its check stops with the FAIL line, or with the line
+# given as a fourth argument
 define expect_fail
 	@mkdir -p $(CHECKS)/cases
 	@if $(1) > $(CHECKS)/cases/$(2).log 2>&1; then \

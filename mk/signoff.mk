@@ -1,18 +1,16 @@
-# Full rebuild and sign-off of both levels. It takes hours, so it runs
-# outside CI. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT := build/signoff
 
-# A failing verdict does not stop the other level or the own checks, and the
-# last step prints every verdict.
+# a failed verdict stops neither the other level nor the own checks
 signoff-port: abstract-port
 	@mkdir -p $(SIGNOFF_OUT)
 	-signoff run signoff/rtr_port.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/rtr_port \
 	  2>&1 | tee $(SIGNOFF_OUT)/rtr_port.log
 
-# The top's IR feed points follow its M9 straps, written into the
-# configuration by make bumps-top and checked before each top sign-off run.
+# the top's IR feed points follow its M9 straps, so bumps-top rewrites them
+# and each top run checks them first
 bumps-top: final-top
 	python3 flow/lib/bumps.py $(TOP)/6_final.def --write signoff/drammen_rtr.toml
 

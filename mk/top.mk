@@ -1,9 +1,7 @@
 export THREADS
 
-# The top is built against the partition's routed views. PORT_SOURCE names
-# another build of the partition to take them from; left empty, the views
-# are those that this checkout's partition flow wrote. A new LEF rebuilds
-# the top from its floorplan, new timing views from its placement.
+# PORT_SOURCE takes the partition views from another build
+# a new LEF reruns the top from floorplan, new timing views from placement
 PORT_SOURCE ?=
 PORT_VIEW_FILES := views/rtr_port.lef views/rtr_port_SS.lib views/rtr_port_TT.lib views/rtr_port_FF.lib 6_final.gds
 TOP_VIEWS := $(addprefix $(PORT)/views/,rtr_port.lef rtr_port_SS.lib rtr_port_FF.lib)
@@ -22,10 +20,9 @@ endif
 
 floorplan-top: import-port
 
-# Clock tree, then repair one mode and corner a session: setup and hold in
-# fast at SS, hold in fast at FF and in shift at FF. Compat is left out,
-# because the top's own logic runs on core_clk alone and its link ports go
-# straight to the partitions.
+# clock tree, then repair one mode and corner a session
+# compat needs no repair, because the top's own logic runs on core_clk alone
+# and its link ports go straight to the partitions
 TOP_REPAIRS := fast:SS fast:FF shift:FF
 cts-top: place-top
 	$(call stage,$(TOP),cts,$(TOP)/place.key flow/drammen_rtr/cts.tcl $(TOP_STAGE_LIB) $(TOP_VIEWS) $(SDC_TOP),,\

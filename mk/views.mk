@@ -1,11 +1,8 @@
-# Hand-off views of both levels, from the final databases as they stand.
-# Nothing here runs the flow: a stage that has not passed stops the target.
 VIEWS := build/views
 VIEW_SOURCES := $(PORT)/finish.key $(PORT)/gds.key $(PORT)/abstract.key $(TOP)/finish.key $(TOP)/gds.key
 VIEW_SCRIPTS := scripts/netlist_views.tcl flow/lib/sdc_view.tcl flow/lib/sdc_view_check.tcl $(FLOW_LIB)
 
-# Builds made before stages recorded their commit are named on the command
-# line (PORT_COMMIT=e100c90 TOP_COMMIT=e6c978b).
+# commits of builds made before stages recorded them
 PORT_COMMIT ?=
 TOP_COMMIT ?=
 VIEW_COMMITS = $(if $(PORT_COMMIT),--commit $(PORT)=$(PORT_COMMIT)) $(if $(TOP_COMMIT),--commit $(TOP)=$(TOP_COMMIT))
@@ -15,6 +12,7 @@ TOP_PORT_VIEWS := $(patsubst PORT_VIEWS=%,%,$(filter PORT_VIEWS=%,$(TOP_ENV)))
 TOP_FLOW_READS := $(TOP_PORT_VIEWS)/rtr_port.lef $(foreach corner,SS FF,$(TOP_PORT_VIEWS)/rtr_port_$(corner).lib)
 TOP_GDS_READS := $(PORT)/6_final.gds $(PORT)/views/rtr_port.lef
 
+# nothing here runs the flow, so a stage that has not passed stops the target
 views-sources:
 	@for file in $(VIEW_SOURCES); do \
 	  [ -f $$file ] || { echo "VIEWS FAIL $$file is missing: make final-top writes it"; exit 1; }; \
@@ -51,8 +49,7 @@ views: views-port views-top
 views-verify:
 	python3 flow/lib/manifest.py verify $(VIEWS)/manifest.tsv
 
-# Each case edits a copy of the manifest or of the top's sign-off
-# configuration, and the views check must stop on it.
+# each case edits a copy, and the views check must stop on it
 VIEW_CASES := $(CHECKS)/cases/views
 check-views-cases:
 	@mkdir -p $(VIEW_CASES)

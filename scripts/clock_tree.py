@@ -117,9 +117,7 @@ def synchronizer_names():
     return names
 
 
-# Every register and SRAM clock pin below each clock port, found in the
-# netlists alone. The timer's view of the same pins is compared with it
-# afterwards.
+# register and SRAM clock pins under each clock port, from the netlists alone
 def trace(modules, cells, top, roots):
     sinks = collections.defaultdict(lambda: {"roots": set(), "gated": set()})
     data_loads = set()
@@ -359,11 +357,11 @@ if mismatches:
     print("\n".join(mismatches))
     fail(f"{len(mismatches)} clocks where the timer's registers and the traced sinks differ")
 
-# The link limits hold from the partition's link clock pins to the transmit
-# registers behind the mux. The mux's own control runs on the raw clocks ahead
-# of its gates, and its only load on the same clock is the gate's enable, so it
-# is reported and not judged. The core limits hold over every core_clk
-# sink of both levels together, from the top's core_clk port.
+# link limits hold from the partition's link clock pins to the transmit
+# registers behind the mux, and core limits over every core_clk sink of both
+# levels from the top's port
+# the mux control runs on the raw clocks and is only reported, because its one
+# load on the same clock is the gate's enable
 groups = []
 for mode in ("fast", "compat"):
     link, _ = link_clocks(mode)

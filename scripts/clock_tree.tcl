@@ -34,16 +34,14 @@ if {$scope eq "core"} {
 }
 set_propagated_clock [all_clocks]
 
-# OpenSTA passes no clock through an ICG whose test enable is held at 1, so
-# scan_en is released in shift. It selects only data and the gates' test
-# enable, and a gate with SE at 1 is open, as the timer then assumes.
+# release scan_en in shift, because OpenSTA passes no clock through an ICG with
+# SE held at 1 (scan_en only selects data and opens the gates)
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
 }
 
-# The tree is measured without the derates of the constraints, which are
-# margins for timing. Pin properties are read only after a full update,
-# since sta can crash on a property read before it.
+# tree without timing derates
+# update fully first, because sta can crash on a pin property read before it
 unset_timing_derate
 worst_slack -max
 

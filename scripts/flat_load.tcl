@@ -2,7 +2,7 @@ set mode $::env(MODE)
 set corner $::env(CORNER)
 set sides {xn xp yn yp}
 
-# the flow's library list names OpenROAD's message filter, which sta spells differently
+# sta's name for the message filter used in the library list
 proc suppress_message {tool id} {
   suppress_msg $id
 }
@@ -37,22 +37,20 @@ if {[info exists ::env(PROPAGATED)] && $::env(PROPAGATED) eq "1"} {
 set sdc_mode $mode
 source constraints/drammen_rtr/common.sdc
 
-# The partitions' own constraints, which the top reads only through their
-# timing model, are applied to each copy here. They are taken from the
-# partition's constraints for the same mode.
+# partition case analysis for the mode, which the top otherwise sees only
+# through the timing model
 if {$mode eq "fast"} {
   set_case_analysis 0 [get_pins u_port_*/u_txclk.u_gate_slow.*/ENA]
 } elseif {$mode eq "compat"} {
   set_case_analysis 0 [get_pins u_port_*/u_txclk.u_gate_fast.*/ENA]
 }
 
-# The top's set_sense on the partitions' clock pins names hierarchical pins,
-# which sta ignores when it links flat. The case analysis above keeps the idle
-# link clock off the transmit domain in its place.
+# sta ignores the top's set_sense on hierarchical pins when it links flat, so
+# the case analysis above keeps the idle link clock off the transmit domain
 
 # crossings inside the partitions
-# the partition bounds every path between unrelated clocks to 1.0 ns without latency. The top has
-# no register on a receive or link clock, so these pairs only match paths inside the partitions.
+# the top has no register on a receive or link clock, so these 1.0 ns bounds
+# reach only the partitions' own crossings
 if {$mode eq "shift"} {
   set clock_pairs {scan_clk lnk_fast_clk scan_clk lnk_slow_clk lnk_fast_clk lnk_slow_clk}
 } else {

@@ -1,7 +1,7 @@
 set report $::env(REPORT)
 source [file join [file dirname [info script]] flat_load.tcl]
 
-# Placed databases have no clock tree, so their clocks stay ideal.
+# ideal clocks on placed databases, which have no tree
 set clocks ideal
 if {$::env(PROPAGATED) eq "1"} {
   set_propagated_clock [all_clocks]

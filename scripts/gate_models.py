@@ -8,8 +8,8 @@ import subprocess
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 GROUPS = ["INVBUF", "SIMPLE", "AO", "OA", "SEQ"]
 
-# Yosys leaves out cells described by a statetable, which on ASAP7 are the
-# clock gates. The latch is open while CLK is low, as in the cell.
+# Yosys skips statetable cells, which are the ASAP7 clock gates, so they are
+# written here with the latch open while CLK is low
 CLOCK_GATE = """module {name} (CLK, ENA, SE, GCLK);
   input CLK;
   input ENA;

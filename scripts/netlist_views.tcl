@@ -7,8 +7,7 @@ read_db $::env(ODB)
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(NETLIST)
 puts "netlist: $::env(NETLIST)"
 
-# Placement estimates stand in for extraction until a routed database has
-# its SPEF, so figures from this file are estimates.
+# placement estimates written as SPEF, so figures from it are estimates
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   # the partition's timing model is left out, since wires need no cell views
   foreach lib [liberty_files SS] {

@@ -45,7 +45,7 @@ if arguments.edit:
 
 # the macro model comes from the testbench folder, as in the sign-off configuration
 if netlist_mode:
-    # Cells are modelled from their Liberty, as for the scan shift simulation.
+    # cell models from their Liberty, as in the scan shift simulation
     top_netlist, port_netlist = arguments.top_netlist, arguments.port_netlist
     try:
         if not top_netlist:

@@ -6,6 +6,6 @@ set die [$block getDieArea]
 set units [$block getDbUnitsPerMicron]
 set longest [expr {max([$die dx], [$die dy]) / double($units)}]
 
-# the supply mesh hides everything under it
+# supply nets hidden; below about 0.2 um a pixel cells are not drawn
 save_image -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -resolution [expr {$longest / 1000.0}] $::env(IMAGE)
+  -resolution [expr {$longest / 2000.0}] $::env(IMAGE)

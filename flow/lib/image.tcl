@@ -6,6 +6,6 @@ set die [$block getDieArea]
 set units [$block getDbUnitsPerMicron]
 set longest [expr {max([$die dx], [$die dy]) / double($units)}]
 
-# supply nets hidden; below about 0.2 um a pixel cells are not drawn
+# cells are drawn only at about 0.2 um a pixel or finer
 save_image -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -resolution [expr {$longest / 2000.0}] $::env(IMAGE)

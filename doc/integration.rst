@@ -27,7 +27,7 @@ The flow derives the sizes of both levels from each other, so a rebuild of the p
      - core plus 1.08 um on every side
      - 37.80 × 176.58 um
 
-This outline comes from commit 0a3bc2e and has not yet been through a full run. The last routed partition (flow e100c90) was 37.80 × 155.52 um at 66.88% utilization.
+The partition of flow 0a3bc2e was routed in this outline at 58.44% utilization (19,968 cells, 3,585.4 um² without taps), against 66.88% in the 37.80 × 155.52 um outline of flow e100c90.
 
 The top reads the partition's width and height from its LEF, and the SRAM's from the kit, and derives the rest. Its core is 2.16 um in from the die.
 
@@ -43,7 +43,7 @@ The top reads the partition's width and height from its LEF, and the SRAM's from
    * - partition row
      - four partitions and three channels
    * - north arm height
-     - partition height plus the 33.75 um corridor for the ``p2t``, ``t2p`` and ``cfg`` buses, rounded up to whole rows
+     - partition height plus the 49.95 um corridor for the ``p2t``, ``t2p`` and ``cfg`` buses, rounded up to whole rows. Every net between the west arm and the partitions crosses the inner corner below the partition row on M2, M4 and M6 (1,777 nets at flow 0c280cb), and a 33.75 um corridor left about as many tracks after the layer adjustments.
    * - notch height
      - five SRAMs of 33.6 um with four gaps of 4.32 um, rounded up to whole rows (185.49 um)
    * - notch width
@@ -51,7 +51,7 @@ The top reads the partition's width and height from its LEF, and the SRAM's from
    * - west arm width
      - (cell area + 0.996 × macro area) / 0.516, less the north arm over the notch, over the core height, rounded up to 0.432 um. This is 52% utilization over the L with 0.4% allowed for taps.
 
-The last top floorplan (flow 0c280cb, with the 155.52 um partition) gave a west arm of 75.17 um, a row of 163.94 um, a die bounding box of 243.43 × 379.08 um and a notch of 34% of the box. With the partition of 0a3bc2e the same rules give a north arm of 210.33 um and a die about 400 um high, and the west arm grows with the partitions' area. These are worked from the rules and not yet built.
+With the partition of 0a3bc2e the top's floorplan (flow ea654d3) has a west arm of 68.69 um, a row of 163.94 um, a notch of 163.94 × 185.49 um (32% of the box) and a die bounding box of 236.95 × 416.34 um (98,652 um², against at most 106,000 um²).
 
 The partitions are placed in R0 with ``u_port_xn`` to ``u_port_yp`` from the west, the first at the west arm's east edge. Each input buffer's two SRAMs sit at one height, the low half in MY against the west core edge and the high half in R0 against the edge that faces the notch, ``u_inbuf_0`` at the top of the stack and ``u_inbuf_4`` at the south edge. A placement blockage covers the notch and its margin.
 
@@ -214,7 +214,7 @@ Both levels share one supply pair, VDD and VSS.
      - rails on every row in the top's own area
    * - M5, M6
      - straps of 0.12 um and 0.288 um at 5.4 um. The M6 straps are the supply pins.
-     - the same, in the top's own area. The M5 straps join the SRAMs' M4 rails.
+     - the same, in the top's own area. Over each SRAM a macro grid adds M5 straps at 1.08 um, joined to the SRAM's 44 M4 rails of each supply and to the M6 straps.
    * - M7
      -
      - straps of 0.544 um at 10.8 um over the whole die, joining the partitions' M6 pins

@@ -68,13 +68,6 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 
-# The partition's timing model is written with its own derates, and its
-# forwarded clock and phytx data arcs share the partition's link tree, which
-# the model gives no common-path credit. Derated again here, both arcs
-# counted about 25 ps of pessimism at the phytx outputs at FF.
-set_timing_derate -early -cell_delay 1.0 [get_lib_cells */rtr_port]
-set_timing_derate -late -cell_delay 1.0 [get_lib_cells */rtr_port]
-
 source /opt/signoff/sdc.tcl
 
 # phy receive and transmit

@@ -93,12 +93,27 @@ def check_utilization(block, level, settings):
         if master.isFiller():
             continue
         area += microns(block, master.getWidth()) * microns(block, master.getHeight())
-    percent = 100.0 * area / polygon_area(core_outline(block, settings))
+    core = polygon_area(core_outline(block, settings))
+    percent = 100.0 * area / core
+    planned = float(settings.get("utilization", "0")) * 100
+    if "routed_cell_area" in settings:
+        # core sized from the last routed cell area, so placement sits below it
+        taps = sum(microns(block, inst.getMaster().getWidth()) * microns(block, inst.getMaster().getHeight())
+                   for inst in block.getInsts() if inst.getMaster().getName().startswith("TAPCELL"))
+        routed = 100.0 * (float(settings["routed_cell_area"]) + taps) / core
+        if low <= routed <= high and low <= planned <= high:
+            passed(f"core sized for {routed:.2f}% of the routed cells, flow setting {planned}%, within {low} to {high}")
+        else:
+            fail(f"core sized for {routed:.2f}% of the routed cells, flow setting {planned}%, outside {low} to {high}")
+        if percent <= routed:
+            passed(f"placed utilization {percent:.2f}%, below the routed figure")
+        else:
+            fail(f"placed utilization {percent:.2f}% above the {routed:.2f}% that the core was sized for")
+        return
     if low <= percent <= high:
         passed(f"utilization {percent:.2f}% within {low} to {high}")
     else:
         fail(f"utilization {percent:.2f}% outside {low} to {high}")
-    planned = float(settings.get("utilization", "0")) * 100
     if abs(planned - low) > 0.01:
         fail(f"flow sizes the core for {planned}%, the plan asks {low}%")
 

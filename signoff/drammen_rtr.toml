@@ -28,8 +28,8 @@ sdc = ["constraints/drammen_rtr/shift.sdc"]
 # final DEF (make bumps-top); make signoff-top stops if they differ from it.
 [power]
 # begin bumps
-sources.VDD = [["M9", 30.960, 25.000], ["M9", 74.160, 25.000], ["M9", 30.960, 75.000], ["M9", 74.160, 75.000], ["M9", 30.960, 125.000], ["M9", 74.160, 125.000], ["M9", 30.960, 175.000], ["M9", 74.160, 175.000], ["M9", 30.960, 225.000], ["M9", 74.160, 225.000], ["M9", 117.360, 225.000], ["M9", 182.160, 225.000], ["M9", 225.360, 225.000], ["M9", 30.960, 275.000], ["M9", 74.160, 275.000], ["M9", 117.360, 275.000], ["M9", 182.160, 275.000], ["M9", 225.360, 275.000], ["M9", 30.960, 325.000], ["M9", 74.160, 325.000], ["M9", 117.360, 325.000], ["M9", 182.160, 325.000], ["M9", 225.360, 325.000], ["M9", 30.960, 375.000], ["M9", 74.160, 375.000], ["M9", 117.360, 375.000], ["M9", 182.160, 375.000], ["M9", 225.360, 375.000]]
-sources.VSS = [["M9", 49.360, 50.000], ["M9", 49.360, 100.000], ["M9", 49.360, 150.000], ["M9", 49.360, 200.000], ["M9", 92.560, 200.000], ["M9", 157.360, 200.000], ["M9", 200.560, 200.000], ["M9", 49.360, 250.000], ["M9", 92.560, 250.000], ["M9", 157.360, 250.000], ["M9", 200.560, 250.000], ["M9", 49.360, 300.000], ["M9", 92.560, 300.000], ["M9", 157.360, 300.000], ["M9", 200.560, 300.000], ["M9", 49.360, 350.000], ["M9", 92.560, 350.000], ["M9", 157.360, 350.000], ["M9", 200.560, 350.000]]
+sources.VDD = [["M9", 20.560, 25.000], ["M9", 20.560, 75.000], ["M9", 20.560, 125.000], ["M9", 20.560, 175.000], ["M9", 20.560, 225.000], ["M9", 74.560, 225.000], ["M9", 128.560, 225.000], ["M9", 171.760, 225.000], ["M9", 225.760, 225.000], ["M9", 20.560, 275.000], ["M9", 74.560, 275.000], ["M9", 128.560, 275.000], ["M9", 171.760, 275.000], ["M9", 225.760, 275.000], ["M9", 20.560, 325.000], ["M9", 74.560, 325.000], ["M9", 128.560, 325.000], ["M9", 171.760, 325.000], ["M9", 225.760, 325.000], ["M9", 20.560, 375.000], ["M9", 74.560, 375.000], ["M9", 128.560, 375.000], ["M9", 171.760, 375.000], ["M9", 225.760, 375.000]]
+sources.VSS = [["M9", 49.360, 50.000], ["M9", 49.360, 100.000], ["M9", 49.360, 150.000], ["M9", 49.360, 200.000], ["M9", 103.360, 200.000], ["M9", 146.560, 200.000], ["M9", 200.560, 200.000], ["M9", 49.360, 250.000], ["M9", 103.360, 250.000], ["M9", 146.560, 250.000], ["M9", 200.560, 250.000], ["M9", 49.360, 300.000], ["M9", 103.360, 300.000], ["M9", 146.560, 300.000], ["M9", 200.560, 300.000], ["M9", 49.360, 350.000], ["M9", 103.360, 350.000], ["M9", 146.560, 350.000], ["M9", 200.560, 350.000], ["M9", 49.360, 400.000], ["M9", 103.360, 400.000], ["M9", 146.560, 400.000], ["M9", 200.560, 400.000]]
 # end bumps
 
 [[macro]]

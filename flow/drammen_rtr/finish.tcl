@@ -2,6 +2,17 @@ source [file join [file dirname [info script]] setup.tcl]
 
 read_db $out_dir/5_route.odb
 connect_supplies
+
+# a net named like an instance (the clock gates' delay chains) makes the
+# Verilog netlist unreadable, so such nets are renamed
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    puts "net $name renamed ${name}_net"
+  }
+}
 write_db $out_dir/6_final.odb
 write_def $out_dir/6_final.def
 set fillers {}

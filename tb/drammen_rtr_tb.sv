@@ -107,7 +107,9 @@ module drammen_rtr_tb;
     .scan_out       (scan_out)
   );
 
-  for (genvar p = 0; p < 4; p++) begin : g_link
+  genvar p;
+
+  for (p = 0; p < 4; p++) begin : g_link
     rtr_tb_neighbor u_neighbor (
       .port    (p),
       .rx_clk  (rx_clk[p]),
@@ -265,7 +267,7 @@ module drammen_rtr_tb;
   localparam int DEST_AWAY = 2;
 
   function automatic int queue_size(int source);
-    return source == NIC ? nic_queue.size() : nbr_queue[source].size();
+    return queued(source);
   endfunction
 
   function automatic bit avoided(int x, int y);
@@ -397,11 +399,9 @@ module drammen_rtr_tb;
       sources[source] = gen_on[source];
       gen_on[source] = 0;
     end
-    nic_queue.delete();
-    for (int port = 0; port < 4; port++) begin
+    send_queue.delete();
+    for (int port = 0; port < 4; port++)
       nbr_enable[port] = 0;
-      nbr_queue[port].delete();
-    end
     my_x = 0;
     my_y = 0;
     size_x = 4;
@@ -477,9 +477,9 @@ module drammen_rtr_tb;
         fail($sformatf("port %0d: CRC_ERRORS went from %0d to %0d in a reset", port, crc_seen[port], value));
       reg_read(DROPPED + port, value);
       sent = 0;
-      foreach (packets[id])
-        if (id >= first_id && packets[id].src == port && packets[id].at_risk && packets[id].intact == 0)
-          sent += packets[id].sent_flits;
+      for (int id = 1; id < next_id; id++)
+        if (id >= first_id && packet_src[id] == port && packet_at_risk[id] && packet_intact[id] == 0)
+          sent += packet_sent_flits[id];
       if (!mask[port] && int'(value) != dropped_seen[port])
         fail($sformatf("port %0d: DROPPED went from %0d to %0d in a reset of other ports", port, dropped_seen[port],
                        value));
@@ -526,8 +526,8 @@ module drammen_rtr_tb;
                        int'(value) - lost_base[port], poisoned_from[port]));
     end
     damaged = 0;
-    foreach (packets[id])
-      if (id >= first_id && packets[id].at_risk && packets[id].intact == 0 && packets[id].sent_flits > 0)
+    for (int id = 1; id < next_id; id++)
+      if (id >= first_id && packet_at_risk[id] && packet_intact[id] == 0 && packet_sent_flits[id] > 0)
         damaged++;
     if (counted > damaged)
       fail($sformatf("LOST counters grew by %0d, but only %0d packets were damaged or missing", counted, damaged));
@@ -550,15 +550,15 @@ module drammen_rtr_tb;
     while ((waiting() > 0 || outstanding(1) > 0) && $realtime - start < timeout)
       #50;
     if (waiting() > 0 || outstanding(1) > 0) begin
-      foreach (packets[id])
-        if (!finished(id) && packets[id].sent_flits > 0 && !packets[id].at_risk)
-          $display("outstanding: packet %0d from %0d vc %0d len %0d to (%0d,%0d), head in at %0.1f ns", id, packets[id].src,
-                   packets[id].vc, packets[id].len, packets[id].dst_x, packets[id].dst_y, packets[id].time_in);
+      for (int id = 1; id < next_id; id++)
+        if (!finished(id) && packet_sent_flits[id] > 0 && !packet_at_risk[id])
+          $display("outstanding: packet %0d from %0d vc %0d len %0d to (%0d,%0d), head in at %0.1f ns", id, packet_src[id],
+                   packet_vc[id], packet_len[id], packet_dst_x[id], packet_dst_y[id], packet_time_in[id]);
       for (int port = 0; port < 4; port++)
         $display("port %0d: state %0d, router slots seen %0d escape %0d shared, own free %0d escape %0d shared, %0d %0d returns pending, %0d queued",
                  port, nbr_state[port], nbr_cred_esc[port], nbr_cred_sh[port], nbr_free_esc[port], nbr_free_sh[port],
-                 nbr_pending_esc[port], nbr_pending_sh[port], nbr_queue[port].size());
-      $display("nic: %0d escape %0d shared injection credits, %0d queued", nic_cred_esc, nic_cred_sh, nic_queue.size());
+                 nbr_pending_esc[port], nbr_pending_sh[port], queued(port));
+      $display("nic: %0d escape %0d shared injection credits, %0d queued", nic_cred_esc, nic_cred_sh, queued(NIC));
       for (int port = 0; port < 4; port++) begin
         reg_read(PORT_STATUS + port, value);
         $display("PORT_STATUS %0d: %h", port, value);
@@ -566,14 +566,14 @@ module drammen_rtr_tb;
       fail($sformatf("traffic did not drain: %0d queued, %0d in flight", waiting(), outstanding(1)));
     end
     #400;
-    foreach (packets[id]) begin
-      if (packets[id].sent_flits == 0)
+    for (int id = 1; id < next_id; id++) begin
+      if (packet_sent_flits[id] == 0)
         continue;
-      if (packets[id].expect_poison && (packets[id].poisoned != 1 || packets[id].intact != 0))
-        fail($sformatf("cut packet %0d: %0d poisoned and %0d intact deliveries", id, packets[id].poisoned,
-                       packets[id].intact));
-      if (!packets[id].at_risk && packets[id].intact != 1)
-        fail($sformatf("packet %0d delivered %0d times", id, packets[id].intact));
+      if (packet_expect_poison[id] && (packet_poisoned[id] != 1 || packet_intact[id] != 0))
+        fail($sformatf("cut packet %0d: %0d poisoned and %0d intact deliveries", id, packet_poisoned[id],
+                       packet_intact[id]));
+      if (!packet_at_risk[id] && packet_intact[id] != 1)
+        fail($sformatf("packet %0d delivered %0d times", id, packet_intact[id]));
     end
 
     // no slot or credit leaks
@@ -588,8 +588,8 @@ module drammen_rtr_tb;
   function automatic int count_at_risk();
     int count;
     count = 0;
-    foreach (packets[id])
-      if (packets[id].at_risk && packets[id].sent_flits > 0 && packets[id].intact == 0)
+    for (int id = 1; id < next_id; id++)
+      if (packet_at_risk[id] && packet_sent_flits[id] > 0 && packet_intact[id] == 0)
         count++;
     return count;
   endfunction
@@ -789,8 +789,12 @@ module drammen_rtr_tb;
 
   initial begin
     // The start state is random, so the design's own assertions stay off until the
-    // first reset has reached every domain.
+    // first reset has reached every domain. Icarus, which runs the timed netlists,
+    // has no assertion control, but its registers start unknown and the checks wait
+    // for a known reset.
+`ifndef __ICARUS__
     $assertoff;
+`endif
     #0.01;
     for (int port = 0; port < 4; port++) begin
       link_delay[port] = 8.0 + 3.0 * port;
@@ -808,7 +812,9 @@ module drammen_rtr_tb;
     lnk_rst_n = 0;
     rx_rst_n = 4'h0;
     #6;
+`ifndef __ICARUS__
     $asserton;
+`endif
     checking = 1;
     phase_checking = 1;
     #26;
@@ -821,20 +827,31 @@ module drammen_rtr_tb;
       wait_nic_up(cycles);
     end
 
-    case (test_name)
-      "workload": run_workload();
-      "compat": run_compat();
-      "latency": run_latency();
-      "rate_switch": run_rate_switch();
-      "resets": run_resets();
-      "reset_phases": run_reset_phases();
-      "crc": run_crc();
-      "registers": run_registers();
-      "clocks": run_clocks();
-      "restart": run_restart();
-      "counters": run_counters();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // an if chain, because Icarus cannot take a case over a string
+    if (test_name == "workload")
+      run_workload();
+    else if (test_name == "compat")
+      run_compat();
+    else if (test_name == "latency")
+      run_latency();
+    else if (test_name == "rate_switch")
+      run_rate_switch();
+    else if (test_name == "resets")
+      run_resets();
+    else if (test_name == "reset_phases")
+      run_reset_phases();
+    else if (test_name == "crc")
+      run_crc();
+    else if (test_name == "registers")
+      run_registers();
+    else if (test_name == "clocks")
+      run_clocks();
+    else if (test_name == "restart")
+      run_restart();
+    else if (test_name == "counters")
+      run_counters();
+    else
+      fail($sformatf("unknown test %s", test_name));
 
     $display("delivered %0d packets (%0d to the nic), %0d damaged or missing under disturbance", delivered_total,
              delivered_at[NIC], count_at_risk());
@@ -946,14 +963,17 @@ module drammen_rtr_tb;
   endfunction
 
   // Packets held on the given VCs of one input leave in round-robin order, starting after
-  // the VC that the input last sent and wrapping through VC0.
-  task automatic vc_order(int source, int last_vc, int vcs[$]);
+  // the VC that the input last sent and wrapping through VC0. The queues are kept outside
+  // the tasks, because Icarus cannot size a queue that is local to an automatic task.
+  int held_vcs[$];
+  int held_ids[$];
+  int expected_vcs[$];
+  int departed_vcs[$];
+
+  task automatic vc_order(int source, int last_vc);
     int output_port;
     int id;
-    int ids[$];
     int waiting[6];
-    int expected[$];
-    int order[$];
     int last;
     real start;
     output_port = straight_output(source);
@@ -962,44 +982,47 @@ module drammen_rtr_tb;
     while (!finished(id) && $realtime - start < 1000.0)
       #5;
     reg_write(PORT_CTRL + output_port, 1 | (rate_of[output_port] << 1) | 4);
-    foreach (vcs[index]) begin
-      ids.push_back(new_packet(source, vcs[index], 1 + index % 2, straight_x(source), straight_y(source), 0));
-      waiting[vcs[index]]++;
+    held_ids.delete();
+    expected_vcs.delete();
+    departed_vcs.delete();
+    foreach (held_vcs[index]) begin
+      held_ids.push_back(new_packet(source, held_vcs[index], 1 + index % 2, straight_x(source), straight_y(source), 0));
+      waiting[held_vcs[index]]++;
     end
     start = $realtime;
-    while (packets[ids[$]].sent_flits < packets[ids[$]].len && $realtime - start < 1000.0)
+    while (packet_sent_flits[held_ids[$]] < packet_len[held_ids[$]] && $realtime - start < 1000.0)
       #5;
     #100;
     departures.delete();
     reg_write(PORT_CTRL + output_port, 1 | (rate_of[output_port] << 1));
     start = $realtime;
-    foreach (ids[index])
-      while (!finished(ids[index]) && $realtime - start < 1000.0)
+    foreach (held_ids[index])
+      while (!finished(held_ids[index]) && $realtime - start < 1000.0)
         #5;
 
     // the rule, one grant at a time
     last = last_vc;
-    repeat (vcs.size()) begin
+    repeat (held_vcs.size()) begin
       int step;
       step = 1;
       while (step < 6 && waiting[(last + step) % 6] == 0)
         step++;
       last = (last + step) % 6;
       waiting[last]--;
-      expected.push_back(last);
+      expected_vcs.push_back(last);
     end
 
     foreach (departures[index])
       if (departures[index] / 100 == output_port && departures[index] / 10 % 10 == source)
-        order.push_back(departures[index] % 10);
-    if (order.size() != vcs.size())
+        departed_vcs.push_back(departures[index] % 10);
+    if (departed_vcs.size() != held_vcs.size())
       fail($sformatf("input %0d after vc %0d: %0d of %0d held packets left on output %0d", source, last_vc,
-                     order.size(), vcs.size(), output_port));
+                     departed_vcs.size(), held_vcs.size(), output_port));
     else
-      foreach (expected[index])
-        if (order[index] != expected[index]) begin
+      foreach (expected_vcs[index])
+        if (departed_vcs[index] != expected_vcs[index]) begin
           fail($sformatf("input %0d after vc %0d: held packet %0d left from vc %0d, vc %0d expected", source,
-                         last_vc, index, order[index], expected[index]));
+                         last_vc, index, departed_vcs[index], expected_vcs[index]));
           break;
         end
   endtask
@@ -1009,7 +1032,6 @@ module drammen_rtr_tb;
   // and on every adaptive VC.
   task automatic escape_fallback();
     int id;
-    int ids[$];
     int escape;
     real start;
     #300;
@@ -1028,24 +1050,24 @@ module drammen_rtr_tb;
     if (nbr_free_sh[1] != 0 || nbr_free_sh[3] != 0)
       fail($sformatf("shared slots not filled: xp %0d and yp %0d free", nbr_free_sh[1], nbr_free_sh[3]));
 
-    ids.delete();
+    held_ids.delete();
     escape = delivered_vc0;
     for (int source = 0; source <= NIC; source++)
       for (int vc = 1; vc <= 5; vc++)
-        ids.push_back(new_packet(source, vc, 2, straight_x(source), straight_y(source), 0));
+        held_ids.push_back(new_packet(source, vc, 2, straight_x(source), straight_y(source), 0));
     start = $realtime;
-    foreach (ids[index])
-      while (!finished(ids[index]) && $realtime - start < 4000.0)
+    foreach (held_ids[index])
+      while (!finished(held_ids[index]) && $realtime - start < 4000.0)
         #5;
-    foreach (ids[index])
-      if (!finished(ids[index])) begin
-        id = ids[index];
+    foreach (held_ids[index])
+      if (!finished(held_ids[index])) begin
+        id = held_ids[index];
         fail($sformatf("packet %0d from %0d vc %0d not sent on the escape VC of output %0d while its shared slots are full",
-                       id, packets[id].src, packets[id].vc, straight_output(packets[id].src)));
+                       id, packet_src[id], packet_vc[id], straight_output(packet_src[id])));
       end
-    if (delivered_vc0 - escape != ids.size())
+    if (delivered_vc0 - escape != held_ids.size())
       fail($sformatf("%0d of %0d packets left on VC0 while the shared slots were full", delivered_vc0 - escape,
-                     ids.size()));
+                     held_ids.size()));
     nbr_keep_shared[1] = 0;
     nbr_keep_shared[3] = 0;
     #200;
@@ -1068,11 +1090,16 @@ module drammen_rtr_tb;
 
     // round robin over the VCs of each input, with and without a wrap through VC0
     for (int source = 0; source <= NIC; source++) begin
-      vc_order(source, source + 1, '{1, 2, 3, 4, 5, 1, 2, 3, 4, 5});
-      vc_order(source, 3, '{1, 2});
-      vc_order(source, 5, '{4, 2, 0});
-      vc_order(source, 1, '{5, 0, 3});
-      vc_order(source, 0, '{4, 3});
+      held_vcs = '{1, 2, 3, 4, 5, 1, 2, 3, 4, 5};
+      vc_order(source, source + 1);
+      held_vcs = '{1, 2};
+      vc_order(source, 3);
+      held_vcs = '{4, 2, 0};
+      vc_order(source, 5);
+      held_vcs = '{5, 0, 3};
+      vc_order(source, 1);
+      held_vcs = '{4, 3};
+      vc_order(source, 0);
     end
     escape_fallback();
     drain(2000.0);
@@ -1102,7 +1129,7 @@ module drammen_rtr_tb;
       nic_gap_pct = trial % 2 == 0 ? 60 : 0;
       id = new_packet(NIC, 1 + trial % 5, 8, x, y, 0);
       start = $realtime;
-      while (packets[id].sent_flits < 2 && $realtime - start < 500.0)
+      while (packet_sent_flits[id] < 2 && $realtime - start < 500.0)
         #1;
       #(trial * 1.3);
       reg_write(PORT_CTRL + port, 1 | (rate_of[port] << 1) | 4);
@@ -1142,7 +1169,7 @@ module drammen_rtr_tb;
     for (int offset = 0; offset < 24; offset++) begin
       id = new_packet(NIC, 1 + offset % 5, 4, hop_x(port), hop_y(port), 0);
       start = $realtime;
-      while (packets[id].sent_flits < packets[id].len && $realtime - start < 500.0)
+      while (packet_sent_flits[id] < packet_len[id] && $realtime - start < 500.0)
         @(negedge core_clk);
       repeat (offset)
         @(negedge core_clk);
@@ -1255,8 +1282,9 @@ module drammen_rtr_tb;
 
   // random traffic kept off one link, so that its counters and epoch are exact
   bit isolated_source[4];
+  int isolated_base[4];
 
-  task automatic isolate(int port, output int base[4]);
+  task automatic isolate(int port);
     logic [31:0] value;
     real start;
     bit busy;
@@ -1266,9 +1294,9 @@ module drammen_rtr_tb;
     start = $realtime;
     do begin
       busy = 0;
-      foreach (packets[id])
+      for (int id = 1; id < next_id; id++)
         if (id >= first_id && !finished(id) && may_use(id, port) &&
-            (!packets[id].at_risk || packets[id].sent_flits < packets[id].len))
+            (!packet_at_risk[id] || packet_sent_flits[id] < packet_len[id]))
           busy = 1;
       if (busy)
         #20;
@@ -1277,25 +1305,24 @@ module drammen_rtr_tb;
       fail($sformatf("port %0d: traffic through it did not stop", port));
     #200;
     reg_read(CRC_ERRORS + port, value);
-    base[0] = int'(value);
+    isolated_base[0] = int'(value);
     reg_read(DROPPED + port, value);
-    base[1] = int'(value);
+    isolated_base[1] = int'(value);
     reg_read(LOST + port, value);
-    base[2] = int'(value);
-    base[3] = nbr_router_epoch[port];
+    isolated_base[2] = int'(value);
+    isolated_base[3] = nbr_router_epoch[port];
   endtask
 
-  task automatic expect_isolated(int port, int base[4], int crc, int dropped, int lost, int downs, string what);
-    reg_expect(CRC_ERRORS + port, base[0] + crc, what);
-    reg_expect(DROPPED + port, base[1] + dropped, what);
-    reg_expect(LOST + port, base[2] + lost, what);
-    expect_epoch(port, base[3], downs);
+  task automatic expect_isolated(int port, int crc, int dropped, int lost, int downs, string what);
+    reg_expect(CRC_ERRORS + port, isolated_base[0] + crc, what);
+    reg_expect(DROPPED + port, isolated_base[1] + dropped, what);
+    reg_expect(LOST + port, isolated_base[2] + lost, what);
+    expect_epoch(port, isolated_base[3], downs);
     gen_avoid[port] = 0;
     gen_on[port] = isolated_source[port];
   endtask
 
   task automatic run_crc();
-    int base[4];
     int id;
     int downs;
     real start;
@@ -1306,7 +1333,7 @@ module drammen_rtr_tb;
     #300;
 
     // corrupted flit in mid-packet, forwarded poisoned to the next hop
-    isolate(0, base);
+    isolate(0);
     open_window(0);
     id = new_packet(0, 1, 4, my_x + 1, my_y, 0);
     nbr_corrupt_id[0] = id;
@@ -1317,11 +1344,11 @@ module drammen_rtr_tb;
     wait_up(1, 5000.0);
     #100;
     close_window(0);
-    expect_isolated(0, base, 1, 1, 1, 1, "corrupted flit");
+    expect_isolated(0, 1, 1, 1, 1, "corrupted flit");
 
     // dropped first word, then dropped second word
     for (int phase = 1; phase <= 2; phase++) begin
-      isolate(1, base);
+      isolate(1);
       open_window(1);
       downs = nbr_downs[1];
       nbr_drop_word[1] = phase;
@@ -1333,12 +1360,12 @@ module drammen_rtr_tb;
       wait_up(2, 5000.0);
       #100;
       close_window(1);
-      expect_isolated(1, base, 1, 0, 0, 1, "dropped word");
+      expect_isolated(1, 1, 0, 0, 1, "dropped word");
     end
 
     // receive reset released on each word phase
     for (int phase = 0; phase < 2; phase++) begin
-      isolate(2, base);
+      isolate(2);
       open_window(2);
       rx_rst_n[2] = 0;
       #32;
@@ -1349,12 +1376,12 @@ module drammen_rtr_tb;
       wait_up(4, 5000.0);
       #100;
       close_window(2);
-      expect_isolated(2, base, 0, 0, 0, 1, "receive reset");
+      expect_isolated(2, 0, 0, 0, 1, "receive reset");
     end
 
     // First acknowledged init of a new exchange fails its crc. The peer's restart takes the
     // port DOWN once, and the failed init once more.
-    isolate(3, base);
+    isolate(3);
     open_window(3);
     downs = nbr_downs[3];
     nbr_corrupt_ack_init[3] = 1;
@@ -1363,10 +1390,10 @@ module drammen_rtr_tb;
     wait_up(8, 5000.0);
     #100;
     close_window(3);
-    expect_isolated(3, base, 1, 0, 0, 2, "corrupted init");
+    expect_isolated(3, 1, 0, 0, 2, "corrupted init");
 
     // packets cut by a restart at their source, to the nic and to the next hop
-    isolate(2, base);
+    isolate(2);
     open_window(2);
     id = new_packet(2, 2, 6, my_x, my_y, 0);
     nbr_cut_id[2] = id;
@@ -1377,8 +1404,8 @@ module drammen_rtr_tb;
     wait_up(4, 5000.0);
     #100;
     close_window(2);
-    expect_isolated(2, base, 0, 0, 1, 1, "cut packet");
-    isolate(3, base);
+    expect_isolated(2, 0, 0, 1, 1, "cut packet");
+    isolate(3);
     open_window(3);
     id = new_packet(3, 3, 5, (my_x + size_x - 1) % size_x, my_y, 0);
     nbr_cut_id[3] = id;
@@ -1389,7 +1416,7 @@ module drammen_rtr_tb;
     wait_up(8, 5000.0);
     #100;
     close_window(3);
-    expect_isolated(3, base, 0, 0, 1, 1, "cut packet");
+    expect_isolated(3, 0, 0, 1, 1, "cut packet");
 
     drain(6000.0);
     reg_expect(CRC_ERRORS + 0, 1, "one corrupted flit on xn");
@@ -1590,22 +1617,23 @@ module drammen_rtr_tb;
   // link clock rises after a lnk_rst_n release, by rate
   bit  restart_watch;
   real link_rise_at[2];
-  real link_rises[2][$];
+  real fast_rises[$];
+  real slow_rises[$];
   real restart_rise_at[4];
 
   always @(posedge lnk_fast_clk) begin
     link_rise_at[0] = $realtime;
     if (restart_watch)
-      link_rises[0].push_back($realtime);
+      fast_rises.push_back($realtime);
   end
 
   always @(posedge lnk_slow_clk) begin
     link_rise_at[1] = $realtime;
     if (restart_watch)
-      link_rises[1].push_back($realtime);
+      slow_rises.push_back($realtime);
   end
 
-  for (genvar p = 0; p < 4; p++) begin : g_restart
+  for (p = 0; p < 4; p++) begin : g_restart
     always @(posedge tx_clk[p])
       if (restart_watch && restart_rise_at[p] < 0.0)
         restart_rise_at[p] = $realtime;
@@ -1632,8 +1660,8 @@ module drammen_rtr_tb;
       #0.05;
     for (int port = 0; port < 4; port++)
       restart_rise_at[port] = -1.0;
-    link_rises[0].delete();
-    link_rises[1].delete();
+    fast_rises.delete();
+    slow_rises.delete();
     restart_watch = 1;
     lnk_rst_n = 1;
     $display("lnk_rst_n released at %0.3f ns", $realtime);
@@ -1644,8 +1672,11 @@ module drammen_rtr_tb;
     for (int port = 0; port < 4; port++) begin
       rate = port < 2 ? 1 : 0;
       rises = 0;
-      for (int i = 0; i < link_rises[rate].size(); i++)
-        if (link_rises[rate][i] <= restart_rise_at[port])
+      foreach (fast_rises[i])
+        if (rate == 0 && fast_rises[i] <= restart_rise_at[port])
+          rises++;
+      foreach (slow_rises[i])
+        if (rate != 0 && slow_rises[i] <= restart_rise_at[port])
           rises++;
       if (restart_rise_at[port] < 0.0) begin
         fail($sformatf("port %0d: tx_clk did not restart within 200 ns of lnk_rst_n", port));

@@ -11,7 +11,8 @@ module rtr_tb_neighbor
 );
 
   int         state;
-  logic [2:0] own_epoch;
+  // two-state, so that the first epoch is 0 and never unknown under Icarus
+  bit   [2:0] own_epoch;
   logic [2:0] peer_epoch;
   bit         peer_valid;
   bit         sent_ack;
@@ -88,7 +89,7 @@ module rtr_tb_neighbor
       end
     if (sending) begin
       sending = 0;
-      packets[tx_id].expect_poison = 0;
+      packet_expect_poison[tx_id] = 0;
     end
   endfunction
 
@@ -101,8 +102,8 @@ module rtr_tb_neighbor
   endfunction
 
   // pair build
-  function automatic void seal(inout logic [63:0] data0, inout logic [63:0] data1,
-                               inout logic [15:0] ctl0, inout logic [15:0] ctl1, input bit corrupt);
+  task automatic seal(inout logic [63:0] data0, inout logic [63:0] data1, inout logic [15:0] ctl0,
+                      inout logic [15:0] ctl1, input bit corrupt);
     logic [15:0] crc;
     ctl0[0] = 1;
     ctl1 = '0;
@@ -111,9 +112,9 @@ module rtr_tb_neighbor
       crc = crc ^ 16'h0100;
     ctl0[15] = crc[15];
     ctl1[15:1] = crc[14:0];
-  endfunction
+  endtask
 
-  function automatic void take_returns(inout logic [15:0] ctl0);
+  task automatic take_returns(inout logic [15:0] ctl0);
     if (!sent_ack)
       return;
     if (pending_esc > 0) begin
@@ -124,14 +125,13 @@ module rtr_tb_neighbor
       ctl0[10] = 1;
       pending_sh--;
     end
-  endfunction
+  endtask
 
-  function automatic void build_pair(output logic [63:0] data0, output logic [63:0] data1,
-                                     output logic [15:0] ctl0, output logic [15:0] ctl1, output int tag);
+  task automatic build_pair(output logic [63:0] data0, output logic [63:0] data1, output logic [15:0] ctl0,
+                            output logic [15:0] ctl1, output int tag);
     bit corrupt;
     bit last;
     int id;
-    int index;
     logic [127:0] flit;
     data0 = '0;
     data1 = '0;
@@ -171,23 +171,19 @@ module rtr_tb_neighbor
     end else if (state == UP) begin
       take_returns(ctl0);
       if (!sending && !nbr_hold[port]) begin
-        index = 0;
-        while (index < nbr_queue[port].size() && (packets[nbr_queue[port][index]].vc == 0 ? cred_esc == 0 : cred_sh == 0))
-          index++;
-        if (index < nbr_queue[port].size()) begin
-          id = nbr_queue[port][index];
-          nbr_queue[port].delete(index);
-          if (packets[id].vc == 0)
+        id = take_queued(port, cred_esc != 0, cred_sh != 0);
+        if (id != 0) begin
+          if (packet_vc[id] == 0)
             cred_esc--;
           else
             cred_sh--;
           sending = 1;
           tx_id = id;
           tx_flit = 0;
-          tx_stop = packets[id].len;
+          tx_stop = packet_len[id];
           if (nbr_cut_id[port] == id) begin
             tx_stop = nbr_cut_after[port];
-            packets[id].expect_poison = 1;
+            packet_expect_poison[id] = 1;
           end
         end
       end
@@ -199,12 +195,12 @@ module rtr_tb_neighbor
       end else if (sending && !(tx_flit > 0 && $urandom_range(99) < nbr_gap_pct[port])) begin
         id = tx_id;
         flit = flit_data(id, tx_flit);
-        last = tx_flit == packets[id].len - 1;
+        last = tx_flit == packet_len[id] - 1;
         ctl0[2:1] = 2'd2;
         ctl0[3] = tx_flit == 0;
         ctl0[4] = last;
-        ctl0[7:5] = packets[id].vc[2:0];
-        ctl0[8] = last && packets[id].poison_sent;
+        ctl0[7:5] = packet_vc[id][2:0];
+        ctl0[8] = last && packet_poison_sent[id];
         data0 = flit[63:0];
         data1 = flit[127:64];
         if (tx_flit == 0)
@@ -212,10 +208,10 @@ module rtr_tb_neighbor
         if (nbr_corrupt_id[port] == id && nbr_corrupt_flit[port] == tx_flit) begin
           corrupt = 1;
           nbr_corrupt_id[port] = 0;
-          packets[id].expect_poison = 1;
+          packet_expect_poison[id] = 1;
         end
         tx_flit++;
-        packets[id].sent_flits = tx_flit;
+        packet_sent_flits[id] = tx_flit;
         if (last)
           sending = 0;
         else if (tx_flit == tx_stop) begin
@@ -225,7 +221,7 @@ module rtr_tb_neighbor
       end
     end
     seal(data0, data1, ctl0, ctl1, corrupt);
-  endfunction
+  endtask
 
   // slot frees after the programmed delay
   function automatic void free_slots();
@@ -466,8 +462,8 @@ module rtr_tb_neighbor
         if (free_esc == 0)
           fail($sformatf("neighbor %0d: escape slot overrun by packet %0d", port, id));
         need = 2;
-        if (packets.exists(id))
-          if (packets[id].src == opposite(port) && packets[id].vc == 0)
+        if (known(id))
+          if (packet_src[id] == opposite(port) && packet_vc[id] == 0)
             need = 1;
         if (free_esc < need)
           fail($sformatf("neighbor %0d: bubble rule broken by packet %0d (%0d free, %0d needed)", port, id, free_esc, need));

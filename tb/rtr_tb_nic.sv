@@ -38,7 +38,6 @@ module rtr_tb_nic
   always @(negedge core_clk) begin
     logic [127:0] flit;
     int id;
-    int index;
     bit last;
 
     if (!checking || !nic_up) begin
@@ -131,13 +130,9 @@ module rtr_tb_nic
       nic_inj_valid = 0;
       // oldest packet of a class with a credit, which keeps the order within each vc
       if (!nic_sending && !nic_hold) begin
-        index = 0;
-        while (index < nic_queue.size() && (packets[nic_queue[index]].vc == 0 ? nic_cred_esc == 0 : nic_cred_sh == 0))
-          index++;
-        if (index < nic_queue.size()) begin
-          id = nic_queue[index];
-          nic_queue.delete(index);
-          if (packets[id].vc == 0)
+        id = take_queued(NIC, nic_cred_esc != 0, nic_cred_sh != 0);
+        if (id != 0) begin
+          if (packet_vc[id] == 0)
             nic_cred_esc--;
           else
             nic_cred_sh--;
@@ -152,18 +147,18 @@ module rtr_tb_nic
         gap_left = nic_gap_cycles;
         id = tx_id;
         flit = flit_data(id, tx_flit);
-        last = tx_flit == packets[id].len - 1;
+        last = tx_flit == packet_len[id] - 1;
         nic_inj_valid = 1;
         nic_inj_flit = flit;
         nic_inj_side = '0;
         nic_inj_side[0] = tx_flit == 0;
         nic_inj_side[1] = last;
-        nic_inj_side[4:2] = packets[id].vc[2:0];
-        nic_inj_side[5] = last && packets[id].poison_sent;
+        nic_inj_side[4:2] = packet_vc[id][2:0];
+        nic_inj_side[5] = last && packet_poison_sent[id];
         if (nic_first_inject_cycle < 0)
           nic_first_inject_cycle = up_cycles;
         tx_flit++;
-        packets[id].sent_flits = tx_flit;
+        packet_sent_flits[id] = tx_flit;
         if (last)
           nic_sending = 0;
       end
@@ -171,7 +166,7 @@ module rtr_tb_nic
         nic_measure_cycles++;
         if (nic_inj_valid)
           nic_measure_flits++;
-        else if (nic_queue.size() == 0)
+        else if (queued(NIC) == 0)
           nic_idle_empty++;
         else
           nic_idle_credit++;

@@ -5,24 +5,6 @@ package rtr_tb_pkg;
   localparam int INIT = 1;
   localparam int UP = 2;
 
-  typedef struct {
-    int  src;
-    int  vc;
-    int  len;
-    int  dst_x;
-    int  dst_y;
-    int  seq;
-    int  sent_flits;
-    bit  poison_sent;
-    bit  expect_poison;
-    bit  at_risk;
-    int  intact;
-    int  poisoned;
-    int  cut;
-    real time_in;
-    bit  timed;
-  } packet_t;
-
   int errors;
   bit resets_asserted;
 
@@ -32,8 +14,26 @@ package rtr_tb_pkg;
   int size_x = 4;
   int size_y = 4;
 
-  // scoreboard
-  packet_t packets[int];
+  // scoreboard, one entry for each packet id from 1 to next_id - 1
+  // The fields are plain arrays rather than a table of structures, because
+  // Icarus, which runs the timed netlist, has neither unpacked structures nor
+  // associative arrays.
+  localparam int PACKETS = 65536;
+  int  packet_src[PACKETS];
+  int  packet_vc[PACKETS];
+  int  packet_len[PACKETS];
+  int  packet_dst_x[PACKETS];
+  int  packet_dst_y[PACKETS];
+  int  packet_seq[PACKETS];
+  int  packet_sent_flits[PACKETS];
+  bit  packet_poison_sent[PACKETS];
+  bit  packet_expect_poison[PACKETS];
+  bit  packet_at_risk[PACKETS];
+  int  packet_intact[PACKETS];
+  int  packet_poisoned[PACKETS];
+  int  packet_cut[PACKETS];
+  real packet_time_in[PACKETS];
+  bit  packet_timed[PACKETS];
   int next_id = 1;
   int next_seq[5][8];
   int last_seq[5][8][5][8];
@@ -70,7 +70,6 @@ package rtr_tb_pkg;
   int  nbr_drop_word[4];
   int  nbr_gap_pct[4];
   int  nbr_stray[4];
-  int  nbr_queue[4][$];
 
   // neighbor status
   int  nbr_state[4];
@@ -92,8 +91,10 @@ package rtr_tb_pkg;
   int  nbr_ups[4];
   real nbr_last_flit_at[4];
 
+  // packets waiting at their sources, the neighbors and the nic, oldest first
+  int  send_queue[$];
+
   // nic controls and status
-  int  nic_queue[$];
   bit  nic_hold;
   bit  nic_ej_hold;
   int  nic_ej_free_cycles = 2;
@@ -180,9 +181,9 @@ package rtr_tb_pkg;
   endfunction
 
   function automatic bit may_use(int id, int port);
-    if (packets[id].src == port || port == NIC)
+    if (packet_src[id] == port || port == NIC)
       return 1;
-    return reaches(packets[id].dst_x, packets[id].dst_y, port);
+    return reaches(packet_dst_x[id], packet_dst_y[id], port);
   endfunction
 
   function automatic logic [127:0] flit_data(int id, int index);
@@ -196,43 +197,82 @@ package rtr_tb_pkg;
     data = {high, low};
     if (index == 0) begin
       data[63:32] = id[31:0];
-      data[5:0] = packets[id].dst_x[5:0];
-      data[13:8] = packets[id].dst_y[5:0];
+      data[5:0] = packet_dst_x[id][5:0];
+      data[13:8] = packet_dst_y[id][5:0];
     end
     return data;
   endfunction
 
   function automatic bit finished(int id);
-    return packets[id].intact + packets[id].poisoned + packets[id].cut != 0;
+    return packet_intact[id] + packet_poisoned[id] + packet_cut[id] != 0;
   endfunction
 
   // packet creation
   function automatic int new_packet(int src, int vc, int len, int dst_x, int dst_y, bit poison);
     int id;
-    packet_t packet;
-    id = next_id++;
-    packet = '{src: src, vc: vc, len: len, dst_x: dst_x, dst_y: dst_y, seq: ++next_seq[src][vc],
-               sent_flits: 0, poison_sent: poison, expect_poison: 0, at_risk: 0,
-               intact: 0, poisoned: 0, cut: 0, time_in: 0.0, timed: 0};
+    id = next_id;
+    if (id == PACKETS) begin
+      fail($sformatf("more than %0d packets in one run", PACKETS - 1));
+      return 0;
+    end
+    next_id++;
+    packet_src[id] = src;
+    packet_vc[id] = vc;
+    packet_len[id] = len;
+    packet_dst_x[id] = dst_x;
+    packet_dst_y[id] = dst_y;
+    next_seq[src][vc] = next_seq[src][vc] + 1;
+    packet_seq[id] = next_seq[src][vc];
+    packet_sent_flits[id] = 0;
+    packet_poison_sent[id] = poison;
+    packet_expect_poison[id] = 0;
+    packet_at_risk[id] = 0;
+    packet_intact[id] = 0;
+    packet_poisoned[id] = 0;
+    packet_cut[id] = 0;
+    packet_time_in[id] = 0.0;
+    packet_timed[id] = 0;
     if (window[src])
-      packet.at_risk = 1;
+      packet_at_risk[id] = 1;
     for (int port = 0; port < 4; port++)
       if (window[port] && reaches(dst_x, dst_y, port))
-        packet.at_risk = 1;
-    packets[id] = packet;
-    if (src == NIC)
-      nic_queue.push_back(id);
-    else
-      nbr_queue[src].push_back(id);
+        packet_at_risk[id] = 1;
+    send_queue.push_back(id);
     return id;
+  endfunction
+
+  function automatic bit known(int id);
+    return id > 0 && id < next_id;
+  endfunction
+
+  function automatic int queued(int source);
+    int count;
+    count = 0;
+    foreach (send_queue[index])
+      if (packet_src[send_queue[index]] == source)
+        count++;
+    return count;
+  endfunction
+
+  // the oldest packet of a source whose slot class has room, taken off the queue
+  function automatic int take_queued(int source, bit escape_room, bit shared_room);
+    int id;
+    foreach (send_queue[index]) begin
+      id = send_queue[index];
+      if (packet_src[id] == source && (packet_vc[id] == 0 ? escape_room : shared_room)) begin
+        send_queue.delete(index);
+        return id;
+      end
+    end
+    return 0;
   endfunction
 
   // disturbance windows
   function automatic void open_window(int port);
     window[port] = 1;
-    foreach (packets[id])
+    for (int id = 1; id < next_id; id++)
       if (!finished(id) && may_use(id, port))
-        packets[id].at_risk = 1;
+        packet_at_risk[id] = 1;
   endfunction
 
   function automatic void close_window(int port);
@@ -242,9 +282,9 @@ package rtr_tb_pkg;
   function automatic void open_all_windows();
     for (int port = 0; port <= NIC; port++)
       window[port] = 1;
-    foreach (packets[id])
+    for (int id = 1; id < next_id; id++)
       if (!finished(id))
-        packets[id].at_risk = 1;
+        packet_at_risk[id] = 1;
   endfunction
 
   function automatic void close_all_windows();
@@ -254,24 +294,22 @@ package rtr_tb_pkg;
 
   // latency, pin to pin
   function automatic void head_at_input(int id, real at);
-    if (packets.exists(id) && !packets[id].timed) begin
-      packets[id].time_in = at;
-      packets[id].timed = 1;
+    if (known(id) && !packet_timed[id]) begin
+      packet_time_in[id] = at;
+      packet_timed[id] = 1;
     end
   endfunction
 
   function automatic void head_at_output(int id, int port, real at);
     real latency;
-    // The lookup has its own test, because Verilator reads packets[id] even when the
-    // exists() before it fails, and that read adds an entry.
-    if (!latency_on || !packets.exists(id))
+    if (!latency_on || !known(id))
       return;
-    if (!packets[id].timed || packets[id].src == NIC)
+    if (!packet_timed[id] || packet_src[id] == NIC)
       return;
-    if (packets[id].src == port)
+    if (packet_src[id] == port)
       return;
-    latency = at - packets[id].time_in;
-    packets[id].timed = 0;
+    latency = at - packet_time_in[id];
+    packet_timed[id] = 0;
     latency_samples++;
     if (latency > latency_max)
       latency_max = latency;
@@ -294,28 +332,28 @@ package rtr_tb_pkg;
       if (open_packet[out][vc])
         fail($sformatf("output %0d vc %0d: head while packet %0d is open", out, vc, open_id[out][vc]));
       id = int'(data[63:32]);
-      if (!packets.exists(id)) begin
+      if (!known(id)) begin
         fail($sformatf("output %0d vc %0d: head of unknown packet %0d", out, vc, id));
         return;
       end
-      minimal = minimal_outputs(packets[id].dst_x, packets[id].dst_y);
-      escape = escape_output(packets[id].dst_x, packets[id].dst_y);
+      minimal = minimal_outputs(packet_dst_x[id], packet_dst_y[id]);
+      escape = escape_output(packet_dst_x[id], packet_dst_y[id]);
       if (out == NIC)
-        legal = minimal[4] && vc == packets[id].vc;
-      else if (packets[id].vc == 0)
+        legal = minimal[4] && vc == packet_vc[id];
+      else if (packet_vc[id] == 0)
         legal = vc == 0 && out == escape;
       else
-        legal = (vc == packets[id].vc && minimal[out]) || (vc == 0 && out == escape);
+        legal = (vc == packet_vc[id] && minimal[out]) || (vc == 0 && out == escape);
       if (!legal)
-        fail($sformatf("packet %0d from %0d vc %0d to (%0d,%0d) left on output %0d vc %0d", id, packets[id].src,
-                       packets[id].vc, packets[id].dst_x, packets[id].dst_y, out, vc));
-      if (out == NIC && input_port != packets[id].src)
-        fail($sformatf("packet %0d ejected with input %0d, entered on %0d", id, input_port, packets[id].src));
-      source = packets[id].src;
-      source_vc = packets[id].vc;
-      if (packets[id].seq <= last_seq[source][source_vc][out][vc])
-        fail($sformatf("packet %0d (seq %0d) out of order on output %0d vc %0d", id, packets[id].seq, out, vc));
-      last_seq[source][source_vc][out][vc] = packets[id].seq;
+        fail($sformatf("packet %0d from %0d vc %0d to (%0d,%0d) left on output %0d vc %0d", id, packet_src[id],
+                       packet_vc[id], packet_dst_x[id], packet_dst_y[id], out, vc));
+      if (out == NIC && input_port != packet_src[id])
+        fail($sformatf("packet %0d ejected with input %0d, entered on %0d", id, input_port, packet_src[id]));
+      source = packet_src[id];
+      source_vc = packet_vc[id];
+      if (packet_seq[id] <= last_seq[source][source_vc][out][vc])
+        fail($sformatf("packet %0d (seq %0d) out of order on output %0d vc %0d", id, packet_seq[id], out, vc));
+      last_seq[source][source_vc][out][vc] = packet_seq[id];
       if (finished(id))
         fail($sformatf("packet %0d delivered again on output %0d", id, out));
       departures.push_back(out * 100 + source * 10 + source_vc);
@@ -328,7 +366,8 @@ package rtr_tb_pkg;
       return;
     end
     id = open_id[out][vc];
-    index = open_count[out][vc]++;
+    index = open_count[out][vc];
+    open_count[out][vc] = index + 1;
     if (poison && !tail)
       fail($sformatf("packet %0d: poison on a flit without tail", id));
     if (index >= 8) begin
@@ -341,7 +380,7 @@ package rtr_tb_pkg;
       else
         fail($sformatf("packet %0d flit %0d corrupted at output %0d: %h", id, index, out, data));
     end
-    if (index >= packets[id].sent_flits && !(tail && poison))
+    if (index >= packet_sent_flits[id] && !(tail && poison))
       fail($sformatf("packet %0d: flit %0d delivered but never sent", id, index));
     if (index == 7 && !tail)
       fail($sformatf("packet %0d: eighth flit without tail at output %0d", id, out));
@@ -352,22 +391,22 @@ package rtr_tb_pkg;
     delivered_at[out]++;
     if (vc == 0)
       delivered_vc0++;
-    if (poison && packets[id].poison_sent && index + 1 == packets[id].len && !open_bad[out][vc]) begin
-      packets[id].intact++;
+    if (poison && packet_poison_sent[id] && index + 1 == packet_len[id] && !open_bad[out][vc]) begin
+      packet_intact[id]++;
     end else if (poison) begin
-      packets[id].poisoned++;
-      source = packets[id].src;
+      packet_poisoned[id]++;
+      source = packet_src[id];
       poisoned_from[source]++;
-      if (!packets[id].at_risk && !packets[id].expect_poison)
-        fail($sformatf("packet %0d from %0d arrived poisoned at output %0d on a quiet link", id, packets[id].src, out));
+      if (!packet_at_risk[id] && !packet_expect_poison[id])
+        fail($sformatf("packet %0d from %0d arrived poisoned at output %0d on a quiet link", id, packet_src[id], out));
     end else begin
-      if (index + 1 != packets[id].len)
-        fail($sformatf("packet %0d: %0d flits delivered, %0d sent", id, index + 1, packets[id].len));
-      if (packets[id].poison_sent)
+      if (index + 1 != packet_len[id])
+        fail($sformatf("packet %0d: %0d flits delivered, %0d sent", id, index + 1, packet_len[id]));
+      if (packet_poison_sent[id])
         fail($sformatf("packet %0d lost its poison bit", id));
-      if (packets[id].expect_poison)
+      if (packet_expect_poison[id])
         fail($sformatf("packet %0d was cut but arrived without poison", id));
-      packets[id].intact++;
+      packet_intact[id]++;
     end
   endfunction
 
@@ -378,26 +417,22 @@ package rtr_tb_pkg;
       return;
     id = open_id[out][vc];
     open_packet[out][vc] = 0;
-    packets[id].cut++;
-    if (!packets[id].at_risk)
+    packet_cut[id]++;
+    if (!packet_at_risk[id])
       fail($sformatf("packet %0d cut at output %0d on a quiet link", id, out));
   endfunction
 
   function automatic int outstanding(bit quiet_only);
     int count;
     count = 0;
-    foreach (packets[id])
-      if (!finished(id) && packets[id].sent_flits > 0 && (!quiet_only || !packets[id].at_risk))
+    for (int id = 1; id < next_id; id++)
+      if (!finished(id) && packet_sent_flits[id] > 0 && (!quiet_only || !packet_at_risk[id]))
         count++;
     return count;
   endfunction
 
   function automatic int waiting();
-    int count;
-    count = nic_queue.size();
-    for (int port = 0; port < 4; port++)
-      count += nbr_queue[port].size();
-    return count;
+    return send_queue.size();
   endfunction
 
 endpackage

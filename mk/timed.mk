@@ -1,0 +1,29 @@
+# Timed simulation of the partition's routed netlist inside the top's RTL,
+# with SDF from the extracted parasitics at SS and FF. It needs the routed
+# partition and takes most of an hour, so it runs outside CI.
+
+TIMED_NETLIST ?= $(PORT)/6_final.v
+TIMED_SPEF ?= $(PORT)/views/rtr_port_CORNER.spef
+TIMED_CORNERS ?= SS,FF
+TIMED_TESTS ?= rate_switch,restart
+TIMED_THREADS ?= 3
+TIMED_OUT ?= build/timed
+TIMED_ARGS = --netlist $(TIMED_NETLIST) --spef '$(TIMED_SPEF)' --lib-dir $(LIB_DIR) --threads $(TIMED_THREADS)
+
+timed-sim: build/flow/lib/.done
+	python3 scripts/timed_sim.py $(TIMED_ARGS) --corners $(TIMED_CORNERS) --tests $(TIMED_TESTS) --out $(TIMED_OUT)
+
+# The bad input must stop the run with the testbench's phase assertion, not
+# with any other failure.
+timed-sim-case: build/flow/lib/.done
+	@mkdir -p $(TIMED_OUT)/cases
+	@if python3 scripts/timed_sim.py $(TIMED_ARGS) --corners SS --tests restart --edit tests/cases/timed_sim_mux_enable.sed \
+	    --out $(TIMED_OUT)/cases/mux_enable > $(TIMED_OUT)/cases/mux_enable.log 2>&1; then \
+	  echo "CASE FAIL timed_sim_mux_enable: the timed simulation passed on a bad input"; exit 1; \
+	elif grep -q "phase of" $(TIMED_OUT)/cases/mux_enable/SS/restart.log; then \
+	  echo "CASE PASS timed_sim_mux_enable: $$(grep -m1 'phase of' $(TIMED_OUT)/cases/mux_enable/SS/restart.log)"; \
+	else \
+	  echo "CASE FAIL timed_sim_mux_enable: the run stopped without the phase assertion"; tail -n 5 $(TIMED_OUT)/cases/mux_enable.log; exit 1; \
+	fi
+
+.PHONY: timed-sim timed-sim-case

@@ -13,17 +13,19 @@ TIMED_ARGS = --netlist $(TIMED_NETLIST) --spef '$(TIMED_SPEF)' --lib-dir $(LIB_D
 timed-sim: build/flow/lib/.done
 	python3 scripts/timed_sim.py $(TIMED_ARGS) --corners $(TIMED_CORNERS) --tests $(TIMED_TESTS) --out $(TIMED_OUT)
 
-# The bad input must stop the run with the testbench's phase assertion, not
-# with any other failure.
+# The bad input must stop the run with the testbench's phase assertion and
+# give a shorter phase than the unedited netlist gave in timed-sim, whose
+# summary it reads.
 timed-sim-case: build/flow/lib/.done
 	@mkdir -p $(TIMED_OUT)/cases
 	@if python3 scripts/timed_sim.py $(TIMED_ARGS) --corners SS --tests restart --edit tests/cases/timed_sim_mux_enable.sed \
-	    --out $(TIMED_OUT)/cases/mux_enable > $(TIMED_OUT)/cases/mux_enable.log 2>&1; then \
+	    --reference $(TIMED_OUT)/summary.json --out $(TIMED_OUT)/cases/mux_enable > $(TIMED_OUT)/cases/mux_enable.log 2>&1; then \
 	  echo "CASE FAIL timed_sim_mux_enable: the timed simulation passed on a bad input"; exit 1; \
-	elif grep -q "phase of" $(TIMED_OUT)/cases/mux_enable/SS/restart.log; then \
-	  echo "CASE PASS timed_sim_mux_enable: $$(grep -m1 'phase of' $(TIMED_OUT)/cases/mux_enable/SS/restart.log)"; \
+	elif grep -q "phase of" $(TIMED_OUT)/cases/mux_enable/SS/restart.log && grep -q "^TIMED SHORTER" $(TIMED_OUT)/cases/mux_enable.log; then \
+	  echo "CASE PASS timed_sim_mux_enable: $$(grep -m1 '^TIMED SHORTER' $(TIMED_OUT)/cases/mux_enable.log)"; \
 	else \
-	  echo "CASE FAIL timed_sim_mux_enable: the run stopped without the phase assertion"; tail -n 5 $(TIMED_OUT)/cases/mux_enable.log; exit 1; \
+	  echo "CASE FAIL timed_sim_mux_enable: no phase assertion, or no phase shorter than on the routed netlist"; \
+	  tail -n 5 $(TIMED_OUT)/cases/mux_enable.log; exit 1; \
 	fi
 
 .PHONY: timed-sim timed-sim-case

@@ -28,6 +28,7 @@ parser.add_argument("--seed", type=int, default=1)
 parser.add_argument("--threads", type=int, default=3)
 parser.add_argument("--edit", help="sed script applied to the netlist first")
 parser.add_argument("--timeout", type=int, default=14400)
+parser.add_argument("--reference", help="summary of a run on the unedited netlist, to compare phases with")
 arguments = parser.parse_args()
 
 out = pathlib.Path(arguments.out)
@@ -123,11 +124,13 @@ def simulate(corner, test):
     log = out / corner / f"{test}.log"
     command = ["vvp", "-n", str(out / "timed.vvp"), "-sdf-warn", f"+sdf={out / corner / 'rtr_port_icarus.sdf'}",
                f"+test={test}", f"+seed={arguments.seed}"]
-    try:
-        result, seconds = run(command, log, timeout=arguments.timeout)
-    except subprocess.TimeoutExpired:
-        return corner, test, None, f"timed out after {arguments.timeout} s"
-    return corner, test, seconds, result.stdout + result.stderr
+    start = time.time()
+    with log.open("w") as handle:
+        try:
+            subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT, timeout=arguments.timeout)
+        except subprocess.TimeoutExpired:
+            return corner, test, None, f"timed out after {arguments.timeout} s"
+    return corner, test, time.time() - start, log.read_text()
 
 
 def judge(text):
@@ -141,16 +144,16 @@ def judge(text):
         errors = [line for line in text.splitlines() if line.startswith("ERROR")]
         problems.append(f"no BENCH PASS{', first error: ' + errors[0] if errors else ''}")
     phases = {}
-    for name, high, low, unknown in re.findall(r"^TIMED PHASE (\w+) high (\S+) low (\S+) unknown (\d+)", text,
-                                               re.MULTILINE):
-        phases[name] = (float(high), float(low), int(unknown))
+    for name, high, low, short, unknown, first in re.findall(
+            r"^TIMED PHASE (\w+) high (\S+) low (\S+) under 0.5 ns (\d+) unknown (\d+) first at (\S+)", text, re.MULTILINE):
+        phases[name] = (float(high), float(low), int(short), int(unknown), float(first))
     if sorted(phases) != sorted(PORTS):
         problems.append("the phase report is missing")
-    for name, (high, low, unknown) in phases.items():
+    for name, (high, low, short, unknown, first) in phases.items():
         if min(high, low) < PHASE_FLOOR_NS:
-            problems.append(f"tx_clk {name}: phase of {min(high, low):.4f} ns")
+            problems.append(f"tx_clk {name}: {short} phases under {PHASE_FLOOR_NS} ns, shortest {min(high, low):.4f} ns")
         if unknown:
-            problems.append(f"tx_clk {name}: {unknown} unknown edges")
+            problems.append(f"tx_clk {name}: {unknown} unknown edges, the first at {first:.3f} ns")
     accounting = re.search(r"^TIMED ACCOUNTING (.*)$", text, re.MULTILINE)
     if not accounting:
         problems.append("the flit accounting is missing")
@@ -160,6 +163,7 @@ def judge(text):
 
 
 failures = []
+summary = {}
 jobs = [(corner, test) for corner in corners for test in tests]
 with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, arguments.threads)) as pool:
     for corner, test, seconds, text in pool.map(lambda job: simulate(*job), jobs):
@@ -170,12 +174,35 @@ with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, arguments.threads)
         phases, accounting, problems = judge(text)
         for name in PORTS:
             if name in phases:
-                high, low, _ = phases[name]
-                print(f"TIMED {corner} {test} tx_clk {name}: shortest high {high:.4f} ns, shortest low {low:.4f} ns")
+                high, low, short, _, _ = phases[name]
+                print(f"TIMED {corner} {test} tx_clk {name}: shortest high {high:.4f} ns, shortest low {low:.4f} ns, "
+                      f"{short} phases under {PHASE_FLOOR_NS} ns")
+                summary.setdefault(corner, {}).setdefault(test, {})[name] = {"high_ns": high, "low_ns": low,
+                                                                             "under_floor": short}
+        summary.setdefault(corner, {}).setdefault(test, {})["accounting"] = accounting
+        summary[corner][test]["seconds"] = round(seconds)
         print(f"TIMED {corner} {test} accounting: {accounting}")
         print(f"TIMED {corner} {test}: {'PASS' if not problems else 'FAIL'} in {seconds:.0f} s")
         failures += [f"{corner} {test}: {problem}" for problem in problems]
 
+(out / "summary.json").write_text(json.dumps(summary, indent=1) + "\n")
+
+# a bad input must give a shorter phase than the unedited netlist does
+if arguments.reference:
+    reference_file = pathlib.Path(arguments.reference)
+    if not reference_file.exists():
+        fail(f"no reference summary {reference_file}")
+    reference = json.loads(reference_file.read_text())
+    for corner, runs in summary.items():
+        for test, ports in runs.items():
+            for name in PORTS:
+                if name not in ports or name not in reference.get(corner, {}).get(test, {}):
+                    failures.append(f"{corner} {test}: no reference phase for tx_clk {name}")
+                    continue
+                ours = min(ports[name]["high_ns"], ports[name]["low_ns"])
+                theirs = min(reference[corner][test][name]["high_ns"], reference[corner][test][name]["low_ns"])
+                if ours < theirs - 0.001:
+                    print(f"TIMED SHORTER {corner} {test} tx_clk {name}: {ours:.4f} ns against {theirs:.4f} ns")
 if failures:
     for failure in failures:
         print(f"  {failure}")

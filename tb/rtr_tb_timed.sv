@@ -6,6 +6,15 @@ module rtr_tb_timed;
   real   shortest_high[4];
   real   shortest_low[4];
   int    unknown_edges[4];
+  real   first_unknown[4];
+  int    short_phases[4];
+  bit    released;
+
+  // The mux control comes out of an unknown start state in the first reset, so
+  // unknown edges count only after lnk_rst_n has first been released.
+  always @(posedge drammen_rtr_tb.lnk_rst_n)
+    if (drammen_rtr_tb.checking)
+      released = 1;
 
   // delays of the four partitions, one SDF for all
   initial begin
@@ -34,8 +43,13 @@ module rtr_tb_timed;
           shortest_high[p] = $realtime - last_edge[p];
         else if (drammen_rtr_tb.tx_clk[p] === 1'b1 && $realtime - last_edge[p] < shortest_low[p])
           shortest_low[p] = $realtime - last_edge[p];
-        else if (drammen_rtr_tb.tx_clk[p] !== 1'b0 && drammen_rtr_tb.tx_clk[p] !== 1'b1)
-          unknown_edges[p]++;
+        if (drammen_rtr_tb.tx_clk[p] !== 1'b0 && drammen_rtr_tb.tx_clk[p] !== 1'b1) begin
+          if (released && unknown_edges[p] == 0)
+            first_unknown[p] = $realtime;
+          unknown_edges[p] += int'(released);
+        end else if ($realtime - last_edge[p] < 0.5) begin
+          short_phases[p]++;
+        end
       end
       last_edge[p] = $realtime;
     end
@@ -49,9 +63,9 @@ module rtr_tb_timed;
     int repeated;
     int damaged;
     for (int port = 0; port < 4; port++)
-      $display("TIMED PHASE %s high %0.4f low %0.4f unknown %0d",
+      $display("TIMED PHASE %s high %0.4f low %0.4f under 0.5 ns %0d unknown %0d first at %0.3f",
                port == 0 ? "xn" : port == 1 ? "xp" : port == 2 ? "yn" : "yp", shortest_high[port], shortest_low[port],
-               unknown_edges[port]);
+               short_phases[port], unknown_edges[port], first_unknown[port]);
     created = next_id - 1;
     for (int id = 1; id < next_id; id++) begin
       if (packet_intact[id] == 1 && packet_poisoned[id] == 0 && packet_cut[id] == 0)

@@ -281,3 +281,14 @@ One row for each run that decided something. Slack is the worst setup slack at S
      - 112 after pass 15
      - 
      - Second pass
+   * - timed rate switch and restart, SDF at SS and FF
+     - rtr_port netlist in the top's RTL
+     - c722c84 (netlist of e100c90)
+     - timed gate-level simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Timed simulation of the rate switch

@@ -27,7 +27,7 @@ Each row names the run behind its figure. The partition's figures come from its 
 | head latency, FAST | ≤ 28 ns | 21.799 ns | met on RTL and netlists |
 | head latency, COMPAT | ≤ 35 ns | 26.406 ns | met on RTL and netlists |
 | sustained injection | 1.0 flit per cycle | 1.000 | met |
-| rate switch, no phase under 500 ps, no flit lost | RTL and netlist | passes on RTL and on the synthesized and final netlists of the partition (sign-off, this pass) and of the top (routed pass) | met |
+| rate switch, no phase under 500 ps, no flit lost | RTL and netlist | passes on RTL and on the synthesized and final netlists of the partition (sign-off, this pass) and of the top (routed pass), without delays; with SDF delays on the partition of e100c90 no flit is lost, but every low phase of tx_clk at FAST is 490.1 ps at SS and 489.6 ps at FF (own, run record Timed simulation of the rate switch) | open with delays |
 | cells | 22,000 partition, 17,000 top, 105,000 total | synthesis 16,923 and 33,521; partition 20,239 routed, top 39,846 at global route | estimates, see below |
 | mutants caught | 85% of 30, 70% of 20 control | partition 26 of 30 and 19 of 20; top 26 of 30 and 20 of 20 | met |
 | coverage of lines and branches | ≥ 90% | partition 97.2% and 94.9%; top passes (sign-off) | met on RTL, in CI |
@@ -50,6 +50,7 @@ By class, from the sign-off runs, own checks and flow reports above.
 - **Utilization** in the partition is 66.88% routed against 58%, from hold and clock buffers.
 - **Routing at the top** on the routed pass: one M2 spacing violation.
 - **Cells**: the top is about twice its estimate (see above).
+- **Transmit clock phases with delays**: the clock path from `lnk_fast_clk` to `tx_clk` passes a falling edge 9.9 ps (SS) to 12.1 ps (FF) later than a rising one, so every low phase at FAST is under the 500 ps floor, and after `lnk_rst_n` the FAST ports restart with the seventh link clock rise at the pins instead of the eighth. The rate switch itself adds no shorter phase. Both follow from how the specification states its limits, which is not changed here.
 
 The RTL is ready to freeze at 9054c5d. No run, review finding or failing test of this pass called for an RTL change: the top's remaining `core_clk` miss at global route is a placement and clock matter, and the interface's open points (the transmit clock's restart after `lnk_rst_n`, a rate written during an unfinished switch) were settled in the interface document and the testbench. Coverage runs in CI from this freeze on.
 
@@ -83,3 +84,5 @@ It installs what it uses, runs the model tests, the testbench, coverage and muta
 ## Building
 
 `make place-top` rebuilds both levels through placement from a clean checkout. `make final-top` takes both levels to GDS, `make bumps-top` writes the top's IR feed points from its final layout into the sign-off configuration, and `make signoff` then runs the sign-off command on both levels and the own checks (`make own-checks`) on the final databases. It takes hours and runs outside CI.
+
+`make timed-sim` runs the testbench's `rate_switch` and `restart` runs on the top's RTL with the routed partition netlist annotated with SDF at SS and FF, in Icarus. It needs the routed partition, takes about 40 minutes with three threads and runs outside CI. `make timed-sim-case` runs it on a netlist with a plain AND in place of a transmit clock gate, which must fail.

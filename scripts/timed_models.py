@@ -235,13 +235,10 @@ def cell_model(name, cell):
 
 def netlist_cells(path):
     text = pathlib.Path(path).read_text()
-    cells = {}
-    for cell, body in re.findall(r"^\s*([A-Za-z]\w*)\s+(?:\\\S+|\w+)\s*\(([^;]*)\)\s*;", text, re.MULTILINE):
-        if cell in ("module", "input", "output", "inout", "wire", "reg", "assign"):
-            continue
-        cells.setdefault(cell, False)
-        if body.strip():
-            cells[cell] = True
+    cells = set()
+    for cell in re.findall(r"^\s*([A-Za-z]\w*)\s+(?:\\\S+|\w+)\s*\([^;]*\)\s*;", text, re.MULTILINE):
+        if cell not in ("module", "input", "output", "inout", "wire", "reg", "assign"):
+            cells.add(cell)
     if not cells:
         fail(f"no cell instance found in {path}")
     return cells
@@ -255,19 +252,13 @@ parser.add_argument("--out", required=True)
 arguments = parser.parse_args()
 
 used = netlist_cells(arguments.netlist)
-cells = read_cells(liberty_files(arguments.lib_dir, arguments.corner), set(used))
+cells = read_cells(liberty_files(arguments.lib_dir, arguments.corner), used)
 
 models = ["`timescale 1ns/1fs", ""]
 arcs = 0
-physical = []
 for name in sorted(used):
     if name not in cells:
-        # a cell without Liberty is accepted only as a physical cell with no pin in use
-        if used[name]:
-            fail(f"{name} is connected in the netlist but has no Liberty model")
-        physical.append(name)
-        models += [f"module {name};", "endmodule", ""]
-        continue
+        fail(f"{name} is in the netlist but has no Liberty model")
     try:
         model, paths = cell_model(name, cells[name])
     except (ValueError, KeyError, IndexError) as error:
@@ -278,4 +269,4 @@ for name in sorted(used):
 out = pathlib.Path(arguments.out)
 out.parent.mkdir(parents=True, exist_ok=True)
 out.write_text("\n".join(models))
-print(f"timed models: {len(used) - len(physical)} cells with {arcs} paths, {len(physical)} physical cells, in {out}")
+print(f"timed models: {len(used)} cells with {arcs} paths, in {out}")

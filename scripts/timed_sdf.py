@@ -96,24 +96,22 @@ if not root or root[0] != "DELAYFILE":
 column = 2 if arguments.select == "max" else 0
 
 # Icarus 13 reads a TIMESCALE in ps wrongly, so every value is written in ns.
-scale = None
+scale = 1.0
 for item in root[1:]:
     if item[0] == "TIMESCALE":
         match = re.fullmatch(r"(1|10|100)(\.0*)?\s*(ps|ns)", " ".join(item[1:]))
         if not match:
             fail(f"timescale {' '.join(item[1:])} is not handled")
         scale = int(match.group(1)) * (0.001 if match.group(3) == "ps" else 1.0)
-if scale is None:
-    scale = 1.0
 
 header = []
 cells = []
 counts = {"cells": 0, "iopath": 0, "interconnect": 0, "merged": 0, "conditional": 0, "checks": 0}
 for item in root[1:]:
     if item[0] != "CELL":
-        # operating conditions are left out, since Icarus takes only the typical of a triple
         if item[0] == "TIMESCALE":
             header.append(["TIMESCALE", "1ns"])
+        # operating conditions are left out, since Icarus takes only the typical of a triple
         elif item[0] not in ("VOLTAGE", "PROCESS", "TEMPERATURE"):
             header.append(item)
         continue
@@ -135,6 +133,8 @@ for item in root[1:]:
                     fail(f"{instance}: delay type {block[0]} is not handled")
                 for entry in block[1:]:
                     if entry[0] == "IOPATH":
+                        if not isinstance(entry[1], str):
+                            fail(f"{instance}: IOPATH from an edge is not handled")
                         plain[(entry[1], entry[2])] = delays(entry[3:], column)
                     elif entry[0] == "COND":
                         path = entry[-1]
@@ -154,7 +154,7 @@ for item in root[1:]:
             counts["merged"] += 1
     if not plain and not interconnect:
         continue
-    lines = [f" (CELL", f"  (CELLTYPE {celltype})", f"  (INSTANCE {instance})" if instance else "  (INSTANCE)",
+    lines = [" (CELL", f"  (CELLTYPE {celltype})", f"  (INSTANCE {instance})" if instance else "  (INSTANCE)",
              "  (DELAY", "   (ABSOLUTE"]
     for (start, end), values in plain.items():
         if all(value is None for value in values):
@@ -177,4 +177,4 @@ with out.open("w") as handle:
     handle.write("\n)\n")
 print(f"timed sdf ({arguments.select}): {counts['cells']} cells, {counts['iopath']} IOPATH, "
       f"{counts['interconnect']} INTERCONNECT, {counts['merged']} paths merged from {counts['conditional']} "
-      f"conditional entries, {counts['checks']} timing checks left out, in {out}")
+      f"conditional entries, {counts['checks']} timing checks and {physical} physical cells left out, in {out}")

@@ -44,30 +44,30 @@ Both runs fail at both corners on the testbench's phase assertion, and ``restart
      - 0.4901
      - 53,252, 17,801, 53,252, 53,252
      - 794 of 794
-     - 2,189
+     - 2,250
    * - SS
      - ``restart``
      - 0.5099
      - 0.4901
      - 3,737, 3,737, 4,044, 4,044
      - 437 of 437
-     - 889
+     - 911
    * - FF
      - ``rate_switch``
      - 0.5104
      - 0.4896
      - 52,731, 17,251, 52,731, 52,731
      - 893 of 893
-     - 2,131
+     - 2,286
    * - FF
      - ``restart``
      - 0.5104
      - 0.4896
      - 3,837, 3,837, 4,144, 4,144
      - 400 of 400
-     - 853
+     - 875
 
-The whole target took 37 minutes with three threads.
+Each time includes about 8 minutes of annotation. The whole target took 53 minutes with two threads (``TIMED_THREADS=2``), and an earlier run of the same commit with three threads took 37 minutes and gave the same figures.
 
 Short phases
 ------------
@@ -109,7 +109,7 @@ The testbench releases ``lnk_rst_n`` at least 100 ps from every link clock rise 
 Bad input
 ---------
 
-``make timed-sim-case`` applies ``tests/cases/timed_sim_mux_enable.sed``, which replaces the ICG of ``u_gate_fast`` with a plain AND2, so the fast enable, which changes just after a rising edge, is no longer held across the edge. It runs ``restart`` at SS and must end with the phase assertion and with a phase shorter than the routed netlist's shortest at the same corner (``--reference`` with the summary of the run above). Every port then shows a high phase of 440.1 ps when its fast enable rises, against 490.1 ps on the routed netlist::
+``make timed-sim-case`` applies ``tests/cases/timed_sim_mux_enable.sed``, which replaces the ICG of ``u_gate_fast`` with a plain AND2, so the fast enable, which changes just after a rising edge, is no longer held across the edge. It runs ``restart`` at SS and must end with the phase assertion and with a phase shorter than the routed netlist's shortest at the same corner (``--reference`` with the summary of the earlier three-thread run, whose phases are those above). Every port then shows a high phase of 440.1 ps when its fast enable rises, against 490.1 ps on the routed netlist::
 
     CASE PASS timed_sim_mux_enable: TIMED SHORTER SS restart tx_clk xn: 0.4401 ns against 0.4901 ns
 

@@ -85,4 +85,4 @@ It installs what it uses, runs the model tests, the testbench, coverage and muta
 
 `make place-top` rebuilds both levels through placement from a clean checkout. `make final-top` takes both levels to GDS, `make bumps-top` writes the top's IR feed points from its final layout into the sign-off configuration, and `make signoff` then runs the sign-off command on both levels and the own checks (`make own-checks`) on the final databases. It takes hours and runs outside CI.
 
-`make timed-sim` runs the testbench's `rate_switch` and `restart` runs on the top's RTL with the routed partition netlist annotated with SDF at SS and FF, in Icarus. It needs the routed partition, takes about 40 minutes with three threads and runs outside CI. `make timed-sim-case` runs it on a netlist with a plain AND in place of a transmit clock gate, which must fail.
+`make timed-sim` runs the testbench's `rate_switch` and `restart` runs on the top's RTL with the routed partition netlist annotated with SDF at SS and FF, in Icarus. It needs the routed partition, takes about 40 minutes with three threads (53 with two) and runs outside CI. `make timed-sim-case` runs it on a netlist with a plain AND in place of a transmit clock gate, which must fail.

@@ -2,19 +2,19 @@ name,figure,value
 drammen_rtr,bench_head_latency_compat_ns,26.406
 drammen_rtr,bench_head_latency_fast_ns,21.799
 drammen_rtr,bench_inject_flits_per_cycle,1
-drammen_rtr,cell_area_um2,5213.22
-drammen_rtr,core_area_um2,89609.6
-drammen_rtr,die_area_um2,92280.2
+drammen_rtr,cell_area_um2,5404.43
+drammen_rtr,core_area_um2,95849
+drammen_rtr,die_area_um2,98652.6
 drammen_rtr,excepted_endpoints,1898
 drammen_rtr,exceptions,17
-drammen_rtr,hold_slack_ns,-0.134118
+drammen_rtr,hold_slack_ns,-0.066196
 drammen_rtr,max_delays_ns,1
 drammen_rtr,period_ns,1.1765
-drammen_rtr,power_mw,98.0431
-drammen_rtr,setup_slack_ns,-0.584556
+drammen_rtr,power_mw,98.6147
+drammen_rtr,setup_slack_ns,-0.045381
 drammen_rtr,synth_cells,32874
 drammen_rtr,timed_endpoints,33986
-drammen_rtr,wire_length_um,574803
+drammen_rtr,wire_length_um,598988
 rtr_port,bench_head_latency_compat_ns,26.406
 rtr_port,bench_head_latency_fast_ns,21.799
 rtr_port,bench_inject_flits_per_cycle,1

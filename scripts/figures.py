@@ -54,10 +54,17 @@ def level_figures(level, odb):
                             str(level_dir / "synth")], cwd=ROOT, capture_output=True, text=True, env=environment)
     (out / f"{level}_{odb.stem}_floorplan.log").write_text(check.stdout + check.stderr)
     verdict = re.search(r"^(ok  |FAIL) utilization (\S+)% (within|outside) (\S+) to (\S+)$", check.stdout, re.MULTILINE)
-    if verdict is None:
+    # a core sized from the routed cell area gives the range with its sizing line
+    sized = re.search(r"^(ok  |FAIL) core sized for \S+% of the routed cells, .* (within|outside) (\S+) to (\S+)$",
+                      check.stdout, re.MULTILINE)
+    if verdict is not None:
+        low, high = verdict.group(4), verdict.group(5)
+    elif sized is not None:
+        low, high = sized.group(3), sized.group(4)
+    else:
         fail(f"no utilization line from check_floorplan.py on {odb}")
-    figures["utilization_range"] = f"{verdict.group(4)} to {verdict.group(5)}"
-    if verdict.group(1) == "FAIL":
+    figures["utilization_range"] = f"{low} to {high}"
+    if not float(low) <= float(figures["utilization_pct"]) <= float(high):
         failures.append(f"{level} utilization {figures['utilization_pct']}% outside {figures['utilization_range']}")
     return figures
 

@@ -107,7 +107,7 @@ REPAIR_CORNERS := SS FF
 cts-port: place-port
 	$(call stage,$(PORT),cts,$(PORT)/place.key flow/rtr_port/cts.tcl,,\
 	  $(PORT_ENV) $(call openroad_run,$(PORT)/cts,flow/rtr_port/cts.tcl))
-	$(call stage,$(PORT),cts_repair,$(PORT)/cts.key flow/rtr_port/repair.tcl,$(REPAIR_MODES) $(REPAIR_CORNERS),\
+	$(call stage,$(PORT),cts_repair,$(PORT)/cts.key flow/rtr_port/repair.tcl flow/lib/scan_timing.tcl,$(REPAIR_MODES) $(REPAIR_CORNERS),\
 	  input=$(PORT)/4_1_tree.odb; \
 	  for mode in $(REPAIR_MODES); do for corner in $(REPAIR_CORNERS); do \
 	    $(PORT_ENV) MODE=$$mode CORNER=$$corner INPUT_ODB=$$input OUTPUT_ODB=$(PORT)/4_2_$${mode}_$$corner.odb \
@@ -137,13 +137,34 @@ route-port: cts-port
 	  $(PORT_ENV) $(call openroad_run,$(PORT)/detail_route,flow/rtr_port/detail_route.tcl))
 	@grep -h "^slack" $(PORT)/global_route_*.log; grep -E "Total wire length|Number of violations|DRT-0199" $(PORT)/detail_route.log | tail -n 3
 
+# Hold, slew and capacitance repair on the routed database, each mode and
+# corner in a session of its own on parasitics extracted from the routed
+# layout, then a detailed route of the touched nets alone. A session with
+# nothing to repair writes no database, and the next one reads the last
+# database written.
+ECO_MODES := fast compat shift
+ECO_CORNERS := SS FF
+eco-port: route-port
+	$(call stage,$(PORT),eco,$(PORT)/detail_route.key flow/rtr_port/setup.tcl flow/rtr_port/eco.tcl flow/lib/scan_timing.tcl $(FLOW_LIB) $(SDC_PORT),$(ECO_MODES) $(ECO_CORNERS),\
+	  rm -rf $(PORT)/eco && mkdir -p $(PORT)/eco; \
+	  $(PORT_ENV) ECO_STEP=extract $(call openroad_run,$(PORT)/eco/extract,flow/rtr_port/eco.tcl) || exit 1; \
+	  input=$(PORT)/5_route.odb; \
+	  for mode in $(ECO_MODES); do for corner in $(ECO_CORNERS); do \
+	    output=$(PORT)/eco/$${mode}_$$corner.odb; \
+	    $(PORT_ENV) ECO_STEP=repair MODE=$$mode CORNER=$$corner INPUT_ODB=$$input OUTPUT_ODB=$$output \
+	      $(call openroad_run,$(PORT)/eco/repair_$${mode}_$$corner,flow/rtr_port/eco.tcl) || exit 1; \
+	    if [ -f $$output ]; then input=$$output; fi; \
+	  done; done; \
+	  $(PORT_ENV) ECO_STEP=route INPUT_ODB=$$input $(call openroad_run,$(PORT)/eco/route,flow/rtr_port/eco.tcl))
+	@grep -h "^eco" $(PORT)/eco/*.log
+
 # fill, extraction, timing per mode and corner on the extracted parasitics,
 # picture and GDS
 FINAL_CORNERS := SS FF
 PORT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 PORT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-final-port: route-port
-	$(call stage,$(PORT),finish,$(PORT)/detail_route.key flow/rtr_port/finish.tcl,,\
+final-port: eco-port
+	$(call stage,$(PORT),finish,$(PORT)/eco.key flow/rtr_port/finish.tcl,,\
 	  $(PORT_ENV) $(call openroad_run,$(PORT)/finish,flow/rtr_port/finish.tcl))
 	$(call stage,$(PORT),final_report,$(PORT)/finish.key flow/lib/report_mode.tcl flow/lib/report.tcl $(SDC_PORT),$(FINAL_CORNERS),\
 	  mkdir -p $(PORT)/final; \
@@ -202,5 +223,5 @@ check-top: place-top
 	openroad -python -exit scripts/check_floorplan.py drammen_rtr $(TOP)/3_place.odb $(TOP)/synth
 
 .PHONY: synth-port synth-top count-port floorplan-port pdn-port place-port check-port ci-place
-.PHONY: cts-port route-port final-port abstract-port
+.PHONY: cts-port route-port eco-port final-port abstract-port
 .PHONY: floorplan-top pdn-top place-top check-top

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $out_dir/5_route.odb
+read_db $out_dir/5_eco.odb
 
 # fill, with the supplies joined again for the new cells
 # The filler placer needs a filler of each threshold flavour in use, to match

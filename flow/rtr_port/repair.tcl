@@ -1,6 +1,7 @@
 set mode $::env(MODE)
 set corner $::env(CORNER)
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/lib/scan_timing.tcl
 
 # One corner a session. With both loaded, the forwarded clock's latency mixes
 # them, and hold at the phytx ports reads 240 ps worse than at either corner.
@@ -19,22 +20,9 @@ read_constraints $sdc_dir/$mode.sdc
 apply_derates
 set_propagated_clock [all_clocks]
 
-# In shift, scan_en holds each clock gate's SE at 1, and OpenSTA then passes no
-# clock edge through the gate, so the FIFO rows behind the gates were left
-# untimed and their scan input hold unrepaired (sign-off times them: -49.3 ps
-# at SS on the routed database of 90f42e7). For repair, scan_en is held at the
-# scan flops alone, and the scan inputs are referred again to the mean clock
-# arrival of all registers, gated ones included, as sign-off measures it.
+# gated rows timed in shift
 if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set scan_enables {}
-  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"]] {
-    if {[string match */SE [get_full_name $pin]]} {
-      lappend scan_enables $pin
-    }
-  }
-  set_case_analysis 1 $scan_enables
-  set_input_delay {*}[at_mean_arrival scan_clk] -min 0.0 -add_delay [get_ports scan_in*]
+  time_gated_scan_rows
 }
 estimate_parasitics -placement
 report_corner_slacks "$mode $corner before"

@@ -58,4 +58,10 @@ set global_route_adjustments {M2 0.6 M3 0.45 M4 0.15 M5 0.15 M6 0.15}
 # utilization cap, so the extra margin is spent on global-route estimates.
 set grt_hold_margin 12.0
 set route_iterations 64
+
+# ECO on the routed database
+set eco_hold_margin 3.0
+set eco_slew_margin 5
+set eco_cap_margin 5
+
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -32,6 +32,116 @@ proc wire_signature {net} {
   return "[$wire length] [$wire count]"
 }
 
+proc read_names {folder pattern} {
+  set names {}
+  foreach path [glob -nocomplain [file join $folder $pattern]] {
+    set file [open $path]
+    lappend names {*}[split [string trim [read $file]] \n]
+    close $file
+  }
+  return [lsort -unique $names]
+}
+
+proc box_bounds {box margin} {
+  return [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+
+proc net_boxes {net} {
+  set boxes [lmap guide [$net getGuides] {$guide getBox}]
+  foreach iterm [$net getITerms] {
+    lappend boxes [$iterm getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend boxes [$bterm getBBox]
+  }
+  return $boxes
+}
+
+proc box_bins {box margin bin} {
+  set keys {}
+  lassign [box_bounds $box $margin] x0 y0 x1 y1
+  for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
+    for {set y [expr {$y0 / $bin}]} {$y <= $y1 / $bin} {incr y} {
+      lappend keys $x,$y
+    }
+  }
+  return $keys
+}
+
+proc wire_shapes {wire body} {
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      uplevel 1 [list set shape [$path_shape cget -shape]]
+      uplevel 1 $body
+    }
+  }
+}
+
+proc crosses_cells {wire cell_boxes} {
+  if {[llength $cell_boxes] == 0} {
+    return 0
+  }
+  set crossing 0
+  wire_shapes $wire {
+    set box [$shape getBox]
+    if {[$shape isVia] || [[$shape getTechLayer] getRoutingLevel] <= 2} {
+      foreach cell $cell_boxes {
+        lassign $cell x0 y0 x1 y1
+        if {[$box xMin] <= $x1 && $x0 <= [$box xMax] && [$box yMin] <= $y1 && $y0 <= [$box yMax]} {
+          set crossing 1
+        }
+      }
+    }
+  }
+  return $crossing
+}
+
+proc copy_to_special_wire {net wire} {
+  set swire [odb::dbSWire_create $net ROUTED]
+  wire_shapes $wire {
+    set box [$shape getBox]
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set origin [$via getBBox]
+      odb::dbSBox_create $swire $via [expr {[$box xMin] - [$origin xMin]}] \
+        [expr {[$box yMin] - [$origin yMin]}] NONE
+    } else {
+      odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] \
+        [$box xMax] [$box yMax] NONE
+    }
+  }
+}
+
+proc take_guides {net} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
+      [$box xMax] [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    odb::dbGuide_destroy $guide
+  }
+  return $guides
+}
+
+proc restore_guides {net guides} {
+  foreach record $guides {
+    lassign $record layer via_layer x0 y0 x1 y1 congested jumper connected
+    set box [odb::Rect]
+    $box init $x0 $y0 $x1 $y1
+    set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $connected
+  }
+}
+
 # Parasitics are extracted here, in a session of their own that writes no
 # database, because extracting in the routing session rewrote every wire of
 # the block and broke two untouched nets at the router.
@@ -111,6 +221,7 @@ if {$step eq "repair"} {
 
   # nets whose pins changed or moved
   set touched {}
+  set cells {}
   set added 0
   set changed 0
   set present [dict create]
@@ -120,9 +231,11 @@ if {$step eq "repair"} {
     set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     if {![dict exists $before $name]} {
       incr added
+      lappend cells $name
       lappend touched {*}[signal_nets_of $inst]
     } elseif {$now ne [lrange [dict get $before $name] 0 2]} {
       incr changed
+      lappend cells $name
       lappend touched {*}[signal_nets_of $inst] {*}[lindex [dict get $before $name] 3]
     }
   }
@@ -142,6 +255,9 @@ if {$step eq "repair"} {
   set file [open $eco_dir/touched_${mode}_$corner.txt w]
   puts $file [join $touched \n]
   close $file
+  set file [open $eco_dir/cells_${mode}_$corner.txt w]
+  puts $file [join $cells \n]
+  close $file
   report_corner_slacks "eco $mode $corner after, new nets unextracted"
   write_db $output
   exit
@@ -150,24 +266,27 @@ if {$step eq "repair"} {
 # route the touched nets only
 read_db $::env(INPUT_ODB)
 set block [ord::get_db_block]
-set touched {}
-foreach path [glob -nocomplain $eco_dir/touched_*.txt] {
-  set file [open $path]
-  lappend touched {*}[split [string trim [read $file]] \n]
-  close $file
-}
-set touched [lsort -unique $touched]
+set touched [read_names $eco_dir touched_*.txt]
 if {[llength $touched] == 0} {
   puts "eco: nothing repaired, routed database copied through"
   file copy -force $out_dir/5_route.odb $out_dir/5_eco.odb
   exit
+}
+set cell_boxes {}
+foreach name [read_names $eco_dir cells_*.txt] {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    lappend cell_boxes [box_bounds [$inst getBBox] 0]
+  }
 }
 
 # The incremental global route drops the wires of the nets it reroutes, and
 # those are routed again too.
 set routed [dict create]
 foreach name $touched {
-  dict set routed $name 1
+  if {[$block findNet $name] ne "NULL"} {
+    dict set routed $name 1
+  }
 }
 set unwired 0
 foreach net [$block getNets] {
@@ -179,28 +298,91 @@ foreach net [$block getNets] {
   }
 }
 
-set destroyed 0
+# The router sweeps the whole die and rewrites every regular wire, so every
+# other net is made special for the route, without its guides, and gets its
+# wire and guides back after it. Nets whose guides come within the margin of
+# a routed net keep their shapes as special wires, to stand as obstacles, and
+# those with a wire over a new or changed cell below M3 are routed again.
+set units [$block getDbUnitsPerMicron]
+set margin [expr {int($eco_route_margin * $units)}]
+set bin [expr {2 * $units}]
+set near_bins [dict create]
 foreach name [dict keys $routed] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
+  foreach box [net_boxes [$block findNet $name]] {
+    foreach key [box_bins $box $margin $bin] {
+      dict set near_bins $key 1
+    }
+  }
+}
+
+set kept [dict create]
+set crossing 0
+set held {}
+set parked {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $routed [$net getName]]} {
     continue
   }
+  dict set kept [$net getName] [wire_signature $net]
+  set near 0
+  foreach box [net_boxes $net] {
+    foreach key [box_bins $box 0 $bin] {
+      if {[dict exists $near_bins $key]} {
+        set near 1
+        break
+      }
+    }
+    if {$near} {
+      break
+    }
+  }
   set wire [$net getWire]
+  if {$near && $wire ne "NULL" && [crosses_cells $wire $cell_boxes]} {
+    dict unset kept [$net getName]
+    dict set routed [$net getName] 1
+    incr crossing
+    continue
+  }
+  if {$wire ne "NULL"} {
+    if {$near} {
+      copy_to_special_wire $net $wire
+    }
+    $wire detach
+  }
+  # the access points kept from the first route would not be written back
+  foreach iterm [$net getITerms] {
+    $iterm clearPrefAccessPoints
+  }
+  lappend [expr {$near ? "held" : "parked"}] [list $net $wire [take_guides $net]]
+  $net setSpecial
+}
+
+set destroyed 0
+foreach name [dict keys $routed] {
+  set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr destroyed
   }
 }
-set kept [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && ![dict exists $routed [$net getName]]} {
-    dict set kept [$net getName] [wire_signature $net]
-  }
-}
-puts "eco route: [dict size $routed] nets to route ([llength $touched] touched, $unwired more without wires), $destroyed wires destroyed, [dict size $kept] nets kept"
+puts "eco route: [dict size $routed] nets to route ([llength $touched] touched, $unwired more without wires, $crossing over new cells), $destroyed wires destroyed, [llength $held] nets held as obstacles, [llength $parked] set aside"
 
 detailed_route -output_drc $eco_dir/route_drc.rpt \
   -drc_report_iter_step 5 -droute_end_iter $route_iterations -verbose 1
+set violations [detailed_route_num_drvs]
+
+# wires and guides back
+foreach record [concat $held $parked] {
+  lassign $record net wire guides
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  if {$wire ne "NULL"} {
+    $wire attach $net
+  }
+  restore_guides $net $guides
+}
 check_antennas -report_file $eco_dir/antenna.rpt
 
 # the untouched nets must keep their wires, and the route must be clean
@@ -210,19 +392,15 @@ dict for {name signature} $kept {
     lappend rewired $name
   }
 }
-set violations [detailed_route_num_drvs]
 set unrouted 0
 foreach name [dict keys $routed] {
   set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     incr unrouted
   }
 }
-puts "eco route: $violations violations, [llength $rewired] untouched nets rewired, $unrouted touched nets unrouted"
-if {[llength $rewired] > 0} {
-  puts "eco route: rewired [lrange $rewired 0 19]"
-}
-if {$violations > 0 || $unrouted > 0} {
-  error "eco route left $violations violations and $unrouted unrouted nets"
+puts "eco route: $violations violations, [dict size $routed] nets routed, [llength $rewired] of [dict size $kept] other nets rewired, $unrouted routed nets left open"
+if {$violations > 0 || $unrouted > 0 || [llength $rewired] > 0} {
+  error "eco route left $violations violations, $unrouted open nets and [llength $rewired] rewired nets ([lrange $rewired 0 9])"
 }
 write_db $out_dir/5_eco.odb

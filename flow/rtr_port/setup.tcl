@@ -63,5 +63,6 @@ set route_iterations 64
 set eco_hold_margin 3.0
 set eco_slew_margin 5
 set eco_cap_margin 5
+set eco_route_margin 3.0
 
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

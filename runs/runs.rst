@@ -281,3 +281,25 @@ One row for each run that decided something. Slack is the worst setup slack at S
      - 112 after pass 15
      - 
      - Second pass
+   * - ECO on the routed database of e100c90, fill and extraction
+     - rtr_port
+     - cf1128f
+     - ECO, routed, extracted
+     - +0.014
+     - 0
+     - +0.030
+     - 
+     - 0 router violations
+     - 3,615
+     - Partition ECO on the routed database
+   * - ``signoff run --only slack,electrical`` after the ECO
+     - rtr_port
+     - cf1128f
+     - sign-off items: slack and electrical pass
+     - +0.014
+     - 
+     - +0.005 (FF)
+     - 
+     - 
+     - 3,615
+     - Partition ECO on the routed database

@@ -1,6 +1,7 @@
 set mode $::env(MODE)
 set corner $::env(CORNER)
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/lib/scan_timing.tcl
 
 # one corner a session, because with both loaded the forwarded clock's latency
 # mixes them and phytx hold reads 240 ps worse than at either corner
@@ -18,20 +19,9 @@ read_constraints $sdc_dir/$mode.sdc
 apply_derates
 set_propagated_clock [all_clocks]
 
-# in shift, hold scan_en at the scan flops alone and refer scan_in to the mean
-# arrival of every register, gated ones included, as sign-off does, because
-# OpenSTA passes no clock through a gate with SE at 1 and would leave the FIFO
-# rows behind the gates without hold repair
+# gated rows timed in shift
 if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set scan_enables {}
-  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"]] {
-    if {[string match */SE [get_full_name $pin]]} {
-      lappend scan_enables $pin
-    }
-  }
-  set_case_analysis 1 $scan_enables
-  set_input_delay {*}[at_mean_arrival scan_clk] -min 0.0 -add_delay [get_ports scan_in*]
+  time_gated_scan_rows
 }
 estimate_parasitics -placement
 report_corner_slacks "$mode $corner before"

@@ -1,0 +1,405 @@
+set step $::env(ECO_STEP)
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/lib/scan_timing.tcl
+set eco_dir $out_dir/eco
+set spef $eco_dir/route.spef
+
+proc signal_nets_of {inst} {
+  set names {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+proc placement_snapshot {} {
+  set snapshot [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] \
+      [$inst getLocation] [$inst getOrient] [signal_nets_of $inst]]
+  }
+  return $snapshot
+}
+
+proc wire_signature {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return none
+  }
+  return "[$wire length] [$wire count]"
+}
+
+proc read_names {folder pattern} {
+  set names {}
+  foreach path [glob -nocomplain [file join $folder $pattern]] {
+    set file [open $path]
+    lappend names {*}[split [string trim [read $file]] \n]
+    close $file
+  }
+  return [lsort -unique $names]
+}
+
+proc box_bounds {box margin} {
+  return [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+
+proc net_boxes {net} {
+  set boxes [lmap guide [$net getGuides] {$guide getBox}]
+  foreach iterm [$net getITerms] {
+    lappend boxes [$iterm getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend boxes [$bterm getBBox]
+  }
+  return $boxes
+}
+
+proc box_bins {box margin bin} {
+  set keys {}
+  lassign [box_bounds $box $margin] x0 y0 x1 y1
+  for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
+    for {set y [expr {$y0 / $bin}]} {$y <= $y1 / $bin} {incr y} {
+      lappend keys $x,$y
+    }
+  }
+  return $keys
+}
+
+proc wire_shapes {wire body} {
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      uplevel 1 [list set shape [$path_shape cget -shape]]
+      uplevel 1 $body
+    }
+  }
+}
+
+proc crosses_cells {wire cell_boxes} {
+  if {[llength $cell_boxes] == 0} {
+    return 0
+  }
+  set crossing 0
+  wire_shapes $wire {
+    set box [$shape getBox]
+    if {[$shape isVia] || [[$shape getTechLayer] getRoutingLevel] <= 2} {
+      foreach cell $cell_boxes {
+        lassign $cell x0 y0 x1 y1
+        if {[$box xMin] <= $x1 && $x0 <= [$box xMax] && [$box yMin] <= $y1 && $y0 <= [$box yMax]} {
+          set crossing 1
+        }
+      }
+    }
+  }
+  return $crossing
+}
+
+proc copy_to_special_wire {net wire} {
+  set swire [odb::dbSWire_create $net ROUTED]
+  wire_shapes $wire {
+    set box [$shape getBox]
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set origin [$via getBBox]
+      odb::dbSBox_create $swire $via [expr {[$box xMin] - [$origin xMin]}] \
+        [expr {[$box yMin] - [$origin yMin]}] NONE
+    } else {
+      odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] \
+        [$box xMax] [$box yMax] NONE
+    }
+  }
+}
+
+proc take_guides {net} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
+      [$box xMax] [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    odb::dbGuide_destroy $guide
+  }
+  return $guides
+}
+
+proc restore_guides {net guides} {
+  foreach record $guides {
+    lassign $record layer via_layer x0 y0 x1 y1 congested jumper connected
+    set box [odb::Rect]
+    $box init $x0 $y0 $x1 $y1
+    set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $connected
+  }
+}
+
+# extraction in a session that writes no database, because extracting in the
+# routing session rewrote every wire and broke two untouched nets
+if {$step eq "extract"} {
+  read_db $out_dir/5_route.odb
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  exit
+}
+
+if {$step eq "repair"} {
+  set mode $::env(MODE)
+  set corner $::env(CORNER)
+  set output $::env(OUTPUT_ODB)
+
+  read_db $::env(INPUT_ODB)
+  read_timing $corner
+  source $flow_dir/lib/rc.tcl
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_dont_use $dont_use_cells
+
+  # nets changed by an earlier session keep their old parasitics until finish
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_constraints $sdc_dir/$mode.sdc
+  apply_derates
+  set_propagated_clock [all_clocks]
+  if {$mode eq "shift"} {
+    time_gated_scan_rows
+  }
+
+  # misses before repair
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
+  puts [format "eco %s %s before: hold %.1f ps, %d slew and %d capacitance pins" \
+    $mode $corner $hold $slews $caps]
+  if {$hold >= 0.0 && $slews + $caps == 0} {
+    puts "eco $mode $corner: nothing to repair"
+    exit
+  }
+
+  set before [placement_snapshot]
+  foreach {layer adjustment} $global_route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental
+
+  # no delay cell on the phy transmit paths, which are timed against the
+  # forwarded clock
+  set_dont_touch [get_nets -of_objects [all_fanin -to [get_ports {phytx_* tx_clk}] -flat]]
+
+  if {$slews + $caps > 0} {
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  }
+  if {$hold < 0.0} {
+    unset_dont_use [get_lib_cells $hold_cells]
+    repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
+    set_dont_use [get_lib_cells $hold_cells]
+  }
+
+  # unchanged cells locked, so that no routed neighbour moves
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_legal
+  global_route -end_incremental -congestion_report_file $eco_dir/congestion_${mode}_$corner.rpt
+
+  # nets whose pins changed or moved
+  set touched {}
+  set cells {}
+  set added 0
+  set changed 0
+  set present [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    dict set present $name 1
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {![dict exists $before $name]} {
+      incr added
+      lappend cells $name
+      lappend touched {*}[signal_nets_of $inst]
+    } elseif {$now ne [lrange [dict get $before $name] 0 2]} {
+      incr changed
+      lappend cells $name
+      lappend touched {*}[signal_nets_of $inst] {*}[lindex [dict get $before $name] 3]
+    }
+  }
+  set removed 0
+  dict for {name record} $before {
+    if {![dict exists $present $name]} {
+      incr removed
+      lappend touched {*}[lindex $record 3]
+    }
+  }
+  set touched [lsort -unique $touched]
+  puts "eco $mode $corner: $added cells added, $changed resized or moved, $removed removed, [llength $touched] nets touched"
+  if {[llength $touched] == 0} {
+    exit
+  }
+
+  set file [open $eco_dir/touched_${mode}_$corner.txt w]
+  puts $file [join $touched \n]
+  close $file
+  set file [open $eco_dir/cells_${mode}_$corner.txt w]
+  puts $file [join $cells \n]
+  close $file
+  report_corner_slacks "eco $mode $corner after, new nets unextracted"
+  write_db $output
+  exit
+}
+
+# route the touched nets only
+read_db $::env(INPUT_ODB)
+set block [ord::get_db_block]
+set touched [read_names $eco_dir touched_*.txt]
+if {[llength $touched] == 0} {
+  puts "eco: nothing repaired, routed database copied through"
+  file copy -force $out_dir/5_route.odb $out_dir/5_eco.odb
+  exit
+}
+set cell_boxes {}
+foreach name [read_names $eco_dir cells_*.txt] {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    lappend cell_boxes [box_bounds [$inst getBBox] 0]
+  }
+}
+
+# nets rerouted by the incremental global route lose their wires too
+set routed [dict create]
+foreach name $touched {
+  if {[$block findNet $name] ne "NULL"} {
+    dict set routed $name 1
+  }
+}
+set unwired 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+      && ![dict exists $routed [$net getName]]} {
+    dict set routed [$net getName] 1
+    incr unwired
+  }
+}
+
+# the router sweeps the whole die and rewrites every regular wire, so every
+# other net is made special for the route and gets its wire and guides back
+# after it; nets near a routed net keep their shapes as obstacles, and nets
+# with a wire below M3 over a new or changed cell are routed again
+set units [$block getDbUnitsPerMicron]
+set margin [expr {int($eco_route_margin * $units)}]
+set bin [expr {2 * $units}]
+set near_bins [dict create]
+foreach name [dict keys $routed] {
+  foreach box [net_boxes [$block findNet $name]] {
+    foreach key [box_bins $box $margin $bin] {
+      dict set near_bins $key 1
+    }
+  }
+}
+
+set kept [dict create]
+set crossing 0
+set held {}
+set parked {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $routed [$net getName]]} {
+    continue
+  }
+  dict set kept [$net getName] [wire_signature $net]
+  set near 0
+  foreach box [net_boxes $net] {
+    foreach key [box_bins $box 0 $bin] {
+      if {[dict exists $near_bins $key]} {
+        set near 1
+        break
+      }
+    }
+    if {$near} {
+      break
+    }
+  }
+  set wire [$net getWire]
+  if {$near && $wire ne "NULL" && [crosses_cells $wire $cell_boxes]} {
+    dict unset kept [$net getName]
+    dict set routed [$net getName] 1
+    incr crossing
+    continue
+  }
+  if {$wire ne "NULL"} {
+    if {$near} {
+      copy_to_special_wire $net $wire
+    }
+    $wire detach
+  }
+  # the access points kept from the first route would not be written back
+  foreach iterm [$net getITerms] {
+    $iterm clearPrefAccessPoints
+  }
+  lappend [expr {$near ? "held" : "parked"}] [list $net $wire [take_guides $net]]
+  $net setSpecial
+}
+
+set destroyed 0
+foreach name [dict keys $routed] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco route: [dict size $routed] nets to route ([llength $touched] touched, $unwired more without wires, $crossing over new cells), $destroyed wires destroyed, [llength $held] nets held as obstacles, [llength $parked] set aside"
+
+detailed_route -output_drc $eco_dir/route_drc.rpt \
+  -drc_report_iter_step 5 -droute_end_iter $route_iterations -verbose 1
+set violations [detailed_route_num_drvs]
+
+# wires and guides back
+foreach record [concat $held $parked] {
+  lassign $record net wire guides
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  if {$wire ne "NULL"} {
+    $wire attach $net
+  }
+  restore_guides $net $guides
+}
+check_antennas -report_file $eco_dir/antenna.rpt
+
+# the untouched nets must keep their wires, and the route must be clean
+set rewired {}
+dict for {name signature} $kept {
+  if {[wire_signature [$block findNet $name]] ne $signature} {
+    lappend rewired $name
+  }
+}
+set unrouted 0
+foreach name [dict keys $routed] {
+  set net [$block findNet $name]
+  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+puts "eco route: $violations violations, [dict size $routed] nets routed, [llength $rewired] of [dict size $kept] other nets rewired, $unrouted routed nets left open"
+if {$violations > 0 || $unrouted > 0 || [llength $rewired] > 0} {
+  error "eco route left $violations violations, $unrouted open nets and [llength $rewired] rewired nets ([lrange $rewired 0 9])"
+}
+write_db $out_dir/5_eco.odb

@@ -300,7 +300,7 @@ foreach net [$block getNets] {
 
 # the router sweeps the whole die and rewrites every regular wire, so every
 # other net is made special for the route and gets its wire and guides back
-# after it; nets near a routed net keep their shapes as obstacles, and nets
+# after it. Nets near a routed net keep their shapes as obstacles, and nets
 # with a wire below M3 over a new or changed cell are routed again
 set units [$block getDbUnitsPerMicron]
 set margin [expr {int($eco_route_margin * $units)}]

@@ -192,7 +192,21 @@ if {$step eq "repair"} {
 
   # no delay cell on the phy transmit paths, which are timed against the
   # forwarded clock
-  set_dont_touch [get_nets -of_objects [all_fanin -to [get_ports {phytx_* tx_clk}] -flat]]
+  set phy_nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[regexp {^(phytx_|tx_clk$)} [$bterm getName]]} {
+      set net [$bterm getNet]
+      lappend phy_nets [$net getName]
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL"} {
+        set input [[$driver getInst] findITerm A]
+        if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+          lappend phy_nets [[$input getNet] getName]
+        }
+      }
+    }
+  }
+  set_dont_touch [get_nets $phy_nets]
 
   if {$slews + $caps > 0} {
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin

@@ -18,16 +18,16 @@ drammen_rtr,wire_length_um,574803
 rtr_port,bench_head_latency_compat_ns,26.406
 rtr_port,bench_head_latency_fast_ns,21.799
 rtr_port,bench_inject_flits_per_cycle,1
-rtr_port,cell_area_um2,3614.29
-rtr_port,core_area_um2,5465.75
-rtr_port,die_area_um2,5878.66
+rtr_port,cell_area_um2,3580.63
+rtr_port,core_area_um2,6216.33
+rtr_port,die_area_um2,6674.72
 rtr_port,excepted_endpoints,1352
 rtr_port,exceptions,13
-rtr_port,hold_slack_ns,-0.003897
+rtr_port,hold_slack_ns,0.003204
 rtr_port,max_delays_ns,1
 rtr_port,period_ns,1.1765
-rtr_port,power_mw,6.2436
-rtr_port,setup_slack_ns,0.014485
+rtr_port,power_mw,6.29203
+rtr_port,setup_slack_ns,0.01777
 rtr_port,synth_cells,16923
 rtr_port,timed_endpoints,34004
-rtr_port,wire_length_um,143977
+rtr_port,wire_length_um,148275

@@ -314,8 +314,9 @@ foreach net [$block getNets] {
 
 # the router sweeps the whole die and rewrites every regular wire, so every
 # other net is made special for the route and gets its wire and guides back
-# after it. Nets near a routed net keep their shapes as obstacles, and nets
-# with a wire below M3 over a new or changed cell are routed again
+# after it. Every such net keeps its shapes as obstacles, since routes that
+# were set aside came back shorted to the new wires (3 shorts on 0a3bc2e),
+# and nets with a wire below M3 over a new or changed cell are routed again
 set units [$block getDbUnitsPerMicron]
 set margin [expr {int($eco_route_margin * $units)}]
 set bin [expr {2 * $units}]
@@ -357,16 +358,14 @@ foreach net [$block getNets] {
     continue
   }
   if {$wire ne "NULL"} {
-    if {$near} {
-      copy_to_special_wire $net $wire
-    }
+    copy_to_special_wire $net $wire
     $wire detach
   }
   # the access points kept from the first route would not be written back
   foreach iterm [$net getITerms] {
     $iterm clearPrefAccessPoints
   }
-  lappend [expr {$near ? "held" : "parked"}] [list $net $wire [take_guides $net]]
+  lappend held [list $net $wire [take_guides $net]]
   $net setSpecial
 }
 

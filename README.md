@@ -4,7 +4,7 @@ Drammen-RTR is the four-port router of a 2D-torus supercomputer node, built in A
 
 <img src="runs/drammen_rtr_routed.png" width="240" alt="drammen_rtr routed"> <img src="runs/rtr_port_routed.png" width="60" alt="rtr_port routed">
 
-The design is not signed off. Both levels are routed to GDS in the outline of the frozen RTL. The partition is PARTITION_VERDICT. The top's sign-off run ends SIGNOFF FAIL: DRC, LVS, routing, clocks, power and the outline goal pass, and slack (−45.4 ps setup at SS), electrical (157 slew pins at SS, phy ports without a buffer of the top's own) and IR (5.66% on VDD against 2.0%) are open, listed in `signoff/pending`. The RTL is frozen at 9054c5d.
+The design is not signed off. Both levels are routed to GDS in the outline of the frozen RTL. The partition's sign-off run ends SIGNOFF FAIL on six routing markers (two of them DRC) that its ECO stage left at the nets it routed again; slack, electrical, LVS, IR and the rest pass. The top's sign-off run ends SIGNOFF FAIL: DRC, LVS, routing, clocks, power and the outline goal pass, and slack (−45.4 ps setup at SS), electrical (157 slew pins at SS, phy ports without a buffer of the top's own) and IR (5.66% on VDD against 2.0%) are open, listed in `signoff/pending`. The RTL is frozen at 9054c5d.
 
 The top was routed against the partition views of 0a3bc2e. The partition then changed twice inside its abstract: the forwarded clock is taken one tree level earlier (for phytx hold at FF) and an ECO stage repairs its last hold and slew misses on the routed database. Its LEF differs from the one the top was built with only in how far the layer obstructions reach into the 1.08 um margin (0.037 against 0.017 um from the edge). `make` at the landing commit therefore rebuilds the top from its floorplan, and the top's figures below come from the layout of ea654d3 with the finish fix of 0eb21e0 (the SDC of ea654d3 differs from the landing commit's only by a model derate that sign-off rejected, see run record Closure pass).
 
@@ -12,17 +12,17 @@ The pictures show both levels of this pass.
 
 ## Targets
 
-Each row names the run behind its figure. Partition: flow and sign-off at PARTITION_COMMIT (run records Closure pass and Partition ECO). Top: layout flow ea654d3, sign-off run at e36160b with the bump table of 9244072, partition views of 0a3bc2e. "Own" marks the project's scripts (`make own-checks` on the final databases and their extracted parasitics, routed top of this pass with the partition of 0a3bc2e). All levels use the RTL of 9054c5d.
+Each row names the run behind its figure. Partition: flow and sign-off at dc49a7f (run records Closure pass and Partition ECO). Top: layout flow ea654d3, sign-off run at e36160b with the bump table of 9244072, partition views of 0a3bc2e. "Own" marks the project's scripts (`make own-checks` on the final databases and their extracted parasitics, routed top of this pass with the partition of 0a3bc2e). All levels use the RTL of 9054c5d.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| core_clk setup at SS, 5% OCV, 3% uncertainty | slack ≥ 0 | partition +17.8 ps (flow's final report after the ECO); top −45.4 ps on 453 endpoints (sign-off, own flat timing the same) | open at the top |
+| core_clk setup at SS, 5% OCV, 3% uncertainty | slack ≥ 0 | partition +17.8 ps (sign-off); top −45.4 ps on 453 endpoints (sign-off, own flat timing the same) | open at the top |
 | link clock setup at SS, FAST and COMPAT | slack ≥ 0 | partition met in every mode; top met at the phytx outputs through the model | met |
 | SHIFT setup | slack ≥ 0 | partition +76.9 ps, top +64.1 ps (flow's final reports) | met |
 | hold at SS, TT and FF | slack ≥ 0 | partition +3.2 ps at FF after the ECO (flow); top −16.8 ps at FF at 26 SRAM inputs, −19.2 ps at FF at 36 phytx outputs through the model (flat timing passes these), −66.2 ps in SHIFT at SS from `scan_in[0]` (sign-off) | open at the top |
 | core_clk insertion and skew | ≤ 600 ps, ≤ 100 ps | 451.5 ps and 155.9 ps across the hierarchy at SS, 297.5 ps and 126.0 ps at FF (own) | skew open |
 | link clock insertion and skew | ≤ 420 ps, ≤ 80 ps | 401.6 ps and 12.3 ps at SS, 220.8 ps and 12.9 ps at FF (own) | met |
-| utilization | 58% partition (58 to 63%), 52% top (52 to 57%) | partition PARTITION_UTIL routed; top 53.57% (own and flow) | met |
+| utilization | 58% partition (58 to 63%), 52% top (52 to 57%) | partition 58.36% routed; top 53.57% (own and flow) | met |
 | outline | partition die ≤ 6,800 um², top box ≤ 106,000 um² | 6,674.7 um² (37.80 × 176.58 um); 98,652.6 um² (236.95 × 416.34 um) (sign-off goals) | met |
 | channels between partitions | ≤ 12 um | 4.248 um (own) | met |
 | SLVT share | ≤ 25% | 4.40% partition, 11.82% top, 6.89% in all (own) | met |
@@ -31,7 +31,7 @@ Each row names the run behind its figure. Partition: flow and sign-off at PARTIT
 | head latency, COMPAT | ≤ 35 ns | 26.406 ns | met on RTL and netlists |
 | sustained injection | 1.0 flit per cycle | 1.000 | met |
 | rate switch, no phase under 500 ps, no flit lost | RTL and netlist | passes on RTL and on the synthesized and final netlists without delays (sign-off gatesim, both levels); with SDF delays on the partition of e100c90 no flit is lost, but every low phase of tx_clk at FAST is 490.1 ps at SS and 489.6 ps at FF (own, run record Timed simulation of the rate switch) | open with delays |
-| cells | 22,000 partition, 17,000 top, 105,000 total | synthesis 16,923 and 32,874; routed PARTITION_CELLS partition and 40,174 top | estimates, see below |
+| cells | 22,000 partition, 17,000 top, 105,000 total | synthesis 16,923 and 32,874; routed 19,920 partition and 40,174 top | estimates, see below |
 | mutants caught | 85% of 30, 70% of 20 control | partition 26 of 30 and 19 of 20; top 26 of 30 and 20 of 20 | met |
 | coverage of lines and branches | ≥ 90% | partition 97.2% and 94.9%; top 98.6% and 97.0% | met on RTL, in CI |
 | scan shift through every chain | every chain | 4 chains of the partition and 20 of the top pass on the final netlists (own) | met |

@@ -95,3 +95,64 @@ Partition model at the top
 --------------------------
 
 At FF the top read hold at the ``phytx`` outputs 19.2 ps short through the partition's model, where the partition's own run with common-path credit passed them. A derate of 1.0 on the model at the top was tried (ea654d3) and taken out again: sign-off's sdc check wants 5% derates on every instance, and ``write_timing_model`` writes the same model with and without derates, so the model carries no OCV of its own. The forwarded clock's earlier leaf in the partition gives the margin instead.
+
+Top route and sign-off
+----------------------
+
+At global route (flow ea654d3) the top had no overflow, −95.7 ps of setup before the capped repair and −17.6 ps after it (8 threads). Its detailed route converged in nine passes on 8 threads, against 15 unfinished passes at 0c280cb::
+
+    pass          0     1     2    3    4   5   6   7   8
+    violations 20904  5226  4503  484  108  18  14  14   0
+
+The finish stage now renames nets that share an instance's name. The clock gates' delay chains had nets and buffers both named ``_58827__delay_0`` and so on, and sign-off's netlist reader stopped on them.
+
+``signoff run signoff/drammen_rtr.toml --record`` (at e36160b, bump table of 9244072) ended ``SIGNOFF FAIL`` with 23 checks passing, among them DRC (202 of 1,008 windows), LVS, routing, clocks (clock slew now within 60 ps), power (98.6 mW), grid and the outline goal (98,652.6 um²). Its ``clocks`` and ``routing`` checks failed only because their pending rows had nothing left to cover, and ``levels`` because the partition's run of the time (before its ECO) ended FAIL.
+
+.. list-table:: ``drammen_rtr`` sign-off, routed pass (e6c978b) against this pass
+   :header-rows: 1
+
+   * - item
+     - routed pass
+     - this pass
+   * - setup at SS
+     - −584.6 ps
+     - −45.4 ps (453 endpoints)
+   * - hold, worst
+     - −134.1 ps at SS
+     - −66.2 ps in SHIFT at SS (2 endpoints), −16.8 ps at FF (26 SRAM inputs), −19.2 ps at FF at the phytx outputs
+   * - slew pins at SS
+     - 984
+     - 157
+   * - clock slew at TT
+     - 73.7 ps
+     - within 60 ps
+   * - IR from the bumps, VDD / VSS
+     - 5.94% / 9.84%
+     - 5.66% / 5.29%
+   * - router violations
+     - 1
+     - 0
+
+The own checks on the same databases: scan shift passes 4 chains of the partition and 20 of the top, the four-state check 612 samples, figures pass (58.44% and 53.57%, SLVT 6.89%, channels 4.248 um), and flat timing reads −45.4 ps setup and −16.8 ps hold, with the phytx outputs passing. Flat timing and the top's sign-off agree on every path but the phytx outputs, where the model's missing common-path credit costs the top 19 ps or more. The clock check counts 15,795 core_clk sinks::
+
+    class (FAST, SS)            count   min     max  (ps)
+    top registers                3865   295.6   388.4
+    top behind clock gates        640   314.9   383.7
+    top SRAM clock pins            20   302.1   364.2
+    u_port_xn registers           702   393.1   429.7
+    u_port_yn registers           702   414.9   451.5
+
+Insertion is 451.5 ps and skew 155.9 ps at SS (126.0 ps at FF). Within the top, latency rises toward the south end of the west arm, and the partitions, with 287 to 324 ps of their own, arrive last.
+
+Partition sign-off
+------------------
+
+The partition was rebuilt with the earlier forwarded clock and the ECO stage (dc49a7f). Its ECO repaired slew at FAST SS (3 cells) and hold at FAST FF (7 cells, −0.4 ps before) and routed 34 nets. ``signoff run signoff/rtr_port.toml --record`` ended ``SIGNOFF FAIL``: slack (+17.8 ps setup, +3.2 ps hold), electrical, LVS and IR pass, and routing and DRC fail on six markers at the nets that the ECO routed again. A first ECO route, which held only the nets within 3 um of a rerouted net, left three shorts that LVS found, so every net is now held. The remaining markers are M3 corner spacing and M2 end-of-line keep-outs against nets held as special wires, which the router does not judge by those rules.
+
+Not done
+--------
+
+* The top was not rebuilt against the partition of dc49a7f, so the phytx hold at the top still reads the old forwarded clock.
+* The top's clock was not given a trunk into the west arm, and the SRAM clocks were not placed on their own arrival targets.
+* The top's phy ports have no buffer of the top's own (sign-off's port_buffers item).
+* The IR drop map of this pass was read only at its worst points.

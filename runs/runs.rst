@@ -336,3 +336,25 @@ One row for each run that decided something. Slack is the worst setup slack at S
      - 
      - 3,615
      - Partition ECO on the routed database
+   * - partition, outline from the routed area, forwarded clock one level earlier, ECO
+     - rtr_port
+     - dc49a7f
+     - GDS, sign-off
+     - +0.018
+     - 0
+     - +0.003
+     - 0
+     - 6 markers after the ECO
+     - 3,580.6
+     - Closure pass
+   * - top, corridor 49.95 um, padding, SRAM clocks and grid
+     - drammen_rtr
+     - ea654d3
+     - GDS, sign-off
+     - −0.045
+     - −5.75
+     - −0.066
+     - 0
+     - 0 router, DRC passes
+     - 5,404.4
+     - Closure pass

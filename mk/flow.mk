@@ -153,9 +153,13 @@ route-port: cts-port
 ECO_MODES := fast compat shift
 ECO_CORNERS := SS FF
 ECO_ROUNDS := 1 2 3 4 5
-# setup moves at SS, none in the partition, whose route keeps its setup
+# setup moves at SS: none in the partition, whose route keeps its setup, and
+# none at the top, where 150 iterations touched 994 nets and their route
+# stood at 65 markers after 13 passes of six minutes (df5be3a)
 ECO_SETUP_PORT := 0
-ECO_SETUP_TOP := 150
+ECO_SETUP_TOP := 0
+# The nets of the router's own last markers are routed again with the first
+# round.
 define eco_recipe
 	  rm -rf $(1)/eco && mkdir -p $(1)/eco; \
 	  $(2) LEVEL=$(3) ECO_STEP=extract $(call openroad_run,$(1)/eco/extract,flow/lib/eco.tcl) || exit 1; \
@@ -166,6 +170,7 @@ define eco_recipe
 	      $(call openroad_run,$(1)/eco/repair_$${mode}_$$corner,flow/lib/eco.tcl) || exit 1; \
 	    if [ -f $$output ]; then input=$$output; fi; \
 	  done; done; \
+	  { grep -o 'net:[^ ]*' $(1)/route_drc.rpt || true; } | sed 's/^net://' | sort -u > $(1)/eco/touched_router.txt; \
 	  $(2) LEVEL=$(3) ECO_STEP=route INPUT_ODB=$$input ECO_NETS='touched_*.txt' ECO_CELLS='cells_*.txt' \
 	    $(call openroad_run,$(1)/eco/route,flow/lib/eco.tcl) || exit 1; \
 	  clean=0; \

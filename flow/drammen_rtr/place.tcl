@@ -75,6 +75,12 @@ proc place_beside_port {port_name inst_names} {
 }
 place_beside_port core_clk {u_core_clk_mux.u_ao u_core_clk_mux.u_inv}
 
+# one low tie cell a load
+# On the routed top of df5be3a one TIELO drove 15 crossbar inputs with an
+# 839 ps slew at SS, which no repair touches. The high tie cells drive the
+# SRAMs' write masks along each SRAM's pin edge and stay shared.
+repair_tie_fanout -separation 0.5 [get_lib_pins */${tie_lo_cell}/L]
+
 # wirelength placement for the chain order
 # A site of padding on each side spreads the crossbar's six-input muxes,
 # whose pins crowded M2 and M3 at the corner in the detailed route of 0c280cb.

@@ -1,7 +1,7 @@
 Drammen-RTR design plan
 =======================
 
-Drammen-RTR is the four-port router of a 2D-torus supercomputer node, built in ASAP7 at an 850 MHz core clock. It terminates four serial links, each through a port partition ``rtr_port`` that is hardened once and placed four times, and connects them and the node's NIC through five packet buffers, an allocator and a crossbar in the top level ``drammen_rtr``. Packets are buffered whole (virtual cut-through) and forwarded as soon as their head arrives. Routing is minimal and adaptive on VC1 to VC5, with VC0 as a dimension-ordered escape channel under bubble flow control. What is seen at the ports and registers is specified in the interface document (Drammen-RTR interface); this plan gives the structure behind it, its clocks, resets, floorplan and budgets.
+Drammen-RTR is the four-port router of a 2D-torus supercomputer node, built in ASAP7 at an 850 MHz core clock. It terminates four serial links, each through a port partition ``rtr_port`` that is hardened once and placed four times, and connects them and the node's NIC through five packet buffers, an allocator and a crossbar in the top level ``drammen_rtr``. Packets are buffered whole (virtual cut-through) and forwarded as soon as their head arrives. Routing is minimal and adaptive on VC1 to VC5, with VC0 as a dimension-ordered escape channel under bubble flow control. What is seen at the ports and registers is specified in the interface document (Drammen-RTR interface), and this plan gives the structure behind it, its clocks, resets, floorplan and budgets.
 
 Structure
 ---------
@@ -15,7 +15,7 @@ Structure
      - function
    * - ``u_txclk``
      - ``rtr_txclk``
-     - link clocks
+     - link clocks and core
      - glitch-free transmit clock mux and the scan test mux
    * - ``u_rx``
      - ``rtr_rx``
@@ -68,16 +68,16 @@ Structure
      - ``rtr_regs``
      - register port
 
-Clock gates, clock muxes and synchronizers are instances of ``rtr_clkgate``, ``rtr_clkmux``, ``rtr_sync`` and ``rtr_rst_sync``, which hold the library cells. Both crossing FIFOs of a partition have ``FIFO_DEPTH`` entries, a parameter of ``rtr_port`` that is 15 in the RTL and is not overridden at the top. Depths of 8 to 15 are accepted, and 15 is the largest that the 4-bit free count and the 5-bit Gray pointers allow. ``rtr_sram_2p`` holds one ``fakeregfile_128x64`` (128 words of 64 bits, one read and one write port), with both clocks on ``core_clk`` and the write mask tied high.
+Clock gates, clock muxes and synchronizers are instances of ``rtr_clkgate``, ``rtr_clkmux``, ``rtr_sync`` and ``rtr_rst_sync``. The first two hold library cells (an ICG, and an inverter with an AO22), and the synchronizers are written as flops. The OR of the two gated link clocks is an OR2 cell instantiated in ``rtr_txclk`` itself. Both crossing FIFOs of a partition have ``FIFO_DEPTH`` entries, a parameter of ``rtr_port`` that is 15 in the RTL and is not overridden at the top. Depths of 8 to 15 are accepted, and 15 is the largest that the 4-bit free count and the 5-bit Gray pointers allow. ``rtr_sram_2p`` holds one ``fakeregfile_128x64`` (128 words of 64 bits, one read and one write port), with both clocks on ``core_clk`` and the write mask tied high.
 
 Link layer
 ----------
 
-Every pair received is decoded in the receive domain and, unless it is an idle pair without credit returns, written into the receive FIFO as one entry. An entry holds the kind, head, tail, VC, poison, the two return bits and 128 data bits (138 bits). A pair that fails the CRC, or a word with a wrong first-word bit while the link is UP, is written as an error entry instead. Entries are written at least two receive cycles apart, so an error in the cycle right after an entry is not written. The core reads one entry per cycle whenever the FIFO is not empty, so the FIFO cannot fill: the receive side writes at most one entry every 2 ns, and the core reads one every 1.18 ns. The link state that the receive side needs (UP or not, for pair alignment) reaches it through a two-stage synchronizer, and it is only used while the link is quiet at a change.
+Every pair received is decoded in the receive domain and, unless it is an idle pair without credit returns, written into the receive FIFO as one entry. An entry holds the kind, head, tail, VC, poison, the two return bits and 128 data bits (138 bits). A pair that fails the CRC, or a word with a wrong first-word bit while the link is UP, is written as an error entry instead. Entries are written at least two receive cycles apart, so an error in the cycle right after an entry is not written. The core reads one entry per cycle whenever the FIFO is not empty. The FIFO cannot fill, because the receive side writes at most one entry every two receive cycles (about 2 ns in FAST) and the core reads one every 1.18 ns. The link state that the receive side needs (UP or not, for pair alignment) reaches it through a two-stage synchronizer, and it is only used while the link is quiet at a change.
 
 The transmit FIFO carries entries of the same format from the core to the transmit domain. The core writes a flit entry for every flit on ``t2p`` while UP, an INIT entry whenever it is in INIT and the FIFO is empty, and a return entry (an idle pair with return bits) when returns are waiting, the link is UP and the FIFO is empty. Every entry carries up to one return of each class. The transmit side sends one pair per entry and an idle pair whenever the FIFO is empty.
 
-Because INIT words, flits and credit returns pass through one FIFO in each direction, they keep their order from one port's core to the other's. The INIT exchange relies on that order: the snapshot of free slots in the first acknowledged INIT and the returns in later pairs add up to the sender's free slots exactly. The receive FIFO, the transmit FIFO and the link itself lose or reorder nothing except on a CRC failure, and a CRC failure restarts the exchange with a new epoch. The exchange and the allocator's credit loop are model-checked in the Murphi models under ``model/`` (``make model``).
+Because INIT words, flits and credit returns pass through one FIFO in each direction, they keep their order from one port's core to the other's. The INIT exchange relies on that order, because the snapshot of free slots in the first acknowledged INIT and the returns in later pairs must add up to the sender's free slots. The receive FIFO, the transmit FIFO and the link itself lose or reorder nothing except on a CRC failure, and a CRC failure restarts the exchange with a new epoch. The exchange and the allocator's credit loop are model-checked in the Murphi models under ``model/`` (``make model``).
 
 Returns do not cross into the core as separate Gray-coded counts, because a return could then overtake the INIT word whose snapshot already held it. The epoch and the acknowledge epoch keep a CRC failure during INIT from counting one slot twice.
 
@@ -96,13 +96,13 @@ The top's pipeline, in core cycles, is as follows.
    * - I
      - flit captured from ``p2t`` (or, for the NIC, from the injection stage after ``u_route_inj``), written into the SRAM, slot state updated
    * - A (I + 1 at the earliest)
-     - allocation on registered state; grants registered
+     - allocation on registered state, with each grant registered into its input buffer's read state
    * - R (A + 1 onward)
      - one read address per cycle for each granted input, if the flit has been written and the output is not stopped
    * - R + 1
      - SRAM data through the crossbar into its output registers, which drive ``t2p`` and the ejection port
 
-A packet's input and output are released in the cycle R that reads its tail, so the allocator may grant them again in that cycle and the next packet's first read follows in the next cycle. Back-to-back packets of any length, one-flit packets included, then pass one flit per cycle. Each input buffer predicts a cycle ahead whether its next read is a written tail that no transmit stop holds, and the allocator's input-ready and output-free flags are registered from that prediction, so allocation starts from flops. A transmit stop therefore holds reads from the second cycle after the top captures it. The slot is freed at the end of that cycle and its credit strobe leaves from a register in the next.
+A packet's input and output are released in the cycle R that reads its tail, so the allocator may grant them again in that cycle and the next packet's first read follows in the next cycle. Back-to-back packets of any length, one-flit packets included, then pass one flit per cycle. Each input buffer predicts a cycle ahead whether its next read is a written tail that no transmit stop holds, and the allocator's input-ready and output-free flags are registered from that prediction, so allocation starts from flops. A transmit stop therefore holds reads from the second cycle after the top captures it. A slot is freed at the end of the cycle that reads its tail, and its credit strobe leaves from a register in the next.
 
 The grant's credit strobe ``t2p_grant_*`` is driven by the grant register in cycle A + 1. The partition's capture register holds it in A + 2, its count register shows it in A + 3, and the top's capture register shows that count in A + 4. The credit check starts from a register, so the allocation in a cycle c uses the count that the top holds in c − 1, less the grants of cycles c − 4 to c − 1, which that count cannot show yet. A credit return is therefore counted one cycle later than the count shows it. Because the strobe is tied to the grant, not to the head flit, a grant whose flits wait behind a stopped transmit FIFO is still charged at once.
 
@@ -185,7 +185,7 @@ Resets
 
 Each reset is synchronized in each clock domain that it reaches by ``rtr_rst_sync``. It has two stages with asynchronous clear, so the reset is taken while a clock is stopped, followed by two plain stages in the same domain. Every other register uses a synchronous reset from the last stage or none, so a reset both asserts and releases on a clock edge of that domain, and no register sees its reset change between edges. A crossing FIFO side is reset by the AND of both sides' resets, synchronized into its own clock, together with the synchronizers of the pointer that it receives. Either side's reset therefore clears both sides, each within three cycles of its own clock.
 
-The minimum low time of each reset (32 ns, in the interface document) covers 20 periods of the slowest clock it reaches. Each side enters reset within two edges of its clock (3.2 ns at 625 MHz), so both sides of a FIFO are in reset together for at least 28 ns, and no pointer from before the reset survives on either side. Each side also waits until it sees the other side out of reset before it accepts a write or reports an entry, because a side whose clock starts late (the transmit clock after ``lnk_rst_n``) would otherwise leave a stale pointer behind. The register port's request synchronizer is reset to 1, so that a request still high when the reset ends is not taken as new.
+The minimum low time of each reset (32 ns, in the interface document) covers 20 periods of the slowest clock it reaches. The synchronized reset falls on the second edge and the registers behind it take it on the third (4.8 ns at 625 MHz), so both sides of a FIFO are in reset together for at least 27 ns, and no pointer from before the reset survives on either side. Each side also waits until it sees the other side out of reset before it accepts a write or reports an entry, because a side whose clock starts late (the transmit clock after ``lnk_rst_n``) would otherwise leave a stale pointer behind. The register port's request synchronizer is reset to 1, so that a request still high when the reset ends is not taken as new.
 
 Floorplan
 ---------

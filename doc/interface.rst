@@ -176,9 +176,9 @@ Each entry into DOWN increments the own epoch (modulo 8), forgets the peer's epo
 
 The first INIT received in INIT state, and any INIT with a different epoch, records the peer's epoch and restarts the exchange for that epoch. The first acknowledged INIT that a port sends for a given peer epoch carries its snapshot of free slots, and slots freed later are returned by the return bits of later pairs. A later acknowledged INIT reports the free slots less the returns still owed after that pair, so a peer that loads from it and counts the returns that follow is exact as well. Return bits ride on INIT pairs after the snapshot, and return-only pairs are sent only while UP. The receiving port loads its credits from the first INIT it receives with ack set and ack epoch equal to its own epoch (for the recorded peer epoch), and counts return bits in every pair received after that one, INIT pairs included. An UP port ignores further INIT pairs that repeat the recorded peer epoch with the correct acknowledge.
 
-A received flit is accepted only while the port is UP, and one received in DOWN or INIT is discarded and counted in DROPPED. While not UP the receiver aligns to pairs on the first-word bit and discards words with first-word bit 0 that do not follow a first word. While UP, a word with the wrong first-word bit is a CRC failure, with one exception: a word with first-word bit 0 in the cycle right after a complete pair is discarded without effect, because the receiver writes its FIFO entries at least two cycles apart.
+A received flit is accepted only while the port is UP, and one received in DOWN or INIT is discarded and counted in DROPPED. While not UP the receiver aligns to pairs on the first-word bit and discards words with first-word bit 0 that do not follow a first word. While UP, a word with the wrong first-word bit is a CRC failure. The exception is a word with first-word bit 0 in the cycle right after a complete pair, which is discarded without effect because the receiver writes its FIFO entries at least two cycles apart.
 
-The receiver keeps, for each VC, whether a packet is open and how many flits it has. A flit with head opens a packet. A flit with tail, or the eighth flit of a packet, closes it; an eighth flit without tail is forwarded with tail and poison set. A flit without head on a VC with no open packet is discarded and counted in DROPPED. A head on a VC that has an open packet is forwarded as a poisoned tail that closes the open packet, and its packet's later flits are discarded and counted. On every entry into DOWN, each open packet is closed with a poisoned tail flit (data 0) and counted in LOST. A head that arrives while its class has no free slot in this port's input buffer (the peer overran its credits) is discarded with its packet and counted in DROPPED.
+The receiver keeps, for each VC, whether a packet is open and how many flits it has. A flit with head opens a packet, and a flit with tail closes it. An eighth flit without tail is forwarded with tail and poison set, closes the packet and is counted in LOST. A flit without head on a VC with no open packet is discarded and counted in DROPPED. A head on a VC that has an open packet is forwarded, with its own data, as a poisoned tail that closes the open packet, which is counted in LOST. The later flits of the head's packet are discarded and counted in DROPPED. On every entry into DOWN, each open packet is closed with a poisoned tail flit (data 0) and counted in LOST. A head that arrives while its class has no free slot in this port's input buffer (the peer overran its credits) is discarded with its packet and counted in DROPPED.
 
 When a port leaves UP while a packet is being sent on it, the rest of that packet is discarded at the port and counted in LOST. Flits already in the transmit FIFO are still sent.
 
@@ -189,7 +189,7 @@ After ``lnk_rst_n`` rises, the first rising edge of ``tx_clk_p`` comes with the 
 Timing at the PHY pins
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Receive words are captured on the rising edge of ``rx_clk`` at the pins, with input delay from 60 ps to 45% of the link period. Transmit words change after the rising edge of ``tx_clk`` at its pin and are valid from 60 ps before to 40% of the period after it (output delay -60 ps to 400 ps in FAST, 640 ps in COMPAT). ``rx_clk`` runs at the selected rate with up to ±200 ppm offset.
+Receive words are captured on the rising edge of ``rx_clk`` at the pins, with input delay from 60 ps to 45% of the link period. Transmit words change no earlier than 60 ps after each rising edge of ``tx_clk`` at its pin and are settled 40% of the period before the next rising edge (output delay 400 ps in FAST and 640 ps in COMPAT, with a minimum of −60 ps). ``rx_clk`` runs at the selected rate with up to ±200 ppm offset.
 
 NIC ports
 ---------
@@ -240,7 +240,7 @@ The NIC ports are synchronous to ``core_clk``, with inputs valid 410 ps after th
      - 1
      - one-cycle pulse: one packet place freed in the NIC's ejection buffer
 
-Injection follows the same rules as a link: the NIC sends a head only with a credit of the packet's class (VC0 escape, VC1 to VC5 shared), sends the flits of one packet in order with any gaps, and does not interleave packets. When ``nic_up`` rises, the NIC holds no credits and the router returns all 16 through ``nic_inj_credit``, one of each class per cycle (2 escape and 14 shared, within 14 cycles). A slot is freed, and its credit returned, in the cycle after its tail is read out.
+Injection follows the same rules as a link. The NIC sends a head only with a credit of the packet's class (VC0 escape, VC1 to VC5 shared), sends the flits of one packet in order with any gaps, and does not interleave packets. When ``nic_up`` rises, the NIC holds no credits and the router returns all 16 through ``nic_inj_credit``, one of each class per cycle (2 escape and 14 shared, within 14 cycles). A slot is freed, and its credit returned, in the cycle after its tail is read out.
 
 For ejection, the router holds no credits when ``nic_up`` rises. The NIC then pulses ``nic_ej_credit`` once for each free packet place, at most 15 in all, and again for each place it frees. The router starts an ejected packet only with a credit and then sends its flits in order, not interleaved with another packet, possibly with gaps.
 
@@ -249,9 +249,9 @@ While ``nic_up`` is 0 the router ignores ``nic_inj_valid`` and ``nic_ej_credit``
 Register port
 -------------
 
-The register port is an asynchronous four-phase handshake. The requester sets ``reg_we``, ``reg_addr`` and ``reg_wdata``, then raises ``reg_req``, and holds them until ``reg_ack`` rises. The router performs the access and raises ``reg_ack``. For a read, ``reg_rdata`` is valid when ``reg_ack`` rises and is held while it is high. The requester then lowers ``reg_req`` and the router lowers ``reg_ack``. A new request may start once ``reg_ack`` is low.
+The register port is an asynchronous four-phase handshake. The requester sets ``reg_we``, ``reg_addr`` and ``reg_wdata``, then raises ``reg_req``, and holds them until ``reg_ack`` rises. The router performs the access and raises ``reg_ack``. For a read, ``reg_rdata`` is valid when ``reg_ack`` rises and is held while it is high. The requester then lowers ``reg_req`` and the router lowers ``reg_ack``. A new request may start once ``reg_ack`` is low. A write loads ``reg_rdata`` with the register's value from before the write.
 
-``reg_req`` passes a two-stage synchronizer into ``core_clk``. The access takes place on the third core clock edge after ``reg_req`` rises (the fourth if the first stage misses it), where a write takes effect and ``reg_ack`` and ``reg_rdata`` are loaded. ``reg_ack`` falls on the third or fourth edge after ``reg_req`` falls. While the core domain is in reset, ``reg_ack`` is 0 and no access takes place. After the reset ends, a request is taken only once ``reg_req`` has been seen low, so a request that was high through the reset is never performed and never acknowledged; the requester must lower ``reg_req`` and start again.
+``reg_req`` passes a two-stage synchronizer into ``core_clk``. The access takes place on the third core clock edge after ``reg_req`` rises (the fourth if the first stage misses it), where a write takes effect and ``reg_ack`` and ``reg_rdata`` are loaded. ``reg_ack`` falls on the third or fourth edge after ``reg_req`` falls. While the core domain is in reset, ``reg_ack`` is 0 and no access takes place. After the reset ends, a request is taken only once ``reg_req`` has been seen low, so a request that was high through the reset is never performed and never acknowledged. The requester must lower ``reg_req`` and start again.
 
 .. list-table:: Registers (``reg_addr`` is a word address)
    :header-rows: 1
@@ -279,8 +279,8 @@ The register port is an asynchronous four-phase handshake. The requester sets ``
    * - 0x08 + p
      - PORT_STATUS (port p)
      - RO
-     -
-     - ``[1:0]`` link state (0 DOWN, 1 INIT, 2 UP), ``[2]`` rate in use, ``[3]`` clock on at the written rate, ``[4]`` transmit idle, ``[5]`` receive packet open
+     - 0x18
+     - ``[1:0]`` link state (0 DOWN, 1 INIT, 2 UP), ``[2]`` rate in use (1 COMPAT), ``[3]`` clock on at the written rate, ``[4]`` transmit idle, ``[5]`` receive packet open
    * - 0x0C + p
      - CRC_ERRORS (port p)
      - RW
@@ -295,13 +295,13 @@ The register port is an asynchronous four-phase handshake. The requester sets ``
      - LOST (port p)
      - RW
      - 0
-     - ``[15:0]`` packets closed with an inserted poisoned tail at the receiver or cut at the transmitter
+     - ``[15:0]`` packets closed with a poisoned tail at the receiver or cut at the transmitter
 
-Unused bits read 0. Other addresses read 0 and ignore writes, and are acknowledged. The counters saturate at 0xFFFF. A write loads the written value; an event in the same cycle as the write is not counted.
+Unused bits read 0. Other addresses read 0 and ignore writes, and are acknowledged. PORT_STATUS takes its reset value once the transmit clock runs at FAST. The counters saturate at 0xFFFF. A write to a counter loads the written value, and an event in the same cycle as the write is not counted.
 
 COORD must not change while any port is enabled or the NIC injects.
 
-Writes to PORT_CTRL act at once. Clearing ``enable`` takes the link DOWN, cutting any packet in progress. Setting ``hold`` stops new grants to the output; a packet in progress completes. Writing ``rate`` starts the transmit clock switch at once; if the port is enabled at the time, the link will usually fail and retrain, and packets may be lost (and counted). ``clock on`` is 1 when the transmit clock runs at the rate last written. ``transmit idle`` is 1 when no packet is granted to the output, no flit has been read for it or granted to it in the last 7 core cycles (the crossbar and ``t2p`` stages and the partition's lag in reporting its FIFO empty), and the transmit FIFO is empty. ``receive packet open`` is 1 while any VC of the receiver has an open packet.
+Writes to PORT_CTRL act at once. Clearing ``enable`` takes the link DOWN, cutting any packet in progress. Setting ``hold`` stops new grants to the output, and a packet in progress completes. Writing ``rate`` starts the transmit clock switch at once. If the port is enabled at the time, the link will usually fail and retrain, and packets may be lost and counted. ``clock on`` is 1 when the transmit clock runs at the rate last written. ``transmit idle`` is 1 when no packet is granted to the output, no flit has been read for it or granted to it in the last 7 core cycles (the crossbar and ``t2p`` stages and the partition's lag in reporting its FIFO empty), and the transmit FIFO is empty. ``receive packet open`` is 1 while any VC of the receiver has an open packet.
 
 Rate switch
 ~~~~~~~~~~~
@@ -342,9 +342,9 @@ All resets are active low and asynchronous at the pins. Each clock domain that a
    * - ``rx_rst_n_p``
      - 32 ns
      - port p's receive domain and both sides of its receive FIFO
-     - link p DOWN; its open packets are closed with poisoned tails
+     - link p DOWN, and its open packets closed with poisoned tails
 
-The minimum covers 20 periods of the slowest clock that the reset reaches (1.6 ns). A reset of one domain alone leaves the other domains running; the links that it reaches retrain through INIT and the rest of the router carries on. The core registers are reset only by ``core_rst_n``, so a port reset keeps the register values, counters included. The transmit clocks keep running through a core reset. PORT_CTRL returns to rate 0, so a port that ran at COMPAT switches its transmit clock to FAST as after a rate write.
+The minimum covers 20 periods of the slowest clock that the reset reaches (1.6 ns). A reset of one domain alone leaves the other domains running. The links that it reaches retrain through INIT and the rest of the router carries on. The core registers are reset only by ``core_rst_n``, so a port reset keeps the register values, counters included. The transmit clocks keep running through a core reset. PORT_CTRL returns to rate 0, so a port that ran at COMPAT switches its transmit clock to FAST as after a rate write.
 
 Clocks and modes
 ----------------
@@ -431,7 +431,7 @@ Top-level ports
 Partition ports
 ---------------
 
-``rtr_port`` has the PHY ports without the suffix (``rx_clk``, ``rx_rst_n``, ``phyrx_data``, ``phyrx_ctl``, ``tx_clk``, ``phytx_data``, ``phytx_ctl``), the clocks and resets ``core_clk``, ``lnk_fast_clk``, ``lnk_slow_clk``, ``scan_clk``, ``core_rst_n`` and ``lnk_rst_n``, ``test_mode``, ``scan_en``, ``scan_in[3:0]`` and ``scan_out[3:0]`` (chains 0 and 1 core, 2 receive, 3 transmit), ``port_id[1:0]`` (0 ``xn`` to 3 ``yp``, tied at the top and not used inside ``rtr_port``) and the buses below. Every ``p2t_*`` and ``cfg_*``/``t2p_*`` signal is driven by a register on one level and captured in a register on the other, with only wire and buffers between.
+``rtr_port`` has the PHY ports without the suffix (``rx_clk``, ``rx_rst_n``, ``phyrx_data``, ``phyrx_ctl``, ``tx_clk``, ``phytx_data``, ``phytx_ctl``), the clocks and resets ``core_clk``, ``lnk_fast_clk``, ``lnk_slow_clk``, ``scan_clk``, ``core_rst_n`` and ``lnk_rst_n``, ``test_mode``, ``scan_en``, ``scan_in[3:0]`` and ``scan_out[3:0]`` (chains 0 and 1 core, 2 receive, 3 transmit), ``port_id[1:0]`` (0 ``xn`` to 3 ``yp``, tied at the top and not used inside ``rtr_port``) and the buses below. Its one parameter, ``FIFO_DEPTH``, sets the depth of both crossing FIFOs (Drammen-RTR design plan, Structure). Every ``p2t_*`` and ``cfg_*``/``t2p_*`` signal is driven by a register on one level and captured in a register on the other, with only wire and buffers between.
 
 .. list-table:: Configuration and ``t2p`` (top to partition, ``core_clk``)
    :header-rows: 1

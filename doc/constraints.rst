@@ -171,12 +171,12 @@ The partition's part is its boundary register's clock-to-output and the port buf
 
 The minimum delays are 0. The partition therefore meets hold at its pins by itself, with the top's wire counted as zero, and the hold of the whole path is checked at the top against the partition's model.
 
-``port_id`` is tied at the top, and is given the ``cfg_*`` budget at the partition so that its paths are timed like the configuration inputs.
+``port_id`` is tied at the top and drives nothing inside ``rtr_port``. It is given the ``cfg_*`` budget so that no input of the partition is left unconstrained.
 
 Derates
 -------
 
-Cells and nets carry a derate of 5% early and late. The ``fakeregfile_128x64`` cells have a typical view only and carry 10% on their cell delays. Figures that rest on that view are estimates.
+Cells and nets carry a derate of 5% early and late at both levels. The ``fakeregfile_128x64`` cells at the top have a typical view only and carry 10% on their cell delays instead. Figures that rest on that view are estimates.
 
 Exceptions
 ----------
@@ -218,4 +218,4 @@ Exceptions
      - top
      - The mode's unused clocks are kept out of the partitions' timing model, as described under the transmit clock mux.
 
-Every crossing bound is 1000 ps, about one period of the faster clock at either end, so that the bits of one Gray pointer step are never seen more than a cycle apart. The bounds are taken between clocks rather than between named pins, so that every path between two unrelated clocks has one, whatever synthesis names its registers. No clock group is used.
+Every crossing bound is 1000 ps, about one period of the faster clock at either end, so that the bits of one Gray pointer step are never seen more than a cycle apart. The bounds are taken between clocks rather than between named pins, so that every path between two unrelated clocks has one, whatever synthesis names its registers. No multicycle path or ``set_disable_timing`` is used.

@@ -9,14 +9,13 @@ source $flow_dir/lib/rc.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
-# The platform estimates clock wires at 51 ohm/um, while the tree is routed
-# on M4 to M7. M5 (19 ohm/um) stands for them.
+# estimate clock wires on M5, because the platform's 51 ohm/um is far above
+# the M4 to M7 wires of the tree
 set_wire_rc -clock -layer M5
 
 # SRAM clock pins off the tree
-# The tree builder gives macro pins a tree of their own, which clocks the
-# SRAMs well ahead of the flops beside them. Their pins are taken off here
-# and hung on the nearest leaf of the register tree once it is built.
+# the builder would give them a tree of their own that clocks them well ahead
+# of their flops, so they are hung on the register tree once it is built
 set block [ord::get_db_block]
 set sram_pins {}
 foreach inst [$block getInsts] {
@@ -32,10 +31,9 @@ foreach inst [$block getInsts] {
 puts "sram clock pins: [expr {[llength $sram_pins] / 2}] taken off"
 
 # core_clk trunk to the partitions
-# The tree builder balanced the partitions' pins against the top's register
-# tree without their own insertion and clocked them 270 ps after the pin, so
-# the partitions get a fixed trunk of their own, and the tree is built only
-# below the mux and on the link clocks.
+# the builder ignores the partitions' own insertion and clocks them far too
+# late, so they get a fixed trunk, and the tree is built below the mux and on
+# the link clocks
 proc add_buffer {block master name x y input output} {
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $inst setLocation $x $y
@@ -59,9 +57,8 @@ set root_net [odb::dbNet_create $block core_clk_root]
 $root_net setSigType CLOCK
 add_buffer $block BUFx16f_ASAP7_75t_L clk_trunk_root [expr {[$port_box xMin] - 3000}] [$port_box yMin] $port_net $root_net
 
-# The trunk splits at the row's middle, then at each pair's middle. With the
-# pairs fed straight from the root, the east pair sat 126 um further from it
-# than the west pair and was clocked 22 ps later (flow ea654d3).
+# split the trunk at the row's middle and at each pair's middle, so that the
+# east pair is not clocked later than the west pair
 set trunk_net [odb::dbNet_create $block core_clk_trunk]
 $trunk_net setSigType CLOCK
 set trunk_y [expr {[lindex $partition_pins 0 1] - 4000}]
@@ -92,8 +89,8 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -clk_nets [list clk lnk_fast_clk lnk_slow_clk {*}$gated_nets] \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
-# The tree builder balanced the five gated branches 75 ps ahead of the free
-# ones, so each gate's clock input is delayed by a chain of three buffers.
+# delay each clock gate's input by three buffers, because the builder leaves
+# the gated branches about 75 ps ahead of the free ones
 set gate_delay_stages 3
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
@@ -112,8 +109,7 @@ foreach inst [$block getInsts] {
   $clock_pin connect $chain_input
 }
 
-# Leaves of each SRAM's former net, reached through buffers only, so that no
-# SRAM lands behind a clock gate.
+# register leaves through buffers only, so no SRAM lands behind a clock gate
 proc clock_leaves {root} {
   set leaves {}
   set nets [list $root]
@@ -153,12 +149,8 @@ proc net_driver {net} {
   return NULL
 }
 
-# Each SRAM gets a buffer of its own, fed from a branch some levels above
-# its nearest leaf. Hung on a leaf itself, with 25 fF on each clock pin,
-# the far ones were clocked 130 ps after their neighbours. Fed from the
-# leaf's parent (0c280cb), the SRAMs were clocked about 35 ps after the
-# registers that write them, so 1,400 inputs took hold cells at FF, while
-# their write and read paths had over 600 ps of setup slack.
+# each SRAM gets its own buffer, fed a few levels above its nearest leaf, so
+# that it is clocked ahead of its writers and its inputs need no hold cells
 set leaves [dict create]
 set sram_buffers [dict create]
 foreach {iterm net} $sram_pins {
@@ -213,14 +205,10 @@ read_constraints $sdc_dir/fast.sdc
 apply_derates
 set_propagated_clock [all_clocks]
 
-# Balance of the register tree
-# The tree builder left the top's registers between 296 ps near the corner
-# and 388 ps at the south end of the west arm, and the partitions' registers
-# at up to 452 ps (SS, flow ea654d3). Each branch whose sinks are all early
-# by one stage or more gets a chain of buffers ahead of its driver, from the
-# root down, so that every register ends within a stage of the target: the
-# latest partition register, as the partition's timing view gives its tree.
-# SRAM clock pins aim a fixed lead ahead of it, for the hold of their inputs.
+# register tree balance
+# every branch that is a stage or more early gets a buffer chain ahead of its
+# driver, from the root down, so registers end within a stage of the latest
+# partition register and SRAM clock pins a fixed lead ahead of it for hold
 proc clock_children {net} {
   set children {}
   foreach iterm [$net getITerms] {

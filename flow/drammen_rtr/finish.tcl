@@ -27,8 +27,8 @@ write_db $out_dir/6_final.odb
 write_def $out_dir/6_final.def
 write_verilog -remove_cells [list {*}$fillers $tap_cell] $out_dir/6_final.v
 
-# ASAP7 has one set of extraction rules, so the slow and fast corners read
-# the same parasitics.
+# one set of extraction rules in the kit, so both corners read the same
+# parasitics
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out_dir/6_final.spef

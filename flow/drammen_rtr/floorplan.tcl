@@ -32,16 +32,13 @@ proc snap {value step} {
   return [expr {ceil($value / $step - 1e-9) * $step}]
 }
 
-# The notch height follows the SRAM stack, and the north arm holds the
-# partition row over its corridor. The west arm is as wide as the 52%
-# utilization leaves, taps counted at about 0.4% of the area between macros.
+# outline, with taps taken as about 0.4% of the area outside macros
 set row_height 0.27
 set site_width 0.054
 
-# Partition origins lie on the M3 and M5 track grids (0.144 um for both) and
-# on the site grid. Off the grid, every partition pin sits half a track from
-# the top's tracks and some get no access point. The channel is narrowed to
-# the grid for this.
+# partition origins on the M3 and M5 track grid (0.144 um) and the site grid,
+# because off it some partition pins get no access point. The channel is
+# narrowed to fit.
 set track_step 0.144
 set origin_step 0.432
 set port_pitch [expr {floor(($port_width + $channel) / $track_step + 1e-9) * $track_step}]
@@ -78,7 +75,7 @@ close $handle
 initialize_floorplan -site asap7sc7p5t -die_area $die_polygon -core_area $core_polygon
 source $platform/openRoad/make_tracks.tcl
 
-# The placer spreads over the core's bounding box, so the notch is blocked.
+# block the notch, because the placer spreads over the core's bounding box
 lassign [lmap value [lindex $keepouts 0] {expr {round($value * $units)}}] x0 y0 x1 y1
 odb::dbBlockage_create $block $x0 $y0 $x1 $y1
 
@@ -90,8 +87,7 @@ for {set k 0} {$k < 4} {incr k} {
   place_macro -macro_name u_port_[lindex $sides $k] -location [list $x $port_y] -orientation R0 -exact
 }
 
-# SRAM pairs from the south edge up, input buffer 4 lowest; the low half at
-# the west edge and the high half at the notch edge, pins toward each other
+# SRAM pairs from the south edge up, pins facing each other
 for {set k 0} {$k < 5} {incr k} {
   set y [expr {$m + (4 - $k) * ($sram_height + $sram_gap)}]
   place_macro -macro_name u_inbuf_$k.u_sram_lo.u_mem -location [list $m $y] -orientation MY -exact
@@ -125,8 +121,7 @@ place_edge_pins {lnk_fast_clk lnk_slow_clk} north [expr {$channel_x - 1}] [expr 
 set west_ports [ports_matching {core_rst_n lnk_rst_n rx_rst_n_* test_mode scan_en scan_clk scan_in* scan_out*}]
 place_edge_pins $west_ports west [expr {$m + $notch_height}] [expr {$m + $core_height}] {M4 M6}
 
-# core clock at the inner corner, then the nic and register ports down the
-# edge that faces the notch
+# core clock, nic and register ports on the notch edge
 set notch_ports [list core_clk]
 lappend notch_ports {*}[ports_matching {nic_ej_* nic_up reg_* nic_inj_*}]
 place_notch_pins $notch_ports [lindex $notch 0] [expr {$notch_height - 1}] 1 {M4 M6}

@@ -1,8 +1,8 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/lib/top_timing.tcl
 
-# One corner, for the reason given in the repair script. Hold at the fast
-# corner was repaired after the tree and is checked again at the end.
+# slow corner only, since hold at FF was repaired after the tree and is
+# checked again at the end
 read_db $out_dir/4_cts.odb
 read_corners SS
 source $flow_dir/lib/rc.tcl
@@ -16,9 +16,8 @@ read_constraints $sdc_dir/fast.sdc
 apply_derates
 set_propagated_clock [all_clocks]
 
-# Routing resources. With 0.25 on every layer, the first passes overflowed
-# on M6 and M4 where the corridor meets the corner, so the upper layers keep
-# less in reserve.
+# track reserve by layer, less above M3 because the corridor overflowed M4
+# and M6 at the corner with 0.25 on every layer
 foreach {layer adjustment} $global_route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -32,9 +31,8 @@ dict for {key value} [slack_figures] {
   dict set figures routed_${key} $value
 }
 
-# Setup only, capped. repair_design on these parasitics had not finished
-# its first pass after 10 minutes at the top, because each repeater reroutes
-# its nets at once. Hold read +33.1 ps here at SS with the flow of f2b595c.
+# setup repair only, capped, because repair_design reroutes each repeater's
+# nets at once and runs far too long at the top
 set phy_nets [get_nets {phyrx_* phytx_* rx_clk_* tx_clk_*}]
 set_dont_touch $phy_nets
 global_route -start_incremental
@@ -43,8 +41,8 @@ detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
 unset_dont_touch $phy_nets
 
-# ASAP7 has no antenna rules and no diode cell, so this only confirms that
-# nothing is flagged.
+# no antenna rules or diode cell in the kit, so this only confirms a clean
+# report
 check_antennas -report_file $out_dir/antenna_global.rpt
 
 check_legal

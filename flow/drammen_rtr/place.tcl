@@ -8,11 +8,8 @@ source $flow_dir/lib/rc.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
-# The core clock mux goes beside the core_clk pin before placement. Left to
-# the placer, it sat among its 4,500 registers 70 um from the pin, and the
-# leaf of the port's tree that reached it (shared with a partition's pin)
-# gave it a 430 ps slew on the routed database of e6c978b, so the top's
-# registers were clocked 300 ps after the partitions'.
+# core clock mux beside the core_clk pin before placement, because among its
+# registers it shares a leaf with a partition pin and gets a slow clock edge
 proc place_beside_port {port_name inst_names} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port_name]
@@ -75,15 +72,13 @@ proc place_beside_port {port_name inst_names} {
 }
 place_beside_port core_clk {u_core_clk_mux.u_ao u_core_clk_mux.u_inv}
 
-# one low tie cell a load
-# On the routed top of df5be3a one TIELO drove 15 crossbar inputs with an
-# 839 ps slew at SS, which no repair touches. The high tie cells drive the
-# SRAMs' write masks along each SRAM's pin edge and stay shared.
+# one low tie cell a load, because repair leaves tie nets alone, while the
+# high ones stay shared on each SRAM's write mask
 repair_tie_fanout -separation 0.5 [get_lib_pins */${tie_lo_cell}/L]
 
 # wirelength placement for the chain order
-# A site of padding on each side spreads the crossbar's six-input muxes,
-# whose pins crowded M2 and M3 at the corner in the detailed route of 0c280cb.
+# a site of padding each side spreads the crossbar muxes, whose pins crowd M2
+# and M3 at the corner
 global_placement -density $place_density -pad_left 1 -pad_right 1
 write_db $out_dir/3_1_global.odb
 
@@ -94,11 +89,8 @@ global_placement -incremental -timing_driven -routability_driven -density $place
 write_db $out_dir/3_3_timing.odb
 
 # phy port buffers
-# Each phy port gets one plain buffer in the strip between the north edge and
-# its partition, the same cell for data and clocks, so that the forwarded
-# and receive clocks keep their place against the data. The buffers and
-# their nets are never repaired, because a delay cell on a phy net breaks
-# the interface timing.
+# one buffer a port, the same cell for data and clocks, never repaired because
+# a delay cell on a phy net breaks the interface timing
 set block [ord::get_db_block]
 set phy_master [[ord::get_db] findMaster $phy_buffer_cell]
 set phy_y [expr {[[$block getCoreArea] yMax] - [[[lindex [$block getRows] 0] getBBox] dy]}]
@@ -138,13 +130,9 @@ foreach buffer $phy_buffers {
 puts "phy ports: $phy_count buffered with $phy_buffer_cell"
 
 # other ports buffered, then slew, capacitance and fanout repaired
-# The scan ports are held by case analysis in FAST, and buffer_ports skips an
-# input under a case (scan_clk and 16 scan_in ports met the partitions with
-# no buffer on the routed database of ea654d3), while repair would leave
-# their loads on the ports (4,700 for scan_en; test_mode reached the clock
-# mux with a 1.47 ns slew on the routed database of e6c978b). The cases are
-# lifted for both. The margins stand for the routed wires, which the ECO
-# stage repairs last.
+# the scan port cases are lifted for this, because buffer_ports skips an
+# input under a case and repair would leave the scan_en and test_mode loads
+# on the port
 estimate_parasitics -placement
 set phy_nets [get_nets {phyrx_* phytx_* rx_clk_* tx_clk_*}]
 set_dont_touch $phy_nets

@@ -4,8 +4,8 @@ source $flow_dir/lib/top_timing.tcl
 set mode $::env(MODE)
 set corner $::env(CORNER)
 
-# One mode and one corner a session, because constraints cannot be unloaded
-# and a forwarded clock's latency mixes the corners when both are loaded.
+# one mode and corner a session, because constraints cannot be unloaded and a
+# forwarded clock's latency mixes the loaded corners
 read_db $::env(INPUT_ODB)
 read_corners $corner
 source $flow_dir/lib/rc.tcl
@@ -20,32 +20,29 @@ apply_derates
 set_propagated_clock [all_clocks]
 set before [slack_figures]
 
-# The phy nets run straight from the partitions' own port buffers to the
-# pins. Hold repair had put HB4 cells on them, which drove the port load
-# with a 1.06 ns slew (phytx setup -584.6 ps on the routed database of
-# e6c978b), so no repair touches them here.
+# no repair on the phy nets, because a hold cell there drives the port load
+# with a slow edge and breaks phytx setup
 set phy_nets [get_nets {phyrx_* phytx_* rx_clk_* tx_clk_*}]
 set_dont_touch $phy_nets
 
 # setup at the slow corner, hold at both
-# After the tree each move costs a full update of required times here, about
-# 2.4 s, so the setup repair is capped.
+# setup repair is capped, since after the tree each move costs a full update
+# of required times (about 2.4 s)
 if {$corner eq "SS" && $mode ne "shift"} {
   repair_timing -setup -repair_tns 100 -max_iterations 250
 }
-# the kit's delay cells are freed for hold repair alone, as in the partition
+# delay cells for hold repair only
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 set_dont_use [get_lib_cells $hold_cells]
 
-# Slew and capacitance of the new cells' nets, with the margins of placement,
-# because the top has no repair after global routing.
+# slew and capacitance of the new nets, since the top has no repair after
+# global routing
 repair_design -slew_margin 25 -cap_margin 15
 unset_dont_touch $phy_nets
 
-# About 1,400 SRAM data and address pins need a hold cell at FF, and the rows
-# along the SRAMs' pin edges fill up, so new cells may move further than the
-# placer's default of 500 sites and 100 rows.
+# new cells may move further than the placer's default, because about 1,400
+# SRAM pins take hold cells at FF and fill the rows along the pin edges
 detailed_placement -max_displacement {2000 400}
 check_legal
 write_db $::env(OUTPUT_ODB)

@@ -13,8 +13,7 @@ write_db $out_dir/5_2_route.odb
 
 check_antennas -report_file $out_dir/antenna_route.rpt
 
-# Fillers go in after routing. They carry only the rails, so no wire has to
-# move for them.
+# fillers after routing, since they carry only the rails
 set fillers {}
 foreach cell $filler_cells {
   foreach flavour {R L SL} {

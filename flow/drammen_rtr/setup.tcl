@@ -22,17 +22,15 @@ set macro_libs [list $sram_lib $port_views/rtr_port_CORNER.lib]
 set utilization 0.52
 set core_margin 2.16
 set channel 4.32
-# Every net between the west arm and the partitions crosses the corner on
-# M2, M4 and M6 below the partition row: 1,777 nets on the global route of
-# 0c280cb against about 1,780 tracks left by the layer adjustments over a
-# 33.75 um corridor, where its detailed route stopped at 112 violations.
+# corridor for the nets that cross the corner on M2, M4 and M6 (about 1,780),
+# because a narrower one left the detailed route with violations
 set corridor_height 49.95
 # rows between the north edge and the partitions for the phy port buffers
 set phy_strip_height 3.78
 set sram_gap 4.32
 set macro_halo 2.16
 
-# routing
+# routing layers
 set signal_layers M2-M7
 set clock_layers M4-M7
 
@@ -59,14 +57,14 @@ set corners {SS FF}
 set hold_margin 15.0
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
-# routing
+# route and fill
 set global_route_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.10 M7 0.10}
 set route_iterations 64
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
 # ECO on the routed database
-# The top's phy ports and their buffers take no repair, and in shift its
-# scan ports stay as the constraints give them.
+# phy ports and their buffers take no repair, and scan ports keep their
+# constraints in shift
 set eco_hold_margin 3.0
 set eco_slew_margin 5
 set eco_cap_margin 5

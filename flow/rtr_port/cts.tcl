@@ -77,8 +77,8 @@ while {[llength $nets] > 0} {
     }
   }
 }
-# one level above that leaf, because phytx hold at FF missed by 4.4 ps
-# against the forwarded clock taken from the leaf itself
+# one level above that leaf, so that the forwarded clock leaves early enough
+# for phytx hold at FF
 set leaf_driver [[$leaf_net getFirstOutput] getInst]
 set leaf_net [[$leaf_driver findITerm A] getNet]
 set port_input [$port_buffer findITerm A]

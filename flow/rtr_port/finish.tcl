@@ -3,8 +3,8 @@ source [file join [file dirname [info script]] setup.tcl]
 read_db $out_dir/5_eco.odb
 
 # fill, with the supplies joined again for the new cells
-# The filler placer needs a filler of each threshold flavour in use, to match
-# the implant of the cells on either side of a gap.
+# each threshold flavour in use needs its own filler, to match the implant of
+# the cells beside a gap
 set fillers {}
 foreach cell $filler_cells {
   foreach flavour {R L SL} {
@@ -19,8 +19,8 @@ write_def $out_dir/6_final.def
 write_verilog $out_dir/6_final.v
 write_figures $out_dir/final.txt [utilization_figures [core_area_um2]]
 
-# The kit has one set of extraction rules, so every timing corner reads the
-# same parasitics.
+# one set of extraction rules in the kit, so every corner reads the same
+# parasitics
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 file mkdir $out_dir/views

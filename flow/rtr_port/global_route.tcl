@@ -29,8 +29,8 @@ estimate_parasitics -global_routing
 report_corner_slacks "global route"
 
 if {$corner eq "SS"} {
-  # margins for the detailed route's longer wires, which left 20 slew pins and
-  # one capacitance pin without them
+  # margins for the detailed route's longer wires, which leave slew and
+  # capacitance misses without them
   repair_design -slew_margin 20 -cap_margin 10
   global_route -start_incremental
   detailed_placement

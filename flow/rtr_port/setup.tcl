@@ -17,16 +17,16 @@ set_thread_count $::env(THREADS)
 set macro_libs {}
 set keepouts {}
 
-# floorplan: the core is sized from the routed cell area of the last full
-# run (flow e100c90: 3,614.3 um2 without taps), since repair adds
-# about a fifth to the synthesized area. 59% leaves a point below the
-# routed share for the change in repair that the new outline brings.
+# floorplan
+# the core is sized from the routed cell area without taps, because repair
+# adds about a fifth to the synthesized area, and 59% keeps a point in hand
+# for the change in repair that a new outline brings
 set routed_cell_area 3614.3
 set utilization 0.59
 set core_width 35.64
 set core_margin 1.08
 
-# routing
+# routing layers
 set signal_layers M2-M6
 set clock_layers M4-M6
 
@@ -50,12 +50,11 @@ set hold_margin 5.0
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set cts_setup_margin 10.0
 
-# routing
+# global and detailed route
 set global_route_adjustments {M2 0.6 M3 0.45 M4 0.15 M5 0.15 M6 0.15}
-# Routed hold at FF missed by 7.8 ps after repair with 5 ps on placement
-# estimates, and hold inside the block reads 4 to 6 ps worse in flat timing.
-# A margin of 15 ps after the tree took 3,578 hold buffers at FF and broke the
-# utilization cap, so the extra margin is spent on global-route estimates.
+# extra hold margin on global-route estimates, because routed hold at FF comes
+# out worse than placed, and a larger margin after the tree breaks the
+# utilization cap
 set grt_hold_margin 12.0
 set route_iterations 64
 

@@ -3,9 +3,9 @@ source [file join [file dirname [info script]] .. $::env(LEVEL) setup.tcl]
 source $flow_dir/lib/scan_timing.tcl
 set eco_dir $out_dir/eco
 
-# The partition keeps its transmit side free of delay cells and times the
-# FIFO rows behind its clock gates in shift. Its receive pins take their
-# hold cells in the flow. A level that differs sets these in its setup.
+# partition defaults, which a level may set otherwise in its setup: no delay
+# cells on the transmit side (receive pins need their hold cells), and the
+# gated FIFO rows timed in shift
 if {![info exists eco_phy_ports]} {
   set eco_phy_ports {^(phytx_|tx_clk$)}
 }
@@ -170,9 +170,8 @@ proc restore_guides {net guides} {
 if {$step eq "extract"} {
   read_db $out_dir/5_route.odb
 
-  # The router's own markers on the routed database, against which the route
-  # of the repaired nets is judged. They are taken ahead of the extraction,
-  # which drops the router's patches and so adds markers of its own.
+  # the router's own markers, taken ahead of the extraction, which drops the
+  # router's patches and adds markers of its own
   drt::check_drc -output_file $eco_dir/drc_base.rpt
 
   define_process_corner -ext_model_index 0 nominal
@@ -327,8 +326,8 @@ if {$step eq "repair"} {
       lappend locked $inst
     }
   }
-  # Where the new cells find no room between locked neighbours, the
-  # neighbours may move, and their nets are routed again with the rest.
+  # where new cells find no room between locked cells, the neighbours may move
+  # and their nets are routed again with the rest
   if {[catch {detailed_placement} message]} {
     puts "eco $mode $corner: no room with unchanged cells locked, neighbours may move ($message)"
     foreach inst $locked {
@@ -420,11 +419,10 @@ foreach net [$block getNets] {
   }
 }
 
-# the router sweeps the whole die and rewrites every regular wire, so every
-# other net is made special for the route and gets its wire and guides back
-# after it. Every such net keeps its shapes as obstacles, since routes that
-# were set aside came back shorted to the new wires (3 shorts on 0a3bc2e),
-# and nets with a wire below M3 over a new or changed cell are routed again
+# the router rewrites every regular wire, so every other net is held as a
+# special wire and gets its wire and guides back after the route. Held shapes
+# stay as obstacles, since nets set aside came back shorted, and nets with a
+# wire below M3 over a new or changed cell are routed again
 set units [$block getDbUnitsPerMicron]
 set margin [expr {int($eco_route_margin * $units)}]
 set bin [expr {2 * $units}]
@@ -487,13 +485,10 @@ foreach name [dict keys $routed] {
 }
 puts "eco route: [dict size $routed] nets to route ([llength $touched] touched, $unwired more without wires, $crossing over new cells), $destroyed wires destroyed, [llength $held] nets held as obstacles, [llength $parked] set aside"
 
-# The place of each marker of an earlier round is blocked on its layer, so
-# that the net routed again for it keeps clear of the held wire. Routing
-# both nets of a marker again only moved the marker to the next neighbour
-# (four rounds on the partition of 61ad88e), double spacing left the router
-# unable to reach the pins, and a blockage 54 nm wider than the marker
-# covered a pin's access (440108f). A marker drawn as a line (two corners
-# level with each other) is widened to the layer's minimum spacing.
+# block each earlier marker's place on its layer, so that the net routed again
+# keeps clear of the held wire. The blockage is no wider than the marker,
+# since a wider one can cover a pin's access, and a marker drawn as a line is
+# widened to the layer's minimum spacing
 set blockages {}
 foreach record [read_names $eco_dir blockages_*.txt] {
   lassign $record layer x0 y0 x1 y1

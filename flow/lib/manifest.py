@@ -84,7 +84,7 @@ def provenance(stage, declared):
     return commit, f"{stage} {key[:12]}"
 
 
-# The abstract must carry what the integration notes promise for the top.
+# what the integration notes promise of the abstract
 def describe_lef(path):
     with open(path) as handle:
         text = handle.read()
@@ -171,8 +171,7 @@ def signoff_reads(path):
     return files
 
 
-# Every partition file that the top's flow or sign-off reads must be one
-# that the manifest hands off.
+# every partition file that the top's flow or sign-off reads must be handed off
 def check_reads(manifest, arguments):
     handed = {os.path.realpath(row[0]) for row in manifest if row[1] == "rtr_port"}
     reads = [(group[0], group[1:]) for group in arguments.reads]

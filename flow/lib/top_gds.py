@@ -8,7 +8,7 @@ def_path, gds_path, port_gds, port_lef = sys.argv[1:5]
 top = "drammen_rtr"
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 
-# The register file ships with a LEF and no layout, so its cell stays empty.
+# the register file has a LEF and no layout, so its cell stays empty
 allow_empty = re.compile(r"fakeregfile_.*")
 
 tech = db.Technology()
@@ -34,8 +34,8 @@ for cell in layout.each_cell():
 for tag in ("L", "R", "SL"):
     layout.read(os.path.join(platform, "gds", f"asap7sc7p5t_28_{tag}_220121a.gds"))
 
-# The partition is copied in as a tree of its own, because its via cells may
-# share names with the top's and differ from them.
+# the partition comes in as a tree of its own, because its via cells may share
+# names with the top's and differ from them
 partition = db.Layout()
 partition.read(port_gds)
 layout.cell("rtr_port").copy_tree(partition.cell("rtr_port"))

@@ -8,9 +8,8 @@ import sys
 
 GROUPS = ["INVBUF", "SIMPLE", "AO", "OA", "SEQ"]
 
-# The ASAP7 clock gate is a statetable, whose latch is open while CLK is low.
-# Only this table is accepted, so another gate cell fails rather than being
-# modelled wrongly.
+# only the ASAP7 clock gate's statetable (latch open while CLK is low) is
+# accepted, so another gate cell fails instead of being modelled wrongly
 GATE_TABLE = ["LLL:-:L", "LLH:-:H", "LHL:-:H", "LHH:-:H", "H--:-:N"]
 
 
@@ -92,8 +91,8 @@ def read_cells(files, wanted):
     return cells
 
 
-# Liberty function to Verilog, with the usual precedence: ! and ' bind
-# tightest, then AND (* & or a space), XOR, OR (+ |).
+# Liberty function to Verilog, ! and ' binding tightest, then AND (* & or a
+# space), XOR, OR (+ |)
 def expression(text, pins):
     tokens = re.findall(r"[A-Za-z_]\w*|[01]|[!'*&+|^()]", text)
     position = 0

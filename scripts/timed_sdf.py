@@ -47,8 +47,8 @@ def render(values):
     return " ".join("()" if value is None else f"({value * scale:.7f})" for value in values)
 
 
-# Conditional arcs are merged per transition into the worst case of the chosen
-# column, which for max is the slowest and for min the fastest.
+# conditional arcs merged per transition into the worst of the chosen column
+# (slowest for max, fastest for min)
 def merge(entries, column):
     count = max(len(values) for values in entries)
     merged = []
@@ -69,8 +69,8 @@ parser.add_argument("--netlist", required=True)
 parser.add_argument("--netlist-out", required=True)
 arguments = parser.parse_args()
 
-# Icarus 13 splits SDF names at every dot, escaped or not, so the dots inside
-# the flattened names become double underscores in both the netlist and the SDF.
+# Icarus 13 splits SDF names at every dot, escaped or not, so dots inside the
+# flattened names become double underscores in both netlist and SDF
 netlist = pathlib.Path(arguments.netlist)
 if not netlist.exists():
     fail(f"no netlist {netlist}")
@@ -81,8 +81,8 @@ if len(set(renamed.values()) | (escaped - set(renamed))) != len(escaped) or "__"
     fail("renaming the dotted names would merge two of them")
 text = re.sub(r"\\\S+", lambda match: renamed.get(match.group(0), match.group(0)), text)
 
-# Fillers and taps have no pins. They are left out because Icarus finds each
-# SDF instance by a linear search of its parent's children.
+# fillers and taps have no pins and are left out, because Icarus finds each
+# SDF instance by a linear search of its parent's children
 text, physical = re.subn(r"^\s*\w+\s+\w+\s*\(\s*\)\s*;\n", "", text, flags=re.MULTILINE)
 pathlib.Path(arguments.netlist_out).write_text(text)
 
@@ -95,7 +95,7 @@ if not root or root[0] != "DELAYFILE":
     fail(f"{source} is not an SDF file")
 column = 2 if arguments.select == "max" else 0
 
-# Icarus 13 reads a TIMESCALE in ps wrongly, so every value is written in ns.
+# every value in ns, because Icarus 13 misreads a TIMESCALE in ps
 scale = 1.0
 for item in root[1:]:
     if item[0] == "TIMESCALE":

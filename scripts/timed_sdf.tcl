@@ -13,7 +13,6 @@ set_load 5.0 [all_outputs]
 read_spef $::env(SPEF)
 report_parasitic_annotation
 
-# No clock or case analysis is set, so every arc of the mux is written
-# whatever the mode.
+# no clock or case analysis, so every arc of the mux is written in any mode
 write_sdf -corner default -divider . -digits 4 -no_timestamp $::env(SDF)
 puts "sdf $corner: $::env(SDF)"

@@ -25,12 +25,10 @@ SDC_TOP = $(wildcard $(SDC_DIR_TOP)/*.sdc)
 export FLOW_HOME LIB_DIR CLOCK_PERIOD_PS
 export QT_QPA_PLATFORM := offscreen
 
-# A stage reruns only when the content of its inputs changes. Its key is the
-# hash of the input files, the keys of the stages it reads and its settings,
-# and is written to <stage>.key once the stage has passed. Whole-line
-# comments of Tcl and SDC files are left out of the hash, so that a comment
-# edit reruns nothing. <stage>.commit records the commit checked out when the
-# stage started, marked +modified when tracked files differed from it.
+# a stage reruns only when its key changes. The key hashes its input files
+# (Tcl and SDC without whole-line comments), the keys of the stages it reads
+# and its settings, and <stage>.commit keeps the commit it started from
+# (+modified when tracked files differed)
 define stage
 	@mkdir -p $(1)
 	@key=$$( { for file in $(3); do \
@@ -71,8 +69,7 @@ synth-top: $(LIB_DIR)/.done
 	  MACRO_LIBS="$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib" \
 	  yosys -q -l $(TOP)/synth.log -c flow/lib/synth.tcl)
 
-# Cell counts at other crossing FIFO depths. The committed default is not
-# changed, so only this target takes FIFO_DEPTH.
+# cell counts at other FIFO depths, without changing the committed default
 FIFO_DEPTH ?= 12
 COUNT := $(FLOW_OUT)/count/rtr_port_depth$(FIFO_DEPTH)
 count-port: $(LIB_DIR)/.done
@@ -140,26 +137,19 @@ route-port: cts-port
 	  $(PORT_ENV) $(call openroad_run,$(PORT)/detail_route,flow/rtr_port/detail_route.tcl))
 	@grep -h "^slack" $(PORT)/global_route_*.log; grep -E "Total wire length|Number of violations|DRT-0199" $(PORT)/detail_route.log | tail -n 3
 
-# Hold, slew and capacitance repair on the routed database, each mode and
-# corner in a session of its own on parasitics extracted from the routed
-# layout, then a detailed route of the touched nets alone. A session with
-# nothing to repair writes no database, and the next one reads the last
-# database written. The router holds every other net as a special wire and
-# does not judge end-of-line and corner rules against those, so its own
-# checker then compares the whole die with the routed database, and
-# the nets that it routed and that carry a marker the route added are routed
-# again, with the marker's place blocked. Markers left after the last round
-# are reported, and sign-off judges them.
+# ECO on the routed database
+# one session a mode and corner on extracted parasitics, then a route of the
+# touched nets alone. The router does not judge end-of-line and corner rules
+# against held nets, so its checker compares the whole die afterwards and the
+# nets of each added marker are routed again with the marker's place blocked
 ECO_MODES := fast compat shift
 ECO_CORNERS := SS FF
 ECO_ROUNDS := 1 2 3 4 5
-# setup moves at SS: none in the partition, whose route keeps its setup, and
-# none at the top, where 150 iterations touched 994 nets and their route
-# stood at 65 markers after 13 passes of six minutes (df5be3a)
+# no setup moves at SS, because the partition's route keeps its setup and the
+# top's moves touch too many nets for the ECO route to converge
 ECO_SETUP_PORT := 0
 ECO_SETUP_TOP := 0
-# The nets of the router's own last markers are routed again with the first
-# round.
+# the nets of the router's own last markers are routed with the first round
 define eco_recipe
 	  rm -rf $(1)/eco && mkdir -p $(1)/eco; \
 	  $(2) LEVEL=$(3) ECO_STEP=extract $(call openroad_run,$(1)/eco/extract,flow/lib/eco.tcl) || exit 1; \
@@ -216,10 +206,9 @@ final-port: eco-port
 	    -r $(FLOW_HOME)/util/def2stream.py > $(PORT)/gds.log 2>&1 || { tail -n 5 $(PORT)/gds.log; false; })
 	@cat $(PORT)/final.txt; cat $(PORT)/final/timing_*_tns.rpt | grep -i "slack\|tns" | head -n 40
 
-# Views for the top: LEF and one timing model per corner, each corner in a
-# session of its own, from the routed database and its parasitics. The views
-# constraints carry no input driving cell, which would otherwise be counted
-# into every arc.
+# views for the top, one corner a session
+# the views constraints carry no input driving cell, which would be counted
+# into every arc
 VIEW_CORNERS := SS TT FF
 abstract-port: final-port
 	$(call stage,$(PORT),abstract,$(PORT)/finish.key flow/lib/abstract.tcl flow/lib/clock_output_arcs.py $(SDC_PORT),$(VIEW_CORNERS),\

@@ -1,6 +1,5 @@
-# Timed simulation of the partition's routed netlist inside the top's RTL,
-# with SDF from the extracted parasitics at SS and FF. It needs the routed
-# partition and takes most of an hour, so it runs outside CI.
+# timed simulation, outside CI because it needs the routed partition and takes
+# most of an hour
 
 TIMED_NETLIST ?= $(PORT)/6_final.v
 TIMED_SPEF ?= $(PORT)/views/rtr_port_CORNER.spef
@@ -13,9 +12,8 @@ TIMED_ARGS = --netlist $(TIMED_NETLIST) --spef '$(TIMED_SPEF)' --lib-dir $(LIB_D
 timed-sim: build/flow/lib/.done
 	python3 scripts/timed_sim.py $(TIMED_ARGS) --corners $(TIMED_CORNERS) --tests $(TIMED_TESTS) --out $(TIMED_OUT)
 
-# The bad input must stop the run with the testbench's phase assertion and
-# give a shorter phase than the unedited netlist gave in timed-sim, whose
-# summary it reads.
+# the bad input must trip the phase assertion and give a shorter phase than
+# the summary of timed-sim
 timed-sim-case: build/flow/lib/.done
 	@mkdir -p $(TIMED_OUT)/cases
 	@if python3 scripts/timed_sim.py $(TIMED_ARGS) --corners SS --tests restart --edit tests/cases/timed_sim_mux_enable.sed \

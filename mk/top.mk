@@ -49,10 +49,8 @@ route-top: grt-top
 	  $(TOP_ENV) $(call openroad_run,$(TOP)/route,flow/drammen_rtr/route.tcl))
 	@cat $(TOP)/route.txt
 
-# hold, slew and capacitance repair on the routed database as in the
-# partition, and setup at SS, because the routed top loses 20 to 45 ps of
-# setup against its global route; compat times the top's own logic as fast
-# does
+# ECO as in the partition, in fast and shift only, because compat times the
+# top's own logic as fast does
 TOP_ECO_MODES := fast shift
 eco-top: route-top
 	$(call stage,$(TOP),eco,$(TOP)/route.key flow/drammen_rtr/setup.tcl flow/lib/eco.tcl flow/lib/scan_timing.tcl $(FLOW_LIB) $(SDC_TOP) $(TOP_VIEWS),$(TOP_ECO_MODES) $(ECO_CORNERS) $(ECO_SETUP_TOP),\

@@ -40,9 +40,10 @@ set_case_analysis $shift [get_ports test_mode]
 set_case_analysis $shift [get_ports scan_en]
 
 # idle clocks at the partitions
-# the partitions' clock muxes are inside their timing model, which has arcs from every clock pin.
-# A clock that the mode leaves unused is held at 0, and the link clock that the transmit muxes leave
-# out is stopped at the partition pins, because inside it only runs the mux's own control.
+# the partitions' clock muxes are inside their timing model, which has arcs
+# from every clock pin. A clock that the mode leaves unused is held at 0, and
+# the link clock that the transmit muxes leave out is stopped at the
+# partition pins, because inside it only runs the mux's own control
 if {$shift} {
   set_case_analysis 0 [get_ports {core_clk rx_clk_*}]
   set_sense -type clock -stop_propagation -clocks [get_clocks {lnk_fast_clk lnk_slow_clk}] [get_pins {u_port_*/lnk_fast_clk u_port_*/lnk_slow_clk}]
@@ -129,9 +130,9 @@ if {$shift} {
 }
 
 # register port
-# reg_req is synchronized into the core, and the requester holds address, data and reg_we until
-# reg_ack rises. Both directions are bounded to 1.0 ns so that the held data has settled when the
-# synchronized request arrives.
+# reg_req is synchronized into the core, and the requester holds address,
+# data and reg_we until reg_ack rises. Both directions are bounded to 1.0 ns
+# so that the held data has settled when the synchronized request arrives
 set reg_inputs [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
 set reg_outputs [get_ports {reg_ack reg_rdata*}]
 set_max_delay 1000.0 -ignore_clock_latency -from $reg_inputs

@@ -5,8 +5,8 @@ create_clock -name lnk_fast_clk -period 1000.0 [get_ports lnk_fast_clk]
 create_clock -name lnk_slow_clk -period 1600.0 [get_ports lnk_slow_clk]
 
 # timing model views
-# the views for the top are written with every clock through its mux and no case analysis, so that
-# the top selects the mode at the partition pins. Drivers and derates are the top's and are left out.
+# every clock through its mux and no case analysis, so that the top selects
+# the mode at the partition pins. Drivers and derates are left to the top
 if {$sdc_mode eq "views"} {
   create_clock -name core_clk -period 1176.5 [get_ports core_clk]
   create_clock -name rx_clk -period 999.8 [get_ports rx_clk]
@@ -49,8 +49,9 @@ set_case_analysis $shift [get_ports test_mode]
 set_case_analysis $shift [get_ports scan_en]
 
 # transmit clock mux
-# only the idle source's enable is held low. OpenSTA passes no rising edge through an ICG whose
-# enable is held high, so the running source's enable stays free and keeps its clock gating check.
+# only the idle source's enable is held low, because OpenSTA passes no rising
+# edge through an ICG whose enable is held high, so the running source's
+# enable stays free and keeps its clock gating check
 if {$sdc_mode eq "fast"} {
   set_case_analysis 0 [get_pins u_txclk.u_gate_slow.*/ENA]
 } elseif {$sdc_mode eq "compat"} {
@@ -129,9 +130,10 @@ set_max_delay 1000.0 -ignore_clock_latency -from [get_ports {core_rst_n lnk_rst_
 set_false_path -hold -from [get_ports {core_rst_n lnk_rst_n rx_rst_n}]
 
 # crossings
-# every path between unrelated clocks is a Gray pointer or an enable into rtr_sync, or a FIFO word
-# that such a pointer releases. Each is bounded to 1.0 ns without latency so that the bits of one
-# pointer step are never seen more than a cycle apart.
+# every path between unrelated clocks is a Gray pointer or an enable into
+# rtr_sync, or a FIFO word that such a pointer releases. Each is bounded to
+# 1.0 ns without latency so that the bits of one pointer step are never seen
+# more than a cycle apart
 if {$shift} {
   set clock_pairs {scan_clk lnk_fast_clk scan_clk lnk_slow_clk lnk_fast_clk lnk_slow_clk}
 } else {

@@ -154,7 +154,7 @@ define eco_recipe
 	  rm -rf $(1)/eco && mkdir -p $(1)/eco; \
 	  $(2) LEVEL=$(3) ECO_STEP=extract $(call openroad_run,$(1)/eco/extract,flow/lib/eco.tcl) || exit 1; \
 	  input=$(1)/5_route.odb; \
-	  for mode in $(4); do for corner in $(ECO_CORNERS); do \
+	  for mode in $(4); do for corner in $(5); do \
 	    output=$(1)/eco/$${mode}_$$corner.odb; \
 	    $(2) LEVEL=$(3) ECO_STEP=repair MODE=$$mode CORNER=$$corner INPUT_ODB=$$input OUTPUT_ODB=$$output \
 	      $(call openroad_run,$(1)/eco/repair_$${mode}_$$corner,flow/lib/eco.tcl) || exit 1; \
@@ -178,7 +178,7 @@ endef
 
 eco-port: route-port
 	$(call stage,$(PORT),eco,$(PORT)/detail_route.key flow/rtr_port/setup.tcl flow/lib/eco.tcl flow/lib/scan_timing.tcl $(FLOW_LIB) $(SDC_PORT),$(ECO_MODES) $(ECO_CORNERS),\
-	  $(call eco_recipe,$(PORT),$(PORT_ENV) ECO_SETUP_ITERATIONS=$(ECO_SETUP_PORT),rtr_port,$(ECO_MODES)))
+	  $(call eco_recipe,$(PORT),$(PORT_ENV) ECO_SETUP_ITERATIONS=$(ECO_SETUP_PORT),rtr_port,$(ECO_MODES),$(ECO_CORNERS)))
 	@grep -h "^eco" $(PORT)/eco/*.log
 
 # fill, extraction, timing per mode and corner on the extracted parasitics,

@@ -52,9 +52,12 @@ route-top: grt-top
 # ECO as in the partition, in fast and shift only, because compat times the
 # top's own logic as fast does
 TOP_ECO_MODES := fast shift
+# Hold only, at FF. The slew repair at SS put 82 buffers on 505 nets, which
+# the router could not route again beside the held wires.
+TOP_ECO_CORNERS := FF
 eco-top: route-top
-	$(call stage,$(TOP),eco,$(TOP)/route.key flow/drammen_rtr/setup.tcl flow/lib/eco.tcl flow/lib/scan_timing.tcl $(FLOW_LIB) $(SDC_TOP) $(TOP_VIEWS),$(TOP_ECO_MODES) $(ECO_CORNERS) $(ECO_SETUP_TOP),\
-	  $(call eco_recipe,$(TOP),$(TOP_ENV) ECO_SETUP_ITERATIONS=$(ECO_SETUP_TOP),drammen_rtr,$(TOP_ECO_MODES)))
+	$(call stage,$(TOP),eco,$(TOP)/route.key flow/drammen_rtr/setup.tcl flow/lib/eco.tcl flow/lib/scan_timing.tcl $(FLOW_LIB) $(SDC_TOP) $(TOP_VIEWS),$(TOP_ECO_MODES) $(TOP_ECO_CORNERS) $(ECO_SETUP_TOP),\
+	  $(call eco_recipe,$(TOP),$(TOP_ENV) ECO_SETUP_ITERATIONS=$(ECO_SETUP_TOP),drammen_rtr,$(TOP_ECO_MODES),$(TOP_ECO_CORNERS)))
 	@grep -h "^eco" $(TOP)/eco/*.log
 
 # final database, parasitics, reports per mode and corner, picture and GDS

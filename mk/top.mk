@@ -52,13 +52,16 @@ route-top: grt-top
 # ECO as in the partition, in fast and shift only, because compat times the
 # top's own logic as fast does
 TOP_ECO_MODES := fast shift
-# Hold only, at FF. The slew repair at SS put 82 buffers on 505 nets, which
-# the router could not route again beside the held wires.
-TOP_ECO_CORNERS := FF
+# No ECO at the top: the routed database goes to the finish as it is. The
+# repaired nets, rerouted beside the held wires in the west arm's corner, left
+# checker markers that the rounds could not clear, with hold and slew repair
+# and with hold repair at FF alone.
+TOP_ECO_CORNERS :=
 eco-top: route-top
 	$(call stage,$(TOP),eco,$(TOP)/route.key flow/drammen_rtr/setup.tcl flow/lib/eco.tcl flow/lib/scan_timing.tcl $(FLOW_LIB) $(SDC_TOP) $(TOP_VIEWS),$(TOP_ECO_MODES) $(TOP_ECO_CORNERS) $(ECO_SETUP_TOP),\
-	  $(call eco_recipe,$(TOP),$(TOP_ENV) ECO_SETUP_ITERATIONS=$(ECO_SETUP_TOP),drammen_rtr,$(TOP_ECO_MODES),$(TOP_ECO_CORNERS)))
-	@grep -h "^eco" $(TOP)/eco/*.log
+	  $(if $(TOP_ECO_CORNERS),$(call eco_recipe,$(TOP),$(TOP_ENV) ECO_SETUP_ITERATIONS=$(ECO_SETUP_TOP),drammen_rtr,$(TOP_ECO_MODES),$(TOP_ECO_CORNERS)),\
+	    rm -rf $(TOP)/eco && cp $(TOP)/5_route.odb $(TOP)/5_eco.odb))
+	@grep -h "^eco" $(TOP)/eco/*.log 2>/dev/null || echo "eco: none at the top, routed database finished as it is"
 
 # final database, parasitics, reports per mode and corner, picture and GDS
 final-top: eco-top

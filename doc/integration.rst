@@ -53,7 +53,7 @@ The top reads the partition's width and height from its LEF, and the SRAM's from
    * - west arm width
      - (cell area + 0.996 × macro area) / 0.516, less the north arm over the notch, over the core height, rounded up to 0.432 um. This is 52% utilization over the L with 0.4% allowed for taps.
 
-With the partition of dc49a7f the top's floorplan (flow 440108f) has a west arm of 66.53 um, a row of 163.94 um, a notch of 163.94 × 185.49 um (31% of the box) and a die bounding box of 234.79 × 420.12 um (98,640.8 um², against at most 106,000 um²).
+With the partition of a6b0fae, whose abstract is the same as that of dc49a7f, the top's floorplan (flow 7e8a34b) has a west arm of 66.53 um, a row of 163.94 um, a notch of 163.94 × 185.49 um (31% of the box) and a die bounding box of 234.79 × 420.12 um (98,640.8 um², against at most 106,000 um²).
 
 The partitions are placed in R0 with ``u_port_xn`` to ``u_port_yp`` from the west, the first at the west arm's east edge. Each input buffer's two SRAMs sit at one height, the low half in MY against the west core edge and the high half in R0 against the edge that faces the notch, ``u_inbuf_0`` at the top of the stack and ``u_inbuf_4`` at the south edge. A placement blockage covers the notch and its margin.
 
@@ -150,7 +150,7 @@ Clocks
 
 The input clocks are asynchronous to each other. Each level muxes ``scan_clk`` into its own roots, so the partitions' ``core_clk`` pins carry only ``core_clk``.
 
-The top's register tree is built by the tree builder and then balanced against the partitions. Its target is the latest ``core_clk`` register of a partition, taken as the arrival at the partition's pin plus the ``max_clock_tree_path`` of its SS model. From the root down, each branch whose sinks are all early by one stage or more gets a chain of BUFx4 ahead of its driver, so that every top register ends within one stage (25 ps at SS) of the target. The SRAM clock pins aim 30 ps ahead of it, which keeps the hold of their inputs without delay cells. The forwarded clock ``tx_clk_p`` leaves each partition with its PHY data, and the PHY budgets are taken against it at the top's pin (Drammen-RTR timing constraints, Interfaces).
+The top's register tree is built by the tree builder and then balanced against the partitions. Its target is the latest ``core_clk`` register of a partition, taken as the arrival at the partition's pin plus the ``max_clock_tree_path`` of its SS model. From the root down, each branch whose sinks are all early by one stage or more gets a chain of BUFx4 ahead of its driver, so that every top register ends within one stage (25 ps at SS) of the target. The SRAM clock pins aim 30 ps ahead of it, which keeps the hold of their inputs without delay cells. The tree is balanced on placement parasitics. On the routed top of 3fcd775 the top's free registers span 353.1 to 419.9 ps at SS and the partitions' 386.7 to 427.2 ps, but the crossbar's gated branch ends at 458.8 ps, so core_clk skew across the hierarchy is 121.3 ps at SS (79.3 ps at FF) against the budget of 100 ps. The forwarded clock ``tx_clk_p`` leaves each partition with its PHY data, and the PHY budgets are taken against it at the top's pin (Drammen-RTR timing constraints, Interfaces).
 
 Modes
 -----
@@ -256,7 +256,7 @@ Each bump is modelled as a square pad 20 um across, centred on its array point. 
      - 2.64% on VDD, 4.13% on VSS
      - 2.0%
 
-In both top runs the worst drop is at the SRAMs of ``u_inbuf_4`` at the south end of the west arm, and the grid had M8 and M9 straps at 10.8 um. With 20 um pads a VSS bump of the west arm then covers one M9 strap of its net and a VDD bump two. The M8 and M9 pitch of 7.2 um puts three straps of each net under every pad. On the same layout with only that grid changed, OpenROAD's solver gives 1.96% on VDD and 2.23% on VSS, an estimate until a top is routed with it (run record Top IR drop).
+In both top runs the worst drop is at the SRAMs of ``u_inbuf_4`` at the south end of the west arm, and the grid had M8 and M9 straps at 10.8 um. With 20 um pads a VSS bump of the west arm then covers one M9 strap of its net and a VDD bump two. The M8 and M9 pitch of 7.2 um puts three straps of each net under every pad. On the same layout with only that grid changed, OpenROAD's solver gave 1.96% on VDD and 2.23% on VSS (run record Top IR drop). On the top routed with this grid (flow 7e8a34b to 3fcd775), sign-off reads VDD within 2.0% and VSS at 2.273% (15.9 mV) at ``u_inbuf_4.u_sram_lo``, with each SRAM at 6.31 mW (run record Top rebuilt against the final partition).
 
 Timing views and their limits
 -----------------------------
@@ -267,7 +267,7 @@ Forwarded clock arcs
   ``write_timing_model`` gives ``tx_clk``, a clock output, a rising-edge and a falling-edge arc from each link clock, and the falling-edge arc carried a rise delay of −496 ps. The top then read the forwarded clocks about 500 ps early and every ``phytx`` output missed setup by up to 714 ps. ``flow/lib/clock_output_arcs.py`` rewrites them as one positive-unate arc per link clock, its rise from the rising-edge arc and its fall from the falling-edge arc (about 420 ps and 440 ps at SS). The forwarded outputs then had +147 ps at the top's placement (run record Routed pass and first sign-off).
 
 Common clock path
-  The model holds the ``phytx`` data and the forwarded clock as separate arcs, so the top gets no credit for their common path inside the partition. On the routed pass flat setup at the PHY outputs was 25 to 27 ps better than the top read it, and flat hold from ``p2t_data`` into the top's input registers was 6 to 17 ps worse. Hold at the PHY outputs is read pessimistically at the top. On the routed top of ea654d3 (partition views of 0a3bc2e) the top's sign-off read −19.2 ps at FF at ``phytx_xn_ctl[6]``. With the forwarded clock one level earlier in the partition and the top's PHY buffers (this pass), it read −12.2 ps at ``phytx_yn_data[55]``, while flat timing of the same databases passed every phytx output at +1.8 ps. ``write_timing_model`` writes the same model with and without derates, so the model's arcs are nominal and the top's 5% derate is their only OCV.
+  The model holds the ``phytx`` data and the forwarded clock as separate arcs, so the top gets no credit for their common path inside the partition. On the routed pass flat setup at the PHY outputs was 25 to 27 ps better than the top read it, and flat hold from ``p2t_data`` into the top's input registers was 6 to 17 ps worse. Hold at the PHY outputs is read pessimistically at the top. On the routed top of ea654d3 (partition views of 0a3bc2e) the top's sign-off read −19.2 ps at FF at ``phytx_xn_ctl[6]``. With the forwarded clock one level earlier in the partition and the top's PHY buffers, it read −12.2 ps at ``phytx_yn_data[55]`` on the tops of df5be3a and 3fcd775, while flat timing of the same databases passed every phytx output at +1.8 ps (``phytx_yn_data[13]``). The model therefore reads phytx hold 14 ps worse than flat timing, which is the common path's derate that the model cannot credit. ``write_timing_model`` writes the same model with and without derates, so the model's arcs are nominal and the top's 5% derate is their only OCV.
 
 Paths inside the partition
   The model has no internal paths, so the top's slack leaves them out (on the routed pass, a SHIFT hold miss of −7.8 ps at FF inside the partition). The partition's own sign-off and the project's flat timing cover them.

@@ -391,3 +391,14 @@ One row for each run that decided something. Slack is the worst setup slack at S
      - 1 router marker
      - 5,426.3
      - Closure pass: ECO route check, PHY port buffers, clock balance and top grid
+   * - top rebuilt against the final partition, one TIELO a load, supplies of the PHY buffers joined, no ECO
+     - drammen_rtr
+     - 7e8a34b to 3fcd775
+     - GDS, sign-off
+     - −0.092
+     - −24.41
+     - +0.019
+     - 0
+     - 1 router marker
+     - 5,442.1
+     - Top rebuilt against the final partition

@@ -41,7 +41,7 @@ dict set figures die_area_um2 [format %.1f $die_area]
 # channels between neighbouring partitions in the row
 set row {}
 foreach inst [$block getInsts] {
-  if {[string match u_port_* [$inst getName]]} {
+  if {[[$inst getMaster] getName] eq "rtr_port"} {
     set box [$inst getBBox]
     lappend row [list [$box xMin] [$box xMax] [$inst getName]]
   }

@@ -93,7 +93,7 @@ Sign-off
      - this top
    * - grid
      - FAIL, 1,296 PHY buffer supply pins on no net
-     - every item passes; the verdict is FAIL only because the pending row was still listed (removed)
+     - every item passes; the verdict is FAIL only because the pending row was still listed. With the row removed, ``--only grid`` at 53f0c8d on the same build passes 7 of 7
    * - ir
      - could not run
      - VDD within 2.0%, VSS 2.273% (15.9 mV) at ``u_inbuf_4.u_sram_lo``

@@ -4,7 +4,7 @@ Drammen-RTR is the four-port router of a 2D-torus supercomputer node, built in A
 
 <img src="runs/drammen_rtr_routed.png" width="240" alt="drammen_rtr routed"> <img src="runs/rtr_port_routed.png" width="60" alt="rtr_port routed">
 
-The partition `rtr_port` is signed off: `signoff run signoff/rtr_port.toml --record` ends SIGNOFF PASS on its routed database of a6b0fae (27 checks). The top is not signed off. This pass rebuilt it with a plain `make final-top` against the partition's own folder (flow 7e8a34b to 3fcd775, run record Top rebuilt against the final partition), and its sign-off run with `--record` (at 2a7fbc7 on a copy of that build, the same netlist, DEF and reports) ends SIGNOFF FAIL (23 checks passed). DRC, LVS, equivalence, placement, power, macros, gatesim, bench, coverage, mutants and the SDC checks pass. Every item of the grid check passes, and the check failed only because its pending row from the previous top was still listed, which is now removed. The clocks check fails on core_clk port skew, and slack, electrical, IR and routing are open. Every open item is listed in `signoff/pending` and below. The RTL is frozen at 9054c5d. No release commit is named yet, because the top is not signed off.
+The partition `rtr_port` is signed off: `signoff run signoff/rtr_port.toml --record` ends SIGNOFF PASS on its routed database of a6b0fae (27 checks). The top is not signed off. This pass rebuilt it with a plain `make final-top` against the partition's own folder (flow 7e8a34b to 3fcd775, run record Top rebuilt against the final partition), and its sign-off run with `--record` (at 2a7fbc7 on a copy of that build, the same netlist, DEF and reports) ends SIGNOFF FAIL (23 checks passed). DRC, LVS, equivalence, placement, power, macros, gatesim, bench, coverage, mutants and the SDC checks pass. Every item of the grid check passes, and the check failed only because its pending row from the previous top was still listed, which is now removed (`--only grid` then passes 7 of 7 on the same build). The clocks check fails on core_clk port skew, and slack, electrical, IR and routing are open. Every open item is listed in `signoff/pending` and below. The RTL is frozen at 9054c5d. No release commit is named yet, because the top is not signed off.
 
 The top has no ECO stage in this pass. Its ECO reroutes of repaired nets, beside the held wires in the west arm's corner, left checker markers that its rounds could not clear, so the routed database is finished as it is.
 

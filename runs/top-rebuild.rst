@@ -136,7 +136,33 @@ Own checks
 
 The figures script first failed on this top with seven channels in the partition row, because it took every instance whose name starts with ``u_port_`` for a partition, and the tie cells that ``repair_tie_fanout`` adds for the partitions' inputs are named after them (``u_port_xn_15``). It now selects the partitions by their master.
 
-At SS the top's free registers span 353.1 to 419.9 ps, the registers behind clock gates 356.4 to 458.8 ps and the SRAM clock pins 337.6 to 372.4 ps, while the partitions' registers sit at 386.7 to 427.2 ps. On placement parasitics, where the tree was balanced, the crossbar's gated branch ended within the free registers' span. Routed, it is the latest branch by about 40 ps, behind its three-stage delay chain.
+At SS the top's free registers span 353.1 to 419.9 ps, the registers behind clock gates 356.4 to 458.8 ps and the SRAM clock pins 337.6 to 372.4 ps, while the partitions' registers sit at 386.7 to 427.2 ps. The tree is balanced on placement parasitics, with clock wires taken at M5's resistance. The arrivals below (late, with the 5% derate, in ps) show that the estimate and the routed tree disagree by branch, not by stage count:
+
+.. list-table:: core_clk arrivals at SS at the top's sinks, balanced tree (placement parasitics) against routed (extracted)
+   :header-rows: 1
+
+   * - sinks
+     - tree, 3 delay stages a gate (this top)
+     - tree, no delay stages (trial)
+     - routed (this top)
+   * - 3,871 free registers
+     - 403 to 482, mean 434
+     - 403 to 482, mean 434
+     - 371 to 441, mean 405
+   * - 128 registers behind the crossbar's gate ``_30466_``
+     - 411 to 426, mean 420
+     - 411 to 426, mean 420
+     - 447 to 482, mean 454
+   * - the other four gated branches
+     - 378 to 432
+     - 412 to 436
+     - 374 to 447
+   * - 20 SRAM clock pins
+     - 386 to 461
+     - 386 to 461
+     - 354 to 391
+
+The trial took the delay stages off the clock gates (flow 948523f with ``gate_delay_stages`` at 0, run to the tree only). The balance then put equal chains ahead of the gates, 53 stages in 47 chains instead of 78 in 75, and the crossbar branch arrived exactly as before. Routed, the free register tree is 29 ps faster than its estimate and the crossbar's gated branch 34 ps slower, so the skew has to be balanced on parasitics nearer the routed ones (the global route's, or the extracted ones in an ECO of the clock) rather than by the number of stages.
 
 Not done
 --------

@@ -48,7 +48,7 @@ By class, from the sign-off runs, own checks and flow reports above. The rows of
 - **Top electrical** (231 slew pins at SS, worst 0.538 ns): long routed nets. The ECO stage's slew repair fixes them, but its 82 buffers left 448 checker markers on the reroute.
 - **Top ECO**: in two attempts (slew and hold repair, then hold at FF alone) the repaired nets routed without a router violation, but the checker found 448 and 87 new markers beside the held wires in the west arm's corner, and the first round of routing again stood at 72 and 19 violations when it was stopped.
 - **Top routing**: one M4 spacing marker of an SRAM read data net (`u_inbuf_4.u_sram_hi.rdata[23]`) against the blockage outside the L. The router uses the 2.16 um margin between the west arm's east core edge and the notch, and a routing blockage there would close it.
-- **core_clk skew at SS** (121.3 ps across the hierarchy, port skew 69.7 ps): the gated crossbar branch, behind its three-stage delay chain, ends about 40 ps after the top's free registers once routed, while the tree was balanced on placement parasitics. The SRAM clock pins lead by design.
+- **core_clk skew at SS** (121.3 ps across the hierarchy, port skew 69.7 ps): the tree is balanced on placement parasitics, and routed, the top's free register tree is 29 ps faster than that estimate and the crossbar's gated branch 34 ps slower, so that branch ends about 40 ps after the free registers. A trial without the clock gates' delay stages balanced the same way. The SRAM clock pins lead by design.
 - **Top IR** (VSS 2.273%): the worst drop is at the SRAMs at the south end of the west arm, and sign-off takes each SRAM at 6.31 mW, its Liberty power plus the locked `macro_mw` of 1.5 mW, while the requirement takes it at 1.5 mW. The limit is kept as locked.
 - **Top hold at the PHY outputs** (−12.2 ps at FF): the partition's model gives the data and the forwarded clock without their common path, so the top's 5% derate costs both arcs. Flat timing passes them.
 - **Transmit clock phases with delays**: the clock path from `lnk_fast_clk` to `tx_clk` passes a falling edge 6.0 ps (SS) to 10.4 ps (FF) later than a rising one, so every low phase at FAST is under the 500 ps floor, and after `lnk_rst_n` the FAST ports restart with the seventh link clock rise at the pins. The rate switch itself adds no shorter phase.

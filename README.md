@@ -43,7 +43,7 @@ The partition reaches its cell estimate only with the back end's repair and cloc
 
 By class, from the sign-off runs, own checks and flow reports above. The rows of `signoff/pending` give the same items.
 
-- **Top setup** (−92.2 ps at SS): the worst paths run about 1,100 ps of logic in one cycle, from the allocator's grant and the input buffers' head registers into the input buffers' slot lists. Repair at global route took them from −200.2 ps to −60.8 ps, and the detailed route lost 31 ps. Closing them needs fewer logic levels on that path, which the frozen RTL does not allow.
+- **Top setup** (−92.2 ps at SS): the worst paths run about 1,100 ps of logic in one cycle, from the allocator's grant and the input buffers' head registers into the input buffers' slot lists. Repair at global route took them from −200.2 ps to −60.8 ps, and the detailed route lost 31 ps. Closing them needs fewer logic levels on that path, an RTL change for which the setup report is the reason. It was not made in this pass.
 - **Top hold at FF** (−8.4 ps at three crossbar scan inputs, −12.8 ps in SHIFT at nine `p2t_data` input registers): the routed wires moved these paths after hold repair on placement parasitics, and the top has no ECO stage to repair them.
 - **Top electrical** (231 slew pins at SS, worst 0.538 ns): long routed nets. The ECO stage's slew repair fixes them, but its 82 buffers left 448 checker markers on the reroute.
 - **Top ECO**: in two attempts (slew and hold repair, then hold at FF alone) the repaired nets routed without a router violation, but the checker found 448 and 87 new markers beside the held wires in the west arm's corner, and the first round of routing again stood at 72 and 19 violations when it was stopped.
@@ -55,7 +55,7 @@ By class, from the sign-off runs, own checks and flow reports above. The rows of
 - **Cells**: the top is about twice its estimate (see above).
 - **Frozen RTL against the architecture**: the OR of the two gated link clocks in `rtr_txclk` is a library cell instantiated there, not behind a wrapper; the transmit FIFO is not flushed on DOWN (its entries drain while DOWN lasts 1,024 core cycles, Drammen-RTR interface, Link states); credit returns travel in the link FIFOs, not as Gray-coded counts, for the reason given in the plan (Drammen-RTR design plan, Link layer).
 
-No run, review finding or failing test of this pass called for an RTL change that the freeze allows.
+The top's setup report is the one reason found in this pass for an RTL change (the allocation path into the slot lists). The RTL stays at 9054c5d.
 
 ## Repository
 

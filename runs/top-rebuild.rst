@@ -51,7 +51,7 @@ The worst path starts weakly. ``u_inbuf_4.head_esc[2]``, a head register of the 
     1.4770   data required time
    -0.0922   slack (VIOLATED)
 
-The repair at global route had taken the path from −200.2 ps to −60.8 ps, and the wire is longer routed than the global route gave it. A setup repair on the routed database would size these two cells up, but the top has no ECO stage in this pass.
+The repair at global route had taken the path from −200.2 ps to −60.8 ps, and the wire is longer routed than the global route gave it. No repair can size the register up. Scan insertion swaps each DFFHQN for the SDFH of the same drive, and ``SDF*`` stays in the list of cells the repairs must not use, so every scan register keeps the drive that synthesis chose (SDFHx2 to SDFHx4 exist in the kit). Freeing SDFHx1 to SDFHx4 for sizing in the top's repairs after the tree, and a buffer after such a register, are the next steps on this path.
 
 ECO attempts
 ------------
@@ -167,5 +167,5 @@ The trial took the delay stages off the clock gates (flow 948523f with ``gate_de
 Not done
 --------
 
-- The margin routing blockage, a setup repair on the routed database and a tree balanced on global-route parasitics were not built in this pass.
+- The margin routing blockage, scan registers free for sizing, a setup repair on the routed database and a tree balanced on global-route parasitics were not built in this pass.
 - ``make signoff`` was not run as one command from an empty build folder.

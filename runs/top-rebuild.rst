@@ -51,7 +51,25 @@ The worst path starts weakly. ``u_inbuf_4.head_esc[2]``, a head register of the 
     1.4770   data required time
    -0.0922   slack (VIOLATED)
 
-The repair at global route had taken the path from −200.2 ps to −60.8 ps, and the wire is longer routed than the global route gave it. No repair can size the register up. Scan insertion swaps each DFFHQN for the SDFH of the same drive, and ``SDF*`` stays in the list of cells the repairs must not use, so every scan register keeps the drive that synthesis chose (SDFHx2 to SDFHx4 exist in the kit). Freeing SDFHx1 to SDFHx4 for sizing in the top's repairs after the tree, and a buffer after such a register, are the next steps on this path.
+The repair at global route had taken the path from −200.2 ps to −60.8 ps, and the wire is longer routed than the global route gave it. No repair can size the register up. Scan insertion swaps each DFFHQN for the SDFH of the same drive, and ``SDF*`` stays in the list of cells the repairs must not use, so every scan register keeps the drive that synthesis chose (SDFHx2 to SDFHx4 exist in the kit). A trial freed SDFHx1 to SDFHx4 for the setup repair at global route only, on this top's tree database with the committed global-route script otherwise unchanged (run by hand, not built further):
+
+.. list-table:: Setup at SS after the repair at global route
+   :header-rows: 1
+
+   * - repair
+     - WNS
+     - TNS
+     - endpoints missing (repair's count)
+   * - as built
+     - −60.8 ps
+     - −12.53 ns
+     - 478
+   * - scan registers free for sizing
+     - −68.9 ps
+     - −8.00 ns
+     - 334
+
+The freed sizes cut the total by a third but not the worst slack, which the depth of the allocation logic sets.
 
 ECO attempts
 ------------

@@ -68,8 +68,6 @@ module rtr_inbuf #(
   logic             cont;
   logic [3:0]       push_tail;
   logic             push_qvalid;
-  logic             push_single;
-  logic             push_pop;
   logic             link;
 
   logic [5:0]       pop;
@@ -133,15 +131,14 @@ module rtr_inbuf #(
 
     push_tail = '0;
     push_qvalid = 1'b0;
-    push_single = 1'b0;
-    push_pop = 1'b0;
     for (int v = 0; v < 6; v++) begin
       push_tail = push_tail | (queue_tail[v] & {4{vc_hot[v]}});
       push_qvalid = push_qvalid | (head_valid[v] & vc_hot[v]);
-      push_single = push_single | (single[v] & vc_hot[v]);
-      push_pop = push_pop | (pop[v] & vc_hot[v]);
     end
-    link = push & push_qvalid & !(push_pop & push_single);
+    // A push behind a tail that is popped as the queue's only packet links it as well.
+    // That slot has left the queue, and its next pointer is written again before it is
+    // next read, so the link needs no grant and the grant stays off the slot pointers.
+    link = push & push_qvalid;
   end
 
   function automatic logic [3:0] lowest_index(input logic [14:0] bits);

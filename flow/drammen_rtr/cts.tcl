@@ -199,8 +199,16 @@ foreach {iterm net} $sram_pins {
 detailed_placement
 
 # port budgets now follow the tree
+# balanced on global-route parasitics, because on placement parasitics the
+# routed free branches came out 29 ps earlier and the gated crossbar branch
+# 34 ps later than balanced
 set ::clock_tree_built 1
-estimate_parasitics -placement
+foreach {layer adjustment} $global_route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -congestion_iterations 50
+estimate_parasitics -global_routing
 read_constraints $sdc_dir/fast.sdc
 apply_derates
 set_propagated_clock [all_clocks]
@@ -312,6 +320,7 @@ set root [$block findNet clk]
 set target [expr {max([latest_sink $root], $partition_latest)}]
 set balance_stages 0
 set balance_chains 0
+global_route -start_incremental
 foreach child [clock_children $root] {
   balance_branch $block $child $target 0.0
 }
@@ -320,8 +329,9 @@ puts [format "clock balance: target %.1f ps (partitions %.1f ps), %d chains of %
 detailed_placement
 optimize_mirroring
 check_legal
+global_route -end_incremental
 write_db $out_dir/4_1_tree.odb
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 
 set handle [open $out_dir/clock_tree.rpt w]
 set figures [utilization_figures [core_area_um2]]

@@ -39,4 +39,28 @@ add_pdn_connect -grid sram -layers {M5 M6}
 pdngen
 
 check_supplies
+
+# routing keep-outs over the core margin beside the notch, written after the
+# grid so that no strap is cut by them
+# the router ran wires in the 2.16 um strip east of the west arm and left a
+# spacing marker against the die edge. The notch pins there are M4 and M6
+# stubs, reached straight across the strip, so only M2 and the vertical
+# layers are kept out of it, and every signal layer out of the strip above
+# the notch, where no pin sits.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+lassign [lindex $keepouts 0] strip_x0 strip_y0 strip_x1 strip_y1
+lassign $notch notch_x0 notch_y0 notch_x1 notch_y1
+set margin_strips [list \
+  [list $strip_x0 $strip_y0 $notch_x0 $strip_y1] {M2 M3 M5 M7} \
+  [list $notch_x0 $notch_y1 $notch_x1 $strip_y1] {M2 M3 M4 M5 M6 M7}]
+set tech [ord::get_db_tech]
+foreach {box layers} $margin_strips {
+  lassign [lmap value $box {expr {round($value * $units)}}] x0 y0 x1 y1
+  foreach layer $layers {
+    odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1
+  }
+}
+puts "margin keep-outs: [llength [$block getObstructions]] obstructions"
+
 write_db $out_dir/2_pdn.odb

@@ -13,8 +13,15 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
+# global-route parasitics, the ones the tree is balanced on, since hold on
+# placement parasitics missed the routed clock by up to 30 ps a branch
 set ::clock_tree_built 1
-estimate_parasitics -placement
+foreach {layer adjustment} $global_route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -congestion_iterations 50
+estimate_parasitics -global_routing
 read_constraints $sdc_dir/$mode.sdc
 apply_derates
 set_propagated_clock [all_clocks]
@@ -43,11 +50,13 @@ unset_dont_touch $phy_nets
 
 # new cells may move further than the placer's default, because about 1,400
 # SRAM pins take hold cells at FF and fill the rows along the pin edges
+global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
 check_legal
+global_route -end_incremental
 write_db $::env(OUTPUT_ODB)
 
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 set figures [utilization_figures [core_area_um2]]
 dict for {key value} $before {
   dict set figures before_$key $value

@@ -89,26 +89,6 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -clk_nets [list clk lnk_fast_clk lnk_slow_clk {*}$gated_nets] \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
-# delay each clock gate's input by three buffers, because the builder leaves
-# the gated branches about 75 ps ahead of the free ones
-set gate_delay_stages 3
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set clock_pin [$inst findITerm CLK]
-  set chain_input [$clock_pin getNet]
-  lassign [$clock_pin getAvgXY] found gate_x gate_y
-  for {set stage 0} {$stage < $gate_delay_stages} {incr stage} {
-    set chain_net [odb::dbNet_create $block [$inst getName]_delay_$stage]
-    $chain_net setSigType CLOCK
-    add_buffer $block BUFx4_ASAP7_75t_L [$inst getName]_delay_$stage [expr {$gate_x - 1000 * ($stage + 1)}] $gate_y $chain_input $chain_net
-    set chain_input $chain_net
-  }
-  $clock_pin disconnect
-  $clock_pin connect $chain_input
-}
-
 # register leaves through buffers only, so no SRAM lands behind a clock gate
 proc clock_leaves {root} {
   set leaves {}
@@ -216,7 +196,10 @@ set_propagated_clock [all_clocks]
 # register tree balance
 # every branch that is a stage or more early gets a buffer chain ahead of its
 # driver, from the root down, so registers end within a stage of the latest
-# partition register and SRAM clock pins a fixed lead ahead of it for hold
+# partition register and SRAM clock pins a fixed lead ahead of it for hold.
+# A clock gate's branch gets its chain ahead of the gate; a fixed three-buffer
+# delay there made the gated crossbar branch the latest on global-route
+# parasitics (506 ps against the partitions' 432 ps).
 proc clock_children {net} {
   set children {}
   foreach iterm [$net getITerms] {

@@ -129,11 +129,14 @@ proc net_driver {net} {
   return NULL
 }
 
-# clock gates fed a few levels above their leaf
-# with each gate on a leaf, the gated crossbar branch was the latest sink on
-# global-route parasitics (484 ps against the partitions' 432 ps), and the
-# balance can only delay. A leaf left with no load goes with its buffer.
-set gate_clock_levels 3
+# clock gates fed two levels above their leaf
+# the builder gives the five gates a tree of their own, three buffers below
+# the root mux. With each gate on its leaf, the gated crossbar branch was the
+# latest sink on global-route parasitics (484 ps against the partitions' 432
+# ps), and the balance can only delay. The root mux's own net is never taken,
+# since three levels up put the gates on it and slowed the whole tree (target
+# 594 ps). A leaf left with no load goes with its buffer.
+set gate_clock_levels 2
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
@@ -146,7 +149,12 @@ foreach inst [$block getInsts] {
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       break
     }
-    set parent [[[$driver getInst] findITerm A] getNet]
+    set above [[[$driver getInst] findITerm A] getNet]
+    set above_driver [net_driver $above]
+    if {$above_driver eq "NULL" || ![string match BUF* [[[$above_driver getInst] getMaster] getName]]} {
+      break
+    }
+    set parent $above
   }
   $clock_pin disconnect
   $clock_pin connect $parent

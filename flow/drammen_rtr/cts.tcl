@@ -129,46 +129,6 @@ proc net_driver {net} {
   return NULL
 }
 
-# clock gates fed two levels above their leaf
-# the builder gives the five gates a tree of their own, three buffers below
-# the root mux. With each gate on its leaf, the gated crossbar branch was the
-# latest sink on global-route parasitics (484 ps against the partitions' 432
-# ps), and the balance can only delay. The root mux's own net is never taken,
-# since three levels up put the gates on it and slowed the whole tree (target
-# 594 ps). A leaf left with no load goes with its buffer.
-set gate_clock_levels 2
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set clock_pin [$inst findITerm CLK]
-  set leaf [$clock_pin getNet]
-  set parent $leaf
-  for {set level 0} {$level < $gate_clock_levels} {incr level} {
-    set driver [net_driver $parent]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      break
-    }
-    set above [[[$driver getInst] findITerm A] getNet]
-    set above_driver [net_driver $above]
-    if {$above_driver eq "NULL" || ![string match BUF* [[[$above_driver getInst] getMaster] getName]]} {
-      break
-    }
-    set parent $above
-  }
-  $clock_pin disconnect
-  $clock_pin connect $parent
-  set net $leaf
-  while {$net ne $parent && [llength [$net getITerms]] == 1} {
-    set buffer [[net_driver $net] getInst]
-    set input_net [[$buffer findITerm A] getNet]
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $net
-    set net $input_net
-  }
-  puts "clock gate: [$inst getName] from [$parent getName]"
-}
-
 # each SRAM gets its own buffer, fed a few levels above its nearest leaf, so
 # that it is clocked ahead of its writers and its inputs need no hold cells
 set leaves [dict create]

@@ -14,14 +14,22 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
 # global-route parasitics, the ones the tree is balanced on, since hold on
-# placement parasitics missed the routed clock by up to 30 ps a branch
+# placement parasitics missed the routed clock by up to 30 ps a branch.
+# They are written out and read back over placement parasitics: with the
+# global route live, each hold cell rerouted its nets at once and one mode
+# and corner ran past 30 minutes. Nets that the repair changes get placement
+# parasitics.
 set ::clock_tree_built 1
 foreach {layer adjustment} $global_route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 pin_access
 global_route -congestion_iterations 50
-estimate_parasitics -global_routing
+set spef $::env(OUTPUT_ODB).spef
+estimate_parasitics -global_routing -spef_file $spef
+estimate_parasitics -placement
+read_spef $spef
+file delete $spef
 read_constraints $sdc_dir/$mode.sdc
 apply_derates
 set_propagated_clock [all_clocks]
@@ -50,13 +58,9 @@ unset_dont_touch $phy_nets
 
 # new cells may move further than the placer's default, because about 1,400
 # SRAM pins take hold cells at FF and fill the rows along the pin edges
-global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
 check_legal
-global_route -end_incremental
 write_db $::env(OUTPUT_ODB)
-
-estimate_parasitics -global_routing
 set figures [utilization_figures [core_area_um2]]
 dict for {key value} $before {
   dict set figures before_$key $value

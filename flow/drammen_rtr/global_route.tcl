@@ -9,6 +9,9 @@ source $flow_dir/lib/rc.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
+# scan registers may be sized, because the worst setup path starts at an
+# SDFHx1 that drives 19.8 fF of routed wire
+unset_dont_use [get_lib_cells SDFH*]
 
 set ::clock_tree_built 1
 estimate_parasitics -placement

@@ -12,6 +12,9 @@ source $flow_dir/lib/rc.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
+# scan registers may be sized, because the worst setup path starts at an
+# SDFHx1 that drives 19.8 fF of routed wire
+unset_dont_use [get_lib_cells SDFH*]
 
 # global-route parasitics, the ones the tree is balanced on, since hold on
 # placement parasitics missed the routed clock by up to 30 ps a branch.

@@ -1,0 +1,93 @@
+Top on global-route parasitics
+==============================
+
+The top was built again against the signed-off partition of a6b0fae, with one RTL change and five flow changes, each read from the sign-off run of the previous top (run record Top rebuilt against the final partition). The trials were judged after the tree, its repair and the repair at global route, and only then routed.
+
+RTL change: slot links off the grant
+------------------------------------
+
+The previous top's setup report at SS had 320 of its 642 failing endpoints on the input buffers' slot pointers (``u_inbuf_N.slot_next``, worst −92.2 ps, TNS −16.06 ns of −24.41 ns). Each ran through the allocator's grant into the link enable, ``link = push & push_qvalid & !(push_pop & push_single)``: a head pushed behind a tail that is popped as its queue's only packet was not linked. That slot has left its queue, and its pointer is written again when the next packet is linked behind it, before it can be read as a head's successor, so the extra link is never seen. The enable is now ``push & push_qvalid`` (02a9d1d), and the grant no longer reaches the 64 pointer bits of each buffer.
+
+Sign-off's function checks on the changed RTL, ``signoff run signoff/drammen_rtr.toml --only lock,design,bench,coverage,mutants -j 4``: 5 passed (bench 21 of 21 items, coverage 3 of 3, mutants 2 of 2).
+
+Flow changes
+------------
+
+Margin keep-outs (e8beb58)
+  The router's last marker on the previous top lay in the 2.16 um strip between the west arm's east core edge and the notch. ``pdn.tcl`` now places routing obstructions over that strip on M2, M3, M5 and M7 (the notch pins there are M4 and M6 stubs, reached straight across it) and on M2 to M7 over the strip above the notch, where no pin sits. They are written after the grid, so no strap is cut.
+
+Tree balanced on global-route parasitics (e8beb58, c199be1)
+  On placement parasitics the previous tree's free registers came out 29 ps earlier routed than balanced and the gated crossbar branch 34 ps later. ``cts.tcl`` now routes globally before the balance and reads arrivals on global-route parasitics.
+
+Hold repaired on the same parasitics (bfa7b37)
+  Each mode and corner of the repair after the tree now sees global-route parasitics, written out as SPEF and read back over placement parasitics, so that the nets the repair changes get placement parasitics. With the global route live instead, the resizer rerouted the nets of each hold cell at once, and both SHIFT repairs ran past 30 minutes and were stopped.
+
+Scan registers sizable (da8217e)
+  The worst path of the previous top started at an SDFHx1 driving 19.8 fF of routed wire (161 ps clock to output). Scan insertion swaps each DFFHQN for the SDFH of the same drive, and ``SDF*`` stays dont-use, so no repair could size it. The repairs after the tree and at global route may now size SDFH cells.
+
+Tree trials
+-----------
+
+The balance only adds delay, so the sink that is latest on its parasitics sets the target. Each trial below ran the tree stage from the same placement; the figures are those of the stage's own report (SS, global-route parasitics, SRAM clock pins included).
+
+.. list-table:: Tree stage on global-route parasitics
+   :header-rows: 1
+
+   * - clock gates
+     - balance target
+     - insertion
+     - skew
+     - latest sink
+   * - three fixed buffers ahead of each gate (as on the previous top)
+     - 506.3 ps
+     - 486.7 ps
+     - 170.1 ps
+     - ``u_xbar.out_data[93]``
+   * - on their leaves, no fixed buffers (taken)
+     - 492.9 ps
+     - 491.4 ps
+     - 170.3 ps
+     - ``u_xbar.out_data[81]``
+   * - fed three levels up, onto the root mux's net
+     - 594.0 ps
+     - not measured
+     -
+     -
+   * - fed two levels up
+     - 515.8 ps
+     - 494.5 ps
+     - 181.9 ps
+     - ``u_xbar.out_data[425]``
+
+The gates sit on a tree of their own, three buffers below the root mux. Fed higher, they gained balance chains above and below (five buffers on the crossbar branch of ``_59024_``), which put the branch back where it was. Arrivals at SS alone on the taken tree, with global-route parasitics (a script run by hand on ``4_1_tree.odb``): free registers 428.1 to 477.3 ps, crossbar registers 439.5 to 486.9 ps, SRAM clock pins 394.7 to 432.9 ps.
+
+Repair figures
+--------------
+
+Two builds ran side by side from the same tree: one without and one with sizable scan registers. Both had no overflow at global route.
+
+.. list-table:: Setup at SS (global-route parasitics)
+   :header-rows: 1
+
+   * - build
+     - after the tree's repair (FAST, SS)
+     - global route, before repair
+     - after repair
+     - core_clk at global route
+   * - previous top (placement parasitics in the repair)
+     - −34.5 ps (placement parasitics)
+     - −200.2 ps
+     - −60.8 ps, TNS −12.53 ns
+     - 509.0 ps, 174.3 ps
+   * - scan registers fixed
+     - −19.1 ps, TNS −0.08 ns
+     - −56.5 ps
+     - −9.5 ps, TNS −0.01 ns
+     - 516.3 ps, 159.8 ps
+   * - scan registers sizable (routed)
+     - −14.0 ps, TNS −0.07 ns
+     - −49.5 ps
+     - +0.4 ps, TNS 0
+     - 533.3 ps, 170.1 ps
+
+The two detailed routes did not fit in memory side by side (23.7 and 21.7 GB of 47 GB), so the build with fixed scan registers was stopped at 20% of its first pass, and the build with sizable scan registers was routed alone on 7 threads.

@@ -40,26 +40,20 @@ pdngen
 
 check_supplies
 
-# routing keep-outs over the core margin beside the notch, written after the
-# grid so that no strap is cut by them
-# the router ran wires in the 2.16 um strip east of the west arm and left a
-# spacing marker against the die edge. The notch pins there are M4 and M6
-# stubs, reached straight across the strip, so only M2 and the vertical
-# layers are kept out of it, and every signal layer out of the strip above
-# the notch, where no pin sits.
+# routing keep-out over the core margin above the notch, where no pin sits,
+# written after the grid so that no strap is cut by it
+# The strip east of the west arm, where the router's last marker lay, stays
+# open: the notch pins there are M4 and M6 stubs, and with M3 and M5 kept out
+# of it the router could not reach them (342 shorts on M4 along the edge
+# after 12 passes).
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 lassign [lindex $keepouts 0] strip_x0 strip_y0 strip_x1 strip_y1
 lassign $notch notch_x0 notch_y0 notch_x1 notch_y1
-set margin_strips [list \
-  [list $strip_x0 $strip_y0 $notch_x0 $strip_y1] {M2 M3 M5 M7} \
-  [list $notch_x0 $notch_y1 $notch_x1 $strip_y1] {M2 M3 M4 M5 M6 M7}]
 set tech [ord::get_db_tech]
-foreach {box layers} $margin_strips {
-  lassign [lmap value $box {expr {round($value * $units)}}] x0 y0 x1 y1
-  foreach layer $layers {
-    odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1
-  }
+lassign [lmap value [list $notch_x0 $notch_y1 $notch_x1 $strip_y1] {expr {round($value * $units)}}] x0 y0 x1 y1
+foreach layer {M2 M3 M4 M5 M6 M7} {
+  odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1
 }
 puts "margin keep-outs: [llength [$block getObstructions]] obstructions"
 

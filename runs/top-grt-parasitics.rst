@@ -91,3 +91,10 @@ Two builds ran side by side from the same tree: one without and one with sizable
      - 533.3 ps, 170.1 ps
 
 The two detailed routes did not fit in memory side by side (23.7 and 21.7 GB of 47 GB), so the build with fixed scan registers was stopped at 20% of its first pass, and the build with sizable scan registers was routed alone on 7 threads.
+
+First detailed route: keep-outs over the notch pins
+----------------------------------------------------
+
+The detailed route of the build with sizable scan registers (7 threads) went 23,666, 6,676, 6,084, 1,141, 593, 449, 415, 362, 352, 350, 342 and 342 violations in its first 12 passes, about 3 minutes a pass from the sixth, and was stopped. In the report of the 12th pass, 300 of the 342 markers are on M4, 272 are shorts, and all lie at x 60 to 80 um along the whole height of the notch edge: the notch pins (``core_clk``, NIC and register ports) are M4 and M6 stubs in the margin strip, and with M3 and M5 kept out of it the router had no via onto them. The keep-out beside the notch was removed (``pdn.tcl``); the one above the notch, where no pin sits, stays. The strip beside the notch is open to the router again, as on the previous top, so its marker there may recur.
+
+The build was started again from the grid stage with that change, on 14 threads.

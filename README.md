@@ -4,13 +4,15 @@ Drammen-RTR is the four-port router of a 2D-torus supercomputer node, built in A
 
 <img src="runs/drammen_rtr_routed.png" width="240" alt="drammen_rtr routed"> <img src="runs/rtr_port_routed.png" width="60" alt="rtr_port routed">
 
-The partition `rtr_port` is signed off: `signoff run signoff/rtr_port.toml --record` ends SIGNOFF PASS on its routed database of a6b0fae (27 checks). The top is not signed off. This pass rebuilt it with a plain `make final-top` against the partition's own folder (flow 7e8a34b to 3fcd775, run record Top rebuilt against the final partition), and its sign-off run with `--record` (at 2a7fbc7 on a copy of that build, the same netlist, DEF and reports) ends SIGNOFF FAIL (23 checks passed). DRC, LVS, equivalence, placement, power, macros, gatesim, bench, coverage, mutants and the SDC checks pass. Every item of the grid check passes, and the check failed only because its pending row from the previous top was still listed, which is now removed (`--only grid` then passes 7 of 7 on the same build). The clocks check fails on core_clk port skew, and slack, electrical, IR and routing are open. Every open item is listed in `signoff/pending` and below. The RTL is frozen at 9054c5d. No release commit is named yet, because the top is not signed off.
+The partition `rtr_port` is signed off: `signoff run signoff/rtr_port.toml --record` ends SIGNOFF PASS on its routed database of a6b0fae (27 checks). The top is not signed off. Its last signed-off build is that of flow 7e8a34b to 3fcd775 on the RTL of 9054c5d (run record Top rebuilt against the final partition), whose sign-off run with `--record` (at 2a7fbc7 on a copy of that build, the same netlist, DEF and reports) ends SIGNOFF FAIL (23 checks passed). DRC, LVS, equivalence, placement, power, macros, gatesim, bench, coverage, mutants and the SDC checks pass. Every item of the grid check passes, and the check failed only because its pending row from the previous top was still listed, which is now removed (`--only grid` then passes 7 of 7 on the same build). The clocks check fails on core_clk port skew, and slack, electrical, IR and routing are open. The targets table and `signoff/pending` give that build's figures.
+
+Since then the RTL changed once, for the top's setup report: the input buffers link a new packet behind their queue's tail without waiting for the grant (02a9d1d; sign-off's bench, coverage and mutants checks pass on it). The top's flow now balances the clock tree and repairs hold on global-route parasitics, and its repairs may size scan registers (run record Top on global-route parasitics). A build of that flow at NEWBUILD. It has not been through sign-off, and the figures below are not taken from it. No release commit is named yet, because the top is not signed off.
 
 The top has no ECO stage in this pass. Its ECO reroutes of repaired nets, beside the held wires in the west arm's corner, left checker markers that its rounds could not clear, so the routed database is finished as it is.
 
 ## Targets
 
-Each row names the run behind its figure. Partition: flow a6b0fae and its sign-off run with `--record` (run record Closure pass: ECO route check, PHY port buffers, clock balance and top grid). Top: flow 7e8a34b to 3fcd775 against the partition of a6b0fae, and its sign-off run with `--record` at 2a7fbc7 (run record Top rebuilt against the final partition). "Own" marks the project's scripts (`make own-checks`) on those two final databases and their extracted parasitics. All levels use the RTL of 9054c5d.
+Each row names the run behind its figure. Partition: flow a6b0fae and its sign-off run with `--record` (run record Closure pass: ECO route check, PHY port buffers, clock balance and top grid). Top: flow 7e8a34b to 3fcd775 against the partition of a6b0fae, and its sign-off run with `--record` at 2a7fbc7 (run record Top rebuilt against the final partition). "Own" marks the project's scripts (`make own-checks`) on those two final databases and their extracted parasitics. Both builds use the RTL of 9054c5d.
 
 | target | limit | measured | state |
 |---|---|---|---|
@@ -43,19 +45,19 @@ The partition reaches its cell estimate only with the back end's repair and cloc
 
 By class, from the sign-off runs, own checks and flow reports above. The rows of `signoff/pending` give the same items.
 
-- **Top setup** (−92.2 ps at SS): the worst paths run about 1,100 ps of logic in one cycle, from the allocator's grant and the input buffers' head registers into the input buffers' slot lists. Repair at global route took them from −200.2 ps to −60.8 ps, and the detailed route lost 31 ps. Closing them needs fewer logic levels on that path, an RTL change for which the setup report is the reason. It was not made in this pass.
+- **Top setup** (−92.2 ps at SS): the worst paths run about 1,100 ps of logic in one cycle, from the allocator's grant and the input buffers' head registers into the input buffers' slot lists. Repair at global route took them from −200.2 ps to −60.8 ps, and the detailed route lost 31 ps. Half of these endpoints were the input buffers' slot pointers, now off the grant (02a9d1d). With that change, the tree and hold repair on global-route parasitics and sizable scan registers, the new build is at −10.5 ps (TNS −13.3 ps) after the repair at global route, against −60.8 ps on the signed-off build; its routed figure is given above.
 - **Top hold at FF** (−8.4 ps at three crossbar scan inputs, −12.8 ps in SHIFT at nine `p2t_data` input registers): the routed wires moved these paths after hold repair on placement parasitics, and the top has no ECO stage to repair them.
 - **Top electrical** (231 slew pins at SS, worst 0.538 ns): long routed nets. The ECO stage's slew repair fixes them, but its 82 buffers left 448 checker markers on the reroute.
 - **Top ECO**: in two attempts (slew and hold repair, then hold at FF alone) the repaired nets routed without a router violation, but the checker found 448 and 87 new markers beside the held wires in the west arm's corner, and the first round of routing again stood at 72 and 19 violations when it was stopped.
-- **Top routing**: one M4 spacing marker of an SRAM read data net (`u_inbuf_4.u_sram_hi.rdata[23]`) against the blockage outside the L. The router uses the 2.16 um margin between the west arm's east core edge and the notch, and a routing blockage there would close it.
-- **core_clk skew at SS** (121.3 ps across the hierarchy, port skew 69.7 ps): the tree is balanced on placement parasitics, and routed, the top's free register tree is 29 ps faster than that estimate and the crossbar's gated branch 34 ps slower, so that branch ends about 40 ps after the free registers. A trial without the clock gates' delay stages balanced the same way. The SRAM clock pins lead by design.
+- **Top routing**: one M4 spacing marker of an SRAM read data net (`u_inbuf_4.u_sram_hi.rdata[23]`) against the blockage outside the L. The router uses the 2.16 um margin between the west arm's east core edge and the notch. A routing keep-out of M2, M3, M5 and M7 over that margin was tried and taken out again: the notch pins are M4 and M6 stubs in it, and without M3 and M5 the router could not reach them (342 violations after 12 passes). Only the margin above the notch, where no pin sits, is kept out now.
+- **core_clk skew at SS** (121.3 ps across the hierarchy, port skew 69.7 ps): the tree is balanced on placement parasitics, and routed, the top's free register tree is 29 ps faster than that estimate and the crossbar's gated branch 34 ps slower, so that branch ends about 40 ps after the free registers. The new build's tree is balanced on global-route parasitics, with no fixed delay ahead of the clock gates; at global route its own figure is 130.1 ps skew and 475.4 ps insertion at SS, against 174.3 ps and 509.0 ps for the signed-off build, and it has not been extracted and checked. The SRAM clock pins lead by design.
 - **Top IR** (VSS 2.273%): the worst drop is at the SRAMs at the south end of the west arm, and sign-off takes each SRAM at 6.31 mW, its Liberty power plus the locked `macro_mw` of 1.5 mW, while the requirement takes it at 1.5 mW. The limit is kept as locked.
 - **Top hold at the PHY outputs** (−12.2 ps at FF): the partition's model gives the data and the forwarded clock without their common path, so the top's 5% derate costs both arcs. Flat timing passes them.
 - **Transmit clock phases with delays**: the clock path from `lnk_fast_clk` to `tx_clk` passes a falling edge 6.0 ps (SS) to 10.4 ps (FF) later than a rising one, so every low phase at FAST is under the 500 ps floor, and after `lnk_rst_n` the FAST ports restart with the seventh link clock rise at the pins. The rate switch itself adds no shorter phase.
 - **Cells**: the top is about twice its estimate (see above).
 - **Frozen RTL against the architecture**: the OR of the two gated link clocks in `rtr_txclk` is a library cell instantiated there, not behind a wrapper; the transmit FIFO is not flushed on DOWN (its entries drain while DOWN lasts 1,024 core cycles, Drammen-RTR interface, Link states); credit returns travel in the link FIFOs, not as Gray-coded counts, for the reason given in the plan (Drammen-RTR design plan, Link layer).
 
-The top's setup report is the one reason found in this pass for an RTL change (the allocation path into the slot lists). The RTL stays at 9054c5d.
+The top's setup report was the reason for the one RTL change since 9054c5d (02a9d1d): 320 of the 642 failing endpoints were the input buffers' slot pointers, whose link enable waited for the allocator's grant. The remaining endpoints (head registers, read slot) take the grant itself, and a shorter path there needs a different allocator.
 
 ## Repository
 

@@ -402,3 +402,14 @@ One row for each run that decided something. Slack is the worst setup slack at S
      - 1 router marker
      - 5,442.1
      - Top rebuilt against the final partition
+   * - top with slot links off the grant, tree and hold repair on global-route parasitics, scan registers sizable, no ECO
+     - drammen_rtr
+     - 02a9d1d (RTL), 2dba8bf to 1cbb71f
+     - GDS
+     - −0.038
+     - −0.88
+     - +0.012
+     - 0
+     - 1 router marker
+     - 5,425.3
+     - Top on global-route parasitics

@@ -98,3 +98,50 @@ First detailed route: keep-outs over the notch pins
 The detailed route of the build with sizable scan registers (7 threads) went 23,666, 6,676, 6,084, 1,141, 593, 449, 415, 362, 352, 350, 342 and 342 violations in its first 12 passes, about 3 minutes a pass from the sixth, and was stopped. In the report of the 12th pass, 300 of the 342 markers are on M4, 272 are shorts, and all lie at x 60 to 80 um along the whole height of the notch edge: the notch pins (``core_clk``, NIC and register ports) are M4 and M6 stubs in the margin strip, and with M3 and M5 kept out of it the router had no via onto them. The keep-out beside the notch was removed (``pdn.tcl``); the one above the notch, where no pin sits, stays. The strip beside the notch is open to the router again, as on the previous top, so its marker there may recur.
 
 The build was started again from the grid stage with that change, on 14 threads.
+
+Routed build
+------------
+
+``make final-top THREADS=14 TOP=<folder>``, grid stage at 2dba8bf and placement to finish at 1cbb71f (the same flow, with the keep-out above the notch only), against the partition of a6b0fae. Synthesis and floorplan were kept from the trial build in the same folder, since their inputs had not changed (RTL of 02a9d1d). The layout picture is ``runs/drammen_rtr_routed_grt.png``.
+
+.. list-table:: Top flow of this build
+   :header-rows: 1
+
+   * - stage
+     - figure
+   * - tree (own report, SS and FF loaded)
+     - balance target 469.6 ps (partitions 430.8 ps), 79 chains of 82 BUFx4; 468.7 ps insertion at SS
+   * - tree's repair, FAST at SS
+     - setup −90.6 ps before, −8.4 ps after (TNS −25.9 ps); hold met at SS and FF in FAST and SHIFT apart from the PHY outputs (−12.4 ps at FF through the partition's model, not repaired)
+   * - global route
+     - no overflow; setup −55.7 ps before repair, −10.5 ps after (TNS −13.3 ps); core_clk 475.4 ps insertion and 130.1 ps skew at SS (global-route parasitics, partition latency from its view)
+   * - detailed route
+     - 64 passes (the cap) in 2,998 s on 14 threads; 1 violation left
+   * - routed, extracted (final reports)
+     - 40,715 cells, 53.62%
+
+.. list-table:: Routed and extracted, flow's final reports (ps)
+   :header-rows: 1
+
+   * - figure
+     - signed-off build (3fcd775)
+     - this build
+   * - setup at SS, FAST and COMPAT
+     - −92.2 (TNS −24,410)
+     - −37.9 (TNS −884)
+   * - hold at SS, FAST / SHIFT
+     - +19.3 / +10.9
+     - +12.2 / +3.5
+   * - hold at FF, FAST / COMPAT / SHIFT
+     - −12.2 / −11.9 / −12.8
+     - −12.2 / −11.9 / +1.9
+   * - core_clk insertion and skew at SS (final report)
+     - 500.8, 188.0
+     - 452.2, 143.0
+   * - core_clk insertion and skew at FF (final report)
+     - 298.3, 118.4
+     - 293.2, 103.8
+
+The worst setup path now ends at a head register, ``u_nic.ej_count[0]`` to ``u_inbuf_4.head_min[11]``, through the allocator's grant, which the RTL change does not touch. The hold misses at FF in FAST and COMPAT are the PHY outputs read through the partition's model, as on the signed-off build. The router's last violation is the same kind as before, an M4 spacing marker of ``u_inbuf_2.u_sram_hi.rdata[51]`` against the obstruction outside the L at (70.787, 162.048), in the margin beside the notch that stays open.
+
+The final reports' skew figures take the partition's sinks from its model and are not the own clock check; the own checks and sign-off on this build are below.

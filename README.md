@@ -6,7 +6,7 @@ Drammen-RTR is the four-port router of a 2D-torus supercomputer node, built in A
 
 The partition `rtr_port` is signed off: `signoff run signoff/rtr_port.toml --record` ends SIGNOFF PASS on its routed database of a6b0fae (27 checks). The top is not signed off. Its last signed-off build is that of flow 7e8a34b to 3fcd775 on the RTL of 9054c5d (run record Top rebuilt against the final partition), whose sign-off run with `--record` (at 2a7fbc7 on a copy of that build, the same netlist, DEF and reports) ends SIGNOFF FAIL (23 checks passed). DRC, LVS, equivalence, placement, power, macros, gatesim, bench, coverage, mutants and the SDC checks pass. Every item of the grid check passes, and the check failed only because its pending row from the previous top was still listed, which is now removed (`--only grid` then passes 7 of 7 on the same build). The clocks check fails on core_clk port skew, and slack, electrical, IR and routing are open. The targets table and `signoff/pending` give that build's figures.
 
-Since then the RTL changed once, for the top's setup report: the input buffers link a new packet behind their queue's tail without waiting for the grant (02a9d1d; sign-off's bench, coverage and mutants checks pass on it). The top's flow now balances the clock tree and repairs hold on global-route parasitics, and its repairs may size scan registers (run record Top on global-route parasitics). A build of that flow at NEWBUILD. It has not been through sign-off, and the figures below are not taken from it. No release commit is named yet, because the top is not signed off.
+Since then the RTL changed once, for the top's setup report: the input buffers link a new packet behind their queue's tail without waiting for the grant (02a9d1d; sign-off's bench, coverage and mutants checks pass on it). The top's flow now balances the clock tree and repairs hold on global-route parasitics, and its repairs may size scan registers (run record Top on global-route parasitics). A build of that flow (2dba8bf to 1cbb71f) is routed with one router marker of the same kind as before, and its final reports give setup −37.9 ps at SS (TNS −0.88 ns, against −92.2 ps and −24.41 ns), hold met at FF in SHIFT (+1.9 ps, against −12.8 ps), and the same −12.2 ps at the PHY outputs through the partition's model. Its sign-off and own checks are in that run record; the targets table below keeps the signed-off build's figures. No release commit is named yet, because the top is not signed off.
 
 The top has no ECO stage in this pass. Its ECO reroutes of repaired nets, beside the held wires in the west arm's corner, left checker markers that its rounds could not clear, so the routed database is finished as it is.
 
@@ -45,7 +45,7 @@ The partition reaches its cell estimate only with the back end's repair and cloc
 
 By class, from the sign-off runs, own checks and flow reports above. The rows of `signoff/pending` give the same items.
 
-- **Top setup** (−92.2 ps at SS): the worst paths run about 1,100 ps of logic in one cycle, from the allocator's grant and the input buffers' head registers into the input buffers' slot lists. Repair at global route took them from −200.2 ps to −60.8 ps, and the detailed route lost 31 ps. Half of these endpoints were the input buffers' slot pointers, now off the grant (02a9d1d). With that change, the tree and hold repair on global-route parasitics and sizable scan registers, the new build is at −10.5 ps (TNS −13.3 ps) after the repair at global route, against −60.8 ps on the signed-off build; its routed figure is given above.
+- **Top setup** (−92.2 ps at SS): the worst paths run about 1,100 ps of logic in one cycle, from the allocator's grant and the input buffers' head registers into the input buffers' slot lists. Repair at global route took them from −200.2 ps to −60.8 ps, and the detailed route lost 31 ps. Half of these endpoints were the input buffers' slot pointers, now off the grant (02a9d1d). With that change, the tree and hold repair on global-route parasitics and sizable scan registers, the new build is at −10.5 ps (TNS −13.3 ps) after the repair at global route, against −60.8 ps on the signed-off build; routed, its final reports give −37.9 ps (TNS −0.88 ns).
 - **Top hold at FF** (−8.4 ps at three crossbar scan inputs, −12.8 ps in SHIFT at nine `p2t_data` input registers): the routed wires moved these paths after hold repair on placement parasitics, and the top has no ECO stage to repair them.
 - **Top electrical** (231 slew pins at SS, worst 0.538 ns): long routed nets. The ECO stage's slew repair fixes them, but its 82 buffers left 448 checker markers on the reroute.
 - **Top ECO**: in two attempts (slew and hold repair, then hold at FF alone) the repaired nets routed without a router violation, but the checker found 448 and 87 new markers beside the held wires in the west arm's corner, and the first round of routing again stood at 72 and 19 violations when it was stopped.

@@ -150,7 +150,7 @@ Clocks
 
 The input clocks are asynchronous to each other. Each level muxes ``scan_clk`` into its own roots, so the partitions' ``core_clk`` pins carry only ``core_clk``.
 
-The top's register tree is built by the tree builder and then balanced against the partitions. Its target is the latest ``core_clk`` register of a partition, taken as the arrival at the partition's pin plus the ``max_clock_tree_path`` of its SS model. From the root down, each branch whose sinks are all early by one stage or more gets a chain of BUFx4 ahead of its driver, so that every top register ends within one stage (25 ps at SS) of the target. The SRAM clock pins aim 30 ps ahead of it, which keeps the hold of their inputs without delay cells. The tree is balanced on placement parasitics. On the routed top of 3fcd775 the top's free registers span 353.1 to 419.9 ps at SS and the partitions' 386.7 to 427.2 ps, but the crossbar's gated branch, 34 ps slower routed than its estimate, ends at 458.8 ps, so core_clk skew across the hierarchy is 121.3 ps at SS (79.3 ps at FF) against the budget of 100 ps. The forwarded clock ``tx_clk_p`` leaves each partition with its PHY data, and the PHY budgets are taken against it at the top's pin (Drammen-RTR timing constraints, Interfaces).
+The top's register tree is built by the tree builder and then balanced against the partitions. Its target is the latest ``core_clk`` register of a partition, taken as the arrival at the partition's pin plus the ``max_clock_tree_path`` of its SS model. From the root down, each branch whose sinks are all early by one stage or more gets a chain of BUFx4 ahead of its driver, so that every top register ends within one stage (25 ps at SS) of the target. The SRAM clock pins aim 30 ps ahead of it, which keeps the hold of their inputs without delay cells. The tree is balanced on global-route parasitics, because balanced on placement parasitics (top of 3fcd775) the crossbar's gated branch came out 34 ps slower routed than its estimate and core_clk skew across the hierarchy was 121.3 ps at SS. The clock gates take no fixed delay; the balance gives each gated branch its chain. On the routed top of 2dba8bf to 1cbb71f, core_clk insertion and skew across the hierarchy are 428.0 ps and 87.2 ps at SS and 275.2 ps and 73.2 ps at FF (own clock check on extracted parasitics), within the budget of 100 ps, and sign-off's port skew items pass. The forwarded clock ``tx_clk_p`` leaves each partition with its PHY data, and the PHY budgets are taken against it at the top's pin (Drammen-RTR timing constraints, Interfaces).
 
 Modes
 -----

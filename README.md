@@ -4,40 +4,40 @@ Drammen-RTR is the four-port router of a 2D-torus supercomputer node, built in A
 
 <img src="runs/drammen_rtr_routed.png" width="240" alt="drammen_rtr routed"> <img src="runs/rtr_port_routed.png" width="60" alt="rtr_port routed">
 
-The partition `rtr_port` is signed off: `signoff run signoff/rtr_port.toml --record` ends SIGNOFF PASS on its routed database of a6b0fae (27 checks). The top is not signed off. Its last signed-off build is that of flow 7e8a34b to 3fcd775 on the RTL of 9054c5d (run record Top rebuilt against the final partition), whose sign-off run with `--record` (at 2a7fbc7 on a copy of that build, the same netlist, DEF and reports) ends SIGNOFF FAIL (23 checks passed). DRC, LVS, equivalence, placement, power, macros, gatesim, bench, coverage, mutants and the SDC checks pass. Every item of the grid check passes, and the check failed only because its pending row from the previous top was still listed, which is now removed (`--only grid` then passes 7 of 7 on the same build). The clocks check fails on core_clk port skew, and slack, electrical, IR and routing are open. The targets table and `signoff/pending` give that build's figures.
+The partition `rtr_port` is signed off: `signoff run signoff/rtr_port.toml --record` ends SIGNOFF PASS on its routed database of a6b0fae (27 checks). The top is not signed off.
 
-Since then the RTL changed once, for the top's setup report: the input buffers link a new packet behind their queue's tail without waiting for the grant (02a9d1d; sign-off's bench, coverage and mutants checks pass on it). The top's flow now balances the clock tree and repairs hold on global-route parasitics, and its repairs may size scan registers (run record Top on global-route parasitics). A build of that flow (2dba8bf to 1cbb71f) is routed with one router marker of the same kind as before, and its final reports give setup −37.9 ps at SS (TNS −0.88 ns, against −92.2 ps and −24.41 ns), hold met at FF in SHIFT (+1.9 ps, against −12.8 ps), and the same −12.2 ps at the PHY outputs through the partition's model. Its sign-off and own checks are in that run record; the targets table below keeps the signed-off build's figures. No release commit is named yet, because the top is not signed off.
+This pass changed the RTL once, for the top's setup report: the input buffers link a new packet behind their queue's tail without waiting for the allocator's grant (02a9d1d; sign-off's bench, coverage and mutants checks pass on it). The top's flow now balances the clock tree and repairs hold on global-route parasitics, and its repairs may size scan registers (run record Top on global-route parasitics). The top built with that flow (2dba8bf to 1cbb71f, against the partition of a6b0fae) was run through `signoff run signoff/drammen_rtr.toml --record -j 12` with `-D build=` naming its folder. Against the previous top (flow 7e8a34b to 3fcd775, run record Top rebuilt against the final partition), setup at SS went from −92.2 ps on 642 endpoints to −37.9 ps on 123, every hold miss inside the top is gone, the slew pins went from 231 to 16 at SS, and the clocks check's items now all pass, so its pending row is removed. DRC, LVS, grid, equivalence, placement, power, macros, gatesim, bench, coverage, mutants and the SDC checks pass. Slack, electrical, IR and routing stay open, each with its row in `signoff/pending` and below. No release commit is named, because the top is not signed off.
 
 The top has no ECO stage in this pass. Its ECO reroutes of repaired nets, beside the held wires in the west arm's corner, left checker markers that its rounds could not clear, so the routed database is finished as it is.
 
 ## Targets
 
-Each row names the run behind its figure. Partition: flow a6b0fae and its sign-off run with `--record` (run record Closure pass: ECO route check, PHY port buffers, clock balance and top grid). Top: flow 7e8a34b to 3fcd775 against the partition of a6b0fae, and its sign-off run with `--record` at 2a7fbc7 (run record Top rebuilt against the final partition). "Own" marks the project's scripts (`make own-checks`) on those two final databases and their extracted parasitics. Both builds use the RTL of 9054c5d.
+Each row names the run behind its figure. Partition: flow a6b0fae and its sign-off run with `--record` (run record Closure pass: ECO route check, PHY port buffers, clock balance and top grid). Top: flow 2dba8bf to 1cbb71f on the RTL of 02a9d1d against the partition of a6b0fae, and its sign-off run with `--record` (run record Top on global-route parasitics). "Own" marks the project's scripts on those final databases and their extracted parasitics; flat timing and the clock tree were run on the new top, and rows marked "previous top" come from the build of 7e8a34b to 3fcd775 on the RTL of 9054c5d, where those scripts have not been run again.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| core_clk setup at SS, 5% OCV, 3% uncertainty | slack ≥ 0 | partition +17.8 ps (sign-off); top −92.2 ps on 642 endpoints (sign-off, own flat timing the same) | open at the top |
+| core_clk setup at SS, 5% OCV, 3% uncertainty | slack ≥ 0 | partition +17.8 ps (sign-off); top −37.9 ps on 123 endpoints, TNS −0.88 ns (sign-off, own flat timing the same) | open at the top |
 | link clock setup at SS, FAST and COMPAT | slack ≥ 0 | met at both levels (sign-off) | met |
-| SHIFT setup | slack ≥ 0 | partition +76.9 ps, top +88.1 ps (flow's final reports) | met |
-| hold at SS, TT and FF | slack ≥ 0 | partition +3.2 ps at FF (sign-off); top −12.2 ps at FF at 112 phytx outputs through the partition's model, −8.4 ps at FF at 3 scan inputs, −12.8 ps at FF in SHIFT at 9 input registers (sign-off) | open at the top |
-| core_clk insertion and skew | ≤ 600 ps, ≤ 100 ps | 458.8 ps and 121.3 ps across the hierarchy at SS, 275.2 ps and 79.3 ps at FF (own); the skew runs from an SRAM clock pin (337.6 ps, 30 ps early by design) to a gated crossbar register (458.8 ps) | skew open at SS |
-| core_clk port skew | ≤ 58.8 ps at SS | partition met (sign-off); top 69.7 ps, 4 of 277 port registers over (sign-off) | open at the top |
-| utilization | 58% partition (58 to 63%), 52% top (52 to 57%) | partition 58.36%, top 53.64% (own) | met |
+| SHIFT setup | slack ≥ 0 | partition +76.9 ps, top +65.8 ps at SS (own flat timing) | met |
+| hold at SS, TT and FF | slack ≥ 0 | partition +3.2 ps at FF (sign-off); top met inside the top, −12.2 ps at FF at 112 phytx outputs through the partition's model (sign-off; own flat timing +1.8 ps), −1.4 ps at SS in SHIFT (own flat timing only) | open at the top |
+| core_clk insertion and skew | ≤ 600 ps, ≤ 100 ps | 428.0 ps and 87.2 ps across the hierarchy at SS, 275.2 ps and 73.2 ps at FF; 550.1 ps and 85.3 ps on the core tree in SHIFT at SS (own) | met |
+| core_clk port skew | ≤ 58.8 ps at SS | met at both levels (sign-off `clocks`, every item) | met |
+| utilization | 58% partition (58 to 63%), 52% top (52 to 57%) | partition 58.36% (own); top 53.62% (flow's finish report) | met |
 | outline | partition die ≤ 6,800 um², top box ≤ 106,000 um² | 6,674.7 um² (37.80 × 176.58 um); 98,640.8 um² (234.79 × 420.12 um), channels 4.248 um (own) | met |
 | ports buffered at the top | every port | 648 PHY ports with one BUFx4 each, scan ports buffered (sign-off `port_buffers` passes) | met |
 | power grid | every cell and macro pin on its supply | both levels (sign-off `grid`) | met |
-| static IR per rail | 1.0% partition, 2.0% top | partition 0.25% (sign-off); top VDD within 2.0%, VSS 2.273% at `u_inbuf_4.u_sram_lo` with each SRAM at 6.31 mW (sign-off) | open at the top |
-| SLVT share | ≤ 25% | 4.40% partition, 11.97% top (own) | met |
+| static IR per rail | 1.0% partition, 2.0% top | partition 0.25% (sign-off); top VDD within 2.0%, VSS 2.279% at `u_inbuf_4.u_sram_lo` with each SRAM at 6.31 mW (sign-off) | open at the top |
+| SLVT share | ≤ 25% | 4.40% partition, 11.97% previous top (own) | met |
 | head latency, FAST | ≤ 28 ns | 21.799 ns | met on RTL and netlists |
 | head latency, COMPAT | ≤ 35 ns | 26.406 ns | met on RTL and netlists |
 | sustained injection | 1.0 flit per cycle | 1.000 | met |
 | rate switch, no phase under 500 ps, no flit lost | RTL and netlist | passes on RTL and on the netlists without delays (sign-off gatesim, both levels); with SDF delays on the partition of a6b0fae no flit is lost or repeated, but every low phase of tx_clk at FAST is 494.0 ps at SS and 489.6 ps at FF (own) | open with delays |
-| cells | 22,000 partition, 17,000 top, 105,000 total | routed 19,920 partition and 40,829 top, 120,509 in all (own) | estimates, see below |
+| cells | 22,000 partition, 17,000 top, 105,000 total | routed 19,920 partition (own) and 40,715 top (flow's finish report), 120,395 in all | estimates, see below |
 | mutants caught | 85% of 30, 70% of 20 control | partition 26 of 30 and 19 of 20 | met |
 | coverage of lines and branches | ≥ 90% | partition 97.2% and 94.9% | met on RTL, in CI |
-| scan shift through every chain | every chain | 4 chains of the partition and 20 of the top pass on the final netlists (own) | met |
-| four-state reset check | no control output unknown | passes on the final netlists, 612 samples (own) | met |
-| flat timing | slack ≥ 0 | setup −92.2 ps at SS; hold −8.4 ps at FF, −17.5 ps at FF in SHIFT (own) | open |
+| scan shift through every chain | every chain | 4 chains of the partition and 20 of the previous top pass on the final netlists (own) | met on the previous top |
+| four-state reset check | no control output unknown | passes on the partition and previous top netlists, 612 samples (own) | met on the previous top |
+| flat timing | slack ≥ 0 | setup −37.9 ps at SS in FAST and COMPAT; hold −1.4 ps at SS in SHIFT, met at FF (own) | open |
 
 The partition reaches its cell estimate only with the back end's repair and clock buffers. At synthesis it has 16,923 cells with the crossing FIFO at its largest accepted depth (15), since the CRC's zero padding folds away. The top is about twice its estimate, mostly in the five input buffers and the enable muxes of small register groups. Nothing was padded or cut.
 
@@ -45,14 +45,13 @@ The partition reaches its cell estimate only with the back end's repair and cloc
 
 By class, from the sign-off runs, own checks and flow reports above. The rows of `signoff/pending` give the same items.
 
-- **Top setup** (−92.2 ps at SS): the worst paths run about 1,100 ps of logic in one cycle, from the allocator's grant and the input buffers' head registers into the input buffers' slot lists. Repair at global route took them from −200.2 ps to −60.8 ps, and the detailed route lost 31 ps. Half of these endpoints were the input buffers' slot pointers, now off the grant (02a9d1d). With that change, the tree and hold repair on global-route parasitics and sizable scan registers, the new build is at −10.5 ps (TNS −13.3 ps) after the repair at global route, against −60.8 ps on the signed-off build; routed, its final reports give −37.9 ps (TNS −0.88 ns).
-- **Top hold at FF** (−8.4 ps at three crossbar scan inputs, −12.8 ps in SHIFT at nine `p2t_data` input registers): the routed wires moved these paths after hold repair on placement parasitics, and the top has no ECO stage to repair them.
-- **Top electrical** (231 slew pins at SS, worst 0.538 ns): long routed nets. The ECO stage's slew repair fixes them, but its 82 buffers left 448 checker markers on the reroute.
-- **Top ECO**: in two attempts (slew and hold repair, then hold at FF alone) the repaired nets routed without a router violation, but the checker found 448 and 87 new markers beside the held wires in the west arm's corner, and the first round of routing again stood at 72 and 19 violations when it was stopped.
-- **Top routing**: one M4 spacing marker of an SRAM read data net (`u_inbuf_4.u_sram_hi.rdata[23]`) against the blockage outside the L. The router uses the 2.16 um margin between the west arm's east core edge and the notch. A routing keep-out of M2, M3, M5 and M7 over that margin was tried and taken out again: the notch pins are M4 and M6 stubs in it, and without M3 and M5 the router could not reach them (342 violations after 12 passes). Only the margin above the notch, where no pin sits, is kept out now.
-- **core_clk skew at SS** (121.3 ps across the hierarchy, port skew 69.7 ps): the tree is balanced on placement parasitics, and routed, the top's free register tree is 29 ps faster than that estimate and the crossbar's gated branch 34 ps slower, so that branch ends about 40 ps after the free registers. The new build's tree is balanced on global-route parasitics, with no fixed delay ahead of the clock gates; at global route its own figure is 130.1 ps skew and 475.4 ps insertion at SS, against 174.3 ps and 509.0 ps for the signed-off build, and it has not been extracted and checked. The SRAM clock pins lead by design.
-- **Top IR** (VSS 2.273%): the worst drop is at the SRAMs at the south end of the west arm, and sign-off takes each SRAM at 6.31 mW, its Liberty power plus the locked `macro_mw` of 1.5 mW, while the requirement takes it at 1.5 mW. The limit is kept as locked.
-- **Top hold at the PHY outputs** (−12.2 ps at FF): the partition's model gives the data and the forwarded clock without their common path, so the top's 5% derate costs both arcs. Flat timing passes them.
+- **Top setup** (−37.9 ps at SS on 123 endpoints, TNS −0.88 ns): the worst paths end at the input buffers' head registers, which take the allocator's grant in the same cycle (`u_nic.ej_count[0]` to `u_inbuf_4.head_esc[8]`). On the previous top (−92.2 ps on 642 endpoints) half the endpoints were the slot pointers, now off the grant (02a9d1d); tree and hold repair on global-route parasitics and sizable scan registers did the rest (−10.5 ps after the repair at global route, against −60.8 ps). A shorter path into the head registers needs a different allocator.
+- **Top electrical** (16 slew pins at SS, worst 0.528 ns at the scan enable pins of `in_data[300]` and `in_data[301]`): the ECO stage's slew repair fixes such nets, but the top has no ECO stage. On the previous top its 82 buffers left 448 checker markers on the reroute.
+- **Top ECO**: in two attempts on the previous top (slew and hold repair, then hold at FF alone) the repaired nets routed without a router violation, but the checker found 448 and 87 new markers beside the held wires in the west arm's corner, and the first round of routing again stood at 72 and 19 violations when it was stopped. It was not tried on the new top.
+- **Top routing**: one M4 spacing marker of an SRAM read data net (`u_inbuf_2.u_sram_hi.rdata[51]`, the previous top's was `rdata[23]`) against the blockage outside the L. The router uses the 2.16 um margin between the west arm's east core edge and the notch. A routing keep-out of M2, M3, M5 and M7 over that margin was tried and taken out again: the notch pins are M4 and M6 stubs in it, and without M3 and M5 the router could not reach them (342 violations after 12 passes). Only the margin above the notch, where no pin sits, is kept out now.
+- **Top IR** (VSS 2.279%): the worst drop is at the SRAMs at the south end of the west arm, and sign-off takes each SRAM at 6.31 mW, its Liberty power plus the locked `macro_mw` of 1.5 mW, while the requirement takes it at 1.5 mW. The limit is kept as locked.
+- **Top hold at the PHY outputs** (−12.2 ps at FF on 112 outputs): the partition's model gives the data and the forwarded clock without their common path, so the top's 5% derate costs both arcs. Flat timing passes them (+1.8 ps).
+- **Top hold in SHIFT at SS** (−1.4 ps, own flat timing only; sign-off's slack check has no such miss).
 - **Transmit clock phases with delays**: the clock path from `lnk_fast_clk` to `tx_clk` passes a falling edge 6.0 ps (SS) to 10.4 ps (FF) later than a rising one, so every low phase at FAST is under the 500 ps floor, and after `lnk_rst_n` the FAST ports restart with the seventh link clock rise at the pins. The rate switch itself adds no shorter phase.
 - **Cells**: the top is about twice its estimate (see above).
 - **Frozen RTL against the architecture**: the OR of the two gated link clocks in `rtr_txclk` is a library cell instantiated there, not behind a wrapper; the transmit FIFO is not flushed on DOWN (its entries drain while DOWN lasts 1,024 core cycles, Drammen-RTR interface, Link states); credit returns travel in the link FIFOs, not as Gray-coded counts, for the reason given in the plan (Drammen-RTR design plan, Link layer).

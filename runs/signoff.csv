@@ -2,19 +2,19 @@ name,figure,value
 drammen_rtr,bench_head_latency_compat_ns,26.406
 drammen_rtr,bench_head_latency_fast_ns,21.799
 drammen_rtr,bench_inject_flits_per_cycle,1
-drammen_rtr,cell_area_um2,5442.06
+drammen_rtr,cell_area_um2,5425.35
 drammen_rtr,core_area_um2,95830.3
 drammen_rtr,die_area_um2,98640.8
 drammen_rtr,excepted_endpoints,1898
 drammen_rtr,exceptions,17
-drammen_rtr,hold_slack_ns,-0.012846
+drammen_rtr,hold_slack_ns,-0.012211
 drammen_rtr,max_delays_ns,1
 drammen_rtr,period_ns,1.1765
-drammen_rtr,power_mw,99.0994
-drammen_rtr,setup_slack_ns,-0.092168
-drammen_rtr,synth_cells,32874
+drammen_rtr,power_mw,98.9159
+drammen_rtr,setup_slack_ns,-0.037871
+drammen_rtr,synth_cells,32972
 drammen_rtr,timed_endpoints,33986
-drammen_rtr,wire_length_um,617016
+drammen_rtr,wire_length_um,600464
 rtr_port,bench_head_latency_compat_ns,26.406
 rtr_port,bench_head_latency_fast_ns,21.799
 rtr_port,bench_inject_flits_per_cycle,1

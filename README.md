@@ -22,20 +22,20 @@ Each row names the run behind its figure. Partition: flow a6b0fae and its sign-o
 | hold at SS, TT and FF | slack ≥ 0 | partition +3.2 ps at FF (sign-off); top met inside the top, −12.2 ps at FF at 112 phytx outputs through the partition's model (sign-off; own flat timing +1.8 ps), −1.4 ps at SS in SHIFT (own flat timing only) | open at the top |
 | core_clk insertion and skew | ≤ 600 ps, ≤ 100 ps | 428.0 ps and 87.2 ps across the hierarchy at SS, 275.2 ps and 73.2 ps at FF; 550.1 ps and 85.3 ps on the core tree in SHIFT at SS (own) | met |
 | core_clk port skew | ≤ 58.8 ps at SS | met at both levels (sign-off `clocks`, every item) | met |
-| utilization | 58% partition (58 to 63%), 52% top (52 to 57%) | partition 58.36% (own); top 53.62% (flow's finish report) | met |
+| utilization | 58% partition (58 to 63%), 52% top (52 to 57%) | partition 58.36%, top 53.62% (own) | met |
 | outline | partition die ≤ 6,800 um², top box ≤ 106,000 um² | 6,674.7 um² (37.80 × 176.58 um); 98,640.8 um² (234.79 × 420.12 um), channels 4.248 um (own) | met |
 | ports buffered at the top | every port | 648 PHY ports with one BUFx4 each, scan ports buffered (sign-off `port_buffers` passes) | met |
 | power grid | every cell and macro pin on its supply | both levels (sign-off `grid`) | met |
 | static IR per rail | 1.0% partition, 2.0% top | partition 0.25% (sign-off); top VDD within 2.0%, VSS 2.279% at `u_inbuf_4.u_sram_lo` with each SRAM at 6.31 mW (sign-off) | open at the top |
-| SLVT share | ≤ 25% | 4.40% partition, 11.97% previous top (own) | met |
+| SLVT share | ≤ 25% | 4.40% partition, 10.73% top (own) | met |
 | head latency, FAST | ≤ 28 ns | 21.799 ns | met on RTL and netlists |
 | head latency, COMPAT | ≤ 35 ns | 26.406 ns | met on RTL and netlists |
 | sustained injection | 1.0 flit per cycle | 1.000 | met |
 | rate switch, no phase under 500 ps, no flit lost | RTL and netlist | passes on RTL and on the netlists without delays (sign-off gatesim, both levels); with SDF delays on the partition of a6b0fae no flit is lost or repeated, but every low phase of tx_clk at FAST is 494.0 ps at SS and 489.6 ps at FF (own) | open with delays |
-| cells | 22,000 partition, 17,000 top, 105,000 total | routed 19,920 partition (own) and 40,715 top (flow's finish report), 120,395 in all | estimates, see below |
+| cells | 22,000 partition, 17,000 top, 105,000 total | routed 19,920 partition and 40,715 top, 120,395 in all (own) | estimates, see below |
 | mutants caught | 85% of 30, 70% of 20 control | partition 26 of 30 and 19 of 20 | met |
 | coverage of lines and branches | ≥ 90% | partition 97.2% and 94.9% | met on RTL, in CI |
-| scan shift through every chain | every chain | 4 chains of the partition and 20 of the previous top pass on the final netlists (own) | met on the previous top |
+| scan shift through every chain | every chain | 4 chains of the partition and 20 of the top pass on the final netlists (own) | met |
 | four-state reset check | no control output unknown | passes on the partition and previous top netlists, 612 samples (own) | met on the previous top |
 | flat timing | slack ≥ 0 | setup −37.9 ps at SS in FAST and COMPAT; hold −1.4 ps at SS in SHIFT, met at FF (own) | open |
 

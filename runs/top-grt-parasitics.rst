@@ -145,3 +145,62 @@ Routed build
 The worst setup path now ends at a head register, ``u_nic.ej_count[0]`` to ``u_inbuf_4.head_min[11]``, through the allocator's grant, which the RTL change does not touch. The hold misses at FF in FAST and COMPAT are the PHY outputs read through the partition's model, as on the signed-off build. The router's last violation is the same kind as before, an M4 spacing marker of ``u_inbuf_2.u_sram_hi.rdata[51]`` against the obstruction outside the L at (70.787, 162.048), in the margin beside the notch that stays open.
 
 The final reports' skew figures take the partition's sinks from its model and are not the own clock check; the own checks and sign-off on this build are below.
+
+Sign-off and own checks
+-----------------------
+
+``signoff run signoff/drammen_rtr.toml --record -j 12`` with ``-D build=`` naming this build's folder, started at 1d6795e (the flow of 1cbb71f; the later commits change only documents and records), against the partition's report of a6b0fae: SIGNOFF FAIL, 23 checks passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - previous top (3fcd775)
+     - this top
+   * - slack
+     - setup −92.2 ps on 642 endpoints; hold −12.2 ps (112 phytx outputs, model), −8.4 ps (3 crossbar scan inputs), −12.8 ps at FF in SHIFT
+     - setup −37.9 ps on 123 of 10,808 endpoints (TNS −0.884 ns), ``u_nic.ej_count[0]`` to ``u_inbuf_4.head_esc[8]``; hold −12.2 ps at FF on 112 phytx outputs (model) and nothing else
+   * - electrical
+     - 231 slew pins at SS, worst 0.538 ns
+     - 16 at SS, 8 at TT, 7 at FF, worst 0.528 ns at the scan enable pins of ``in_data[300]`` and ``in_data[301]``
+   * - clocks
+     - FAIL, port skew 69.7 ps against 58.8 ps
+     - every item passes; FAIL only on the pending row, which is now removed
+   * - ir
+     - VSS 2.273%
+     - VSS 2.279% (16 mV) at ``u_inbuf_4.u_sram_lo``, VDD within 2.0%
+   * - routing
+     - 1 marker (``rdata[23]``)
+     - 1 marker, M4 metal spacing (``u_inbuf_2.u_sram_hi.rdata[51]``)
+   * - levels
+     - PASS
+     - FAIL: the partition's passing report predates the change of ``rtl/rtr_inbuf.sv``, a file of the top only, which sign-off counts among the partition's inputs
+   * - drc, lvs, grid, equiv, design, bench, coverage, mutants, gatesim, placement, power, macros, parasitics, corners, crossings, rtl, size, structure, exceptions, constrained, sdc, goals
+     - PASS
+     - PASS
+
+The partition's sign-off was started again at 1d6795e so that its report follows the RTL change.
+
+Own checks on this build with the partition of a6b0fae, on extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - previous top
+     - this top
+   * - flat timing
+     - FAIL: setup −92.2 ps at SS; hold −8.4 ps at FF, −17.5 ps at FF in SHIFT
+     - FAIL: setup −37.9 ps at SS in FAST and COMPAT; hold −1.4 ps at SS in SHIFT; hold at FF met (+1.8 ps in FAST and COMPAT, phytx included, +2.8 ps in SHIFT)
+   * - clock tree
+     - FAIL: 121.3 ps skew at SS, 79.3 ps at FF
+     - PASS: core_clk 428.0 ps insertion and 87.2 ps skew across the hierarchy at SS (from an SRAM clock pin at 340.8 ps to a partition register at 428.0 ps), 275.2 ps and 73.2 ps at FF; 550.1 ps and 85.3 ps on the core tree in SHIFT at SS
+   * - figures
+     - PASS: 40,829 top cells, 53.64%, SLVT 11.97%
+     - PASS: 40,715 top cells, 53.62%, SLVT 10.73%, channels 4.248 um
+   * - scan shift (top)
+     - PASS, 20 chains
+     - PASS, 20 chains
+   * - four-state check
+     - PASS, 612 samples
+     - PASS, 612 samples

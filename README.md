@@ -6,13 +6,13 @@ Drammen-RTR is the four-port router of a 2D-torus supercomputer node, built in A
 
 The partition `rtr_port` is signed off: `signoff run signoff/rtr_port.toml --record` ends SIGNOFF PASS on its routed database of a6b0fae (27 checks). The top is not signed off.
 
-This pass changed the RTL once, for the top's setup report: the input buffers link a new packet behind their queue's tail without waiting for the allocator's grant (02a9d1d; sign-off's bench, coverage and mutants checks pass on it). The top's flow now balances the clock tree and repairs hold on global-route parasitics, and its repairs may size scan registers (run record Top on global-route parasitics). The top built with that flow (2dba8bf to 1cbb71f, against the partition of a6b0fae) was run through `signoff run signoff/drammen_rtr.toml --record -j 12` with `-D build=` naming its folder. Against the previous top (flow 7e8a34b to 3fcd775, run record Top rebuilt against the final partition), setup at SS went from −92.2 ps on 642 endpoints to −37.9 ps on 123, every hold miss inside the top is gone, the slew pins went from 231 to 16 at SS, and the clocks check's items now all pass, so its pending row is removed. DRC, LVS, grid, equivalence, placement, power, macros, gatesim, bench, coverage, mutants and the SDC checks pass. Slack, electrical, IR and routing stay open, each with its row in `signoff/pending` and below. No release commit is named, because the top is not signed off.
+This pass changed the RTL once, for the top's setup report: the input buffers link a new packet behind their queue's tail without waiting for the allocator's grant (02a9d1d; sign-off's bench, coverage and mutants checks pass on it). The top's flow now balances the clock tree and repairs hold on global-route parasitics, and its repairs may size scan registers (run record Top on global-route parasitics). The top built with that flow (2dba8bf to 1cbb71f, against the partition of a6b0fae) was run through `signoff run signoff/drammen_rtr.toml --record -j 12` with `-D build=` naming its folder. Against the previous top (flow 7e8a34b to 3fcd775, run record Top rebuilt against the final partition), setup at SS went from −92.2 ps on 642 endpoints to −37.9 ps on 123, every hold miss inside the top is gone, the slew pins went from 231 to 16 at SS, and the clocks check's items now all pass, so its pending row is removed. DRC, LVS, grid, equivalence, placement, power, macros, gatesim, bench, coverage, mutants and the SDC checks pass. The run ends SIGNOFF FAIL with 23 checks passed: slack, electrical, IR and routing stay open, each with its row in `signoff/pending` and below; clocks failed only on its stale pending row; and levels failed because the partition's passing report predates the RTL change (sign-off counts `rtl/rtr_inbuf.sv`, a file of the top only, among the partition's inputs), so the partition's sign-off was started again. No release commit is named, because the top is not signed off.
 
 The top has no ECO stage in this pass. Its ECO reroutes of repaired nets, beside the held wires in the west arm's corner, left checker markers that its rounds could not clear, so the routed database is finished as it is.
 
 ## Targets
 
-Each row names the run behind its figure. Partition: flow a6b0fae and its sign-off run with `--record` (run record Closure pass: ECO route check, PHY port buffers, clock balance and top grid). Top: flow 2dba8bf to 1cbb71f on the RTL of 02a9d1d against the partition of a6b0fae, and its sign-off run with `--record` (run record Top on global-route parasitics). "Own" marks the project's scripts on those final databases and their extracted parasitics; flat timing and the clock tree were run on the new top, and rows marked "previous top" come from the build of 7e8a34b to 3fcd775 on the RTL of 9054c5d, where those scripts have not been run again.
+Each row names the run behind its figure. Partition: flow a6b0fae and its sign-off run with `--record` (run record Closure pass: ECO route check, PHY port buffers, clock balance and top grid). Top: flow 2dba8bf to 1cbb71f on the RTL of 02a9d1d against the partition of a6b0fae, and its sign-off run with `--record` (run record Top on global-route parasitics). "Own" marks the project's scripts (`make own-checks`) on those final databases and their extracted parasitics.
 
 | target | limit | measured | state |
 |---|---|---|---|
@@ -36,7 +36,7 @@ Each row names the run behind its figure. Partition: flow a6b0fae and its sign-o
 | mutants caught | 85% of 30, 70% of 20 control | partition 26 of 30 and 19 of 20 | met |
 | coverage of lines and branches | ≥ 90% | partition 97.2% and 94.9% | met on RTL, in CI |
 | scan shift through every chain | every chain | 4 chains of the partition and 20 of the top pass on the final netlists (own) | met |
-| four-state reset check | no control output unknown | passes on the partition and previous top netlists, 612 samples (own) | met on the previous top |
+| four-state reset check | no control output unknown | passes on the final netlists, 612 samples (own) | met |
 | flat timing | slack ≥ 0 | setup −37.9 ps at SS in FAST and COMPAT; hold −1.4 ps at SS in SHIFT, met at FF (own) | open |
 
 The partition reaches its cell estimate only with the back end's repair and clock buffers. At synthesis it has 16,923 cells with the crossing FIFO at its largest accepted depth (15), since the CRC's zero padding folds away. The top is about twice its estimate, mostly in the five input buffers and the enable muxes of small register groups. Nothing was padded or cut.

@@ -179,7 +179,7 @@ Sign-off and own checks
      - PASS
      - PASS
 
-The partition's sign-off was started again at 1d6795e so that its report follows the RTL change.
+The partition's sign-off, run again at 62f0fcc with ``--record -j 14`` on its unchanged routed database of a6b0fae, ends SIGNOFF PASS (27 checks passed), and ``--only levels`` on the top then passes (1 of 1).
 
 Own checks on this build with the partition of a6b0fae, on extracted parasitics:
 

@@ -4,9 +4,9 @@ Drammen-RTR is the four-port router of a 2D-torus supercomputer node, built in A
 
 <img src="runs/drammen_rtr_routed_grt.png" width="240" alt="drammen_rtr routed"> <img src="runs/rtr_port_routed.png" width="60" alt="rtr_port routed">
 
-The partition `rtr_port` is signed off: `signoff run signoff/rtr_port.toml --record` ends SIGNOFF PASS on its routed database of a6b0fae (27 checks). The top is not signed off.
+The partition `rtr_port` is signed off: `signoff run signoff/rtr_port.toml --record` ends SIGNOFF PASS on its routed database of a6b0fae (27 checks), again at 62f0fcc with the RTL change. The top is not signed off.
 
-This pass changed the RTL once, for the top's setup report: the input buffers link a new packet behind their queue's tail without waiting for the allocator's grant (02a9d1d; sign-off's bench, coverage and mutants checks pass on it). The top's flow now balances the clock tree and repairs hold on global-route parasitics, and its repairs may size scan registers (run record Top on global-route parasitics). The top built with that flow (2dba8bf to 1cbb71f, against the partition of a6b0fae) was run through `signoff run signoff/drammen_rtr.toml --record -j 12` with `-D build=` naming its folder. Against the previous top (flow 7e8a34b to 3fcd775, run record Top rebuilt against the final partition), setup at SS went from −92.2 ps on 642 endpoints to −37.9 ps on 123, every hold miss inside the top is gone, the slew pins went from 231 to 16 at SS, and the clocks check's items now all pass, so its pending row is removed. DRC, LVS, grid, equivalence, placement, power, macros, gatesim, bench, coverage, mutants and the SDC checks pass. The run ends SIGNOFF FAIL with 23 checks passed: slack, electrical, IR and routing stay open, each with its row in `signoff/pending` and below; clocks failed only on its stale pending row; and levels failed because the partition's passing report predates the RTL change (sign-off counts `rtl/rtr_inbuf.sv`, a file of the top only, among the partition's inputs), so the partition's sign-off was started again. No release commit is named, because the top is not signed off.
+This pass changed the RTL once, for the top's setup report: the input buffers link a new packet behind their queue's tail without waiting for the allocator's grant (02a9d1d; sign-off's bench, coverage and mutants checks pass on it). The top's flow now balances the clock tree and repairs hold on global-route parasitics, and its repairs may size scan registers (run record Top on global-route parasitics). The top built with that flow (2dba8bf to 1cbb71f, against the partition of a6b0fae) was run through `signoff run signoff/drammen_rtr.toml --record -j 12` with `-D build=` naming its folder. Against the previous top (flow 7e8a34b to 3fcd775, run record Top rebuilt against the final partition), setup at SS went from −92.2 ps on 642 endpoints to −37.9 ps on 123, every hold miss inside the top is gone, the slew pins went from 231 to 16 at SS, and the clocks check's items now all pass, so its pending row is removed. DRC, LVS, grid, equivalence, placement, power, macros, gatesim, bench, coverage, mutants and the SDC checks pass. The run ends SIGNOFF FAIL with 23 checks passed: slack, electrical, IR and routing stay open, each with its row in `signoff/pending` and below; clocks failed only on its stale pending row; and levels failed because the partition's passing report predates the RTL change (sign-off counts `rtl/rtr_inbuf.sv`, a file of the top only, among the partition's inputs), so the partition's sign-off was run again at 62f0fcc: SIGNOFF PASS (27 checks, `--record`), after which `--only levels` on the top passes. No release commit is named, because the top is not signed off.
 
 The top has no ECO stage in this pass. Its ECO reroutes of repaired nets, beside the held wires in the west arm's corner, left checker markers that its rounds could not clear, so the routed database is finished as it is.
 

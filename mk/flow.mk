@@ -145,11 +145,14 @@ route-port: cts-port
 ECO_MODES := fast compat shift
 ECO_CORNERS := SS FF
 ECO_ROUNDS := 1 2 3 4 5
-# no setup moves at SS, because the partition's route keeps its setup and the
-# top's moves touch too many nets for the ECO route to converge
+# no setup moves in the partition, whose route keeps its setup; the top's
+# remaining setup paths are repaired at SS
 ECO_SETUP_PORT := 0
-ECO_SETUP_TOP := 0
-# the nets of the router's own last markers are routed with the first round
+ECO_SETUP_TOP := 200
+# the nets of the router's own last markers are routed with the first round.
+# Arguments: folder, environment, level, modes, corners, check rounds. With
+# no rounds the route is plain (flow/lib/eco_plain_route.tcl): the router may
+# move other wires and judges the result itself
 define eco_recipe
 	  rm -rf $(1)/eco && mkdir -p $(1)/eco; \
 	  $(2) LEVEL=$(3) ECO_STEP=extract $(call openroad_run,$(1)/eco/extract,flow/lib/eco.tcl) || exit 1; \
@@ -162,23 +165,24 @@ define eco_recipe
 	  done; done; \
 	  { grep -o 'net:[^ ]*' $(1)/route_drc.rpt || true; } | sed 's/^net://' | sort -u > $(1)/eco/touched_router.txt; \
 	  $(2) LEVEL=$(3) ECO_STEP=route INPUT_ODB=$$input ECO_NETS='touched_*.txt' ECO_CELLS='cells_*.txt' \
-	    $(call openroad_run,$(1)/eco/route,flow/lib/eco.tcl) || exit 1; \
-	  clean=0; \
-	  for round in $(ECO_ROUNDS); do \
+	    $(call openroad_run,$(1)/eco/route,$(if $(6),flow/lib/eco.tcl,flow/lib/eco_plain_route.tcl)) || exit 1; \
+	  $(if $(6),clean=0; \
+	  for round in $(6); do \
 	    $(2) LEVEL=$(3) ECO_STEP=check ROUND=$$round INPUT_ODB=$(1)/5_eco.odb \
 	      $(call openroad_run,$(1)/eco/check_$$round,flow/lib/eco.tcl) || exit 1; \
 	    if [ ! -s $(1)/eco/offenders_$$round.txt ]; then clean=1; break; fi; \
-	    [ $$round = $(lastword $(ECO_ROUNDS)) ] && break; \
+	    [ $$round = $(lastword $(6)) ] && break; \
 	    cp $(1)/5_eco.odb $(1)/eco/round_$$round.odb; \
 	    $(2) LEVEL=$(3) ECO_STEP=route INPUT_ODB=$(1)/eco/round_$$round.odb ECO_NETS=offenders_$$round.txt ECO_CELLS=none \
 	      $(call openroad_run,$(1)/eco/route_$$round,flow/lib/eco.tcl) || exit 1; \
 	  done; \
-	  [ $$clean = 1 ] || echo "eco: markers left after the last round, listed in $(1)/eco/check_$(lastword $(ECO_ROUNDS)).log"
+	  [ $$clean = 1 ] || echo "eco: markers left after the last round (see $(1)/eco/check_$(lastword $(6)).log)",\
+	  grep -h "^eco route" $(1)/eco/route.log)
 endef
 
 eco-port: route-port
 	$(call stage,$(PORT),eco,$(PORT)/detail_route.key flow/rtr_port/setup.tcl flow/lib/eco.tcl flow/lib/scan_timing.tcl $(FLOW_LIB) $(SDC_PORT),$(ECO_MODES) $(ECO_CORNERS),\
-	  $(call eco_recipe,$(PORT),$(PORT_ENV) ECO_SETUP_ITERATIONS=$(ECO_SETUP_PORT),rtr_port,$(ECO_MODES),$(ECO_CORNERS)))
+	  $(call eco_recipe,$(PORT),$(PORT_ENV) ECO_SETUP_ITERATIONS=$(ECO_SETUP_PORT),rtr_port,$(ECO_MODES),$(ECO_CORNERS),$(ECO_ROUNDS)))
 	@grep -h "^eco" $(PORT)/eco/*.log
 
 # fill, extraction, timing per mode and corner on the extracted parasitics,

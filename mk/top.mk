@@ -50,16 +50,14 @@ route-top: grt-top
 	@cat $(TOP)/route.txt
 
 # ECO as in the partition, in fast and shift only, because compat times the
-# top's own logic as fast does
+# top's own logic as fast does. The top's route is plain (the router may move
+# other wires) and judged by the router, so no check rounds follow it
 TOP_ECO_MODES := fast shift
-# No ECO at the top: the routed database goes to the finish as it is. The
-# repaired nets, rerouted beside the held wires in the west arm's corner, left
-# checker markers that the rounds could not clear, with hold and slew repair
-# and with hold repair at FF alone.
-TOP_ECO_CORNERS :=
+TOP_ECO_CORNERS := SS FF
+TOP_ECO_ROUNDS :=
 eco-top: route-top
-	$(call stage,$(TOP),eco,$(TOP)/route.key flow/drammen_rtr/setup.tcl flow/lib/eco.tcl flow/lib/scan_timing.tcl $(FLOW_LIB) $(SDC_TOP) $(TOP_VIEWS),$(TOP_ECO_MODES) $(TOP_ECO_CORNERS) $(ECO_SETUP_TOP),\
-	  $(if $(TOP_ECO_CORNERS),$(call eco_recipe,$(TOP),$(TOP_ENV) ECO_SETUP_ITERATIONS=$(ECO_SETUP_TOP),drammen_rtr,$(TOP_ECO_MODES),$(TOP_ECO_CORNERS)),\
+	$(call stage,$(TOP),eco,$(TOP)/route.key flow/drammen_rtr/setup.tcl flow/lib/eco.tcl flow/lib/eco_plain_route.tcl flow/lib/scan_timing.tcl $(FLOW_LIB) $(SDC_TOP) $(TOP_VIEWS),$(TOP_ECO_MODES) $(TOP_ECO_CORNERS) $(ECO_SETUP_TOP),\
+	  $(if $(TOP_ECO_CORNERS),$(call eco_recipe,$(TOP),$(TOP_ENV) ECO_SETUP_ITERATIONS=$(ECO_SETUP_TOP),drammen_rtr,$(TOP_ECO_MODES),$(TOP_ECO_CORNERS),$(TOP_ECO_ROUNDS)),\
 	    rm -rf $(TOP)/eco && cp $(TOP)/5_route.odb $(TOP)/5_eco.odb))
 	@grep -h "^eco" $(TOP)/eco/*.log 2>/dev/null || echo "eco: none at the top, routed database finished as it is"
 

@@ -66,11 +66,16 @@ set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 # phy ports and their buffers take no repair, and scan ports keep their
 # constraints in shift
 set eco_hold_margin 3.0
-set eco_slew_margin 5
+# global-route parasitics read the long wires' slew up to 30% under the
+# extracted
+set eco_slew_margin 30
 set eco_cap_margin 5
 set eco_route_margin 3.0
 set eco_phy_ports {^(phyrx_|phytx_|rx_clk_|tx_clk_)}
 set eco_gated_scan_rows 0
+# shift at SS sees every slew miss, the scan enable nets too, which fast
+# holds constant
+set eco_design_sessions {shift:SS}
 set max_utilization 100
 
 # outline written by the floorplan: core_polygon, notch and keepouts

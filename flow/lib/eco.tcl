@@ -12,6 +12,15 @@ if {![info exists eco_phy_ports]} {
 if {![info exists eco_gated_scan_rows]} {
   set eco_gated_scan_rows 1
 }
+# sessions (mode:corner) that alone repair slew and capacitance, last, on
+# global-route parasitics and with the scan ports' cases lifted. On the
+# extracted parasitics alone repair_design reads wire loads for its own moves
+# (EST-0027) and mends no long wire, and it passes over a net under a case,
+# such as scan_en, which sign-off still judges. None: every session repairs
+# them first, as the partition does
+if {![info exists eco_design_sessions]} {
+  set eco_design_sessions {}
+}
 set eco_setup_iterations $::env(ECO_SETUP_ITERATIONS)
 set spef $eco_dir/route.spef
 
@@ -304,7 +313,9 @@ if {$step eq "repair"} {
   }
   set_dont_touch [get_nets $phy_nets]
 
-  if {$slews + $caps > 0} {
+  set design_last [expr {[llength $eco_design_sessions] > 0}]
+  set design_repair [expr {$slews + $caps > 0 && (!$design_last || "$mode:$corner" in $eco_design_sessions)}]
+  if {$design_repair && !$design_last} {
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   }
   if {$setup_repair} {
@@ -314,6 +325,11 @@ if {$step eq "repair"} {
     unset_dont_use [get_lib_cells $hold_cells]
     repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
     set_dont_use [get_lib_cells $hold_cells]
+  }
+  if {$design_repair && $design_last} {
+    unset_case_analysis [get_ports -quiet {scan_en test_mode scan_in*}]
+    estimate_parasitics -global_routing
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   }
 
   # unchanged cells locked, so that no routed neighbour moves

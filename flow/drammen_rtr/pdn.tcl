@@ -41,11 +41,9 @@ pdngen
 check_supplies
 
 # routing keep-out over the core margin above the notch, where no pin sits,
-# written after the grid so that no strap is cut by it
-# The strip east of the west arm, where the router's last marker lay, stays
-# open: the notch pins there are M4 and M6 stubs, and with M3 and M5 kept out
-# of it the router could not reach them (342 shorts on M4 along the edge
-# after 12 passes).
+# written after the grid so that no strap is cut by it. The margin beside the
+# notch stays open: its pins are M4 and M6 stubs, which the router could not
+# reach with M3 and M5 kept out (342 M4 shorts after 12 passes)
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 lassign [lindex $keepouts 0] strip_x0 strip_y0 strip_x1 strip_y1

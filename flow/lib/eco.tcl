@@ -318,8 +318,12 @@ if {$step eq "repair"} {
   if {$design_repair && !$design_last} {
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   }
+  # setup by sizing alone: removing, adding or cloning a cell makes the
+  # incremental global route build a tree from the routed database's partial
+  # guides, which stopped the repair (RSZ-0074)
   if {$setup_repair} {
-    repair_timing -setup -setup_margin 0 -max_iterations $eco_setup_iterations -max_utilization $max_utilization
+    repair_timing -setup -setup_margin 0 -max_iterations $eco_setup_iterations -max_utilization $max_utilization \
+      -skip_buffering -skip_buffer_removal -skip_gate_cloning
   }
   if {$hold < 0.0} {
     unset_dont_use [get_lib_cells $hold_cells]
@@ -355,7 +359,7 @@ if {$step eq "repair"} {
     $inst setPlacementStatus PLACED
   }
   check_legal
-  global_route -end_incremental -congestion_report_file $eco_dir/congestion_${mode}_$corner.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $eco_dir/congestion_${mode}_$corner.rpt
 
   # nets whose pins changed or moved
   set touched {}

@@ -164,8 +164,14 @@ define eco_recipe
 	    if [ -f $$output ]; then input=$$output; fi; \
 	  done; done; \
 	  { grep -o 'net:[^ ]*' $(1)/route_drc.rpt || true; } | sed 's/^net://' | sort -u > $(1)/eco/touched_router.txt; \
-	  $(2) LEVEL=$(3) ECO_STEP=route INPUT_ODB=$$input ECO_NETS='touched_*.txt' ECO_CELLS='cells_*.txt' \
-	    $(call openroad_run,$(1)/eco/route,$(if $(6),flow/lib/eco.tcl,flow/lib/eco_plain_route.tcl)) || exit 1; \
+	  $(if $(6),$(2) LEVEL=$(3) ECO_STEP=route INPUT_ODB=$$input ECO_NETS='touched_*.txt' ECO_CELLS='cells_*.txt' \
+	    $(call openroad_run,$(1)/eco/route,flow/lib/eco.tcl) || exit 1;,\
+	  for try in 1 2 3 4; do \
+	    $(2) LEVEL=$(3) ECO_STEP=route INPUT_ODB=$$input \
+	      $(call openroad_run,$(1)/eco/route,flow/lib/eco_plain_route.tcl) && break; \
+	    grep -q "^eco route (plain): DRT-1231 at" $(1)/eco/route.log && [ $$try != 4 ] || exit 1; \
+	    cp $(1)/eco/route.log $(1)/eco/route_stop_$$try.log; \
+	  done;) \
 	  $(if $(6),clean=0; \
 	  for round in $(6); do \
 	    $(2) LEVEL=$(3) ECO_STEP=check ROUND=$$round INPUT_ODB=$(1)/5_eco.odb \

@@ -35,8 +35,44 @@ foreach net [$block getNets] {
 puts "eco route (plain): [llength $touched] nets touched, $destroyed wires destroyed, $unwired nets to route"
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-detailed_route -output_drc $eco_dir/route_drc.rpt \
-  -drc_report_iter_step 5 -droute_end_iter $route_iterations -verbose 1
+# the router can stop on a pin left without an access point, on a net that no
+# repair touched (DRT-1231). That net's name joins touched_access.txt, and the
+# stage's recipe runs this script again from the same database. An error
+# leaves only its code in the Tcl result, so the output is teed to read it
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $eco_dir/route_drc.rpt \
+  -drc_report_iter_step 5 -droute_end_iter $route_iterations -verbose 1} code]
+set output [utl::teeStringEnd]
+if {$failed} {
+  if {$code ne "DRT-1231" || ![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $output -> inst_name pin_name]} {
+    error "eco route: detailed_route stopped with $code"
+  }
+  # the pin's net, or where that was rerouted already, every net of its cell
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+    error "eco route: DRT-1231 names $inst_name/$pin_name, which the database lacks"
+  }
+  set nets {}
+  set net [[$inst findITerm $pin_name] getNet]
+  if {$net ne "NULL" && [$net getName] ni $touched} {
+    set nets [list [$net getName]]
+  } else {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getName] ni $touched} {
+        lappend nets [$net getName]
+      }
+    }
+  }
+  if {[llength $nets] == 0} {
+    error "eco route: DRT-1231 at $inst_name/$pin_name, whose nets were all rerouted already"
+  }
+  set file [open $eco_dir/touched_access.txt a]
+  puts $file [join [lsort -unique $nets] \n]
+  close $file
+  puts "eco route (plain): DRT-1231 at $inst_name/$pin_name, nets [join $nets {, }] rerouted in the next run"
+  exit 3
+}
 check_antennas -report_file $eco_dir/antenna.rpt
 
 set violations 0

@@ -113,6 +113,18 @@ Bad input
 
     CASE PASS timed_sim_mux_enable: TIMED SHORTER SS restart tx_clk xn: 0.4401 ns against 0.4901 ns
 
+On the release build
+--------------------
+
+``make timed-sim`` ran again on the routed partition of the release build (flow 3c49b33, see run record Release 1.0), with three threads, in 3,186 s. It ends ``TIMED SIM FAIL: 20 problems in 4 runs``, all of them the phase floor: the shortest low phase of ``tx_clk`` at FAST is 493.5 ps at SS and 489.6 ps at FF on every port. Flit accounting is exact in every run::
+
+    TIMED SS rate_switch accounting: packets 929 once 929 lost 0 repeated 0 damaged 0 PASS
+    TIMED SS restart accounting: packets 384 once 384 lost 0 repeated 0 damaged 0 PASS
+    TIMED FF rate_switch accounting: packets 893 once 893 lost 0 repeated 0 damaged 0 PASS
+    TIMED FF restart accounting: packets 408 once 408 lost 0 repeated 0 damaged 0 PASS
+
+``make timed-sim-case`` was not run on this build.
+
 Not covered
 -----------
 

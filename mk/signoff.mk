@@ -3,7 +3,8 @@ SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT := build/signoff
 
-# a failed verdict stops neither the other level nor the own checks
+# a failed verdict stops neither the other level nor the own checks, and a
+# failed own check stops none of the others
 signoff-port: abstract-port
 	@mkdir -p $(SIGNOFF_OUT)
 	-signoff run signoff/rtr_port.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/rtr_port \
@@ -21,7 +22,7 @@ signoff-top: final-top signoff-port
 
 signoff-own: final-top
 	@mkdir -p $(SIGNOFF_OUT)
-	-$(MAKE) own-checks PORT_SPEF=$(PORT)/views/rtr_port_SS.spef TOP_SPEF=$(TOP)/6_final.spef \
+	-$(MAKE) -k own-checks PORT_SPEF=$(PORT)/views/rtr_port_SS.spef TOP_SPEF=$(TOP)/6_final.spef \
 	  2>&1 | tee $(SIGNOFF_OUT)/own_checks.log
 
 signoff: signoff-port signoff-top signoff-own

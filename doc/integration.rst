@@ -321,6 +321,6 @@ The timing models are written from the routed partition and its parasitics with 
 
 The project's constraints source the sign-off helper and set mode variables, so the hand-off SDC is written afresh. For each level and mode, one OpenSTA session reads the routed database, the SS libraries, the parasitics and the mode's constraints, propagates the clocks and runs ``write_sdc``. The port delays then name the register clock pin that the helper chose at SS as their reference pin. A fresh session reads the file back without the helper and must give no warning, the same clocks and the same worst setup slack, hold slack and setup TNS at SS.
 
-Each line of the manifest gives the file, its level, its view, its corner or mode, the commit and the run that made it, and its SHA-256. The run is the stage and the first 12 digits of its key. Every stage records the commit that was checked out when it started, marked ``+modified`` when tracked files differed from it. A build made before stages kept that record needs its commits on the command line, as in ``make views PORT_COMMIT=e100c90 TOP_COMMIT=e6c978b``. ``make views-verify`` hashes every listed file again and fails on a missing or changed one. ``make check-views-cases`` runs the bad inputs of ``tests/cases/views_*.sed`` (an altered abstract, a missing layout, an SDC naming a gate the layout lacks, and a sign-off configuration that reads another partition build), and each must be rejected.
+Each line of the manifest gives the file, its level, its view, its corner or mode, the commit and the run that made it, and its SHA-256. The run is the stage and the first 12 digits of its key. Every stage records the commit that was checked out when it started, marked ``+modified`` when tracked files outside ``runs/`` differed from it (``--record`` rewrites ``runs/signoff.csv`` during a build). A build made before stages kept that record needs its commits on the command line, as in ``make views PORT_COMMIT=e100c90 TOP_COMMIT=e6c978b``. ``make views-verify`` hashes every listed file again and fails on a missing or changed one. ``make check-views-cases`` runs the bad inputs of ``tests/cases/views_*.sed`` (an altered abstract, a missing layout, an SDC naming a gate the layout lacks, and a sign-off configuration that reads another partition build), and each must be rejected.
 
 The manifest does not show that the top's database was built against the partition views that it lists. A top routed against an earlier partition keeps that partition's abstract and timing in its database and that partition's layout in its GDS. The keys of the top's floorplan, clock tree and GDS stages cover the partition's abstract stage, timing models and layout, so ``make final-top`` reruns them when those views change.

@@ -123,7 +123,11 @@ On the release build
     TIMED FF rate_switch accounting: packets 893 once 893 lost 0 repeated 0 damaged 0 PASS
     TIMED FF restart accounting: packets 408 once 408 lost 0 repeated 0 damaged 0 PASS
 
-``make timed-sim-case`` was not run on this build.
+``make timed-sim-case`` on the same build (1,587 s) passes: with the AND2 in place of the fast clock gate the shortest phase at SS is 490.9 ps, against 493.5 ps on the routed netlist::
+
+    CASE PASS timed_sim_mux_enable: TIMED SHORTER SS restart tx_clk xn: 0.4909 ns against 0.4935 ns
+
+On this netlist the forced enable shortens the phase by 2.6 ps only, against 50.0 ps on the earlier one; why the enable's arrival at the AND2 moved so close to the edge was not looked into.
 
 Not covered
 -----------

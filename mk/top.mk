@@ -52,11 +52,9 @@ route-top: grt-top
 # ECO as in the partition, in fast and shift only, because compat times the
 # top's own logic as fast does. The top's route is plain (the router may move
 # other wires) and judged by the router, so no check rounds follow it.
-# Off by default until a whole run of it has passed: its plain route stopped
-# once on a scan pin left with no access point (DRT-1231). To run it on a
-# routed top: make signoff TOP_ECO_CORNERS="SS FF"
+# TOP_ECO_CORNERS= finishes the routed database as it is
 TOP_ECO_MODES := fast shift
-TOP_ECO_CORNERS :=
+TOP_ECO_CORNERS := SS FF
 TOP_ECO_ROUNDS :=
 eco-top: route-top
 	$(call stage,$(TOP),eco,$(TOP)/route.key flow/drammen_rtr/setup.tcl flow/lib/eco.tcl flow/lib/eco_plain_route.tcl flow/lib/scan_timing.tcl $(FLOW_LIB) $(SDC_TOP) $(TOP_VIEWS),$(TOP_ECO_MODES) $(TOP_ECO_CORNERS) $(ECO_SETUP_TOP),\

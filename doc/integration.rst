@@ -267,7 +267,7 @@ Forwarded clock arcs
   ``write_timing_model`` gives ``tx_clk``, a clock output, a rising-edge and a falling-edge arc from each link clock, and the falling-edge arc carried a rise delay of −496 ps. The top then read the forwarded clocks about 500 ps early and every ``phytx`` output missed setup by up to 714 ps. ``flow/lib/clock_output_arcs.py`` rewrites them as one positive-unate arc per link clock, its rise from the rising-edge arc and its fall from the falling-edge arc (about 420 ps and 440 ps at SS). The forwarded outputs then had +147 ps at the top's placement (run record Routed pass and first sign-off).
 
 Common clock path
-  The model holds the ``phytx`` data and the forwarded clock as separate arcs, so the top gets no credit for their common path inside the partition. On the routed pass flat setup at the PHY outputs was 25 to 27 ps better than the top read it, and flat hold from ``p2t_data`` into the top's input registers was 6 to 17 ps worse. Hold at the PHY outputs is read pessimistically at the top. On the routed top of ea654d3 (partition views of 0a3bc2e) the top's sign-off read −19.2 ps at FF at ``phytx_xn_ctl[6]``. With the forwarded clock one level earlier in the partition and the top's PHY buffers, it read −12.2 ps at ``phytx_yn_data[55]`` on the tops of df5be3a and 3fcd775, while flat timing of the same databases passed every phytx output at +1.8 ps (``phytx_yn_data[13]``). The model therefore reads phytx hold 14 ps worse than flat timing, which is the common path's derate that the model cannot credit. ``write_timing_model`` writes the same model with and without derates, so the model's arcs are nominal and the top's 5% derate is their only OCV.
+  The model holds the ``phytx`` data and the forwarded clock as separate arcs, so the top gets no credit for their common path inside the partition. On the routed pass flat setup at the PHY outputs was 25 to 27 ps better than the top read it, and flat hold from ``p2t_data`` into the top's input registers was 6 to 17 ps worse. Hold at the PHY outputs is read pessimistically at the top. On the routed top of ea654d3 (partition views of 0a3bc2e) the top's sign-off read −19.2 ps at FF at ``phytx_xn_ctl[6]``. With the forwarded clock one level earlier in the partition and the top's PHY buffers, it read −12.2 ps at ``phytx_yn_data[55]`` on the tops of df5be3a and 3fcd775, while flat timing of the same databases passed every phytx output at +1.8 ps (``phytx_yn_data[13]``). The model therefore reads phytx hold 14 ps worse than flat timing, which is the common path's derate that the model cannot credit. On the release build (run record Release 1.0), whose partition has +0.3 ps of output hold at ``phytx_ctl[8]`` in its own sign-off, the top's sign-off read −14.5 ps at FF on 152 outputs and flat timing −1.5 ps at ``phytx_xp_ctl[8]``, a difference of 13 ps. ``write_timing_model`` writes the same model with and without derates, so the model's arcs are nominal and the top's 5% derate is their only OCV.
 
 Paths inside the partition
   The model has no internal paths, so the top's slack leaves them out (on the routed pass, a SHIFT hold miss of −7.8 ps at FF inside the partition). The partition's own sign-off and the project's flat timing cover them.

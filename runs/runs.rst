@@ -413,3 +413,36 @@ One row for each run that decided something. Slack is the worst setup slack at S
      - 1 router marker
      - 5,425.3
      - Top on global-route parasitics
+   * - release build, make signoff from an empty build folder
+     - rtr_port
+     - 3c49b33
+     - GDS, sign-off PASS
+     - +0.017
+     - 0
+     - +0.030
+     - 0
+     - 0 markers
+     - 3,579.6
+     - Release 1.0
+   * - release build, make signoff from an empty build folder, top finished without an ECO stage
+     - drammen_rtr
+     - 3c49b33
+     - GDS, sign-off
+     - −0.037
+     - −1.48
+     - −0.022
+     - 0
+     - 0 router markers
+     - 5,426.2
+     - Release 1.0
+   * - release build's top with the ECO stage (setup by sizing, slew repair in SHIFT last, plain route)
+     - drammen_rtr
+     - 97e8310 (default since 0440cbc)
+     - GDS, sign-off
+     - −0.016
+     - −0.17
+     - −0.022
+     - 0
+     - 0 router markers
+     - 5,452.3
+     - Top ECO on the routed database

@@ -1,6 +1,9 @@
 Release 1.0: make signoff from an empty build folder
 ====================================================
 
+Release 1.0 is commit 0440cbc. Its build is the one described here, followed by the top's ECO stage (run record Top ECO on the routed database).
+
+
 The release build is one run of ``make -j2 signoff THREADS=9 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`` on a fresh clone of 3c49b33, whose ``build`` was a link to an empty folder, on a machine with 15 cores and 47 GB of memory. It started at 14:14:11 and ended at 17:54:06 (3 h 40 min). It built both levels from the RTL to GDS, ran ``signoff run`` on both and then the own checks. The top's ECO stage is off at this commit (``TOP_ECO_CORNERS`` empty), so the top's routed database was finished as it was; the partition's ECO stage ran.
 
 Stage times
@@ -114,3 +117,10 @@ Clock tree (own, run afterwards)
       latest   u_xbar.out_data[485]$_DFF_P_/CLK (top behind clock gates, 452.5)
 
 By class at SS: the top's SRAM clock pins 330.4 to 386.3 ps, its free registers 354.1 to 412.2 ps, its registers behind clock gates 396.8 to 452.5 ps, and the partitions' registers 403.7 to 441.0 ps. The partitions' internal spread is the same as before (278.5 to 313.2 ps from their pins). The top's tree and its balance ran with the same scripts as on the earlier top, against this build's partition views; which of its steps moved the SRAM branch 30 ps earlier and the gated crossbar branch later was not looked into in this run. The miss has a row (``clock_tree``) in ``signoff/pending``.
+
+After this run
+--------------
+
+- ``make timed-sim`` and ``make timed-sim-case`` ran on this build's routed partition (run record Timed simulation).
+- ``make views`` on this build wrote 20 views in 378 s, and ``make views-verify`` ended ``VIEWS PASS build/views/manifest.tsv: 20 views match their sha256``. Every stage of the top after the partition's sign-off was recorded as ``3c49b33+modified``, since ``--record`` had rewritten ``runs/signoff.csv`` in that clone; no flow file differed. Since 5077e22 a change under ``runs/`` no longer marks a stage.
+- The build folder up to the top's route was copied, and the top's ECO stage ran on the copy (run record Top ECO on the routed database). That build is the release's. ``make views`` on it wrote the 20 views in 289 s, and ``make views-verify`` passed.

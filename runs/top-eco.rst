@@ -132,4 +132,4 @@ Sign-off and own checks after the ECO
      - 122.1 ps
      - 121.6 ps
 
-The ECO's setup session estimated −0.1 ps; sign-off reads −16.4 ps on the extracted layout. The worst paths left in the report end at an input buffer's head register (from ``u_regs.cfg_hold[1]``), at the allocator's ``out_free`` and at ``u_inbuf_0.queue_head`` (from ``u_alloc.grant_nic``); the report lists the worst path of each group only, so the 35 endpoints were not all classed. The session resized what it could (RSZ-0062) without adding or removing cells. The hold miss in SHIFT at ``scan_in[0]`` is not seen by the ECO's SHIFT sessions (hold +22.2 ps at SS before repair), whose view of the scan inputs differs from sign-off's; it was not looked into further in this run. The one slew pin left, 1.3 ps over, was read at 30% margin on global-route parasitics during the repair.
+The ECO's setup session estimated −0.1 ps; sign-off reads −16.4 ps on the extracted layout. The worst paths left in the report end at an input buffer's head register (from ``u_regs.cfg_hold[1]``), at the allocator's ``out_free`` and at ``u_inbuf_0.queue_head`` (from ``u_alloc.grant_nic``); the report lists the worst path of each group only, so the 35 endpoints were not all classed. The session resized what it could (RSZ-0062) without adding or removing cells. The hold miss in SHIFT at ``scan_in[0]`` is not seen by the ECO's SHIFT sessions (hold +22.2 ps at SS before repair), whose view of the scan inputs differs from sign-off's. Sign-off's path references the input's delay to the clock pin of ``in_data[460]`` (484.8 ps at SS), and the capturing register ``u_xbar.out_data[639]`` sits behind the clock gate ``_59023_`` at 587.4 ps: the late gated crossbar branch that also sets the own clock script's 121.6 ps of skew. The one slew pin left, 1.3 ps over, was read at 30% margin on global-route parasitics during the repair.

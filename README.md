@@ -45,7 +45,7 @@ By class, from the runs above. The rows of `signoff/pending` give the same items
 
 - **Top setup** (−16.4 ps at SS on 35 endpoints, TNS −0.17 ns): the worst paths end at the input buffers' head and queue registers and at the allocator's `out_free`, from the allocator's grant and `u_regs.cfg_hold`: logic that takes the grant in the same cycle. The top's ECO stage took the release build from −36.9 ps on 156 endpoints to this by sizing alone; its estimate was −0.1 ps. Adding cells inside the ECO stopped the repair (RSZ-0074). A shorter path into the head registers needs a different allocator.
 - **Top hold at the PHY outputs** (−14.5 ps at FF on 152 outputs): the partition's model gives the data and the forwarded clock without their common path, so the top's 5% derate costs both arcs. Flat timing reads them 13 ps better (−1.5 ps at `phytx_xp_ctl[8]`); the partition's own output hold there is +0.3 ps in this build, against +3.2 ps in the earlier one. No delay cell goes on a PHY net.
-- **Top hold in SHIFT at `scan_in[0]`** (−21.5 ps at SS, −7.8 ps at TT, one endpoint, `u_xbar.out_data[639]` SI): new in the release build. Neither the ECO's SHIFT sessions nor the own flat timing, each with its own view of the scan inputs' delay, see it.
+- **Top hold in SHIFT at `scan_in[0]`** (−21.5 ps at SS, −7.8 ps at TT, one endpoint, `u_xbar.out_data[639]` SI): new in the release build. Sign-off references the input's delay to the clock pin of `in_data[460]` (484.8 ps at SS), and the capturing crossbar register sits on a gated branch clocked at 587.4 ps, the late branch of the skew item below. Neither the ECO's SHIFT sessions nor the own flat timing, each with its own view of the scan inputs' delay, see it.
 - **Top electrical** (one slew pin at SS, `_58525_/Y` at 0.3213 ns against 0.32 ns): left by the ECO's slew repair, which read global-route parasitics at a 30% margin; 13 pins before it.
 - **Top IR** (VSS 2.279%): the worst drop is at the SRAMs at the south end of the west arm, and sign-off takes each SRAM at 6.31 mW, its Liberty power plus the locked `macro_mw` of 1.5 mW, while the requirement takes it at 1.5 mW. The limit is kept as locked.
 - **core_clk skew across the hierarchy** (121.6 ps at SS, own): from the top's earliest SRAM clock pin (332.0 ps) to its latest gated crossbar register (453.5 ps). The earlier top read 87.2 ps with the same scripts; which step of the top's tree moved the two branches apart in this build was not looked into.

@@ -96,7 +96,7 @@ Sign-off and own checks after the ECO
 
     SIGNOFF FAIL drammen_rtr (not signed off): 24 passed; failed: routing; open: ir, slack, electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
-``routing`` failed only on its stale pending row, as in the release build. DRC, LVS, grid, macros and every other check pass on the patched layout.
+``routing`` failed only on its stale pending row, as in the release build. With the row removed (d0d2ddc), ``signoff run signoff/drammen_rtr.toml --only routing -j 4`` on the same build ended ``PASS  routing  6 of 6 items passed``. DRC, LVS, grid, macros and every other check pass on the patched layout.
 
 .. list-table:: Before and after the top's ECO stage (sign-off unless marked own)
    :header-rows: 1

@@ -4,7 +4,7 @@ Drammen-RTR is the four-port router of a 2D-torus supercomputer node, built in A
 
 <img src="runs/drammen_rtr_routed.png" width="240" alt="drammen_rtr routed"> <img src="runs/rtr_port_routed.png" width="60" alt="rtr_port routed">
 
-Release 1.0 is commit 0440cbc. It is not signed off. The partition `rtr_port` ends SIGNOFF PASS; the top `drammen_rtr` ends SIGNOFF FAIL with 24 checks passed (its `routing` check failed only on a stale pending row, now removed, and passes alone with `--only routing`), and its misses (setup at SS, hold at the PHY outputs and at one scan input, one slew pin, IR drop on VSS) are listed under What is open and in `signoff/pending`.
+Release 1.0 is commit 0440cbc; the commits after it change only documents, run records and the rows of `signoff/pending`. It is not signed off. The partition `rtr_port` ends SIGNOFF PASS; the top `drammen_rtr` ends SIGNOFF FAIL with 24 checks passed (its `routing` check failed only on a stale pending row, now removed, and passes alone with `--only routing`), and its misses (setup at SS, hold at the PHY outputs and at one scan input, one slew pin, IR drop on VSS) are listed under What is open and in `signoff/pending`.
 
 The release build was made in two steps (run records Release 1.0 and Top ECO on the routed database). First, `make -j2 signoff THREADS=9 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record` on a fresh clone of 3c49b33 with an empty build folder built both levels to GDS and ran both sign-off runs and the own checks in 3 h 40 min; at that commit the flow is that of 0440cbc with the top's ECO stage off. Second, the top's ECO stage and the stages after it ran on that build (`make final-top TOP_ECO_CORNERS="SS FF"`, 97e8310), followed by the top's sign-off (`--record`) and the own checks; at 0440cbc, where that setting is the default, `make final-top` reads every stage of that build as unchanged. A single `make signoff` from an empty build folder at 0440cbc has not been run. The partition's figures below come from the first step, the top's from the second.
 

@@ -287,6 +287,12 @@ if {$step eq "repair"} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   global_route -start_incremental
+  # load the routed database's guides while every net is as routed: once a
+  # repair has changed a net they are no longer loaded, and a later
+  # estimate_parasitics -global_routing stops on EST-0005
+  if {![grt::have_routes]} {
+    error "eco $mode $corner: the routed database holds no global routing guides"
+  }
 
   # no delay cell on the phy paths, which are timed against the forwarded
   # and receive clocks, nor on the nets of their port buffers

@@ -3,11 +3,13 @@ source [file join [file dirname [info script]] .. $::env(LEVEL) setup.tcl]
 source $flow_dir/lib/scan_timing.tcl
 set eco_dir $out_dir/eco
 
-# partition defaults, which a level may set otherwise in its setup: no delay
-# cells on the transmit side (receive pins need their hold cells), and the
+# partition defaults, which a level may set otherwise in its setup: no cell
+# on the forwarded clock's port net and its buffer, while the phytx data take
+# hold cells against the level's implementation margin as in its repair (the
+# routed partition otherwise keeps less than that margin at FF), and the
 # gated FIFO rows timed in shift
 if {![info exists eco_phy_ports]} {
-  set eco_phy_ports {^(phytx_|tx_clk$)}
+  set eco_phy_ports {^tx_clk$}
 }
 if {![info exists eco_gated_scan_rows]} {
   set eco_gated_scan_rows 1
@@ -261,6 +263,10 @@ if {$step eq "repair"} {
   set ::clock_tree_built 1
   read_constraints $sdc_dir/$mode.sdc
   apply_derates
+  # a level's own implementation margins, as in its repair and global route
+  if {[info procs implementation_margins] ne ""} {
+    implementation_margins $mode
+  }
   set_propagated_clock [all_clocks]
   if {$mode eq "shift" && $eco_gated_scan_rows} {
     time_gated_scan_rows

@@ -140,11 +140,15 @@ route-port: cts-port
 # ECO on the routed database
 # one session a mode and corner on extracted parasitics, then a route of the
 # touched nets alone. The router does not judge end-of-line and corner rules
-# against held nets, so its checker compares the whole die afterwards and the
-# nets of each added marker are routed again with the marker's place blocked
+# against held nets, so its checker compares the whole die afterwards, and
+# the nets of each added marker are routed again with the marker's place
+# blocked. A marker that comes back has the nets around it ripped up as well.
+# The round named plain routes its nets with the router free to move any
+# wire, the round after it mends what the checker still finds, and a final
+# check stops the stage on the first marker or open net that is left
 ECO_MODES := fast compat shift
 ECO_CORNERS := SS FF
-ECO_ROUNDS := 1 2 3 4 5
+ECO_ROUNDS := 1 2 3 4 plain 5
 # no setup moves in the partition, whose route keeps its setup; the top's
 # remaining setup paths are repaired at SS
 ECO_SETUP_PORT := 0
@@ -164,7 +168,9 @@ define eco_recipe
 	    if [ -f $$output ]; then input=$$output; fi; \
 	  done; done; \
 	  { grep -o 'net:[^ ]*' $(1)/route_drc.rpt || true; } | sed 's/^net://' | sort -u > $(1)/eco/touched_router.txt; \
-	  $(if $(6),$(2) LEVEL=$(3) ECO_STEP=route INPUT_ODB=$$input ECO_NETS='touched_*.txt' ECO_CELLS='cells_*.txt' \
+	  $(if $(6),$(2) LEVEL=$(3) ECO_STEP=check ROUND=base INPUT_ODB=$(1)/5_route.odb \
+	    $(call openroad_run,$(1)/eco/check_base,flow/lib/eco.tcl) || exit 1; \
+	  $(2) LEVEL=$(3) ECO_STEP=route INPUT_ODB=$$input ECO_NETS='touched_*.txt' ECO_CELLS='cells_*.txt' \
 	    $(call openroad_run,$(1)/eco/route,flow/lib/eco.tcl) || exit 1;,\
 	  for try in 1 2 3 4; do \
 	    $(2) LEVEL=$(3) ECO_STEP=route INPUT_ODB=$$input \
@@ -177,17 +183,26 @@ define eco_recipe
 	    $(2) LEVEL=$(3) ECO_STEP=check ROUND=$$round INPUT_ODB=$(1)/5_eco.odb \
 	      $(call openroad_run,$(1)/eco/check_$$round,flow/lib/eco.tcl) || exit 1; \
 	    if [ ! -s $(1)/eco/offenders_$$round.txt ]; then clean=1; break; fi; \
-	    [ $$round = $(lastword $(6)) ] && break; \
 	    cp $(1)/5_eco.odb $(1)/eco/round_$$round.odb; \
-	    $(2) LEVEL=$(3) ECO_STEP=route INPUT_ODB=$(1)/eco/round_$$round.odb ECO_NETS=offenders_$$round.txt ECO_CELLS=none \
-	      $(call openroad_run,$(1)/eco/route_$$round,flow/lib/eco.tcl) || exit 1; \
+	    if [ $$round != plain ]; then \
+	      $(2) LEVEL=$(3) ECO_STEP=route INPUT_ODB=$(1)/eco/round_$$round.odb ECO_NETS=offenders_$$round.txt ECO_CELLS=none \
+	        $(call openroad_run,$(1)/eco/route_$$round,flow/lib/eco.tcl) || exit 1; \
+	      continue; \
+	    fi; \
+	    for try in 1 2 3 4; do \
+	      $(2) LEVEL=$(3) INPUT_ODB=$(1)/eco/round_$$round.odb ECO_NETS=offenders_$$round.txt \
+	        $(call openroad_run,$(1)/eco/route_plain,flow/lib/eco_plain_route.tcl) && break; \
+	      grep -q "^eco route (plain): DRT-1231 at" $(1)/eco/route_plain.log && [ $$try != 4 ] || exit 1; \
+	      cp $(1)/eco/route_plain.log $(1)/eco/route_plain_stop_$$try.log; \
+	    done; \
 	  done; \
-	  [ $$clean = 1 ] || echo "eco: markers left after the last round (see $(1)/eco/check_$(lastword $(6)).log)",\
+	  [ $$clean = 1 ] || $(2) LEVEL=$(3) ECO_STEP=check ROUND=final INPUT_ODB=$(1)/5_eco.odb \
+	    $(call openroad_run,$(1)/eco/check_final,flow/lib/eco.tcl) || exit 1,\
 	  grep -h "^eco route" $(1)/eco/route.log)
 endef
 
 eco-port: route-port
-	$(call stage,$(PORT),eco,$(PORT)/detail_route.key flow/rtr_port/setup.tcl flow/lib/eco.tcl flow/lib/scan_timing.tcl $(FLOW_LIB) $(SDC_PORT),$(ECO_MODES) $(ECO_CORNERS),\
+	$(call stage,$(PORT),eco,$(PORT)/detail_route.key flow/rtr_port/setup.tcl flow/lib/eco.tcl flow/lib/eco_plain_route.tcl flow/lib/scan_timing.tcl $(FLOW_LIB) $(SDC_PORT),$(ECO_MODES) $(ECO_CORNERS),\
 	  $(call eco_recipe,$(PORT),$(PORT_ENV) ECO_SETUP_ITERATIONS=$(ECO_SETUP_PORT),rtr_port,$(ECO_MODES),$(ECO_CORNERS),$(ECO_ROUNDS)))
 	@grep -h "^eco" $(PORT)/eco/*.log
 

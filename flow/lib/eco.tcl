@@ -176,74 +176,245 @@ proc restore_guides {net guides} {
   }
 }
 
+# the checker over the die in tiles of 20 um, because one check of the whole
+# partition took over 20 GB. Each tile takes 2 um of its neighbours, so that
+# a marker at its edge is still found whole
+proc check_drc_tiled {path} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set tile [expr {20 * [$block getDbUnitsPerMicron]}]
+  set margin [expr {$tile / 10}]
+  set records [dict create]
+  for {set y [$die yMin]} {$y < [$die yMax]} {incr y $tile} {
+    for {set x [$die xMin]} {$x < [$die xMax]} {incr x $tile} {
+      file delete $path.tile
+      drt::check_drc -output_file $path.tile -box [list [expr {max($x - $margin, [$die xMin])}] \
+        [expr {max($y - $margin, [$die yMin])}] [expr {min($x + $tile + $margin, [$die xMax])}] \
+        [expr {min($y + $tile + $margin, [$die yMax])}]]
+      if {![file exists $path.tile]} {
+        continue
+      }
+      set handle [open $path.tile]
+      set text [read $handle]
+      close $handle
+      foreach record [lrange [split [string map [list "violation type: " \x01] $text] \x01] 1 end] {
+        dict set records [string trim $record] 1
+      }
+    }
+  }
+  file delete $path.tile
+  set handle [open $path w]
+  foreach record [dict keys $records] {
+    puts $handle "violation type: $record"
+  }
+  close $handle
+}
+
+proc marker_nets {block sources} {
+  set names {}
+  foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+proc shorter_wire {block first second} {
+  set lengths {}
+  foreach name [list $first $second] {
+    set wire [[$block findNet $name] getWire]
+    lappend lengths [expr {$wire eq "NULL" ? 0 : [$wire length]}]
+  }
+  return [expr {[lindex $lengths 0] - [lindex $lengths 1]}]
+}
+
+proc places_meet {first second gap} {
+  lassign $first layer x0 y0 x1 y1
+  lassign $second other u0 v0 u1 v1
+  return [expr {$layer eq $other && $u0 <= $x1 + $gap && $x0 <= $u1 + $gap
+    && $v0 <= $y1 + $gap && $y0 <= $v1 + $gap}]
+}
+
+proc nets_near {block areas} {
+  set names {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set near 0
+    wire_shapes $wire {
+      if {![$shape isVia]} {
+        set box [$shape getBox]
+        set layer [[$shape getTechLayer] getName]
+        foreach area $areas {
+          lassign $area area_layer x0 y0 x1 y1
+          if {$layer eq $area_layer && [$box xMin] <= $x1 && $x0 <= [$box xMax] && [$box yMin] <= $y1 && $y0 <= [$box yMax]} {
+            set near 1
+          }
+        }
+      }
+    }
+    if {$near} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
 # extraction in a session that writes no database, because extracting in the
 # routing session rewrote every wire and broke two untouched nets
 if {$step eq "extract"} {
   read_db $out_dir/5_route.odb
-
-  # the router's own markers, taken ahead of the extraction, which drops the
-  # router's patches and adds markers of its own
-  drt::check_drc -output_file $eco_dir/drc_base.rpt
-
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $spef
   exit
 }
 
-# markers that the route added, and the nets to route again for them
+# markers that the route added or left, and the nets to route again for them
 if {$step eq "check"} {
   set round $::env(ROUND)
   read_db $::env(INPUT_ODB)
-  drt::check_drc -output_file $eco_dir/drc_$round.rpt
-  set base [drc_markers $eco_dir/drc_base.rpt]
-  set earlier [dict create]
-  for {set previous 1} {$previous < $round} {incr previous} {
-    set earlier [dict merge $earlier [drc_markers $eco_dir/drc_$previous.rpt]]
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+
+  # the routed database's own markers, in a session without extraction,
+  # which drops the router's patches and adds markers of its own
+  if {$round eq "base"} {
+    check_drc_tiled $eco_dir/drc_base.rpt
+    exit
   }
-  set routed [read_names $eco_dir routed_*.txt]
-  set nets {}
-  set blockages {}
+  check_drc_tiled $eco_dir/drc_$round.rpt
+
+  # the router's own last markers count too, since the checker may draw them
+  # elsewhere or not at all
+  set base [drc_markers $eco_dir/drc_base.rpt]
+  set markers [dict create]
   set added 0
   dict for {key sources} [drc_markers $eco_dir/drc_$round.rpt] {
-    if {[dict exists $base $key]} {
-      continue
+    if {![dict exists $base $key]} {
+      dict set markers $key $sources
+      incr added
     }
-    incr added
-    puts "eco check $round: [string map {| { }} $key]"
-    set own {}
-    set others {}
-    foreach source [lrange $sources 1 end] {
-      if {[string match net:* $source]} {
-        set net [[ord::get_db_block] findNet [string range $source 4 end]]
-        if {$net eq "NULL" || [$net isSpecial]} {
-          continue
-        }
-        if {[$net getName] in $routed} {
-          lappend own [$net getName]
-        } else {
-          lappend others [$net getName]
+  }
+  set router 0
+  if {[file exists $eco_dir/route_drc.rpt]} {
+    dict for {key sources} [drc_markers $eco_dir/route_drc.rpt] {
+      if {![string match *obstruction* $sources] && ![dict exists $markers $key]} {
+        dict set markers $key $sources
+        incr router
+      }
+    }
+  }
+  set routed [read_names $eco_dir routed_*.txt]
+  set earlier {}
+  foreach path [lsort [glob -nocomplain $eco_dir/markers_*.txt]] {
+    if {$path ne "$eco_dir/markers_$round.txt"} {
+      lappend earlier [read_names $eco_dir [file tail $path]]
+    }
+  }
+
+  # a new marker's own net, routed by the ECO, is routed again with the
+  # marker's place blocked, because the router does not judge end of line and
+  # corner rules against held wires. Between held nets the shorter one moves,
+  # since every held wire along a new route can make a marker of its own. The
+  # other nets of a short and of a marker that comes back are routed too, and
+  # a short's place is not blocked, since it can be a pin's only access. A
+  # marker that comes back also has the signal wires on its layer ripped up
+  # around it, 1 um further for every earlier round that had a marker there.
+  # Clock nets are left out of that, so that the trees keep their wires
+  set widening 1.0
+  set nets {}
+  set places {}
+  set blockages {}
+  set wide_boxes {}
+  dict for {key sources} $markers {
+    lassign [split $key |] type
+    regexp {\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $key -> x0 y0 x1 y1 layer
+    set place [list $layer $x0 $y0 $x1 $y1]
+    set names [marker_nets $block $sources]
+    set seen 0
+    foreach places_before $earlier {
+      foreach record $places_before {
+        if {[places_meet $record $place $widening]} {
+          incr seen
+          break
         }
       }
     }
-    # a marker that stayed through a round, where its own net could not move
-    # away, is routed again from the held net's side
-    if {[llength $own] > 0 && ![dict exists $earlier $key]} {
-      lappend nets {*}$own
-    } else {
-      lappend nets {*}$others
+    set reach [expr {$seen * $widening}]
+    if {[llength $names] == 0} {
+      set reach [expr {max($reach, $widening)}]
     }
-    regexp {\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} [lindex [split $key |] 2] -> x0 y0 x1 y1 layer
-    lappend blockages [list $layer $x0 $y0 $x1 $y1]
+    puts "eco check $round: [string map {| { }} $key][expr {$reach > 0 ? ", wires within $reach um ripped up" : ""}]"
+    set short [string match -nocase *short* $type]
+    set own {}
+    foreach name $names {
+      if {$name in $routed} {
+        lappend own $name
+      }
+    }
+    if {$short || $reach > 0} {
+      lappend nets {*}$names
+    } elseif {[llength $own] > 0} {
+      lappend nets {*}$own
+    } elseif {[llength $names] > 0} {
+      lappend nets [lindex [lsort -command [list shorter_wire $block] $names] 0]
+    }
+    lappend places $place
+    if {!$short} {
+      lappend blockages $place
+    }
+    if {$reach > 0} {
+      lappend wide_boxes [list $layer [expr {round(($x0 - $reach) * $units)}] [expr {round(($y0 - $reach) * $units)}] \
+        [expr {round(($x1 + $reach) * $units)}] [expr {round(($y1 + $reach) * $units)}]]
+    }
   }
+  set near {}
+  if {[llength $wide_boxes] > 0} {
+    set near [nets_near $block $wide_boxes]
+    lappend nets {*}$near
+  }
+
+  # nets that a route left without a wire
+  set open {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      puts "eco check $round: [$net getName] open"
+      lappend open [$net getName]
+    }
+  }
+  lappend nets {*}$open
+
   set nets [lsort -unique $nets]
-  set file [open $eco_dir/offenders_$round.txt w]
-  puts -nonewline $file [join $nets \n]
-  close $file
-  set file [open $eco_dir/blockages_$round.txt w]
-  puts -nonewline $file [join $blockages \n]
-  close $file
-  puts "eco check $round: $added markers added by the route, [llength $nets] nets to route again"
+  foreach {name records} [list offenders $nets markers $places blockages $blockages] {
+    set file [open $eco_dir/${name}_$round.txt w]
+    puts -nonewline $file [join $records \n]
+    close $file
+  }
+  puts "eco check $round: $added markers added by the route, $router left by the router, [llength $open] open nets,\
+    [llength $near] nets near returning markers, [llength $nets] nets to route again"
+
+  # the last check names what is left, so that the stage ends on its cause
+  if {$round eq "final" && [dict size $markers] + [llength $open] > 0} {
+    if {[dict size $markers] > 0} {
+      set key [lindex [dict keys $markers] 0]
+      lassign [split $key |] type
+      regexp {\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $key -> x0 y0 x1 y1 layer
+      set names [lmap {- name} [regexp -all -inline {net:(\S+)} [dict get $markers $key]] {set name}]
+      set cause "$type on $layer, nets [join $names { and }], at ($x0, $y0) - ($x1, $y1)"
+    } else {
+      set cause "[lindex $open 0] open"
+    }
+    error "eco check $round: [dict size $markers] markers and [llength $open] open nets left after the last route, first $cause"
+  }
+  if {[llength $nets] == 0 && [dict size $markers] > 0} {
+    error "eco check $round: no net to route again for [string map {| { }} [lindex [dict keys $markers] 0]]"
+  }
   exit
 }
 
@@ -567,7 +738,8 @@ foreach record [concat $held $parked] {
 }
 check_antennas -report_file $eco_dir/antenna.rpt
 
-# the untouched nets must keep their wires, and the route must be clean
+# the untouched nets must keep their wires. Violations and open nets are
+# left to the next check, which routes their nets again
 set rewired {}
 dict for {name signature} $kept {
   if {[wire_signature [$block findNet $name]] ne $signature} {
@@ -582,8 +754,8 @@ foreach name [dict keys $routed] {
   }
 }
 puts "eco route: $violations violations, [dict size $routed] nets routed, [llength $rewired] of [dict size $kept] other nets rewired, $unrouted routed nets left open"
-if {$violations > 0 || $unrouted > 0 || [llength $rewired] > 0} {
-  error "eco route left $violations violations, $unrouted open nets and [llength $rewired] rewired nets ([lrange $rewired 0 9])"
+if {[llength $rewired] > 0} {
+  error "eco route rewired [llength $rewired] held nets ([lrange $rewired 0 9])"
 }
 foreach blockage $blockages {
   odb::dbObstruction_destroy $blockage

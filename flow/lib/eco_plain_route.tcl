@@ -2,15 +2,19 @@
 # and the router sees every other wire as its own, so it may move them. A
 # crowded top needs that where held wires leave a rerouted net no legal path.
 # The router judges the result itself, and its last markers are left for
-# sign-off as those of the first route are
+# sign-off as those of the first route are. The partition runs it last, on
+# the nets that its check rounds could not clear, and checks it once more
 source [file join [file dirname [info script]] .. $::env(LEVEL) setup.tcl]
 set eco_dir $out_dir/eco
 
 read_db $::env(INPUT_ODB)
 set block [ord::get_db_block]
 
+# the nets that the repairs touched, or those that a level names, and any
+# net added after a stop on pin access
 set touched {}
-foreach path [glob -nocomplain [file join $eco_dir touched_*.txt]] {
+set pattern [expr {[info exists ::env(ECO_NETS)] ? $::env(ECO_NETS) : "touched_*.txt"}]
+foreach path [lsort -unique [glob -nocomplain [file join $eco_dir $pattern] [file join $eco_dir touched_access.txt]]] {
   set file [open $path]
   lappend touched {*}[split [string trim [read $file]] \n]
   close $file

@@ -71,6 +71,8 @@ check-cases: build/flow/lib/.done ir-top-case
 	  --out $(CHECKS)/cases/clock_tree,clock_tree_no_tree,CLOCK TREE)
 	$(call expect_fail,$(CHECK_ENV) python3 scripts/clock_tree.py --port-odb $(PORT_ODB) --top-odb $(TOP_ODB) $(CLOCK_SPEF_ARGS) \
 	  --edit tests/cases/clock_tree_gate_cut.sed --out $(CHECKS)/cases/clock_tree_gate_cut,clock_tree_gate_cut,CLOCK TREE)
+	$(call expect_fail,$(CHECK_ENV) python3 scripts/clock_tree.py --port-odb $(PORT_ODB) --top-odb $(TOP_ODB) $(CLOCK_SPEF_ARGS) \
+	  --edit tests/cases/clock_tree_late_sink.sed --out $(CHECKS)/cases/clock_tree_late_sink,clock_tree_late_sink,CLOCK TREE,miss: partition fast SS lnk_fast_clk insertion [0-9.]* ps above 420)
 	$(call expect_fail,$(CHECK_ENV) python3 scripts/figures.py --port-odb $(PORT_ODB) --top-odb $(PORT_ODB) \
 	  --out $(CHECKS)/cases/figures,figures_wrong_level,FIGURES)
 

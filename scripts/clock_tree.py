@@ -17,7 +17,7 @@ SIDES = ["xn", "xp", "yn", "yp"]
 CORE_LIMITS = (600.0, 100.0)
 LINK_LIMITS = (420.0, 80.0)
 LEVELS = ["top"] + [f"u_port_{side}" for side in SIDES]
-KINDS = ["registers", "behind clock gates", "synchronizer stages", "SRAM clock pins"]
+KINDS = ["registers", "behind clock gates", "synchronizer stages", "SRAM clock pins", "clock gates", "clock outputs"]
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--port-odb", required=True)
@@ -121,44 +121,64 @@ def synchronizer_names():
 def trace(modules, cells, top, roots):
     sinks = collections.defaultdict(lambda: {"roots": set(), "gated": set()})
     data_loads = set()
-    seen = set()
     for root in roots:
-        stack = [(top, "", root, False)]
-        while stack:
-            module, prefix, net, gated = stack.pop()
-            if (root, module, prefix, net, gated) in seen:
-                continue
-            seen.add((root, module, prefix, net, gated))
-            design = modules[module]
-            for instance, pin in design["loads"].get(net, []):
-                cell, pins = design["instances"][instance]
-                if cell in modules:
-                    stack.append((cell, f"{prefix}{instance}/", pin, gated))
-                    continue
-                if cell not in cells:
-                    raise RuntimeError(f"no Liberty cell or module {cell} for {prefix}{instance}")
-                info = cells[cell]
-                if pin in info["outputs"]:
-                    continue
-                if info["gate"]:
-                    if pin in info["clocks"]:
-                        for output in info["outputs"] & pins.keys():
-                            stack.append((module, prefix, pins[output], True))
-                    else:
-                        data_loads.add(f"{prefix}{instance}/{pin}")
-                elif info["register"] or info["clocks"]:
-                    if pin in info["clocks"]:
-                        sink = sinks[f"{prefix}{instance}/{pin}"]
-                        sink["roots"].add(root)
-                        if gated:
-                            sink["gated"].add(root)
-                        sink["cell"] = cell
-                    else:
-                        data_loads.add(f"{prefix}{instance}/{pin}")
-                else:
-                    for output in info["outputs"] & pins.keys():
-                        stack.append((module, prefix, pins[output], gated))
+        found = walk(modules, cells, top, root)
+        data_loads |= found["data"]
+        for name, (cell, gated) in found["sinks"].items():
+            sink = sinks[name]
+            sink["roots"].add(root)
+            if gated:
+                sink["gated"].add(root)
+            sink["cell"] = cell
     return sinks, data_loads
+
+
+# clock network below one net: register clock pins, clock gate clock pins,
+# output ports of the start module, and for each net reached the nets it came from
+def walk(modules, cells, top, start, base=""):
+    found = {"sinks": {}, "gates": {}, "outputs": set(), "data": set(), "nets": {}}
+    stack = [(top, base, start, False, None)]
+    seen = set()
+    while stack:
+        module, prefix, net, gated, previous = stack.pop()
+        key = (module, prefix, net)
+        found["nets"].setdefault(key, set())
+        if previous:
+            found["nets"][key].add(previous)
+        if (module, prefix, net, gated) in seen:
+            continue
+        seen.add((module, prefix, net, gated))
+        design = modules[module]
+        if prefix == base and design["ports"].get(net) == "output":
+            found["outputs"].add(net)
+        for instance, pin in design["loads"].get(net, []):
+            cell, pins = design["instances"][instance]
+            if cell in modules:
+                stack.append((cell, f"{prefix}{instance}/", pin, gated, key))
+                continue
+            if cell not in cells:
+                raise RuntimeError(f"no Liberty cell or module {cell} for {prefix}{instance}")
+            info = cells[cell]
+            if pin in info["outputs"]:
+                continue
+            if info["gate"]:
+                if pin in info["clocks"]:
+                    found["gates"][f"{prefix}{instance}/{pin}"] = cell
+                    for output in info["outputs"] & pins.keys():
+                        stack.append((module, prefix, pins[output], True, key))
+                else:
+                    found["data"].add(f"{prefix}{instance}/{pin}")
+            elif info["register"] or info["clocks"]:
+                if pin in info["clocks"]:
+                    name = f"{prefix}{instance}/{pin}"
+                    _, before = found["sinks"].get(name, (cell, False))
+                    found["sinks"][name] = (cell, gated or before)
+                else:
+                    found["data"].add(f"{prefix}{instance}/{pin}")
+            else:
+                for output in info["outputs"] & pins.keys():
+                    stack.append((module, prefix, pins[output], gated, key))
+    return found
 
 
 def clock_pins(modules, cells, module, prefix=""):
@@ -246,21 +266,47 @@ def structure(top, clocks):
     return sinks, data_loads
 
 
+# the link clock mux output is the one net where the networks of both link
+# clocks meet, and the link limits hold for everything below it
+def mux_output(module):
+    fast, slow = (walk(modules, cells, module, clock) for clock in ("lnk_fast_clk", "lnk_slow_clk"))
+    shared = fast["nets"].keys() & slow["nets"].keys()
+    meeting = sorted(key for key in shared if (fast["nets"][key] | slow["nets"][key]) - shared)
+    if len(meeting) != 1:
+        fail(f"the link clocks of {module} meet at {len(meeting)} nets, not at one mux output "
+             f"({', '.join(prefix + net for _, prefix, net in meeting[:3])})")
+    inner, prefix, net = meeting[0]
+    drivers = [f"{prefix}{instance}/{pin}" for instance, (cell, pins) in modules[inner]["instances"].items()
+               if cell in cells for pin in cells[cell]["outputs"] & pins.keys() if pins[pin] == net]
+    return f"{prefix}{net}", drivers, walk(modules, cells, inner, net, prefix)
+
+
 # partition alone, from its own pins
 port_sinks, port_data = structure("rtr_port", ["core_clk", "rx_clk", "lnk_fast_clk", "lnk_slow_clk", "scan_clk"])
+mux_net, mux_drivers, below_mux = mux_output("rtr_port")
 partition_classes = {}
 for name, sink in port_sinks.items():
     roots = sink["roots"] - {"scan_clk"}
-    if roots in ({"core_clk"}, {"rx_clk"}):
-        group = roots.pop()
-    elif roots == {"lnk_fast_clk", "lnk_slow_clk"}:
+    if name in below_mux["sinks"]:
+        if roots != {"lnk_fast_clk", "lnk_slow_clk"}:
+            fail(f"{name} is behind the link clock mux and reached from {sorted(sink['roots'])}")
         group = "transmit"
+    elif roots in ({"core_clk"}, {"rx_clk"}):
+        group = roots.pop()
     elif roots in ({"lnk_fast_clk"}, {"lnk_slow_clk"}):
         group = f"{roots.pop()} control"
     else:
         fail(f"{name} is reached from {sorted(sink['roots'])}")
     _, kind = sink_class(name, sink["cell"], bool(sink["gated"] - {"scan_clk"}), synchronizers, macros)
     partition_classes[name] = (group, kind)
+if not below_mux["sinks"]:
+    fail(f"no register behind the link clock mux output {mux_net}")
+
+# clock gates and the forwarded clock below the mux count against the link
+# limits too, but the timer lists neither among its registers
+unlisted = {name: "clock gates" for name in below_mux["gates"]}
+unlisted.update({name: "clock outputs" for name in below_mux["outputs"]})
+partition_classes.update({name: ("transmit", kind) for name, kind in unlisted.items()})
 port_shift = {name for name, sink in port_sinks.items() if "scan_clk" in sink["roots"]}
 (out / "partition_sinks.txt").write_text("\n".join(sorted(port_sinks)) + "\n")
 
@@ -279,6 +325,9 @@ if top_netlist:
 
 counts = collections.Counter(group for group, _ in partition_classes.values())
 lines = [f"partition sinks: {', '.join(f'{group} {count}' for group, count in sorted(counts.items()))}",
+         f"link clock mux output: {mux_net} from {', '.join(mux_drivers) or 'no cell'}, "
+         f"{len(below_mux['sinks'])} registers, {len(below_mux['gates'])} clock gates and "
+         f"{len(below_mux['outputs'])} outputs below it ({', '.join(sorted(below_mux['outputs']))})",
          f"partition sinks that scan_clk reaches: {len(port_shift)} of {len(port_sinks)}",
          f"partition clock nets read as data: {len(port_data)} ({', '.join(sorted(port_data)[:4])})"]
 if top_netlist:
@@ -345,7 +394,7 @@ for scope, mode, corner in sessions:
         pairs = [("core_clk", set(core_classes))]
     else:
         link, _ = link_clocks(mode)
-        pairs = [(clock, {name for name, (group, _) in classes.items() if group in groups})
+        pairs = [(clock, {name for name, (group, _) in classes.items() if group in groups and name not in unlisted})
                  for clock, groups in (("core_clk", ["core_clk"]), ("rx_clk", ["rx_clk"]), (link, ["transmit", f"{link} control"]))]
     for clock, traced in pairs:
         extra, lacking = timer[clock] - traced, traced - timer[clock]
@@ -357,9 +406,9 @@ if mismatches:
     print("\n".join(mismatches))
     fail(f"{len(mismatches)} clocks where the timer's registers and the traced sinks differ")
 
-# link limits hold from the partition's link clock pins to the transmit
-# registers behind the mux, and core limits over every core_clk sink of both
-# levels from the top's port
+# link limits hold from the partition's link clock pins to every sink below
+# the mux output, and core limits over every core_clk sink of both levels from
+# the top's port
 # the mux control runs on the raw clocks and is only reported, because its one
 # load on the same clock is the gate's enable
 groups = []

@@ -58,6 +58,9 @@ if {$mode ne "shift"} {
 set input [open $::env(SINKS)]
 foreach name [split [string trim [read $input]] "\n"] {
   set pin [get_pins -quiet $name]
+  if {[llength $pin] == 0 && [llength [get_ports -quiet $name]] == 1} {
+    set pin [sta::get_port_pin [get_ports $name]]
+  }
   if {[llength $pin] != 1} {
     puts $output "missing\t$name"
     continue

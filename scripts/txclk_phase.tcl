@@ -1,5 +1,5 @@
 # rise and fall arrival of the forwarded clock stage by stage, its phases, and
-# the link clock's insertion and skew at the transmit registers
+# the link clock's insertion and spread over every register it clocks
 
 source [file join [file dirname [info script]] .. flow rtr_port setup.tcl]
 
@@ -117,7 +117,8 @@ foreach corner $corners {
     [expr {$period / 2 + $skew}] [expr {$period / 2 - $skew}]]
 }
 
-# insertion and skew at the registers of the transmit tree
+# every register of the link clock, the mux control ahead of the mux with
+# the transmit registers behind it. The own clock check judges only the latter
 foreach corner $corners {
   set latest 0
   set earliest 1e9
@@ -130,5 +131,5 @@ foreach corner $corners {
     set latest [expr {max($latest, [dict get $times $corner rise])}]
     set earliest [expr {min($earliest, $early)}]
   }
-  puts [format "link clock %s %s: insertion %.1f ps, spread %.1f ps" $mode $corner $latest [expr {$latest - $earliest}]]
+  puts [format "link clock %s %s, every register: insertion %.1f ps, spread %.1f ps" $mode $corner $latest [expr {$latest - $earliest}]]
 }

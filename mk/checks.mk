@@ -47,6 +47,12 @@ ir-top: build/flow/lib/.done
 
 own-checks: scan-shift xcheck-netlist flat-timing clock-tree figures ir-top
 
+# slew and capacitance of the top's routed database on global-route against
+# extracted parasitics, from which the ECO's repair margins are set. TOP may
+# name another build's folder, whose partition views are read beside it
+eco-margins: build/flow/lib/.done
+	$(CHECK_ENV) python3 scripts/eco_margins.py --top $(TOP) --out $(CHECKS)/eco_margins
+
 # a case passes when its check stops with the FAIL line, or with the line
 # given as a fourth argument
 define expect_fail
@@ -60,7 +66,7 @@ define expect_fail
 	fi
 endef
 
-check-cases: build/flow/lib/.done ir-top-case
+check-cases: build/flow/lib/.done ir-top-case eco-margins-case
 	$(call expect_fail,$(CHECK_ENV) python3 scripts/scan_shift.py --level rtr_port --odb $(PORT_ODB) \
 	  --edit tests/cases/scan_shift_se_low.sed --out $(CHECKS)/cases/scan_shift,scan_shift_se_low,SCAN SHIFT)
 	$(call expect_fail,$(CHECK_ENV) python3 scripts/xcheck.py --top-odb $(TOP_ODB) --port-odb $(PORT_ODB) \
@@ -80,4 +86,8 @@ ir-top-case: build/flow/lib/.done
 	$(call expect_fail,$(CHECK_ENV) python3 scripts/ir_top.py $(IR_TOP_ARGS) \
 	  --edit tests/cases/ir_top_one_feed.sed --out $(CHECKS)/cases/ir_top,ir_top_one_feed,IR TOP,IR TOP FAIL: VDD [0-9.]* mV)
 
-.PHONY: scan-shift-port scan-shift-top scan-shift xcheck-netlist flat-timing clock-tree figures own-checks check-cases ir-top ir-top-case
+eco-margins-case: build/flow/lib/.done
+	$(call expect_fail,$(CHECK_ENV) python3 scripts/eco_margins.py --top $(TOP) \
+	  --edit tests/cases/eco_margins_other_build.sed --out $(CHECKS)/cases/eco_margins,eco_margins_other_build,ECO MARGINS)
+
+.PHONY: scan-shift-port scan-shift-top scan-shift xcheck-netlist flat-timing clock-tree figures own-checks check-cases ir-top ir-top-case eco-margins eco-margins-case

@@ -74,10 +74,11 @@ set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 # phy ports and their buffers take no repair, and scan ports keep their
 # constraints in shift
 set eco_hold_margin 3.0
-# global-route parasitics read the long wires' slew up to 30% under the
-# extracted
-set eco_slew_margin 30
-set eco_cap_margin 5
+# extracted slew exceeds the global-route estimate by up to 39% of the limit
+# on 200 um crossbar nets on M6, and capacitance by up to 23% (make
+# eco-margins on release 1.0)
+set eco_slew_margin 40
+set eco_cap_margin 25
 set eco_route_margin 3.0
 set eco_phy_ports {^(phyrx_|phytx_|rx_clk_|tx_clk_)}
 set eco_gated_scan_rows 0

@@ -45,7 +45,12 @@ IR_TOP_ARGS = --top-odb $(TOP_ODB) --top-spef $(or $(TOP_SPEF),$(TOP)/6_final.sp
 ir-top: build/flow/lib/.done
 	$(CHECK_ENV) python3 scripts/ir_top.py $(IR_TOP_ARGS) --out $(CHECKS)/ir_top
 
-own-checks: scan-shift xcheck-netlist flat-timing clock-tree figures ir-top
+# the core_clk insertion that the partition's model states, against flat
+# timing of the same build at SS and FF
+model-insertion: build/flow/lib/.done
+	$(CHECK_ENV) python3 scripts/model_insertion.py --top-odb $(TOP_ODB) --port-odb $(PORT_ODB) $(CLOCK_SPEF_ARGS) --views $(PORT)/views
+
+own-checks: scan-shift xcheck-netlist flat-timing clock-tree model-insertion figures ir-top
 
 # slew and capacitance of the top's routed database on global-route against
 # extracted parasitics, from which the ECO's repair margins are set. TOP may
@@ -79,6 +84,8 @@ check-cases: build/flow/lib/.done ir-top-case eco-margins-case
 	  --edit tests/cases/clock_tree_gate_cut.sed --out $(CHECKS)/cases/clock_tree_gate_cut,clock_tree_gate_cut,CLOCK TREE)
 	$(call expect_fail,$(CHECK_ENV) python3 scripts/clock_tree.py --port-odb $(PORT_ODB) --top-odb $(TOP_ODB) $(CLOCK_SPEF_ARGS) \
 	  --edit tests/cases/clock_tree_late_sink.sed --out $(CHECKS)/cases/clock_tree_late_sink,clock_tree_late_sink,CLOCK TREE,miss: partition fast SS lnk_fast_clk insertion [0-9.]* ps above 420)
+	$(call expect_fail,$(CHECK_ENV) python3 scripts/model_insertion.py --top-odb $(TOP_ODB) --port-odb $(PORT_ODB) $(CLOCK_SPEF_ARGS) --views $(PORT)/views \
+	  --edit tests/cases/model_insertion_min_max.sed --out $(CHECKS)/cases/model_insertion,model_insertion_min_max,MODEL INSERTION)
 	$(call expect_fail,$(CHECK_ENV) python3 scripts/figures.py --port-odb $(PORT_ODB) --top-odb $(PORT_ODB) \
 	  --out $(CHECKS)/cases/figures,figures_wrong_level,FIGURES)
 
@@ -90,4 +97,4 @@ eco-margins-case: build/flow/lib/.done
 	$(call expect_fail,$(CHECK_ENV) python3 scripts/eco_margins.py --top $(TOP) \
 	  --edit tests/cases/eco_margins_other_build.sed --out $(CHECKS)/cases/eco_margins,eco_margins_other_build,ECO MARGINS)
 
-.PHONY: scan-shift-port scan-shift-top scan-shift xcheck-netlist flat-timing clock-tree figures own-checks check-cases ir-top ir-top-case eco-margins eco-margins-case
+.PHONY: scan-shift-port scan-shift-top scan-shift xcheck-netlist flat-timing clock-tree figures model-insertion own-checks check-cases ir-top ir-top-case eco-margins eco-margins-case

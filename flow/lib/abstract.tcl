@@ -22,6 +22,15 @@ if {[info exists ::env(SPEF)]} {
   set_propagated_clock [all_clocks]
 }
 
+# core_clk at the slew that the top's trunk gives at the partition pins (the
+# largest of the four on the routed top of release 1.0), because at an ideal
+# edge the test mux behind the pin is 12.8 ps faster at SS and the top's tree
+# was balanced that much early. A transition adds no delay of its own, as a
+# driving cell would
+if {$design eq "rtr_port"} {
+  set_input_transition [dict get {SS 70.0 TT 60.6 FF 56.2} $corner] [get_ports core_clk]
+}
+
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }

@@ -28,6 +28,7 @@ estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_constraints $sdc_dir/fast.sdc
 apply_derates
+implementation_margins fast
 set_propagated_clock [all_clocks]
 
 set figures [dict create]

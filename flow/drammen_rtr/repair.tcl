@@ -36,6 +36,7 @@ read_spef $spef
 file delete $spef
 read_constraints $sdc_dir/$mode.sdc
 apply_derates
+implementation_margins $mode
 set_propagated_clock [all_clocks]
 if {$mode eq "shift"} {
   time_gated_scan_rows

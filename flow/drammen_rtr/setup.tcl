@@ -70,6 +70,13 @@ set global_route_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.10 M7 0.10}
 set route_iterations 64
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
+# the partition model states its input hold times at nominal delay, while
+# flat timing derates the partition's own clock tree, so hold checks at the
+# partition pins are scaled as that tree is wherever hold is repaired
+proc implementation_margins {mode} {
+  set_timing_derate -cell_check -early 1.05 [get_cells u_port_*]
+}
+
 # ECO on the routed database
 # phy ports and their buffers take no repair, and scan ports keep their
 # constraints in shift

@@ -139,16 +139,21 @@ route-port: cts-port
 
 # ECO on the routed database
 # one session a mode and corner on extracted parasitics, then a route of the
-# touched nets alone. The router does not judge end-of-line and corner rules
-# against held nets, so its checker compares the whole die afterwards, and
-# the nets of each added marker are routed again with the marker's place
-# blocked. A marker that comes back has the nets around it ripped up as well.
-# The round named plain routes its nets with the router free to move any
-# wire, the round after it mends what the checker still finds, and a final
-# check stops the stage on the first marker or open net that is left
+# touched nets. With check rounds the route holds every other wire, and since
+# the router does not judge end-of-line and corner rules against held nets,
+# its checker compares the whole die afterwards and the nets of each added
+# marker are routed again with the marker's place blocked. A marker that
+# comes back has the nets around it ripped up as well. The round named plain
+# routes its nets with the router free to move any wire, the round after it
+# mends what the checker still finds, and a final check stops the stage on
+# the first marker or open net that is left. On the partition of 46d4b23
+# corner-spacing markers came back in every round near its south pins and the
+# stage stopped, so the route is plain by default, as the top's is, and the
+# rounds run with ECO_ROUNDS="$(ECO_CHECK_ROUNDS)"
 ECO_MODES := fast compat shift
 ECO_CORNERS := SS FF
-ECO_ROUNDS := 1 2 3 4 plain 5
+ECO_CHECK_ROUNDS := 1 2 3 4 plain 5
+ECO_ROUNDS ?=
 # no setup moves in the partition, whose route keeps its setup; the top's
 # remaining setup paths are repaired at SS
 ECO_SETUP_PORT := 0
@@ -178,8 +183,15 @@ define eco_recipe
 	    grep -q "^eco route (plain): DRT-1231 at" $(1)/eco/route.log && [ $$try != 4 ] || exit 1; \
 	    cp $(1)/eco/route.log $(1)/eco/route_stop_$$try.log; \
 	  done;) \
-	  $(if $(6),clean=0; \
-	  for round in $(6); do \
+	  $(if $(6),$(call eco_rounds,$(1),$(2),$(3),$(6)),\
+	  grep -h "^eco route" $(1)/eco/route.log)
+endef
+
+# check rounds on $(1)/5_eco.odb after a route. Arguments: folder,
+# environment, level, rounds
+define eco_rounds
+	  clean=0; \
+	  for round in $(4); do \
 	    $(2) LEVEL=$(3) ECO_STEP=check ROUND=$$round INPUT_ODB=$(1)/5_eco.odb \
 	      $(call openroad_run,$(1)/eco/check_$$round,flow/lib/eco.tcl) || exit 1; \
 	    if [ ! -s $(1)/eco/offenders_$$round.txt ]; then clean=1; break; fi; \
@@ -197,14 +209,47 @@ define eco_recipe
 	    done; \
 	  done; \
 	  [ $$clean = 1 ] || $(2) LEVEL=$(3) ECO_STEP=check ROUND=final INPUT_ODB=$(1)/5_eco.odb \
-	    $(call openroad_run,$(1)/eco/check_final,flow/lib/eco.tcl) || exit 1,\
-	  grep -h "^eco route" $(1)/eco/route.log)
+	    $(call openroad_run,$(1)/eco/check_final,flow/lib/eco.tcl) || exit 1
 endef
 
 eco-port: route-port
-	$(call stage,$(PORT),eco,$(PORT)/detail_route.key flow/rtr_port/setup.tcl flow/lib/eco.tcl flow/lib/eco_plain_route.tcl flow/lib/scan_timing.tcl $(FLOW_LIB) $(SDC_PORT),$(ECO_MODES) $(ECO_CORNERS),\
+	$(call stage,$(PORT),eco,$(PORT)/detail_route.key flow/rtr_port/setup.tcl flow/lib/eco.tcl flow/lib/eco_plain_route.tcl flow/lib/scan_timing.tcl $(FLOW_LIB) $(SDC_PORT),$(ECO_MODES) $(ECO_CORNERS) $(ECO_ROUNDS),\
 	  $(call eco_recipe,$(PORT),$(PORT_ENV) ECO_SETUP_ITERATIONS=$(ECO_SETUP_PORT),rtr_port,$(ECO_MODES),$(ECO_CORNERS),$(ECO_ROUNDS)))
 	@grep -h "^eco" $(PORT)/eco/*.log
+
+# bad inputs of the partition's ECO route on its routed database
+# (tests/cases/eco_route_plant.tcl): a held net's wire over the pin of a net
+# that the ECO routes, which the check rounds must clear, and a ground wire
+# on a power rail as well, on which the stage must stop and name it
+ECO_CASE_DIR := build/cases/eco
+define eco_case
+	  case=$(ECO_CASE_DIR)/$(1); rm -rf $$case && mkdir -p $$case/eco; \
+	  ln -s $(abspath $(PORT))/5_route.odb $$case/5_route.odb; \
+	  env="LEVEL_DIR=$$case SYNTH_DIR=$(PORT)/synth SDC_DIR=$(SDC_DIR_PORT) ECO_SETUP_ITERATIONS=0"; \
+	  env $$env LEVEL=rtr_port PLANT=$(1) INPUT_ODB=$(PORT)/5_route.odb OUTPUT_ODB=$$case/eco/planted.odb \
+	    $(call openroad_run,$$case/eco/plant,tests/cases/eco_route_plant.tcl) || exit 1; \
+	  ( env $$env LEVEL=rtr_port ECO_STEP=check ROUND=base INPUT_ODB=$$case/5_route.odb \
+	      $(call openroad_run,$$case/eco/check_base,flow/lib/eco.tcl) || exit 1; \
+	    env $$env LEVEL=rtr_port ECO_STEP=route INPUT_ODB=$$case/eco/planted.odb ECO_NETS=touched_case.txt ECO_CELLS=none \
+	      $(call openroad_run,$$case/eco/route,flow/lib/eco.tcl) || exit 1; \
+	    $(call eco_rounds,$$case,env $$env,rtr_port,$(ECO_CHECK_ROUNDS)) ) > $$case/stage.log 2>&1; \
+	  echo $$? > $$case/status
+endef
+
+eco-case: final-port
+	@$(call eco_case,short); \
+	if [ $$(cat $(ECO_CASE_DIR)/short/status) = 0 ] && grep -q "markers added by the route" $(ECO_CASE_DIR)/short/eco/check_1.log \
+	    && ! grep -q "^eco check 1: 0 markers added by the route, 0 left by the router" $(ECO_CASE_DIR)/short/eco/check_1.log; then \
+	  echo "CASE PASS eco_short: $$(grep -h "^eco case" $(ECO_CASE_DIR)/short/eco/plant.log | head -n 1); $$(grep -h "^eco check [0-9]*: [0-9]* markers" $(ECO_CASE_DIR)/short/eco/check_*.log | tr '\n' ' ')"; \
+	else \
+	  echo "CASE FAIL eco_short: the planted markers were not found or not cleared"; tail -n 5 $(ECO_CASE_DIR)/short/stage.log; exit 1; \
+	fi
+	@$(call eco_case,supply); \
+	if [ $$(cat $(ECO_CASE_DIR)/supply/status) != 0 ] && grep -q "^Error: .*eco check final: .*VDD" $(ECO_CASE_DIR)/supply/stage.log; then \
+	  echo "CASE PASS eco_supply: $$(grep -m1 "^Error: .*eco check final" $(ECO_CASE_DIR)/supply/stage.log)"; \
+	else \
+	  echo "CASE FAIL eco_supply: the stage did not stop on the planted ground wire"; tail -n 5 $(ECO_CASE_DIR)/supply/stage.log; exit 1; \
+	fi
 
 # fill, extraction, timing per mode and corner on the extracted parasitics,
 # picture and GDS
@@ -270,5 +315,5 @@ check-top: place-top
 	openroad -python -exit scripts/check_floorplan.py drammen_rtr $(TOP)/3_place.odb $(TOP)/synth
 
 .PHONY: synth-port synth-top count-port floorplan-port pdn-port place-port check-port ci-place
-.PHONY: cts-port route-port eco-port final-port abstract-port
+.PHONY: cts-port route-port eco-port eco-case final-port abstract-port
 .PHONY: floorplan-top pdn-top place-top check-top

@@ -85,9 +85,6 @@ write_db $out_dir/3_1_global.odb
 scan_stitch $scan_chains 10.0 $out_dir/scan_chains.txt
 write_db $out_dir/3_2_scan.odb
 
-global_placement -incremental -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
-write_db $out_dir/3_3_timing.odb
-
 # phy port buffers
 # one buffer a port, the same cell for data and clocks, never repaired because
 # a delay cell on a phy net breaks the interface timing

@@ -15,9 +15,6 @@ write_db $out_dir/3_1_global.odb
 scan_stitch $scan_chains 10.0 $out_dir/scan_chains.txt
 write_db $out_dir/3_2_scan.odb
 
-global_placement -incremental -timing_driven -routability_driven -density $place_density
-write_db $out_dir/3_3_timing.odb
-
 # ports buffered, then slew, capacitance and fanout repaired. The case on
 # scan_en is lifted for both, because buffer_ports skips an input under a
 # case and scan_en switches in shift, and its 5,500 loads would stay on one

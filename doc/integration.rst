@@ -269,6 +269,12 @@ Forwarded clock arcs
 Common clock path
   The model holds the ``phytx`` data and the forwarded clock as separate arcs, so the top gets no credit for their common path inside the partition. On the routed pass flat setup at the PHY outputs was 25 to 27 ps better than the top read it, and flat hold from ``p2t_data`` into the top's input registers was 6 to 17 ps worse. Hold at the PHY outputs is read pessimistically at the top. On the routed top of ea654d3 (partition views of 0a3bc2e) the top's sign-off read −19.2 ps at FF at ``phytx_xn_ctl[6]``. With the forwarded clock one level earlier in the partition and the top's PHY buffers, it read −12.2 ps at ``phytx_yn_data[55]`` on the tops of df5be3a and 3fcd775, while flat timing of the same databases passed every phytx output at +1.8 ps (``phytx_yn_data[13]``). The model therefore reads phytx hold 14 ps worse than flat timing, which is the common path's derate that the model cannot credit. On the release build (run record Release 1.0), whose partition has +0.3 ps of output hold at ``phytx_ctl[8]`` in its own sign-off, the top's sign-off read −14.5 ps at FF on 152 outputs and flat timing −1.5 ps at ``phytx_xp_ctl[8]``, a difference of 13 ps. ``write_timing_model`` writes the same model with and without derates, so the model's arcs are nominal and the top's 5% derate is their only OCV.
 
+Clock pin slew
+  The model is written with core_clk at the slew that the top's trunk gives at the partition pins (70.0 ps at SS, 60.6 ps at TT, 56.2 ps at FF, the largest of the four on the routed top of release 1.0, ``flow/lib/abstract.tcl``). Written at an ideal edge, it stated the partition's insertion 12.8 ps short at SS and 5.0 ps at FF, because the test mux behind the pin is slower with a real slew, and the top's tree was balanced that much early. ``make model-insertion`` compares the model's insertion with flat timing of the same build at SS and FF and fails on a gap over 5 ps. A change of the top's trunk calls for new figures.
+
+Hold checks at the partition inputs
+  The model states its input hold times at nominal delay, while flat timing derates the partition's clock tree by 5%. The top's repair, global-route and ECO sessions therefore scale the partitions' hold checks by 1.05 (``implementation_margins`` in the top's setup). On the routed top of release 1.0 at FF, hold into ``u_port_xn/t2p_data[32]`` read +5.6 ps with the model above, −0.1 ps with the checks scaled and −2.6 ps in flat timing. Sign-off reads the model unscaled.
+
 Paths inside the partition
   The model has no internal paths, so the top's slack leaves them out (on the routed pass, a SHIFT hold miss of −7.8 ps at FF inside the partition). The partition's own sign-off and the project's flat timing cover them.
 

@@ -219,8 +219,9 @@ eco-port: route-port
 
 # bad inputs of the partition's ECO route on its routed database
 # (tests/cases/eco_route_plant.tcl): a held net's wire over the pin of a net
-# that the ECO routes, which the check rounds must clear, and a ground wire
-# on a power rail as well, on which the stage must stop and name it
+# that the ECO routes, which the check rounds must clear, then a ground wire
+# over that pin, and one on a power rail, on which the stage must stop and
+# name it
 ECO_CASE_DIR := build/cases/eco
 define eco_case
 	  case=$(ECO_CASE_DIR)/$(1); rm -rf $$case && mkdir -p $$case/eco; \
@@ -244,12 +245,14 @@ eco-case: final-port
 	else \
 	  echo "CASE FAIL eco_short: the planted markers were not found or not cleared"; tail -n 5 $(ECO_CASE_DIR)/short/stage.log; exit 1; \
 	fi
-	@$(call eco_case,supply); \
-	if [ $$(cat $(ECO_CASE_DIR)/supply/status) != 0 ] && grep -q "^Error: .*eco check final: .*VDD" $(ECO_CASE_DIR)/supply/stage.log; then \
-	  echo "CASE PASS eco_supply: $$(grep -m1 "^Error: .*eco check final" $(ECO_CASE_DIR)/supply/stage.log)"; \
-	else \
-	  echo "CASE FAIL eco_supply: the stage did not stop on the planted ground wire"; tail -n 5 $(ECO_CASE_DIR)/supply/stage.log; exit 1; \
-	fi
+	@for kind in shield supply; do \
+	  $(call eco_case,$$kind); \
+	  if [ $$(cat $(ECO_CASE_DIR)/$$kind/status) != 0 ] && grep -q "^Error: .*eco check final: .*VSS" $(ECO_CASE_DIR)/$$kind/stage.log; then \
+	    echo "CASE PASS eco_$$kind: $$(grep -m1 "^Error: .*eco check final" $(ECO_CASE_DIR)/$$kind/stage.log)"; \
+	  else \
+	    echo "CASE FAIL eco_$$kind: the stage did not stop on the planted ground wire"; tail -n 5 $(ECO_CASE_DIR)/$$kind/stage.log; exit 1; \
+	  fi; \
+	done
 
 # fill, extraction, timing per mode and corner on the extracted parasitics,
 # picture and GDS

@@ -2,7 +2,8 @@
 # lays a held net's wire on M2 across an input pin of the net that the ECO
 # routes, on every track over the pin, which the check rounds must clear.
 # PLANT=supply lays a ground wire over a power rail beside that pin as well,
-# which no route can clear
+# and PLANT=shield lays the ground wire itself across the pin, in place of the
+# held net's. No route can clear either
 source [file join [file dirname [info script]] .. .. flow $::env(LEVEL) setup.tcl]
 set eco_dir $out_dir/eco
 
@@ -65,16 +66,26 @@ foreach grid [$block getTrackGrids] {
     }
   }
 }
-set encoder [odb::dbWireEncoder]
-$encoder append [$other_net getWire]
-foreach y [lsort -integer -unique $tracks] {
-  $encoder newPath $m2 ROUTED
-  $encoder addPoint $x0 $y
-  $encoder addPoint $x1 $y
+if {$::env(PLANT) eq "shield"} {
+  set shield [odb::dbSWire_create [$block findNet VSS] ROUTED]
+  set half [expr {[$m2 getWidth] / 2}]
+  foreach y [lsort -integer -unique $tracks] {
+    odb::dbSBox_create $shield $m2 $x0 [expr {$y - $half}] $x1 [expr {$y + $half}] STRIPE
+  }
+  puts "eco case: VSS on M2 across [[$iterm getInst] getName]/[[$iterm getMTerm] getName]\
+    of [$net getName], [llength [lsort -unique $tracks]] tracks"
+} else {
+  set encoder [odb::dbWireEncoder]
+  $encoder append [$other_net getWire]
+  foreach y [lsort -integer -unique $tracks] {
+    $encoder newPath $m2 ROUTED
+    $encoder addPoint $x0 $y
+    $encoder addPoint $x1 $y
+  }
+  $encoder end
+  puts "eco case: [$other_net getName] on M2 across [[$iterm getInst] getName]/[[$iterm getMTerm] getName]\
+    of [$net getName], [llength [lsort -unique $tracks]] tracks"
 }
-$encoder end
-puts "eco case: [$other_net getName] on M2 across [[$iterm getInst] getName]/[[$iterm getMTerm] getName]\
-  of [$net getName], [llength [lsort -unique $tracks]] tracks"
 
 # a ground wire on the nearest power rail on M2, 1 um long
 if {$::env(PLANT) eq "supply"} {

@@ -1,7 +1,7 @@
 Drammen-RTR design review
 =========================
 
-The plan was reviewed before design work by reading the requirements and the plan and working concrete cases through them, which gave DR-1 to DR-10. DR-11 was found while the specification was written, DR-12 to DR-17 come from a second review of the plan, DR-18 from model checking of the link protocol, and CR-1 to CR-4 from a reading of the closure plan for release 1.1 against release 1.0's figures. Each finding below has its failing case, its severity, the fix now in the specification (Drammen-RTR design plan and Drammen-RTR interface) or the reason for none, and the test, assertion or run that answers it. Testbench runs are named by their ``+test`` plusarg.
+The plan was reviewed before design work by reading the requirements and the plan and working concrete cases through them, which gave DR-1 to DR-10. DR-11 was found while the specification was written, DR-12 to DR-17 come from a second review of the plan, DR-18 from model checking of the link protocol, CR-1 to CR-4 from a reading of the closure plan for release 1.1 against release 1.0's figures, and RB-1 and RB-2 from a reading of the closure work's run records between the levels. Each finding below has its failing case, its severity, the fix now in the specification (Drammen-RTR design plan and Drammen-RTR interface) or the reason for none, and the test, assertion or run that answers it. Testbench runs are named by their ``+test`` plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -106,22 +106,32 @@ The plan was reviewed before design work by reading the requirements and the pla
      - The top's core_clk skew across the hierarchy cannot close on the gated crossbar branch alone: at SS the SRAM clock pins arrive at 330.4 to 386.3 ps and the partitions' registers at 403.7 to 441.0 ps.
      - high
      - One clock change ahead of the setup and hold work: the SRAM clock pins in a narrow window nearer the register target, the gated crossbar branch on the target, checked on SRAM input hold, crossbar-to-partition hold, t2p setup and SHIFT insertion.
-     - Open. The change is made (a83dc25) and judged at the tree stage only: skew at SS 118.9 to 49.9 ps, SRAM pins in 12.7 ps, SRAM input hold at FF −21.6 to −11.1 ps, crossbar-to-t2p hold at FF +19.8 to +11.2 ps, t2p setup +534.7 ps, SHIFT insertion 564.9 ps (run record Closure work toward release 1.1, Top clock tree at the tree stage). The own clock check and flat timing on a routed top remain.
+     - Open. The change is made (a83dc25); at the tree stage on the release 1.0 placement skew at SS fell from 118.9 to 49.9 ps (run record Closure work toward release 1.1, Top clock tree at the tree stage). On release 1.1 (bb653cc) the own clock check reads 133.8 ps at SS and 115.4 ps at FF, 638.7 ps of insertion in SHIFT: the tree stage balanced to 486.9 ps, set by the top's own latest registers, while the partitions arrive at 376.5 to 410.8 ps, and the top's registers end at up to 510.2 ps (run record Release 1.1, The release run).
    * - CR-2
      - The setup margin before the route is sized from the ECO's gap to sign-off (16.3 ps), while the global-route estimate missed sign-off by 27.4 and 27.8 ps.
      - high
      - At least +28 ps estimated at global route on the allocation paths of core_clk, which the two allocation-path RTL changes shorten, with FF hold checked after it.
-     - Open. The global-route and sign-off setup figures of one build; the RTL changes are in (run record Closure work toward release 1.1, Allocation path), the top has not been routed with them.
+     - Open. Release 1.1 (bb653cc) read −2.4 ps at global route after repair and −45.1 ps at sign-off on 130 endpoints, with FF hold at sign-off −0.9 ps on three SRAM write-data pins; the late top register tree under CR-1 costs these paths (run record Release 1.1, The release run).
    * - CR-3
      - A 13 ps hold margin at the partition's phytx outputs leaves the top at about −1.5 ps, because the top's model of the partition carries no common-path credit.
      - high
      - At least 18 ps of margin at FF in the partition's implementation, made by the transmit clock structure, checked at SS and TT.
-     - Partition sign-off of 2e0cf8e: +15.8 ps at FF, +44.5 ps at TT, +93.9 ps at SS (run record Closure work toward release 1.1, Phytx hold margin of the partition); 2.2 ps short at FF.
+     - Partition sign-off of release 1.1 (bb653cc), whose ECO now times the margin: phytx output hold +22.3 ps at FF, +54.5 ps at TT; the top's sign-off through the model reads +10.8 ps at FF (−14.5 ps on release 1.0) (run record Release 1.1). The model-to-flat difference is given in the integration notes (Timing views and their limits).
    * - CR-4
      - Duty-cycle work on the transmit clock path moves the phytx hold margin, since both share the forwarded clock's path.
      - medium
      - The duty-cycle attempts come before the phytx margin, each checked for link clock insertion and skew, with no claim on the data window.
      - ``make txclk-phase`` per attempt (run record Closure work toward release 1.1, Transmit clock phases); no attempt was taken, so the margin was set on the path as built.
+   * - RB-1
+     - The top's tree balances core_clk to the partitions' insertion as their timing model states it (229.8 to 277.1 ps at SS on release 1.0), while the own clock check read 278.5 to 313.2 ps from the partition pins.
+     - high
+     - The model is written with core_clk at the slew that the top's trunk gives at the pins (70.0 ps at SS), since at an ideal edge the test mux behind the pin was 12.8 ps faster at SS and 5.0 ps at FF. The check's 278.5 to 313.2 ps were its partition-alone rows, which count a BUFx4 driving cell from the pin. The top balances to the model as it now reads.
+     - ``make model-insertion`` (own checks): release 1.0's model fails all 16 rows (11.5 to 12.6 ps early at SS), the rewritten model passes within 1.3 ps of flat timing; its bad input swaps the model's min and max tree paths (run record Release 1.1, Partition insertion in its model). On release 1.1 (bb653cc) it passes, −3.3 to −2.5 ps at SS and −0.8 to −0.4 ps at FF; the top's skew stays open for the reason under CR-1.
+   * - RB-2
+     - Link clock insertion read 367 to 390 ps at SS in the own clock check and 427 ps in the transmit clock's stage-by-stage STA.
+     - medium
+     - The 427 ps are ten mux control registers on the raw fast link clock, ahead of the mux, which the tree builder delays to balance them. The own check now takes every register, clock gate and output below the mux output, found in the netlist at both rates; no sink there is over 420 ps, so none was moved; the control registers are listed. The README's targets table has the link clock row.
+     - The trace against the check's sink list on the partition of 2e0cf8e (334 sinks, equal arrivals in both tools) and the bad input ``clock_tree_late_sink`` (583.6 ps, fails) (run record Release 1.1, Link clock insertion). On release 1.1: FAST 408.0 ps and 33.2 ps, COMPAT 415.0 ps and 33.2 ps at SS over 325 sinks below the mux; the control registers at 425.1 ps are listed in the README.
 
 Noted below the serious level
 -----------------------------

@@ -406,4 +406,4 @@ Both columns are ``flow/drammen_rtr/cts.tcl`` on the release build's placement a
      - 402 s
      - 759 s
 
-Two runs gave identical logs, reports and instance masters, places and clock-net pins. Only the tree stage was run: its repair, the route, sign-off and the own checks on this tree were not, and COMPAT, TT and falling edges were not measured. The stage's own ``tree.txt`` (derated) reads 110.2 ps of skew at SS against 184.3 ps before. The partitions' Liberty views give 229.8 to 277.1 ps of internal insertion at SS, while the routed flat check read 278.5 to 313.2 ps, so the own clock check on a routed top may see the partitions about 36 ps later than the tree was balanced for.
+Two runs gave identical logs, reports and instance masters, places and clock-net pins. Only the tree stage was run: its repair, the route, sign-off and the own checks on this tree were not, and COMPAT, TT and falling edges were not measured. The stage's own ``tree.txt`` (derated) reads 110.2 ps of skew at SS against 184.3 ps before. The partitions' Liberty views give 229.8 to 277.1 ps of internal insertion at SS, while the routed flat check read 278.5 to 313.2 ps, so the own clock check on a routed top may see the partitions about 36 ps later than the tree was balanced for. (Run record Release 1.1, Partition insertion in its model, found the 278.5 to 313.2 ps to be the check's partition-alone rows with a driving cell, and the model 12 ps short at SS.)

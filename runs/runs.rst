@@ -468,3 +468,47 @@ One row for each run that decided something. Slack is the worst setup slack at S
      - 
      - 5,560.4
      - Closure work toward release 1.1
+   * - partition ECO with the phytx margin and check rounds, on a copy of the routed partition of 2e0cf8e
+     - rtr_port
+     - 46d4b23 (flow)
+     - GDS, sign-off
+     - +0.016
+     - 0
+     - +0.022 (FF, phytx)
+     - 0
+     - 0 router markers
+     - 3,578.5
+     - Release 1.1
+   * - first release 1.1 run from an empty build folder
+     - rtr_port
+     - 46d4b23
+     - ECO stopped on 5 checker markers
+     - 
+     - 
+     - 
+     - 0
+     - 5 checker markers
+     - 
+     - Release 1.1
+   * - release 1.1 from an empty build folder, both ECO stages
+     - rtr_port
+     - bb653cc
+     - GDS, views, sign-off PASS
+     - +0.024
+     - 0
+     - +0.006 (FF)
+     - 0
+     - 0 router markers
+     - 3,543.1
+     - Release 1.1
+   * - release 1.1 from an empty build folder, both ECO stages
+     - drammen_rtr
+     - bb653cc
+     - GDS, views, sign-off FAIL
+     - −0.045
+     - −0.97
+     - −0.001 (FF)
+     - 0
+     - 3 router markers
+     - 5,636.0
+     - Release 1.1

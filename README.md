@@ -4,55 +4,57 @@ Drammen-RTR is the four-port router of a 2D-torus supercomputer node, built in A
 
 <img src="runs/drammen_rtr_routed.png" width="240" alt="drammen_rtr routed"> <img src="runs/rtr_port_routed.png" width="60" alt="rtr_port routed">
 
-Release 1.0 is commit 0440cbc. It is not signed off: the partition `rtr_port` ends SIGNOFF PASS, and the top `drammen_rtr` ends SIGNOFF FAIL with 24 checks passed and the misses listed under What is open. The figures in the targets table come from the release build (run records Release 1.0 and Top ECO on the routed database): `make -j2 signoff THREADS=9 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record` on a fresh clone of 3c49b33 with an empty build folder (3 h 40 min; the flow of 0440cbc with the top's ECO stage off), then the top's ECO stage and sign-off on that build (`make final-top TOP_ECO_CORNERS="SS FF"`, 97e8310). A single `make signoff` from an empty build folder at 0440cbc has not been run, and on another machine of this kind the partition's ECO stage of such a build stopped on one short, so release 1.0 does not rebuild from committed files as it stands.
+Release 1.1 is commit bb653cc. It is not signed off: the partition `rtr_port` ends SIGNOFF PASS with 26 checks passed, and the top `drammen_rtr` ends SIGNOFF FAIL with 25 passed, `routing` failed and `slack` and `electrical` open, each listed under What is open. Every figure below comes from the release run unless another run is named: `make -j2 signoff THREADS=12 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record` on a fresh clone of bb653cc with an empty build folder, with the ECO stages of both levels on (4 h 20 min, 27.8 GB in its largest process; run record Release 1.1). `make timed-sim` and `make txclk-phase` ran on that build once its partition was written, and `make views` and `make views-verify` after it ended.
 
-The commits since release 1.0 work toward release 1.1 (run record Closure work toward release 1.1). They change the RTL of the allocation path, the scan order, the SHIFT port delays of both levels, the partition's transmit clock tap and phytx hold margin, and the own checks (a top IR check in place of sign-off's, and flat SHIFT timing). Their figures come from partial runs: two partition builds of 2e0cf8e from empty, identical to the byte in every stage's database and DEF, the first signed off (SIGNOFF PASS, 27 passed), and the top of 0aee028 built to global route with the release build's partition views. No top has been routed with them, so the top's sign-off misses stand as measured on release 1.0. HEAD has not been built end to end.
+The commits after bb653cc change no stage result of that build except as stated. They add the measurements and cases that the release run did not take (`make eco-case`) and records, and remove a placement step that placed nothing, which leaves the placement unchanged to the byte. A scaled hold check at the partition inputs and a partition model written at the trunk's slew are in the release commit.
 
 ## Targets
 
-"Sign-off" marks `signoff run` on the release build described above; "own" marks the project's scripts (`make own-checks`) on the same final databases and their extracted parasitics.
+"Sign-off" marks `signoff run` on the release build; "own" marks the project's scripts (`make own-checks`) on the same final databases and their extracted parasitics.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| core_clk setup at SS, 5% OCV, 3% uncertainty | slack ≥ 0 | partition +17.2 ps (sign-off); top −16.4 ps on 35 endpoints, TNS −0.17 ns (sign-off, own flat timing the same) | open at the top |
-| link clock setup at SS, FAST and COMPAT | slack ≥ 0 | partition: every path met in every mode (sign-off, worst +17.2 ps overall); top: rx_clk inputs +264.6 ps, forwarded-clock outputs +140.5 ps in FAST (sign-off) | met |
-| SHIFT setup | slack ≥ 0 | partition +87.6 ps at SS (final report of its flow), top +78.7 ps at SS (own flat timing) | met |
-| hold at SS, TT and FF | slack ≥ 0 | partition +0.3 ps at FF at its `phytx_ctl[8]` output, +8.6 ps inside (sign-off); top −14.5 ps at FF at 152 phytx outputs through the partition's model (sign-off; own flat timing −1.5 ps), −21.5 ps at SS and −7.8 ps at TT in SHIFT from `scan_in[0]` (sign-off, one endpoint), −2.6 ps at FF into `u_port_xn/t2p_data_q[32]` (own flat timing) | open at the top |
-| core_clk insertion and skew | ≤ 600 ps, ≤ 100 ps | 453.5 ps and 121.6 ps across the hierarchy at SS, 284.5 ps and 89.8 ps at FF; 584.0 ps and 121.6 ps on the core tree in SHIFT at SS (own) | skew open |
-| core_clk port skew | ≤ 58.8 ps at SS | partition 16.5 ps, top 39.0 ps (sign-off `clocks`, every item passes) | met |
-| utilization | 58% partition (58 to 63%), 52% top (52 to 57%) | partition 58.34%, top 53.66% (own) | met |
-| outline | partition die ≤ 6,800 um², top box ≤ 106,000 um² | 6,674.7 um² (37.80 × 176.58 um); 98,640.8 um² (234.79 × 420.12 um), channels 4.248 um (own) | met |
+| core_clk setup at SS, 5% OCV, 3% uncertainty | slack ≥ 0 | partition +23.9 ps (sign-off); top −45.1 ps on 130 endpoints, TNS −0.97 ns (sign-off, own flat timing −45.0 ps) | open at the top |
+| link clock setup at SS, FAST and COMPAT | slack ≥ 0 | partition: every path met, phytx outputs +131.2 ps in FAST (sign-off); top: phytx outputs met in every mode (sign-off) | met |
+| SHIFT setup | slack ≥ 0 | partition and top met (sign-off; own flat timing +71.2 ps at SS) | met |
+| hold at SS, TT and FF | slack ≥ 0 | partition +6.5 ps at FF, phytx outputs +22.3 ps at FF (sign-off); top −0.9 ps at FF on 3 SRAM write-data pins, phytx outputs +10.8 ps at FF (sign-off); flat −19.2 ps at FF and −32.9 ps at SS in SHIFT (own) | open at the top |
+| core_clk insertion and skew | ≤ 600 ps, ≤ 100 ps | 510.2 ps and 133.8 ps across the hierarchy at SS, 342.2 ps and 115.4 ps at FF; 638.7 ps and 162.4 ps on the core tree in SHIFT at SS (own) | open |
+| link clock insertion and skew, from the partition pin through the mux | ≤ 420 ps, ≤ 80 ps | FAST 408.0 ps and 33.2 ps, COMPAT 415.0 ps and 33.2 ps at SS, 325 sinks below the mux (own); the ten mux control registers ahead of the mux reach 425.1 ps | met below the mux |
+| core_clk port skew | ≤ 58.8 ps at SS | partition 14.1 ps, top 31.8 ps (sign-off `clocks`) | met |
+| utilization | 58% partition (58 to 63%), 52% top (52 to 57%) | partition 57.75%, top 53.94% (own) | open at the partition |
+| outline | partition die ≤ 6,800 um², top box ≤ 106,000 um² | 6,674.7 um² (37.80 × 176.58 um); 98,640.8 um² (234.79 × 420.12 um) (own, sign-off `goals`) | met |
 | ports buffered at the top | every port | sign-off `port_buffers` passes at both levels | met |
 | power grid | every cell and macro pin on its supply | both levels (sign-off `grid`) | met |
-| static IR per rail | 1.0% partition, 2.0% top | partition 0.23% VDD, 0.25% VSS (sign-off); top VDD 1.15%, VSS 0.88% with each SRAM at 1.5 mW (own `ir-top`, on the post-ECO top); sign-off's check stops on the locked SRAM adder of 0.0 (with the earlier 1.5 it read VSS 2.279%) | met by the own check; sign-off's open (tool) |
-| SLVT share | ≤ 25% | 4.41% partition, 10.45% top (own) | met |
+| static IR per rail | 1.0% partition, 2.0% top | partition 0.22% VDD, 0.25% VSS; top 1.52% VDD, 1.74% VSS with each SRAM at its Liberty power (sign-off); top 1.17% VDD, 0.77% VSS with each SRAM at 1.5 mW (own `ir-top`) | met |
+| routing | no violation | partition clean; top 3 metal spacing markers on M4 at an SRAM's read-data pins (sign-off) | open at the top |
+| SLVT share | ≤ 25% | 4.43% partition, 10.44% top (own) | met |
 | head latency, FAST | ≤ 28 ns | 21.799 ns | met on RTL and netlists |
 | head latency, COMPAT | ≤ 35 ns | 26.406 ns | met on RTL and netlists |
 | sustained injection | 1.0 flit per cycle | 1.000 | met |
-| rate switch, no phase under 500 ps, no flit lost | RTL and netlist | passes on RTL and on the netlists without delays (sign-off gatesim, both levels); with SDF delays on the release build's partition no flit is lost or repeated, but every low phase of tx_clk at FAST is 493.5 ps at SS and 489.6 ps at FF (own) | open with delays |
-| cells | 22,000 partition, 17,000 top, 105,000 total | routed 19,910 partition and 40,907 top, 120,547 in all (own) | estimates, see below |
+| rate switch, no phase under 500 ps, no flit lost | RTL and netlist | passes on RTL and on the netlists without delays (sign-off gatesim, both levels); with SDF delays on the partition no flit is lost or repeated, but every low phase of tx_clk at FAST is 493.2 ps at SS and 488.8 ps at FF (own) | open with delays |
+| cells | 22,000 partition, 17,000 top, 105,000 total | placed 19,808 partition and 42,565 top, 121,797 in all (own) | estimates, see below |
 | mutants caught | 85% of 30, 70% of 20 control | partition 26 of 30 and 19 of 20 (sign-off) | met |
 | coverage of lines and branches | ≥ 90% | partition 97.2% and 94.9% (sign-off) | met on RTL, in CI |
 | scan shift through every chain | every chain | 4 chains of the partition and 20 of the top pass on the final netlists (own) | met |
 | four-state reset check | no control output unknown | passes on the final netlists, 612 samples (own) | met |
-| flat timing | slack ≥ 0 | setup −16.4 ps at SS in FAST and COMPAT; hold −2.6 ps at FF in FAST and COMPAT; SHIFT met (own) | open |
+| partition model's core_clk insertion | within 5 ps of flat timing | −3.3 to −2.5 ps at SS, −0.8 to −0.4 ps at FF (own `model-insertion`) | met |
 
 The partition reaches its cell estimate only with the back end's repair and clock buffers. At synthesis it has 16,923 cells with the crossing FIFO at its largest accepted depth (15), since the CRC's zero padding folds away. The top is about twice its estimate, mostly in the five input buffers and the enable muxes of small register groups. Nothing was padded or cut.
 
 ## What is open
 
-By class. The rows of `signoff/pending` give the same items with their figures; the top's figures are release 1.0's unless a later run is named.
+By class. The rows of `signoff/pending` give the same items with their figures.
 
-- **Top core_clk tree** (own clock check: 121.6 ps skew across the hierarchy at SS on release 1.0, from the earliest SRAM clock pin at 332.0 ps to the latest gated crossbar register at 453.5 ps). The SRAMs and the partitions alone span 110.6 ps, so the gated crossbar branch alone cannot close it. On the top of 0aee028 the tree came out worse (the gated crossbar branch 64 ps later at the tree stage, 217.6 ps of skew and 598.1 ps of insertion at global route), and it decides the setup figures there. A clock change (a83dc25) now places the SRAM clock pins in a 12.7 ps window 28 ps ahead of the target and ends the gated branch on it; at the tree stage on the release placement skew at SS fell from 118.9 to 49.9 ps, but it has not been repaired, routed or signed off, and it costs crossbar-to-partition hold at FF (+19.8 to +11.2 ps).
-- **Top setup** (−16.4 ps at SS on 35 endpoints on release 1.0: 30 head and queue registers of the input buffers behind the allocator's grant, 5 `out_free` behind `tail_first`, the worst from `u_regs.cfg_hold`). The allocator now reads its own copy of the hold bits and the grant selects between precomputed head updates (0ed6b6a): at placement −6.1 ps on 24 endpoints became −0.2 ps on 1. At global route on 0aee028 setup reads −16.3 ps after repair, dominated by the tree above; the aim of +28 ps there on the allocation paths was not judged.
-- **Top hold at the PHY outputs** (−14.5 ps at FF through the partition's model on release 1.0; flat −1.5 ps). The partition now takes its forwarded clock two tree levels higher and repairs phytx hold with 18 ps more uncertainty: its sign-off at 2e0cf8e reads +15.8 ps at FF (+44.5 ps at TT, +93.9 ps at SS), 2.2 ps short of the 18 ps aimed at, because the partition's ECO stage does not yet time with the margin. Output setup in FAST went from +140.5 to +134.3 ps. The model's missing common-path credit remains.
-- **Top hold in SHIFT at `scan_in[0]`** (−21.5 ps at SS, −7.8 ps at TT on release 1.0). The flow's SHIFT sessions held `scan_en` at the port, so 648 register clock pins behind clock gates got no rising edge and this path went untimed; they now hold it at the scan flops as sign-off does, and read the same −21.5 ps (0aee028), so the repair sees it. The top's ECO session that repairs it then stopped in its slew repair (EST-0005) in a trial; that must be handled before the top's next route. Flat timing now reads it at −33.0 ps.
-- **Top electrical** (one slew pin at SS, `_58525_/Y` at 0.3213 ns against 0.32 ns on release 1.0). The ECO's slew margin has not been set from a measured difference between global-route and extracted parasitics.
-- **Top IR** (tool). Sign-off's IR check stops on the locked SRAM adder of 0.0, and no value that it accepts takes each SRAM at the 1.5 mW of the specification. The own check `make ir-top` stands in: VDD 1.15% and VSS 0.88% against 2.0% on the post-ECO top of release 1.0, with the top's cells at a stated input activity of 0.1, since the repository keeps no workload trace.
-- **Flat timing** (own): setup −16.4 ps at SS; hold −2.6 ps at FF from `u_xbar.out_data[32]` into `u_port_xn/t2p_data_q[32]`, −1.5 ps at the PHY outputs, and −33.0 ps at SS and −2.1 ps at FF in SHIFT (release 1.0's databases with 0dcfd94's script). No margin at the partition inputs has been given to the top's hold repair yet.
-- **Transmit clock phases with delays**: every low phase of `tx_clk` at FAST is under the 500 ps floor (493.5 ps at SS, 489.6 ps at FF in the timed simulation of release 1.0; `make txclk-phase` shows the fall 6.5 and 11.8 ps later than the rise). Three attempts, cells sized for equal rise and fall, inverter pairs for the path's buffers, and those pairs sized, did not close it: each stage's rise-to-fall ratio differs between SS and FF, and the sized pairs moved the transmit registers apart. The floor, half the FAST period and checked at 499.9 ps, allows no distortion at all. The interface now states the restart edge as the netlist gives it.
-- **Partition ECO route**: a build on another machine stopped in the partition's ECO route on one M2 short after corner-spacing markers that the router did not count. The two builds of 2e0cf8e on this machine needed no ECO route. A stage that converges on such markers or stops with their cause is not in yet.
-- **Cells**: the top is about twice its estimate (see above).
+- **Top core_clk tree** (own clock check: 133.8 ps of skew at SS and 115.4 ps at FF across the hierarchy, 638.7 ps of insertion in SHIFT). The tree stage balanced to 486.9 ps, a target set by the top's own latest registers, while the partitions' latest registers arrive at 419.5 ps by their model, so the partitions stay about 100 ps early: the routed top has them at 376.5 to 410.8 ps and its registers up to 510.2 ps. The model's insertion itself is now right within 3.3 ps (`make model-insertion`), so the cause lies in the top's register tree and the balance target, which were not looked into further.
+- **Top setup** (−45.1 ps at SS on 130 endpoints, TNS −0.97 ns; worst `u_nic.ej_count[3]` to `u_inbuf_4.head_min[13]`). At global route it read −2.4 ps after repair, against the +28 ps that the review asked for before the detailed route (CR-2), and the late top register tree above costs the paths into the input buffers. The allocation-path RTL (0ed6b6a) is in.
+- **Top hold** (−0.9 ps at FF on three SRAM write-data pins in sign-off; flat timing −19.2 ps at FF and −32.9 ps at SS in SHIFT). The hold checks at the partition inputs are now scaled as flat timing derates the partition's tree, which closed the phytx outputs (+10.8 ps at FF, −14.5 ps in release 1.0), but flat timing still reads misses that the model-based repair does not see.
+- **Top routing** (three metal spacing markers on M4 between `u_inbuf_4.u_sram_hi` read-data wires and the SRAM's obstruction at x = 70.79 um). The detailed route left them and the ECO's plain route did not clear them.
+- **Top electrical** (three slew pins at SS, `wire2785/A` at 0.375 ns against 0.32 ns). The ECO's slew repair ran at the 40% margin that `make eco-margins` measured on release 1.0 and left these pins, which exceed the limit by 15 to 17%; `make eco-margins` was not run on this build.
+- **Partition utilization** (57.75% against 58 to 63%). Its rows were sized from a routed cell area of 3,614.3 um², and the routed partition now has 3,543.1 um².
+- **Partition ECO route with check rounds**: on the partition of the first release run (46d4b23) the rounds met corner-spacing markers near the south pins in every round and stopped the stage, so the release's partition route is plain. The cause was not found. Of the three planted faults of `make eco-case`, the held wire is cleared, and a ground wire on a power rail is not seen by the checker, so that case fails; the ground wire over a pin is listed in the run record with its result.
+- **Transmit clock phases with delays**: every low phase of `tx_clk` at FAST is under the 500 ps floor (493.2 ps at SS, 488.8 ps at FF; `make txclk-phase` shows the fall later than the rise). Three attempts, cells sized for equal rise and fall, inverter pairs for the path's buffers, and those pairs sized, did not close it: each stage's rise-to-fall ratio differs between SS and FF. The floor, half the FAST period, allows no distortion at all.
+- **Link clock mux control**: the ten control registers of `u_txclk` on the raw fast link clock, ahead of the mux, are clocked at 425.1 ps at SS, delayed by the tree builder to balance them with the registers behind the mux. The requirements take link insertion through the mux, so they are reported and not judged.
+- **Cells**: the top is about 2.5 times its estimate (see above).
 - **Frozen RTL against the architecture**: the OR of the two gated link clocks in `rtr_txclk` is a library cell instantiated there, not behind a wrapper; the transmit FIFO is not flushed on DOWN (its entries drain while DOWN lasts 1,024 core cycles, Drammen-RTR interface, Link states); credit returns travel in the link FIFOs, not as Gray-coded counts, for the reason given in the plan (Drammen-RTR design plan, Link layer).
 
 ## Repository
@@ -64,10 +66,10 @@ By class. The rows of `signoff/pending` give the same items with their figures; 
 | `tb/` | testbench and the project's SRAM model |
 | `model/` | Python reference model and Murphi models of the link exchange and the credit loop |
 | `constraints/` | SDC by level and mode |
-| `flow/`, `mk/`, `Makefile` | synthesis, floorplan, power grid, scan, placement, clock tree, repair, routing, finish, GDS and views |
+| `flow/`, `mk/`, `Makefile` | synthesis, floorplan, power grid, scan, placement, clock tree, repair, routing, ECO, finish, GDS and views |
 | `signoff/` | sign-off configuration, locked limits and pending items |
-| `scripts/` | own checks: four-state simulation, floorplan, scan shift, flat timing, clock insertion and skew, figures |
-| `tests/cases/` | bad inputs that the own checks must reject |
+| `scripts/` | own checks: four-state simulation, floorplan, scan shift, flat timing, clock insertion and skew, model insertion, IR, ECO margins, figures |
+| `tests/cases/` | bad inputs that the own checks and the ECO stage must reject |
 | `runs/` | run table, run records and layout pictures |
 
 ## Tools
@@ -84,14 +86,25 @@ It installs what it uses, runs the model tests, the testbench, coverage and muta
 
 ## Building
 
-`make place-top` rebuilds both levels through placement from a clean checkout. `make final-top` takes both levels to GDS, with each level's ECO stage (`TOP_ECO_CORNERS=` leaves the top's out), `make bumps-top` writes the top's IR feed points from its final layout into the sign-off configuration, and `make signoff` then runs the sign-off command on both levels and the own checks (`make own-checks`, every one of them even when one fails) on the final databases. From an empty build folder it took 3 h 40 min with `-j2 THREADS=9` on 15 cores and 47 GB without the top's ECO stage, which adds about 65 minutes at 6 threads (24 GB at its peak). It runs outside CI.
+`make place-top` rebuilds both levels through placement from a clean checkout. `make final-top` takes both levels to GDS, with each level's ECO stage (`TOP_ECO_CORNERS=` leaves the top's out), `make bumps-top` writes the top's IR feed points from its final layout into the sign-off configuration, and `make signoff` then runs the sign-off command on both levels and the own checks (`make own-checks`, every one of them even when one fails) on the final databases. From an empty build folder it took 4 h 20 min with `-j2 THREADS=12` on 15 cores and 47 GB, both ECO stages included. It runs outside CI.
 
-`make timed-sim` runs the testbench's `rate_switch` and `restart` runs on the top's RTL with the routed partition netlist annotated with SDF at SS and FF, in Icarus. It needs the routed partition, takes about 50 minutes with three threads and runs outside CI. `make timed-sim-case` runs it on two bad netlists, a plain AND in place of a transmit clock gate and the fast clock gate held open, which must fail with a shorter phase and with a runt under 300 ps. `make txclk-phase` gives the rise and fall arrival of `tx_clk` stage by stage on the routed partition. `make ir-top`, part of the own checks, is the top's static IR check.
+The ECO stage of each level repairs each mode and corner on the extracted parasitics and then routes the touched nets with the router free to move other wires. `make eco-port ECO_ROUNDS="1 2 3 4 plain 5"` routes them with every other wire held instead, followed by check rounds that stop the stage on the first marker they cannot clear, and `make eco-case` runs those rounds on three planted faults. `make eco-margins` measures the slew and capacitance difference between global-route and extracted parasitics on a routed top, from which the top's ECO margins are set. `make check-cases` runs the own checks on their bad inputs.
+
+`make timed-sim` runs the testbench's `rate_switch` and `restart` runs on the top's RTL with the routed partition netlist annotated with SDF at SS and FF, in Icarus. It needs the routed partition, takes about 45 minutes with three threads and runs outside CI. `make timed-sim-case` runs it on two bad netlists, a plain AND in place of a transmit clock gate and the fast clock gate held open, which must fail with a shorter phase and with a runt under 300 ps. `make txclk-phase` gives the rise and fall arrival of `tx_clk` stage by stage on the routed partition.
+
+## Release 1.1
+
+Release 1.1 is commit bb653cc, not signed off. Its build ran from an empty build folder in one command, 09:11 to 13:32 on 26 December 2026 on this machine (run record Release 1.1):
+
+| level | verdict | final DEF (MD5, first 12) |
+|---|---|---|
+| `rtr_port` | SIGNOFF PASS, 26 passed | edb5ef3676b9 |
+| `drammen_rtr` | SIGNOFF FAIL, 25 passed, `routing` failed, `slack` and `electrical` open | 3f52296557dc |
+
+The own checks on that build: scan shift passes at both levels, the four-state check passes, IR passes (1.17% VDD, 0.77% VSS), the model insertion check passes, and flat timing, the clock check and the figures (partition utilization) fail with the figures above. `make timed-sim` ends TIMED SIM FAIL on the phase floor alone, with exact flit accounting. `make views` wrote the 20 views in 343 s, all made at bb653cc, and `make views-verify` passed.
+
+`make views` collects the hand-off views of both levels from the final databases and writes `build/views/manifest.tsv`. The views are the GDS (the top's with the partition's layout merged in), the partition's abstract and its timing models at SS, TT and FF, both netlists, the parasitics per corner, and a standalone SDC for each level in the fast, compat and shift modes. The manifest lists every file with its level, view, corner or mode, the commit and run that made it, and its SHA-256. The target does not run the flow, so `make final-top` comes first. It stops if the top's flow or sign-off reads a partition file that the manifest does not list. `make views-verify` hashes the listed files again, and the integration notes (Hand-off views) describe each view. None of these files is committed.
 
 ## Release 1.0
 
-Release 1.0 is commit 0440cbc, not signed off: the partition passes, the top has the misses under What is open, each with its figure and cause.
-
-`make views` collects the hand-off views of both levels from the final databases and writes `build/views/manifest.tsv`. The views are the GDS (the top's with the partition's layout merged in), the partition's abstract and its timing models at SS, TT and FF, both netlists, the parasitics per corner, and a standalone SDC for each level in the fast, compat and shift modes. The manifest lists every file with its level, view, corner or mode, the commit and run that made it, and its SHA-256. The target does not run the flow, so `make final-top` comes first. It stops if the top's flow or sign-off reads a partition file that the manifest does not list. `make views-verify` hashes the listed files again, and the integration notes (Hand-off views) describe each view. None of these files is committed. On the release build, `make views` wrote the 20 views in 289 s and `make views-verify` passed. Its manifest names 3c49b33 for the partition's layout, abstract, models and parasitics, 97e8310 for the top's layout and parasitics (its ECO stage and after), and 0440cbc for the netlists and SDC that `make views` writes itself.
-
-`make timed-sim` on the release build's routed partition ends TIMED SIM FAIL on the phase floor alone (run record Timed simulation). Every miss of the release is listed under What is open.
+Release 1.0 is commit 0440cbc, not signed off: the partition passed, and the top ended SIGNOFF FAIL with 24 checks passed, setup −16.4 ps on 35 endpoints, phytx output hold −14.5 ps at FF through the partition's model, a SHIFT hold miss of −21.5 ps at `scan_in[0]`, one slew pin 1.3 ps over and core_clk skew of 121.6 ps across the hierarchy (run records Release 1.0 and Top ECO on the routed database). It was built in two parts and never from an empty build folder as one command.

@@ -38,11 +38,16 @@ cts-top: place-top
 	  cp $$input $(TOP)/4_cts.odb)
 	@cat $(TOP)/tree.txt $(TOP)/4_2_*.odb.txt
 
-# global route with repair, judged before the detailed route starts
+# global route with repair, judged before the detailed route starts, and
+# hold at FF after it
 grt-top: cts-top
 	$(call stage,$(TOP),grt,$(TOP)/cts_repair.key flow/drammen_rtr/global_route.tcl $(TOP_STAGE_LIB),,\
 	  $(TOP_ENV) $(call openroad_run,$(TOP)/grt,flow/drammen_rtr/global_route.tcl))
-	@cat $(TOP)/grt.txt
+	$(call stage,$(TOP),grt_hold,$(TOP)/grt.key flow/drammen_rtr/grt_hold.tcl flow/lib/scan_timing.tcl,fast shift,\
+	  for mode in fast shift; do \
+	    $(TOP_ENV) MODE=$$mode $(call openroad_run,$(TOP)/grt_hold_$$mode,flow/drammen_rtr/grt_hold.tcl) || exit 1; \
+	  done)
+	@cat $(TOP)/grt.txt $(TOP)/grt_hold_*.txt
 
 route-top: grt-top
 	$(call stage,$(TOP),route,$(TOP)/grt.key flow/drammen_rtr/route.tcl,,\

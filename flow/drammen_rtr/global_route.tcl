@@ -37,11 +37,12 @@ dict for {key value} [slack_figures] {
 }
 
 # setup repair only, capped, because repair_design reroutes each repeater's
-# nets at once and runs far too long at the top
+# nets at once and runs far too long at the top. The margin covers what
+# extraction takes from the global-route estimate.
 set phy_nets [get_nets {phyrx_* phytx_* rx_clk_* tx_clk_*}]
 set_dont_touch $phy_nets
 global_route -start_incremental
-repair_timing -setup -repair_tns 100 -max_iterations 150
+repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -max_iterations 150
 detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
 unset_dont_touch $phy_nets

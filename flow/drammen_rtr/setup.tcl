@@ -66,6 +66,7 @@ set hold_margin 15.0
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # route and fill
+set grt_setup_margin 28.0
 set global_route_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.10 M7 0.10}
 set route_iterations 64
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

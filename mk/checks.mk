@@ -58,6 +58,12 @@ own-checks: scan-shift xcheck-netlist flat-timing clock-tree model-insertion fig
 eco-margins: build/flow/lib/.done
 	$(CHECK_ENV) python3 scripts/eco_margins.py --top $(TOP) --out $(CHECKS)/eco_margins
 
+# setup slack, capacitance and resistance of the top's routed database on
+# global-route against extracted parasitics, by layer and wire class, from
+# which the flow's layer RC and the setup margin at global route are set
+rc-compare: build/flow/lib/.done
+	$(CHECK_ENV) python3 scripts/rc_compare.py --top $(TOP) $(if $(TOP_SPEF),--spef $(TOP_SPEF)) --out $(CHECKS)/rc_compare
+
 # a case passes when its check stops with the FAIL line, or with the line
 # given as a fourth argument
 define expect_fail
@@ -71,7 +77,7 @@ define expect_fail
 	fi
 endef
 
-check-cases: build/flow/lib/.done ir-top-case eco-margins-case
+check-cases: build/flow/lib/.done ir-top-case eco-margins-case rc-compare-case
 	$(call expect_fail,$(CHECK_ENV) python3 scripts/scan_shift.py --level rtr_port --odb $(PORT_ODB) \
 	  --edit tests/cases/scan_shift_se_low.sed --out $(CHECKS)/cases/scan_shift,scan_shift_se_low,SCAN SHIFT)
 	$(call expect_fail,$(CHECK_ENV) python3 scripts/xcheck.py --top-odb $(TOP_ODB) --port-odb $(PORT_ODB) \
@@ -97,4 +103,8 @@ eco-margins-case: build/flow/lib/.done
 	$(call expect_fail,$(CHECK_ENV) python3 scripts/eco_margins.py --top $(TOP) \
 	  --edit tests/cases/eco_margins_other_build.sed --out $(CHECKS)/cases/eco_margins,eco_margins_other_build,ECO MARGINS)
 
-.PHONY: scan-shift-port scan-shift-top scan-shift xcheck-netlist flat-timing clock-tree figures model-insertion own-checks check-cases ir-top ir-top-case eco-margins eco-margins-case
+rc-compare-case: build/flow/lib/.done
+	$(call expect_fail,$(CHECK_ENV) python3 scripts/rc_compare.py --top $(TOP) \
+	  --edit tests/cases/rc_compare_no_res.sed --out $(CHECKS)/cases/rc_compare,rc_compare_no_res,RC COMPARE,RC COMPARE FAIL: the net .* has no \*RES section)
+
+.PHONY: scan-shift-port scan-shift-top scan-shift xcheck-netlist flat-timing clock-tree figures model-insertion own-checks check-cases ir-top ir-top-case eco-margins eco-margins-case rc-compare rc-compare-case

@@ -1,0 +1,2 @@
+# the first net's resistor section loses its header, as in a SPEF cut short
+0,/^\*RES$/{/^\*RES$/d}

@@ -66,7 +66,9 @@ set hold_margin 15.0
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # route and fill
-set grt_setup_margin 28.0
+# the worst 500 endpoints lose up to 40.9 ps from global route to extraction
+# with the fitted layer RC (make rc-compare on release 1.1)
+set grt_setup_margin 41.0
 set global_route_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.10 M7 0.10}
 set route_iterations 64
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
@@ -82,11 +84,11 @@ proc implementation_margins {mode} {
 # phy ports and their buffers take no repair, and scan ports keep their
 # constraints in shift
 set eco_hold_margin 3.0
-# extracted slew exceeds the global-route estimate by up to 39% of the limit
-# on 200 um crossbar nets on M6, and capacitance by up to 23% (make
-# eco-margins on release 1.0)
-set eco_slew_margin 40
-set eco_cap_margin 25
+# extracted slew exceeds the global-route estimate by up to 28.9% of the
+# limit, and capacitance by up to 15.9%, with the fitted layer RC (make
+# eco-margins on release 1.1)
+set eco_slew_margin 30
+set eco_cap_margin 16
 set eco_route_margin 3.0
 set eco_phy_ports {^(phyrx_|phytx_|rx_clk_|tx_clk_)}
 set eco_gated_scan_rows 0

@@ -19,10 +19,11 @@ set keepouts {}
 
 # floorplan
 # the core is sized from the routed cell area without taps, because repair
-# adds about a fifth to the synthesized area, and 59% keeps a point in hand
-# for the change in repair that a new outline brings
-set routed_cell_area 3614.3
-set utilization 0.59
+# adds about a fifth to the synthesized area. 3,543.1 um2 were routed on
+# release 1.1, and half a percent is added for the raised M5 and M6
+# capacitance. 60% is the middle of the window.
+set routed_cell_area 3560.0
+set utilization 0.60
 set core_width 35.64
 set core_margin 1.08
 

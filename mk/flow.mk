@@ -154,6 +154,11 @@ ECO_MODES := fast compat shift
 ECO_CORNERS := SS FF
 ECO_CHECK_ROUNDS := 1 2 3 4 plain 5
 ECO_ROUNDS ?=
+# slew rounds after the route at both levels. A round runs only while a pin
+# is over its slew or capacitance limit on extracted parasitics, so a clean
+# level pays for one extraction. One round, because each costs a plain route
+# of the whole die (about 46 minutes at the top with 12 threads)
+ECO_SLEW_ROUNDS ?= 1
 # no setup moves in the partition, whose route keeps its setup; the top's
 # remaining setup paths are repaired at SS
 ECO_SETUP_PORT := 0
@@ -161,7 +166,8 @@ ECO_SETUP_TOP := 200
 # the nets of the router's own last markers are routed with the first round.
 # Arguments: folder, environment, level, modes, corners, check rounds. With
 # no rounds the route is plain (flow/lib/eco_plain_route.tcl): the router may
-# move other wires and judges the result itself
+# move other wires and judges the result itself. The last argument is the
+# number of slew rounds
 define eco_recipe
 	  rm -rf $(1)/eco && mkdir -p $(1)/eco; \
 	  $(2) LEVEL=$(3) ECO_STEP=extract $(call openroad_run,$(1)/eco/extract,flow/lib/eco.tcl) || exit 1; \
@@ -177,14 +183,22 @@ define eco_recipe
 	    $(call openroad_run,$(1)/eco/check_base,flow/lib/eco.tcl) || exit 1; \
 	  $(2) LEVEL=$(3) ECO_STEP=route INPUT_ODB=$$input ECO_NETS='touched_*.txt' ECO_CELLS='cells_*.txt' \
 	    $(call openroad_run,$(1)/eco/route,flow/lib/eco.tcl) || exit 1;,\
-	  for try in 1 2 3 4; do \
-	    $(2) LEVEL=$(3) ECO_STEP=route INPUT_ODB=$$input \
-	      $(call openroad_run,$(1)/eco/route,flow/lib/eco_plain_route.tcl) && break; \
-	    grep -q "^eco route (plain): DRT-1231 at" $(1)/eco/route.log && [ $$try != 4 ] || exit 1; \
-	    cp $(1)/eco/route.log $(1)/eco/route_stop_$$try.log; \
-	  done;) \
+	  $(call eco_plain_route,$(1),$(2),$(3),$$input,,route)) \
 	  $(if $(6),$(call eco_rounds,$(1),$(2),$(3),$(6)),\
-	  grep -h "^eco route" $(1)/eco/route.log)
+	  grep -h "^eco route" $(1)/eco/route.log || exit 1); \
+	  $(if $(filter-out 0,$(7)),$(call eco_slew_rounds,$(1),$(2),$(3),$(7)),true)
+endef
+
+# plain route, run again from the same database while the router stops on a
+# pin without access (DRT-1231). Arguments: folder, environment, level, input
+# database, nets (the touched nets by default), log name
+define eco_plain_route
+	  for try in 1 2 3 4; do \
+	    $(2) LEVEL=$(3) INPUT_ODB=$(4) $(if $(5),ECO_NETS=$(5)) \
+	      $(call openroad_run,$(1)/eco/$(6),flow/lib/eco_plain_route.tcl) && break; \
+	    grep -q "^eco route (plain): DRT-1231 at" $(1)/eco/$(6).log && [ $$try != 4 ] || exit 1; \
+	    cp $(1)/eco/$(6).log $(1)/eco/$(6)_stop_$$try.log; \
+	  done;
 endef
 
 # check rounds on $(1)/5_eco.odb after a route. Arguments: folder,
@@ -201,20 +215,48 @@ define eco_rounds
 	        $(call openroad_run,$(1)/eco/route_$$round,flow/lib/eco.tcl) || exit 1; \
 	      continue; \
 	    fi; \
-	    for try in 1 2 3 4; do \
-	      $(2) LEVEL=$(3) INPUT_ODB=$(1)/eco/round_$$round.odb ECO_NETS=offenders_$$round.txt \
-	        $(call openroad_run,$(1)/eco/route_plain,flow/lib/eco_plain_route.tcl) && break; \
-	      grep -q "^eco route (plain): DRT-1231 at" $(1)/eco/route_plain.log && [ $$try != 4 ] || exit 1; \
-	      cp $(1)/eco/route_plain.log $(1)/eco/route_plain_stop_$$try.log; \
-	    done; \
+	    $(call eco_plain_route,$(1),$(2),$(3),$(1)/eco/round_$$round.odb,offenders_$$round.txt,route_plain) \
 	  done; \
 	  [ $$clean = 1 ] || $(2) LEVEL=$(3) ECO_STEP=check ROUND=final INPUT_ODB=$(1)/5_eco.odb \
 	    $(call openroad_run,$(1)/eco/check_final,flow/lib/eco.tcl) || exit 1
 endef
 
+# slew rounds on $(1)/5_eco.odb after the route. Global-route parasitics read
+# long wires low, so the ECO's repair on them can leave pins over their limit
+# once extracted. The database is extracted, and while pins are over, a round
+# repairs their nets, routes them plainly and extracts again. A miss left at
+# the last round is not a stop: the stage keeps the round with the fewest
+# pins over, then the smallest worst excess, and names those pins, which
+# sign-off's electrical check then reports. Arguments: folder, environment,
+# level, rounds
+define eco_slew_rounds
+	  cp $(1)/5_eco.odb $(1)/eco/slew_0.odb; \
+	  $(2) LEVEL=$(3) ECO_STEP=measure ROUND=0 INPUT_ODB=$(1)/eco/slew_0.odb \
+	    $(call openroad_run,$(1)/eco/measure_0,flow/lib/eco.tcl) || exit 1; \
+	  last=0; \
+	  for round in $$(seq 1 $(4)); do \
+	    [ "$$(cut -d' ' -f1 $(1)/eco/slew_$$last.sum)" != 0 ] || break; \
+	    $(2) LEVEL=$(3) ECO_STEP=round ROUND=$$round INPUT_ODB=$(1)/eco/slew_$$last.odb SPEF=$(1)/eco/slew_$$last.spef \
+	      OUTPUT_ODB=$(1)/eco/round_$$round.odb $(call openroad_run,$(1)/eco/round_$$round,flow/lib/eco.tcl) || exit 1; \
+	    [ -f $(1)/eco/round_$$round.odb ] || continue; \
+	    $(call eco_plain_route,$(1),$(2),$(3),$(1)/eco/round_$$round.odb,touched_round_$$round.txt,route_round_$${round}) \
+	    cp $(1)/5_eco.odb $(1)/eco/slew_$$round.odb; \
+	    $(2) LEVEL=$(3) ECO_STEP=measure ROUND=$$round INPUT_ODB=$(1)/eco/slew_$$round.odb \
+	      $(call openroad_run,$(1)/eco/measure_$$round,flow/lib/eco.tcl) || exit 1; \
+	    last=$$round; \
+	  done; \
+	  best=$$(for sum in $(1)/eco/slew_*.sum; do round=$${sum##*slew_}; echo "$$(cat $$sum) $${round%.sum}"; done \
+	    | sort -k1,1n -k2,2g -k3,3n | head -n 1 | cut -d' ' -f3); \
+	  cp $(1)/eco/slew_$$best.odb $(1)/5_eco.odb; \
+	  { grep -h "^eco slew round" $(1)/eco/round_*.log $(1)/eco/measure_*.log 2>/dev/null | sort -s -n -k4,4; \
+	    echo "eco slew: round $$best kept, $$(cut -d' ' -f1 $(1)/eco/slew_$$best.sum) pins over"; \
+	    awk -F'\t' '{ unit = $$1 == "slew" ? "ps" : "fF"; printf "eco slew: %s %s %.1f %s, limit %.1f %s, left for sign-off\n", $$2, $$1, $$3, unit, $$4, unit }' \
+	      $(1)/eco/slew_$$best.tsv; } | tee $(1)/eco/slew.log
+endef
+
 eco-port: route-port
-	$(call stage,$(PORT),eco,$(PORT)/detail_route.key flow/rtr_port/setup.tcl flow/lib/eco.tcl flow/lib/eco_plain_route.tcl flow/lib/scan_timing.tcl $(FLOW_LIB) $(SDC_PORT),$(ECO_MODES) $(ECO_CORNERS) $(ECO_ROUNDS),\
-	  $(call eco_recipe,$(PORT),$(PORT_ENV) ECO_SETUP_ITERATIONS=$(ECO_SETUP_PORT),rtr_port,$(ECO_MODES),$(ECO_CORNERS),$(ECO_ROUNDS)))
+	$(call stage,$(PORT),eco,$(PORT)/detail_route.key flow/rtr_port/setup.tcl flow/lib/eco.tcl flow/lib/eco_plain_route.tcl flow/lib/scan_timing.tcl $(FLOW_LIB) $(SDC_PORT),$(ECO_MODES) $(ECO_CORNERS) $(ECO_ROUNDS) $(ECO_SLEW_ROUNDS),\
+	  $(call eco_recipe,$(PORT),$(PORT_ENV) ECO_SETUP_ITERATIONS=$(ECO_SETUP_PORT),rtr_port,$(ECO_MODES),$(ECO_CORNERS),$(ECO_ROUNDS),$(ECO_SLEW_ROUNDS)))
 	@grep -h "^eco" $(PORT)/eco/*.log
 
 # bad inputs of the partition's ECO route on its routed database
@@ -252,6 +294,56 @@ eco-case: final-port
 	  else \
 	    echo "CASE FAIL eco_$$kind: the stage did not stop on the planted ground wire"; tail -n 5 $(ECO_CASE_DIR)/$$kind/stage.log; exit 1; \
 	  fi; \
+	done
+
+# bad inputs of the slew rounds on the partition's ECO'd database
+# (tests/cases/eco_slew_plant.tcl): a net held with its driver on the
+# weakest inverter, on which two rounds must end with status 0 and name the
+# net's pins; a database without guides, on which the rounds must stop; and
+# a round given the SPEF that the ECO extracted before its repairs, which
+# must stop on the nets that SPEF lacks
+ECO_SLEW_CASES ?= weak guides spef
+define eco_slew_case
+	  case=$(ECO_CASE_DIR)/slew_$(1); rm -rf $$case && mkdir -p $$case/eco; \
+	  env="LEVEL_DIR=$$case SYNTH_DIR=$(PORT)/synth SDC_DIR=$(SDC_DIR_PORT) ECO_SETUP_ITERATIONS=0"; \
+	  env $$env LEVEL=rtr_port PLANT=$(1) INPUT_ODB=$(PORT)/5_eco.odb OUTPUT_ODB=$$case/5_eco.odb \
+	    $(call openroad_run,$$case/eco/plant,tests/cases/eco_slew_plant.tcl) || exit 1; \
+	  ( $(call eco_slew_rounds,$$case,env $$env,rtr_port,2) ) > $$case/stage.log 2>&1; \
+	  echo $$? > $$case/status
+endef
+
+eco-slew-case: eco-port
+	@for kind in $(ECO_SLEW_CASES); do \
+	  case=$(ECO_CASE_DIR)/slew_$$kind; \
+	  case $$kind in \
+	  weak) \
+	    $(call eco_slew_case,weak); \
+	    if [ $$(cat $$case/status) = 0 ] && [ -f $$case/eco/round_2.log ] \
+	        && grep -qFf <(sed 's/.*/eco slew: & slew/' $$case/eco/held_pins.txt) $$case/eco/slew.log; then \
+	      echo "CASE PASS eco_slew_weak: $$(grep -h "^eco slew case" $$case/eco/plant.log | tr '\n' ' ')"; \
+	      grep -h "^eco slew" $$case/eco/slew.log; \
+	    else \
+	      echo "CASE FAIL eco_slew_weak: the rounds did not end with status 0 naming the held net's pins"; tail -n 5 $$case/stage.log; exit 1; \
+	    fi ;; \
+	  guides) \
+	    $(call eco_slew_case,guides); \
+	    if [ $$(cat $$case/status) != 0 ] && grep -q "^Error: .*holds no global routing guides" $$case/stage.log; then \
+	      echo "CASE PASS eco_slew_guides: $$(grep -m1 "^Error: .*holds no global routing guides" $$case/stage.log)"; \
+	    else \
+	      echo "CASE FAIL eco_slew_guides: the rounds did not stop on the database without guides"; tail -n 5 $$case/stage.log; exit 1; \
+	    fi ;; \
+	  spef) \
+	    rm -rf $$case && mkdir -p $$case/eco; \
+	    LEVEL_DIR=$$case SYNTH_DIR=$(PORT)/synth SDC_DIR=$(SDC_DIR_PORT) ECO_SETUP_ITERATIONS=0 LEVEL=rtr_port ECO_STEP=round ROUND=1 \
+	      INPUT_ODB=$(PORT)/5_eco.odb SPEF=$(PORT)/eco/route.spef OUTPUT_ODB=$$case/eco/round_1.odb \
+	      $(call openroad_run,$$case/eco/round_1,flow/lib/eco.tcl) > $$case/stage.log 2>&1; \
+	    if [ $$? != 0 ] && grep -q "^Error: .*does not belong to the database" $$case/eco/round_1.out; then \
+	      echo "CASE PASS eco_slew_spef: $$(grep -m1 "^Error: .*does not belong to the database" $$case/eco/round_1.out)"; \
+	    else \
+	      echo "CASE FAIL eco_slew_spef: the round did not stop on the SPEF of another database"; tail -n 5 $$case/stage.log; exit 1; \
+	    fi ;; \
+	  *) echo "CASE FAIL eco_slew_$$kind: no such case"; exit 1 ;; \
+	  esac; \
 	done
 
 # fill, extraction, timing per mode and corner on the extracted parasitics,
@@ -318,5 +410,5 @@ check-top: place-top
 	openroad -python -exit scripts/check_floorplan.py drammen_rtr $(TOP)/3_place.odb $(TOP)/synth
 
 .PHONY: synth-port synth-top count-port floorplan-port pdn-port place-port check-port ci-place
-.PHONY: cts-port route-port eco-port eco-case final-port abstract-port
+.PHONY: cts-port route-port eco-port eco-case eco-slew-case final-port abstract-port
 .PHONY: floorplan-top pdn-top place-top check-top

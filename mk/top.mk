@@ -62,8 +62,8 @@ TOP_ECO_MODES := fast shift
 TOP_ECO_CORNERS := SS FF
 TOP_ECO_ROUNDS :=
 eco-top: route-top
-	$(call stage,$(TOP),eco,$(TOP)/route.key flow/drammen_rtr/setup.tcl flow/lib/eco.tcl flow/lib/eco_plain_route.tcl flow/lib/scan_timing.tcl $(FLOW_LIB) $(SDC_TOP) $(TOP_VIEWS),$(TOP_ECO_MODES) $(TOP_ECO_CORNERS) $(ECO_SETUP_TOP),\
-	  $(if $(TOP_ECO_CORNERS),$(call eco_recipe,$(TOP),$(TOP_ENV) ECO_SETUP_ITERATIONS=$(ECO_SETUP_TOP),drammen_rtr,$(TOP_ECO_MODES),$(TOP_ECO_CORNERS),$(TOP_ECO_ROUNDS)),\
+	$(call stage,$(TOP),eco,$(TOP)/route.key flow/drammen_rtr/setup.tcl flow/lib/eco.tcl flow/lib/eco_plain_route.tcl flow/lib/scan_timing.tcl $(FLOW_LIB) $(SDC_TOP) $(TOP_VIEWS),$(TOP_ECO_MODES) $(TOP_ECO_CORNERS) $(ECO_SETUP_TOP) $(ECO_SLEW_ROUNDS),\
+	  $(if $(TOP_ECO_CORNERS),$(call eco_recipe,$(TOP),$(TOP_ENV) ECO_SETUP_ITERATIONS=$(ECO_SETUP_TOP),drammen_rtr,$(TOP_ECO_MODES),$(TOP_ECO_CORNERS),$(TOP_ECO_ROUNDS),$(ECO_SLEW_ROUNDS)),\
 	    rm -rf $(TOP)/eco && cp $(TOP)/5_route.odb $(TOP)/5_eco.odb))
 	@grep -h "^eco" $(TOP)/eco/*.log 2>/dev/null || echo "eco: none at the top, routed database finished as it is"
 

@@ -23,6 +23,14 @@ if {![info exists eco_gated_scan_rows]} {
 if {![info exists eco_design_sessions]} {
   set eco_design_sessions {}
 }
+# slew rounds: the session that judges them, and the margin added in each
+# round above the gap measured on its nets
+if {![info exists eco_slew_session]} {
+  set eco_slew_session [expr {[llength $eco_design_sessions] > 0 ? [lindex $eco_design_sessions 0] : "shift:SS"}]
+}
+if {![info exists eco_slew_step]} {
+  set eco_slew_step 5
+}
 set eco_setup_iterations $::env(ECO_SETUP_ITERATIONS)
 set spef $eco_dir/route.spef
 
@@ -264,6 +272,187 @@ proc nets_near {block areas} {
   return $names
 }
 
+# start of an edit on the routed database. Fillers of a routed top leave no
+# room for new cells, and the finish stage fills the gaps again
+proc start_edit {label} {
+  global edit_before global_route_adjustments eco_phy_ports
+  remove_fillers
+  set edit_before [placement_snapshot]
+  foreach {layer adjustment} $global_route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental
+  # load the routed database's guides while every net is as routed: once a
+  # repair has changed a net they are no longer loaded, and a later
+  # estimate_parasitics -global_routing stops on EST-0005
+  if {![grt::have_routes]} {
+    error "$label: the routed database holds no global routing guides"
+  }
+
+  # no delay cell on the phy paths, which are timed against the forwarded
+  # and receive clocks, nor on the nets of their port buffers
+  set phy_nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![regexp $eco_phy_ports [$bterm getName]]} {
+      continue
+    }
+    set net [$bterm getNet]
+    lappend phy_nets [$net getName]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      set input [[$driver getInst] findITerm A]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        lappend phy_nets [[$input getNet] getName]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend phy_nets [[[$inst findITerm Y] getNet] getName]
+      }
+    }
+  }
+  set_dont_touch [get_nets $phy_nets]
+}
+
+# end of an edit: legalize, route globally, list the nets whose pins changed
+# or moved and the new or changed cells, and write the database when any net
+# was touched
+proc finish_edit {label name output} {
+  global edit_before eco_dir
+
+  # unchanged cells locked, so that no routed neighbour moves
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set inst_name [$inst getName]
+    if {[dict exists $edit_before $inst_name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $edit_before $inst_name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  # where new cells find no room between locked cells, the neighbours may move
+  # and their nets are routed again with the rest
+  if {[catch {detailed_placement} message]} {
+    puts "$label: no room with unchanged cells locked, neighbours may move ($message)"
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    detailed_placement
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_legal
+  global_route -end_incremental -allow_congestion -congestion_report_file $eco_dir/congestion_$name.rpt
+
+  # nets whose pins changed or moved
+  set touched {}
+  set cells {}
+  set added 0
+  set changed 0
+  set present [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set inst_name [$inst getName]
+    dict set present $inst_name 1
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {![dict exists $edit_before $inst_name]} {
+      incr added
+      lappend cells $inst_name
+      lappend touched {*}[signal_nets_of $inst]
+    } elseif {$now ne [lrange [dict get $edit_before $inst_name] 0 2]} {
+      incr changed
+      lappend cells $inst_name
+      lappend touched {*}[signal_nets_of $inst] {*}[lindex [dict get $edit_before $inst_name] 3]
+    }
+  }
+  set removed 0
+  dict for {inst_name record} $edit_before {
+    if {![dict exists $present $inst_name]} {
+      incr removed
+      lappend touched {*}[lindex $record 3]
+    }
+  }
+  set touched [lsort -unique $touched]
+  puts "$label: $added cells added, $changed resized or moved, $removed removed, [llength $touched] nets touched"
+  if {[llength $touched] == 0} {
+    return
+  }
+
+  set file [open $eco_dir/touched_$name.txt w]
+  puts $file [join $touched \n]
+  close $file
+  set file [open $eco_dir/cells_$name.txt w]
+  puts $file [join $cells \n]
+  close $file
+  report_corner_slacks "$label after, new nets unextracted"
+  write_db $output
+}
+
+# the session of the slew rounds, with the scan cases lifted as in the
+# design session, because sign-off judges the nets under them
+proc read_slew_session {spef} {
+  global eco_slew_session flow_dir dont_use_cells sdc_dir
+  lassign [split $eco_slew_session :] mode corner
+  read_timing $corner
+  uplevel #0 [list source $flow_dir/lib/rc.tcl]
+  set_dont_use $dont_use_cells
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_constraints $sdc_dir/$mode.sdc
+  apply_derates
+  if {[info procs implementation_margins] ne ""} {
+    implementation_margins $mode
+  }
+  set_propagated_clock [all_clocks]
+  unset_case_analysis [get_ports -quiet {scan_en test_mode scan_in*}]
+}
+
+# every routed net must be annotated, or the SPEF was extracted from another
+# database (an earlier round's, before its buffers split the nets). Nets
+# annotated in part are left to sign-off, since their wires miss a pin
+proc check_spef_matches {label spef} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set report [sta::redirect_string_end]
+  set block [ord::get_db_block]
+  set missing {}
+  foreach line [split [lindex [split [string map {"partially unannotated" \x01} $report] \x01] 0] \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      set net [$block findNet $name]
+    } else {
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    }
+    if {$net ne "NULL" && $net ne "" && [$net getWire] ne "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend missing [$net getName]
+    }
+  }
+  if {[llength $missing] > 0} {
+    error "$label: $spef does not belong to the database, [llength $missing] routed nets are not in it (first [lrange $missing 0 2])"
+  }
+}
+
+# pins over their slew or capacitance limit (kind slew or capacitance), or
+# every pin with a limit, in the report's units
+proc limit_pins {kind {violators 1}} {
+  sta::redirect_string_begin
+  report_check_types -max_$kind -max_count 100000000 -digits 3 -no_line_splits {*}[expr {$violators ? "-violators" : ""}]
+  set report [sta::redirect_string_end]
+  set pins {}
+  foreach {- pin limit value} [regexp -all -inline -line {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+-?[0-9.]+ \((?:VIOLATED|MET)\)} $report] {
+    if {!$violators || $value > $limit} {
+      lappend pins [list $kind $pin $value $limit]
+    }
+  }
+  return $pins
+}
+
 # extraction in a session that writes no database, because extracting in the
 # routing session rewrote every wire and broke two untouched nets
 if {$step eq "extract"} {
@@ -271,6 +460,114 @@ if {$step eq "extract"} {
   define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $spef
+  exit
+}
+
+# pins over their limits on parasitics extracted from an ECO'd database, with
+# the finish stage's extraction. One extraction serves every corner and the
+# limits are the same at SS and FF, so the slow corner alone is judged
+if {$step eq "measure"} {
+  set round $::env(ROUND)
+  read_db $::env(INPUT_ODB)
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  # a round repairs on the global route, so a database without guides stops
+  # the rounds before the first
+  if {![grt::have_routes]} {
+    error "eco slew round $round: $::env(INPUT_ODB) holds no global routing guides"
+  }
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $eco_dir/slew_$round.spef
+  read_slew_session $eco_dir/slew_$round.spef
+
+  set over [concat [limit_pins slew] [limit_pins capacitance]]
+  set worst 0.0
+  set file [open $eco_dir/slew_$round.tsv w]
+  foreach record $over {
+    lassign $record kind pin value limit
+    set worst [expr {max($worst, 100.0 * ($value - $limit) / $limit)}]
+    puts $file [join $record \t]
+  }
+  close $file
+  set file [open $eco_dir/slew_$round.sum w]
+  puts $file [format "%d %.2f" [llength $over] $worst]
+  close $file
+  puts [format "eco slew round %s: %d pins over their slew or capacitance limit on extracted parasitics, the worst %.1f%% over" \
+    $round [llength $over] $worst]
+  exit
+}
+
+# a round of repair on the pins that extraction found over their limits. The
+# repair estimates the named nets from the global route at a margin above the
+# gap that extraction measured on them, and every other net is held, since
+# repair_design takes no list of nets
+if {$step eq "round"} {
+  set round $::env(ROUND)
+  set label "eco slew round $round"
+  read_db $::env(INPUT_ODB)
+  set block [ord::get_db_block]
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  read_slew_session $::env(SPEF)
+  check_spef_matches $label $::env(SPEF)
+  set over [concat [limit_pins slew] [limit_pins capacitance]]
+  if {[llength $over] == 0} {
+    puts "$label: nothing over its limit"
+    exit
+  }
+
+  start_edit $label
+  estimate_parasitics -global_routing
+  set gaps [dict create slew 0.0 capacitance 0.0]
+  foreach kind {slew capacitance} {
+    set estimate [dict create]
+    foreach record [limit_pins $kind 0] {
+      dict set estimate [lindex $record 1] [lindex $record 2]
+    }
+    foreach record $over {
+      lassign $record over_kind pin value limit
+      if {$over_kind eq $kind && [dict exists $estimate $pin]} {
+        dict set gaps $kind [expr {max([dict get $gaps $kind], 100.0 * ($value - [dict get $estimate $pin]) / $limit)}]
+      }
+    }
+  }
+  set slew_margin [expr {min(90, max($eco_slew_margin, int(ceil([dict get $gaps slew]))) + $eco_slew_step * $round)}]
+  set cap_margin [expr {min(90, max($eco_cap_margin, int(ceil([dict get $gaps capacitance]))) + $eco_slew_step * $round)}]
+  puts [format "%s: %d pins over, extracted above the estimate by up to %.1f%% of the slew limit and %.1f%% of the capacitance limit, margins %d%% and %d%%" \
+    $label [llength $over] [dict get $gaps slew] [dict get $gaps capacitance] $slew_margin $cap_margin]
+
+  set named [dict create]
+  foreach record $over {
+    set pin [sta::find_pin [lindex $record 1]]
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {$net ne "NULL"} {
+      dict set named [$net getName] 1
+    }
+  }
+  set held {}
+  foreach net [$block getNets] {
+    if {![$net isDoNotTouch] && ![dict exists $named [$net getName]]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+
+  # wires are split as well, at a length that halves the longest named net in
+  # the first round and shortens in each round after, because where the
+  # wire's resistance sets the slew a larger driver gains nothing
+  set units [$block getDbUnitsPerMicron]
+  set longest 0
+  foreach name [dict keys $named] {
+    set box [[$block findNet $name] getTermBBox]
+    set longest [expr {max($longest, [$box dx] + [$box dy])}]
+  }
+  set max_length [format %.1f [expr {$longest / double($units) / ($round + 1)}]]
+  puts "$label: repair on [dict size $named] named nets with [llength $held] other nets held, wires split above $max_length um"
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_length
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+
+  finish_edit $label round_$round $::env(OUTPUT_ODB)
   exit
 }
 
@@ -456,45 +753,7 @@ if {$step eq "repair"} {
     exit
   }
 
-  # fillers of a routed top leave no room for new cells, and the finish
-  # stage fills the gaps again
-  remove_fillers
-  set before [placement_snapshot]
-  foreach {layer adjustment} $global_route_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-  global_route -start_incremental
-  # load the routed database's guides while every net is as routed: once a
-  # repair has changed a net they are no longer loaded, and a later
-  # estimate_parasitics -global_routing stops on EST-0005
-  if {![grt::have_routes]} {
-    error "eco $mode $corner: the routed database holds no global routing guides"
-  }
-
-  # no delay cell on the phy paths, which are timed against the forwarded
-  # and receive clocks, nor on the nets of their port buffers
-  set phy_nets {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {![regexp $eco_phy_ports [$bterm getName]]} {
-      continue
-    }
-    set net [$bterm getNet]
-    lappend phy_nets [$net getName]
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL"} {
-      set input [[$driver getInst] findITerm A]
-      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
-        lappend phy_nets [[$input getNet] getName]
-      }
-    }
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-        lappend phy_nets [[[$inst findITerm Y] getNet] getName]
-      }
-    }
-  }
-  set_dont_touch [get_nets $phy_nets]
+  start_edit "eco $mode $corner"
 
   set design_last [expr {[llength $eco_design_sessions] > 0}]
   set design_repair [expr {$slews + $caps > 0 && (!$design_last || "$mode:$corner" in $eco_design_sessions)}]
@@ -519,72 +778,7 @@ if {$step eq "repair"} {
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   }
 
-  # unchanged cells locked, so that no routed neighbour moves
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
-        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  # where new cells find no room between locked cells, the neighbours may move
-  # and their nets are routed again with the rest
-  if {[catch {detailed_placement} message]} {
-    puts "eco $mode $corner: no room with unchanged cells locked, neighbours may move ($message)"
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
-    detailed_placement
-  }
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_legal
-  global_route -end_incremental -allow_congestion -congestion_report_file $eco_dir/congestion_${mode}_$corner.rpt
-
-  # nets whose pins changed or moved
-  set touched {}
-  set cells {}
-  set added 0
-  set changed 0
-  set present [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    dict set present $name 1
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {![dict exists $before $name]} {
-      incr added
-      lappend cells $name
-      lappend touched {*}[signal_nets_of $inst]
-    } elseif {$now ne [lrange [dict get $before $name] 0 2]} {
-      incr changed
-      lappend cells $name
-      lappend touched {*}[signal_nets_of $inst] {*}[lindex [dict get $before $name] 3]
-    }
-  }
-  set removed 0
-  dict for {name record} $before {
-    if {![dict exists $present $name]} {
-      incr removed
-      lappend touched {*}[lindex $record 3]
-    }
-  }
-  set touched [lsort -unique $touched]
-  puts "eco $mode $corner: $added cells added, $changed resized or moved, $removed removed, [llength $touched] nets touched"
-  if {[llength $touched] == 0} {
-    exit
-  }
-
-  set file [open $eco_dir/touched_${mode}_$corner.txt w]
-  puts $file [join $touched \n]
-  close $file
-  set file [open $eco_dir/cells_${mode}_$corner.txt w]
-  puts $file [join $cells \n]
-  close $file
-  report_corner_slacks "eco $mode $corner after, new nets unextracted"
-  write_db $output
+  finish_edit "eco $mode $corner" ${mode}_$corner $output
   exit
 }
 

@@ -99,6 +99,11 @@ foreach inst [$block getInsts] {
   }
 }
 
+# read data of the lower pairs passes the high SRAMs in the margin beside the
+# notch. Vertical tracks within 0.1 um of the notch edge are blocked, because a
+# via there has its landing pad inside the cut-out's wide-metal spacing.
+block_edge_tracks [lindex $notch 0] 0 [expr {$notch_height + $m}] 0.1 {M3 M5 M7}
+
 # phy pins over each partition, in the partition's own order
 set die_top [expr {$core_height + 2 * $m}]
 for {set k 0} {$k < 4} {incr k} {

@@ -75,15 +75,44 @@ set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
 # the partition model states its input hold times at nominal delay, while
 # flat timing derates the partition's own clock tree, so hold checks at the
-# partition pins are scaled as that tree is wherever hold is repaired
+# partition pins are scaled as that tree is wherever hold is repaired.
+# The nic and scan inputs count from the mean register arrival, which flat
+# timing takes over the partitions' registers as well. Those arrive earlier
+# than the top's own, so the inputs' minimum delays are moved earlier by the
+# difference of the reference arrivals that flat timing and the top's own
+# timing of release 1.1 chose (ps). The constraints' minimum is 0
+set mean_arrival_lead {
+  fast {SS 60.5 FF 29.2}
+  compat {SS 60.5 FF 29.2}
+  shift {SS 36.3 FF 19.3}
+}
 proc implementation_margins {mode} {
+  global mean_arrival_lead nic_edge scan_edge
   set_timing_derate -cell_check -early 1.05 [get_cells u_port_*]
+
+  # the corner is the one whose cell libraries the session has read
+  set corners {}
+  foreach corner {SS FF} {
+    if {[llength [get_libs -quiet *_${corner}_nldm_*]] > 0} {
+      lappend corners $corner
+    }
+  }
+  if {[llength $corners] != 1} {
+    error "implementation margins need the libraries of one corner, SS or FF, and found [llength $corners]"
+  }
+  set lead [dict get $mean_arrival_lead $mode [lindex $corners 0]]
+  set_input_delay {*}$nic_edge -min [expr {-$lead}] [get_ports {nic_inj_valid nic_inj_flit* nic_inj_side* nic_ej_credit}]
+  if {$mode eq "shift"} {
+    set_input_delay {*}$scan_edge -min [expr {-$lead}] [get_ports scan_in*]
+  }
 }
 
 # ECO on the routed database
 # phy ports and their buffers take no repair, and scan ports keep their
-# constraints in shift
-set eco_hold_margin 3.0
+# constraints in shift. The final extraction read hold at FF up to 9.3 ps
+# below the eco's own timing on nets that it did not touch, since its new
+# wires add coupling (the clock of u_inbuf_4.u_sram_lo, release 1.1)
+set eco_hold_margin 10.0
 # extracted slew exceeds the global-route estimate by up to 28.9% of the
 # limit, and capacitance by up to 15.9%, with the fitted layer RC (make
 # eco-margins on release 1.1)

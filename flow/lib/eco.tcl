@@ -389,6 +389,45 @@ proc finish_edit {label name output} {
   write_db $output
 }
 
+# a copy of a SPEF without the nets named
+proc spef_without {source target names} {
+  set dropped [dict create]
+  foreach name $names {
+    dict set dropped [string map {\\ {}} $name] 1
+  }
+  set map [dict create]
+  set in_map 0
+  set skipping 0
+  set removed 0
+  set input [open $source]
+  set output [open $target w]
+  while {[gets $input line] >= 0} {
+    if {[string match {\*NAME_MAP*} $line]} {
+      set in_map 1
+    } elseif {$in_map} {
+      if {[regexp {^(\*[0-9]+)\s+(\S+)$} $line -> key name]} {
+        dict set map $key [string map {\\ {}} $name]
+      } elseif {[string trim $line] ne ""} {
+        set in_map 0
+      }
+    }
+    if {[string match {\*D_NET *} $line]} {
+      set key [lindex [split $line] 1]
+      set name [expr {[dict exists $map $key] ? [dict get $map $key] : [string map {\\ {}} $key]}]
+      set skipping [dict exists $dropped $name]
+      incr removed $skipping
+    }
+    if {!$skipping} {
+      puts $output $line
+    } elseif {[string match {\*END*} $line]} {
+      set skipping 0
+    }
+  }
+  close $input
+  close $output
+  puts "eco: [dict size $dropped] nets changed by earlier sessions, $removed of them left out of the SPEF"
+}
+
 # the session of the slew rounds, with the scan cases lifted as in the
 # design session, because sign-off judges the nets under them
 proc read_slew_session {spef} {
@@ -726,8 +765,19 @@ if {$step eq "repair"} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
   set_dont_use $dont_use_cells
 
-  # nets changed by an earlier session keep their old parasitics until finish
-  read_spef $spef
+  # nets that an earlier session changed take placement estimates, because
+  # the SPEF holds them as routed before the change: a net split by slew
+  # repair kept its whole old wire and read 8 to 41 ps too much hold at FF
+  set changed [glob -nocomplain $eco_dir/touched_*.txt]
+  if {[llength $changed] > 0} {
+    estimate_parasitics -placement
+    set session_spef $eco_dir/route_${mode}_$corner.spef
+    spef_without $spef $session_spef [read_names $eco_dir touched_*.txt]
+    read_spef $session_spef
+    file delete $session_spef
+  } else {
+    read_spef $spef
+  }
   set ::clock_tree_built 1
   read_constraints $sdc_dir/$mode.sdc
   apply_derates
@@ -748,7 +798,7 @@ if {$step eq "repair"} {
   puts [format "eco %s %s before: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance pins" \
     $mode $corner $setup $hold $slews $caps]
   set setup_repair [expr {$corner eq "SS" && $setup < 0.0 && $eco_setup_iterations > 0}]
-  if {!$setup_repair && $hold >= 0.0 && $slews + $caps == 0} {
+  if {!$setup_repair && $hold >= $eco_hold_margin && $slews + $caps == 0} {
     puts "eco $mode $corner: nothing to repair"
     exit
   }
@@ -767,7 +817,7 @@ if {$step eq "repair"} {
     repair_timing -setup -setup_margin 0 -max_iterations $eco_setup_iterations -max_utilization $max_utilization \
       -skip_buffering -skip_buffer_removal -skip_gate_cloning
   }
-  if {$hold < 0.0} {
+  if {$hold < $eco_hold_margin} {
     unset_dont_use [get_lib_cells $hold_cells]
     repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
     set_dont_use [get_lib_cells $hold_cells]

@@ -106,6 +106,8 @@ A packet's input and output are released in the cycle R that reads its tail, so 
 
 The grant's credit strobe ``t2p_grant_*`` is driven by the grant register in cycle A + 1. The partition's capture register holds it in A + 2, its count register shows it in A + 3, and the top's capture register shows that count in A + 4. The credit check starts from a register, so the allocation in a cycle c uses the count that the top holds in c − 1, less the grants of cycles c − 4 to c − 1, which that count cannot show yet. A credit return is therefore counted one cycle later than the count shows it. Because the strobe is tied to the grant, not to the head flit, a grant whose flits wait behind a stopped transmit FIFO is still charged at once.
 
+The checks themselves are registered, so that no count is compared inside the allocation cycle. In each cycle the allocator works out, from the counts of the next cycle, whether every port has room for one shared packet, for one escape packet and for two, and which port has more free shared slots than another. The room checks are taken with and without the grant that the port may receive in the current cycle, and that grant selects between them in front of the register. The NIC likewise sends whether its ejection count of the next cycle holds at least one credit and at least two, and the allocator registers the ejection check less its own grant. Each port's link state is compared with UP as it is captured from ``p2t``. An output is then available through one gate of registers (free, not held, link UP or ejection room). The registered checks equal the checks on the captured counts in every cycle, which ``make equiv-top`` proves against release 1.1.
+
 Latency
 -------
 

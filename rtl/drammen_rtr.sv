@@ -111,7 +111,6 @@ module drammen_rtr (
   logic [3:0]           evt_crc;
   logic [3:0]           evt_drop;
   logic [3:0]           evt_lost;
-  logic [3:0]           link_up;
 
   logic [4:0][5:0]      head_valid;
   logic [4:0][5:0][4:0] head_min;
@@ -152,7 +151,7 @@ module drammen_rtr (
   logic [3:0]           grant_sh;
   logic                 grant_nic;
   logic [3:0]           out_busy;
-  logic                 ej_ready;
+  logic [1:0]           ej_room_next;
 
   logic [5:0]           cfg_my_x;
   logic [5:0]           cfg_my_y;
@@ -448,12 +447,6 @@ module drammen_rtr (
     end
   end
 
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      link_up[p] = link_state[p] == 2'd2;
-    end
-  end
-
   // input buffers
   rtr_inbuf #(
     .PORT (0)
@@ -676,9 +669,9 @@ module drammen_rtr (
     .in_out       (in_out),
     .cred_esc     (cred_esc),
     .cred_sh      (cred_sh),
-    .link_up      (link_up),
+    .link_state_next (p2t_link_state),
     .hold         (cfg_hold_alloc),
-    .ej_ready     (ej_ready),
+    .ej_room_next (ej_room_next),
     .out_stop     ({1'b0, tx_stop}),
     .gnt          (gnt),
     .gnt_vc       (gnt_vc),
@@ -743,7 +736,7 @@ module drammen_rtr (
     .ej_data        (out_data[4]),
     .ej_src         (out_src_nic),
     .ej_grant       (grant_nic),
-    .ej_ready       (ej_ready)
+    .ej_room_next   (ej_room_next)
   );
 
   rtr_regs u_regs (

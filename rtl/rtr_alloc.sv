@@ -15,9 +15,9 @@ module rtr_alloc (
 
   input  logic [3:0][1:0]      cred_esc,
   input  logic [3:0][3:0]      cred_sh,
-  input  logic [3:0]           link_up,
+  input  logic [3:0][1:0]      link_state_next,
   input  logic [3:0]           hold,
-  input  logic                 ej_ready,
+  input  logic [1:0]           ej_room_next,
   input  logic [4:0]           out_stop,
 
   output logic [4:0]           gnt,
@@ -47,14 +47,16 @@ module rtr_alloc (
   logic [3:0][3:0] sh_next;
   logic [3:0][3:0] more_next;
   logic [3:0][3:0] more2_next;
-  logic [3:0][1:0] esc_base;
-  logic [3:0][3:0] sh_base;
+  logic [3:0]      grant_esc_next;
+  logic [3:0]      grant_sh_next;
   logic [3:0][3:0] more;
   logic [3:0][3:0] more2;
   logic [3:0]      esc_one;
   logic [3:0]      esc_two;
   logic [3:0]      sh_one;
   logic [3:0][3:0] beats;
+  logic [3:0]      link_up;
+  logic            ej_ready;
 
   logic [4:0][5:0]      cand_elig;
   logic [4:0][5:0][4:0] cand_out;
@@ -110,9 +112,9 @@ module rtr_alloc (
 
   assign in_free = in_ready;
 
-  // credit checks start from a register, so the count captured in the cycle before is used
-  // less the four grants it cannot show yet, and only the newest grant is taken off here.
-  // a credit return therefore counts one cycle later than it could
+  // The credit checks are registered from the counts of the cycle before, less the grants
+  // those counts cannot show yet. The grant of the current cycle selects between the checks
+  // with and without it, so a credit return counts one cycle later than it could.
   always_comb begin
     for (int o = 0; o < 4; o++) begin
       logic [2:0] esc_pending;
@@ -135,24 +137,30 @@ module rtr_alloc (
     end
   end
 
+  // room checks, one cycle ahead
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      esc_base <= '0;
-      sh_base <= '0;
+      esc_one <= '0;
+      esc_two <= '0;
+      sh_one <= '0;
       more <= '0;
       more2 <= '0;
+      link_up <= '0;
+      ej_ready <= 1'b0;
     end else begin
-      esc_base <= esc_next;
-      sh_base <= sh_next;
+      for (int o = 0; o < 4; o++) begin
+        esc_one[o] <= grant_esc_next[o] ? esc_next[o][1] : esc_next[o] != 2'd0;
+        esc_two[o] <= !grant_esc_next[o] & esc_next[o][1];
+        sh_one[o] <= grant_sh_next[o] ? sh_next[o] > 4'd1 : sh_next[o] != 4'd0;
+        link_up[o] <= link_state_next[o] == 2'd2;
+      end
       more <= more_next;
       more2 <= more2_next;
+      ej_ready <= out_any[4] ? ej_room_next[1] : ej_room_next[0];
     end
   end
 
   for (genvar o = 0; o < 4; o++) begin : g_room
-    assign esc_one[o] = grant_esc[o] ? esc_base[o][1] : esc_base[o] != 2'd0;
-    assign esc_two[o] = !grant_esc[o] & esc_base[o][1];
-    assign sh_one[o] = grant_sh[o] ? sh_base[o] > 4'd1 : sh_base[o] != 4'd0;
     assign oavail[o] = out_free[o] & !hold[o] & link_up[o];
   end
 
@@ -315,6 +323,8 @@ module rtr_alloc (
 
     for (int o = 0; o < 4; o++) begin
       out_gnt_esc[o] = |(out_gnt[o] & offer_esc);
+      grant_esc_next[o] = out_any[o] & out_gnt_esc[o];
+      grant_sh_next[o] = out_any[o] & !out_gnt_esc[o];
     end
 
     for (int i = 0; i < 5; i++) begin
@@ -342,10 +352,8 @@ module rtr_alloc (
       sh_d1 <= '0;
       sh_d2 <= '0;
     end else begin
-      for (int o = 0; o < 4; o++) begin
-        grant_esc[o] <= out_any[o] & out_gnt_esc[o];
-        grant_sh[o] <= out_any[o] & !out_gnt_esc[o];
-      end
+      grant_esc <= grant_esc_next;
+      grant_sh <= grant_sh_next;
       grant_nic <= out_any[4];
       esc_d1 <= grant_esc;
       esc_d2 <= esc_d1;

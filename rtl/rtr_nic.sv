@@ -36,7 +36,7 @@ module rtr_nic (
   input  logic [127:0] ej_data,
   input  logic [2:0]   ej_src,
   input  logic         ej_grant,
-  output logic         ej_ready
+  output logic [1:0]   ej_room_next
 );
 
   logic         cap_valid;
@@ -50,6 +50,7 @@ module rtr_nic (
 
   logic         ej_credit_q;
   logic [3:0]   ej_count;
+  logic [3:0]   ej_count_next;
 
   logic [1:0]   esc_pending;
   logic [3:0]   sh_pending;
@@ -139,17 +140,22 @@ module rtr_nic (
   end
 
   // ejection credits, less the grant not yet counted
+  assign ej_count_next = ej_count + {3'b000, ej_credit_q} - {3'b000, ej_grant};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ej_credit_q <= 1'b0;
       ej_count <= '0;
     end else begin
       ej_credit_q <= nic_ej_credit & nic_up;
-      ej_count <= ej_count + {3'b000, ej_credit_q} - {3'b000, ej_grant};
+      ej_count <= ej_count_next;
     end
   end
 
-  assign ej_ready = ej_count > {3'b000, ej_grant};
+  // room for one and for two grants in the next cycle, which the allocator
+  // registers less its own grant
+  assign ej_room_next[0] = ej_count_next != 4'd0;
+  assign ej_room_next[1] = ej_count_next > 4'd1;
 
   // ejection port
   assign nic_ej_valid = ej_valid;

@@ -140,7 +140,7 @@ repair_design -slew_margin 25 -cap_margin 15
 set_case_analysis 0 $scan_ports
 write_db $out_dir/3_4_repair.odb
 
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin $place_setup_margin -repair_tns 100
 unset_dont_touch $phy_nets
 write_db $out_dir/3_5_timing_repair.odb
 

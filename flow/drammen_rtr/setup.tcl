@@ -41,6 +41,9 @@ set scan_chains {
 
 # placement
 set place_density 0.60
+# 5% of the period with ideal clocks, because the tree, the route and
+# extraction each take some of it, and a repair to zero stops there
+set place_setup_margin 59.0
 set phy_buffer_cell BUFx4_ASAP7_75t_R
 
 # clock tree

@@ -30,10 +30,6 @@ foreach inst [$block getInsts] {
 }
 puts "sram clock pins: [expr {[llength $sram_pins] / 2}] taken off"
 
-# core_clk trunk to the partitions
-# the builder ignores the partitions' own insertion and clocks them far too
-# late, so they get a fixed trunk, and the tree is built below the mux and on
-# the link clocks
 proc add_buffer {block master name x y input output} {
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $inst setLocation $x $y
@@ -42,38 +38,191 @@ proc add_buffer {block master name x y input output} {
   [$inst findITerm Y] connect $output
   return $inst
 }
-set port_net [$block findNet core_clk]
-set partition_pins {}
-foreach iterm [$port_net getITerms] {
-  if {[[[$iterm getInst] getMaster] getName] eq "rtr_port"} {
-    lassign [$iterm getAvgXY] found x y
-    lappend partition_pins [list $x $y $iterm]
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc partition_pins {block name} {
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "rtr_port"} {
+      set iterm [$inst findITerm $name]
+      lassign [$iterm getAvgXY] found x y
+      lappend pins [list $x $y $iterm]
+    }
+  }
+  return [lsort -integer -index 0 $pins]
+}
+
+# split a trunk at the row's middle and at each pair's middle, so that the
+# east pair is not clocked later than the west pair
+proc partition_trunk {block net_prefix cell_prefix source pins y} {
+  set trunk_net [odb::dbNet_create $block ${net_prefix}_trunk]
+  $trunk_net setSigType CLOCK
+  set x [expr {([lindex $pins 0 0] + [lindex $pins 3 0]) / 2}]
+  add_buffer $block BUFx16f_ASAP7_75t_L ${cell_prefix}_middle $x $y $source $trunk_net
+  foreach side {west east} pair [list [lrange $pins 0 1] [lrange $pins 2 3]] {
+    set branch_net [odb::dbNet_create $block ${net_prefix}_$side]
+    $branch_net setSigType CLOCK
+    set x [expr {([lindex $pair 0 0] + [lindex $pair 1 0]) / 2}]
+    add_buffer $block BUFx16f_ASAP7_75t_L ${cell_prefix}_$side $x $y $trunk_net $branch_net
+    foreach pin $pair {
+      set iterm [lindex $pin 2]
+      $iterm disconnect
+      $iterm connect $branch_net
+    }
   }
 }
-set partition_pins [lsort -integer -index 0 $partition_pins]
-set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 
+# core_clk trunk to the partitions
+# the builder ignores the partitions' own insertion and clocks them far too
+# late, so they get a fixed trunk, and the tree is built below the mux and on
+# the link clocks
+set port_net [$block findNet core_clk]
+set partition_pins [partition_pins $block core_clk]
+set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set root_net [odb::dbNet_create $block core_clk_root]
 $root_net setSigType CLOCK
 add_buffer $block BUFx16f_ASAP7_75t_L clk_trunk_root [expr {[$port_box xMin] - 3000}] [$port_box yMin] $port_net $root_net
-
-# split the trunk at the row's middle and at each pair's middle, so that the
-# east pair is not clocked later than the west pair
-set trunk_net [odb::dbNet_create $block core_clk_trunk]
-$trunk_net setSigType CLOCK
 set trunk_y [expr {[lindex $partition_pins 0 1] - 4000}]
-set trunk_x [expr {([lindex $partition_pins 0 0] + [lindex $partition_pins 3 0]) / 2}]
-add_buffer $block BUFx16f_ASAP7_75t_L clk_trunk_middle $trunk_x $trunk_y $root_net $trunk_net
-foreach side {west east} pair [list [lrange $partition_pins 0 1] [lrange $partition_pins 2 3]] {
-  set branch_net [odb::dbNet_create $block core_clk_$side]
-  $branch_net setSigType CLOCK
-  set x [expr {([lindex $pair 0 0] + [lindex $pair 1 0]) / 2}]
-  add_buffer $block BUFx16f_ASAP7_75t_L clk_trunk_$side $x $trunk_y $trunk_net $branch_net
-  foreach pin $pair {
-    set iterm [lindex $pin 2]
-    $iterm disconnect
-    $iterm connect $branch_net
+partition_trunk $block core_clk clk_trunk $root_net $partition_pins $trunk_y
+
+# scan_clk trunk
+# In shift the partitions take scan_clk at their own pins and the top's
+# registers take it through the mux. Placement left one repair-buffered net
+# along the row that reached the pins 41 ps apart, so scan_clk gets a trunk
+# like core_clk's from its port buffer, and the mux input a feed of its own
+# that is delayed once the tree is balanced. The feed has its own driver
+# beside the trunk's root, because with both on one net the 150 um to the
+# row's middle arrived at a 155 ps slew.
+set scan_pins [partition_pins $block scan_clk]
+foreach iterm [[$block findNet scan_clk] getITerms] {
+  if {[$iterm isInputSignal]} {
+    set port_buffer [$iterm getInst]
   }
+}
+set scan_source [[$port_buffer findITerm Y] getNet]
+set repair_buffers {}
+set mux_inputs {}
+set nets [list $scan_source]
+while {[llength $nets] > 0} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend repair_buffers $inst
+      lappend nets [[$inst findITerm Y] getNet]
+    } elseif {[[$inst getMaster] getName] ne "rtr_port"} {
+      lappend mux_inputs $iterm
+    }
+  }
+}
+foreach iterm $mux_inputs {
+  $iterm disconnect
+}
+set repair_nets [lmap inst $repair_buffers {[$inst findITerm Y] getNet}]
+foreach inst $repair_buffers {
+  odb::dbInst_destroy $inst
+}
+foreach net $repair_nets {
+  odb::dbNet_destroy $net
+}
+lassign [[$port_buffer findITerm Y] getAvgXY] found x y
+set scan_root_net [odb::dbNet_create $block scan_clk_root]
+$scan_root_net setSigType CLOCK
+add_buffer $block BUFx16f_ASAP7_75t_L scan_trunk_root [expr {int($x)}] [expr {int($y)}] $scan_source $scan_root_net
+partition_trunk $block scan_clk scan_trunk $scan_root_net $scan_pins [expr {$trunk_y - 2000}]
+set scan_spoke_net [odb::dbNet_create $block scan_clk_mux_spoke]
+$scan_spoke_net setSigType CLOCK
+add_buffer $block $clock_region_buffer scan_clk_mux_drive [expr {int($x)}] [expr {int($y)}] $scan_root_net $scan_spoke_net
+set scan_mux_net [odb::dbNet_create $block scan_clk_mux]
+$scan_mux_net setSigType CLOCK
+lassign [[lindex $mux_inputs 0] getAvgXY] found x y
+add_buffer $block $clock_balance_cell scan_clk_mux_feed [expr {int($x)}] [expr {int($y)}] $scan_spoke_net $scan_mux_net
+foreach iterm $mux_inputs {
+  $iterm connect $scan_mux_net
+}
+puts "scan_clk trunk: [llength $scan_pins] partition pins, [llength $mux_inputs] mux inputs, [llength $repair_buffers] repair buffers removed"
+
+# register tree root beside the scan mux
+# The mux drove the builder's root 34 um away, at 71 ps and a 101 ps slew,
+# so it now drives one buffer at its output, and that buffer drives one
+# driver for each region and one for the clock gates beside it. A single
+# root net to every region took 99 ps to the far one.
+set mux_net [$block findNet clk]
+set mux_driver [net_driver $mux_net]
+set mux_box [[$mux_driver getInst] getBBox]
+set tree_net [odb::dbNet_create $block clk_tree]
+$tree_net setSigType CLOCK
+set tree_root [add_buffer $block $clock_region_buffer clk_root [$mux_box xMax] [$mux_box yMin] $mux_net $tree_net]
+lassign [[$tree_root findITerm Y] getAvgXY] found root_x root_y
+set root_x [expr {int($root_x)}]
+set root_y [expr {int($root_y)}]
+set gate_net [odb::dbNet_create $block clk_gates]
+$gate_net setSigType CLOCK
+add_buffer $block $clock_region_buffer clk_gates_drive $root_x $root_y $tree_net $gate_net
+
+# register regions
+# The builder hung the far end of the west arm on leaf wires of up to 138 um
+# inside the L's bounding box, so the registers are split into the lower and
+# upper half of the arm and the band above the notch, each with a buffer at
+# its centre.
+set dbu [$block getDbUnitsPerMicron]
+set notch_top [expr {int([lindex $notch 3] * $dbu)}]
+set regions [dict create]
+foreach iterm [$mux_net getITerms] {
+  if {![$iterm isInputSignal] || [$iterm getInst] eq $tree_root} {
+    continue
+  }
+  set master [[$iterm getInst] getMaster]
+  if {![$master isSequential] || [string match ICG* [$master getName]]} {
+    $iterm disconnect
+    $iterm connect $gate_net
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  set region [expr {$y >= $notch_top ? "corner" : ($y >= $notch_top / 2 ? "arm_north" : "arm_south")}]
+  dict lappend regions $region $iterm
+}
+set region_nets {}
+dict for {region iterms} $regions {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x [expr {int($x)}]
+    incr sum_y [expr {int($y)}]
+  }
+  set x [expr {$sum_x / [llength $iterms]}]
+  set y [expr {$sum_y / [llength $iterms]}]
+  set input [odb::dbNet_create $block clk_${region}_spoke]
+  $input setSigType CLOCK
+  add_buffer $block $clock_region_buffer clk_${region}_drive $root_x $root_y $tree_net $input
+  if {abs($x - $root_x) + abs($y - $root_y) > $region_repeater_distance * $dbu} {
+    set spoke $input
+    set input [odb::dbNet_create $block clk_${region}_far]
+    $input setSigType CLOCK
+    add_buffer $block $clock_region_buffer clk_${region}_repeater [expr {($x + $root_x) / 2}] [expr {($y + $root_y) / 2}] $spoke $input
+  }
+  set region_net [odb::dbNet_create $block clk_$region]
+  $region_net setSigType CLOCK
+  add_buffer $block $clock_region_buffer clk_${region}_root $x $y $input $region_net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $region_net
+  }
+  lappend region_nets clk_$region
+  puts [format "clock region %s: %d registers, root at (%.1f, %.1f)" $region [llength $iterms] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
 detailed_placement
@@ -83,10 +232,10 @@ foreach inst [$block getInsts] {
     lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
-puts "core_clk trunk: [llength $partition_pins] partition pins, tree on clk and [llength $gated_nets] gated nets"
+puts "core_clk trunk: [llength $partition_pins] partition pins, tree on [llength $region_nets] regions and [llength $gated_nets] gated nets"
 
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -clk_nets [list clk lnk_fast_clk lnk_slow_clk {*}$gated_nets] \
+  -clk_nets [list {*}$region_nets lnk_fast_clk lnk_slow_clk {*}$gated_nets] \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
 # register leaves through buffers only, so no SRAM lands behind a clock gate
@@ -118,15 +267,6 @@ proc clock_leaves {root} {
     }
   }
   return $leaves
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
 }
 
 # each SRAM gets its own driver, fed a few levels above its nearest leaf, so
@@ -371,10 +511,10 @@ proc balance_branch {block net target applied} {
 }
 
 # trim each branch with its own chain by the size of its last stage, and each
-# SRAM by the size of its driver too, to end nearest the target without
-# passing it
+# SRAM and the mux feed by the size of its driver too, to end nearest the
+# target without passing it
 proc trim_branch {block net target} {
-  global latest clock_trim_cells sram_clock_drivers sram_nets trims
+  global latest clock_trim_cells sram_clock_drivers sram_nets trimmed_feeds trims
   set driver [net_driver $net]
   if {$driver eq "NULL"} {
     return
@@ -386,6 +526,9 @@ proc trim_branch {block net target} {
   }
   if {[$net getName] in $sram_nets} {
     lappend slots [list [$driver getInst] $sram_clock_drivers]
+  }
+  if {[$net getName] in $trimmed_feeds} {
+    lappend slots [list [$driver getInst] $clock_trim_cells]
   }
   if {[llength $slots] > 0} {
     set options {{}}
@@ -442,50 +585,28 @@ proc reroute_tree {} {
   estimate_parasitics -global_routing
 }
 
-# target from the partitions and the top's registers that no chain delays,
-# without the SRAMs, whose lead must never lift it
-proc balance_target {root} {
-  global macro_libs sram_counted
-  set port_tree [clock_tree_path [string map {CORNER SS} [lindex $macro_libs 1]] core_clk max_clock_tree_path]
-  set partitions 0.0
-  foreach pin [get_pins */core_clk -filter "direction == input"] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] eq "rtr_port"} {
-      set partitions [expr {max($partitions, [get_property $pin arrival_max_rise] + $port_tree)}]
-    }
+# latest partition register at SS, as its pin arrival plus the insertion that
+# its timing model states
+proc partition_latest {clock_pin} {
+  global macro_libs
+  set port_tree [clock_tree_path [string map {CORNER SS} [lindex $macro_libs 1]] $clock_pin max_clock_tree_path]
+  set latest_arrival -1e9
+  foreach inst [get_cells -filter "ref_name == rtr_port"] {
+    set arrival [get_property [get_pins [get_full_name $inst]/$clock_pin] arrival_max_rise]
+    set latest_arrival [expr {max($latest_arrival, $arrival + $port_tree)}]
   }
-  set sram_counted 0
-  set registers [natural_latest $root]
-  set sram_counted 1
-  return [list [expr {max($registers, $partitions)}] $partitions]
+  return $latest_arrival
 }
 
 # arrivals without derates, as the skew across the hierarchy is measured
 unset_timing_derate
 set root [$block findNet clk]
 set chain_stages [dict create]
-
-# scan mux feeds and leaves
-# The mux drives the register tree's root directly and each other branch
-# through one balance cell, and the chains start below, so that they never
-# change its load. On the previous top the chain ahead of the gated tree
-# unloaded the mux and moved the register tree 35 ps earlier.
-set sram_counted 0
-set branches [lsort -real -decreasing -index 1 [lmap child [clock_children $root] {list $child [natural_latest $child]}]]
-set sram_counted 1
-global_route -start_incremental
-foreach branch [lrange $branches 1 end] {
-  set net [lindex $branch 0]
-  set input [clock_input [[net_driver $net] getInst]]
-  set feed_net [odb::dbNet_create $block [$net getName]_feed_y]
-  $feed_net setSigType CLOCK
-  lassign [$input getAvgXY] found x y
-  add_buffer $block $clock_balance_cell [$net getName]_feed [expr {int($x)}] [expr {int($y)}] [$input getNet] $feed_net
-  $input disconnect
-  $input connect $feed_net
-}
+set trimmed_feeds {}
 
 # registers that the builder hung on a net beside its buffers get a leaf of
 # their own, because the chains can only delay whole branches
+global_route -start_incremental
 set nets [clock_children $root]
 for {set index 0} {$index < [llength $nets]} {incr index} {
   set net [lindex $nets $index]
@@ -515,35 +636,36 @@ for {set index 0} {$index < [llength $nets]} {incr index} {
   puts "clock leaf: [llength $registers] registers of [$net getName]"
 }
 reroute_tree
+set sram_counted 0
+puts [format "clock balance: partitions' latest %.1f ps, top's latest register %.1f ps before any chain" \
+  [partition_latest core_clk] [natural_latest $root]]
+set sram_counted 1
 
-for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
-  lassign [balance_target $root] target partition_latest
+# one round of chains and trims on the given branches
+# Trims are timed on the routes written out and read back, because a swap
+# drops the estimated parasitics of its nets (23 ps early on an SRAM), and
+# then handed to the router.
+proc balance_round {block branches target_command} {
+  global latest balance_added trims out_dir corners
+  set target [uplevel #0 $target_command]
   set latest [dict create]
-  latest_sink $root
   set balance_added 0
   global_route -start_incremental
-  foreach child [clock_children $root] {
-    foreach branch [clock_children $child] {
-      balance_branch $block $branch $target 0.0
-    }
+  foreach branch $branches {
+    balance_branch $block $branch $target 0.0
   }
   reroute_tree
 
-  # trims are timed on the routes written out and read back, because a swap
-  # drops the estimated parasitics of its nets (23 ps early on an SRAM), and
-  # then handed to the router
   set spef $out_dir/tree_trim.spef
   estimate_parasitics -global_routing -spef_file $spef
   foreach corner $corners {
     read_spef -corner $corner [file rootname $spef]_$corner.spef
     file delete [file rootname $spef]_$corner.spef
   }
-  lassign [balance_target $root] target partition_latest
+  set target [uplevel #0 $target_command]
   set trims {}
-  foreach child [clock_children $root] {
-    foreach branch [clock_children $child] {
-      trim_branch $block $branch $target
-    }
+  foreach branch $branches {
+    trim_branch $block $branch $target
   }
   foreach trim [lreverse $trims] {
     [lindex $trim 0] swapMaster [[ord::get_db] findMaster [lindex $trim 1]]
@@ -554,9 +676,14 @@ for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
   }
   reroute_tree
   set latest [dict create]
-  puts [format "clock balance round %d: target %.1f ps (partitions %.1f ps), %d stages added, %d trims changed, latest sink %.1f ps" \
-    $round $target $partition_latest $balance_added [llength $trims] [latest_sink $root]]
-  if {$balance_added == 0 && [llength $trims] == 0} {
+  return [list $target $balance_added [llength $trims]]
+}
+
+for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
+  lassign [balance_round $block [clock_children $root] {partition_latest core_clk}] target added changed
+  puts [format "clock balance round %d: target %.1f ps, %d stages added, %d trims changed, latest sink %.1f ps" \
+    $round $target $added $changed [latest_sink $root]]
+  if {$added == 0 && $changed == 0} {
     break
   }
 }
@@ -572,17 +699,158 @@ dict for {name net} $sram_buffers {
 set sram_arrivals [lsort -real $sram_arrivals]
 puts [format "sram clock pins: %.1f to %.1f ps, aim %.1f ps" [lindex $sram_arrivals 0] [lindex $sram_arrivals end] [expr {$target - $sram_clock_lead}]]
 
-check_legal
-write_db $out_dir/4_1_tree.odb
+# setup before repair, with derates
 apply_derates
-
+set figures [dict merge [utilization_figures [core_area_um2]] [slack_figures]]
 set handle [open $out_dir/clock_tree.rpt w]
-set figures [utilization_figures [core_area_um2]]
 foreach corner $corners {
   lassign [core_clock_figures $corner] latency skew log
   puts $handle "corner $corner\n$log"
   dict set figures core_clk_insertion_${corner}_ps $latency
   dict set figures core_clk_skew_${corner}_ps $skew
 }
+
+# the forwarded clocks mix the loaded corners, so the worst core_clk path is
+# reported on its own
+set worst [lindex [find_timing_paths -path_delay max -scenes SS -path_group core_clk -group_path_count 1] 0]
+dict set figures setup_core_clk_SS_ps [format %.1f [get_property $worst slack]]
+sta::redirect_string_begin
+report_checks -path_delay max -scenes SS -path_group core_clk -group_path_count 1 -format full_clock_expanded -digits 1
+puts $handle [sta::redirect_string_end]
+unset_timing_derate
+
+# late rising arrival of a clock pin in one corner, since a pin property
+# gives the latest over the loaded corners
+proc corner_arrival {pin corner} {
+  get_property $pin arrival_max_rise
+  set value ""
+  foreach vertex [$pin vertices] {
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      set tag [$path tag]
+      if {[lindex $tag 1] eq $corner && [string first "(clock prop)" $tag] >= 0} {
+        set arrival [expr {[$path arrival] * 1e12}]
+        if {$value eq "" || $arrival > $value} {
+          set value $arrival
+        }
+      }
+    }
+    $paths finish
+  }
+  if {$value eq ""} {
+    error "no clock arrival at [get_full_name $pin] in $corner"
+  }
+  return $value
+}
+
+# every register and SRAM clock pin below the scan mux
+proc core_sinks {root} {
+  set sinks {}
+  set nets [list $root]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} {
+        lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+# skew and insertion of every core_clk sink of both levels, each partition at
+# its pin arrival plus its model's earliest and latest clock tree path
+proc core_window {mode corner sinks} {
+  global macro_libs
+  set lib [string map [list CORNER $corner] [lindex $macro_libs 1]]
+  set clock_pin [expr {$mode eq "shift" ? "scan_clk" : "core_clk"}]
+  set earliest_path [clock_tree_path $lib $clock_pin min_clock_tree_path]
+  set latest_path [clock_tree_path $lib $clock_pin max_clock_tree_path]
+  set top {}
+  foreach name $sinks {
+    lappend top [list [corner_arrival [get_pins $name] $corner] $name]
+  }
+  set partitions {}
+  foreach inst [get_cells -filter "ref_name == rtr_port"] {
+    set arrival [corner_arrival [get_pins [get_full_name $inst]/$clock_pin] $corner]
+    lappend partitions [list [expr {$arrival + $earliest_path}] [get_full_name $inst]] [list [expr {$arrival + $latest_path}] [get_full_name $inst]]
+  }
+  set top [lsort -real -index 0 $top]
+  set partitions [lsort -real -index 0 $partitions]
+  set all [lsort -real -index 0 [concat $top $partitions]]
+  set insertion [lindex $all end 0]
+  set skew [expr {$insertion - [lindex $all 0 0]}]
+  set line [format "%s %s: insertion %.1f ps, skew %.1f ps, top %.1f to %.1f ps (%s to %s), partitions %.1f to %.1f ps (%s to %s)" \
+    $mode $corner $insertion $skew [lindex $top 0 0] [lindex $top end 0] [lindex $top 0 1] [lindex $top end 1] \
+    [lindex $partitions 0 0] [lindex $partitions end 0] [lindex $partitions 0 1] [lindex $partitions end 1]]
+  return [list $insertion $skew $line]
+}
+
+proc report_window {mode} {
+  global corners sinks handle figures
+  foreach corner $corners {
+    lassign [core_window $mode $corner $sinks] insertion skew line
+    puts $handle $line
+    puts "core_clk window $line"
+    dict set figures core_clk_window_insertion_${mode}_${corner}_ps [format %.1f $insertion]
+    dict set figures core_clk_window_skew_${mode}_${corner}_ps [format %.1f $skew]
+  }
+}
+
+# core_clk window in each mode, measured as the own clock check measures it
+set sinks [core_sinks $root]
+puts $handle "core_clk window across the hierarchy, [llength $sinks] top sinks and 4 partitions, late rising arrival without derates"
+report_window fast
+set latest [dict create]
+set fast_offset [expr {[latest_sink $root] - [partition_latest core_clk]}]
+read_constraints $sdc_dir/compat.sdc
+set_propagated_clock [all_clocks]
+unset_timing_derate
+report_window compat
+
+# scan_clk on the core tree as the shift constraints set it up
+# The shift constraints cannot be read over the functional ones, because the
+# NIC inputs keep their pin-referred delays, so the clock and the case
+# settings of shift are made here.
+create_clock -name scan_clk -period 10000.0 [get_ports scan_clk]
+unset_case_analysis [get_ports scan_clk]
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports core_clk]
+set_propagated_clock [get_clocks scan_clk]
+
+# mux input in shift
+# Inside the partitions scan_clk takes about 100 ps longer than core_clk, so
+# the mux input is delayed until the top's registers stand to the partitions'
+# latest as they do in fast. The feed itself is trimmed too, because what is
+# left is often less than one chain stage (12.8 and 16.4 ps on the release
+# placement).
+set trimmed_feeds [list [$scan_mux_net getName]]
+set latest [dict create]
+set mux_target [expr {[latest_sink $scan_mux_net] + [partition_latest scan_clk] + $fast_offset - [latest_sink $root]}]
+for {set round 1} {$round <= 2} {incr round} {
+  lassign [balance_round $block [list $scan_mux_net] {set mux_target}] target added changed
+  puts [format "scan_clk mux input round %d: target %.1f ps, %d stages added, %d trims changed, at %.1f ps" \
+    $round $mux_target $added $changed [latest_sink $scan_mux_net]]
+  if {$added == 0 && $changed == 0} {
+    break
+  }
+}
+report_window shift
+
+check_legal
+write_db $out_dir/4_1_tree.odb
 close $handle
-write_figures $out_dir/tree.txt [dict merge $figures [slack_figures]]
+write_figures $out_dir/tree.txt $figures

@@ -47,8 +47,13 @@ set place_setup_margin 59.0
 set phy_buffer_cell BUFx4_ASAP7_75t_R
 
 # clock tree
+# LVT tree buffers, as in the chains and the partitions' trees: with SLVT ones
+# (SS to FF delay ratio 1.6 against 1.75) the most chained branches ended
+# 53 ps ahead of the others at FF
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_region_buffer BUFx16f_ASAP7_75t_L
+set region_repeater_distance 100
 set sram_clock_pins {rclk wclk}
 set sram_clock_levels 3
 # the first is the default, in the middle of the trim range
@@ -61,7 +66,8 @@ set clock_balance_cell BUFx6f_ASAP7_75t_L
 # above a BUFx6f stage (17 to 22 ps), so that no chain overshoots the target
 set clock_balance_step 25.0
 set clock_trim_cells {BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
-set clock_balance_rounds 4
+# the fitted layer RC needed more than four rounds on the release placement
+set clock_balance_rounds 6
 
 # timing repair, in ps
 set corners {SS FF}

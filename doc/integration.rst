@@ -6,7 +6,7 @@ Drammen-RTR is delivered as one hardened block, ``drammen_rtr``, whose outline i
 Outline
 -------
 
-The flow derives the sizes of both levels from each other, so a rebuild of the partition moves the top's. The partition is a rectangle. Its core width of 35.64 um is a setting, chosen so that the 343 core-side pins fit on its south edge, and its core is 1.08 um in from the die on every side. The number of rows follows from the routed cell area of the last full run, at 59% utilization with taps counted at two end caps and one tap per 50 um of row.
+The flow derives the sizes of both levels from each other, so a rebuild of the partition moves the top's. The partition is a rectangle. Its core width of 35.64 um is a setting, chosen so that the 343 core-side pins fit on its south edge, and its core is 1.08 um in from the die on every side. The number of rows follows from the routed cell area of the last full run, at 60% utilization with taps counted at two end caps and one tap per 50 um of row.
 
 .. list-table:: ``rtr_port`` (``flow/rtr_port/setup.tcl`` and ``floorplan.tcl``)
    :header-rows: 1
@@ -145,12 +145,16 @@ Clocks
      - port p's receive domain
    * - ``scan_clk``, 100 MHz
      - west edge
-     - every root mux, under ``test_mode``
+     - every root mux, under ``test_mode``, on a trunk of its own to the four partition pins and a feed to the top's mux
      - every scan register, in SHIFT only
 
 The input clocks are asynchronous to each other. Each level muxes ``scan_clk`` into its own roots, so the partitions' ``core_clk`` pins carry only ``core_clk``.
 
-The top's register tree is built by the tree builder and then balanced against the partitions. Its target is the latest ``core_clk`` register of a partition, taken as the arrival at the partition's pin plus the ``max_clock_tree_path`` of its SS model. From the root down, each branch whose sinks are all early by one stage or more gets a chain of BUFx4 ahead of its driver, so that every top register ends within one stage (25 ps at SS) of the target. The SRAM clock pins aim 30 ps ahead of it, which keeps the hold of their inputs without delay cells. The tree is balanced on global-route parasitics, because balanced on placement parasitics (top of 3fcd775) the crossbar's gated branch came out 34 ps slower routed than its estimate and core_clk skew across the hierarchy was 121.3 ps at SS. The clock gates take no fixed delay; the balance gives each gated branch its chain. On the routed top of 2dba8bf to 1cbb71f, core_clk insertion and skew across the hierarchy are 428.0 ps and 87.2 ps at SS and 275.2 ps and 73.2 ps at FF (own clock check on extracted parasitics), within the budget of 100 ps, and sign-off's port skew items pass. The forwarded clock ``tx_clk_p`` leaves each partition with its PHY data, and the PHY budgets are taken against it at the top's pin (Drammen-RTR timing constraints, Interfaces).
+The top's registers are split into three regions, the lower and upper halves of the west arm and the band above the notch. The root mux drives one BUFx12f at its output, which drives a BUFx16f at the centre of each region (with a repeater where the centre lies over 100 um away) and one driver for the clock gates, and the tree builder builds a tree of its own in each region. The target of the balance is the latest ``core_clk`` register of a partition, taken as the arrival at the partition's pin plus the ``max_clock_tree_path`` of its SS model. Most of the delay that the top's registers need to reach it is one chain between the mux and the root buffer, common to every top register, and each branch that is still early by one stage or more gets a chain of its own ahead of its driver, so that every top register ends within one stage (25 ps at SS) of the target. The SRAM clock pins aim 28 ps ahead of it, which keeps the hold of their inputs without delay cells. The tree is balanced on global-route parasitics, because balanced on placement parasitics (top of 3fcd775) the crossbar's gated branch came out 34 ps slower routed than its estimate.
+
+In SHIFT the partitions take ``scan_clk`` at their own pins and the top's registers take it through the root mux. ``scan_clk`` runs from its port buffer on a trunk of its own to the four partition pins, and the mux input has its own feed, which the tree stage delays and sizes after the balance so that the top's registers stand to the partitions in SHIFT as they do in FAST. The tree stage reports insertion and skew across the hierarchy at SS and FF in FAST, COMPAT and SHIFT (``core_clk_window_*`` in ``tree.txt``), measured as the own clock check measures them.
+
+The forwarded clock ``tx_clk_p`` leaves each partition with its PHY data, and the PHY budgets are taken against it at the top's pin (Drammen-RTR timing constraints, Interfaces).
 
 Modes
 -----
@@ -274,6 +278,9 @@ Clock pin slew
 
 Hold checks at the partition inputs
   The model states its input hold times at nominal delay, while flat timing derates the partition's clock tree by 5%. The top's repair, global-route and ECO sessions therefore scale the partitions' hold checks by 1.05 (``implementation_margins`` in the top's setup). On the routed top of release 1.0 at FF, hold into ``u_port_xn/t2p_data[32]`` read +5.6 ps with the model above, −0.1 ps with the checks scaled and −2.6 ps in flat timing. Sign-off reads the model unscaled.
+
+Reference arrival of the NIC and scan inputs
+  The NIC ports and, in SHIFT, the scan inputs are constrained from the mean clock arrival, and the reference register that stands for it is chosen from the design being timed. Flat timing counts the partitions' registers too, and while they arrive earlier than the top's its reference is earlier, so flat hold into ``u_nic.cap_*`` read 29.2 ps worse at FF and 60.5 ps worse at SS than the top's own timing on release 1.1 (19.3 and 36.3 ps in SHIFT), the same on every path. The top's repair and ECO sessions therefore move these inputs' minimum delays earlier by those leads (``mean_arrival_lead`` in the top's setup), which made the top's timing of release 1.1 read every flat miss within 0.1 ps. The leads follow the tree and must be measured again when it changes.
 
 Paths inside the partition
   The model has no internal paths, so the top's slack leaves them out (on the routed pass, a SHIFT hold miss of −7.8 ps at FF inside the partition). The partition's own sign-off and the project's flat timing cover them.

@@ -55,7 +55,7 @@ The top reads the partition's width and height from its LEF, and the SRAM's from
 
 With the partition of a6b0fae, whose abstract is the same as that of dc49a7f, the top's floorplan (flow 7e8a34b) has a west arm of 66.53 um, a row of 163.94 um, a notch of 163.94 × 185.49 um (31% of the box) and a die bounding box of 234.79 × 420.12 um (98,640.8 um², against at most 106,000 um²).
 
-The partitions are placed in R0 with ``u_port_xn`` to ``u_port_yp`` from the west, the first at the west arm's east edge. Each input buffer's two SRAMs sit at one height, the low half in MY against the west core edge and the high half in R0 against the edge that faces the notch, ``u_inbuf_0`` at the top of the stack and ``u_inbuf_4`` at the south edge. A placement blockage covers the notch and its margin.
+The partitions are placed in R0 with ``u_port_xn`` to ``u_port_yp`` from the west, the first at the west arm's east edge. Each input buffer's two SRAMs sit at one height, the low half in MY against the west core edge and the high half in R0 against the edge that faces the notch, ``u_inbuf_0`` at the top of the stack and ``u_inbuf_4`` at the south edge. A placement blockage covers the notch and its margin. The database holds the die as its bounding box and the notch as one obstruction per layer, which counts as wide metal, so a via on the last vertical track beside the notch edge breaks the M4 spacing to it although the wire itself is legal. The vertical tracks on M3, M5 and M7 within 0.1 um of that edge therefore carry routing obstructions of one wire's width each, which leaves the rest of the margin and every notch pin reachable.
 
 Pins
 ----

@@ -78,8 +78,11 @@ repair_tie_fanout -separation 0.5 [get_lib_pins */${tie_lo_cell}/L]
 
 # wirelength placement for the chain order
 # a site of padding each side spreads the crossbar muxes, whose pins crowd M2
-# and M3 at the corner
-global_placement -density $place_density -pad_left 1 -pad_right 1
+# and M3 at the corner. The density penalty ramps at most 2% an iteration,
+# because at the default 5% the placement of the registered allocation checks
+# diverged in its last 40 iterations (wirelength 486,000 to 1,201,000 um, the
+# logic spread over the whole west arm)
+global_placement -density $place_density -pad_left 1 -pad_right 1 -max_phi_coef 1.02
 write_db $out_dir/3_1_global.odb
 
 scan_stitch $scan_chains 10.0 $out_dir/scan_chains.txt

@@ -57,6 +57,10 @@ module rtr_alloc (
   logic [3:0][3:0] beats;
   logic [3:0]      link_up;
   logic            ej_ready;
+  logic [3:0]      esc_one_next;
+  logic [3:0]      esc_two_next;
+  logic [3:0]      sh_one_next;
+  logic [3:0]      link_up_next;
 
   logic [4:0][5:0]      cand_elig;
   logic [4:0][5:0][4:0] cand_out;
@@ -138,6 +142,13 @@ module rtr_alloc (
   end
 
   // room checks, one cycle ahead
+  for (genvar o = 0; o < 4; o++) begin : g_room_next
+    assign esc_one_next[o] = grant_esc_next[o] ? esc_next[o][1] : esc_next[o] != 2'd0;
+    assign esc_two_next[o] = !grant_esc_next[o] & esc_next[o][1];
+    assign sh_one_next[o] = grant_sh_next[o] ? sh_next[o] > 4'd1 : sh_next[o] != 4'd0;
+    assign link_up_next[o] = link_state_next[o] == 2'd2;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       esc_one <= '0;
@@ -148,12 +159,10 @@ module rtr_alloc (
       link_up <= '0;
       ej_ready <= 1'b0;
     end else begin
-      for (int o = 0; o < 4; o++) begin
-        esc_one[o] <= grant_esc_next[o] ? esc_next[o][1] : esc_next[o] != 2'd0;
-        esc_two[o] <= !grant_esc_next[o] & esc_next[o][1];
-        sh_one[o] <= grant_sh_next[o] ? sh_next[o] > 4'd1 : sh_next[o] != 4'd0;
-        link_up[o] <= link_state_next[o] == 2'd2;
-      end
+      esc_one <= esc_one_next;
+      esc_two <= esc_two_next;
+      sh_one <= sh_one_next;
+      link_up <= link_up_next;
       more <= more_next;
       more2 <= more2_next;
       ej_ready <= out_any[4] ? ej_room_next[1] : ej_room_next[0];

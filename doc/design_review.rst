@@ -1,7 +1,7 @@
 Drammen-RTR design review
 =========================
 
-The plan was reviewed before design work by reading the requirements and the plan and working concrete cases through them, which gave DR-1 to DR-10. DR-11 was found while the specification was written, DR-12 to DR-17 come from a second review of the plan, DR-18 from model checking of the link protocol, CR-1 to CR-4 from a reading of the closure plan for release 1.1 against release 1.0's figures, and RB-1 and RB-2 from a reading of the closure work's run records between the levels. Each finding below has its failing case, its severity, the fix now in the specification (Drammen-RTR design plan and Drammen-RTR interface) or the reason for none, and the test, assertion or run that answers it. Testbench runs are named by their ``+test`` plusarg.
+The plan was reviewed before design work by reading the requirements and the plan and working concrete cases through them, which gave DR-1 to DR-10. DR-11 was found while the specification was written, DR-12 to DR-17 come from a second review of the plan, DR-18 from model checking of the link protocol, CR-1 to CR-4 from a reading of the closure plan for release 1.1 against release 1.0's figures, RB-1 and RB-2 from a reading of the closure work's run records between the levels, RL-1 to RL-5 from a reading of the closure plan for release 1.2 against release 1.1's records, and CP-1 to CP-9 are that plan's items. Each finding below has its failing case, its severity, the fix now in the specification (Drammen-RTR design plan and Drammen-RTR interface) or the reason for none, and the test, assertion or run that answers it. Testbench runs are named by their ``+test`` plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -106,12 +106,12 @@ The plan was reviewed before design work by reading the requirements and the pla
      - The top's core_clk skew across the hierarchy cannot close on the gated crossbar branch alone: at SS the SRAM clock pins arrive at 330.4 to 386.3 ps and the partitions' registers at 403.7 to 441.0 ps.
      - high
      - One clock change ahead of the setup and hold work: the SRAM clock pins in a narrow window nearer the register target, the gated crossbar branch on the target, checked on SRAM input hold, crossbar-to-partition hold, t2p setup and SHIFT insertion.
-     - Open. The change is made (a83dc25); at the tree stage on the release 1.0 placement skew at SS fell from 118.9 to 49.9 ps (run record Closure work toward release 1.1, Top clock tree at the tree stage). On release 1.1 (bb653cc) the own clock check reads 133.8 ps at SS and 115.4 ps at FF, 638.7 ps of insertion in SHIFT: the tree stage balanced to 486.9 ps, set by the top's own latest registers, while the partitions arrive at 376.5 to 410.8 ps, and the top's registers end at up to 510.2 ps (run record Release 1.1, The release run).
+     - Open. The change is made (a83dc25); at the tree stage on the release 1.0 placement skew at SS fell from 118.9 to 49.9 ps (run record Closure work toward release 1.1, Top clock tree at the tree stage). On release 1.1 (bb653cc) the own clock check reads 133.8 ps at SS and 115.4 ps at FF, 638.7 ps of insertion in SHIFT: the tree stage balanced to 486.9 ps, set by the top's own latest registers, while the partitions arrive at 376.5 to 410.8 ps, and the top's registers end at up to 510.2 ps (run record Release 1.1, The release run). The tree is rebuilt (5372115): at the development build's tree stage skew across the hierarchy is 45.4 ps at SS and 35.9 ps at FF (CP-5), not yet routed.
    * - CR-2
      - The setup margin before the route is sized from the ECO's gap to sign-off (16.3 ps), while the global-route estimate missed sign-off by 27.4 and 27.8 ps.
      - high
      - At least +28 ps estimated at global route on the allocation paths of core_clk, which the two allocation-path RTL changes shorten, with FF hold checked after it.
-     - Open. Release 1.1 (bb653cc) read −2.4 ps at global route after repair and −45.1 ps at sign-off on 130 endpoints, with FF hold at sign-off −0.9 ps on three SRAM write-data pins; the late top register tree under CR-1 costs these paths (run record Release 1.1, The release run).
+     - Open. Release 1.1 (bb653cc) read −2.4 ps at global route after repair and −45.1 ps at sign-off on 130 endpoints, with FF hold at sign-off −0.9 ps on three SRAM write-data pins; the late top register tree under CR-1 costs these paths (run record Release 1.1, The release run). The development build read +0.1 ps after the global-route repair against a 41 ps margin (CP-6).
    * - CR-3
      - A 13 ps hold margin at the partition's phytx outputs leaves the top at about −1.5 ps, because the top's model of the partition carries no common-path credit.
      - high
@@ -132,6 +132,76 @@ The plan was reviewed before design work by reading the requirements and the pla
      - medium
      - The 427 ps are ten mux control registers on the raw fast link clock, ahead of the mux, which the tree builder delays to balance them. The own check now takes every register, clock gate and output below the mux output, found in the netlist at both rates; no sink there is over 420 ps, so none was moved; the control registers are listed. The README's targets table has the link clock row.
      - The trace against the check's sink list on the partition of 2e0cf8e (334 sinks, equal arrivals in both tools) and the bad input ``clock_tree_late_sink`` (583.6 ps, fails) (run record Release 1.1, Link clock insertion). On release 1.1: FAST 408.0 ps and 33.2 ps, COMPAT 415.0 ps and 33.2 ps at SS over 325 sinks below the mux; the control registers at 425.1 ps are listed in the README.
+   * - RL-1
+     - A round limit in the top's ECO stops the stage, which ends the release run before sign-off; slew repair on global-route parasitics cannot clear what the estimate understates.
+     - high
+     - The ECO extracts its own result and repairs named pins at a margin raised to the measured gap in bounded rounds, ending on its best round with a log line per pin left and status 0. Broken inputs (no guides, a SPEF of another database) still stop it.
+     - ``make eco-slew-case`` on release 1.1's partition: a held net ends at the limit with status 0 naming its 10 pins, and the two broken inputs stop the stage with their cause (run record Closure work toward release 1.2, ECO slew rounds). Not yet run at the top.
+   * - RL-2
+     - The RC correction changes both levels after the builds that judge it, and the ECO's margins, taken from the same M6 underestimate, would count it twice.
+     - high
+     - The correction is derived per layer and per wire class on release 1.1's routed top and landed before the partition build; the global-route setup margin and the ECO's margins are measured again with it.
+     - ``make rc-compare`` and ``make eco-margins`` on release 1.1 (run record Global-route RC against extraction): M5 to M7 fitted, margins 41 ps, 30% and 16%. The development build's partition and top were built with it (run record Closure work toward release 1.2, Development build). The comparison on a routed build with the correction is still to run.
+   * - RL-3
+     - The tree-stage gates were stated in a method that the clock check does not use, and the stated setup loss came from another build.
+     - medium
+     - The tree stage reports skew and insertion across the hierarchy as the own clock check measures them, in every mode at SS and FF, and the worst core_clk setup before repair against the same build's placement figure.
+     - Development build's tree stage: every window met (worst 62.2 ps of skew, SHIFT insertion 560.2 ps); setup −159.6 ps against +8.6 ps at placement, a loss of 168.2 ps against the aim of 50 ps (open).
+   * - RL-4
+     - Delaying the partition trunk cannot close SHIFT, since the core_clk trunk carries nothing in SHIFT.
+     - medium
+     - An earlier top register tree aimed at the partitions, and a buffered scan_clk trunk to the partitions' pins with its own feed to the top's mux, delayed after the balance.
+     - The stage-by-stage trace of release 1.1 and the development build's tree stage: SHIFT 560.2 ps and 62.2 ps at SS, 349.4 and 47.8 ps at FF (run record Closure work toward release 1.2, Top clock tree). Routed figures still to come.
+   * - RL-5
+     - The SRAM routing fix was placed after the route, and a keep-out there has failed before.
+     - medium
+     - The cause, a via on the last vertical track beside the notch edge, found on release 1.1's routed database before the tree work; one-wire obstructions on the tracks within 0.1 um of that edge, landed with the other inputs.
+     - Release 1.1: the router's own check finds exactly sign-off's three markers, and pin access and global route are unchanged with the obstructions (run record Closure work toward release 1.2, SRAM pins beside the notch). The detailed route that proves it has not run.
+   * - CP-1
+     - Partition outline: 57.75% routed against 58 to 63%.
+     - medium
+     - Rows sized for 60% from release 1.1's routed area.
+     - Development build: 59.77% routed. Met on that build; the release run is still to confirm it.
+   * - CP-2
+     - The allocation path keeps +1.3 ps at placement with ideal clocks.
+     - high
+     - Credit, ejection and link checks registered from next-cycle values; placement repairs to 59 ps.
+     - ``make equiv-top`` (14,259 points) and the top bench with the release figures. Not met: +8.6 ps on the development build, +25.2 ps at best on release 1.1's placement, after three RTL attempts.
+   * - CP-3
+     - Global-route RC against extraction.
+     - high
+     - Layer RC of M5 to M7 fitted; global-route margin 41 ps; ECO margins 30% and 16%.
+     - As RL-2.
+   * - CP-4
+     - SRAM pin routing.
+     - medium
+     - As RL-5.
+     - As RL-5.
+   * - CP-5
+     - The top's core_clk tree.
+     - high
+     - As RL-3 and RL-4.
+     - As RL-3 and RL-4. Windows met at the tree stage; the setup loss is not.
+   * - CP-6
+     - Setup margin through the route (CR-2).
+     - high
+     - Global-route repair to 41 ps, detailed route only when it reads that, FF hold checked after it.
+     - Not met: +0.1 ps after repair on the development build, FF hold −10.1 ps, so the route was not started. A 118 ps hold cell from the FF-only repair session sits on the worst path.
+   * - CP-7
+     - Hold at the SRAM write pins and in flat timing.
+     - high
+     - NIC and scan inputs timed from flat timing's reference; fresh parasitics for changed nets in the ECO; ECO hold margin 10 ps.
+     - On release 1.1 the top's own timing with the new margins reads every flat miss within 0.1 ps. Not yet measured on a routed build.
+   * - CP-8
+     - Slew after the ECO.
+     - high
+     - As RL-1.
+     - As RL-1.
+   * - CP-9
+     - The release 1.2 run.
+     - high
+     - From an empty build folder, both ECO stages on.
+     - Not run.
 
 Noted below the serious level
 -----------------------------

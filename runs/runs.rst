@@ -512,3 +512,47 @@ One row for each run that decided something. Slack is the worst setup slack at S
      - 3 router markers
      - 5,636.0
      - Release 1.1
+   * - global-route against extracted RC on release 1.1's routed top, platform and fitted layer RC
+     - drammen_rtr
+     - bd95f89
+     - analysis
+     - −0.045 (extracted)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Global-route RC against extraction
+   * - development build, current flow from an empty build folder
+     - rtr_port
+     - c0d0739
+     - GDS and views
+     - +0.023 (flow)
+     - 0
+     - +0.006 (flow)
+     - 0
+     - 0 router markers
+     - 3,549.3
+     - Closure work toward release 1.2
+   * - development build, first placement (diverged)
+     - drammen_rtr
+     - 965df79
+     - placement
+     - −0.565 (ideal clocks)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Closure work toward release 1.2
+   * - development build, placement ramp limited
+     - drammen_rtr
+     - 2546742
+     - global route
+     - +0.000
+     - 0
+     - −0.001
+     - 0
+     - 
+     - 5,646.3
+     - Closure work toward release 1.2

@@ -6,7 +6,7 @@ Drammen-RTR is the four-port router of a 2D-torus supercomputer node, built in A
 
 Release 1.1 is commit bb653cc. It is not signed off: the partition `rtr_port` ends SIGNOFF PASS with 26 checks passed, and the top `drammen_rtr` ends SIGNOFF FAIL with 25 passed, `routing` failed and `slack` and `electrical` open, each listed under What is open. Every figure below comes from the release run unless another run is named: `make -j2 signoff THREADS=12 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record` on a fresh clone of bb653cc with an empty build folder, with the ECO stages of both levels on (4 h 20 min, 27.8 GB in its largest process; run record Release 1.1). `make timed-sim` and `make txclk-phase` ran on that build once its partition was written, and `make views` and `make views-verify` after it ended.
 
-The commits after bb653cc change no stage result of that build except as stated. They add the measurements and cases that the release run did not take (`make eco-case`) and records, and remove a placement step that placed nothing, which leaves the placement unchanged to the byte. A scaled hold check at the partition inputs and a partition model written at the trunk's slew are in the release commit.
+The commits after bb653cc change the flow and the RTL, so the figures of the targets table belong to release 1.1 only. A development build of the current flow, the partition to GDS and the top through global route, is described under Development build toward release 1.2, with its figures and the run that made them. Release 1.2 has not been run.
 
 ## Targets
 
@@ -43,16 +43,16 @@ The partition reaches its cell estimate only with the back end's repair and cloc
 
 ## What is open
 
-By class. The rows of `signoff/pending` give the same items with their figures.
+By class. The rows of `signoff/pending` give the same items with release 1.1's figures.
 
-- **Top core_clk tree** (own clock check: 133.8 ps of skew at SS and 115.4 ps at FF across the hierarchy, 638.7 ps of insertion in SHIFT). The tree stage balanced to 486.9 ps, a target set by the top's own latest registers, while the partitions' latest registers arrive at 419.5 ps by their model, so the partitions stay about 100 ps early: the routed top has them at 376.5 to 410.8 ps and its registers up to 510.2 ps. The model's insertion itself is now right within 3.3 ps (`make model-insertion`), so the cause lies in the top's register tree and the balance target, which were not looked into further.
-- **Top setup** (−45.1 ps at SS on 130 endpoints, TNS −0.97 ns; worst `u_nic.ej_count[3]` to `u_inbuf_4.head_min[13]`). At global route it read −2.4 ps after repair, against the +28 ps that the review asked for before the detailed route (CR-2), and the late top register tree above costs the paths into the input buffers. The allocation-path RTL (0ed6b6a) is in.
-- **Top hold** (−0.9 ps at FF on three SRAM write-data pins in sign-off; flat timing −19.2 ps at FF and −32.9 ps at SS in SHIFT). The hold checks at the partition inputs are now scaled as flat timing derates the partition's tree, which closed the phytx outputs (+10.8 ps at FF, −14.5 ps in release 1.0), but flat timing still reads misses that the model-based repair does not see.
-- **Top routing** (three metal spacing markers on M4 between `u_inbuf_4.u_sram_hi` read-data wires and the SRAM's obstruction at x = 70.79 um). The detailed route left them and the ECO's plain route did not clear them.
-- **Top electrical** (three slew pins at SS, `wire2785/A` at 0.375 ns against 0.32 ns). The ECO's slew repair ran at the 40% margin that `make eco-margins` measured on release 1.0 and left these pins, which exceed the limit by 15 to 17%; `make eco-margins` was not run on this build.
-- **Partition utilization** (57.75% against 58 to 63%). Its rows were sized from a routed cell area of 3,614.3 um², and the routed partition now has 3,543.1 um².
-- **Partition ECO route with check rounds**: on the partition of the first release run (46d4b23) the rounds met corner-spacing markers near the south pins in every round and stopped the stage, so the release's partition route is plain. The cause was not found. Of the three planted faults of `make eco-case`, the held wire is cleared, and a ground wire on a power rail is not seen by the checker, so that case fails; the ground wire over a pin is listed in the run record with its result.
-- **Transmit clock phases with delays**: every low phase of `tx_clk` at FAST is under the 500 ps floor (493.2 ps at SS, 488.8 ps at FF; `make txclk-phase` shows the fall later than the rise). Three attempts, cells sized for equal rise and fall, inverter pairs for the path's buffers, and those pairs sized, did not close it: each stage's rise-to-fall ratio differs between SS and FF. The floor, half the FAST period, allows no distortion at all.
+- **Top setup** (release 1.1: −45.1 ps at SS on 130 endpoints). The allocation checks are now registered from next-cycle values (proven equivalent by `make equiv-top`), placement repairs to a 59 ps margin, the layer RC of M5 to M7 is fitted to extraction and global route repairs to a 41 ps margin. On the development build global route still ended at +0.1 ps, short of the 41 ps that the detailed route waits for: the FF hold repair after the tree puts delay cells on setup paths that its FF-only session cannot see (a 118 ps cell on `u_alloc.link_up[3]`), and the repair's 150 iterations run out. The aim of +59 ps at placement is not met (+8.6 ps on the development build, +25.2 ps at best on release 1.1's placement after three RTL attempts): eligibility, VC pick, output arbiter and head update stay in one cycle, as the single-cycle allocation requires.
+- **Top core_clk tree**. Rebuilt with register regions, one common balance chain, the partitions' latest register as target and a scan_clk trunk. At the tree stage of the development build every window is met (skew 45.4 ps at SS and 35.9 ps at FF in FAST and COMPAT, 62.2 and 47.8 ps in SHIFT, SHIFT insertion 560.2 ps), but the setup loss from placement to the tree stage is 168.2 ps against an aim of 50 ps, because paths that cross regions carry the regions' skew and derate. The routed figures are not yet measured.
+- **Top hold** (release 1.1: −0.9 ps at FF on three SRAM write-data pins, flat −19.2 ps at FF and −32.9 ps at SS in SHIFT). Every flat miss starts and ends in the top. The NIC and scan inputs are now timed from flat timing's reference arrival, the ECO times nets changed by an earlier session on fresh parasitics and repairs below a 10 ps margin. Not yet measured on a routed build. FF hold after global route reads −10.1 ps on the development build.
+- **Top routing** (release 1.1: three M4 spacing markers at `u_inbuf_4.u_sram_hi` read-data pins). The cause is a via on the last vertical track beside the notch edge, whose obstruction counts as wide metal; those tracks are now blocked. Not yet proven by a detailed route.
+- **Top electrical** (release 1.1: three slew pins, 0.375 ns against 0.32 ns). The ECO now measures slew on its own extraction and repairs the named nets in one bounded round, ending on its best round. Not yet run at the top.
+- **Partition utilization** (release 1.1: 57.75%). Rows are sized for 60%; the development build's partition routed at 59.77%, inside the window, not yet by a release run.
+- **Partition ECO route with check rounds**: on the partition of the first release 1.1 run the rounds met corner-spacing markers near the south pins in every round and stopped the stage, so the partition's route is plain. The cause was not found. Of the planted faults of `make eco-case`, the held wire is cleared, and a ground wire on a power rail is not seen by the checker, so that case fails.
+- **Transmit clock phases with delays**: every low phase of `tx_clk` at FAST is under the 500 ps floor (493.2 ps at SS, 488.8 ps at FF on release 1.1; `make txclk-phase` shows the fall later than the rise). Three attempts, cells sized for equal rise and fall, inverter pairs for the path's buffers, and those pairs sized, did not close it: each stage's rise-to-fall ratio differs between SS and FF. The floor, half the FAST period, allows no distortion at all.
 - **Link clock mux control**: the ten control registers of `u_txclk` on the raw fast link clock, ahead of the mux, are clocked at 425.1 ps at SS, delayed by the tree builder to balance them with the registers behind the mux. The requirements take link insertion through the mux, so they are reported and not judged.
 - **Cells**: the top is about 2.5 times its estimate (see above).
 - **Frozen RTL against the architecture**: the OR of the two gated link clocks in `rtr_txclk` is a library cell instantiated there, not behind a wrapper; the transmit FIFO is not flushed on DOWN (its entries drain while DOWN lasts 1,024 core cycles, Drammen-RTR interface, Link states); credit returns travel in the link FIFOs, not as Gray-coded counts, for the reason given in the plan (Drammen-RTR design plan, Link layer).
@@ -68,7 +68,7 @@ By class. The rows of `signoff/pending` give the same items with their figures.
 | `constraints/` | SDC by level and mode |
 | `flow/`, `mk/`, `Makefile` | synthesis, floorplan, power grid, scan, placement, clock tree, repair, routing, ECO, finish, GDS and views |
 | `signoff/` | sign-off configuration, locked limits and pending items |
-| `scripts/` | own checks: four-state simulation, floorplan, scan shift, flat timing, clock insertion and skew, model insertion, IR, ECO margins, figures |
+| `scripts/` | own checks: four-state simulation, floorplan, scan shift, flat timing, clock insertion and skew, model insertion, IR, ECO margins, global-route RC, RTL equivalence, figures |
 | `tests/cases/` | bad inputs that the own checks and the ECO stage must reject |
 | `runs/` | run table, run records and layout pictures |
 
@@ -88,9 +88,28 @@ It installs what it uses, runs the model tests, the testbench, coverage and muta
 
 `make place-top` rebuilds both levels through placement from a clean checkout. `make final-top` takes both levels to GDS, with each level's ECO stage (`TOP_ECO_CORNERS=` leaves the top's out), `make bumps-top` writes the top's IR feed points from its final layout into the sign-off configuration, and `make signoff` then runs the sign-off command on both levels and the own checks (`make own-checks`, every one of them even when one fails) on the final databases. From an empty build folder it took 4 h 20 min with `-j2 THREADS=12` on 15 cores and 47 GB, both ECO stages included. It runs outside CI.
 
-The ECO stage of each level repairs each mode and corner on the extracted parasitics and then routes the touched nets with the router free to move other wires. `make eco-port ECO_ROUNDS="1 2 3 4 plain 5"` routes them with every other wire held instead, followed by check rounds that stop the stage on the first marker they cannot clear, and `make eco-case` runs those rounds on three planted faults. `make eco-margins` measures the slew and capacitance difference between global-route and extracted parasitics on a routed top, from which the top's ECO margins are set. `make check-cases` runs the own checks on their bad inputs.
+The ECO stage of each level repairs each mode and corner on the extracted parasitics and then routes the touched nets with the router free to move other wires. `make eco-port ECO_ROUNDS="1 2 3 4 plain 5"` routes them with every other wire held instead, followed by check rounds that stop the stage on the first marker they cannot clear, and `make eco-case` runs those rounds on three planted faults. `make eco-margins` measures the slew and capacitance difference between global-route and extracted parasitics on a routed top, from which the top's ECO margins are set, and `make rc-compare` the setup slack of the worst 500 endpoints and the capacitance and resistance by layer and wire class, from which the layer RC and the setup margin at global route are set. After the ECO's route each level extracts its result and, while a pin is over its slew or capacitance limit, repairs and routes it again in one bounded round (`ECO_SLEW_ROUNDS`), ending on its best round and naming any pin left; `make eco-slew-case` runs that on three bad inputs. `make equiv-top` proves the top's own logic, input buffers, allocator and NIC cycle-equivalent to release 1.1. `make check-cases` runs the own checks on their bad inputs.
 
 `make timed-sim` runs the testbench's `rate_switch` and `restart` runs on the top's RTL with the routed partition netlist annotated with SDF at SS and FF, in Icarus. It needs the routed partition, takes about 45 minutes with three threads and runs outside CI. `make timed-sim-case` runs it on two bad netlists, a plain AND in place of a transmit clock gate and the fast clock gate held open, which must fail with a shorter phase and with a runt under 300 ps. `make txclk-phase` gives the rise and fall arrival of `tx_clk` stage by stage on the routed partition.
+
+## Development build toward release 1.2
+
+A fresh clone with an empty build folder built the partition at c0d0739 and the top through global route at 2546742, on 26 December 2026 (run record Closure work toward release 1.2, Development build). It is not a release: the top's detailed route was not started, because global route after repair read +0.1 ps against the 41 ps margin that the route waits for.
+
+| figure | development build | release 1.1 |
+|---|---|---|
+| partition utilization, routed | 59.77% (3,549.3 um²) | 57.75% |
+| partition setup and hold, final report (flow) | +22.5 ps at SS, +6.1 ps | +23.9 ps, +6.5 ps at FF (sign-off) |
+| top core_clk setup at placement, ideal clocks | +8.6 ps | +1.3 ps |
+| tree stage, insertion and skew across the hierarchy, FAST at SS | 428.0 ps, 45.4 ps | 489.9 ps, 116.7 ps |
+| tree stage, FAST at FF | 269.7 ps, 35.9 ps | 325.3 ps, 96.7 ps |
+| tree stage, SHIFT at SS | 560.2 ps, 62.2 ps | 621.2 ps, 179.0 ps |
+| tree stage, SHIFT at FF | 349.4 ps, 47.8 ps | 395.3 ps, 148.2 ps |
+| core_clk setup before repair at the tree stage | −159.6 ps | −137.1 ps (fitted RC) |
+| global route setup after repair, at SS | +0.1 ps (aim +41 ps) | −2.4 ps |
+| global route hold at FF | −10.1 ps | not measured |
+
+The release 1.1 column of the tree stage rows is release 1.1's tree on its own placement, measured as the own clock check measures it.
 
 ## Release 1.1
 

@@ -186,7 +186,7 @@ The plan was reviewed before design work by reading the requirements and the pla
      - Setup margin through the route (CR-2).
      - high
      - Global-route repair to 41 ps, detailed route only when it reads that, FF hold checked after it.
-     - Not met: +0.1 ps after repair on the development build, FF hold −10.1 ps, so the route was not started. A 118 ps hold cell from the FF-only repair session sits on the worst path.
+     - Not met: +0.1 ps after repair on the development build, FF hold −10.1 ps, so the route was not started. A 118 ps hold cell from the FF-only repair session sits on the worst path before repair. 500 iterations gave −3.3 ps and removing the 228 rebuffer cells first −13.2 ps; the limit is the allocation cycle's logic depth.
    * - CP-7
      - Hold at the SRAM write pins and in flat timing.
      - high

@@ -185,7 +185,23 @@ Every window is met. Worst core_clk setup before repair at SS with OCV is −159
 
 **Global route.** Before its repair the global route read −149.7 ps (TNS −44.6 ns), and after it +0.1 ps against the 41 ps margin, with 65 endpoints short of the margin when the repair's 150 iterations ran out. FF hold after it reads −10.1 ps in FAST and SHIFT (TNS −40.0 ps), on scan chain paths such as ``u_regs.reg_rdata[29]`` to ``u_inbuf_2.slot_poison[13]``. The worst path before repair, ``u_alloc.link_up[3]`` to ``u_inbuf_4.rd_ovc[2]``, carries a hold cell of 118.1 ps (``hold6954``, HB4xp67) on the register's output net. The FF hold repair after the tree put it there in a session that loads FF alone and so sees no SS setup, and the repair sessions time every net that they change on placement parasitics, which hid it until the global route. The gate for the detailed route (+41 ps at global route after repair) is not met, so the route was not started.
 
-The repair was run again on the same ``4_cts.odb`` with 500 iterations in place of 150 (11 min 16 s at 8 threads, not committed). It ended at +1.6 ps inside the repair with 38 endpoints short of the margin, and at −3.3 ps once the stage estimated the parasitics again, so more iterations do not reach the margin. The worst paths after repair run from the registered ``u_alloc.link_up`` through the output-available gate, eligibility, pick, arbiter and head update, which is the whole allocation cycle of about 1,100 ps.
+The repair was run again on the same ``4_cts.odb`` with 500 iterations in place of 150 (11 min 16 s at 8 threads, not committed). It ended at +1.6 ps inside the repair with 38 endpoints short of the margin, and at −3.3 ps once the stage estimated the parasitics again, so more iterations do not reach the margin. The worst paths after repair run from the registered ``u_alloc.link_up`` through the output-available gate, eligibility, pick, arbiter and head update, which is the whole allocation cycle of about 1,100 ps. About a dozen of the cells on it are buffers that earlier repairs inserted to shield other loads (``rebuffer*``). A third run removed all 228 of them before the global route (``remove_buffers``; removing them inside the incremental global route crashed OpenROAD with signal 11): the route then read −398.8 ps before repair and −13.2 ps after it, so those buffers serve other paths and are not the limit either.
+
+.. list-table:: attempts at the global-route margin, same ``4_cts.odb`` (ps)
+   :header-rows: 1
+
+   * - attempt
+     - before repair
+     - after repair
+   * - 41 ps margin, 150 iterations (the flow)
+     - −149.7
+     - +0.1
+   * - 41 ps margin, 500 iterations
+     - −149.7
+     - −3.3
+   * - 41 ps margin, 150 iterations, rebuffer cells removed first
+     - −398.8
+     - −13.2
 
 .. code-block:: text
 

@@ -45,7 +45,7 @@ The partition reaches its cell estimate only with the back end's repair and cloc
 
 By class. The rows of `signoff/pending` give the same items with release 1.1's figures.
 
-- **Top setup** (release 1.1: −45.1 ps at SS on 130 endpoints). The allocation checks are now registered from next-cycle values (proven equivalent by `make equiv-top`), placement repairs to a 59 ps margin, the layer RC of M5 to M7 is fitted to extraction and global route repairs to a 41 ps margin. On the development build global route still ended at +0.1 ps, short of the 41 ps that the detailed route waits for: the FF hold repair after the tree puts delay cells on setup paths that its FF-only session cannot see (a 118 ps cell on `u_alloc.link_up[3]`), and the repair's 150 iterations run out. The aim of +59 ps at placement is not met (+8.6 ps on the development build, +25.2 ps at best on release 1.1's placement after three RTL attempts): eligibility, VC pick, output arbiter and head update stay in one cycle, as the single-cycle allocation requires.
+- **Top setup** (release 1.1: −45.1 ps at SS on 130 endpoints). The allocation checks are now registered from next-cycle values (proven equivalent by `make equiv-top`), placement repairs to a 59 ps margin, the layer RC of M5 to M7 is fitted to extraction and global route repairs to a 41 ps margin. On the development build global route still ended at +0.1 ps, short of the 41 ps that the detailed route waits for: the FF hold repair after the tree puts delay cells on setup paths that its FF-only session cannot see (a 118 ps cell on `u_alloc.link_up[3]`), and neither 500 iterations (−3.3 ps) nor removing the earlier repairs' 228 rebuffer cells (−13.2 ps) did better; the worst paths are the whole allocation cycle, about 1,100 ps of logic from the registered `u_alloc.link_up` to the input buffers' head registers. The aim of +59 ps at placement is not met (+8.6 ps on the development build, +25.2 ps at best on release 1.1's placement after three RTL attempts): eligibility, VC pick, output arbiter and head update stay in one cycle, as the single-cycle allocation requires.
 - **Top core_clk tree**. Rebuilt with register regions, one common balance chain, the partitions' latest register as target and a scan_clk trunk. At the tree stage of the development build every window is met (skew 45.4 ps at SS and 35.9 ps at FF in FAST and COMPAT, 62.2 and 47.8 ps in SHIFT, SHIFT insertion 560.2 ps), but the setup loss from placement to the tree stage is 168.2 ps against an aim of 50 ps, because paths that cross regions carry the regions' skew and derate. The routed figures are not yet measured.
 - **Top hold** (release 1.1: −0.9 ps at FF on three SRAM write-data pins, flat −19.2 ps at FF and −32.9 ps at SS in SHIFT). Every flat miss starts and ends in the top. The NIC and scan inputs are now timed from flat timing's reference arrival, the ECO times nets changed by an earlier session on fresh parasitics and repairs below a 10 ps margin. Not yet measured on a routed build. FF hold after global route reads −10.1 ps on the development build.
 - **Top routing** (release 1.1: three M4 spacing markers at `u_inbuf_4.u_sram_hi` read-data pins). The cause is a via on the last vertical track beside the notch edge, whose obstruction counts as wide metal; those tracks are now blocked. Not yet proven by a detailed route.

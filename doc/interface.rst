@@ -31,7 +31,7 @@ A packet has 1 to 8 flits of 128 data bits. Each flit carries four control field
 
 The head flit's data holds the destination: ``data[5:0]`` is the destination X coordinate and ``data[13:8]`` the destination Y coordinate. All other data bits are payload and are carried unchanged. VC values 6 and 7 are not used. A link port discards a flit that carries one and counts it in DROPPED, and the NIC port ignores it.
 
-A packet is delivered whole, in order within its VC, exactly once, or it is counted as lost. A packet that arrives with ``poison`` set on its tail is damaged and must not be used.
+A packet is delivered whole, in order within its VC, exactly once, or it is counted as lost, except what a reset discards (Resets). A packet that arrives with ``poison`` set on its tail is damaged and must not be used.
 
 Routing
 -------
@@ -167,7 +167,7 @@ Each port is DOWN, INIT or UP.
      - DOWN
    * - INIT after the credits were loaded, on an INIT of the recorded peer epoch whose ack is 0 or whose ack epoch differs from the own epoch
      - DOWN
-   * - DOWN for at least 1,024 core cycles since the last reset or entry into DOWN, with ``enable`` set and every open received packet closed
+   * - DOWN for at least 1,024 core cycles since the last reset ended or the last entry into DOWN, with ``enable`` set and every open received packet closed
      - INIT
    * - INIT, after an acknowledged INIT has been sent and an INIT with ack set and ack epoch equal to the own epoch has been received, both for the current peer epoch
      - UP
@@ -178,9 +178,9 @@ The first INIT received in INIT state, and any INIT with a different epoch, reco
 
 A received flit is accepted only while the port is UP, and one received in DOWN or INIT is discarded and counted in DROPPED. While not UP the receiver aligns to pairs on the first-word bit and discards words with first-word bit 0 that do not follow a first word. While UP, a word with the wrong first-word bit is a CRC failure. The exception is a word with first-word bit 0 in the cycle right after a complete pair, which is discarded without effect because the receiver writes its FIFO entries at least two cycles apart.
 
-The receiver keeps, for each VC, whether a packet is open and how many flits it has. A flit with head opens a packet, and a flit with tail closes it. An eighth flit without tail is forwarded with tail and poison set, closes the packet and is counted in LOST. A flit without head on a VC with no open packet is discarded and counted in DROPPED. A head on a VC that has an open packet is forwarded, with its own data, as a poisoned tail that closes the open packet, which is counted in LOST. The later flits of the head's packet are discarded and counted in DROPPED. On every entry into DOWN, each open packet is closed with a poisoned tail flit (data 0) and counted in LOST. A head that arrives while its class has no free slot in this port's input buffer (the peer overran its credits) is discarded with its packet and counted in DROPPED.
+The receiver keeps, for each VC, whether a packet is open and how many flits it has. A flit with head opens a packet, and a flit with tail closes it. An eighth flit without tail is forwarded with tail and poison set, closes the packet and is counted in LOST. A flit without head on a VC with no open packet is discarded and counted in DROPPED. A head on a VC that has an open packet is forwarded, with its own data, as a poisoned tail that closes the open packet, which is counted in LOST. The later flits of the head's packet are discarded and counted in DROPPED. On every entry into DOWN, each open packet is closed with a poisoned tail flit (data 0) and counted in LOST. A link partner may interleave packets of different VCs. A head that arrives while its class has no free slot in this port's input buffer (the peer overran its credits) is discarded with its packet and counted in DROPPED.
 
-When a port leaves UP while a packet is being sent on it, the rest of that packet is discarded at the port and counted in LOST. Flits already in the transmit FIFO are still sent.
+When a port leaves UP while a packet is being sent on it, the rest of that packet is discarded at the port and counted in LOST. Flits already in the transmit FIFO are still sent, unless a reset clears the FIFO.
 
 While the transmit side is in reset with its clock running, it sends all-zero words. After ``lnk_rst_n`` falls, ``tx_clk_p`` makes at most four more rising edges, enough for the transmit side to take its reset, and then stops until the reset ends. The transmit outputs hold their last values (all zero) meanwhile.
 
@@ -239,7 +239,7 @@ The NIC ports are synchronous to ``core_clk``, with inputs valid 410 ps after th
    * - ``nic_up``
      - out
      - 1
-     - 0 while the core domain is in reset, 1 from the first cycle after it leaves reset
+     - 0 while the core domain is in reset, 1 from the fifth ``core_clk`` edge after ``core_rst_n`` rises (the sixth when the release comes too close to the first edge)
    * - ``nic_inj_valid``
      - in
      - 1
@@ -273,7 +273,7 @@ The NIC ports are synchronous to ``core_clk``, with inputs valid 410 ps after th
      - 1
      - one-cycle pulse: one packet place freed in the NIC's ejection buffer
 
-Injection follows the same rules as a link. The NIC sends a head only with a credit of the packet's class (VC0 escape, VC1 to VC5 shared), sends the flits of one packet in order with any gaps, and does not interleave packets. When ``nic_up`` rises, the NIC holds no credits and the router returns all 16 through ``nic_inj_credit``, one of each class per cycle (2 escape and 14 shared, within 14 cycles). A slot is freed, and its credit returned, in the cycle after its tail is read out.
+Injection follows the credit rules of a link. The NIC sends a head only with a credit of the packet's class (VC0 escape, VC1 to VC5 shared), sends the flits of one packet in order with any gaps, and does not interleave packets. When ``nic_up`` rises, the NIC holds no credits and the router returns all 16 through ``nic_inj_credit``, one of each class per cycle (2 escape and 14 shared, within 14 cycles). A slot is freed, and its credit returned, in the cycle after its tail is read out.
 
 For ejection, the router holds no credits when ``nic_up`` rises. The NIC then pulses ``nic_ej_credit`` once for each free packet place, at most 15 in all, and again for each place it frees. The router starts an ejected packet only with a credit and then sends its flits in order, not interleaved with another packet, possibly with gaps.
 
@@ -284,7 +284,7 @@ Register port
 
 The register port is an asynchronous four-phase handshake. The requester sets ``reg_we``, ``reg_addr`` and ``reg_wdata``, then raises ``reg_req``, and holds them until ``reg_ack`` rises. The router performs the access and raises ``reg_ack``. For a read, ``reg_rdata`` is valid when ``reg_ack`` rises and is held while it is high. The requester then lowers ``reg_req`` and the router lowers ``reg_ack``. A new request may start once ``reg_ack`` is low. A write loads ``reg_rdata`` with the register's value from before the write.
 
-``reg_req`` passes a two-stage synchronizer into ``core_clk``. The access takes place on the third core clock edge after ``reg_req`` rises (the fourth if the first stage misses it), where a write takes effect and ``reg_ack`` and ``reg_rdata`` are loaded. ``reg_ack`` falls on the third or fourth edge after ``reg_req`` falls. While the core domain is in reset, ``reg_ack`` is 0 and no access takes place. After the reset ends, a request is taken only once ``reg_req`` has been seen low, so a request that was high through the reset is never performed and never acknowledged. The requester must lower ``reg_req`` and start again.
+``reg_req`` passes a two-stage synchronizer into ``core_clk``. The access takes place on the third core clock edge after ``reg_req`` rises (the fourth if the first stage misses it), where a write takes effect and ``reg_ack`` and ``reg_rdata`` are loaded. ``reg_ack`` falls on the third or fourth edge after ``reg_req`` falls. While the core domain is in reset, ``reg_ack`` is 0 and no access takes place. After the reset ends, a request is taken only once ``reg_req`` has been seen low, so a request that was high through the reset is never performed and never acknowledged. The requester must lower ``reg_req`` and start again. The core domain leaves reset when ``nic_up`` rises, and a request raised before then counts as high through the reset.
 
 .. list-table:: Registers (``reg_addr`` is a word address)
    :header-rows: 1
@@ -318,7 +318,7 @@ The register port is an asynchronous four-phase handshake. The requester sets ``
      - CRC_ERRORS (port p)
      - RW
      - 0
-     - ``[15:0]`` CRC failures and wrong first-word bits while INIT or UP
+     - ``[15:0]`` CRC failures while INIT or UP, and wrong first-word bits while UP
    * - 0x10 + p
      - DROPPED (port p)
      - RW
@@ -328,11 +328,11 @@ The register port is an asynchronous four-phase handshake. The requester sets ``
      - LOST (port p)
      - RW
      - 0
-     - ``[15:0]`` packets closed with a poisoned tail at the receiver or cut at the transmitter
+     - ``[15:0]`` packets closed with a poisoned tail at the receiver, and packets of which a flit reached the port after it left UP
 
 Unused bits read 0. Other addresses read 0 and ignore writes, and are acknowledged. PORT_STATUS takes its reset value once the transmit clock runs at FAST. The counters saturate at 0xFFFF. A write to a counter loads the written value, and an event in the same cycle as the write is not counted.
 
-COORD must not change while any port is enabled or the NIC injects.
+COORD must not change while any port is enabled or the NIC injects. A packet already in a buffer keeps the route computed when its head arrived.
 
 Writes to PORT_CTRL act at once. Clearing ``enable`` takes the link DOWN, cutting any packet in progress. Setting ``hold`` stops new grants to the output, and a packet in progress completes. Writing ``rate`` starts the transmit clock switch at once. If the port is enabled at the time, the link will usually fail and retrain, and packets may be lost and counted. ``clock on`` is 1 when the transmit clock runs at the rate last written. ``transmit idle`` is 1 when no packet is granted to the output, no flit has been read for it or granted to it in the last 7 core cycles (the crossbar and ``t2p`` stages and the partition's lag in reporting its FIFO empty), and the transmit FIFO is empty. ``receive packet open`` is 1 while any VC of the receiver has an open packet.
 
@@ -377,7 +377,7 @@ All resets are active low and asynchronous at the pins. Each clock domain that a
      - port p's receive domain and both sides of its receive FIFO
      - link p DOWN, and its open packets closed with poisoned tails
 
-The minimum covers 20 periods of the slowest clock that the reset reaches (1.6 ns). A reset of one domain alone leaves the other domains running. The links that it reaches retrain through INIT and the rest of the router carries on. The core registers are reset only by ``core_rst_n``, so a port reset keeps the register values, counters included. The transmit clocks keep running through a core reset. PORT_CTRL returns to rate 0, so a port that ran at COMPAT switches its transmit clock to FAST as after a rate write.
+The minimum covers 20 periods of the slowest clock that the reset reaches (1.6 ns). A reset discards what the FIFOs and buffers that it clears hold, and a packet that was wholly inside them is not counted. Words that arrive while a receive domain is in reset are ignored and not counted. A reset of one domain alone leaves the other domains running. The links that it reaches retrain through INIT and the rest of the router carries on. The core registers are reset only by ``core_rst_n``, so a port reset keeps the register values, counters included. The transmit clocks keep running through a core reset. PORT_CTRL returns to rate 0, so a port that ran at COMPAT switches its transmit clock to FAST as after a rate write.
 
 Clocks and modes
 ----------------
@@ -404,7 +404,7 @@ Clocks and modes
      - 100 MHz
      - shift only
 
-In FAST every link runs from ``lnk_fast_clk``, in COMPAT from ``lnk_slow_clk``. Each port selects its own rate, so ports may differ. In SHIFT, ``test_mode`` and ``scan_en`` are 1 and ``scan_clk`` clocks every scan register.
+In FAST every link runs from ``lnk_fast_clk``, in COMPAT from ``lnk_slow_clk``. Each port selects its own rate, so ports may differ. Both link clocks must run for at least 32 ns while ``lnk_rst_n`` is low. Afterwards ``lnk_slow_clk`` may stop while every port is at FAST. In SHIFT, ``test_mode`` and ``scan_en`` are 1 and ``scan_clk`` clocks every scan register.
 
 Top-level ports
 ---------------

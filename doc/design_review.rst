@@ -75,7 +75,7 @@ The plan was reviewed before design work by reading the requirements and the pla
    * - DR-13
      - A reset asserted asynchronously reaches the synchronous-reset logic between edges, so a pointer takes a mix of reset and next values, and a mux enable can cut a clock pulse.
      - high
-     - ``rtr_rst_sync`` has two stages with asynchronous clear followed by two plain stages, and every register takes its reset from the last plain stage. The mux enables are reset through it in their own domains.
+     - ``rtr_rst_sync`` has two stages with asynchronous clear followed by two plain stages, and every register takes its reset from the last plain stage. The mux enables are reset through it in their own domains. In the receive and transmit domains, whose clocks can be stopped when a reset arrives, all four stages clear asynchronously, the transmit outputs and the FIFO out-of-reset flags clear with it, and the registers behind it are held in reset for the edges that follow.
      - ``test=resets`` with resets asserted in each cycle phase, and the shortest-phase assertion on every ``tx_clk_p``.
    * - DR-14
      - A core reset alone restarts the router's NIC credit counters while the NIC keeps its own, so the router over-fills the NIC or the NIC loses injection credits for good.

@@ -182,7 +182,7 @@ The receiver keeps, for each VC, whether a packet is open and how many flits it 
 
 When a port leaves UP while a packet is being sent on it, the rest of that packet is discarded at the port and counted in LOST. Flits already in the transmit FIFO are still sent, unless a reset clears the FIFO.
 
-While the transmit side is in reset with its clock running, it sends all-zero words. After ``lnk_rst_n`` falls, ``tx_clk_p`` makes at most four more rising edges, enough for the transmit side to take its reset, and then stops until the reset ends. The transmit outputs hold their last values (all zero) meanwhile.
+A reset that reaches the transmit side (``lnk_rst_n`` or ``core_rst_n``) clears its outputs to all-zero words at once, whether ``tx_clk_p`` runs or not, and they stay all zero until the first pair after the reset. No word or state from before the reset is sent after it. After ``lnk_rst_n`` falls, ``tx_clk_p`` makes at most four more rising edges and then stops until the reset ends.
 
 After ``lnk_rst_n`` rises, the first rising edge of ``tx_clk_p`` comes from the eighth rising edge of the selected link clock (``lnk_fast_clk`` in FAST, ``lnk_slow_clk`` in COMPAT) that reaches the reset synchronizer of the transmit clock mux after the release has reached it. This holds when the release reaches the synchronizer at least 100 ps away from a rising edge of that clock there, and the rate in PORT_CTRL does not change while the reset is low.
 
@@ -355,7 +355,7 @@ A rate written while a switch is still under way is taken 32 core cycles after t
 Resets
 ------
 
-All resets are active low and asynchronous at the pins. Each clock domain that a reset reaches enters reset within three cycles of its clock and leaves it four to five cycles after the reset pin rises.
+All resets are active low and asynchronous at the pins. The receive and transmit domains enter reset at once, without a clock edge, and every other clock domain that a reset reaches enters it within three cycles of its clock. Each domain leaves reset on the fourth or fifth edge of its clock after the reset pin rises.
 
 .. list-table::
    :header-rows: 1

@@ -178,16 +178,18 @@ Clocks
 
 ``u_txclk`` makes each port's transmit clock. It has one ICG for each link clock, whose enable is a register in that clock's domain. The rate request ``rate_sel`` follows ``cfg_rate`` in the core domain and is held for 31 cycles after each change, so a rate written during a switch is taken 32 core cycles after the one before it. The fast enable is set only when the synchronized rate selects FAST and the slow enable, passed through a synchronizer into the fast domain, is seen clear, and the slow side is the mirror image. The gated clocks are ORed, so a source stops at the end of a whole pulse and the other starts on a whole pulse only after that is seen. A test mux then selects ``scan_clk`` under ``test_mode``. The result clocks the transmit domain and is forwarded on ``tx_clk``.
 
-``lnk_rst_n`` clears both enables through a reset synchronizer in each link domain, one cycle after the reset arrives so that the transmit domain takes its own reset before its clock stops, and the clock stays stopped until the reset ends. The fast domain's copy of the rate resets to COMPAT, so that after the reset the fast gate waits for the synchronized rate instead of opening for the cycles that the synchronizer takes. The rate request and the status bits ``rate_now`` and ``clk_on`` are reset by ``lnk_rst_n`` synchronized into the core, not by ``core_rst_n``. The mux's enables and their synchronizers are left out of scan.
+``lnk_rst_n`` clears both enables through a reset synchronizer in each link domain, one cycle after the reset arrives, and the clock stays stopped until the reset ends. The transmit domain does not depend on those edges to take its reset (Resets). The fast domain's copy of the rate resets to COMPAT, so that after the reset the fast gate waits for the synchronized rate instead of opening for the cycles that the synchronizer takes. The rate request and the status bits ``rate_now`` and ``clk_on`` are reset by ``lnk_rst_n`` synchronized into the core, not by ``core_rst_n``. The mux's enables and their synchronizers are left out of scan.
 
 Each level muxes ``scan_clk`` into its own clock roots under ``test_mode``, so ``rtr_port``'s ``core_clk`` pin carries only ``core_clk``. In FAST and COMPAT, case analysis on ``test_mode`` and on the idle source's gate enable selects the source, and no generated clock is made at the mux.
 
 Resets
 ------
 
-Each reset is synchronized in each clock domain that it reaches by ``rtr_rst_sync``. It has two stages with asynchronous clear, so the reset is taken while a clock is stopped, followed by two plain stages in the same domain. Every other register uses a synchronous reset from the last stage or none, so a reset both asserts and releases on a clock edge of that domain, and no register sees its reset change between edges. A crossing FIFO side is reset by the AND of both sides' resets, synchronized into its own clock, together with the synchronizers of the pointer that it receives. Either side's reset therefore clears both sides, each within three cycles of its own clock.
+Each reset is synchronized in each clock domain that it reaches by ``rtr_rst_sync``. It has two stages with asynchronous clear, so the reset is taken while a clock is stopped, followed by two more stages in the same domain. In the core and link clock domains these two are plain, and every other register uses a synchronous reset from the last stage or none, so a reset both asserts and releases on a clock edge of that domain, and no register sees its reset change between edges.
 
-The minimum low time of each reset (32 ns, in the interface document) covers 20 periods of the slowest clock it reaches. The synchronized reset falls on the second edge and the registers behind it take it on the third (4.8 ns at 625 MHz), so both sides of a FIFO are in reset together for at least 27 ns, and no pointer from before the reset survives on either side. Each side also waits until it sees the other side out of reset before it accepts a write or reports an entry, because a side whose clock starts late (the transmit clock after ``lnk_rst_n``) would otherwise leave a stale pointer behind. The register port's request synchronizer is reset to 1, so that a request still high when the reset ends is not taken as new.
+The receive and transmit clocks can be stopped when a reset arrives (a transmit clock gate that is closed, or a neighbor whose transmit clock is stopped), so in those two domains all four stages clear asynchronously and the domain's reset asserts at once. The transmit outputs are the AND of their registers and that reset, so they are all zero at once, and each crossing FIFO's out-of-reset flag on either side clears asynchronously with its side's reset, so the other side never reads a stale flag. The other registers of the domain take the reset on the clock edges that follow while it is held, and the reset releases on an edge when they are all clear. A crossing FIFO side is reset by the AND of both sides' resets, synchronized into its own clock, together with the synchronizers of the pointer that it receives. Either side's reset therefore clears both sides, each before its own reset releases.
+
+The minimum low time of each reset (32 ns, in the interface document) covers 20 periods of the slowest clock it reaches. In the core domain the synchronized reset falls on the second edge and the registers behind it take it on the third (4.8 ns at 625 MHz), so both sides of a FIFO are in reset together for at least 27 ns, and no pointer from before the reset survives on either side. Each side also waits until it sees the other side out of reset before it accepts a write or reports an entry, because a side whose clock starts late (the transmit clock after ``lnk_rst_n``) would otherwise leave a stale pointer behind. The register port's request synchronizer is reset to 1, so that a request still high when the reset ends is not taken as new.
 
 Floorplan
 ---------
@@ -202,4 +204,4 @@ Power
 Test
 ----
 
-Both levels declare their scan ports in the RTL. Chains stay inside one clock domain and leave out synchronizer stages, reset-synchronizer stages and the transmit mux's control. Clock gates are ICG cells whose test enable is ``scan_en``.
+Both levels declare their scan ports in the RTL. Chains stay inside one clock domain and leave out synchronizer stages, reset-synchronizer stages, the crossing FIFOs' out-of-reset flags and the transmit mux's control. Clock gates are ICG cells whose test enable is ``scan_en``.

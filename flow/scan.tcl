@@ -10,11 +10,18 @@ proc under_prefix {name prefix} {
   return [expr {[string first "$prefix." $name] == 0}]
 }
 
-# a sync prefix stays out whole, a control prefix keeps its core clock flops
+# a sync prefix stays out whole, a control prefix keeps its core clock flops,
+# and a flag names one register
 proc scan_excluded {inst exclusions core_flops} {
   set name [$inst getName]
   foreach line $exclusions {
     lassign $line kind prefix
+    if {$kind eq "flag"} {
+      if {$name eq $prefix || [string first "$prefix\$" $name] == 0} {
+        return 1
+      }
+      continue
+    }
     if {![under_prefix $name $prefix]} {
       continue
     }

@@ -62,10 +62,15 @@ module rtr_afifo #(
     return ADDRESS_WIDTH'((position >= 5'(DEPTH)) ? position - 5'(DEPTH) : position);
   endfunction
 
-  // each side waits until it sees the other side out of reset, because a side whose
-  // clock starts late would leave a stale pointer behind
-  always_ff @(posedge wr_clk) begin
-    wr_ready <= wr_rst_n;
+  // Each side waits until it sees the other side out of reset, because a side whose
+  // clock starts late would leave a stale pointer behind. The flag clears without a
+  // clock, so a side whose clock is stopped through a reset never shows a stale one.
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      wr_ready <= 1'b0;
+    end else begin
+      wr_ready <= 1'b1;
+    end
   end
 
   rtr_sync u_sync_rd_ready (
@@ -75,8 +80,12 @@ module rtr_afifo #(
     .q     (rd_ready_seen)
   );
 
-  always_ff @(posedge rd_clk) begin
-    rd_ready <= rd_rst_n;
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      rd_ready <= 1'b0;
+    end else begin
+      rd_ready <= 1'b1;
+    end
   end
 
   rtr_sync u_sync_wr_ready (

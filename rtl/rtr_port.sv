@@ -126,7 +126,9 @@ module rtr_port
   assign tx_clk = tx_clock;
 
   // resets
-  // both sides of a crossing take the AND of both resets, and either reset clears the FIFO
+  // both sides of a crossing take the AND of both resets, and either reset clears the FIFO.
+  // The receive and transmit clocks can be stopped when a reset arrives, so their
+  // synchronizers assert at once.
   assign rx_pins_rst_n = rx_rst_n && core_rst_n;
   assign tx_pins_rst_n = lnk_rst_n && core_rst_n;
 
@@ -148,13 +150,17 @@ module rtr_port
     .rst_n_sync  (core_tx_rst_n)
   );
 
-  rtr_rst_sync u_rst_rx (
+  rtr_rst_sync #(
+    .CLEAR_ALL_STAGES (1'b1)
+  ) u_rst_rx (
     .clk         (rx_clock),
     .rst_n_async (rx_pins_rst_n),
     .rst_n_sync  (rx_side_rst_n)
   );
 
-  rtr_rst_sync u_rst_tx (
+  rtr_rst_sync #(
+    .CLEAR_ALL_STAGES (1'b1)
+  ) u_rst_tx (
     .clk         (tx_clock),
     .rst_n_async (tx_pins_rst_n),
     .rst_n_sync  (tx_side_rst_n)

@@ -16,6 +16,8 @@ module rtr_tx
   logic [15:0] crc;
   logic [63:0] second_data;
   logic [15:0] second_ctl;
+  logic [63:0] word_data;
+  logic [15:0] word_ctl;
 
   // one entry per pair, read while the second word goes out
   assign fifo_rd_en = second_word && !fifo_empty;
@@ -48,21 +50,26 @@ module rtr_tx
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       second_word <= 1'b0;
-      phytx_data <= '0;
-      phytx_ctl <= '0;
+      word_data <= '0;
+      word_ctl <= '0;
       second_data <= '0;
       second_ctl <= '0;
     end else if (!second_word) begin
       second_word <= 1'b1;
-      phytx_data <= pair.data[63:0];
-      phytx_ctl <= {crc[15], first_ctl};
+      word_data <= pair.data[63:0];
+      word_ctl <= {crc[15], first_ctl};
       second_data <= pair.data[127:64];
       second_ctl <= {crc[14:0], 1'b0};
     end else begin
       second_word <= 1'b0;
-      phytx_data <= second_data;
-      phytx_ctl <= second_ctl;
+      word_data <= second_data;
+      word_ctl <= second_ctl;
     end
   end
+
+  // The reset asserts without a clock edge and clears the pins at once, because the
+  // clock can be stopped when it arrives. It releases on an edge, when the words are zero.
+  assign phytx_data = word_data & {64{rst_n}};
+  assign phytx_ctl = word_ctl & {16{rst_n}};
 
 endmodule

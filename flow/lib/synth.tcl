@@ -83,7 +83,8 @@ tee -q -o $out/cells.txt stat {*}$liberty_args
 check -assert -mapped
 
 # scan exclusions, listed while the hierarchy still shows them (synchronizer
-# stages, and the link-domain flops of the transmit clock control)
+# stages, the link-domain flops of the transmit clock control, and the crossing
+# FIFOs' out-of-reset flags, which clear without a clock and have no scan twin)
 set handle [open $out/scan_exclude.txt w]
 foreach module [lsort [split [string trim [tee -q -s result.string select -list-mod =*]] "\n"]] {
   set kind [lindex [split $module "\$"] 0]
@@ -92,6 +93,9 @@ foreach module [lsort [split [string trim [tee -q -s result.string select -list-
     puts $handle "sync $path"
   } elseif {$kind eq "rtr_txclk"} {
     puts $handle "control $path"
+  } elseif {$kind eq "rtr_afifo"} {
+    puts $handle "flag $path.wr_ready"
+    puts $handle "flag $path.rd_ready"
   }
 }
 close $handle

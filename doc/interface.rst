@@ -172,7 +172,7 @@ Each port is DOWN, INIT or UP.
    * - INIT, after an acknowledged INIT has been sent and an INIT with ack set and ack epoch equal to the own epoch has been received, both for the current peer epoch
      - UP
 
-Each entry into DOWN increments the own epoch (modulo 8), forgets the peer's epoch and clears the credits. A core reset sets the epoch to 0. In DOWN the port writes nothing into its transmit FIFO, so it sends idle pairs once the FIFO is empty, and it takes no INIT, return or CRC failure from what it receives. DOWN lasts at least 1,024 core cycles (1.2 us), longer than a link round trip of two flight times (256 ns each) and both ends' pipelines, so nothing that either end sent before the other could see the DOWN survives into the next exchange. The epoch alone cannot ensure this, because it restarts at 0 after a core reset. In INIT the port sends an INIT pair whenever its transmit FIFO is empty, and idle pairs otherwise.
+Each entry into DOWN increments the own epoch (modulo 8), forgets the peer's epoch and clears the credits. A core reset sets the epoch to 0. A port that enters DOWN from INIT or UP writes an INIT pair with ack 0 into its transmit FIFO whenever the FIFO is empty during its first 1,024 core cycles in DOWN, unless its transmit side is reset. Otherwise it writes nothing in DOWN and sends idle pairs once the FIFO is empty. In DOWN it takes no INIT, return or CRC failure from what it receives. DOWN lasts at least 1,024 core cycles (1.2 us), longer than a link round trip of two flight times (256 ns each) and both ends' pipelines, so nothing that either end sent before the other could see the DOWN survives into the next exchange. The epoch alone cannot ensure this, because it restarts at 0 after a core reset. In INIT the port sends an INIT pair whenever its transmit FIFO is empty, and idle pairs otherwise.
 
 The first INIT received in INIT state, and any INIT with a different epoch, records the peer's epoch and restarts the exchange for that epoch. The first acknowledged INIT that a port sends for a given peer epoch carries its snapshot of free slots, and slots freed later are returned by the return bits of later pairs. A later acknowledged INIT reports the free slots less the returns still owed after that pair, so a peer that loads from it and counts the returns that follow is exact as well. Return bits ride on INIT pairs after the snapshot, and return-only pairs are sent only while UP. The receiving port loads its credits from the first INIT it receives with ack set and ack epoch equal to its own epoch (for the recorded peer epoch), and counts return bits in every pair received after that one, INIT pairs included. An UP port ignores further INIT pairs that repeat the recorded peer epoch with the correct acknowledge.
 
@@ -181,6 +181,8 @@ A received flit is accepted only while the port is UP, and one received in DOWN 
 The receiver keeps, for each VC, whether a packet is open and how many flits it has. A flit with head opens a packet, and a flit with tail closes it. An eighth flit without tail is forwarded with tail and poison set, closes the packet and is counted in LOST. A flit without head on a VC with no open packet is discarded and counted in DROPPED. A head on a VC that has an open packet is forwarded, with its own data, as a poisoned tail that closes the open packet, which is counted in LOST. The later flits of the head's packet are discarded and counted in DROPPED. On every entry into DOWN, each open packet is closed with a poisoned tail flit (data 0) and counted in LOST. A link partner may interleave packets of different VCs. A head that arrives while its class has no free slot in this port's input buffer (the peer overran its credits) is discarded with its packet and counted in DROPPED.
 
 When a port leaves UP while a packet is being sent on it, the rest of that packet is discarded at the port and counted in LOST. Flits already in the transmit FIFO are still sent, unless a reset clears the FIFO.
+
+A port therefore learns within a bounded time that its peer has left UP, however long the peer stays DOWN. The peer's INIT pairs with ack 0, or its all-zero words after a reset of its transmit side, take an UP port DOWN, which closes its open packets with poisoned tails, counts them in LOST and frees the outputs that they hold. This happens within 400 ns after the peer leaves UP on a link whose flight time is 256 ns, when the peer's transmit clock runs: up to 15 pairs in the peer's transmit FIFO ahead of the INIT (48 ns in COMPAT), the flight time, and both ends' pipelines and crossings.
 
 A reset that reaches the transmit side (``lnk_rst_n`` or ``core_rst_n``) clears its outputs to all-zero words at once, whether ``tx_clk_p`` runs or not, and they stay all zero until the first pair after the reset. No word or state from before the reset is sent after it. After ``lnk_rst_n`` falls, ``tx_clk_p`` makes at most four more rising edges and then stops until the reset ends.
 

@@ -75,7 +75,7 @@ Link layer
 
 Every pair received is decoded in the receive domain and, unless it is an idle pair without credit returns, written into the receive FIFO as one entry. An entry holds the kind, head, tail, VC, poison, the two return bits and 128 data bits (138 bits). A pair that fails the CRC, or a word with a wrong first-word bit while the link is UP, is written as an error entry instead. Entries are written at least two receive cycles apart, so an error in the cycle right after an entry is not written. The core reads one entry per cycle whenever the FIFO is not empty. The FIFO cannot fill, because the receive side writes at most one entry every two receive cycles (about 2 ns in FAST) and the core reads one every 1.18 ns. The link state that the receive side needs (UP or not, for pair alignment) reaches it through a two-stage synchronizer, and it is only used while the link is quiet at a change.
 
-The transmit FIFO carries entries of the same format from the core to the transmit domain. The core writes a flit entry for every flit on ``t2p`` while UP, an INIT entry whenever it is in INIT and the FIFO is empty, and a return entry (an idle pair with return bits) when returns are waiting, the link is UP and the FIFO is empty. Every entry carries up to one return of each class. The transmit side sends one pair per entry and an idle pair whenever the FIFO is empty.
+The transmit FIFO carries entries of the same format from the core to the transmit domain. The core writes a flit entry for every flit on ``t2p`` while UP, an INIT entry whenever it is in INIT and the FIFO is empty (and, with ack 0, during the hold after each entry into DOWN from INIT or UP that does not reset the transmit side), and a return entry (an idle pair with return bits) when returns are waiting, the link is UP and the FIFO is empty. Every entry carries up to one return of each class. The transmit side sends one pair per entry and an idle pair whenever the FIFO is empty.
 
 Because INIT words, flits and credit returns pass through one FIFO in each direction, they keep their order from one port's core to the other's. The INIT exchange relies on that order, because the snapshot of free slots in the first acknowledged INIT and the returns in later pairs must add up to the sender's free slots. The receive FIFO, the transmit FIFO and the link itself lose or reorder nothing except on a CRC failure, and a CRC failure restarts the exchange with a new epoch. The exchange and the allocator's credit loop are model-checked in the Murphi models under ``model/`` (``make model``).
 

@@ -112,6 +112,7 @@ module rtr_link
   logic       any_open;
   logic       init_stale;
   logic [9:0] down_hold;
+  logic       down_notice;
 
   assign port_reset = !rx_side_rst_n || !tx_side_rst_n;
   assign is_error = read_valid && (read_entry.kind == KIND_ERROR);
@@ -139,6 +140,20 @@ module rtr_link
       down_hold <= down_hold - 10'd1;
     end
   end
+
+  // A port that leaves UP or INIT tells the peer with INIT pairs through the hold, because
+  // idle pairs alone would leave an UP peer holding a cut packet open while this port
+  // stays disabled. A reset of the transmit side tells it by its all-zero words instead.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !tx_side_rst_n) begin
+      down_notice <= 1'b0;
+    end else if (go_down) begin
+      down_notice <= 1'b1;
+    end else if (down_hold == 10'd0) begin
+      down_notice <= 1'b0;
+    end
+  end
+
   assign restart = (state == LINK_INIT) && !go_down && is_init && init_new_peer;
   assign load_now = (state == LINK_INIT) && !go_down && is_init && init_ack_ok && (init_new_peer || !loaded);
   assign loaded_next = restart ? load_now : (loaded || load_now);
@@ -377,7 +392,7 @@ module rtr_link
   assign tx_lost = tx_discard && (tx_head || !tx_cut);
 
   assign write_flit = tx_valid && !tx_discard;
-  assign write_init = !write_flit && (state == LINK_INIT) && tx_fifo_empty;
+  assign write_init = !write_flit && tx_fifo_empty && ((state == LINK_INIT) || ((state == LINK_DOWN) && down_notice));
   assign returns_waiting = (pending_esc != 2'd0) || (pending_sh != 4'd0);
   assign write_return = !write_flit && (state == LINK_UP) && tx_fifo_empty && returns_waiting;
   assign take_snapshot = write_init && peer_known && !snap_sent;

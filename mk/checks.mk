@@ -83,7 +83,7 @@ define expect_fail
 	fi
 endef
 
-check-cases: build/flow/lib/.done ir-top-case eco-margins-case rc-compare-case place-compare-case
+check-cases: build/flow/lib/.done ir-top-case eco-margins-case rc-compare-case place-compare-case release-verdict-case
 	$(call expect_fail,$(CHECK_ENV) python3 scripts/scan_shift.py --level rtr_port --odb $(PORT_ODB) \
 	  --edit tests/cases/scan_shift_se_low.sed --out $(CHECKS)/cases/scan_shift,scan_shift_se_low,SCAN SHIFT)
 	$(call expect_fail,$(CHECK_ENV) python3 scripts/xcheck.py --top-odb $(TOP_ODB) --port-odb $(PORT_ODB) \

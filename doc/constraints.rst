@@ -141,12 +141,24 @@ Every input has a BUFx4_ASAP7_75t_R driving cell and every output a 5 fF load. B
      -
      - 790 / 0
      - mean
-   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - top
      - none
      - at most 1000
-     - at most 1000
+     -
      - set_max_delay
+   * - ``reg_rdata``
+     - top
+     - none
+     -
+     - at most 300
+     - set_max_delay
+   * - ``reg_ack``
+     - top
+     - none
+     -
+     - 400 to 1000
+     - set_max_delay, set_min_delay
    * - ``core_rst_n``, ``lnk_rst_n``, ``rx_rst_n`` (``rx_rst_n_p`` at the top)
      - both
      - none
@@ -266,9 +278,12 @@ Exceptions
    * - ``set_max_delay 1000 -ignore_clock_latency`` and ``set_false_path -hold`` from the reset ports
      - both, every mode
      - The resets are asynchronous at the pins and each is taken by ``rtr_rst_sync`` in every domain it reaches.
-   * - ``set_max_delay 1000 -ignore_clock_latency`` and ``set_false_path -hold`` from ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata`` and to ``reg_ack``, ``reg_rdata``
+   * - ``set_max_delay 1000 -ignore_clock_latency`` and ``set_false_path -hold`` from ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - top, every mode
      - The register port is an asynchronous four-phase handshake. ``reg_req`` passes ``rtr_sync``, and the other inputs are held from before it rises until ``reg_ack`` rises, so they are settled when the synchronized request takes them.
+   * - ``set_max_delay 300 -ignore_clock_latency`` and ``set_false_path -hold`` to ``reg_rdata``, ``set_max_delay 1000`` and ``set_min_delay 400 -ignore_clock_latency`` to ``reg_ack``
+     - top, every mode
+     - ``rtr_regs`` loads ``reg_rdata`` and ``reg_ack`` on one ``core_clk`` edge, and the requester may take ``reg_rdata`` as soon as ``reg_ack`` rises. The 100 ps between the data's latest delay and the acknowledge's earliest covers the difference between the clock arrivals of their registers, which the ``core_clk`` skew limit (100 ps) bounds, so every data bit settles at the pins before ``reg_ack`` rises, at every corner.
    * - ``set_case_analysis 0`` on ``scan_in``, and ``set_max_delay 1000 -ignore_clock_latency`` with ``set_false_path -hold`` to ``scan_out``
      - both, functional
      - The chains carry no data while ``scan_en`` is 0, and nothing samples ``scan_out`` outside shift. Shift is timed in SHIFT.

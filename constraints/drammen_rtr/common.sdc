@@ -142,14 +142,20 @@ if {$shift} {
 
 # register port
 # reg_req is synchronized into the core, and the requester holds address,
-# data and reg_we until reg_ack rises. Both directions are bounded to 1.0 ns
-# so that the held data has settled when the synchronized request arrives
+# data and reg_we until reg_ack rises. The inputs are bounded to 1.0 ns so
+# that the held data has settled when the synchronized request arrives
 set reg_inputs [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
-set reg_outputs [get_ports {reg_ack reg_rdata*}]
 set_max_delay 1000.0 -ignore_clock_latency -from $reg_inputs
 set_false_path -hold -from $reg_inputs
-set_max_delay 1000.0 -ignore_clock_latency -to $reg_outputs
-set_false_path -hold -to $reg_outputs
+
+# reg_rdata and reg_ack are loaded on one core_clk edge, and every data bit
+# must settle before reg_ack rises at the pins. The data's latest delay and
+# the acknowledge's earliest are 100 ps apart, the core_clk skew limit, which
+# covers the difference between their registers' clock arrivals
+set_max_delay 300.0 -ignore_clock_latency -to [get_ports reg_rdata*]
+set_false_path -hold -to [get_ports reg_rdata*]
+set_max_delay 1000.0 -ignore_clock_latency -to [get_ports reg_ack]
+set_min_delay 400.0 -ignore_clock_latency -to [get_ports reg_ack]
 
 # resets
 # every reset is asynchronous at its pin and enters each domain through rtr_rst_sync

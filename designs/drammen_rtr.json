@@ -46,7 +46,7 @@
     "top": "drammen_rtr_tb",
     "files": ["tb/rtr_tb_pkg.sv", "tb/rtr_tb_neighbor.sv", "tb/rtr_tb_nic.sv", "tb/drammen_rtr_tb.sv"],
     "inc": [],
-    "plusargs": ["+test=workload", "+test=compat", "+test=latency", "+test=rate_switch", "+test=resets", "+test=reset_phases", "+test=crc", "+test=registers", "+test=counters", "+test=clocks", "+test=restart"],
+    "plusargs": ["+test=workload", "+test=compat", "+test=latency", "+test=rate_switch", "+test=resets", "+test=reset_phases", "+test=crc", "+test=registers", "+test=counters", "+test=clocks", "+test=restart", "+test=link_down"],
     "timescale": "1ns/1fs"
   },
   "spec": "doc/plan.rst",

@@ -34,7 +34,7 @@
     "files": ["rtl/rtr_sram_2p.sv", "rtl/rtr_inbuf.sv", "rtl/rtr_alloc.sv", "rtl/rtr_xbar.sv", "rtl/rtr_nic.sv", "rtl/rtr_regs.sv", "rtl/drammen_rtr.sv", "tb/fakeregfile_128x64.sv", "tb/rtr_tb_pkg.sv", "tb/rtr_tb_neighbor.sv", "tb/rtr_tb_nic.sv", "tb/drammen_rtr_tb.sv"],
     "inc": [],
     "instance": "dut.u_port_xn",
-    "plusargs": ["+test=workload", "+test=compat", "+test=latency", "+test=rate_switch", "+test=resets", "+test=reset_phases", "+test=crc", "+test=registers", "+test=counters", "+test=clocks", "+test=restart"],
+    "plusargs": ["+test=workload", "+test=compat", "+test=latency", "+test=rate_switch", "+test=resets", "+test=reset_phases", "+test=crc", "+test=registers", "+test=counters", "+test=clocks", "+test=restart", "+test=link_down"],
     "timescale": "1ns/1fs"
   },
   "spec": "doc/plan.rst",

@@ -24,6 +24,7 @@ module drammen_rtr_tb;
   real last_edge[4] = '{-1.0, -1.0, -1.0, -1.0};
   real phase_floor[4] = '{0.4999, 0.4999, 0.4999, 0.4999};
   int  tx_edges[4];
+  int  tx_rises[4];
   real rise_at[4];
   real rise_period[4];
   wire [3:0]  rx_clk;
@@ -111,13 +112,15 @@ module drammen_rtr_tb;
 
   for (p = 0; p < 4; p++) begin : g_link
     rtr_tb_neighbor u_neighbor (
-      .port    (p),
-      .rx_clk  (rx_clk[p]),
-      .rx_data (phyrx_data[p]),
-      .rx_ctl  (phyrx_ctl[p]),
-      .tx_clk  (tx_clk[p]),
-      .tx_data (phytx_data[p]),
-      .tx_ctl  (phytx_ctl[p])
+      .port       (p),
+      .core_rst_n (core_rst_n),
+      .lnk_rst_n  (lnk_rst_n),
+      .rx_clk     (rx_clk[p]),
+      .rx_data    (phyrx_data[p]),
+      .rx_ctl     (phyrx_ctl[p]),
+      .tx_clk     (tx_clk[p]),
+      .tx_data    (phytx_data[p]),
+      .tx_ctl     (phytx_ctl[p])
     );
 
     // shortest phase of the forwarded clock
@@ -129,6 +132,7 @@ module drammen_rtr_tb;
       if (tx_clk[p] === 1'b1) begin
         rise_period[p] = $realtime - rise_at[p];
         rise_at[p] = $realtime;
+        tx_rises[p]++;
       end
     end
   end
@@ -635,6 +639,31 @@ module drammen_rtr_tb;
     latency_on = 0;
   endtask
 
+  // The router leaves UP at the given time without a transmit reset. Its notice must take
+  // the neighbor DOWN within 400 ns on a link of 256 ns, so this link's own flight time
+  // takes the place of those 256 ns.
+  function automatic void expect_notice(int port, real at);
+    if (nbr_state[port] != UP)
+      return;
+    nbr_notice_from[port] = at;
+    nbr_notice_due[port] = at + 400.0 - 256.0 + link_delay[port];
+  endfunction
+
+  // enable cleared, with the notice expected from a port that was UP
+  task automatic router_disable(int port, logic [31:0] control);
+    bit was_up;
+    was_up = nbr_state[port] == UP;
+    if (was_up) begin
+      router_off_epoch[port] = (nbr_router_epoch[port] + 1) % 8;
+      router_off_at[port] = $realtime;
+    end
+    reg_write(PORT_CTRL + port, control);
+    if (was_up) begin
+      router_off_at[port] = reg_ack_at;
+      expect_notice(port, reg_ack_at);
+    end
+  endtask
+
   // rate switch of one link, with this bench as the far end
   task automatic switch_rate(int port, int rate);
     logic [31:0] status;
@@ -658,13 +687,14 @@ module drammen_rtr_tb;
     end while ((status[5] || nbr_rx_open[port] != 0) && $realtime - start < 5000.0);
     if (status[5] || nbr_rx_open[port] != 0)
       fail($sformatf("port %0d: receive packet still open under hold", port));
-    reg_write(PORT_CTRL + port, (old << 1) | 4);
+    router_disable(port, (old << 1) | 4);
     nbr_enable[port] = 0;
     reg_write(PORT_CTRL + port, (rate << 1) | 4);
     rate_of[port] = rate;
     set_link_rate(port, rate);
     wait_clock_on(port, rate);
     #(link_delay[port] + 20.0);
+    router_off_at[port] = -1.0;
     reg_write(PORT_CTRL + port, 1 | (rate << 1) | 4);
     nbr_enable[port] = 1;
     wait_up(1 << port, 5000.0);
@@ -683,6 +713,9 @@ module drammen_rtr_tb;
     #(offset);
     $display("rx_rst_n port %0d low at %0.3f ns", port, $realtime);
     rx_rst_n[port] = 0;
+
+    // the link state is in the core domain, which sees the reset within three cycles
+    expect_notice(port, $realtime + 3 * core_period);
     #32;
     rx_rst_n[port] = 1;
     reg_read(PORT_STATUS + port, status);
@@ -747,6 +780,95 @@ module drammen_rtr_tb;
     counters_base();
   endtask
 
+  // A reset in the middle of a rate switch from FAST, with the fast gate already closed and
+  // the slow one not yet open. After the access edge of the rate write it falls as soon as
+  // a rise of the fast clock is missing at the pin.
+  bit  drop_armed = 0;
+  bit  drop_everything;
+  int  drop_port;
+  real drop_at;
+  real drop_since_rise;
+  real drop_last_period;
+  int  drop_rises[4];
+
+  always @(posedge reg_ack)
+    if (drop_armed) begin
+      drop_armed = 0;
+      drop_at = $realtime;
+      while ($realtime - rise_at[drop_port] < 1.2 && $realtime - drop_at < 100.0)
+        #0.1;
+      drop_at = $realtime;
+      drop_since_rise = $realtime - rise_at[drop_port];
+      drop_last_period = rise_period[drop_port];
+      lnk_rst_n = 0;
+      if (drop_everything) begin
+        core_rst_n = 0;
+        rx_rst_n = 4'h0;
+      end
+      for (int port = 0; port < 4; port++)
+        drop_rises[port] = tx_rises[port];
+    end
+
+  task automatic gated_reset(int port, bit everything);
+    int epochs[4];
+    for (int other = 0; other < 4; other++) begin
+      epochs[other] = nbr_router_epoch[other];
+      open_window(other);
+    end
+
+    // both ends disabled at FAST
+    router_disable(port, 0);
+    nbr_enable[port] = 0;
+    #100;
+    router_off_at[port] = -1.0;
+
+    drop_port = port;
+    drop_everything = everything;
+    drop_at = -1.0;
+    drop_armed = 1;
+    reg_write(PORT_CTRL + port, 2);
+    while (drop_armed || lnk_rst_n)
+      #0.1;
+    $display("%s low at %0.3f ns, %0.2f ns after the rate write to port %0d, whose tx_clk last rose %0.2f ns before",
+             everything ? "every reset" : "lnk_rst_n", drop_at, drop_at - reg_ack_at, port, drop_since_rise);
+    if (drop_since_rise <= 1.0 || drop_last_period > 1.05)
+      fail($sformatf("port %0d: tx_clk rose %0.2f ns before the reset after a period of %0.3f ns, so not both gates were closed",
+                     port, drop_since_rise, drop_last_period));
+
+    // 40 ns, then released one at a time
+    #(drop_at + 40.0 - $realtime);
+    $display("port %0d: tx_clk rose %0d times while the reset was low", port, tx_rises[port] - drop_rises[port]);
+    for (int other = 0; other < 4; other++)
+      if (tx_rises[other] - drop_rises[other] > 4)
+        fail($sformatf("tx_clk port %0d rose %0d times after lnk_rst_n fell", other, tx_rises[other] - drop_rises[other]));
+    if (everything) begin
+      #0.5;
+      rx_rst_n = 4'hF;
+      #0.2;
+      lnk_rst_n = 1;
+      #0.2;
+      core_rst_n = 1;
+      after_core_reset(my_x, my_y, size_x, size_y);
+      #100;
+      close_all_windows();
+    end else begin
+      // the clock restarts at the rate written, and the port then returns to FAST
+      lnk_rst_n = 1;
+      wait_clock_on(port, 1);
+      reg_write(PORT_CTRL + port, 0);
+      wait_clock_on(port, 0);
+      reg_write(PORT_CTRL + port, 1);
+      nbr_enable[port] = 1;
+      wait_up(4'hF, 5000.0);
+      #100;
+      for (int other = 0; other < 4; other++) begin
+        close_window(other);
+        if (other != port)
+          expect_epoch(other, epochs[other], 1);
+      end
+    end
+  endtask
+
   task automatic wait_all_receiving();
     real start;
     bit ready;
@@ -784,6 +906,7 @@ module drammen_rtr_tb;
     real period;
     if ($value$plusargs("period_ns=%f", period))
       core_period = period;
+    down_hold_ns = 1024 * core_period;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     void'($value$plusargs("seed=%d", seed));
@@ -812,25 +935,46 @@ module drammen_rtr_tb;
     end
     if (test_name == "rate_switch")
       link_delay[1] = 240.0;
+    if (test_name == "link_down")
+      link_delay[3] = 256.0;
     for (int port = 0; port < 4; port++)
       set_link_rate(port, rate_of[port]);
 
-    // all resets together at minimum length from an unknown start
-    #($urandom_range(2000, 8000) / 1000.0);
+    // All resets together at minimum length from an unknown start. The resets run instead
+    // lets them fall at 2 ns, before the transmit clocks of a zero start are running, holds
+    // them 40 ns and releases them one at a time.
+    if (test_name == "resets")
+      #2.0;
+    else
+      #($urandom_range(2000, 8000) / 1000.0);
     resets_asserted = 1;
     core_rst_n = 0;
     lnk_rst_n = 0;
     rx_rst_n = 4'h0;
+    if (test_name == "resets")
+      for (int port = 0; port < 4; port++)
+        if (tx_rises[port] == 0)
+          $display("port %0d: transmit clock stopped when the resets fell", port);
     #6;
 `ifndef __ICARUS__
     $asserton;
 `endif
     checking = 1;
     phase_checking = 1;
-    #26;
-    core_rst_n = 1;
-    lnk_rst_n = 1;
-    rx_rst_n = 4'hF;
+    if (test_name == "resets") begin
+      // 40 ns, then released one at a time
+      #34.5;
+      core_rst_n = 1;
+      #0.2;
+      lnk_rst_n = 1;
+      #0.2;
+      rx_rst_n = 4'hF;
+    end else begin
+      #26;
+      core_rst_n = 1;
+      lnk_rst_n = 1;
+      rx_rst_n = 4'hF;
+    end
     @(negedge core_clk);
     begin
       int cycles;
@@ -860,6 +1004,8 @@ module drammen_rtr_tb;
       run_restart();
     else if (test_name == "counters")
       run_counters();
+    else if (test_name == "link_down")
+      run_link_down();
     else
       fail($sformatf("unknown test %s", test_name));
 
@@ -1234,6 +1380,9 @@ module drammen_rtr_tb;
   task automatic run_resets();
     configure(2, 3, 8, 6);
     counters_base();
+    gated_reset(1, 0);
+    gated_reset(2, 1);
+    counters_base();
     traffic(1, DEST_ANY, 60);
     #500;
     for (int port = 0; port < 4; port++) begin
@@ -1378,6 +1527,7 @@ module drammen_rtr_tb;
       isolate(2);
       open_window(2);
       rx_rst_n[2] = 0;
+      expect_notice(2, $realtime + 3 * core_period);
       #32;
       while (nbr_pin_phase[2] != phase)
         @(posedge rx_clk[2]);
@@ -1389,8 +1539,10 @@ module drammen_rtr_tb;
       expect_isolated(2, 0, 0, 0, 1, "receive reset");
     end
 
-    // First acknowledged init of a new exchange fails its crc. The peer's restart takes the
-    // port DOWN once, and the failed init once more.
+    // The neighbor restarts and corrupts every acknowledged INIT until the router restarts
+    // the exchange, so the first one that the router takes fails its CRC. Those that reach
+    // the router in DOWN are ignored. The restart takes the port DOWN once, and the failed
+    // INIT once more.
     isolate(3);
     open_window(3);
     downs = nbr_downs[3];
@@ -1907,6 +2059,131 @@ module drammen_rtr_tb;
     #800;
     drain(4000.0);
     check_quiet_counters();
+  endtask
+
+  // The output is free once the poisoned tail is read, and the tail and the next head then
+  // need at most the last three segments of the FAST latency budget to reach the pins.
+  localparam real READ_TO_PIN_NS = 11.8 + 3.0 + 3.0;
+
+  // The yp neighbor clears its enable inside a packet whose only route is yn and stays
+  // disabled, while the nic sends to yn as well. Then the router clears its own enable on
+  // yp while it sends there.
+  task automatic run_link_down();
+    logic [31:0] status;
+    logic [31:0] value;
+    int id;
+    int epoch;
+    real start;
+    real left;
+    real bound;
+    real freed;
+    real drained;
+    real off;
+    configure(0, 0, 4, 4);
+    counters_base();
+
+    // neighbor side
+    epoch = nbr_router_epoch[3];
+    open_window(3);
+    nbr_gap_pairs[3] = 50;
+    id = new_packet(3, 1, 8, 0, 3, 0);
+    start = $realtime;
+    while (packet_flits_out[id] < 1 && $realtime - start < 2000.0)
+      #1;
+    held_ids.delete();
+    for (int count = 0; count < 6; count++)
+      held_ids.push_back(new_packet(NIC, 1 + count % 5, 2, 0, 3, 0));
+    while (packet_flits_out[id] < 2 && $realtime - start < 2000.0)
+      #0.1;
+    if (packet_flits_out[id] < 2)
+      fail($sformatf("packet %0d: %0d flits left on yn", id, packet_flits_out[id]));
+    nbr_enable[3] = 0;
+    while (nbr_state[3] == UP)
+      #0.1;
+    left = nbr_left_up_at[3];
+    bound = left + 400.0;
+    $display("yp neighbor disabled at %0.3f ns, %0d flits of packet %0d sent and %0d out on yn", left,
+             packet_sent_flits[id], id, packet_flits_out[id]);
+
+    do begin
+      reg_read(PORT_STATUS + 3, status);
+      if (status[1:0] == 2'd2 && reg_ack_at > bound)
+        fail($sformatf("port yp still UP %0.1f ns after its neighbor left UP", reg_ack_at - left));
+    end while (status[1:0] == 2'd2 && $realtime < bound + 50.0);
+    $display("port yp: first read not UP %0.1f ns after the neighbor left UP", reg_ack_at - left);
+    while ($realtime < bound)
+      #1;
+    reg_read(LOST + 3, value);
+    if (int'(value) != lost_base[3] + 1)
+      fail($sformatf("port yp: LOST reads %0d 400 ns after the neighbor left UP, %0d expected", value, lost_base[3] + 1));
+
+    // the cut packet closes yn, and the nic's packets leave on it while the neighbor stays disabled
+    while ($realtime < left + 3000.0)
+      #10;
+    if (packet_poisoned[id] != 1 || packet_intact[id] != 0)
+      fail($sformatf("packet %0d: %0d poisoned and %0d intact deliveries on yn", id, packet_poisoned[id],
+                     packet_intact[id]));
+    else if (packet_tail_out_at[id] > bound + READ_TO_PIN_NS)
+      fail($sformatf("packet %0d: poisoned tail left on yn %0.1f ns after the neighbor left UP", id,
+                     packet_tail_out_at[id] - left));
+    freed = 1.0e9;
+    drained = 0.0;
+    foreach (held_ids[index]) begin
+      if (packet_intact[held_ids[index]] != 1)
+        fail($sformatf("packet %0d from the nic to yn not delivered while the yp neighbor was disabled", held_ids[index]));
+      if (packet_head_out_at[held_ids[index]] < freed)
+        freed = packet_head_out_at[held_ids[index]];
+      if (packet_tail_out_at[held_ids[index]] > drained)
+        drained = packet_tail_out_at[held_ids[index]];
+    end
+    if (freed < 1.0e9 && freed > bound + READ_TO_PIN_NS)
+      fail($sformatf("first nic packet left on yn %0.1f ns after the yp neighbor left UP", freed - left));
+    $display("yn after the yp neighbor left UP: poisoned tail out at %0.1f ns, first nic head at %0.1f ns, last nic tail at %0.1f ns",
+             packet_tail_out_at[id] - left, freed - left, drained - left);
+    nbr_enable[3] = 1;
+    nbr_gap_pairs[3] = 0;
+    wait_up(8, 5000.0);
+    #100;
+    close_window(3);
+    expect_epoch(3, epoch, 1);
+
+    // router side, with the neighbor staying UP on idle pairs
+    epoch = nbr_router_epoch[3];
+    open_window(3);
+    nic_gap_cycles = 40;
+    id = new_packet(NIC, 2, 8, 0, 1, 0);
+    start = $realtime;
+    while (packet_flits_out[id] < 2 && $realtime - start < 2000.0)
+      #0.1;
+    router_disable(3, 0);
+    off = router_off_at[3];
+    while (nbr_state[3] == UP && $realtime < off + 500.0)
+      #1;
+    $display("port yp disabled at %0.3f ns with %0d flits of packet %0d out, its neighbor left UP %0.1f ns later", off,
+             packet_flits_out[id], id, nbr_left_up_at[3] - off);
+    while ($realtime < off + down_hold_ns + 400.0)
+      #10;
+    nic_gap_cycles = 0;
+    if (packet_cut[id] != 1)
+      fail($sformatf("packet %0d: not cut at the yp neighbor after the router left UP", id));
+    reg_read(LOST + 3, value);
+    if (int'(value) != lost_base[3] + 2)
+      fail($sformatf("port yp: LOST reads %0d after its own disable, %0d expected", value, lost_base[3] + 2));
+    router_off_at[3] = -1.0;
+    reg_write(PORT_CTRL + 3, 1);
+    wait_up(8, 5000.0);
+    #100;
+    close_window(3);
+    expect_epoch(3, epoch, 1);
+
+    traffic(1, DEST_ANY, 50);
+    #1000;
+    drain(6000.0);
+    for (int port = 0; port < 4; port++) begin
+      reg_expect(CRC_ERRORS + port, 0, "link down");
+      reg_expect(DROPPED + port, 0, "link down");
+      reg_expect(LOST + port, port == 3 ? lost_base[3] + 2 : lost_base[port], "link down");
+    end
   endtask
 
   task automatic run_registers();

@@ -2,6 +2,8 @@ module rtr_tb_neighbor
   import rtr_tb_pkg::*;
 (
   input  int          port,
+  input  logic        core_rst_n,
+  input  logic        lnk_rst_n,
   output logic        rx_clk,
   output logic [63:0] rx_data,
   output logic [15:0] rx_ctl,
@@ -10,7 +12,7 @@ module rtr_tb_neighbor
   input  logic [15:0] tx_ctl
 );
 
-  int         state;
+  int         state = DOWN;
   // two-state, so that the first epoch is 0 and never unknown under Icarus
   bit   [2:0] own_epoch;
   logic [2:0] peer_epoch;
@@ -28,6 +30,9 @@ module rtr_tb_neighbor
   int         tx_id;
   int         tx_flit;
   int         tx_stop;
+  int         gap_left = 0;
+  real        notice_until = 0.0;
+  bit         corrupted_init = 0;
   bit         word_phase;
   logic [63:0] next_data;
   logic [15:0] next_ctl;
@@ -47,14 +52,17 @@ module rtr_tb_neighbor
   real        free_at[$];
   bit         free_class[$];
 
-  real        last_rise;
+  real        last_rise = 0.0;
   logic [63:0] rxq_data[$];
   logic [15:0] rxq_ctl[$];
   real        rxq_at[$];
+  real        rxq_pin_at[$];
   event       rx_wake;
   bit         have_first;
   logic [63:0] first_data;
   logic [15:0] first_ctl;
+  real        word_pin_at;
+  real        first_pin_at;
 
   // link clock of the far end
   initial begin
@@ -70,7 +78,21 @@ module rtr_tb_neighbor
   function automatic void go_down(string why, bit planned);
     if (!planned && !window[port])
       fail($sformatf("neighbor %0d: link down on a quiet link (%s)", port, why));
+    if (state == UP) begin
+      nbr_left_up_at[port] = $realtime;
+      if (nbr_notice_due[port] > 0.0) begin
+        nbr_notice_took[port] = $realtime - nbr_notice_from[port];
+        nbr_notice_due[port] = 0.0;
+        $display("neighbor %0d: left UP %0.1f ns after the router did", port, nbr_notice_took[port]);
+      end
+    end
+
+    // leaving INIT or UP, tell the peer with INIT pairs without ack
+    if (state != DOWN)
+      notice_until = $realtime + down_hold_ns;
     state = DOWN;
+    corrupted_init = 0;
+    gap_left = 0;
     own_epoch = own_epoch + 3'd1;
     peer_valid = 0;
     sent_ack = 0;
@@ -132,6 +154,8 @@ module rtr_tb_neighbor
     bit corrupt;
     bit last;
     int id;
+    int report_esc;
+    int report_sh;
     logic [127:0] flit;
     data0 = '0;
     data1 = '0;
@@ -155,19 +179,30 @@ module rtr_tb_neighbor
       if (peer_valid) begin
         data0[3] = 1;
         data0[6:4] = peer_epoch;
+        if (nbr_corrupt_ack_init[port]) begin
+          corrupt = 1;
+          corrupted_init = 1;
+        end
       end
-      data0[9:8] = free_esc[1:0];
-      data0[15:12] = free_sh[3:0];
       if (peer_valid && !sent_ack) begin
         sent_ack = 1;
         pending_esc = 0;
         pending_sh = 0;
-        corrupt = nbr_corrupt_ack_init[port];
-        nbr_corrupt_ack_init[port] = 0;
         check_up();
       end else begin
         take_returns(ctl0);
       end
+
+      // slots whose returns are still owed after this pair are reported as taken
+      report_esc = free_esc - pending_esc;
+      report_sh = free_sh - pending_sh;
+      data0[9:8] = report_esc[1:0];
+      data0[15:12] = report_sh[3:0];
+    end else if (state == DOWN && $realtime < notice_until) begin
+      ctl0[2:1] = 2'd1;
+      data0[2:0] = own_epoch;
+      data0[9:8] = free_esc[1:0];
+      data0[15:12] = free_sh[3:0];
     end else if (state == UP) begin
       take_returns(ctl0);
       if (!sending && !nbr_hold[port]) begin
@@ -192,7 +227,10 @@ module rtr_tb_neighbor
         ctl0[2:1] = 2'd2;
         ctl0[7:5] = 3'd3;
         data0 = 64'hD0D0_0000_0000_0000 | 64'(nbr_stray[port]);
+      end else if (sending && gap_left > 0) begin
+        gap_left--;
       end else if (sending && !(tx_flit > 0 && $urandom_range(99) < nbr_gap_pct[port])) begin
+        gap_left = nbr_gap_pairs[port];
         id = tx_id;
         flit = flit_data(id, tx_flit);
         last = tx_flit == packet_len[id] - 1;
@@ -306,25 +344,151 @@ module rtr_tb_neighbor
       pin_tag = 0;
     end
 
-  // receive, sampled mid-cycle and delivered after the link delay
-  always @(posedge tx_clk)
-    last_rise = $realtime;
+  // Transmit side reset. From the fourth tx_clk rise after lnk_rst_n or core_rst_n falls,
+  // or as soon as the clock has stopped, the pins must hold all-zero words until the first
+  // pair after the release. That pair is idle, and only idle pairs without returns follow
+  // until the first INIT, which cannot leave within the DOWN hold after the release.
+  localparam int CHECK_OFF = 0;
+  localparam int CHECK_RISES = 1;
+  localparam int CHECK_ZERO = 2;
+  localparam int CHECK_PAIR = 3;
+  localparam int CHECK_IDLE = 4;
 
-  // Words sent before the transmit side took the first reset come from its random start
-  // state, and so does a pair cut by that reset. Two all-zero words show the reset, and
-  // receiving starts with them.
-  bit listening;
-  int zero_words;
+  int          reset_check = CHECK_OFF;
+  int          reset_rises;
+  real         released_at = 0.0;
+  bit          check_first;
+  logic [63:0] check_data;
+  logic [15:0] check_ctl;
+  real         check_at;
+  int          pin_open_id[8];
 
-  always @(negedge tx_clk) begin
-    if (!listening) begin
-      zero_words = resets_asserted && tx_data == '0 && tx_ctl == '0 ? zero_words + 1 : 0;
-      listening = zero_words == 2;
+  function automatic bit released();
+    return lnk_rst_n === 1'b1 && core_rst_n === 1'b1;
+  endfunction
+
+  always @(negedge lnk_rst_n or negedge core_rst_n) begin
+    reset_check = CHECK_RISES;
+    reset_rises = 0;
+  end
+
+  always @(posedge lnk_rst_n or posedge core_rst_n)
+    if (released())
+      released_at = $realtime;
+
+  function automatic void pins_zero(string when);
+    if (!released() && (tx_data != '0 || tx_ctl != '0))
+      fail($sformatf("neighbor %0d: transmit pins %h/%h %s, all zero expected", port, tx_data, tx_ctl, when));
+  endfunction
+
+  // a stopped clock leaves the reset to clear the pins without an edge
+  initial forever begin
+    #0.5;
+    if (reset_check == CHECK_RISES && $realtime - last_rise >= 2.0) begin
+      reset_check = CHECK_ZERO;
+      pins_zero($sformatf("with tx_clk stopped %0.2f ns", $realtime - last_rise));
     end
-    if (listening) begin
+  end
+
+  always @(posedge tx_clk) begin
+    last_rise = $realtime;
+    if (reset_check == CHECK_RISES) begin
+      reset_rises++;
+      if (reset_rises == 4)
+        reset_check = CHECK_ZERO;
+    end
+  end
+
+  always @(tx_data or tx_ctl)
+    if (reset_check == CHECK_ZERO)
+      pins_zero("in reset");
+
+  function automatic bit idle_pair(logic [63:0] data0, logic [63:0] data1, logic [15:0] ctl0, logic [15:0] ctl1);
+    return data0 == '0 && data1 == '0 && ctl0[14:1] == '0 && ctl1[0] == 1'b0 &&
+           crc16(data1, data0, ctl0[14:0]) == {ctl0[15], ctl1[15:1]};
+  endfunction
+
+  function automatic void check_word(logic [63:0] data, logic [15:0] ctl);
+    logic [15:0] crc;
+    if (reset_check == CHECK_ZERO) begin
+      if (data == '0 && ctl == '0)
+        return;
+      if (released() && ctl[0]) begin
+        check_data = data;
+        check_ctl = ctl;
+        reset_check = CHECK_PAIR;
+      end else begin
+        fail($sformatf("neighbor %0d: word %h/%h after a transmit reset, before its first pair", port, data, ctl));
+        reset_check = CHECK_OFF;
+      end
+    end else if (reset_check == CHECK_PAIR) begin
+      if (!idle_pair(check_data, data, check_ctl, ctl))
+        fail($sformatf("neighbor %0d: first pair after a transmit reset is %h/%h %h/%h, not an idle pair", port,
+                       check_data, check_ctl, data, ctl));
+      reset_check = CHECK_IDLE;
+      check_first = 0;
+    end else if (reset_check == CHECK_IDLE) begin
+      if (ctl[0] && !check_first) begin
+        check_data = data;
+        check_ctl = ctl;
+        check_at = last_rise;
+        check_first = 1;
+        return;
+      end
+      if (ctl[0] || !check_first) begin
+        fail($sformatf("neighbor %0d: word %h/%h out of step with the pairs after a transmit reset", port, data, ctl));
+        reset_check = CHECK_OFF;
+        return;
+      end
+
+      // The DOWN that follows a transmit reset writes nothing, so idle pairs leave until INIT.
+      check_first = 0;
+      crc = crc16(data, check_data, check_ctl[14:0]);
+      if (crc != {check_ctl[15], ctl[15:1]} || ctl[0]) begin
+        fail($sformatf("neighbor %0d: pair %h/%h %h/%h with a bad CRC after a transmit reset", port, check_data,
+                       check_ctl, data, ctl));
+        reset_check = CHECK_OFF;
+      end else if (check_ctl[2:1] == 2'd1) begin
+        if (check_at - released_at < down_hold_ns)
+          fail($sformatf("neighbor %0d: INIT left %0.1f ns after a transmit reset ended, within the DOWN hold", port,
+                         check_at - released_at));
+        reset_check = CHECK_OFF;
+      end else if (!idle_pair(check_data, data, check_ctl, ctl)) begin
+        fail($sformatf("neighbor %0d: pair %h/%h %h/%h before the first INIT after a transmit reset", port, check_data,
+                       check_ctl, data, ctl));
+        reset_check = CHECK_OFF;
+      end
+    end
+  endfunction
+
+  // flits of each packet that leave on this port, counted at the pins
+  function automatic void count_flit(logic [63:0] data, logic [15:0] ctl);
+    int vc;
+    int id;
+    if (ctl[0] !== 1'b1 || ctl[2:1] !== 2'd2)
+      return;
+    vc = int'(ctl[7:5]);
+    if (ctl[3])
+      pin_open_id[vc] = int'(data[63:32]);
+    id = pin_open_id[vc];
+    if (!known(id))
+      return;
+    if (ctl[3])
+      packet_head_out_at[id] = last_rise;
+    if (ctl[4])
+      packet_tail_out_at[id] = last_rise;
+    packet_flits_out[id]++;
+  endfunction
+
+  // receive, sampled mid-cycle from the first reset on and delivered after the link delay
+  always @(negedge tx_clk) begin
+    if (resets_asserted) begin
+      check_word(tx_data, tx_ctl);
+      count_flit(tx_data, tx_ctl);
       rxq_data.push_back(tx_data);
       rxq_ctl.push_back(tx_ctl);
       rxq_at.push_back($realtime + nbr_delay_words[port] * nbr_period[port]);
+      rxq_pin_at.push_back(last_rise);
       if (tx_ctl[0] && tx_ctl[2:1] == 2'd2)
         nbr_last_flit_at[port] = last_rise;
       if (tx_ctl[0] && tx_ctl[2:1] == 2'd2 && tx_ctl[3])
@@ -340,6 +504,7 @@ module rtr_tb_neighbor
       else if (rxq_at[0] > $realtime + 1.0e-6)
         #(rxq_at[0] - $realtime);
       else begin
+        word_pin_at = rxq_pin_at.pop_front();
         receive_word(rxq_data.pop_front(), rxq_ctl.pop_front());
         void'(rxq_at.pop_front());
       end
@@ -351,6 +516,7 @@ module rtr_tb_neighbor
       if (ctl[0]) begin
         first_data = data;
         first_ctl = ctl;
+        first_pin_at = word_pin_at;
         have_first = 1;
       end else if (state == UP) begin
         link_error("second word without a first word");
@@ -360,6 +526,7 @@ module rtr_tb_neighbor
         link_error("first word where a second word was due");
       first_data = data;
       first_ctl = ctl;
+      first_pin_at = word_pin_at;
     end else begin
       have_first = 0;
       receive_pair(first_data, data, first_ctl, ctl);
@@ -417,12 +584,30 @@ module rtr_tb_neighbor
       fail($sformatf("neighbor %0d: malformed init %h", port, data0[15:0]));
     if (data0[9:8] > 2 || data0[15:12] > 14)
       fail($sformatf("neighbor %0d: init reports %0d escape and %0d shared slots", port, data0[9:8], data0[15:12]));
+
+    // A router disabled while UP sends INIT only as its notice, with ack 0 and the epoch of
+    // its entry into DOWN. The last one leaves within the DOWN hold, plus the few core cycles
+    // that the enable takes to the link state and the transmit FIFO crossing.
+    if (router_off_at[port] >= 0.0 && first_pin_at > router_off_at[port]) begin
+      if (ack || int'(epoch) != router_off_epoch[port])
+        fail($sformatf("neighbor %0d: INIT with ack %0d and epoch %0d from the disabled router, ack 0 and epoch %0d expected",
+                       port, ack, epoch, router_off_epoch[port]));
+      if (first_pin_at > router_off_at[port] + down_hold_ns + 40.0)
+        fail($sformatf("neighbor %0d: INIT left %0.1f ns after the router was disabled, after its DOWN hold", port,
+                       first_pin_at - router_off_at[port]));
+    end
+
     if (state == DOWN)
       return;
     if (state == UP) begin
       if (epoch != peer_epoch || !ack || ack_epoch != own_epoch)
-        go_down("init from a restarted router", 0);
+        go_down("init from a restarted router", router_off_at[port] >= 0.0);
       return;
+    end
+    // the router restarted the exchange, which ends the corrupted INIT pairs
+    if (peer_valid && epoch != peer_epoch && corrupted_init) begin
+      nbr_corrupt_ack_init[port] = 0;
+      corrupted_init = 0;
     end
     if (!peer_valid || epoch != peer_epoch) begin
       peer_valid = 1;
@@ -490,6 +675,14 @@ module rtr_tb_neighbor
     for (int vc = 0; vc < 8; vc++)
       count += int'(rx_open[vc]);
     nbr_rx_open[port] = count;
+
+    // the router left UP without a transmit reset, and its notice must take this end DOWN
+    if (nbr_notice_due[port] > 0.0 && $realtime > nbr_notice_due[port]) begin
+      if (state == UP)
+        fail($sformatf("neighbor %0d: still UP %0.1f ns after the router left UP at %0.3f ns", port,
+                       $realtime - nbr_notice_from[port], nbr_notice_from[port]));
+      nbr_notice_due[port] = 0.0;
+    end
   end
 
 endmodule

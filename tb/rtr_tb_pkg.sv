@@ -32,6 +32,9 @@ package rtr_tb_pkg;
   int  packet_intact[PACKETS];
   int  packet_poisoned[PACKETS];
   int  packet_cut[PACKETS];
+  int  packet_flits_out[PACKETS];
+  real packet_head_out_at[PACKETS];
+  real packet_tail_out_at[PACKETS];
   real packet_time_in[PACKETS];
   bit  packet_timed[PACKETS];
   int next_id = 1;
@@ -69,7 +72,20 @@ package rtr_tb_pkg;
   bit  nbr_corrupt_ack_init[4];
   int  nbr_drop_word[4];
   int  nbr_gap_pct[4];
+  int  nbr_gap_pairs[4] = '{0, 0, 0, 0};
   int  nbr_stray[4];
+
+  // a port stays DOWN this long after a reset or an entry into DOWN
+  real down_hold_ns = 1024 * 1.1765;
+
+  // The router left UP at nbr_notice_from without a transmit reset, and the neighbor must
+  // have left UP by nbr_notice_due. A router disabled while UP has router_off_at set, and
+  // its notice carries router_off_epoch.
+  real nbr_notice_from[4];
+  real nbr_notice_due[4] = '{0.0, 0.0, 0.0, 0.0};
+  real nbr_notice_took[4];
+  real router_off_at[4] = '{-1.0, -1.0, -1.0, -1.0};
+  int  router_off_epoch[4];
 
   // neighbor status
   int  nbr_state[4];
@@ -90,6 +106,7 @@ package rtr_tb_pkg;
   int  nbr_router_epoch[4];
   int  nbr_ups[4];
   real nbr_last_flit_at[4];
+  real nbr_left_up_at[4];
 
   // packets waiting at their sources, the neighbors and the nic, oldest first
   int  send_queue[$];
@@ -230,6 +247,9 @@ package rtr_tb_pkg;
     packet_intact[id] = 0;
     packet_poisoned[id] = 0;
     packet_cut[id] = 0;
+    packet_flits_out[id] = 0;
+    packet_head_out_at[id] = 0.0;
+    packet_tail_out_at[id] = 0.0;
     packet_time_in[id] = 0.0;
     packet_timed[id] = 0;
     if (window[src])

@@ -1,7 +1,7 @@
 Drammen-RTR design review
 =========================
 
-The plan was reviewed before design work by reading the requirements and the plan and working concrete cases through them, which gave DR-1 to DR-10. DR-11 was found while the specification was written, DR-12 to DR-17 come from a second review of the plan, DR-18 from model checking of the link protocol, CR-1 to CR-4 from a reading of the closure plan for release 1.1 against release 1.0's figures, RB-1 and RB-2 from a reading of the closure work's run records between the levels, RL-1 to RL-5 from a reading of the closure plan for release 1.2 against release 1.1's records, and CP-1 to CP-9 are that plan's items. AL-1 to AL-8 come from two readings of the allocation loop plan against the records of the development build of fd6b870, and LP-1 to LP-6 are that plan's items. Each finding below has its failing case, its severity, the fix now in the specification (Drammen-RTR design plan and Drammen-RTR interface) or the reason for none, and the test, assertion or run that answers it. Testbench runs are named by their ``+test`` plusarg.
+The plan was reviewed before design work by reading the requirements and the plan and working concrete cases through them, which gave DR-1 to DR-10. DR-11 was found while the specification was written, DR-12 to DR-17 come from a second review of the plan, DR-18 from model checking of the link protocol, CR-1 to CR-4 from a reading of the closure plan for release 1.1 against release 1.0's figures, RB-1 and RB-2 from a reading of the closure work's run records between the levels, RL-1 to RL-5 from a reading of the closure plan for release 1.2 against release 1.1's records, and CP-1 to CP-9 are that plan's items. AL-1 to AL-8 come from two readings of the allocation loop plan against the records of the development build of fd6b870, LP-1 to LP-6 are that plan's items, and RT-1 to RT-4 come from a reading of the interface's reset, link-state and register-port rules and of the release scripts against release 1.1's RTL. Each finding below has its failing case, its severity, the fix now in the specification (Drammen-RTR design plan and Drammen-RTR interface) or the reason for none, and the test, assertion or run that answers it. Testbench runs are named by their ``+test`` plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -272,6 +272,26 @@ The plan was reviewed before design work by reading the requirements and the pla
      - high
      - From an empty build folder, both ECO stages on.
      - Not run.
+   * - RT-1
+     - A transmit clock gate that is closed when ``lnk_rst_n`` or ``core_rst_n`` falls (power-up with the fast enable at 0, or ``lnk_rst_n`` inside a rate switch) gives the transmit domain no edge to take its reset, so after the restart the port sends a word and a pair from before the reset. The receive domain, on a clock that a neighbor can stop, and each FIFO side's out-of-reset flag have the same hazard.
+     - high
+     - The receive and transmit domains' reset synchronizers clear every stage at once, the transmit pins are the AND of their registers and that reset, and the FIFO flags clear asynchronously with their side's reset (Drammen-RTR design plan, Resets).
+     - The neighbor model checks every transmit word from each reset on, and ``test=resets`` drops ``lnk_rst_n`` inside a rate switch with both gates closed, alone and with every reset. It fails on the RTL before the fix with a word 0000000000000000/8001 on stopped pins.
+   * - RT-2
+     - A neighbor that clears its enable inside a packet sends idle pairs, which are legal while UP, so the router's port stays UP, the cut packet stays open and its output stays granted for as long as the neighbor stays disabled. The router's own enable cleared inside a packet leaves the neighbor stuck the same way.
+     - high
+     - A port that leaves INIT or UP sends INIT pairs with ack 0 during its DOWN hold unless its transmit side is reset, and an UP peer leaves UP on them within 400 ns (Drammen-RTR interface, Link states).
+     - ``test=link_down``, both directions: yn freed 275.1 ns after the neighbor's enable clear, the neighbor down 265.4 ns after the router's. It fails on the RTL before the fix. The link Murphi model holds that a port that stays DOWN after its notice, with both directions empty, has no UP peer (it fails without the notice).
+   * - RT-3
+     - ``reg_ack`` and ``reg_rdata`` were each bounded to 1000 ps on their own, so a layout could raise ``reg_ack`` 750 ps before a data bit settled and still pass sign-off.
+     - medium
+     - ``reg_rdata`` is bounded to 300 ps and ``reg_ack`` to at least 400 ps, both without clock latency, with the core_clk skew limit between them (Drammen-RTR timing constraints, Exceptions).
+     - Sign-off's slack check in every mode and corner of the release build, which times both bounds, and the hand-off SDC that carries them.
+   * - RT-4
+     - ``make signoff`` ended with status 0 after SIGNOFF FAIL, after a failed own check, or without the sign-off command.
+     - medium
+     - Each run records its status, every level and check still runs, and the target fails unless both levels end SIGNOFF PASS and every own check passes.
+     - ``make release-verdict-case`` in CI: an open verdict, a missing status and a failed own check each fail the judgement.
 
 Noted below the serious level
 -----------------------------

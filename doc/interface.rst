@@ -172,7 +172,7 @@ Each port is DOWN, INIT or UP.
    * - INIT, after an acknowledged INIT has been sent and an INIT with ack set and ack epoch equal to the own epoch has been received, both for the current peer epoch
      - UP
 
-Each entry into DOWN increments the own epoch (modulo 8), forgets the peer's epoch and clears the credits. A core reset sets the epoch to 0. A port that enters DOWN from INIT or UP writes an INIT pair with ack 0 into its transmit FIFO whenever the FIFO is empty during its first 1,024 core cycles in DOWN, unless its transmit side is reset. Otherwise it writes nothing in DOWN and sends idle pairs once the FIFO is empty. In DOWN it takes no INIT, return or CRC failure from what it receives. DOWN lasts at least 1,024 core cycles (1.2 us), longer than a link round trip of two flight times (256 ns each) and both ends' pipelines, so nothing that either end sent before the other could see the DOWN survives into the next exchange. The epoch alone cannot ensure this, because it restarts at 0 after a core reset. In INIT the port sends an INIT pair whenever its transmit FIFO is empty, and idle pairs otherwise.
+Each entry into DOWN increments the own epoch (modulo 8), forgets the peer's epoch and clears the credits. A core reset sets the epoch to 0. A port that enters DOWN from INIT or UP writes an INIT pair with ack 0 into its transmit FIFO whenever the FIFO is empty until its DOWN hold ends, 1,024 core cycles after it entered DOWN or after a later reset of its receive side ended, unless its transmit side is reset. Otherwise it writes nothing in DOWN and sends idle pairs once the FIFO is empty. In DOWN it takes no INIT, return or CRC failure from what it receives. DOWN lasts at least 1,024 core cycles (1.2 us), longer than a link round trip of two flight times (256 ns each) and both ends' pipelines, so nothing that either end sent before the other could see the DOWN survives into the next exchange. The epoch alone cannot ensure this, because it restarts at 0 after a core reset. In INIT the port sends an INIT pair whenever its transmit FIFO is empty, and idle pairs otherwise.
 
 The first INIT received in INIT state, and any INIT with a different epoch, records the peer's epoch and restarts the exchange for that epoch. The first acknowledged INIT that a port sends for a given peer epoch carries its snapshot of free slots, and slots freed later are returned by the return bits of later pairs. A later acknowledged INIT reports the free slots less the returns still owed after that pair, so a peer that loads from it and counts the returns that follow is exact as well. Return bits ride on INIT pairs after the snapshot, and return-only pairs are sent only while UP. The receiving port loads its credits from the first INIT it receives with ack set and ack epoch equal to its own epoch (for the recorded peer epoch), and counts return bits in every pair received after that one, INIT pairs included. An UP port ignores further INIT pairs that repeat the recorded peer epoch with the correct acknowledge.
 

@@ -6,11 +6,24 @@
 --   a direction holds at most 2 pairs from one core to the other (transmit
 --   FIFO, wire and receive FIFO together)
 --   idle pairs without returns, which the receive FIFO never sees
---   framing of longer packets and poisoned tails
---   clearing enable, which acts as a reset that drops no pair
+--   framing of longer packets and poisoned tails, so an UP receiver stands for
+--   one that may hold a cut packet open
+--   CRC failures, because a reset of the receive side that drops the failed
+--   pair, or none for an idle pair, does the same to a port in INIT or UP, and
+--   a port in DOWN ignores them
+--   clearing enable, which acts as a reset of the receive side that drops no
+--   pair. A port that stays disabled is one whose exchange does not start.
+--   the all-zero words of a reset of the transmit side, so an UP peer learns
+--   of such a reset only from the exchange that follows
+--   the repeats of the INIT pair with ack 0 that a port writes in its hold.
+--   The first is written once its direction is empty, because a write behind
+--   pairs still in flight reaches the peer in the same order. It must be
+--   written before the port can start the exchange, which assumes that the
+--   transmit clock runs through the hold.
 --
--- QUIET 0 is the exchange as the interface states it and fails. QUIET 1 adds a
--- hold in DOWN longer than the link round trip.
+-- QUIET 0 leaves out the wait in DOWN and fails. QUIET 1 keeps a port DOWN
+-- until nothing sent before its entry into DOWN can still arrive, which the
+-- hold of 1,024 core cycles ensures.
 
 const
   QUIET: 1;
@@ -26,7 +39,8 @@ type
   count_t: 0..2;
   epoch_t: 0..EPOCHS-1;
   state_t: enum { DOWN, INIT, UP };
-  kind_t: enum { M_INIT, M_FLIT, M_RET, M_ERR };
+  hold_t: enum { H_NONE, H_OWED, H_SENT };
+  kind_t: enum { M_INIT, M_FLIT, M_RET };
 
   msg_t: record
     kind: kind_t;
@@ -46,6 +60,7 @@ type
 
   port_t: record
     st: state_t;
+    hold: hold_t;
     ep: epoch_t;
     pv: boolean;
     pe: epoch_t;
@@ -82,9 +97,7 @@ var k: 0..CHAN;
 begin
   k := 0;
   for x: 0..CHAN-1 do
-    if x < ch[i].n & (ch[i].m[x].kind = M_INIT | ch[i].m[x].kind = M_FLIT | ch[i].m[x].kind = M_RET) then
-      if ch[i].m[x].ret[c] then k := k + 1; endif;
-    endif;
+    if x < ch[i].n & ch[i].m[x].ret[c] then k := k + 1; endif;
   end;
   return k;
 end;
@@ -128,13 +141,19 @@ begin
   undefine port[i].pend;
 end;
 
-procedure enter_down(i: end_t);
+procedure leave_exchange(i: end_t);
 begin
   port[i].st := DOWN;
   port[i].ep := (port[i].ep + 1) % EPOCHS;
   port[i].pv := false;
   undefine port[i].pe;
   clear_exchange(i);
+end;
+
+procedure enter_down(i: end_t);
+begin
+  leave_exchange(i);
+  port[i].hold := H_OWED;
 end;
 
 procedure take_returns(i: end_t; var msg: msg_t);
@@ -170,6 +189,7 @@ startstate
 begin
   for i: end_t do
     port[i].st := DOWN;
+    port[i].hold := H_NONE;
     port[i].ep := 0;
     port[i].pv := false;
     undefine port[i].pe;
@@ -189,59 +209,49 @@ end;
 
 ruleset i: end_t do
 
-  -- with QUIET set, a port stays DOWN until nothing that either end sent
-  -- before its entry into DOWN can still arrive, which stands for a hold time
-  -- longer than the round trip
+  -- a port starts only after writing the INIT pair that its hold owes. with
+  -- QUIET set, it also stays DOWN until nothing that either end sent before its
+  -- entry into DOWN can still arrive, which stands for a hold time longer than
+  -- the round trip.
   rule "start exchange"
-    port[i].st = DOWN
+    port[i].st = DOWN & port[i].hold != H_OWED
     & (QUIET = 0 | (ch[0].n = 0 & ch[1].n = 0
                     & !(port[1-i].st = INIT & port[1-i].pv & !port[1-i].snap)))
   ==>
   begin
     port[i].st := INIT;
+    port[i].hold := H_NONE;
   end;
 
   -- the reset of one end clears the oldest pairs of its receive side and the
   -- newest of its transmit side. a core reset also empties its input buffer and
-  -- sets the epoch to its reset value.
-  ruleset older: 0..CHAN; newer: 0..CHAN; core: boolean do
+  -- sets the epoch to its reset value. only a reset of the receive side alone
+  -- leaves the INIT pair of the hold to be written.
+  ruleset older: 0..CHAN; newer: 0..CHAN; transmit: boolean; core: boolean do
     rule "reset"
       !calm & older <= ch[1-i].n & newer <= ch[i].n
+      & (transmit | (newer = 0 & !core))
     ==>
+    var live: boolean;
     begin
+      live := port[i].st != DOWN;
       for x: 1..CHAN do
         if x <= older then drop_oldest(1-i); endif;
         if x <= newer then drop_newest(i); endif;
       end;
-      enter_down(i);
+      if transmit then
+        leave_exchange(i);
+        port[i].hold := H_NONE;
+      elsif live then
+        enter_down(i);
+      else
+        leave_exchange(i);
+      endif;
       if core then
         port[i].ep := 0;
         for c: class_t do port[i].occ[c] := 0; end;
       endif;
     end;
-  end;
-
-  -- faults on the wire
-
-  rule "crc failure"
-    !calm & ch[i].n > 0 & ch[i].m[0].kind != M_ERR
-  ==>
-  begin
-    if ch[i].m[0].kind = M_FLIT then
-      port[1-i].expect[ch[i].m[0].cls] := (port[1-i].expect[ch[i].m[0].cls] + 1) % 2;
-    endif;
-    undefine ch[i].m[0];
-    ch[i].m[0].kind := M_ERR;
-  end;
-
-  rule "corrupted idle pair"
-    !calm & ch[i].n < CHAN
-  ==>
-  var msg: msg_t;
-  begin
-    undefine msg;
-    msg.kind := M_ERR;
-    push(i, msg);
   end;
 
   -- input buffer
@@ -285,6 +295,21 @@ ruleset i: end_t do
     endif;
     push(i, msg);
     go_up_if_done(i);
+  end;
+
+  rule "send INIT in hold"
+    port[i].st = DOWN & port[i].hold = H_OWED & ch[i].n = 0
+  ==>
+  var msg: msg_t;
+  begin
+    undefine msg;
+    msg.kind := M_INIT;
+    msg.epoch := port[i].ep;
+    msg.ack := false;
+    msg.ack_epoch := 0;
+    for c: class_t do msg.free[c] := 0; msg.ret[c] := false; end;
+    push(i, msg);
+    port[i].hold := H_SENT;
   end;
 
   ruleset c: class_t do
@@ -338,8 +363,6 @@ ruleset i: end_t do
 
     case INIT:
       switch msg.kind
-      case M_ERR:
-        enter_down(i);
       case M_INIT:
         if !port[i].pv | msg.epoch != port[i].pe then
           port[i].pv := true;
@@ -368,8 +391,6 @@ ruleset i: end_t do
 
     case UP:
       switch msg.kind
-      case M_ERR:
-        enter_down(i);
       case M_INIT:
         if msg.epoch != port[i].pe | !msg.ack | msg.ack_epoch != port[i].ep then
           enter_down(i);
@@ -407,6 +428,15 @@ invariant "no overflow"
     port[i].cred[c] + flits_in(i, c) + returns_in(1-i, c) + port[1-i].pend[c]
       <= cap(c) - port[1-i].occ[c]
   end end;
+
+-- a port that stays DOWN, with its enable cleared for example, leaves no peer
+-- UP once its hold INIT and everything else in flight have arrived
+invariant "peer leaves UP"
+  forall i: end_t do
+    (port[i].st = DOWN & port[i].hold = H_SENT & ch[0].n = 0 & ch[1].n = 0)
+    ->
+    port[1-i].st != UP
+  end;
 
 liveness "link comes up with every credit back"
   calm

@@ -444,6 +444,9 @@ module drammen_rtr_tb;
       reg_expect(PORT_CTRL + port, 0, "after core reset");
       reg_expect(CRC_ERRORS + port, 0, "after core reset");
       reg_expect(LOST + port, 0, "after core reset");
+      reg_read(PORT_STATUS + port, value);
+      if (value[5])
+        fail($sformatf("port %0d: receive packet open after core reset (status %h)", port, value));
     end
     nic_hold = 1;
     configure(x, y, sx, sy);

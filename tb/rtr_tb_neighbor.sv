@@ -390,7 +390,19 @@ module rtr_tb_neighbor
     end
   end
 
+  // rises of tx_clk at one link period in a row
+  int  rise_count;
+  int  steady_rises;
+  real rise_gap;
+
   always @(posedge tx_clk) begin
+    if ($realtime - last_rise > 0.99 * rise_gap && $realtime - last_rise < 1.01 * rise_gap &&
+        (rise_gap > 0.99 && rise_gap < 1.01 || rise_gap > 1.584 && rise_gap < 1.616))
+      steady_rises++;
+    else
+      steady_rises = 0;
+    rise_gap = $realtime - last_rise;
+    rise_count++;
     last_rise = $realtime;
     if (reset_check == CHECK_RISES) begin
       reset_rises++;
@@ -480,10 +492,29 @@ module rtr_tb_neighbor
     packet_flits_out[id]++;
   endfunction
 
+  // An INIT is written only into an empty transmit FIFO. The next one waits for the read of
+  // the last to cross back to the core and then crosses forward itself, which takes longer
+  // than a pair, so on a clock that ran at one rate through both reads an idle pair must
+  // separate two INIT pairs.
+  int init_rise = -1;
+  bit init_spacing_failed;
+
+  function automatic void check_init_spacing(logic [15:0] ctl);
+    if (ctl[0] !== 1'b1)
+      return;
+    if (ctl[2:1] === 2'd1 && init_rise == rise_count - 2 && steady_rises >= 8 && !init_spacing_failed) begin
+      fail($sformatf("neighbor %0d: INIT pairs back to back at %0.3f ns, with no idle pair between", port,
+                     last_rise));
+      init_spacing_failed = 1;
+    end
+    init_rise = ctl[2:1] === 2'd1 ? rise_count : -1;
+  endfunction
+
   // receive, sampled mid-cycle from the first reset on and delivered after the link delay
   always @(negedge tx_clk) begin
     if (resets_asserted) begin
       check_word(tx_data, tx_ctl);
+      check_init_spacing(tx_ctl);
       count_flit(tx_data, tx_ctl);
       rxq_data.push_back(tx_data);
       rxq_ctl.push_back(tx_ctl);

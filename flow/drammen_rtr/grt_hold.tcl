@@ -56,7 +56,17 @@ detailed_placement -max_displacement {2000 400}
 # congestion is allowed, as in the ECO, because the incremental route on the
 # guides read back from the database reported it (GRT-0116) although global
 # route itself ended without overflow
-global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/congestion_hold_$mode.rpt
+set congestion_report $out_dir/congestion_hold_$mode.rpt
+if {[catch {global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report} message]} {
+  # This OpenROAD can stop the incremental route with GRT-0183 (heap underflow
+  # in 3D maze routing) on a net that the repair made. The repaired placement is
+  # then routed again from the start.
+  if {![string match "*GRT-0183*" $message]} {
+    error $message
+  }
+  puts "grt hold $mode: incremental route stopped ($message), global route from the start"
+  global_route -allow_congestion -congestion_report_file $congestion_report
+}
 unset_dont_touch $phy_nets
 check_legal
 write_db $::env(OUTPUT_ODB)

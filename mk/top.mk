@@ -54,8 +54,14 @@ grt-top: cts-top
 	  input=$(TOP)/5_1_grt_setup.odb; \
 	  for mode in fast shift; do \
 	    output=$(TOP)/5_1_hold_$$mode.odb; \
+	    rm -f $$output.reroute; \
 	    $(TOP_ENV) MODE=$$mode CORNER=FF INPUT_ODB=$$input OUTPUT_ODB=$$output \
 	      $(call openroad_run,$(TOP)/grt_hold_$$mode,flow/drammen_rtr/grt_hold.tcl) || exit 1; \
+	    if [ -f $$output.reroute ]; then \
+	      rm -f $$output.reroute; \
+	      $(TOP_ENV) MODE=$$mode CORNER=FF REROUTE=1 INPUT_ODB=$$output OUTPUT_ODB=$$output \
+	        $(call openroad_run,$(TOP)/grt_hold_$${mode}_reroute,flow/drammen_rtr/grt_hold.tcl) || exit 1; \
+	    fi; \
 	    input=$$output; \
 	  done; \
 	  $(TOP_ENV) MODE=fast CORNER=SS INPUT_ODB=$$input $(call openroad_run,$(TOP)/grt_hold_guard,flow/drammen_rtr/grt_hold.tcl) || exit 1; \

@@ -17,9 +17,19 @@ set_dont_use $dont_use_cells
 foreach {layer adjustment} $global_route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -start_incremental
-if {![grt::have_routes]} {
-  error "grt hold $mode $corner: [file tail $::env(INPUT_ODB)] holds no global routing guides"
+
+# This OpenROAD can stop the incremental route after the repair with GRT-0183
+# (heap underflow in 3D maze routing) on a net that the repair made, and a full
+# route in the same session then fails too. The repaired placement is written
+# with a mark instead, and a session of its own routes it from the start.
+set reroute [expr {[info exists ::env(REROUTE)] && $::env(REROUTE)}]
+if {$reroute} {
+  global_route -allow_congestion -congestion_report_file $out_dir/congestion_hold_$mode.rpt
+} else {
+  global_route -start_incremental
+  if {![grt::have_routes]} {
+    error "grt hold $mode $corner: [file tail $::env(INPUT_ODB)] holds no global routing guides"
+  }
 }
 estimate_parasitics -global_routing
 set ::clock_tree_built 1
@@ -41,33 +51,39 @@ if {$corner eq "SS"} {
   exit
 }
 
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $out_dir/grt_hold_${mode}_before.rpt
 set figures [dict create]
-dict set figures grt_hold_${mode}_FF_before_ps [format %.1f [sta::worst_slack -min]]
-dict set figures grt_hold_${mode}_FF_before_tns_ps [format %.1f [sta::total_negative_slack -min]]
+if {$reroute} {
+  dict set figures grt_hold_${mode}_rerouted 1
+} else {
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $out_dir/grt_hold_${mode}_before.rpt
+  dict set figures grt_hold_${mode}_FF_before_ps [format %.1f [sta::worst_slack -min]]
+  dict set figures grt_hold_${mode}_FF_before_tns_ps [format %.1f [sta::total_negative_slack -min]]
 
-# the phy nets take no hold cell, as in the repair after the tree
-set phy_nets [get_nets {phyrx_* phytx_* rx_clk_* tx_clk_*}]
-set_dont_touch $phy_nets
-unset_dont_use [get_lib_cells $hold_cells]
-guarded_hold_repair $hold_margin -max_buffer_percent 10
-set_dont_use [get_lib_cells $hold_cells]
-detailed_placement -max_displacement {2000 400}
-# congestion is allowed, as in the ECO, because the incremental route on the
-# guides read back from the database reported it (GRT-0116) although global
-# route itself ended without overflow
-set congestion_report $out_dir/congestion_hold_$mode.rpt
-if {[catch {global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report} message]} {
-  # This OpenROAD can stop the incremental route with GRT-0183 (heap underflow
-  # in 3D maze routing) on a net that the repair made. The repaired placement is
-  # then routed again from the start.
-  if {![string match "*GRT-0183*" $message]} {
-    error $message
+  # the phy nets take no hold cell, as in the repair after the tree
+  set phy_nets [get_nets {phyrx_* phytx_* rx_clk_* tx_clk_*}]
+  set_dont_touch $phy_nets
+  unset_dont_use [get_lib_cells $hold_cells]
+  guarded_hold_repair $hold_margin -max_buffer_percent 10
+  set_dont_use [get_lib_cells $hold_cells]
+  detailed_placement -max_displacement {2000 400}
+  # congestion is allowed, as in the ECO, because the incremental route on the
+  # guides read back from the database reported it (GRT-0116) although global
+  # route itself ended without overflow
+  set stopped [catch {global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/congestion_hold_$mode.rpt} message]
+  unset_dont_touch $phy_nets
+  if {$stopped} {
+    if {![string match "*GRT-0183*" $message]} {
+      error $message
+    }
+    puts "grt hold $mode: incremental route stopped ($message), the repaired placement goes to a full route"
+    check_legal
+    write_db $::env(OUTPUT_ODB)
+    write_figures $out_dir/grt_hold_$mode.txt $figures
+    set handle [open $::env(OUTPUT_ODB).reroute w]
+    close $handle
+    exit
   }
-  puts "grt hold $mode: incremental route stopped ($message), global route from the start"
-  global_route -allow_congestion -congestion_report_file $congestion_report
 }
-unset_dont_touch $phy_nets
 check_legal
 write_db $::env(OUTPUT_ODB)
 
@@ -76,6 +92,16 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -d
 set hold [sta::worst_slack -min]
 dict set figures grt_hold_${mode}_FF_ps [format %.1f $hold]
 dict set figures grt_hold_${mode}_FF_tns_ps [format %.1f [sta::total_negative_slack -min]]
+if {$reroute} {
+  set handle [open $out_dir/grt_hold_$mode.txt]
+  foreach line [split [string trim [read $handle]] "\n"] {
+    lassign [split $line "\t"] key value
+    if {![dict exists $figures $key]} {
+      dict set figures $key $value
+    }
+  }
+  close $handle
+}
 write_figures $out_dir/grt_hold_$mode.txt $figures
 if {$hold < 0.0} {
   error [format "grt hold %s: hold at FF %.1f ps after repair, below 0 before the detailed route" $mode $hold]

@@ -286,7 +286,7 @@ The plan was reviewed before design work by reading the requirements and the pla
      - ``reg_ack`` and ``reg_rdata`` were each bounded to 1000 ps on their own, so a layout could raise ``reg_ack`` 750 ps before a data bit settled and still pass sign-off.
      - medium
      - ``reg_rdata`` is bounded to 300 ps and ``reg_ack`` to at least 400 ps, both without clock latency, with the core_clk skew limit between them (Drammen-RTR timing constraints, Exceptions).
-     - Sign-off's slack check in every mode and corner of the release build, which times both bounds, and the hand-off SDC that carries them.
+     - Sign-off's slack check times both bounds in every mode and corner, and the hand-off SDC carries them. Release 1.2's top was not signed off. On its global route, STA of the same constraints read ``reg_rdata[4]`` 19.3 ps over at SS (three bits over) and ``reg_ack`` within its bounds (416.3 ps at FF, 945.3 ps at SS), so the item is open.
    * - RT-4
      - ``make signoff`` ended with status 0 after SIGNOFF FAIL, after a failed own check, or without the sign-off command.
      - medium

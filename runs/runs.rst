@@ -611,3 +611,25 @@ One row for each run that decided something. Slack is the worst setup slack at S
      - 
      - 6,043.8
      - Allocation loop toward release 1.2
+   * - release 1.2 from an empty build folder, both ECO stages at the partition
+     - rtr_port
+     - 8905c59
+     - GDS, views, sign-off PASS
+     - +0.004
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 3,573.5
+     - Release 1.2
+   * - release 1.2 from an empty build folder, top through global route, detailed route unfinished
+     - drammen_rtr
+     - a351d8c
+     - detailed route (one violation, still iterating)
+     - −0.012 (global route)
+     - −0.73
+     - +0.018
+     - 
+     - 1 router violation
+     - 6,048.1
+     - Release 1.2

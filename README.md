@@ -2,11 +2,11 @@
 
 Drammen-RTR is the four-port router of a 2D-torus supercomputer node, built in ASAP7 for an 850 MHz core clock. Each link is terminated by the port partition `rtr_port` (CRC-checked PHY words, crossing FIFOs, link training with INIT, credits and routing), which is hardened once and placed four times in the top level `drammen_rtr`. The top holds five packet buffers on ten `fakeregfile_128x64` SRAMs, a one-cycle input-first allocator with adaptive and escape virtual channels, a 5 × 5 crossbar, the NIC ports and a register port. The links run at 1.0 GHz (FAST) or 625 MHz (COMPAT), chosen per port, and SHIFT is scan shift.
 
-<img src="runs/drammen_rtr_routed.png" width="240" alt="drammen_rtr routed"> <img src="runs/rtr_port_routed.png" width="60" alt="rtr_port routed">
+<img src="runs/rel-1.2_drammen_rtr_placed.png" width="240" alt="drammen_rtr placed, release 1.2"> <img src="runs/rtr_port_routed.png" width="60" alt="rtr_port routed, release 1.2">
 
-Release 1.1 is commit bb653cc. It is not signed off: the partition `rtr_port` ends SIGNOFF PASS with 26 checks passed, and the top `drammen_rtr` ends SIGNOFF FAIL with 25 passed, `routing` failed and `slack` and `electrical` open, each listed under What is open. Every figure below comes from the release run unless another run is named: `make -j2 signoff THREADS=12 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record` on a fresh clone of bb653cc with an empty build folder, with the ECO stages of both levels on (4 h 20 min, 27.8 GB in its largest process; run record Release 1.1). `make timed-sim` and `make txclk-phase` ran on that build once its partition was written, and `make views` and `make views-verify` after it ended.
+Release 1.2 is the build of commit a351d8c, and the commits after it add only its records. It is not signed off. The partition `rtr_port` ends SIGNOFF PASS with 26 checks passed. The top `drammen_rtr` has no verdict: when this release was recorded, its detailed route had reached one violation after 22 iterations and was still iterating, and its finish and sign-off had not run. Release 1.2 carries four repairs over release 1.1: the receive and transmit domains take a reset without a clock edge, a port that leaves UP tells its peer with INIT pairs, `reg_rdata` is bounded to settle before `reg_ack` rises, and `make signoff` fails unless both levels pass (run record Release 1.2).
 
-The commits after bb653cc change the flow and the RTL, so the figures of the targets table belong to release 1.1 only. Two development builds of later flows are described under Development build toward release 1.2, with their figures and the runs that made them. Release 1.2 has not been run.
+The release run used a fresh clone and an empty build folder: `make -j2 final-top THREADS=12` from 8905c59, with the clone fast-forwarded while it ran to a351d8c (the commits between change the testbench, the link model, documents and the top's hold stage after global route, which then ran again from its inputs), and `make signoff-port SIGNOFF_ARGS=--record SIGNOFF_JOBS=4` once the partition was written. `make timed-sim` and `make txclk-phase` ran on the partition. A figure in the targets table comes from release 1.2 unless it names release 1.1 (commit bb653cc, run record Release 1.1) or another run. The top's figures are release 1.1's wherever release 1.2 did not reach them.
 
 ## Targets
 
@@ -14,45 +14,51 @@ The commits after bb653cc change the flow and the RTL, so the figures of the tar
 
 | target | limit | measured | state |
 |---|---|---|---|
-| core_clk setup at SS, 5% OCV, 3% uncertainty | slack ≥ 0 | partition +23.9 ps (sign-off); top −45.1 ps on 130 endpoints, TNS −0.97 ns (sign-off, own flat timing −45.0 ps) | open at the top |
-| link clock setup at SS, FAST and COMPAT | slack ≥ 0 | partition: every path met, phytx outputs +131.2 ps in FAST (sign-off); top: phytx outputs met in every mode (sign-off) | met |
-| SHIFT setup | slack ≥ 0 | partition and top met (sign-off; own flat timing +71.2 ps at SS) | met |
-| hold at SS, TT and FF | slack ≥ 0 | partition +6.5 ps at FF, phytx outputs +22.3 ps at FF (sign-off); top −0.9 ps at FF on 3 SRAM write-data pins, phytx outputs +10.8 ps at FF (sign-off); flat −19.2 ps at FF and −32.9 ps at SS in SHIFT (own) | open at the top |
-| core_clk insertion and skew | ≤ 600 ps, ≤ 100 ps | 510.2 ps and 133.8 ps across the hierarchy at SS, 342.2 ps and 115.4 ps at FF; 638.7 ps and 162.4 ps on the core tree in SHIFT at SS (own) | open |
-| link clock insertion and skew, from the partition pin through the mux | ≤ 420 ps, ≤ 80 ps | FAST 408.0 ps and 33.2 ps, COMPAT 415.0 ps and 33.2 ps at SS, 325 sinks below the mux (own); the ten mux control registers ahead of the mux reach 425.1 ps | met below the mux |
-| core_clk port skew | ≤ 58.8 ps at SS | partition 14.1 ps, top 31.8 ps (sign-off `clocks`) | met |
-| utilization | 58% partition (58 to 63%), 52% top (52 to 57%) | partition 57.75%, top 53.94% (own) | open at the partition |
-| outline | partition die ≤ 6,800 um², top box ≤ 106,000 um² | 6,674.7 um² (37.80 × 176.58 um); 98,640.8 um² (234.79 × 420.12 um) (own, sign-off `goals`) | met |
-| ports buffered at the top | every port | sign-off `port_buffers` passes at both levels | met |
-| power grid | every cell and macro pin on its supply | both levels (sign-off `grid`) | met |
-| static IR per rail | 1.0% partition, 2.0% top | partition 0.22% VDD, 0.25% VSS; top 1.52% VDD, 1.74% VSS with each SRAM at its Liberty power (sign-off); top 1.17% VDD, 0.77% VSS with each SRAM at 1.5 mW (own `ir-top`) | met |
-| routing | no violation | partition clean; top 3 metal spacing markers on M4 at an SRAM's read-data pins (sign-off) | open at the top |
-| SLVT share | ≤ 25% | 4.43% partition, 10.44% top (own) | met |
-| head latency, FAST | ≤ 28 ns | 21.799 ns | met on RTL and netlists |
-| head latency, COMPAT | ≤ 35 ns | 26.406 ns | met on RTL and netlists |
+| core_clk setup at SS, 5% OCV, 3% uncertainty | slack ≥ 0 | partition +3.6 ps (sign-off); top −12.3 ps after repair at global route, TNS −0.73 ns (flow); release 1.1's top −45.1 ps on 130 endpoints (sign-off) | open at the top |
+| link clock setup at SS, FAST and COMPAT | slack ≥ 0 | partition: every path met, phytx outputs +27.3 ps in FAST from the transmit reset synchronizer through the output AND (sign-off); release 1.1's top: phytx outputs met in every mode (sign-off) | met at the partition |
+| SHIFT setup | slack ≥ 0 | partition +102.0 ps (sign-off); release 1.1's top met (sign-off) | met at the partition |
+| hold at SS, TT and FF | slack ≥ 0 | partition +5.7 ps at FF in SHIFT, phytx outputs +21.3 ps at FF (sign-off); top at global route +10.3 ps fast and +15.1 ps shift at FF (flow); release 1.1's top −0.9 ps at FF on 3 SRAM write-data pins (sign-off), flat −19.2 ps at FF and −32.9 ps at SS in SHIFT (own) | open at the top |
+| core_clk insertion and skew | ≤ 600 ps, ≤ 100 ps | tree stage of release 1.2: 450.2 ps and 54.5 ps in FAST at SS, 565.3 ps and 75.3 ps in SHIFT at SS (flow); release 1.1 routed: 510.2 ps and 133.8 ps across the hierarchy at SS, 638.7 ps and 162.4 ps in SHIFT (own) | open |
+| link clock insertion and skew, from the partition pin through the mux | ≤ 420 ps, ≤ 80 ps | release 1.1: FAST 408.0 ps and 33.2 ps, COMPAT 415.0 ps and 33.2 ps at SS, 325 sinks below the mux (own) | met below the mux on release 1.1, not measured on release 1.2 |
+| core_clk port skew | ≤ 58.8 ps at SS | partition 13.0 ps (sign-off `clocks`); release 1.1's top 31.8 ps | met |
+| `reg_rdata` settled before `reg_ack` rises | `reg_rdata` ≤ 300 ps, `reg_ack` 400 to 1000 ps, without clock latency | at global route: `reg_rdata[4]` 319.3 ps at SS (3 bits over), `reg_ack` 945.3 ps at SS and 416.3 ps at FF (own STA on the global-route database) | open at the top |
+| utilization | 58% partition (58 to 63%), 52% top (52 to 57%) | partition 60.17% (sign-off figure); top 54.64% at global route (flow), release 1.1's top 53.94% (own) | met |
+| outline | partition die ≤ 6,800 um², top box ≤ 106,000 um² | 6,460.4 um² (37.80 × 170.91 um, sign-off); release 1.1's top 98,640.8 um² (234.79 × 420.12 um), same floorplan | met |
+| ports buffered at the top | every port | sign-off `port_buffers` passes at the partition; at the top on release 1.1 | met |
+| power grid | every cell and macro pin on its supply | partition (sign-off `grid`); top on release 1.1 | met |
+| static IR per rail | 1.0% partition, 2.0% top | partition 0.22% VDD, 0.22% VSS (sign-off); release 1.1's top 1.52% VDD, 1.74% VSS with each SRAM at its Liberty power (sign-off), 1.17% and 0.77% with each SRAM at 1.5 mW (own `ir-top`) | met |
+| routing | no violation | partition clean (sign-off); release 1.2's top detailed route at one violation after 22 iterations, still running when recorded (flow); release 1.1's top 3 metal spacing markers on M4 at an SRAM's read-data pins (sign-off) | open at the top |
+| SLVT share | ≤ 25% | release 1.1: 4.43% partition, 10.44% top (own) | met on release 1.1 |
+| head latency, FAST | ≤ 28 ns | 21.799 ns (sign-off bench) | met on RTL and netlists |
+| head latency, COMPAT | ≤ 35 ns | 26.406 ns (sign-off bench) | met on RTL and netlists |
 | sustained injection | 1.0 flit per cycle | 1.000 | met |
-| rate switch, no phase under 500 ps, no flit lost | RTL and netlist | passes on RTL and on the netlists without delays (sign-off gatesim, both levels); with SDF delays on the partition no flit is lost or repeated, but every low phase of tx_clk at FAST is 493.2 ps at SS and 488.8 ps at FF (own) | open with delays |
-| cells | 22,000 partition, 17,000 top, 105,000 total | placed 19,808 partition and 42,565 top, 121,797 in all (own) | estimates, see below |
-| mutants caught | 85% of 30, 70% of 20 control | partition 26 of 30 and 19 of 20 (sign-off) | met |
-| coverage of lines and branches | ≥ 90% | partition 97.2% and 94.9% (sign-off) | met on RTL, in CI |
-| scan shift through every chain | every chain | 4 chains of the partition and 20 of the top pass on the final netlists (own) | met |
-| four-state reset check | no control output unknown | passes on the final netlists, 612 samples (own) | met |
-| partition model's core_clk insertion | within 5 ps of flat timing | −3.3 to −2.5 ps at SS, −0.8 to −0.4 ps at FF (own `model-insertion`) | met |
+| rate switch, no phase under 500 ps, no flit lost | RTL and netlist | passes on RTL and on the partition's netlists without delays (sign-off gatesim); with SDF delays on the partition no flit is lost or repeated, but every low phase of tx_clk at FAST is 490.3 ps at SS and 486.3 ps at FF (own `timed-sim`) | open with delays |
+| cells | 22,000 partition, 17,000 top, 105,000 total | placed 20,089 partition (sign-off); top 46,138 at global route (flow), 42,565 placed on release 1.1 | estimates, see below |
+| mutants caught | 85% of 30, 70% of 20 control | partition 27 of 30 and 19 of 20 (sign-off); top 26 of 30 (CI) | met |
+| coverage of lines and branches | ≥ 90% | partition 97.3% and 95.3% (sign-off) | met on RTL, in CI |
+| scan shift through every chain | every chain | release 1.1: 4 chains of the partition and 20 of the top pass on the final netlists (own) | met on release 1.1 |
+| four-state reset check | no control output unknown | passes on the RTL (CI); release 1.1's final netlists, 612 samples (own) | met |
+| partition model's core_clk insertion | within 5 ps of flat timing | release 1.1: −3.3 to −2.5 ps at SS, −0.8 to −0.4 ps at FF (own `model-insertion`) | met on release 1.1 |
 
-The partition reaches its cell estimate only with the back end's repair and clock buffers. At synthesis it has 16,923 cells with the crossing FIFO at its largest accepted depth (15), since the CRC's zero padding folds away. The top is about twice its estimate, mostly in the five input buffers and the enable muxes of small register groups. Nothing was padded or cut.
+The partition reaches its cell estimate only with the back end's repair and clock buffers. At synthesis it has 16,991 cells with the crossing FIFO at its largest accepted depth (15), since the CRC's zero padding folds away. The top is about twice its estimate, mostly in the five input buffers and the enable muxes of small register groups. Nothing was padded or cut.
 
 ## What is open
 
-By class. The rows of `signoff/pending` give the same items with release 1.1's figures.
+By class. The rows of `signoff/pending` give the top's items with release 1.1's figures, since release 1.2's top has no sign-off run.
 
-- **Top setup** (release 1.1: −45.1 ps at SS on 130 endpoints). The worst paths are the switch allocation loop, about 1,000 ps of cells from a unit's head registers through eligibility, VC pick, output arbiter and head update, in one cycle as the single-cycle allocation requires. The allocation checks are registered from next-cycle values, the top's placement estimate is fitted to global route (`make place-compare`: the worst 500 endpoints lose +5.1 ps on average, against +91.1 ps with the platform's wire RC), hold repair keeps its cells off SS-critical nets, and the loop's registers have a clock region of their own. The placement gate, 71 ps on global-route parasitics (the 41 ps global-route margin and a 30 ps clock-share aim), is not met: −67.5 ps on the second development build. Placing the loop as one cluster at the inner corner was tried with three different boxes: each holding the whole loop overflowed global route, because the units' read and write data turn from the west arm into the corridor there, and a core of 178 registers routed but read −139.7 ps (run record Allocation loop toward release 1.2). The global-route gate of 41 ps is also open: −8.8 ps after repair on the second development build (+0.1 ps on the first), so no detailed route of these inputs was started.
-- **Top core_clk tree**. At the tree stage of the second development build FAST and COMPAT are met (427.0 ps and 45.6 ps at SS, 269.5 ps and 37.0 ps at FF), but SHIFT insertion at SS reads 580.8 ps against the stage's 570 ps aim: the partitions' scan_clk arrival rose to 580.8 ps at `u_port_xn` (558.3 ps on the first build) and the cause was not traced. The loop's clock share is 45.0 ps on its worst 20 paths against an aim of 30 ps, because without a cluster the loop's 777 registers on the mux net spread over the arm under one region root. Clock gates above loop registers stay at the root driver, because moved under the loop's region they overflowed the balance reroute. Routed figures are not yet measured.
+- **Top of release 1.2 not finished**. The top's detailed route started at 10:10 and stood at 121 violations after 13 iterations (1 h 40 min at 12 threads) and at one violation from the 22nd on, so its finish and sign-off did not fit in the session. The run was set to finish the routed database without the top's ECO (`TOP_ECO_CORNERS=`) so as to reach sign-off sooner. The top's slack, hold, routing, electrical and IR figures on release 1.2's inputs, the own checks and the hand-off views are therefore not measured.
+
+- **Top setup** (release 1.1: −45.1 ps at SS on 130 endpoints). The worst paths are the switch allocation loop, about 1,000 ps of cells from a unit's head registers through eligibility, VC pick, output arbiter and head update, in one cycle as the single-cycle allocation requires. The allocation checks are registered from next-cycle values, the top's placement estimate is fitted to global route (`make place-compare`: the worst 500 endpoints lose +5.1 ps on average, against +91.1 ps with the platform's wire RC), hold repair keeps its cells off SS-critical nets, and the loop's registers have a clock region of their own. The placement gate, 71 ps on global-route parasitics (the 41 ps global-route margin and a 30 ps clock-share aim), is not met: −67.5 ps on the second development build. Placing the loop as one cluster at the inner corner was tried with three different boxes: each holding the whole loop overflowed global route, because the units' read and write data turn from the west arm into the corridor there, and a core of 178 registers routed but read −139.7 ps (run record Allocation loop toward release 1.2). The global-route gate of 41 ps is also open: −8.8 ps after repair on the second development build and −12.3 ps on release 1.2 (+0.1 ps on the first development build).
+- **Top core_clk tree**. At release 1.2's tree stage FAST and COMPAT read 450.2 ps and 54.5 ps at SS and SHIFT 565.3 ps and 75.3 ps, and the loop's clock share 43.0 ps against its 30 ps aim. On the second development build FAST and COMPAT were 427.0 ps and 45.6 ps at SS, and SHIFT insertion at SS read 580.8 ps against the stage's 570 ps aim: the partitions' scan_clk arrival rose to 580.8 ps at `u_port_xn` (558.3 ps on the first build) and the cause was not traced. The loop's clock share is 45.0 ps on its worst 20 paths against an aim of 30 ps, because without a cluster the loop's 777 registers on the mux net spread over the arm under one region root. Clock gates above loop registers stay at the root driver, because moved under the loop's region they overflowed the balance reroute. Routed figures are not yet measured.
 - **Top hold** (release 1.1: −0.9 ps at FF on three SRAM write-data pins, flat −19.2 ps at FF and −32.9 ps at SS in SHIFT). NIC and scan inputs are timed from flat timing's reference arrival, the ECO times changed nets on fresh parasitics with a 10 ps margin, and FF hold is repaired after global route without cells on SS-critical nets (+15.1 ps on the second development build). Not yet measured on a routed build of these inputs.
-- **Top routing** (release 1.1: three M4 spacing markers at `u_inbuf_4.u_sram_hi` read-data pins). The tracks beside the notch edge are blocked, and the first development build's detailed route ended with 0 violations. Not yet proven by a release run.
+- **Top routing** (release 1.1: three M4 spacing markers at `u_inbuf_4.u_sram_hi` read-data pins). The tracks beside the notch edge are blocked, and the first development build's detailed route ended with 0 violations. Release 1.2's route was at one violation, still iterating, when it was recorded.
 - **Top electrical** (release 1.1: three slew pins, 0.375 ns against 0.32 ns). The ECO now measures slew on its own extraction and repairs the named nets in one bounded round, ending on its best round. Not yet run at the top.
-- **Partition utilization** (release 1.1: 57.75%). Rows are sized for 60%; the development build's partition routed at 59.77%, inside the window, not yet by a release run.
+- **Register port bundling**. `reg_rdata` is bounded to 300 ps and `reg_ack` to 400 to 1000 ps, without clock latency, so that every data bit settles before the acknowledge rises (Drammen-RTR timing constraints, Exceptions). On release 1.2's global route `reg_rdata[4]` reads 319.3 ps at SS through a 126 ps wire buffer to its notch pin, and two more bits are 0.6 and 1.0 ps over, while `reg_ack` meets both bounds (416.3 ps at FF, 945.3 ps at SS). The window is narrow: the delay cells that lift `reg_ack` over 400 ps at FF take it to 945 ps at SS, so the data bound cannot grow much, and `rtr_regs` must sit closer to its pins. Not yet measured after routing or by sign-off.
+- **Top hold stage on GRT-0183**. This OpenROAD stopped the incremental global route after the FF hold repair with a heap underflow in its 3D maze router (GRT-0183), and a full route in the same session then failed too. The stage now writes the repaired placement and routes it from the start in a session of its own, which release 1.2 needed once (fast mode).
+- **Top mutants**: 26 of 30 caught, one above the bar. The four survivors (listed in run record Release 1.2) were each applied by hand and pass every run, since none shows at the pins.
+- **Link model**: to finish within its 300 s limit, the link Murphi model leaves out CRC failures, taking a receive reset that drops the failed pair as the same. That is an argument, not a checked result.
 - **Partition ECO route with check rounds**: on the partition of the first release 1.1 run the rounds met corner-spacing markers near the south pins in every round and stopped the stage, so the partition's route is plain. The cause was not found. Of the planted faults of `make eco-case`, the held wire is cleared, and a ground wire on a power rail is not seen by the checker, so that case fails.
-- **Transmit clock phases with delays**: every low phase of `tx_clk` at FAST is under the 500 ps floor (493.2 ps at SS, 488.8 ps at FF on release 1.1; `make txclk-phase` shows the fall later than the rise). Three attempts, cells sized for equal rise and fall, inverter pairs for the path's buffers, and those pairs sized, did not close it: each stage's rise-to-fall ratio differs between SS and FF. The floor, half the FAST period, allows no distortion at all.
+- **Transmit clock phases with delays**: every low phase of `tx_clk` at FAST is under the 500 ps floor (490.3 ps at SS, 486.3 ps at FF on release 1.2, 493.2 and 488.8 ps on release 1.1; `make txclk-phase` shows the fall later than the rise). Three attempts, cells sized for equal rise and fall, inverter pairs for the path's buffers, and those pairs sized, did not close it: each stage's rise-to-fall ratio differs between SS and FF. The floor, half the FAST period, allows no distortion at all.
 - **Link clock mux control**: the ten control registers of `u_txclk` on the raw fast link clock, ahead of the mux, are clocked at 425.1 ps at SS, delayed by the tree builder to balance them with the registers behind the mux. The requirements take link insertion through the mux, so they are reported and not judged.
 - **Cells**: the top is about 2.5 times its estimate (see above).
 - **Frozen RTL against the architecture**: the OR of the two gated link clocks in `rtr_txclk` is a library cell instantiated there, not behind a wrapper; the transmit FIFO is not flushed on DOWN (its entries drain while DOWN lasts 1,024 core cycles, Drammen-RTR interface, Link states); credit returns travel in the link FIFOs, not as Gray-coded counts, for the reason given in the plan (Drammen-RTR design plan, Link layer).
@@ -91,6 +97,17 @@ It installs what it uses, runs the model tests, the testbench, coverage and muta
 The ECO stage of each level repairs each mode and corner on the extracted parasitics and then routes the touched nets with the router free to move other wires. `make eco-port ECO_ROUNDS="1 2 3 4 plain 5"` routes them with every other wire held instead, followed by check rounds that stop the stage on the first marker they cannot clear, and `make eco-case` runs those rounds on three planted faults. `make eco-margins` measures the slew and capacitance difference between global-route and extracted parasitics on a routed top, from which the top's ECO margins are set, and `make rc-compare` the setup slack of the worst 500 endpoints and the capacitance and resistance by layer and wire class, from which the layer RC and the setup margin at global route are set. After the ECO's route each level extracts its result and, while a pin is over its slew or capacitance limit, repairs and routes it again in one bounded round (`ECO_SLEW_ROUNDS`), ending on its best round and naming any pin left; `make eco-slew-case` runs that on three bad inputs. `make place-compare` times the top's placement on its own estimate and on global-route parasitics of the same placement, from which the placement wire RC is set, and reports the placement gate. `make loop-report` lists the allocation loop's worst paths at placement and at the tree stage with their span and wire share, and `make loop-members` regenerates the loop's register list from it. `make hold-guard-case` plants a hold cell on the worst setup path, on which the top's hold guard must stop. `make equiv-top` proves the top's own logic, input buffers, allocator and NIC cycle-equivalent to release 1.1. `make check-cases` runs the own checks on their bad inputs.
 
 `make timed-sim` runs the testbench's `rate_switch` and `restart` runs on the top's RTL with the routed partition netlist annotated with SDF at SS and FF, in Icarus. It needs the routed partition, takes about 45 minutes with three threads and runs outside CI. `make timed-sim-case` runs it on two bad netlists, a plain AND in place of a transmit clock gate and the fast clock gate held open, which must fail with a shorter phase and with a runt under 300 ps. `make txclk-phase` gives the rise and fall arrival of `tx_clk` stage by stage on the routed partition.
+
+## Release 1.2
+
+Release 1.2 was built on 27 December 2026 on this machine from an empty build folder (run record Release 1.2). The partition took 1 h 18 min from synthesis to its views, and its sign-off 21 min at 4 jobs.
+
+| level | verdict | final DEF (MD5, first 12) |
+|---|---|---|
+| `rtr_port` | SIGNOFF PASS, 26 passed | 2591e48a5e86 |
+| `drammen_rtr` | not run: the detailed route was still iterating at one violation | none |
+
+`make timed-sim` on the routed partition ends TIMED SIM FAIL on the phase floor alone: the low phase of `tx_clk` at FAST is 490.3 ps at SS and 486.3 ps at FF, and every packet of the four runs arrives once (882 and 362 at SS, 890 and 470 at FF). `make txclk-phase`: FAST high 509.7 and low 490.3 ps at SS, 513.7 and 486.3 ps at FF. The own checks, the hand-off views and `make signoff` as one command were not run on release 1.2, since the top did not reach its final database.
 
 ## Development build toward release 1.2
 

@@ -132,7 +132,7 @@ STA of the register-port bounds on the global-route database, with the release c
 
 ``reg_rdata[4]`` leaves ``u_regs`` through a BUFx12f that drives 126.5 ps of wire to its pin on the notch edge.
 
-**Top route.** The detailed route started at 10:10 on 12 threads. It stood at 11,193 violations after its first pass, 980 after the fourth optimization iteration, 121 after the thirteenth (11:51), 14 after the 21st and one from the 22nd, with most of the last ones ``eolKeepOut`` and shorts on M2 to M4, and it was still iterating toward its limit of 64 when this record was written. Its finish and sign-off, the own checks and ``make views`` did not run. Once the route ends, ``make final-top TOP_ECO_CORNERS=`` and ``make -j2 signoff -o signoff-port`` on the same clone would finish the build without the top's ECO, which was left out so that sign-off could start sooner.
+**Top route.** The detailed route started at 10:10 on 12 threads. It stood at 11,193 violations after its first pass, 980 after the fourth optimization iteration, 121 after the thirteenth (11:51), 14 after the 21st and one from the 22nd to the 40th (12:32), with most of the violations of the middle iterations ``eolKeepOut`` and shorts on M2 to M4, and it was still iterating toward its limit of 64, about 3 minutes an iteration, when this record was written. Its finish and sign-off, the own checks and ``make views`` did not run. Once the route ends, ``make final-top TOP_ECO_CORNERS=`` and ``make -j2 signoff -o signoff-port`` on the same clone would finish the build without the top's ECO, which was left out so that sign-off could start sooner.
 
 Not checked on release 1.2
 --------------------------

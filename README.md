@@ -4,7 +4,7 @@ Drammen-RTR is the four-port router of a 2D-torus supercomputer node, built in A
 
 <img src="runs/rel-1.2_drammen_rtr_placed.png" width="240" alt="drammen_rtr placed, release 1.2"> <img src="runs/rtr_port_routed.png" width="60" alt="rtr_port routed, release 1.2">
 
-Release 1.2 is the build of commit a351d8c, and the commits after it add only its records. It is not signed off. The partition `rtr_port` ends SIGNOFF PASS with 26 checks passed. The top `drammen_rtr` has no verdict: when this release was recorded, its detailed route had reached one violation after 22 iterations and was still iterating, and its finish and sign-off had not run. Release 1.2 carries four repairs over release 1.1: the receive and transmit domains take a reset without a clock edge, a port that leaves UP tells its peer with INIT pairs, `reg_rdata` is bounded to settle before `reg_ack` rises, and `make signoff` fails unless both levels pass (run record Release 1.2).
+Release 1.2 is the build of commit a351d8c, and the commits after it add only its records. It is not signed off. The partition `rtr_port` ends SIGNOFF PASS with 26 checks passed. The top `drammen_rtr` has no verdict: when this release was recorded, its detailed route had stood at one violation from its 22nd iteration to its 40th (12:32) and was still iterating toward its limit of 64, and its finish and sign-off had not run. Release 1.2 carries four repairs over release 1.1: the receive and transmit domains take a reset without a clock edge, a port that leaves UP tells its peer with INIT pairs, `reg_rdata` is bounded to settle before `reg_ack` rises, and `make signoff` fails unless both levels pass (run record Release 1.2).
 
 The release run used a fresh clone and an empty build folder: `make -j2 final-top THREADS=12` from 8905c59, with the clone fast-forwarded while it ran to a351d8c (the commits between change the testbench, the link model, documents and the top's hold stage after global route, which then ran again from its inputs), and `make signoff-port SIGNOFF_ARGS=--record SIGNOFF_JOBS=4` once the partition was written. `make timed-sim` and `make txclk-phase` ran on the partition. A figure in the targets table comes from release 1.2 unless it names release 1.1 (commit bb653cc, run record Release 1.1) or another run. The top's figures are release 1.1's wherever release 1.2 did not reach them.
 
@@ -27,7 +27,7 @@ The release run used a fresh clone and an empty build folder: `make -j2 final-to
 | ports buffered at the top | every port | sign-off `port_buffers` passes at the partition; at the top on release 1.1 | met |
 | power grid | every cell and macro pin on its supply | partition (sign-off `grid`); top on release 1.1 | met |
 | static IR per rail | 1.0% partition, 2.0% top | partition 0.22% VDD, 0.22% VSS (sign-off); release 1.1's top 1.52% VDD, 1.74% VSS with each SRAM at its Liberty power (sign-off), 1.17% and 0.77% with each SRAM at 1.5 mW (own `ir-top`) | met |
-| routing | no violation | partition clean (sign-off); release 1.2's top detailed route at one violation after 22 iterations, still running when recorded (flow); release 1.1's top 3 metal spacing markers on M4 at an SRAM's read-data pins (sign-off) | open at the top |
+| routing | no violation | partition clean (sign-off); release 1.2's top detailed route at one violation from its 22nd iteration to its 40th, still running when recorded (flow); release 1.1's top 3 metal spacing markers on M4 at an SRAM's read-data pins (sign-off) | open at the top |
 | SLVT share | ≤ 25% | release 1.1: 4.43% partition, 10.44% top (own) | met on release 1.1 |
 | head latency, FAST | ≤ 28 ns | 21.799 ns (sign-off bench) | met on RTL and netlists |
 | head latency, COMPAT | ≤ 35 ns | 26.406 ns (sign-off bench) | met on RTL and netlists |
@@ -46,7 +46,7 @@ The partition reaches its cell estimate only with the back end's repair and cloc
 
 By class. The rows of `signoff/pending` give the top's items with release 1.1's figures, since release 1.2's top has no sign-off run.
 
-- **Top of release 1.2 not finished**. The top's detailed route started at 10:10 and stood at 121 violations after 13 iterations (1 h 40 min at 12 threads) and at one violation from the 22nd on, so its finish and sign-off did not fit in the session. The run was set to finish the routed database without the top's ECO (`TOP_ECO_CORNERS=`) so as to reach sign-off sooner. The top's slack, hold, routing, electrical and IR figures on release 1.2's inputs, the own checks and the hand-off views are therefore not measured.
+- **Top of release 1.2 not finished**. The top's detailed route started at 10:10 and stood at 121 violations after 13 iterations (1 h 40 min at 12 threads) and at one violation from the 22nd to the 40th (12:32), each iteration then taking about 3 minutes, so its finish and sign-off did not fit in the session. The run was set to finish the routed database without the top's ECO (`TOP_ECO_CORNERS=`) so as to reach sign-off sooner. The top's slack, hold, routing, electrical and IR figures on release 1.2's inputs, the own checks and the hand-off views are therefore not measured.
 
 - **Top setup** (release 1.1: −45.1 ps at SS on 130 endpoints). The worst paths are the switch allocation loop, about 1,000 ps of cells from a unit's head registers through eligibility, VC pick, output arbiter and head update, in one cycle as the single-cycle allocation requires. The allocation checks are registered from next-cycle values, the top's placement estimate is fitted to global route (`make place-compare`: the worst 500 endpoints lose +5.1 ps on average, against +91.1 ps with the platform's wire RC), hold repair keeps its cells off SS-critical nets, and the loop's registers have a clock region of their own. The placement gate, 71 ps on global-route parasitics (the 41 ps global-route margin and a 30 ps clock-share aim), is not met: −67.5 ps on the second development build. Placing the loop as one cluster at the inner corner was tried with three different boxes: each holding the whole loop overflowed global route, because the units' read and write data turn from the west arm into the corridor there, and a core of 178 registers routed but read −139.7 ps (run record Allocation loop toward release 1.2). The global-route gate of 41 ps is also open: −8.8 ps after repair on the second development build and −12.3 ps on release 1.2 (+0.1 ps on the first development build).
 - **Top core_clk tree**. At release 1.2's tree stage FAST and COMPAT read 450.2 ps and 54.5 ps at SS and SHIFT 565.3 ps and 75.3 ps, and the loop's clock share 43.0 ps against its 30 ps aim. On the second development build FAST and COMPAT were 427.0 ps and 45.6 ps at SS, and SHIFT insertion at SS read 580.8 ps against the stage's 570 ps aim: the partitions' scan_clk arrival rose to 580.8 ps at `u_port_xn` (558.3 ps on the first build) and the cause was not traced. The loop's clock share is 45.0 ps on its worst 20 paths against an aim of 30 ps, because without a cluster the loop's 777 registers on the mux net spread over the arm under one region root. Clock gates above loop registers stay at the root driver, because moved under the loop's region they overflowed the balance reroute. Routed figures are not yet measured.

@@ -10,7 +10,7 @@ The release run used a fresh clone and an empty build folder: `make -j2 final-to
 
 ## Targets
 
-"Sign-off" marks `signoff run` on the release build; "own" marks the project's scripts (`make own-checks`) on the same final databases and their extracted parasitics.
+"Sign-off" marks `signoff run` on the release build; "own" marks the project's scripts (`make own-checks`, `make timed-sim`) on the same final databases and their extracted parasitics; "flow" marks the flow's own stage reports (`build/flow/LEVEL/*.txt`).
 
 | target | limit | measured | state |
 |---|---|---|---|

@@ -69,7 +69,7 @@ grt-top: cts-top
 	@cat $(TOP)/grt.txt $(TOP)/grt_hold_*.txt
 
 route-top: grt-top
-	$(call stage,$(TOP),route,$(TOP)/grt_hold.key flow/drammen_rtr/route.tcl,,\
+	$(call stage,$(TOP),route,$(TOP)/grt_hold.key flow/drammen_rtr/route.tcl flow/lib/marker_reroute.tcl,,\
 	  $(TOP_ENV) $(call openroad_run,$(TOP)/route,flow/drammen_rtr/route.tcl))
 	@cat $(TOP)/route.txt
 
@@ -82,7 +82,7 @@ TOP_ECO_MODES := fast shift
 TOP_ECO_CORNERS := SS FF
 TOP_ECO_ROUNDS :=
 eco-top: route-top
-	$(call stage,$(TOP),eco,$(TOP)/route.key flow/drammen_rtr/setup.tcl flow/drammen_rtr/hold_guard.tcl flow/drammen_rtr/grt_hold.tcl flow/lib/eco.tcl flow/lib/eco_plain_route.tcl flow/lib/scan_timing.tcl $(FLOW_LIB) $(SDC_TOP) $(TOP_VIEWS),$(TOP_ECO_MODES) $(TOP_ECO_CORNERS) $(ECO_SETUP_TOP) $(ECO_SLEW_ROUNDS),\
+	$(call stage,$(TOP),eco,$(TOP)/route.key flow/drammen_rtr/setup.tcl flow/drammen_rtr/hold_guard.tcl flow/drammen_rtr/grt_hold.tcl flow/lib/eco.tcl flow/lib/eco_plain_route.tcl flow/lib/marker_reroute.tcl flow/lib/scan_timing.tcl $(FLOW_LIB) $(SDC_TOP) $(TOP_VIEWS),$(TOP_ECO_MODES) $(TOP_ECO_CORNERS) $(ECO_SETUP_TOP) $(ECO_SLEW_ROUNDS),\
 	  $(if $(TOP_ECO_CORNERS),$(call eco_recipe,$(TOP),$(TOP_ENV) ECO_SETUP_ITERATIONS=$(ECO_SETUP_TOP),drammen_rtr,$(TOP_ECO_MODES),$(TOP_ECO_CORNERS),$(TOP_ECO_ROUNDS),$(ECO_SLEW_ROUNDS)); \
 	    $(TOP_ENV) MODE=fast CORNER=SS INPUT_ODB=$(TOP)/5_eco.odb FIGURES=$(TOP)/eco/guard.txt \
 	      $(call openroad_run,$(TOP)/eco/guard,flow/drammen_rtr/grt_hold.tcl) || exit 1,\

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/lib/marker_reroute.tcl
 
 read_db $out_dir/5_1_grt.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -7,9 +8,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 if {[info exists ::env(ROUTE_ITERATIONS)]} {
   set route_iterations $::env(ROUTE_ITERATIONS)
 }
-detailed_route -droute_end_iter $route_iterations \
-  -output_drc $out_dir/route_drc.rpt -drc_report_iter_step 1 -verbose 1
+set violations [route_counted $out_dir/route_drc.rpt $route_iterations]
+puts "route: $violations violations after the router's passes"
 write_db $out_dir/5_2_route.odb
+if {$violations > 0} {
+  set violations [reroute_marker_nets $out_dir/route_drc.rpt $marker_rounds $marker_route_iterations route]
+  write_db $out_dir/5_2_route.odb
+}
 
 check_antennas -report_file $out_dir/antenna_route.rpt
 
@@ -25,10 +30,4 @@ connect_supplies
 check_legal
 write_db $out_dir/5_route.odb
 
-set violations 0
-if {[file exists $out_dir/route_drc.rpt]} {
-  set handle [open $out_dir/route_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-  close $handle
-}
 write_figures $out_dir/route.txt [dict merge [utilization_figures [core_area_um2]] [dict create router_violations $violations]]

@@ -100,7 +100,12 @@ set hold_cell_setup_cost 120.0
 # with the fitted layer RC (make rc-compare on release 1.1)
 set grt_setup_margin 41.0
 set global_route_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.10 M7 0.10}
-set route_iterations 64
+# The router's passes end at 24, since on release 1.2 its last marker stood
+# from the 22nd pass to the 43rd at one to four minutes a pass; the nets of the
+# markers left are then routed again afresh, in rounds of 16 passes
+set route_iterations 24
+set marker_rounds 2
+set marker_route_iterations 16
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
 # the partition model states its input hold times at nominal delay, while

@@ -77,14 +77,18 @@ if {$failed} {
   puts "eco route (plain): DRT-1231 at $inst_name/$pin_name, nets [join $nets {, }] rerouted in the next run"
   exit 3
 }
-check_antennas -report_file $eco_dir/antenna.rpt
-
 set violations 0
 if {[file exists $eco_dir/route_drc.rpt]} {
   set file [open $eco_dir/route_drc.rpt]
   set violations [regexp -all -line {^\s*violation type:} [read $file]]
   close $file
 }
+# a level that sets marker_rounds routes its markers' nets again (marker_reroute.tcl)
+if {$violations > 0 && [info exists marker_rounds]} {
+  source $flow_dir/lib/marker_reroute.tcl
+  set violations [reroute_marker_nets $eco_dir/route_drc.rpt $marker_rounds $marker_route_iterations "eco route (plain)"]
+}
+check_antennas -report_file $eco_dir/antenna.rpt
 set unrouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] eq "NULL"

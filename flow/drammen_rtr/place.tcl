@@ -94,6 +94,68 @@ global_placement -density $place_density -pad_left 1 -pad_right 1 -max_phi_coef 
 if {[llength $loop_cluster] == 4} {
   release_loop_cluster $block $held_cluster
 }
+
+# registers of the ports named, with the cells between them and their pins, at
+# their pins on the notch edge, left for legalization. reg_rdata has 300 ps from
+# its registers' clock pins to its pins (Drammen-RTR timing constraints,
+# Exceptions), and on release 1.2 the placer left them where rtr_regs' logic
+# sits, 126.5 ps of wire from reg_rdata[4]'s pin. Their data inputs have the
+# core cycle.
+proc place_at_pins {pattern edge_x} {
+  set block [ord::get_db_block]
+  set edge [expr {round($edge_x * [$block getDbUnitsPerMicron])}]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {![string match $pattern [$bterm getName]]} {
+      continue
+    }
+    set chain {}
+    set net [$bterm getNet]
+    while {[llength $chain] < 3} {
+      set driver {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq {}} {
+        break
+      }
+      lappend chain $driver
+      if {[regexp {^(DFF|SDF)} [[$driver getMaster] getName]]} {
+        break
+      }
+      set inputs {}
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend inputs $iterm
+        }
+      }
+      if {[llength $inputs] != 1 || [[lindex $inputs 0] getNet] eq "NULL"} {
+        break
+      }
+      set net [[lindex $inputs 0] getNet]
+    }
+    if {[llength $chain] == 0 || ![regexp {^(DFF|SDF)} [[[lindex $chain end] getMaster] getName]]} {
+      error "port [$bterm getName]: no register within three single-input cells of its pin"
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x $edge
+    foreach inst $chain {
+      set master [$inst getMaster]
+      set x [expr {$x - [$master getWidth]}]
+      $inst setLocation $x [expr {$y - [$master getHeight] / 2}]
+      $inst setPlacementStatus PLACED
+    }
+    incr count
+  }
+  if {$count == 0} {
+    error "no port matches $pattern"
+  }
+  puts "at their pins: the registers of $count ports matching $pattern"
+}
+place_at_pins {reg_rdata*} [lindex $keepouts 0 0]
 write_db $out_dir/3_1_global.odb
 
 scan_stitch $scan_chains 10.0 $out_dir/scan_chains.txt

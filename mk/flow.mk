@@ -166,12 +166,17 @@ ECO_SETUP_TOP := 200
 # the nets of the router's own last markers are routed with the first round.
 # Arguments: folder, environment, level, modes, corners, check rounds. With
 # no rounds the route is plain (flow/lib/eco_plain_route.tcl): the router may
-# move other wires and judges the result itself. The last argument is the
-# number of slew rounds
+# move other wires and judges the result itself. The seventh argument is the
+# number of slew rounds; an eighth runs the forwarded clock's trim
+# (ECO_STEP=txclk) on the routed database ahead of the repairs
 define eco_recipe
 	  rm -rf $(1)/eco && mkdir -p $(1)/eco; \
 	  $(2) LEVEL=$(3) ECO_STEP=extract $(call openroad_run,$(1)/eco/extract,flow/lib/eco.tcl) || exit 1; \
 	  input=$(1)/5_route.odb; \
+	  $(if $(8),$(2) LEVEL=$(3) ECO_STEP=txclk INPUT_ODB=$$input OUTPUT_ODB=$(1)/eco/txclk.odb \
+	    $(call openroad_run,$(1)/eco/txclk,flow/lib/eco.tcl) || exit 1; \
+	  grep -h "^txclk trim\|^eco txclk" $(1)/eco/txclk.log; \
+	  if [ -f $(1)/eco/txclk.odb ]; then input=$(1)/eco/txclk.odb; fi;) \
 	  for mode in $(4); do for corner in $(5); do \
 	    output=$(1)/eco/$${mode}_$$corner.odb; \
 	    $(2) LEVEL=$(3) ECO_STEP=repair MODE=$$mode CORNER=$$corner INPUT_ODB=$$input OUTPUT_ODB=$$output \
@@ -255,8 +260,8 @@ define eco_slew_rounds
 endef
 
 eco-port: route-port
-	$(call stage,$(PORT),eco,$(PORT)/detail_route.key flow/rtr_port/setup.tcl flow/lib/eco.tcl flow/lib/eco_plain_route.tcl flow/lib/scan_timing.tcl $(FLOW_LIB) $(SDC_PORT),$(ECO_MODES) $(ECO_CORNERS) $(ECO_ROUNDS) $(ECO_SLEW_ROUNDS),\
-	  $(call eco_recipe,$(PORT),$(PORT_ENV) ECO_SETUP_ITERATIONS=$(ECO_SETUP_PORT),rtr_port,$(ECO_MODES),$(ECO_CORNERS),$(ECO_ROUNDS),$(ECO_SLEW_ROUNDS)))
+	$(call stage,$(PORT),eco,$(PORT)/detail_route.key flow/rtr_port/setup.tcl flow/lib/eco.tcl flow/lib/eco_plain_route.tcl flow/lib/scan_timing.tcl flow/lib/clock_phase.tcl flow/lib/txclk_trim.tcl $(FLOW_LIB) $(SDC_PORT),$(ECO_MODES) $(ECO_CORNERS) $(ECO_ROUNDS) $(ECO_SLEW_ROUNDS),\
+	  $(call eco_recipe,$(PORT),$(PORT_ENV) ECO_SETUP_ITERATIONS=$(ECO_SETUP_PORT),rtr_port,$(ECO_MODES),$(ECO_CORNERS),$(ECO_ROUNDS),$(ECO_SLEW_ROUNDS),txclk))
 	@grep -h "^eco" $(PORT)/eco/*.log
 
 # bad inputs of the partition's ECO route on its routed database

@@ -754,6 +754,34 @@ if {$step eq "check"} {
   exit
 }
 
+# the forwarded clock's duty cycle, by cell choice on its path
+# (txclk_trim.tcl), on the extracted parasitics with both corners loaded and an
+# ideal source edge, as make txclk-phase reads it. The goals are release 1.1's
+# errors (low phases of 493.2 ps at SS and 488.8 ps at FF), which the layout of
+# release 1.2 had lost to its new clock tree. The repair sessions after it time
+# the changed nets on placement estimates, as after any edit
+if {$step eq "txclk"} {
+  read_db $::env(INPUT_ODB)
+  read_corners {SS FF}
+  source $flow_dir/lib/rc.tcl
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_dont_use $dont_use_cells
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_constraints $sdc_dir/fast.sdc
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+  set_propagated_clock [all_clocks]
+  set_input_transition 0 [get_ports lnk_fast_clk]
+  source $flow_dir/lib/clock_phase.tcl
+  source $flow_dir/lib/txclk_trim.tcl
+  start_edit "eco txclk"
+  set swaps [trim_clock_path tx_clk lnk_fast_clk {SS 6.8 FF 11.2} u_txclk.u_test_mux.u_ao 15.0 3.0]
+  puts "eco txclk: [llength $swaps] cells swapped"
+  finish_edit "eco txclk" txclk $::env(OUTPUT_ODB)
+  exit
+}
+
 if {$step eq "repair"} {
   set mode $::env(MODE)
   set corner $::env(CORNER)

@@ -105,6 +105,7 @@ proc place_at_pins {pattern edge_x} {
   set block [ord::get_db_block]
   set edge [expr {round($edge_x * [$block getDbUnitsPerMicron])}]
   set count 0
+  set constant 0
   foreach bterm [$block getBTerms] {
     if {![string match $pattern [$bterm getName]]} {
       continue
@@ -136,6 +137,11 @@ proc place_at_pins {pattern edge_x} {
       }
       set net [[lindex $inputs 0] getNet]
     }
+    # a bit that reads as a constant is driven from a tie cell and stays put
+    if {[llength $chain] > 0 && [regexp {^TIE} [[[lindex $chain end] getMaster] getName]]} {
+      incr constant
+      continue
+    }
     if {[llength $chain] == 0 || ![regexp {^(DFF|SDF)} [[[lindex $chain end] getMaster] getName]]} {
       error "port [$bterm getName]: no register within three single-input cells of its pin"
     }
@@ -151,9 +157,9 @@ proc place_at_pins {pattern edge_x} {
     incr count
   }
   if {$count == 0} {
-    error "no port matches $pattern"
+    error "no register drives a port matching $pattern"
   }
-  puts "at their pins: the registers of $count ports matching $pattern"
+  puts "at their pins: the registers of $count ports matching $pattern, $constant more driven by tie cells"
 }
 place_at_pins {reg_rdata*} [lindex $keepouts 0 0]
 write_db $out_dir/3_1_global.odb

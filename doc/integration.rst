@@ -85,6 +85,8 @@ The notch pins are drawn in the database directly, because the pin placer knows 
 
 Every port of the top has a buffer of the top's own. Each PHY port (``phyrx_*``, ``phytx_*``, ``rx_clk_*``, ``tx_clk_*``) has one BUFx4_ASAP7_75t_R in the strip between its pin and the partition, the same cell for data and clocks, so that the forwarded and receive clocks keep their place against their data. These 648 buffers and their nets are never repaired or resized, because a delay cell on a PHY net would break the interface budgets. The other ports are buffered by the flow, the scan ports with their case settings lifted.
 
+Each ``reg_rdata`` register, with the inverter between it and its pin, is moved beside its pin on the notch edge after global placement and legalized with the rest, because ``reg_rdata`` has 300 ps from the register's clock pin to the top's pin (Drammen-RTR timing constraints, Exceptions). Their data inputs come from the read mux over the whole core cycle.
+
 .. list-table:: ``rtr_port``
    :header-rows: 1
 
@@ -155,6 +157,8 @@ The top's registers are split into three regions, the lower and upper halves of 
 In SHIFT the partitions take ``scan_clk`` at their own pins and the top's registers take it through the root mux. ``scan_clk`` runs from its port buffer on a trunk of its own to the four partition pins, and the mux input has its own feed, which the tree stage delays and sizes after the balance so that the top's registers stand to the partitions in SHIFT as they do in FAST. The tree stage reports insertion and skew across the hierarchy at SS and FF in FAST, COMPAT and SHIFT (``core_clk_window_*`` in ``tree.txt``), measured as the own clock check measures them.
 
 The forwarded clock ``tx_clk_p`` leaves each partition with its PHY data, and the PHY budgets are taken against it at the top's pin (Drammen-RTR timing constraints, Interfaces).
+
+Each stage of the forwarded clock's path passes a rising and a falling edge with delays of its own, which stretches one phase of ``tx_clk`` and shortens the other. The partition's ECO stage therefore first chooses the cells of the stages that the transmit registers share with ``tx_clk`` (root buffers, clock gate, OR, test mux and tree buffers, not the port's own driver) among the sizes and thresholds of their kind, on the routed partition's extraction at SS and FF with an ideal link clock edge, so that the error at neither corner exceeds release 1.1's (6.8 ps at SS, 11.2 ps at FF). A choice that moves the transmit registers' mean clock arrival by more than 15 ps, or ``tx_clk`` against them by more than 3 ps, is refused, since the PHY outputs are timed from those registers against ``tx_clk``. The repair sessions that follow time the changed nets as after any edit.
 
 Modes
 -----

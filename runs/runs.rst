@@ -633,3 +633,25 @@ One row for each run that decided something. Slack is the worst setup slack at S
      - 1 router violation
      - 6,048.1
      - Release 1.2
+   * - release 1.2 second build from an empty build folder, partition with the forwarded clock's trim
+     - rtr_port
+     - d0a0e72
+     - GDS, views, sign-off PASS
+     - +0.004
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 3,574.7
+     - Release 1.2, second build
+   * - release 1.2 second build, top with the route limit and reg_rdata beside its pins
+     - drammen_rtr
+     - 2f71089
+     - detailed route (still iterating at the landing)
+     - −0.014 (global route)
+     - −0.98
+     - +0.025 (global route)
+     - 0
+     - 6 router markers after 24 passes, marker round running
+     - 6,058.8
+     - Release 1.2, second build

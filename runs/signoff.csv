@@ -18,16 +18,16 @@ drammen_rtr,wire_length_um,617941
 rtr_port,bench_head_latency_compat_ns,26.406
 rtr_port,bench_head_latency_fast_ns,21.799
 rtr_port,bench_inject_flits_per_cycle,1
-rtr_port,cell_area_um2,3573.47
+rtr_port,cell_area_um2,3574.65
 rtr_port,core_area_um2,6014.25
 rtr_port,die_area_um2,6460.4
 rtr_port,excepted_endpoints,1376
 rtr_port,exceptions,14
-rtr_port,hold_slack_ns,0.005703
+rtr_port,hold_slack_ns,0.001584
 rtr_port,max_delays_ns,1
 rtr_port,period_ns,1.1765
-rtr_port,power_mw,6.30185
-rtr_port,setup_slack_ns,0.003604
+rtr_port,power_mw,6.29717
+rtr_port,setup_slack_ns,0.003626
 rtr_port,synth_cells,16991
 rtr_port,timed_endpoints,34041
-rtr_port,wire_length_um,144708
+rtr_port,wire_length_um,144715

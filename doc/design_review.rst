@@ -201,7 +201,7 @@ The plan was reviewed before design work by reading the requirements and the pla
      - The release 1.2 run.
      - high
      - From an empty build folder, both ECO stages on.
-     - Not run.
+     - First build (run record Release 1.2): partition SIGNOFF PASS, the top's detailed route stood at one marker and did not finish, and its ECO was left out. Second build (run record Release 1.2, second build), both ECO stages on: partition SIGNOFF PASS; the top's detailed route ended its 24 passes with 6 markers and was in its first marker round when the build was recorded; its ECO, finish and sign-off did not run.
    * - AL-1
      - A placement gate of +59 ps does not pay for the loop's clock share and the 41 ps global-route margin.
      - high
@@ -271,7 +271,7 @@ The plan was reviewed before design work by reading the requirements and the pla
      - The release 1.2 run.
      - high
      - From an empty build folder, both ECO stages on.
-     - Not run.
+     - First build (run record Release 1.2): partition SIGNOFF PASS, the top's detailed route stood at one marker and did not finish, and its ECO was left out. Second build (run record Release 1.2, second build), both ECO stages on: partition SIGNOFF PASS; the top's detailed route ended its 24 passes with 6 markers and was in its first marker round when the build was recorded; its ECO, finish and sign-off did not run.
    * - RT-1
      - A transmit clock gate that is closed when ``lnk_rst_n`` or ``core_rst_n`` falls (power-up with the fast enable at 0, or ``lnk_rst_n`` inside a rate switch) gives the transmit domain no edge to take its reset, so after the restart the port sends a word and a pair from before the reset. The receive domain, on a clock that a neighbor can stop, and each FIFO side's out-of-reset flag have the same hazard.
      - high
@@ -286,7 +286,7 @@ The plan was reviewed before design work by reading the requirements and the pla
      - ``reg_ack`` and ``reg_rdata`` were each bounded to 1000 ps on their own, so a layout could raise ``reg_ack`` 750 ps before a data bit settled and still pass sign-off.
      - medium
      - ``reg_rdata`` is bounded to 300 ps and ``reg_ack`` to at least 400 ps, both without clock latency, with the core_clk skew limit between them (Drammen-RTR timing constraints, Exceptions).
-     - Sign-off's slack check times both bounds in every mode and corner, and the hand-off SDC carries them. Release 1.2's top was not signed off. On its global route, STA of the same constraints read ``reg_rdata[4]`` 19.3 ps over at SS (three bits over) and ``reg_ack`` within its bounds (416.3 ps at FF, 945.3 ps at SS), so the item is open.
+     - Sign-off's slack check times both bounds in every mode and corner, and the hand-off SDC carries them. No top of release 1.2 was signed off. On the first build's global route, STA of the same constraints read ``reg_rdata[4]`` 19.3 ps over at SS. The second build places the ``reg_rdata`` registers beside their pins, and on its global route the worst bit reads 185.7 ps at SS, while ``reg_ack`` reads 918.4 ps at SS and 395.8 ps at FF, 4.2 ps under its minimum after the hold stage's reroute. On the routed database before the ECO both bounds hold (``reg_rdata[4]`` 198.3 ps at SS, ``reg_ack`` 408.2 ps at FF, own STA; run record Release 1.2, second build), but no sign-off has timed them, so the item is open.
    * - RT-4
      - ``make signoff`` ended with status 0 after SIGNOFF FAIL, after a failed own check, or without the sign-off command.
      - medium

@@ -40,7 +40,7 @@ define stage
 	  echo "$(1) $(2)"; rm -f $(1)/$(2).key $(1)/$(2).commit; \
 	  commit="$$(git rev-parse --short=7 HEAD)$$(git diff --quiet HEAD -- . ':(exclude)runs' || echo +modified)"; \
 	  start=$$(date +%s); \
-	  $(5) || exit 1; \
+	  export STAGE_KEY=$$key; $(5) || exit 1; \
 	  echo "$(2)	$$(( $$(date +%s) - start )) s" >> $(1)/times.txt; \
 	  echo $$key > $(1)/$(2).key; \
 	  echo $$commit > $(1)/$(2).commit; \

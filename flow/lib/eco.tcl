@@ -756,10 +756,12 @@ if {$step eq "check"} {
 
 # the forwarded clock's duty cycle, by cell choice on its path
 # (txclk_trim.tcl), on the extracted parasitics with both corners loaded and an
-# ideal source edge, as make txclk-phase reads it. The goals are release 1.1's
-# errors (low phases of 493.2 ps at SS and 488.8 ps at FF), which the layout of
-# release 1.2 had lost to its new clock tree. The repair sessions after it time
-# the changed nets on placement estimates, as after any edit
+# ideal source edge, as make txclk-phase reads it. The goal is no error at
+# either corner, the 500 ps floor. The mean transmit clock may move by 30 ps
+# and tx_clk against it by 3 ps; the latest transmit register may arrive at
+# 395 ps, which with the 5% late derate is the 420 ps insertion limit. The
+# repair sessions after it time the changed nets on placement estimates, as
+# after any edit
 if {$step eq "txclk"} {
   read_db $::env(INPUT_ODB)
   read_corners {SS FF}
@@ -776,7 +778,7 @@ if {$step eq "txclk"} {
   source $flow_dir/lib/clock_phase.tcl
   source $flow_dir/lib/txclk_trim.tcl
   start_edit "eco txclk"
-  set swaps [trim_clock_path tx_clk lnk_fast_clk {SS 6.8 FF 11.2} u_txclk.u_test_mux.u_ao 15.0 3.0]
+  set swaps [trim_clock_path tx_clk lnk_fast_clk {SS 0.0 FF 0.0} u_txclk.u_test_mux.u_ao 30.0 3.0 {SS 395.0 FF 395.0}]
   puts "eco txclk: [llength $swaps] cells swapped"
   finish_edit "eco txclk" txclk $::env(OUTPUT_ODB)
   exit

@@ -10,27 +10,32 @@
 # refused when it moves the mean clock arrival of the transmit registers by
 # more than shift_limit ps at either corner, or moves tx_clk against that mean
 # by more than skew_limit ps, since the phytx outputs are timed from those
-# registers against tx_clk. The port's own driver is left as it is, as the
+# registers against tx_clk, or takes the latest of those registers past the
+# insertion bound given for a corner, so that the trim never costs the link
+# clock's insertion limit. The port's own driver is left as it is, as the
 # ECO leaves the forwarded clock's port nets. Needs clock_phase.tcl, both
 # corners loaded and the source edge ideal, as make txclk-phase has them.
 
-# mean rise arrival of the registers below the path's mux, by corner
+# mean and latest rise arrival of the registers below the path's mux, by corner
 proc sink_means {sinks clock corners} {
   set means {}
   foreach corner $corners {
     set total 0.0
+    set latest -1e9
     set count 0
     foreach pin $sinks {
       set times [arrivals $pin $clock max]
       if {[dict exists $times $corner rise]} {
-        set total [expr {$total + [dict get $times $corner rise]}]
+        set time [dict get $times $corner rise]
+        set total [expr {$total + $time}]
+        set latest [expr {max($latest, $time)}]
         incr count
       }
     }
     if {$count == 0} {
       error "txclk trim: no register of $clock reached at $corner"
     }
-    dict set means $corner [expr {$total / $count}]
+    dict set means $corner [list [expr {$total / $count}] $latest]
   }
   return $means
 }
@@ -66,16 +71,17 @@ proc tree_sinks {output} {
   return $sinks
 }
 
-# error (fall minus rise), port arrival and sink mean, by corner
+# error (fall minus rise), port arrival, sink mean and latest sink, by corner
 proc trim_measure {driver_pin sinks clock corners} {
   sta::worst_slack_cmd max
   set port [arrivals $driver_pin $clock max]
   set means [sink_means $sinks $clock $corners]
   set result {}
   foreach corner $corners {
+    lassign [dict get $means $corner] mean latest
     dict set result $corner [list \
       [expr {[dict get $port $corner fall] - [dict get $port $corner rise]}] \
-      [dict get $port $corner rise] [dict get $means $corner]]
+      [dict get $port $corner rise] $mean $latest]
   }
   return $result
 }
@@ -88,11 +94,16 @@ proc trim_score {measure goals} {
   return $score
 }
 
-proc trim_allowed {measure base shift_limit skew_limit} {
+# insertion_limits: corner and latest register arrival allowed (ps); a swap
+# that takes the latest register past it is refused
+proc trim_allowed {measure base shift_limit skew_limit insertion_limits} {
   dict for {corner values} $measure {
-    lassign $values - port mean
+    lassign $values - port mean latest
     lassign [dict get $base $corner] - port0 mean0
     if {abs($mean - $mean0) > $shift_limit || abs(($port - $port0) - ($mean - $mean0)) > $skew_limit} {
+      return 0
+    }
+    if {[dict exists $insertion_limits $corner] && $latest > [dict get $insertion_limits $corner]} {
       return 0
     }
   }
@@ -101,8 +112,9 @@ proc trim_allowed {measure base shift_limit skew_limit} {
 
 # port: the forwarded clock's port; clock: its source clock; goals: corner
 # and largest error (ps); mux: the instance whose output both link clocks
-# share. Returns the swaps as {instance from to} triples
-proc trim_clock_path {port clock goals mux shift_limit skew_limit} {
+# share; insertion_limits: corner and latest register arrival allowed (ps).
+# Returns the swaps as {instance from to} triples
+proc trim_clock_path {port clock goals mux shift_limit skew_limit insertion_limits} {
   global dont_use_cells
   set corners [dict keys $goals]
   sta::worst_slack_cmd max
@@ -150,7 +162,7 @@ proc trim_clock_path {port clock goals mux shift_limit skew_limit} {
         replace_cell $inst $candidate
         set measure [trim_measure $driver_pin $sinks $clock $corners]
         set score [trim_score $measure $goals]
-        if {$score < $best_score - 0.05 && [trim_allowed $measure $base $shift_limit $skew_limit]} {
+        if {$score < $best_score - 0.05 && [trim_allowed $measure $base $shift_limit $skew_limit $insertion_limits]} {
           set best $candidate
           set best_score $score
           set best_measure $measure

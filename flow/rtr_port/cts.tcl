@@ -91,6 +91,54 @@ $port_input disconnect
 $port_input connect $leaf_net
 puts "tx_clk buffer [$port_buffer getName] on [$leaf_net getName]"
 
+# the builder made a branch for the tx_clk port buffer, which now hangs on the
+# leaf net, so that branch's buffers drive nothing and load the mux output
+# with a wire to the north edge
+proc remove_unloaded_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      if {[llength [$net getBTerms]] > 0} {
+        continue
+      }
+      set loaded 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          set loaded 1
+          break
+        }
+      }
+      if {!$loaded} {
+        puts "removed unloaded clock buffer [$inst getName] on [$net getName]"
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+        set found 1
+      }
+    }
+  }
+  return $removed
+}
+remove_unloaded_buffers
+
+# the builder leaves the transmit mux 30 um north of the OR gate that feeds
+# it; beside the gate both its input and output wires are short
+set gate [$block findInst u_txclk.u_or]
+set mux [$block findInst u_txclk.u_test_mux.u_ao]
+lassign [$gate getLocation] x y
+$mux setLocation $x $y
+$mux setPlacementStatus PLACED
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -43,7 +43,10 @@ cts-top: place-top
 	@cat $(TOP)/tree.txt $(TOP)/4_2_*.odb.txt $(TOP)/cts_guard.txt
 
 # global route with repair, judged before the detailed route starts, and
-# hold at FF repaired after it in fast and shift. The setup repair's database
+# hold at FF repaired after it in fast and shift. A session whose incremental
+# route stops is routed again from the start, which moves the wires under the
+# sessions before it, so fast mode is repaired once more after such a reroute
+# (reg_ack's 400 ps minimum at FF was lost so on release 1.2's second build). The setup repair's database
 # is kept as 5_1_grt_setup.odb, and the last hold session's is copied over
 # 5_1_grt.odb for the route once fast mode at SS has been judged on it
 grt-top: cts-top
@@ -51,16 +54,18 @@ grt-top: cts-top
 	  $(TOP_ENV) $(call openroad_run,$(TOP)/grt,flow/drammen_rtr/global_route.tcl) && \
 	  cp $(TOP)/5_1_grt.odb $(TOP)/5_1_grt_setup.odb)
 	$(call stage,$(TOP),grt_hold,$(TOP)/grt.key flow/drammen_rtr/grt_hold.tcl flow/lib/scan_timing.tcl $(HOLD_GUARD),fast shift,\
-	  input=$(TOP)/5_1_grt_setup.odb; \
-	  for mode in fast shift; do \
-	    output=$(TOP)/5_1_hold_$$mode.odb; \
+	  input=$(TOP)/5_1_grt_setup.odb; rerouted=0; \
+	  for session in fast shift again_fast; do \
+	    mode=$${session#again_}; \
+	    if [ $$session = again_fast ] && [ $$rerouted = 0 ]; then continue; fi; \
+	    output=$(TOP)/5_1_hold_$$session.odb; \
 	    rm -f $$output.reroute; \
-	    $(TOP_ENV) MODE=$$mode CORNER=FF INPUT_ODB=$$input OUTPUT_ODB=$$output \
-	      $(call openroad_run,$(TOP)/grt_hold_$$mode,flow/drammen_rtr/grt_hold.tcl) || exit 1; \
+	    $(TOP_ENV) MODE=$$mode CORNER=FF LABEL=$$session INPUT_ODB=$$input OUTPUT_ODB=$$output \
+	      $(call openroad_run,$(TOP)/grt_hold_$$session,flow/drammen_rtr/grt_hold.tcl) || exit 1; \
 	    if [ -f $$output.reroute ]; then \
-	      rm -f $$output.reroute; \
-	      $(TOP_ENV) MODE=$$mode CORNER=FF REROUTE=1 INPUT_ODB=$$output OUTPUT_ODB=$$output \
-	        $(call openroad_run,$(TOP)/grt_hold_$${mode}_reroute,flow/drammen_rtr/grt_hold.tcl) || exit 1; \
+	      rm -f $$output.reroute; rerouted=1; \
+	      $(TOP_ENV) MODE=$$mode CORNER=FF LABEL=$$session REROUTE=1 INPUT_ODB=$$output OUTPUT_ODB=$$output \
+	        $(call openroad_run,$(TOP)/grt_hold_$${session}_reroute,flow/drammen_rtr/grt_hold.tcl) || exit 1; \
 	    fi; \
 	    input=$$output; \
 	  done; \

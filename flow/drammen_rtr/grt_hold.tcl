@@ -5,6 +5,12 @@ source [file join [file dirname [info script]] hold_guard.tcl]
 
 set mode $::env(MODE)
 set corner $::env(CORNER)
+# the session's name in file names and figures: the mode, or again_fast for
+# the repair after a full reroute
+set label $mode
+if {[info exists ::env(LABEL)]} {
+  set label $::env(LABEL)
+}
 
 # hold at FF after the setup repair at global route, which sizes and buffers
 # on the slow corner alone, then fast mode at SS judged in a session of its own
@@ -24,7 +30,7 @@ foreach {layer adjustment} $global_route_adjustments {
 # with a mark instead, and a session of its own routes it from the start.
 set reroute [expr {[info exists ::env(REROUTE)] && $::env(REROUTE)}]
 if {$reroute} {
-  global_route -allow_congestion -congestion_report_file $out_dir/congestion_hold_$mode.rpt
+  global_route -allow_congestion -congestion_report_file $out_dir/congestion_hold_$label.rpt
 } else {
   global_route -start_incremental
   if {![grt::have_routes]} {
@@ -53,11 +59,11 @@ if {$corner eq "SS"} {
 
 set figures [dict create]
 if {$reroute} {
-  dict set figures grt_hold_${mode}_rerouted 1
+  dict set figures grt_hold_${label}_rerouted 1
 } else {
-  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $out_dir/grt_hold_${mode}_before.rpt
-  dict set figures grt_hold_${mode}_FF_before_ps [format %.1f [sta::worst_slack -min]]
-  dict set figures grt_hold_${mode}_FF_before_tns_ps [format %.1f [sta::total_negative_slack -min]]
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $out_dir/grt_hold_${label}_before.rpt
+  dict set figures grt_hold_${label}_FF_before_ps [format %.1f [sta::worst_slack -min]]
+  dict set figures grt_hold_${label}_FF_before_tns_ps [format %.1f [sta::total_negative_slack -min]]
 
   # the phy nets take no hold cell, as in the repair after the tree
   set phy_nets [get_nets {phyrx_* phytx_* rx_clk_* tx_clk_*}]
@@ -69,16 +75,16 @@ if {$reroute} {
   # congestion is allowed, as in the ECO, because the incremental route on the
   # guides read back from the database reported it (GRT-0116) although global
   # route itself ended without overflow
-  set stopped [catch {global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/congestion_hold_$mode.rpt} message]
+  set stopped [catch {global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/congestion_hold_$label.rpt} message]
   unset_dont_touch $phy_nets
   if {$stopped} {
     if {![string match "*GRT-0183*" $message]} {
       error $message
     }
-    puts "grt hold $mode: incremental route stopped ($message), the repaired placement goes to a full route"
+    puts "grt hold $label: incremental route stopped ($message), the repaired placement goes to a full route"
     check_legal
     write_db $::env(OUTPUT_ODB)
-    write_figures $out_dir/grt_hold_$mode.txt $figures
+    write_figures $out_dir/grt_hold_$label.txt $figures
     set handle [open $::env(OUTPUT_ODB).reroute w]
     close $handle
     exit
@@ -88,12 +94,12 @@ check_legal
 write_db $::env(OUTPUT_ODB)
 
 estimate_parasitics -global_routing
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $out_dir/grt_hold_$mode.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $out_dir/grt_hold_$label.rpt
 set hold [sta::worst_slack -min]
-dict set figures grt_hold_${mode}_FF_ps [format %.1f $hold]
-dict set figures grt_hold_${mode}_FF_tns_ps [format %.1f [sta::total_negative_slack -min]]
+dict set figures grt_hold_${label}_FF_ps [format %.1f $hold]
+dict set figures grt_hold_${label}_FF_tns_ps [format %.1f [sta::total_negative_slack -min]]
 if {$reroute} {
-  set handle [open $out_dir/grt_hold_$mode.txt]
+  set handle [open $out_dir/grt_hold_$label.txt]
   foreach line [split [string trim [read $handle]] "\n"] {
     lassign [split $line "\t"] key value
     if {![dict exists $figures $key]} {
@@ -102,7 +108,7 @@ if {$reroute} {
   }
   close $handle
 }
-write_figures $out_dir/grt_hold_$mode.txt $figures
+write_figures $out_dir/grt_hold_$label.txt $figures
 if {$hold < 0.0} {
-  error [format "grt hold %s: hold at FF %.1f ps after repair, below 0 before the detailed route" $mode $hold]
+  error [format "grt hold %s: hold at FF %.1f ps after repair, below 0 before the detailed route" $label $hold]
 }

@@ -99,7 +99,13 @@ set hold_cell_setup_cost 120.0
 # the worst 500 endpoints lose up to 40.9 ps from global route to extraction
 # with the fitted layer RC (make rc-compare on release 1.1)
 set grt_setup_margin 41.0
-set global_route_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.10 M7 0.10}
+# M2 and M3 keep more tracks free than above, since the detailed route's
+# markers on release 1.2 were mostly end-of-line and short faults on M2 to M4
+# in the west arm's dense column; a global route of that build's tree
+# database with these values moved 18% of the M2 and 9% of the M3 demand
+# upward, with no overflow on any layer. The corridor keeps about 2,290
+# horizontal tracks for its 1,777 nets.
+set global_route_adjustments {M2 0.45 M3 0.35 M4 0.15 M5 0.15 M6 0.10 M7 0.10}
 # The router's passes end at 24, since on release 1.2 its last marker stood
 # from the 22nd pass to the 43rd at one to four minutes a pass; the nets of the
 # markers left are then routed again afresh, in rounds of 16 passes

@@ -201,7 +201,7 @@ define eco_plain_route
 	  for try in 1 2 3 4; do \
 	    $(2) LEVEL=$(3) INPUT_ODB=$(4) $(if $(5),ECO_NETS=$(5)) \
 	      $(call openroad_run,$(1)/eco/$(6),flow/lib/eco_plain_route.tcl) && break; \
-	    grep -q "^eco route (plain): DRT-1231 at" $(1)/eco/$(6).log && [ $$try != 4 ] || exit 1; \
+	    grep -qE "^(eco route \(plain\)|detailed route): DRT-1231 at" $(1)/eco/$(6).log && [ $$try != 4 ] || exit 1; \
 	    cp $(1)/eco/$(6).log $(1)/eco/$(6)_stop_$$try.log; \
 	  done;
 endef
@@ -260,7 +260,7 @@ define eco_slew_rounds
 endef
 
 eco-port: route-port
-	$(call stage,$(PORT),eco,$(PORT)/detail_route.key flow/rtr_port/setup.tcl flow/lib/eco.tcl flow/lib/eco_plain_route.tcl flow/lib/scan_timing.tcl flow/lib/clock_phase.tcl flow/lib/txclk_trim.tcl $(FLOW_LIB) $(SDC_PORT),$(ECO_MODES) $(ECO_CORNERS) $(ECO_ROUNDS) $(ECO_SLEW_ROUNDS),\
+	$(call stage,$(PORT),eco,$(PORT)/detail_route.key flow/rtr_port/setup.tcl flow/lib/eco.tcl flow/lib/eco_plain_route.tcl flow/lib/marker_reroute.tcl flow/lib/scan_timing.tcl flow/lib/clock_phase.tcl flow/lib/txclk_trim.tcl $(FLOW_LIB) $(SDC_PORT),$(ECO_MODES) $(ECO_CORNERS) $(ECO_ROUNDS) $(ECO_SLEW_ROUNDS),\
 	  $(call eco_recipe,$(PORT),$(PORT_ENV) ECO_SETUP_ITERATIONS=$(ECO_SETUP_PORT),rtr_port,$(ECO_MODES),$(ECO_CORNERS),$(ECO_ROUNDS),$(ECO_SLEW_ROUNDS),txclk))
 	@grep -h "^eco" $(PORT)/eco/*.log
 

@@ -75,7 +75,11 @@ grt-top: cts-top
 
 route-top: grt-top
 	$(call stage,$(TOP),route,$(TOP)/grt_hold.key flow/drammen_rtr/route.tcl flow/lib/marker_reroute.tcl,,\
-	  $(TOP_ENV) $(call openroad_run,$(TOP)/route,flow/drammen_rtr/route.tcl))
+	  for try in 1 2 3 4; do \
+	    $(TOP_ENV) $(call openroad_run,$(TOP)/route,flow/drammen_rtr/route.tcl) && break; \
+	    grep -q "^detailed route: DRT-1231 at" $(TOP)/route.log && [ $$try != 4 ] || exit 1; \
+	    cp $(TOP)/route.log $(TOP)/route_stop_$$try.log; \
+	  done)
 	@cat $(TOP)/route.txt
 
 # ECO as in the partition, in fast and shift only, because compat times the

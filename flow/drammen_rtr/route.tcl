@@ -25,8 +25,10 @@ if {[info exists ::env(STAGE_KEY)] && ![info exists ::env(ROUTE_ITERATIONS)] && 
     puts "route: passes resumed from $checkpoint.odb, $violations violations after them"
   }
 }
+# nets that a round's stop on DRT-1231 named, unwired with the first round's
+set access_file $out_dir/route_access.txt
 if {!$resumed} {
-  file delete -force $checkpoint.key
+  file delete -force $checkpoint.key $access_file
   read_db $out_dir/5_1_grt.odb
   set_routing_layers -signal $signal_layers -clock $clock_layers
   set violations [route_counted $out_dir/route_drc.rpt $route_iterations]
@@ -46,8 +48,15 @@ if {!$resumed} {
   }
 }
 write_db $out_dir/5_2_route.odb
-if {$violations > 0} {
-  set violations [reroute_marker_nets $out_dir/route_drc.rpt $marker_rounds $marker_route_iterations route]
+set access {}
+if {[file exists $access_file]} {
+  set handle [open $access_file]
+  set access [lsort -unique [split [string trim [read $handle]] \n]]
+  close $handle
+  puts "route: [llength $access] nets rerouted after a stop on DRT-1231: [join $access {, }]"
+}
+if {$violations > 0 || [llength $access] > 0} {
+  set violations [reroute_marker_nets $out_dir/route_drc.rpt $marker_rounds $marker_route_iterations route $access_file $access]
   write_db $out_dir/5_2_route.odb
 }
 

@@ -5,6 +5,7 @@
 # sign-off as those of the first route are. The partition runs it last, on
 # the nets that its check rounds could not clear, and checks it once more
 source [file join [file dirname [info script]] .. $::env(LEVEL) setup.tcl]
+source $flow_dir/lib/marker_reroute.tcl
 set eco_dir $out_dir/eco
 
 read_db $::env(INPUT_ODB)
@@ -51,26 +52,7 @@ if {$failed} {
   if {$code ne "DRT-1231" || ![regexp {DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $output -> inst_name pin_name]} {
     error "eco route: detailed_route stopped with $code"
   }
-  # the pin's net, or where that was rerouted already, every net of its cell
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
-    error "eco route: DRT-1231 names $inst_name/$pin_name, which the database lacks"
-  }
-  set nets {}
-  set net [[$inst findITerm $pin_name] getNet]
-  if {$net ne "NULL" && [$net getName] ni $touched} {
-    set nets [list [$net getName]]
-  } else {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getName] ni $touched} {
-        lappend nets [$net getName]
-      }
-    }
-  }
-  if {[llength $nets] == 0} {
-    error "eco route: DRT-1231 at $inst_name/$pin_name, whose nets were all rerouted already"
-  }
+  set nets [access_nets $block $inst_name $pin_name $touched]
   set file [open $eco_dir/touched_access.txt a]
   puts $file [join [lsort -unique $nets] \n]
   close $file
@@ -84,9 +66,10 @@ if {[file exists $eco_dir/route_drc.rpt]} {
   close $file
 }
 # a level that sets marker_rounds routes its markers' nets again (marker_reroute.tcl)
+# a stop on DRT-1231 in a round ends the session as the route's own stop does
 if {$violations > 0 && [info exists marker_rounds]} {
-  source $flow_dir/lib/marker_reroute.tcl
-  set violations [reroute_marker_nets $eco_dir/route_drc.rpt $marker_rounds $marker_route_iterations "eco route (plain)"]
+  set violations [reroute_marker_nets $eco_dir/route_drc.rpt $marker_rounds $marker_route_iterations "eco route (plain)" \
+    $eco_dir/touched_access.txt]
 }
 check_antennas -report_file $eco_dir/antenna.rpt
 set unrouted 0

@@ -160,7 +160,7 @@ The forwarded clock ``tx_clk_p`` leaves each partition with its PHY data, and th
 
 In the partition the link clocks' gates, their OR and the transmit mux are placed amid the transmit registers before the tree is built. After the tree is built the mux stands about 30 um from the OR gate, and the branch that the tree builder made for the ``tx_clk`` port buffer drives nothing once the flow has moved that buffer to a leaf net of the register tree. The tree stage therefore removes every buffer left driving nothing and puts the mux beside the OR gate, so that the mux drives only the register tree's root.
 
-Each stage of the forwarded clock's path passes a rising and a falling edge with delays of its own, which stretches one phase of ``tx_clk`` and shortens the other. The partition's ECO stage therefore first chooses the cells of the stages that the transmit registers share with ``tx_clk`` (root buffers, clock gate, OR, test mux and tree buffers, not the port's own driver) among the sizes and thresholds of their kind, on the routed partition's extraction at SS and FF with an ideal link clock edge, aiming at no error at either corner (the 500 ps floor). A choice that moves the transmit registers' mean clock arrival by more than 30 ps, or ``tx_clk`` against them by more than 3 ps, is refused, since the PHY outputs are timed from those registers against ``tx_clk``, and so is one that takes the latest transmit register past 395 ps at SS or FF, which with the 5% late derate is the 420 ps insertion limit. The repair sessions that follow time the changed nets as after any edit.
+Each stage of the forwarded clock's path passes a rising and a falling edge with delays of its own, which stretches one phase of ``tx_clk`` and shortens the other. The partition's ECO stage therefore first chooses the cells of the stages that the transmit registers share with ``tx_clk`` (root buffers, clock gate, OR, test mux and tree buffers), and the driver of ``tx_clk`` itself, among the sizes and thresholds of their kind, on the routed partition's extraction at SS and FF with an ideal link clock edge, aiming at no error at SS and at most 6 ps at FF (shorter phases of 500 and 494 ps). A choice that moves the transmit registers' mean clock arrival by more than 45 ps, or ``tx_clk`` against them by more than 3 ps, is refused, since the PHY outputs are timed from those registers against ``tx_clk``, and so is one that takes the latest transmit register past 395 ps at SS or FF, which with the 5% late derate is the 420 ps insertion limit. The repair sessions that follow time the changed nets as after any edit.
 
 Modes
 -----

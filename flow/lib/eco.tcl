@@ -756,12 +756,14 @@ if {$step eq "check"} {
 
 # the forwarded clock's duty cycle, by cell choice on its path
 # (txclk_trim.tcl), on the extracted parasitics with both corners loaded and an
-# ideal source edge, as make txclk-phase reads it. The goal is no error at
-# either corner, the 500 ps floor. The mean transmit clock may move by 30 ps
-# and tx_clk against it by 3 ps; the latest transmit register may arrive at
-# 395 ps, which with the 5% late derate is the 420 ps insertion limit. The
-# repair sessions after it time the changed nets on placement estimates, as
-# after any edit
+# ideal source edge, as make txclk-phase reads it. The goals are no error at
+# SS, whose shorter phase had reached 498.7 ps, and 6 ps at FF, 2.6 ps inside
+# the 491.4 ps that FF had reached; with both at zero the FF error, which
+# the cells move less, held SS at 4 ps on release 1.2's third build. The mean
+# transmit clock may move by 45 ps and tx_clk against it by 3 ps; the latest
+# transmit register may arrive at 395 ps, which with the 5% late derate is
+# the 420 ps insertion limit. The repair sessions after it time the changed
+# nets on placement estimates, as after any edit
 if {$step eq "txclk"} {
   read_db $::env(INPUT_ODB)
   read_corners {SS FF}
@@ -778,7 +780,7 @@ if {$step eq "txclk"} {
   source $flow_dir/lib/clock_phase.tcl
   source $flow_dir/lib/txclk_trim.tcl
   start_edit "eco txclk"
-  set swaps [trim_clock_path tx_clk lnk_fast_clk {SS 0.0 FF 0.0} u_txclk.u_test_mux.u_ao 30.0 3.0 {SS 395.0 FF 395.0}]
+  set swaps [trim_clock_path tx_clk lnk_fast_clk {SS 0.0 FF 6.0} u_txclk.u_test_mux.u_ao 45.0 3.0 {SS 395.0 FF 395.0}]
   puts "eco txclk: [llength $swaps] cells swapped"
   finish_edit "eco txclk" txclk $::env(OUTPUT_ODB)
   exit

@@ -12,9 +12,10 @@
 # by more than skew_limit ps, since the phytx outputs are timed from those
 # registers against tx_clk, or takes the latest of those registers past the
 # insertion bound given for a corner, so that the trim never costs the link
-# clock's insertion limit. The port's own driver is left as it is, as the
-# ECO leaves the forwarded clock's port nets. Needs clock_phase.tcl, both
-# corners loaded and the source edge ideal, as make txclk-phase has them.
+# clock's insertion limit. The port's own driver is swapped too: its net
+# keeps its wires, and the skew bound holds it to the registers. Needs
+# clock_phase.tcl, both corners loaded and the source edge ideal, as make
+# txclk-phase has them.
 
 # mean and latest rise arrival of the registers below the path's mux, by corner
 proc sink_means {sinks clock corners} {
@@ -120,14 +121,13 @@ proc trim_clock_path {port clock goals mux shift_limit skew_limit insertion_limi
   sta::worst_slack_cmd max
   set path [clock_path $port $clock]
   set driver_pin [lindex $path end]
-  set port_driver [get_full_name [get_cells -of_objects $driver_pin]]
   set stages {}
   foreach pin $path {
     if {[catch {get_cells -of_objects $pin} inst] || [llength $inst] != 1} {
       continue
     }
     set name [get_full_name $inst]
-    if {$name ne $port_driver && $name ni $stages} {
+    if {$name ni $stages} {
       lappend stages $name
     }
   }

@@ -109,6 +109,8 @@ if {$reroute} {
   close $handle
 }
 write_figures $out_dir/grt_hold_$label.txt $figures
-if {$hold < 0.0} {
+# a fast session routed from the start is repaired again by again_fast, so
+# its hold is judged there
+if {$hold < 0.0 && !($reroute && $label eq "fast")} {
   error [format "grt hold %s: hold at FF %.1f ps after repair, below 0 before the detailed route" $label $hold]
 }

@@ -1,0 +1,126 @@
+Release 1.2, third build
+========================
+
+The second build of release 1.2 (run record Release 1.2, second build) signed off the partition, but its link clocks' insertion below the mux read 447.7 ps at FAST and 432.1 ps at COMPAT at SS against 420 ps, and its top stopped in the first marker round after its route passes. This record covers the mends that followed and two runs: the third build, from an empty build folder, and the second build's top, taken on from its route passes to sign-off.
+
+The link clocks' insertion
+--------------------------
+
+The latest transmit register of the second build's final partition, ``u_txfifo.rd_position[1]``, took its clock at 443.8 ps at SS without derate (own STA on the final database and its SPEF, fast mode). Its clock path, stage by stage:
+
+.. list-table:: the second build's path at SS (ps)
+   :header-rows: 1
+
+   * - stage
+     - delay
+     - note
+   * - ``lnk_fast_clk`` port to ``clkbuf_0_lnk_fast_clk``
+     - 43.2 + 47.1
+     - the pin sits on the south edge at y = 0, the root buffer (BUFx4f after the trim) at y = 99.4 um
+   * - second root buffer, ICG, OR
+     - 15.4 + 18.5 + 32.2
+     -
+   * - ``u_txclk.u_test_mux.u_ao`` (AO22x2)
+     - 89.5
+     - 16.3 fF, 134.7 ps of slew at its output
+   * - ``clkbuf_regs_1``, ``clkbuf_0_net490_regs``
+     - 49.0 + 17.7
+     - the first slowed by the mux's slew
+   * - branch and leaf
+     - 53.7 + 32.6
+     -
+
+The mux stood at (24.46, 130.68) um, 30 um north of its OR gate at (26.14, 100.44) um, although the tree stage had moved it amid its sinks at (25.16, 99.92) um before the tree was built. Its output had two loads: the register tree's root at y = 92.07 um and ``clkbuf_0_net490`` at y = 169.56 um, which drove one more buffer and that one nothing. The tree builder had made that branch for the ``tx_clk`` port buffer, which the tree stage then moves onto a leaf net of the register tree; the two buffers stayed behind with about 40 um of wire each way.
+
+The tree stage now removes every buffer that drives nothing and puts the mux beside its OR gate (``flow/rtr_port/cts.tcl``). On the second build's placement, with the placement estimate and the own clock check, the latest transmit register moved as follows:
+
+.. list-table:: latest transmit register at SS, placement estimate (own clock check, ps)
+   :header-rows: 1
+
+   * - tree
+     - FAST
+     - shorter ``tx_clk`` phase at FAST, SS and FF (``txclk_phase.tcl``)
+   * - second build
+     - 469.4
+     - 486.4, 481.5
+   * - unloaded buffers removed
+     - 437.0
+     - 480.8, 480.7
+   * - and the mux beside the OR gate
+     - 382.1
+     - 474.8, 482.2
+   * - and a BUFx12f beside each link clock pin
+     - not read alone
+     - 470.1, 482.3
+
+A buffer beside each link clock pin took 4.9 ps off the rising edge at the first root buffer's output (103.0 to 98.1 ps, ``txclk_phase.tcl``) and cost 4.7 ps more of phase at SS, so it was left out. The faster tree stretches the high phase at SS: the AO22 on a short wire passes the rising edge faster than the falling one, which its 16 fF had balanced. That is for the ECO's trim to mend.
+
+The forwarded clock's trim
+--------------------------
+
+The trim now refuses a swap that takes the latest transmit register past 395 ps at SS or FF (420 ps less the 5% late derate), so that it can no longer cost the insertion limit, as its root swaps had on the second build (+5.2 ps at FAST). Its first run on the third build (commit 1cc0c18), aiming at no error at either corner and with the mean transmit clock free to move 30 ps, ended at errors of 4.0 ps at SS and 5.0 ps at FF, shorter phases of 496.0 and 495.0 ps, below the 498.7 ps that SS had reached. The trim step alone was then run on the same routed database with other settings (``flow/lib/eco.tcl`` copied outside the tree, one thread each):
+
+.. list-table:: trim trials on the third build's routed partition (errors in ps, fall minus rise at the tx_clk driver)
+   :header-rows: 1
+
+   * - goals SS, FF; mean shift; port driver
+     - SS
+     - FF
+     - mean shift at SS
+   * - 0, 0; 30 ps; left
+     - 4.0
+     - 5.0
+     - 15.3
+   * - 0, 5 to 7; 30 ps; left
+     - 3.2
+     - 5.3
+     - 29.9
+   * - 0, 6; 45 or 60 ps; left
+     - 2.1
+     - 5.2
+     - 30.7
+   * - 0, 6; 45 ps; swapped
+     - 0.3
+     - 4.9
+     - 40.5
+
+The last was taken (commit b0e4621): the ECO was stopped during its repairs and run again. Its seven swaps: ``clkbuf_0_lnk_fast_clk`` BUFx12f_L to BUFx2_R, ``u_txclk.u_or`` OR2x2_R to OR2x2_SL, the mux AO22x2_R to AO22x1_SL, ``clkbuf_regs_1`` BUFx12f_L to BUFx12f_R, ``clkbuf_0_net490_regs`` BUFx12f_L to BUFx3_L (through BUFx3_SL), and the ``tx_clk`` driver ``output494`` BUFx2_L to BUFx4f_R. The latest transmit register then stood at 373.3 ps at SS on the trim's nominal timing.
+
+The third build
+---------------
+
+A fresh clone of 1cc0c18 at /var/cache, with an empty build folder, ran ``make THREADS=8 SIGNOFF_JOBS=4 signoff`` from 19:52 on 27 December 2026 (UTC). The commits that followed were pulled into the clone while it ran, each before the first stage that reads its files: 1049eea (the top's layer adjustments and hold stage) and 130763e (DRT-1231 in the marker rounds) during the partition's detailed route, and b0e4621 (the trim's settings) after the ECO had been stopped, followed by ``make -j2 THREADS=8 SIGNOFF_JOBS=3 signoff``; every stage that had finished read as unchanged.
+
+The partition took 1 h 38 min from synthesis to its views, with 25 min of detailed route (0 markers after the fourth pass) and 38 min of ECO, whose plain route stopped once on DRT-1231 at ``u_txfifo.storage[3][4]`` SI and was run again with that net unwired.
+
+``make signoff-port`` ends SIGNOFF PASS, 27 passed (1,119 s at 3 jobs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - third build
+     - second build
+   * - setup at SS (FAST, COMPAT)
+     - +10.1 ps, ``cfg_my_x[2]`` to its register
+     - +3.6 ps
+   * - hold
+     - +5.3 ps at FF in SHIFT
+     - +1.6 ps
+   * - phytx output setup, hold
+     - +54.3 ps at SS, +26.8 ps at FF
+     - +25.7 ps, +27.1 ps
+   * - SHIFT setup
+     - +116.9 ps, ``u_txclk.en_fast`` to its clock gate
+     - +113.4 ps
+   * - IR, VDD and VSS
+     - 0.22%, 0.22%
+     - 0.22%, 0.21%
+   * - cells, utilization
+     - 20,084, 60.15%
+     - 20,102, 60.19%
+   * - mutants
+     - 27 of 30, 19 of 20 control
+     - 27 of 30
+
+The own clock check on the final partition alone gives link insertion below the mux of 381.9 ps at FAST and 370.3 ps at COMPAT at SS, skew 56.8 ps, and 211.7 and 212.3 ps at FF; the latest register is ``u_txfifo.rd_position[1]`` at SS. Its ten mux control registers stand at 433.3 ps at SS, where the tree builder balanced them against the slower tree. ``make txclk-phase`` gives shorter FAST phases of 499.9 ps at SS (the high phase) and 494.1 ps at FF (the low phase).

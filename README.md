@@ -14,27 +14,27 @@ The second build ran on a fresh clone with an empty build folder from 13:25 on 2
 
 | target | limit | measured | state |
 |---|---|---|---|
-| core_clk setup at SS, 5% OCV, 3% uncertainty | slack ≥ 0 | partition +3.6 ps (sign-off); top −14.1 ps after repair at global route, TNS −0.98 ns, and −24.9 ps in fast mode after the hold stage (flow), −69.7 ps at SS after the route before the ECO, TNS −7.30 ns (own STA, nominal extraction); release 1.1's top −45.1 ps on 130 endpoints (sign-off) | open at the top |
-| link clock setup at SS, FAST and COMPAT | slack ≥ 0 | partition: every path met, phytx outputs +25.7 ps in FAST from the transmit reset synchronizer through the output AND (sign-off); release 1.1's top: phytx outputs met in every mode (sign-off) | met at the partition |
-| SHIFT setup | slack ≥ 0 | partition +113.4 ps (sign-off); release 1.1's top met (sign-off) | met at the partition |
-| hold at SS, TT and FF | slack ≥ 0 | partition +1.6 ps at FF in SHIFT, phytx outputs +27.1 ps at FF (sign-off); top at global route +3.8 ps fast and +1.0 ps shift at FF after its hold stage (flow), −4.6 ps at FF on three scan inputs after the route before the ECO (own STA); release 1.1's top −0.9 ps at FF on 3 SRAM write-data pins (sign-off), flat −19.2 ps at FF and −32.9 ps at SS in SHIFT (own) | open at the top |
+| core_clk setup at SS, 5% OCV, 3% uncertainty | slack ≥ 0 | partition +10.1 ps (sign-off, third build); top −14.1 ps after repair at global route, TNS −0.98 ns, and −24.9 ps in fast mode after the hold stage (flow), −69.7 ps at SS after the route before the ECO, TNS −7.30 ns (own STA, nominal extraction); release 1.1's top −45.1 ps on 130 endpoints (sign-off) | open at the top |
+| link clock setup at SS, FAST and COMPAT | slack ≥ 0 | partition: every path met, phytx outputs +54.3 ps in FAST from the transmit reset synchronizer through the output AND (sign-off, third build); release 1.1's top: phytx outputs met in every mode (sign-off) | met at the partition |
+| SHIFT setup | slack ≥ 0 | partition +116.9 ps (sign-off, third build); release 1.1's top met (sign-off) | met at the partition |
+| hold at SS, TT and FF | slack ≥ 0 | partition +5.3 ps at FF in SHIFT, phytx outputs +26.8 ps at FF (sign-off, third build); top at global route +3.8 ps fast and +1.0 ps shift at FF after its hold stage (flow), −4.6 ps at FF on three scan inputs after the route before the ECO (own STA); release 1.1's top −0.9 ps at FF on 3 SRAM write-data pins (sign-off), flat −19.2 ps at FF and −32.9 ps at SS in SHIFT (own) | open at the top |
 | core_clk insertion and skew | ≤ 600 ps, ≤ 100 ps | tree stage: 454.5 ps and 56.6 ps in FAST at SS, 575.3 ps and 87.8 ps in SHIFT at SS (flow); release 1.1 routed: 510.2 ps and 133.8 ps across the hierarchy at SS, 638.7 ps and 162.4 ps in SHIFT (own) | open |
-| link clock insertion and skew, from the partition pin through the mux | ≤ 420 ps, ≤ 80 ps | FAST 447.7 ps and 62.7 ps, COMPAT 432.1 ps and 62.7 ps at SS, 325 sinks below the mux (own clock check on the partition alone); before the trim 442.5 and 438.0 ps; release 1.1 FAST 408.0 ps and 33.2 ps, COMPAT 415.0 ps (own) | open: insertion over 420 ps |
+| link clock insertion and skew, from the partition pin through the mux | ≤ 420 ps, ≤ 80 ps | FAST 381.9 ps and 56.8 ps, COMPAT 370.3 ps and 56.8 ps at SS, 325 sinks below the mux (own clock check on the third build's partition alone); second build 447.7 and 432.1 ps; release 1.1 FAST 408.0 ps and 33.2 ps, COMPAT 415.0 ps (own) | met at the partition |
 | core_clk port skew | ≤ 58.8 ps at SS | partition 13.0 ps (sign-off `clocks`); release 1.1's top 31.8 ps | met |
 | `reg_rdata` settled before `reg_ack` rises | `reg_rdata` ≤ 300 ps, `reg_ack` 400 to 1000 ps, without clock latency | at global route after the hold stage: `reg_rdata[30]` 185.7 ps at SS (worst bit), `reg_ack` 918.4 ps at SS and 395.8 ps at FF, 4.2 ps short (own STA on the global-route database), not measured after routing; first build `reg_rdata[4]` 319.3 ps at SS | open at the top |
-| utilization | 58% partition (58 to 63%), 52% top (52 to 57%) | partition 60.19% (sign-off figure); top 54.66% at global route (flow), release 1.1's top 53.94% (own) | met |
+| utilization | 58% partition (58 to 63%), 52% top (52 to 57%) | partition 60.15% (sign-off figure, third build); top 54.66% at global route (flow), release 1.1's top 53.94% (own) | met |
 | outline | partition die ≤ 6,800 um², top box ≤ 106,000 um² | 6,460.4 um² (37.80 × 170.91 um, sign-off); release 1.1's top 98,640.8 um² (234.79 × 420.12 um), same floorplan | met |
 | ports buffered at the top | every port | sign-off `port_buffers` passes at the partition; at the top on release 1.1 | met |
 | power grid | every cell and macro pin on its supply | partition (sign-off `grid`); top on release 1.1 | met |
-| static IR per rail | 1.0% partition, 2.0% top | partition 0.22% VDD, 0.22% VSS (sign-off); release 1.1's top 1.52% VDD, 1.74% VSS with each SRAM at its Liberty power (sign-off), 1.17% and 0.77% with each SRAM at 1.5 mW (own `ir-top`) | met |
+| static IR per rail | 1.0% partition, 2.0% top | partition 0.22% VDD, 0.22% VSS (sign-off, third build); release 1.1's top 1.52% VDD, 1.74% VSS with each SRAM at its Liberty power (sign-off), 1.17% and 0.77% with each SRAM at 1.5 mW (own `ir-top`) | met |
 | routing | no violation | partition clean (sign-off); top 6 router markers after its 24 passes, the first marker round still routing when recorded (flow); the first build's top at one violation from its 22nd iteration to its 43rd, unfinished; release 1.1's top 3 metal spacing markers on M4 at an SRAM's read-data pins (sign-off) | open at the top |
 | SLVT share | ≤ 25% | release 1.1: 4.43% partition, 10.44% top (own) | met on release 1.1 |
 | head latency, FAST | ≤ 28 ns | 21.799 ns (sign-off bench) | met on RTL and netlists |
 | head latency, COMPAT | ≤ 35 ns | 26.406 ns (sign-off bench) | met on RTL and netlists |
 | sustained injection | 1.0 flit per cycle | 1.000 | met |
-| rate switch, no phase under 500 ps, no flit lost | RTL and netlist | passes on RTL and on the partition's netlists without delays (sign-off gatesim); with delays the shorter phase of tx_clk at FAST is 498.7 ps at SS (the high phase) and 491.4 ps at FF (the low phase), `make txclk-phase` after the ECO's trim, against 490.3 and 486.3 ps on the first build and 493.2 and 488.8 ps on release 1.1; `make timed-sim` reads 498.7 ps at SS and 492.0 ps at FF, with every packet arriving once in all four runs (own) | open with delays |
-| cells | 22,000 partition, 17,000 top, 105,000 total | placed 20,102 partition (sign-off); top 46,206 at global route (flow), 42,565 placed on release 1.1 | estimates, see below |
-| mutants caught | 85% of 30, 70% of 20 control | partition 27 of 30 and 19 of 20 (sign-off); top 26 of 30 (CI) | met |
+| rate switch, no phase under 500 ps, no flit lost | RTL and netlist | passes on RTL and on the partition's netlists without delays (sign-off gatesim); with delays on the third build the shorter phase of tx_clk at FAST is 499.9 ps at SS (the high phase) and 494.1 ps at FF (the low phase), `make txclk-phase` after the ECO's trim, against 498.7 and 491.4 ps on the second build and 493.2 and 488.8 ps on release 1.1; `make timed-sim` reads 499.9 ps at SS and 494.9 ps at FF, with every packet arriving once in all four runs (829 and 440 at SS, 860 and 422 at FF), but at SS port 0's transmit pins read partly unknown in reset on 60 samples of each run, as on the second build (own) | open with delays |
+| cells | 22,000 partition, 17,000 top, 105,000 total | placed 20,084 partition (sign-off, third build); top 46,206 at global route (flow), 42,565 placed on release 1.1 | estimates, see below |
+| mutants caught | 85% of 30, 70% of 20 control | partition 27 of 30 and 19 of 20 (sign-off, third build); top 26 of 30 (CI) | met |
 | coverage of lines and branches | ≥ 90% | partition 97.3% and 95.3% (sign-off) | met on RTL, in CI |
 | scan shift through every chain | every chain | release 1.1: 4 chains of the partition and 20 of the top pass on the final netlists (own) | met on release 1.1 |
 | four-state reset check | no control output unknown | passes on the RTL (CI); release 1.1's final netlists, 612 samples (own) | met |
@@ -58,9 +58,9 @@ By class. The rows of `signoff/pending` give the top's items with release 1.1's 
 - **Top mutants**: 26 of 30 caught, one above the bar. The four survivors (listed in run record Release 1.2) were each applied by hand and pass every run, since none shows at the pins.
 - **Link model**: to finish within its 300 s limit, the link Murphi model leaves out CRC failures, taking a receive reset that drops the failed pair as the same. That is an argument, not a checked result.
 - **Partition ECO route with check rounds**: on the partition of the first release 1.1 run the rounds met corner-spacing markers near the south pins in every round and stopped the stage, so the partition's route is plain. The cause was not found. Of the planted faults of `make eco-case`, the held wire is cleared, and a ground wire on a power rail is not seen by the checker, so that case fails.
-- **Transmit clock phases with delays**: every phase of `tx_clk` at FAST must be at least 500 ps. The partition's ECO now chooses the cells of the path's shared stages for its duty cycle (a fourth attempt, against release 1.1's figures), and `make txclk-phase` on the final partition gives 498.7 ps at SS (the high phase) and 491.4 ps at FF (the low phase), against 490.3 and 486.3 ps on the first build of release 1.2 and 493.2 and 488.8 ps on release 1.1; `make timed-sim` reads 498.7 and 492.0 ps, with exact flit accounting. The first build's loss came from its layout: its tree has two levels below the mux where release 1.1's had three, so the tap for `tx_clk` lies about 80 um from the port buffer, and the mux lies 30 um from its OR gate (run record Release 1.2, second build). Each stage's rise-to-fall ratio differs between SS and FF, and the floor, half the FAST period, allows no distortion at all, so the floor itself stays missed at FF.
-- **Link clock insertion below the mux**: 447.7 ps at FAST and 432.1 ps at COMPAT at SS on the final partition against 420 ps (own clock check on the partition alone, skew 62.7 ps against 80). The first build's tree already read 442.5 and 438.0 ps before any trim; the trim's root swaps added 5.2 ps at FAST and its tree swaps took 5.9 ps off COMPAT. The latest sinks are the transmit FIFO's read registers behind their clock gates. Release 1.1 read 408.0 and 415.0 ps.
-- **Link clock mux control**: the ten control registers of `u_txclk` on the raw fast link clock, ahead of the mux, are clocked at 425.1 ps at SS, delayed by the tree builder to balance them with the registers behind the mux. The requirements take link insertion through the mux, so they are reported and not judged.
+- **Transmit clock phases with delays**: every phase of `tx_clk` at FAST must be at least 500 ps. On the third build the partition's ECO chooses the cells of the path's shared stages and the `tx_clk` driver for its duty cycle, and `make txclk-phase` on the final partition gives 499.9 ps at SS (the high phase) and 494.1 ps at FF (the low phase), against 498.7 and 491.4 ps on the second build and 493.2 and 488.8 ps on release 1.1; `make timed-sim` reads 499.9 and 494.9 ps, with exact flit accounting (run record Release 1.2, third build). Each stage's rise-to-fall ratio differs between SS and FF, and the floor, half the FAST period, allows no distortion at all, so the floor stays missed at FF.
+- **Transmit pins unknown in reset at SS**: in `make timed-sim` at SS, port 0's PHY transmit pins read partly unknown (X) while the port is in reset, on 60 samples in each of `rate_switch` and `restart`, on the third build and, found only now in its logs, on the second build too; at FF and on the other ports they read zero. The bit pattern (low bits X, upper bits 0) fits an unknown transmit reset synchronizer output gating the data registers' outputs. The cause was not traced: a removal or recovery check of the synchronizer's cell model at assertion, or a real fault, is not yet told apart.
+- **Link clock mux control**: the ten control registers of `u_txclk` on the raw fast link clock, ahead of the mux, are clocked at 433.3 ps at SS on the third build (own clock check), delayed by the tree builder to balance them with the registers behind the mux, which the tree stage then brought forward to 381.9 ps by moving the mux. The requirements take link insertion through the mux, so they are reported and not judged; the worst SHIFT setup path of the partition now runs from `u_txclk.en_fast` to its clock gate (+116.9 ps, sign-off).
 - **Cells**: the top is about 2.5 times its estimate (see above).
 - **Frozen RTL against the architecture**: the OR of the two gated link clocks in `rtr_txclk` is a library cell instantiated there, not behind a wrapper; the transmit FIFO is not flushed on DOWN (its entries drain while DOWN lasts 1,024 core cycles, Drammen-RTR interface, Link states); credit returns travel in the link FIFOs, not as Gray-coded counts, for the reason given in the plan (Drammen-RTR design plan, Link layer).
 
@@ -95,7 +95,7 @@ It installs what it uses, runs the model tests, the testbench, coverage and muta
 
 `make place-top` rebuilds both levels through placement from a clean checkout. `make final-top` takes both levels to GDS, with each level's ECO stage (`TOP_ECO_CORNERS=` leaves the top's out), `make bumps-top` writes the top's IR feed points from its final layout into the sign-off configuration, and `make signoff` then runs the sign-off command on both levels and the own checks (`make own-checks`, every one of them even when one fails) on the final databases. It runs every level and check whatever the others end with, and exits non-zero unless both levels end SIGNOFF PASS, the top's IR feed points match its layout and every own check passes (`build/signoff/verdict.log` lists each); `make release-verdict-case` shows that judgement failing on an open verdict, a missing status and a failed own check. From an empty build folder it took 4 h 20 min for release 1.1 with `-j2 THREADS=12` on 15 cores and 47 GB, both ECO stages included; the top of release 1.2 routes more slowly (run record Release 1.2, second build). It runs outside CI.
 
-The top's detailed route ends its passes at 24, and the nets of any marker it leaves are then routed afresh in up to two rounds of 16 passes each (`flow/lib/marker_reroute.tcl`), the top's ECO route too. The ECO stage of each level repairs each mode and corner on the extracted parasitics and then routes the touched nets with the router free to move other wires. The partition's ECO first chooses the cells of the forwarded clock's shared path for its duty cycle (`flow/lib/txclk_trim.tcl`, Drammen-RTR integration notes, Clocks). `make eco-port ECO_ROUNDS="1 2 3 4 plain 5"` routes them with every other wire held instead, followed by check rounds that stop the stage on the first marker they cannot clear, and `make eco-case` runs those rounds on three planted faults. `make eco-margins` measures the slew and capacitance difference between global-route and extracted parasitics on a routed top, from which the top's ECO margins are set, and `make rc-compare` the setup slack of the worst 500 endpoints and the capacitance and resistance by layer and wire class, from which the layer RC and the setup margin at global route are set. After the ECO's route each level extracts its result and, while a pin is over its slew or capacitance limit, repairs and routes it again in one bounded round (`ECO_SLEW_ROUNDS`), ending on its best round and naming any pin left; `make eco-slew-case` runs that on three bad inputs. `make place-compare` times the top's placement on its own estimate and on global-route parasitics of the same placement, from which the placement wire RC is set, and reports the placement gate. `make loop-report` lists the allocation loop's worst paths at placement and at the tree stage with their span and wire share, and `make loop-members` regenerates the loop's register list from it. `make hold-guard-case` plants a hold cell on the worst setup path, on which the top's hold guard must stop. `make equiv-top` proves the top's own logic, input buffers, allocator and NIC cycle-equivalent to release 1.1. `make check-cases` runs the own checks on their bad inputs.
+The top's detailed route ends its passes at 24, and the nets of any marker it leaves are then routed afresh in up to two rounds of 16 passes each (`flow/lib/marker_reroute.tcl`), the top's ECO route too. The passes' database and marker report are kept under the stage's key (`5_2_passes.*`), so a rerun of an unchanged route stage, after a stop or a failed round, starts at the rounds. A round that stops on a pin without access point (DRT-1231) names that pin's net, and the recipe runs the stage again (up to four times) with it unwired in the first round, as the ECO's plain route does. At global route the top keeps 45% of M2 and 35% of M3 free (the partition 60% and 45%), and its hold stage repairs fast mode once more after any session had to route from the start. The ECO stage of each level repairs each mode and corner on the extracted parasitics and then routes the touched nets with the router free to move other wires. The partition's ECO first chooses the cells of the forwarded clock's shared path for its duty cycle (`flow/lib/txclk_trim.tcl`, Drammen-RTR integration notes, Clocks). `make eco-port ECO_ROUNDS="1 2 3 4 plain 5"` routes them with every other wire held instead, followed by check rounds that stop the stage on the first marker they cannot clear, and `make eco-case` runs those rounds on three planted faults. `make eco-margins` measures the slew and capacitance difference between global-route and extracted parasitics on a routed top, from which the top's ECO margins are set, and `make rc-compare` the setup slack of the worst 500 endpoints and the capacitance and resistance by layer and wire class, from which the layer RC and the setup margin at global route are set. After the ECO's route each level extracts its result and, while a pin is over its slew or capacitance limit, repairs and routes it again in one bounded round (`ECO_SLEW_ROUNDS`), ending on its best round and naming any pin left; `make eco-slew-case` runs that on three bad inputs. `make place-compare` times the top's placement on its own estimate and on global-route parasitics of the same placement, from which the placement wire RC is set, and reports the placement gate. `make loop-report` lists the allocation loop's worst paths at placement and at the tree stage with their span and wire share, and `make loop-members` regenerates the loop's register list from it. `make hold-guard-case` plants a hold cell on the worst setup path, on which the top's hold guard must stop. `make equiv-top` proves the top's own logic, input buffers, allocator and NIC cycle-equivalent to release 1.1. `make check-cases` runs the own checks on their bad inputs.
 
 `make timed-sim` runs the testbench's `rate_switch` and `restart` runs on the top's RTL with the routed partition netlist annotated with SDF at SS and FF, in Icarus. It needs the routed partition, takes about 45 minutes with three threads and runs outside CI. `make timed-sim-case` runs it on two bad netlists, a plain AND in place of a transmit clock gate and the fast clock gate held open, which must fail with a shorter phase and with a runt under 300 ps. `make txclk-phase` gives the rise and fall arrival of `tx_clk` stage by stage on the routed partition.
 

@@ -44,9 +44,11 @@ cts-top: place-top
 
 # global route with repair, judged before the detailed route starts, and
 # hold at FF repaired after it in fast and shift. A session whose incremental
-# route stops is routed again from the start, which moves the wires under the
-# sessions before it, so fast mode is repaired once more after such a reroute
-# (reg_ack's 400 ps minimum at FF was lost so on release 1.2's second build). The setup repair's database
+# route stops is routed again from the start, which moves the wires under its
+# own repair and the sessions before it, so both modes are repaired once more
+# after such a reroute (again_fast, again_shift): reg_ack's 400 ps minimum at
+# FF was lost so on release 1.2's second build, and on the third both
+# sessions were rerouted and read -21.1 and -15.0 ps at FF. The setup repair's database
 # is kept as 5_1_grt_setup.odb, and the last hold session's is copied over
 # 5_1_grt.odb for the route once fast mode at SS has been judged on it
 grt-top: cts-top
@@ -55,9 +57,9 @@ grt-top: cts-top
 	  cp $(TOP)/5_1_grt.odb $(TOP)/5_1_grt_setup.odb)
 	$(call stage,$(TOP),grt_hold,$(TOP)/grt.key flow/drammen_rtr/grt_hold.tcl flow/lib/scan_timing.tcl $(HOLD_GUARD),fast shift,\
 	  input=$(TOP)/5_1_grt_setup.odb; rerouted=0; \
-	  for session in fast shift again_fast; do \
+	  for session in fast shift again_fast again_shift; do \
 	    mode=$${session#again_}; \
-	    if [ $$session = again_fast ] && [ $$rerouted = 0 ]; then continue; fi; \
+	    case $$session in again_*) [ $$rerouted = 1 ] || continue;; esac; \
 	    output=$(TOP)/5_1_hold_$$session.odb; \
 	    rm -f $$output.reroute; \
 	    $(TOP_ENV) MODE=$$mode CORNER=FF LABEL=$$session INPUT_ODB=$$input OUTPUT_ODB=$$output \

@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] hold_guard.tcl]
 
 set mode $::env(MODE)
 set corner $::env(CORNER)
-# the session's name in file names and figures: the mode, or again_fast for
+# the session's name in file names and figures: the mode, or again_MODE for
 # the repair after a full reroute
 set label $mode
 if {[info exists ::env(LABEL)]} {
@@ -109,8 +109,8 @@ if {$reroute} {
   close $handle
 }
 write_figures $out_dir/grt_hold_$label.txt $figures
-# a fast session routed from the start is repaired again by again_fast, so
-# its hold is judged there
-if {$hold < 0.0 && !($reroute && $label eq "fast")} {
+# a first session routed from the start is repaired again by its again_
+# session, so its hold is judged there
+if {$hold < 0.0 && !($reroute && ![string match again_* $label])} {
   error [format "grt hold %s: hold at FF %.1f ps after repair, below 0 before the detailed route" $label $hold]
 }

@@ -95,7 +95,7 @@ It installs what it uses, runs the model tests, the testbench, coverage and muta
 
 `make place-top` rebuilds both levels through placement from a clean checkout. `make final-top` takes both levels to GDS, with each level's ECO stage (`TOP_ECO_CORNERS=` leaves the top's out), `make bumps-top` writes the top's IR feed points from its final layout into the sign-off configuration, and `make signoff` then runs the sign-off command on both levels and the own checks (`make own-checks`, every one of them even when one fails) on the final databases. It runs every level and check whatever the others end with, and exits non-zero unless both levels end SIGNOFF PASS, the top's IR feed points match its layout and every own check passes (`build/signoff/verdict.log` lists each); `make release-verdict-case` shows that judgement failing on an open verdict, a missing status and a failed own check. From an empty build folder it took 4 h 20 min for release 1.1 with `-j2 THREADS=12` on 15 cores and 47 GB, both ECO stages included; the top of release 1.2 routes more slowly (run record Release 1.2, second build). It runs outside CI.
 
-The top's detailed route ends its passes at 24, and the nets of any marker it leaves are then routed afresh in up to two rounds of 16 passes each (`flow/lib/marker_reroute.tcl`), the top's ECO route too. The passes' database and marker report are kept under the stage's key (`5_2_passes.*`), so a rerun of an unchanged route stage, after a stop or a failed round, starts at the rounds. A round that stops on a pin without access point (DRT-1231) names that pin's net, and the recipe runs the stage again (up to four times) with it unwired in the first round, as the ECO's plain route does. At global route the top keeps 45% of M2 and 35% of M3 free (the partition 60% and 45%), and its hold stage repairs fast mode once more after any session had to route from the start. The ECO stage of each level repairs each mode and corner on the extracted parasitics and then routes the touched nets with the router free to move other wires. The partition's ECO first chooses the cells of the forwarded clock's shared path for its duty cycle (`flow/lib/txclk_trim.tcl`, Drammen-RTR integration notes, Clocks). `make eco-port ECO_ROUNDS="1 2 3 4 plain 5"` routes them with every other wire held instead, followed by check rounds that stop the stage on the first marker they cannot clear, and `make eco-case` runs those rounds on three planted faults. `make eco-margins` measures the slew and capacitance difference between global-route and extracted parasitics on a routed top, from which the top's ECO margins are set, and `make rc-compare` the setup slack of the worst 500 endpoints and the capacitance and resistance by layer and wire class, from which the layer RC and the setup margin at global route are set. After the ECO's route each level extracts its result and, while a pin is over its slew or capacitance limit, repairs and routes it again in one bounded round (`ECO_SLEW_ROUNDS`), ending on its best round and naming any pin left; `make eco-slew-case` runs that on three bad inputs. `make place-compare` times the top's placement on its own estimate and on global-route parasitics of the same placement, from which the placement wire RC is set, and reports the placement gate. `make loop-report` lists the allocation loop's worst paths at placement and at the tree stage with their span and wire share, and `make loop-members` regenerates the loop's register list from it. `make hold-guard-case` plants a hold cell on the worst setup path, on which the top's hold guard must stop. `make equiv-top` proves the top's own logic, input buffers, allocator and NIC cycle-equivalent to release 1.1. `make check-cases` runs the own checks on their bad inputs.
+The top's detailed route ends its passes at 24, and the nets of any marker it leaves are then routed afresh in up to two rounds of 16 passes each (`flow/lib/marker_reroute.tcl`), the top's ECO route too. The passes' database and marker report are kept under the stage's key (`5_2_passes.*`), so a rerun of an unchanged route stage, after a stop or a failed round, starts at the rounds. A round that stops on a pin without access point (DRT-1231) names that pin's net, and the recipe runs the stage again (up to four times) with it unwired in the first round, as the ECO's plain route does. At global route the top keeps 45% of M2 and 35% of M3 free (the partition 60% and 45%), and its hold stage repairs both modes once more after any session had to route from the start. The ECO stage of each level repairs each mode and corner on the extracted parasitics and then routes the touched nets with the router free to move other wires. The partition's ECO first chooses the cells of the forwarded clock's shared path for its duty cycle (`flow/lib/txclk_trim.tcl`, Drammen-RTR integration notes, Clocks). `make eco-port ECO_ROUNDS="1 2 3 4 plain 5"` routes them with every other wire held instead, followed by check rounds that stop the stage on the first marker they cannot clear, and `make eco-case` runs those rounds on three planted faults. `make eco-margins` measures the slew and capacitance difference between global-route and extracted parasitics on a routed top, from which the top's ECO margins are set, and `make rc-compare` the setup slack of the worst 500 endpoints and the capacitance and resistance by layer and wire class, from which the layer RC and the setup margin at global route are set. After the ECO's route each level extracts its result and, while a pin is over its slew or capacitance limit, repairs and routes it again in one bounded round (`ECO_SLEW_ROUNDS`), ending on its best round and naming any pin left; `make eco-slew-case` runs that on three bad inputs. `make place-compare` times the top's placement on its own estimate and on global-route parasitics of the same placement, from which the placement wire RC is set, and reports the placement gate. `make loop-report` lists the allocation loop's worst paths at placement and at the tree stage with their span and wire share, and `make loop-members` regenerates the loop's register list from it. `make hold-guard-case` plants a hold cell on the worst setup path, on which the top's hold guard must stop. `make equiv-top` proves the top's own logic, input buffers, allocator and NIC cycle-equivalent to release 1.1. `make check-cases` runs the own checks on their bad inputs.
 
 `make timed-sim` runs the testbench's `rate_switch` and `restart` runs on the top's RTL with the routed partition netlist annotated with SDF at SS and FF, in Icarus. It needs the routed partition, takes about 45 minutes with three threads and runs outside CI. `make timed-sim-case` runs it on two bad netlists, a plain AND in place of a transmit clock gate and the fast clock gate held open, which must fail with a shorter phase and with a runt under 300 ps. `make txclk-phase` gives the rise and fall arrival of `tx_clk` stage by stage on the routed partition.
 

@@ -59,7 +59,7 @@ grt-top: cts-top
 	  input=$(TOP)/5_1_grt_setup.odb; rerouted=0; \
 	  for session in fast shift again_fast again_shift; do \
 	    mode=$${session#again_}; \
-	    case $$session in again_*) [ $$rerouted = 1 ] || continue;; esac; \
+	    if [ $$mode != $$session ] && [ $$rerouted = 0 ]; then continue; fi; \
 	    output=$(TOP)/5_1_hold_$$session.odb; \
 	    rm -f $$output.reroute; \
 	    $(TOP_ENV) MODE=$$mode CORNER=FF LABEL=$$session INPUT_ODB=$$input OUTPUT_ODB=$$output \

@@ -132,4 +132,33 @@ The top took the new partition's views from 21:31 and reached its global-route h
 
 The hold stage did not pass. The fast session's incremental route stopped on GRT-0183 (``Net net416: heap underflow during 3D maze routing``), and its full reroute read −21.1 ps of hold at FF and stopped the stage (the reroute session repairs nothing). With the again sessions (commits 30bca83, d4f58bf, 586574a) the shift session's incremental route stopped on GRT-0183 too (``_13937_``), and its reroute read −15.0 ps; again_fast and again_shift then repaired hold at FF to +14.9 and +15.0 ps. The hold guard, fast mode at SS, then found three hold cells on the worst 100 setup paths, 349.7 ps in all (``hold8809`` HB4xp67 on the path to ``u_alloc.out_free[3]``, 123.0 ps; ``hold8838`` to ``u_inbuf_4.slot_poison[3]``, 106.3 ps; ``hold11125`` to ``u_inbuf_2.head_min[21]``, 120.4 ps), and stopped the stage at 22:49. Both nets that GRT-0183 named are plain signal nets of two pins without a non-default rule. The full reroutes move the wires under repairs that the earlier sessions chose on other wires, and the setup slacks from which the repair keeps its cells off critical nets are those of the earlier wires. Not mended in this session; the build stands there.
 
-The first pass of the detailed route was run apart on the hold stage's last database (``5_1_hold_again_shift.odb``, one session, 8 threads, ``-droute_end_iter 1``, not a stage): 18,985 markers after it, against 25,106 on the second build, in 12 min 13 s and 1 h 31 min of CPU time (the second build: 19 min 33 s on 13 threads, 3 h 30 min of CPU).
+The first pass of the detailed route was run apart on the hold stage's last database (``5_1_hold_again_shift.odb``, one session, 8 threads, ``-droute_end_iter 1``, not a stage): 18,985 markers after it, against 25,106 on the second build, in 12 min 13 s and 1 h 31 min of CPU time (the second build: 19 min 33 s on 13 threads, 3 h 30 min of CPU), and 5,629 after the second pass, against 9,332, in 19 min 32 s. The placement under it is not the second build's (other partition views, other hold repairs), so the layer adjustments are not shown alone to have made the difference.
+
+The second build's top, taken on to sign-off
+--------------------------------------------
+
+The second build's clone (/var/cache, commit 2f71089, its partition signed off and its top through its 24 route passes, run record Release 1.2, second build) was kept as it was, and only the route stage's files were brought up to date: ``flow/drammen_rtr/route.tcl``, ``flow/lib/marker_reroute.tcl``, ``flow/lib/eco_plain_route.tcl``, ``mk/top.mk`` and ``mk/flow.mk`` of 130763e. The passes' database that the second build had written after its 24th pass (6 markers) and its last marker report were put in place as the new checkpoint (``5_2_passes.*``) under the route stage's new key, computed as the stage macro computes it; this is the one step done by hand, since those files' passes are the same code. Then ``make -o signoff-port -o eco-port THREADS=7 SIGNOFF_JOBS=4 signoff-top signoff-own`` ran from 19:49.
+
+The route resumed after its passes. Its first marker round stopped on DRT-1231 three times, at ``u_xbar.out_data[600]`` SE (net7781) before the handling existed, then again at the same pin and at a pin of ``cfg_hold_alloc[2]``; each stop added the net to the round and ran the stage again. The round routed seven nets again (``_15358_``, ``cfg_hold_alloc[2]``, ``net4294``, ``net4324``, ``net4398``, ``net4514``, ``net7781``): 425 markers after its first pass, 14, 9 and then none (21:26). The stage took 67 min.
+
+The ECO then repaired as the flow defines it: fast mode at FF added 40 hold cells (hold −5.5 ps before), fast at SS resized or moved 151 cells (setup −70.8 ps before), shift at SS added 87 cells. Its plain route stopped once on DRT-1231 at ``u_xbar.out_data[600]`` SE again and ended with no marker and no open net; the slew round found two pins over their limit on extraction (``wire4979/A`` 367.0 ps, ``wire5211/A`` 332.9 ps, against 320 ps), repaired them with five cells and routed again, and ended with none. The ECO took 1 h 45 min, most of it in its two plain routes. The finished top has 46,390 cells at 54.72%.
+
+``signoff run`` on it (1,745 s before its last check):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - open: setup −44.9 ps at SS in FAST and COMPAT on 78 of 10,802 endpoints (TNS −1.18 ns), ``u_alloc.ej_ready`` to ``u_inbuf_2.queue_head[13]``; phytx output setup −13.6 ps at SS in FAST on 148 of 512 endpoints (TNS −1.00 ns), ``u_port_yn/phytx_data[43]`` to ``phytx_yn_data[43]``; hold +5.9 ps at FF (``u_nic.inj_data[54]`` to an SRAM write-data pin), +29.1 ps at SS
+   * - register port
+     - ``reg_rdata[4]`` 198.3 ps at SS (slack +101.7 ps against 300 ps), ``reg_ack`` 935.4 ps at SS (+64.6 ps against 1,000 ps) and 408.0 ps at FF (+8.0 ps against 400 ps), in every mode
+   * - clocks
+     - fail: slew 103.4 ps at TT against 60 ps at ``u_xbar.out_data[595]`` CLK, one pin
+   * - routing, electrical
+     - clean; each fails only on its row in ``signoff/pending``, which had nothing left under it
+   * - ir, gatesim, mutants, lvs, equiv, crossings, bench, power, grid, macros, sdc, exceptions
+     - pass
+
+In the phytx path the partition model gives 892.9 ps from ``lnk_fast_clk`` to ``phytx_data[43]`` and 352.8 ps to ``tx_clk``, and the budget at the top's pins is 400 ps before the forwarded edge. The clock pin with the slew is a five-sink leaf of a crossbar clock gate at (64.3, 190.4) um, in the inner corner, driven from (42.5, 176.3) um.

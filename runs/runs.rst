@@ -655,3 +655,36 @@ One row for each run that decided something. Slack is the worst setup slack at S
      - 6 router markers after 24 passes, marker round running
      - 6,058.8
      - Release 1.2, second build
+   * - release 1.2 second build, top taken on from its route passes to sign-off
+     - drammen_rtr
+     - 2f71089 with 130763e's route files
+     - sign-off (SIGNOFF FAIL)
+     - −0.045
+     - −1.18
+     - +0.029
+     - 0
+     - 0
+     - 6,093.6
+     - Release 1.2, third build
+   * - release 1.2 third build, partition with the mux beside its OR gate and the guarded trim
+     - rtr_port
+     - b0e4621
+     - sign-off (SIGNOFF PASS)
+     - +0.010
+     - 0
+     - +0.028
+     - 0
+     - 0
+     - 3,572.2
+     - Release 1.2, third build
+   * - release 1.2 third build, top
+     - drammen_rtr
+     - 586574a
+     - global-route hold stage (stopped by the hold guard)
+     - +0.012 (global route)
+     - 0
+     - +0.001 (global route)
+     - 0
+     - not routed
+     - 6,067.6
+     - Release 1.2, third build

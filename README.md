@@ -2,11 +2,13 @@
 
 Drammen-RTR is the four-port router of a 2D-torus supercomputer node, built in ASAP7 for an 850 MHz core clock. Each link is terminated by the port partition `rtr_port` (CRC-checked PHY words, crossing FIFOs, link training with INIT, credits and routing), which is hardened once and placed four times in the top level `drammen_rtr`. The top holds five packet buffers on ten `fakeregfile_128x64` SRAMs, a one-cycle input-first allocator with adaptive and escape virtual channels, a 5 × 5 crossbar, the NIC ports and a register port. The links run at 1.0 GHz (FAST) or 625 MHz (COMPAT), chosen per port, and SHIFT is scan shift.
 
-<img src="runs/rel-1.2b_drammen_rtr_placed.png" width="240" alt="drammen_rtr placed, release 1.2 second build"> <img src="runs/rel-1.2b_rtr_port_routed.png" width="60" alt="rtr_port routed, release 1.2 second build">
+<img src="runs/rel-1.2b_drammen_rtr_routed.png" width="240" alt="drammen_rtr routed, release 1.2 second build"> <img src="runs/rel-1.2c_rtr_port_routed.png" width="60" alt="rtr_port routed, release 1.2 third build">
 
-Release 1.2 is not signed off. Its second build (run record Release 1.2, second build) carries three changes over the first (run record Release 1.2): the top's detailed route ends its passes at 24 and routes the nets of any marker left afresh, the `reg_rdata` registers are placed beside their pins, and the partition's ECO chooses the cells of the forwarded clock's path for its duty cycle. In that build the partition `rtr_port` ends SIGNOFF PASS with 26 checks passed, and the top `drammen_rtr` has no verdict: its detailed route ended its 24 passes with 6 markers and was routing their nets again when the build was recorded (19:10), and its ECO, finish and sign-off had not run. The first build carries four repairs over release 1.1: the receive and transmit domains take a reset without a clock edge, a port that leaves UP tells its peer with INIT pairs, `reg_rdata` is bounded to settle before `reg_ack` rises, and `make signoff` fails unless both levels pass.
+Release 1.2 is not signed off, and no run of `make signoff` from an empty build folder has reached its end. Its third build (run record Release 1.2, third build) mends the partition's link clocks, whose insertion below the mux had read 447.7 ps at FAST on the second build against 420 ps: the tree stage removes the buffers left driving nothing and puts the transmit mux beside its OR gate, and the forwarded clock's trim guards the latest transmit register as well as the mean. Its partition `rtr_port` ends SIGNOFF PASS with 27 checks passed, with link insertion of 381.9 ps at FAST and 370.3 ps at COMPAT at SS and shorter `tx_clk` phases of 499.9 ps at SS and 494.1 ps at FF (own checks). Its top stopped at the global-route hold stage: both sessions' incremental routes stopped on GRT-0183, and after their full reroutes and a second repair of each mode the hold guard found three hold cells on the worst setup paths of fast mode at SS.
 
-The second build ran on a fresh clone with an empty build folder from 13:25 on 27 December 2026: `make -j2 abstract-port synth-top THREADS=12` at 2159d24, stopped at the partition's ECO and followed by `make -j2 signoff THREADS=12 SIGNOFF_JOBS=4 SIGNOFF_ARGS=--record` at d0a0e72 (the trim), then the same with THREADS=13 once the partition's views were written, and again at 2f71089 after the top's placement had stopped on a `reg_rdata` bit driven by a tie cell; every stage that had finished read as unchanged. `make txclk-phase` and `make timed-sim` ran on the final partition. A figure in the targets table comes from that build unless it names release 1.1 (commit bb653cc, run record Release 1.1), the first build of release 1.2 or another run. The top's sign-off figures are release 1.1's, since no later top was signed off.
+The second build's top was taken on from its route passes to sign-off with the second build's partition (same run record): its route ended with no marker after one marker round, its ECO and finish ran as the flow defines them, and `signoff run` on it ends SIGNOFF FAIL. Setup at SS is −44.9 ps on 78 endpoints (release 1.1: −45.1 ps on 130), phytx output setup −13.6 ps on 148 of 512 endpoints, one clock pin has 103.4 ps of slew at TT against 60 ps, and the rows for routing and electrical in `signoff/pending` had nothing left under them (both are clean). Hold (+5.9 ps at FF), IR and every register-port bound pass there: `reg_rdata[4]` 198.3 ps at SS against 300 ps, `reg_ack` 935.4 ps at SS and 408.0 ps at FF within 400 to 1000 ps.
+
+The third build ran on a fresh clone with an empty build folder from 19:52 on 27 December 2026: `make THREADS=8 SIGNOFF_JOBS=4 signoff` at 1cc0c18, with later commits pulled in before the first stage that reads their files, the ECO stopped and run again at b0e4621, and the top run again from its hold stage at d4f58bf and 586574a (`make -j2 -o signoff-port THREADS=9 SIGNOFF_JOBS=3 signoff`, the partition's sign-off run already done on the same database); every stage that had finished read as unchanged. A figure in the targets table comes from that build unless it names the second build's top, release 1.1 (commit bb653cc, run record Release 1.1), the first or second build of release 1.2 or another run.
 
 ## Targets
 
@@ -14,26 +16,26 @@ The second build ran on a fresh clone with an empty build folder from 13:25 on 2
 
 | target | limit | measured | state |
 |---|---|---|---|
-| core_clk setup at SS, 5% OCV, 3% uncertainty | slack ≥ 0 | partition +10.1 ps (sign-off, third build); top −14.1 ps after repair at global route, TNS −0.98 ns, and −24.9 ps in fast mode after the hold stage (flow), −69.7 ps at SS after the route before the ECO, TNS −7.30 ns (own STA, nominal extraction); release 1.1's top −45.1 ps on 130 endpoints (sign-off) | open at the top |
-| link clock setup at SS, FAST and COMPAT | slack ≥ 0 | partition: every path met, phytx outputs +54.3 ps in FAST from the transmit reset synchronizer through the output AND (sign-off, third build); release 1.1's top: phytx outputs met in every mode (sign-off) | met at the partition |
-| SHIFT setup | slack ≥ 0 | partition +116.9 ps (sign-off, third build); release 1.1's top met (sign-off) | met at the partition |
-| hold at SS, TT and FF | slack ≥ 0 | partition +5.3 ps at FF in SHIFT, phytx outputs +26.8 ps at FF (sign-off, third build); top at global route +3.8 ps fast and +1.0 ps shift at FF after its hold stage (flow), −4.6 ps at FF on three scan inputs after the route before the ECO (own STA); release 1.1's top −0.9 ps at FF on 3 SRAM write-data pins (sign-off), flat −19.2 ps at FF and −32.9 ps at SS in SHIFT (own) | open at the top |
-| core_clk insertion and skew | ≤ 600 ps, ≤ 100 ps | tree stage: 454.5 ps and 56.6 ps in FAST at SS, 575.3 ps and 87.8 ps in SHIFT at SS (flow); release 1.1 routed: 510.2 ps and 133.8 ps across the hierarchy at SS, 638.7 ps and 162.4 ps in SHIFT (own) | open |
+| core_clk setup at SS, 5% OCV, 3% uncertainty | slack ≥ 0 | partition +10.1 ps (sign-off, third build); top −44.9 ps on 78 endpoints, TNS −1.18 ns (sign-off on the second build's top); third build's top +11.9 ps after repair at global route (flow); release 1.1's top −45.1 ps on 130 endpoints (sign-off) | open at the top |
+| link clock setup at SS, FAST and COMPAT | slack ≥ 0 | partition: every path met, phytx outputs +54.3 ps in FAST from the transmit reset synchronizer through the output AND (sign-off, third build); second build's top: phytx outputs −13.6 ps at SS on 148 of 512 endpoints with the second build's partition (sign-off); release 1.1's top: met in every mode | open at the top |
+| SHIFT setup | slack ≥ 0 | partition +116.9 ps (sign-off, third build); second build's top +18.1 ps (flow's final report), met (sign-off) | met |
+| hold at SS, TT and FF | slack ≥ 0 | partition +5.3 ps at FF in SHIFT, phytx outputs +26.8 ps at FF (sign-off, third build); second build's top +5.9 ps at FF, +29.1 ps at SS (sign-off); third build's top stopped at its hold stage (run record Release 1.2, third build) | met on the second build's top |
+| core_clk insertion and skew | ≤ 600 ps, ≤ 100 ps | third build's tree stage: 458.7 ps and 45.4 ps in FAST at SS, 568.7 ps and 68.9 ps in SHIFT at SS (flow); second build's finished top 572.8 ps and 180.7 ps in FAST at SS on the top's own registers (flow's final report); release 1.1 routed: 510.2 ps and 133.8 ps across the hierarchy at SS, 638.7 ps and 162.4 ps in SHIFT (own) | open |
 | link clock insertion and skew, from the partition pin through the mux | ≤ 420 ps, ≤ 80 ps | FAST 381.9 ps and 56.8 ps, COMPAT 370.3 ps and 56.8 ps at SS, 325 sinks below the mux (own clock check on the third build's partition alone); second build 447.7 and 432.1 ps; release 1.1 FAST 408.0 ps and 33.2 ps, COMPAT 415.0 ps (own) | met at the partition |
 | core_clk port skew | ≤ 58.8 ps at SS | partition 13.0 ps (sign-off `clocks`); release 1.1's top 31.8 ps | met |
-| `reg_rdata` settled before `reg_ack` rises | `reg_rdata` ≤ 300 ps, `reg_ack` 400 to 1000 ps, without clock latency | at global route after the hold stage: `reg_rdata[30]` 185.7 ps at SS (worst bit), `reg_ack` 918.4 ps at SS and 395.8 ps at FF, 4.2 ps short (own STA on the global-route database), not measured after routing; first build `reg_rdata[4]` 319.3 ps at SS | open at the top |
-| utilization | 58% partition (58 to 63%), 52% top (52 to 57%) | partition 60.15% (sign-off figure, third build); top 54.66% at global route (flow), release 1.1's top 53.94% (own) | met |
+| `reg_rdata` settled before `reg_ack` rises | `reg_rdata` ≤ 300 ps, `reg_ack` 400 to 1000 ps, without clock latency | `reg_rdata[4]` 198.3 ps at SS (worst bit), `reg_ack` 935.4 ps at SS and 408.0 ps at FF, in every mode (sign-off on the second build's top) | met on the second build's top |
+| utilization | 58% partition (58 to 63%), 52% top (52 to 57%) | partition 60.15% (sign-off figure, third build); second build's top 54.72% finished (flow), release 1.1's top 53.94% (own) | met |
 | outline | partition die ≤ 6,800 um², top box ≤ 106,000 um² | 6,460.4 um² (37.80 × 170.91 um, sign-off); release 1.1's top 98,640.8 um² (234.79 × 420.12 um), same floorplan | met |
 | ports buffered at the top | every port | sign-off `port_buffers` passes at the partition; at the top on release 1.1 | met |
 | power grid | every cell and macro pin on its supply | partition (sign-off `grid`); top on release 1.1 | met |
-| static IR per rail | 1.0% partition, 2.0% top | partition 0.22% VDD, 0.22% VSS (sign-off, third build); release 1.1's top 1.52% VDD, 1.74% VSS with each SRAM at its Liberty power (sign-off), 1.17% and 0.77% with each SRAM at 1.5 mW (own `ir-top`) | met |
-| routing | no violation | partition clean (sign-off); top 6 router markers after its 24 passes, the first marker round still routing when recorded (flow); the first build's top at one violation from its 22nd iteration to its 43rd, unfinished; release 1.1's top 3 metal spacing markers on M4 at an SRAM's read-data pins (sign-off) | open at the top |
+| static IR per rail | 1.0% partition, 2.0% top | partition 0.22% VDD, 0.22% VSS (sign-off, third build); second build's top 1.78% VDD, 1.74% VSS with each SRAM at its Liberty power (sign-off); release 1.1's top 1.52% VDD, 1.74% VSS with each SRAM at its Liberty power (sign-off), 1.17% and 0.77% with each SRAM at 1.5 mW (own `ir-top`) | met |
+| routing | no violation | partition clean (sign-off, third build); second build's top clean after one marker round and its ECO (sign-off); release 1.1's top 3 metal spacing markers on M4 (sign-off) | met on the second build's top |
 | SLVT share | ≤ 25% | release 1.1: 4.43% partition, 10.44% top (own) | met on release 1.1 |
 | head latency, FAST | ≤ 28 ns | 21.799 ns (sign-off bench) | met on RTL and netlists |
 | head latency, COMPAT | ≤ 35 ns | 26.406 ns (sign-off bench) | met on RTL and netlists |
 | sustained injection | 1.0 flit per cycle | 1.000 | met |
 | rate switch, no phase under 500 ps, no flit lost | RTL and netlist | passes on RTL and on the partition's netlists without delays (sign-off gatesim); with delays on the third build the shorter phase of tx_clk at FAST is 499.9 ps at SS (the high phase) and 494.1 ps at FF (the low phase), `make txclk-phase` after the ECO's trim, against 498.7 and 491.4 ps on the second build and 493.2 and 488.8 ps on release 1.1; `make timed-sim` reads 499.9 ps at SS and 494.9 ps at FF, with every packet arriving once in all four runs (829 and 440 at SS, 860 and 422 at FF), but at SS port 0's transmit pins read partly unknown in reset on 60 samples of each run, as on the second build (own) | open with delays |
-| cells | 22,000 partition, 17,000 top, 105,000 total | placed 20,084 partition (sign-off, third build); top 46,206 at global route (flow), 42,565 placed on release 1.1 | estimates, see below |
+| cells | 22,000 partition, 17,000 top, 105,000 total | placed 20,084 partition (sign-off, third build); second build's top 46,390 finished (flow), 42,565 placed on release 1.1 | estimates, see below |
 | mutants caught | 85% of 30, 70% of 20 control | partition 27 of 30 and 19 of 20 (sign-off, third build); top 26 of 30 (CI) | met |
 | coverage of lines and branches | ≥ 90% | partition 97.3% and 95.3% (sign-off) | met on RTL, in CI |
 | scan shift through every chain | every chain | release 1.1: 4 chains of the partition and 20 of the top pass on the final netlists (own) | met on release 1.1 |
@@ -44,17 +46,15 @@ The partition reaches its cell estimate only with the back end's repair and cloc
 
 ## What is open
 
-By class. The rows of `signoff/pending` give the top's items with release 1.1's figures, since release 1.2's top has no sign-off run.
+By class. The rows of `signoff/pending` give the top's sign-off items with the figures of the second build's top, taken on to sign-off, and the own checks' items with the latest figures each names.
 
-- **Top of release 1.2 not finished**. The second build's top reached its detailed route at 16:33, 1 h 25 min after its floorplan (one stop included). The route came down from 25,106 markers after its first pass to 6 after its 24th (18:58), and its first marker round was routing their five nets again when the build was recorded (19:10), so the ECO, the finish and the sign-off had not run. The markers of the middle passes lie at the inner corner, above the notch corner and the top SRAM of the high column, where the NIC's eject pins start and the SRAM read data and crossbar data turn into the corridor (run record Release 1.2, second build). The top's slack, hold, routing, electrical and IR figures on these inputs, the own checks and the hand-off views are therefore not measured, and `make signoff` from an empty build folder takes longer than this build had: the partition 1 h 43 min to its views, the top 1 h 25 min to its route and 2 h 25 min for its route passes before the ECO and sign-off.
-
-- **Top setup** (release 1.1: −45.1 ps at SS on 130 endpoints). The worst paths are the switch allocation loop, about 1,000 ps of cells from a unit's head registers through eligibility, VC pick, output arbiter and head update, in one cycle as the single-cycle allocation requires. The allocation checks are registered from next-cycle values, the top's placement estimate is fitted to global route (`make place-compare`: the worst 500 endpoints lose +5.1 ps on average, against +91.1 ps with the platform's wire RC), hold repair keeps its cells off SS-critical nets, and the loop's registers have a clock region of their own. The placement gate, 71 ps on global-route parasitics (the 41 ps global-route margin and a 30 ps clock-share aim), is not met: −67.5 ps on the second development build. Placing the loop as one cluster at the inner corner was tried with three different boxes: each holding the whole loop overflowed global route, because the units' read and write data turn from the west arm into the corridor there, and a core of 178 registers routed but read −139.7 ps (run record Allocation loop toward release 1.2). The global-route gate of 41 ps is also open: −8.8 ps after repair on the second development build and −12.3 ps on release 1.2 (+0.1 ps on the first development build).
-- **Top core_clk tree**. At release 1.2's tree stage FAST and COMPAT read 450.2 ps and 54.5 ps at SS and SHIFT 565.3 ps and 75.3 ps, and the loop's clock share 43.0 ps against its 30 ps aim. On the second development build FAST and COMPAT were 427.0 ps and 45.6 ps at SS, and SHIFT insertion at SS read 580.8 ps against the stage's 570 ps aim: the partitions' scan_clk arrival rose to 580.8 ps at `u_port_xn` (558.3 ps on the first build) and the cause was not traced. The loop's clock share is 45.0 ps on its worst 20 paths against an aim of 30 ps, because without a cluster the loop's 777 registers on the mux net spread over the arm under one region root. Clock gates above loop registers stay at the root driver, because moved under the loop's region they overflowed the balance reroute. Routed figures are not yet measured.
-- **Top hold** (release 1.1: −0.9 ps at FF on three SRAM write-data pins, flat −19.2 ps at FF and −32.9 ps at SS in SHIFT). NIC and scan inputs are timed from flat timing's reference arrival, the ECO times changed nets on fresh parasitics with a 10 ps margin, and FF hold is repaired after global route without cells on SS-critical nets (+15.1 ps on the second development build). Not yet measured on a routed build of these inputs.
-- **Top routing** (release 1.1: three M4 spacing markers at `u_inbuf_4.u_sram_hi` read-data pins). The tracks beside the notch edge are blocked, and the first development build's detailed route ended with 0 violations. The first build of release 1.2 stood at one violation from its 22nd pass to its 43rd; the route now stops its passes at 24 and routes the nets of the markers left afresh, which the second build did not reach before it was recorded.
-- **Top electrical** (release 1.1: three slew pins, 0.375 ns against 0.32 ns). The ECO now measures slew on its own extraction and repairs the named nets in one bounded round, ending on its best round. Not yet run at the top.
-- **Register port bundling**. `reg_rdata` is bounded to 300 ps and `reg_ack` to 400 to 1000 ps, without clock latency, so that every data bit settles before the acknowledge rises (Drammen-RTR timing constraints, Exceptions). The `reg_rdata` registers now sit beside their pins: on the second build's global route the worst bit reads 185.7 ps at SS (319.3 ps on the first build). `reg_ack` reads 918.4 ps at SS and 395.8 ps at FF after the global-route hold stage, 4.2 ps under its minimum: that stage's fast session lifted it to 404.9 ps, and the shift session's full reroute after GRT-0183 took it back under (own STA on the global-route database). On the routed database before the ECO both bounds hold: `reg_rdata[4]` 198.3 ps at SS and `reg_ack` 935.8 ps at SS and 408.2 ps at FF (own STA on a nominal extraction). Not yet timed by sign-off.
-- **Top hold stage on GRT-0183**. This OpenROAD stopped the incremental global route after the FF hold repair with a heap underflow in its 3D maze router (GRT-0183), and a full route in the same session then failed too. The stage now writes the repaired placement and routes it from the start in a session of its own, which each build of release 1.2 needed once (fast mode on the first, shift mode on the second). That full route changes the wires under the fast session's repairs: on the second build it took `reg_ack` at FF from 404.9 ps back to 395.8 ps.
+- **No full run to its end**. The third build's top stopped at its global-route hold stage (next item), so its route, ECO, sign-off, the own checks on it and the hand-off views did not run. The second build's top, taken on from its route passes to sign-off, carries the second build's partition, whose link insertion misses 420 ps, so it is not the release layout either. On this machine the third build's partition took 1 h 38 min to its views and its top 44 min from floorplan to the hold stage on 8 threads; the second build's top route took 2 h 25 min for its passes, 67 min for its marker round (three stops on DRT-1231 included) and 1 h 45 min for its ECO.
+- **Top hold stage on GRT-0183**. This OpenROAD stops the incremental global route after the FF hold repair with a heap underflow in its 3D maze router (GRT-0183), on plain two-pin signal nets, and a full route in the same session then fails too. The stage routes the repaired placement from the start in a session of its own and then repairs both modes once more (again_fast, again_shift). On the third build both sessions were rerouted; the second repairs left hold at FF at +14.9 and +15.0 ps, and the hold guard then stopped the stage on three hold cells (349.7 ps in all) on the worst 100 setup paths of fast mode at SS, because the full reroutes moved the wires under repairs that had kept off critical nets by the earlier wires' slack.
+- **Top setup**: −44.9 ps at SS in FAST and COMPAT on 78 endpoints, TNS −1.18 ns, from `u_alloc.ej_ready` to `u_inbuf_2.queue_head[13]` (sign-off on the second build's top; release 1.1: −45.1 ps on 130 endpoints). The worst paths are the switch allocation loop, about 1,000 ps of cells from a unit's head registers through eligibility, VC pick, output arbiter and head update, in one cycle as the single-cycle allocation requires. The allocation checks are registered from next-cycle values, the top's placement estimate is fitted to global route (`make place-compare`), hold repair keeps its cells off SS-critical nets, and the loop's registers have a clock region of their own. Placing the loop as one cluster at the inner corner was tried with three different boxes: each holding the whole loop overflowed global route, and a core of 178 registers routed but read −139.7 ps (run record Allocation loop toward release 1.2). The third build's global route read +11.9 ps after repair, before its hold stage stopped.
+- **Top phytx output setup**: −13.6 ps at SS in FAST on 148 of 512 endpoints, `u_port_yn/phytx_data[43]` to `phytx_yn_data[43]`, on the second build's top with that build's partition, whose model gives 892.9 ps from `lnk_fast_clk` to the data pin and 352.8 ps to `tx_clk`. Release 1.1's top met every phytx output. The third build's partition has 28.6 ps more phytx setup of its own (+54.3 ps against +25.7 ps, sign-off), but no top has been timed with it.
+- **Top clock slew**: 103.4 ps at TT against 60 ps at `u_xbar.out_data[595]` CLK, one pin of a five-sink leaf of a crossbar clock gate at the inner corner, driven from 25 um away (sign-off on the second build's top). The ECO leaves clock nets alone.
+- **Top core_clk tree**. At the third build's tree stage FAST and COMPAT read 458.7 ps and 45.4 ps at SS and SHIFT 568.7 ps and 68.9 ps, and the loop's clock share 46.2 ps against its 30 ps aim (flow). Across the hierarchy on the second build's routed top the own clock check has not run yet (see the own checks below). Clock gates above loop registers stay at the root driver, because moved under the loop's region they overflowed the balance reroute.
+- **Top route time**. The first pass of the second build's route left 25,106 markers, mostly end-of-line and short faults on M2 to M4 in the west arm's dense column and at the inner corner. The top's global route now keeps 45% of M2 and 35% of M3 free; on the third build's hold-stage database the first two passes, run apart, left 18,985 and 5,629 markers (25,106 and 9,332 on the second build) in 12 and 20 min on 8 threads, on a placement that differs in other ways too.
 - **Top mutants**: 26 of 30 caught, one above the bar. The four survivors (listed in run record Release 1.2) were each applied by hand and pass every run, since none shows at the pins.
 - **Link model**: to finish within its 300 s limit, the link Murphi model leaves out CRC failures, taking a receive reset that drops the failed pair as the same. That is an argument, not a checked result.
 - **Partition ECO route with check rounds**: on the partition of the first release 1.1 run the rounds met corner-spacing markers near the south pins in every round and stopped the stage, so the partition's route is plain. The cause was not found. Of the planted faults of `make eco-case`, the held wire is cleared, and a ground wire on a power rail is not seen by the checker, so that case fails.
@@ -99,6 +99,15 @@ The top's detailed route ends its passes at 24, and the nets of any marker it le
 
 `make timed-sim` runs the testbench's `rate_switch` and `restart` runs on the top's RTL with the routed partition netlist annotated with SDF at SS and FF, in Icarus. It needs the routed partition, takes about 45 minutes with three threads and runs outside CI. `make timed-sim-case` runs it on two bad netlists, a plain AND in place of a transmit clock gate and the fast clock gate held open, which must fail with a shorter phase and with a runt under 300 ps. `make txclk-phase` gives the rise and fall arrival of `tx_clk` stage by stage on the routed partition.
 
+## Release 1.2, third build
+
+Built on 27 December 2026 on this machine from an empty build folder (run record Release 1.2, third build). The partition took 1 h 38 min from synthesis to its views, with its ECO stopped once to take in the trim's settings, and its sign-off 19 min at 3 jobs. The top took 44 min from its floorplan to its global-route hold stage on 8 threads and stopped there. In the same record, the second build's top was taken on from its route passes: 67 min for the marker round, 1 h 45 min for the ECO and 29 min of sign-off before its DRC.
+
+| level | verdict | final DEF (MD5, first 12) |
+|---|---|---|
+| `rtr_port` | SIGNOFF PASS, 27 passed | f46447b0b209 |
+| `drammen_rtr` | not reached: stopped at the global-route hold stage | none |
+
 ## Release 1.2, second build
 
 Built on 27 December 2026 on this machine from an empty build folder (run record Release 1.2, second build). The partition took 1 h 43 min from synthesis to its views, with its ECO stopped once to take in the trim, and its sign-off 29 min at 4 jobs.
@@ -106,9 +115,9 @@ Built on 27 December 2026 on this machine from an empty build folder (run record
 | level | verdict | final DEF (MD5, first 12) |
 |---|---|---|
 | `rtr_port` | SIGNOFF PASS, 26 passed | ac42f604409e |
-| `drammen_rtr` | not run: the detailed route ended its passes with 6 markers and was in its first marker round | none |
+| `drammen_rtr` | not run in that session (its route was in its first marker round); taken on later to SIGNOFF FAIL: setup, phytx output setup and one clock slew pin, with two pending rows left empty (run record Release 1.2, third build) | b7b8cdac853f |
 
-`make timed-sim` on the final partition ends TIMED SIM FAIL on the phase floor alone: the shorter phase of `tx_clk` at FAST is 498.7 ps at SS (high) and 492.0 ps at FF (low), and every packet of the four runs arrives once (882 and 362 at SS, 863 and 470 at FF). `make txclk-phase`: FAST high 498.7 and low 501.3 ps at SS, 508.6 and 491.4 ps at FF. The own clock check on the partition alone reads the link clock's insertion below the mux at 447.7 ps (FAST) and 432.1 ps (COMPAT) at SS against 420 ps. The top's own checks, the hand-off views and `make signoff` to its end were not run, since the top did not reach its final database.
+`make timed-sim` on the final partition ends TIMED SIM FAIL on the phase floor and, as its logs show, on port 0's transmit pins reading partly unknown in reset at SS (60 samples a run): the shorter phase of `tx_clk` at FAST is 498.7 ps at SS (high) and 492.0 ps at FF (low), and every packet of the four runs arrives once (882 and 362 at SS, 863 and 470 at FF). `make txclk-phase`: FAST high 498.7 and low 501.3 ps at SS, 508.6 and 491.4 ps at FF. The own clock check on the partition alone reads the link clock's insertion below the mux at 447.7 ps (FAST) and 432.1 ps (COMPAT) at SS against 420 ps. The top's own checks, the hand-off views and `make signoff` to its end were not run, since the top did not reach its final database.
 
 ## Release 1.2, first build
 

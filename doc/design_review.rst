@@ -121,7 +121,7 @@ The plan was reviewed before design work by reading the requirements and the pla
      - Duty-cycle work on the transmit clock path moves the phytx hold margin, since both share the forwarded clock's path.
      - medium
      - The duty-cycle attempts come before the phytx margin, each checked for link clock insertion and skew, with no claim on the data window.
-     - ``make txclk-phase`` per attempt (run record Closure work toward release 1.1, Transmit clock phases); no attempt was taken, so the margin was set on the path as built.
+     - ``make txclk-phase`` per attempt (run record Closure work toward release 1.1, Transmit clock phases); no attempt was taken, so the margin was set on the path as built. Release 1.2's ECO trims the path's cells with ``tx_clk`` held within 3 ps of the transmit registers' mean and the latest register under 395 ps: on the third build phytx output hold reads +26.8 ps at FF and setup +54.3 ps at SS (partition sign-off), link insertion 381.9 ps at FAST at SS (own clock check), shorter phases 499.9 and 494.1 ps (run record Release 1.2, third build).
    * - RB-1
      - The top's tree balances core_clk to the partitions' insertion as their timing model states it (229.8 to 277.1 ps at SS on release 1.0), while the own clock check read 278.5 to 313.2 ps from the partition pins.
      - high
@@ -131,7 +131,7 @@ The plan was reviewed before design work by reading the requirements and the pla
      - Link clock insertion read 367 to 390 ps at SS in the own clock check and 427 ps in the transmit clock's stage-by-stage STA.
      - medium
      - The 427 ps are ten mux control registers on the raw fast link clock, ahead of the mux, which the tree builder delays to balance them. The own check now takes every register, clock gate and output below the mux output, found in the netlist at both rates; no sink there is over 420 ps, so none was moved; the control registers are listed. The README's targets table has the link clock row.
-     - The trace against the check's sink list on the partition of 2e0cf8e (334 sinks, equal arrivals in both tools) and the bad input ``clock_tree_late_sink`` (583.6 ps, fails) (run record Release 1.1, Link clock insertion). On release 1.1: FAST 408.0 ps and 33.2 ps, COMPAT 415.0 ps and 33.2 ps at SS over 325 sinks below the mux; the control registers at 425.1 ps are listed in the README.
+     - The trace against the check's sink list on the partition of 2e0cf8e (334 sinks, equal arrivals in both tools) and the bad input ``clock_tree_late_sink`` (583.6 ps, fails) (run record Release 1.1, Link clock insertion). On release 1.1: FAST 408.0 ps and 33.2 ps, COMPAT 415.0 ps and 33.2 ps at SS over 325 sinks below the mux; the control registers at 425.1 ps are listed in the README. Release 1.2's second build read 447.7 ps at FAST, over the limit, from an unloaded tree branch on the mux output and the mux 30 um from its OR gate; the third build, with both mended, reads 381.9 ps at FAST and 370.3 ps at COMPAT at SS, skew 56.8 ps (run record Release 1.2, third build).
    * - RL-1
      - A round limit in the top's ECO stops the stage, which ends the release run before sign-off; slew repair on global-route parasitics cannot clear what the estimate understates.
      - high

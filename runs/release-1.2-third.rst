@@ -162,3 +162,25 @@ The ECO then repaired as the flow defines it: fast mode at FF added 40 hold cell
      - pass
 
 In the phytx path the partition model gives 892.9 ps from ``lnk_fast_clk`` to ``phytx_data[43]`` and 352.8 ps to ``tx_clk``, and the budget at the top's pins is 400 ps before the forwarded edge. The clock pin with the slew is a five-sink leaf of a crossbar clock gate at (64.3, 190.4) um, in the inner corner, driven from (42.5, 176.3) um.
+
+The own checks on that top (``make signoff-own``, with the partition's SS view SPEF and the top's final SPEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift
+     - failed at first on both levels with four structural problems, ``u_rxfifo`` and ``u_txfifo`` ``wr_ready`` and ``rd_ready`` (DFFASRHQNx1), "neither a scan flop nor excluded": synthesis lists the crossing FIFOs' out-of-reset flags as ``flag`` exclusions since the reset repair of release 1.2's first build, and the check's reader took every kind but ``sync`` as a module path. With the reader mended (it now also stops on a line it cannot read, seen on a bad exclusion file), 4 chains of the partition and 20 of the top pass
+   * - four-state reset (xcheck)
+     - pass, 612 samples
+   * - flat timing
+     - setup −44.9 ps at SS in FAST and COMPAT; hold +5.9 ps at FF in FAST and COMPAT, +0.9 ps at FF and +23.5 ps at SS in SHIFT
+   * - clock tree
+     - core_clk across the hierarchy 503.8 ps and 103.0 ps at SS in FAST and COMPAT, 621.7 ps and 115.3 ps in SHIFT; link clocks 447.7 and 432.1 ps (that build's partition)
+   * - model insertion
+     - pass, −3.8 to −2.4 ps at SS, −0.5 to +0.3 ps at FF
+   * - figures
+     - pass
+   * - ir-top
+     - pass, VDD 0.91%, VSS 0.65% with each SRAM at 1.5 mW

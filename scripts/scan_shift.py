@@ -214,7 +214,7 @@ for index, length, parity in chains:
     report.append(f"{index}\t{length}\t{parity}\t{', '.join(domains)}\t{verdict}")
 kept = trace["plain_flops"]
 report.append(f"flops kept out of scan: {kept['sync']} synchronizer, {kept['control']} transmit clock control, "
-              f"{kept['other']} other")
+              f"{kept['flag']} crossing FIFO out-of-reset flags, {kept['other']} other")
 report += [f"problem: {problem}" for problem in problems]
 (out / "scan_shift.txt").write_text("\n".join(report) + "\n")
 print("\n".join(report))

@@ -75,14 +75,23 @@ def clock_domain(inst, cache):
     return domain
 
 
+# synthesis lists synchronizer and transmit clock control instances by module
+# path, and the crossing FIFOs' out-of-reset flags by register name
 def read_exclusions(path):
-    sync, control = [], []
+    kinds = {"sync": [], "control": [], "flag": []}
     with open(path) as handle:
         for line in handle:
             parts = line.split()
-            if len(parts) == 2:
-                (sync if parts[0] == "sync" else control).append(parts[1] + ".")
-    return sync, control
+            if not parts:
+                continue
+            if len(parts) != 2 or parts[0] not in kinds:
+                sys.exit(f"SCAN TRACE FAIL: unread line in {path}: {line.strip()}")
+            kinds[parts[0]].append(parts[1] + ("" if parts[0] == "flag" else "."))
+    return kinds["sync"], kinds["control"], kinds["flag"]
+
+
+def is_flag(name, flags):
+    return any(name == flag or name.startswith((flag + "$", flag + "[")) for flag in flags)
 
 
 def main():
@@ -90,13 +99,13 @@ def main():
     db = odb.dbDatabase.create()
     odb.read_db(db, database)
     block = db.getChip().getBlock()
-    sync_prefixes, control_prefixes = read_exclusions(exclude_path)
+    sync_prefixes, control_prefixes, flags = read_exclusions(exclude_path)
     problems = []
     domains = {}
 
     # flops kept out of scan
     scan_flops = set()
-    plain_flops = {"sync": 0, "control": 0, "other": 0}
+    plain_flops = {"sync": 0, "control": 0, "flag": 0, "other": 0}
     for inst in block.getInsts():
         name = master_name(inst)
         if name.startswith("SDFH"):
@@ -106,6 +115,8 @@ def main():
                 plain_flops["sync"] += 1
             elif any(inst.getName().startswith(prefix) for prefix in control_prefixes):
                 plain_flops["control"] += 1
+            elif is_flag(inst.getName(), flags):
+                plain_flops["flag"] += 1
             else:
                 plain_flops["other"] += 1
                 problems.append(f"flop {inst.getName()} ({name}) is neither a scan flop nor excluded")

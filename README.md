@@ -6,7 +6,7 @@ Drammen-RTR is the four-port router of a 2D-torus supercomputer node, built in A
 
 Release 1.2 is not signed off, and no run of `make signoff` from an empty build folder has reached its end. Its third build (run record Release 1.2, third build) mends the partition's link clocks, whose insertion below the mux had read 447.7 ps at FAST on the second build against 420 ps: the tree stage removes the buffers left driving nothing and puts the transmit mux beside its OR gate, and the forwarded clock's trim guards the latest transmit register as well as the mean. Its partition `rtr_port` ends SIGNOFF PASS with 27 checks passed, with link insertion of 381.9 ps at FAST and 370.3 ps at COMPAT at SS and shorter `tx_clk` phases of 499.9 ps at SS and 494.1 ps at FF (own checks). Its top stopped at the global-route hold stage: both sessions' incremental routes stopped on GRT-0183, and after their full reroutes and a second repair of each mode the hold guard found three hold cells on the worst setup paths of fast mode at SS.
 
-The second build's top was taken on from its route passes to sign-off with the second build's partition (same run record): its route ended with no marker after one marker round, its ECO and finish ran as the flow defines them, and `signoff run` on it ends SIGNOFF FAIL. Setup at SS is −44.9 ps on 78 endpoints (release 1.1: −45.1 ps on 130), phytx output setup −13.6 ps on 148 of 512 endpoints, one clock pin has 103.4 ps of slew at TT against 60 ps, and the rows for routing and electrical in `signoff/pending` had nothing left under them (both are clean). Hold (+5.9 ps at FF), IR and every register-port bound pass there: `reg_rdata[4]` 198.3 ps at SS against 300 ps, `reg_ack` 935.4 ps at SS and 408.0 ps at FF within 400 to 1000 ps.
+The second build's top was taken on from its route passes to sign-off with the second build's partition (same run record): its route ended with no marker after one marker round, its ECO and finish ran as the flow defines them, and `signoff run` on it ends SIGNOFF FAIL. Setup at SS is −44.9 ps on 78 endpoints (release 1.1: −45.1 ps on 130), phytx output setup −13.6 ps on 148 of 512 endpoints, one clock pin has 103.4 ps of slew at TT against 60 ps, the rows for routing and electrical in `signoff/pending` had nothing left under them (both are clean), and the `record` check reads the figures recorded on release 1.1 (cell area, exceptions, largest max delay, wire length), which a release build renews. Hold (+5.9 ps at FF), IR and every register-port bound pass there: `reg_rdata[4]` 198.3 ps at SS against 300 ps, `reg_ack` 935.4 ps at SS and 408.0 ps at FF within 400 to 1000 ps.
 
 The third build ran on a fresh clone with an empty build folder from 19:52 on 27 December 2026: `make THREADS=8 SIGNOFF_JOBS=4 signoff` at 1cc0c18, with later commits pulled in before the first stage that reads their files, the ECO stopped and run again at b0e4621, and the top run again from its hold stage at d4f58bf and 586574a (`make -j2 -o signoff-port THREADS=9 SIGNOFF_JOBS=3 signoff`, the partition's sign-off run already done on the same database); every stage that had finished read as unchanged. A figure in the targets table comes from that build unless it names the second build's top, release 1.1 (commit bb653cc, run record Release 1.1), the first or second build of release 1.2 or another run.
 
@@ -20,7 +20,7 @@ The third build ran on a fresh clone with an empty build folder from 19:52 on 27
 | link clock setup at SS, FAST and COMPAT | slack ≥ 0 | partition: every path met, phytx outputs +54.3 ps in FAST from the transmit reset synchronizer through the output AND (sign-off, third build); second build's top: phytx outputs −13.6 ps at SS on 148 of 512 endpoints with the second build's partition (sign-off); release 1.1's top: met in every mode | open at the top |
 | SHIFT setup | slack ≥ 0 | partition +116.9 ps (sign-off, third build); second build's top +18.1 ps (flow's final report), met (sign-off) | met |
 | hold at SS, TT and FF | slack ≥ 0 | partition +5.3 ps at FF in SHIFT, phytx outputs +26.8 ps at FF (sign-off, third build); second build's top +5.9 ps at FF, +29.1 ps at SS (sign-off); third build's top stopped at its hold stage (run record Release 1.2, third build) | met on the second build's top |
-| core_clk insertion and skew | ≤ 600 ps, ≤ 100 ps | third build's tree stage: 458.7 ps and 45.4 ps in FAST at SS, 568.7 ps and 68.9 ps in SHIFT at SS (flow); second build's finished top 572.8 ps and 180.7 ps in FAST at SS on the top's own registers (flow's final report); release 1.1 routed: 510.2 ps and 133.8 ps across the hierarchy at SS, 638.7 ps and 162.4 ps in SHIFT (own) | open |
+| core_clk insertion and skew | ≤ 600 ps, ≤ 100 ps | second build's finished top: 503.8 ps and 103.0 ps across the hierarchy in FAST and COMPAT at SS, 621.7 ps and 115.3 ps in SHIFT at SS (own clock check); third build's tree stage: 458.7 ps and 45.4 ps in FAST at SS, 568.7 ps and 68.9 ps in SHIFT (flow); release 1.1 routed: 510.2 ps and 133.8 ps, 638.7 ps and 162.4 ps in SHIFT (own) | open |
 | link clock insertion and skew, from the partition pin through the mux | ≤ 420 ps, ≤ 80 ps | FAST 381.9 ps and 56.8 ps, COMPAT 370.3 ps and 56.8 ps at SS, 325 sinks below the mux (own clock check on the third build's partition alone); second build 447.7 and 432.1 ps; release 1.1 FAST 408.0 ps and 33.2 ps, COMPAT 415.0 ps (own) | met at the partition |
 | core_clk port skew | ≤ 58.8 ps at SS | partition 13.0 ps (sign-off `clocks`); release 1.1's top 31.8 ps | met |
 | `reg_rdata` settled before `reg_ack` rises | `reg_rdata` ≤ 300 ps, `reg_ack` 400 to 1000 ps, without clock latency | `reg_rdata[4]` 198.3 ps at SS (worst bit), `reg_ack` 935.4 ps at SS and 408.0 ps at FF, in every mode (sign-off on the second build's top) | met on the second build's top |
@@ -28,7 +28,7 @@ The third build ran on a fresh clone with an empty build folder from 19:52 on 27
 | outline | partition die ≤ 6,800 um², top box ≤ 106,000 um² | 6,460.4 um² (37.80 × 170.91 um, sign-off); release 1.1's top 98,640.8 um² (234.79 × 420.12 um), same floorplan | met |
 | ports buffered at the top | every port | sign-off `port_buffers` passes at the partition; at the top on release 1.1 | met |
 | power grid | every cell and macro pin on its supply | partition (sign-off `grid`); top on release 1.1 | met |
-| static IR per rail | 1.0% partition, 2.0% top | partition 0.22% VDD, 0.22% VSS (sign-off, third build); second build's top 1.78% VDD, 1.74% VSS with each SRAM at its Liberty power (sign-off); release 1.1's top 1.52% VDD, 1.74% VSS with each SRAM at its Liberty power (sign-off), 1.17% and 0.77% with each SRAM at 1.5 mW (own `ir-top`) | met |
+| static IR per rail | 1.0% partition, 2.0% top | partition 0.22% VDD, 0.22% VSS (sign-off, third build); second build's top 1.78% VDD, 1.74% VSS with each SRAM at its Liberty power (sign-off), 0.91% and 0.65% with each SRAM at 1.5 mW (own `ir-top`); release 1.1's top 1.52% VDD, 1.74% VSS with each SRAM at its Liberty power (sign-off), 1.17% and 0.77% with each SRAM at 1.5 mW (own `ir-top`) | met |
 | routing | no violation | partition clean (sign-off, third build); second build's top clean after one marker round and its ECO (sign-off); release 1.1's top 3 metal spacing markers on M4 (sign-off) | met on the second build's top |
 | SLVT share | ≤ 25% | release 1.1: 4.43% partition, 10.44% top (own) | met on release 1.1 |
 | head latency, FAST | ≤ 28 ns | 21.799 ns (sign-off bench) | met on RTL and netlists |
@@ -38,9 +38,9 @@ The third build ran on a fresh clone with an empty build folder from 19:52 on 27
 | cells | 22,000 partition, 17,000 top, 105,000 total | placed 20,084 partition (sign-off, third build); second build's top 46,390 finished (flow), 42,565 placed on release 1.1 | estimates, see below |
 | mutants caught | 85% of 30, 70% of 20 control | partition 27 of 30 and 19 of 20 (sign-off, third build); top 26 of 30 (CI) | met |
 | coverage of lines and branches | ≥ 90% | partition 97.3% and 95.3% (sign-off) | met on RTL, in CI |
-| scan shift through every chain | every chain | release 1.1: 4 chains of the partition and 20 of the top pass on the final netlists (own) | met on release 1.1 |
-| four-state reset check | no control output unknown | passes on the RTL (CI); release 1.1's final netlists, 612 samples (own) | met |
-| partition model's core_clk insertion | within 5 ps of flat timing | release 1.1: −3.3 to −2.5 ps at SS, −0.8 to −0.4 ps at FF (own `model-insertion`) | met on release 1.1 |
+| scan shift through every chain | every chain | second build's finished top: 4 chains of the partition and 20 of the top pass on the final netlists, after the check learned the crossing FIFOs' out-of-reset flags (own) | met on the second build's top |
+| four-state reset check | no control output unknown | passes on the RTL (CI); the second build's final netlists, 612 samples (own) | met |
+| partition model's core_clk insertion | within 5 ps of flat timing | second build's top: −3.8 to −2.4 ps at SS, −0.5 to +0.3 ps at FF (own `model-insertion`) | met on the second build's top |
 
 The partition reaches its cell estimate only with the back end's repair and clock buffers. At synthesis it has 16,991 cells with the crossing FIFO at its largest accepted depth (15), since the CRC's zero padding folds away. The top is about twice its estimate, mostly in the five input buffers and the enable muxes of small register groups. Nothing was padded or cut.
 

@@ -130,7 +130,7 @@ The third build's top
 
 The top took the new partition's views from 21:31 and reached its global-route hold stage at 22:15 on 8 threads: placement 5 min, tree 12 min, its repairs 22 min, global route 8 min. The global route kept 45% of M2 and 35% of M3 free (commit 1049eea) and ended with no overflow on any layer; its repair left setup at +11.9 ps at SS with no negative slack (the second build: −14.1 ps, TNS −0.98 ns).
 
-The hold stage did not pass. The fast session's incremental route stopped on GRT-0183 (``Net net416: heap underflow during 3D maze routing``), and its full reroute read −21.1 ps of hold at FF and stopped the stage (the reroute session repairs nothing). With the again sessions (commits 30bca83, d4f58bf, 586574a) the shift session's incremental route stopped on GRT-0183 too (``_13937_``), and its reroute read −15.0 ps; again_fast and again_shift then repaired hold at FF to +14.9 and +15.0 ps. The hold guard, fast mode at SS, then found three hold cells on the worst 100 setup paths, 349.7 ps in all (``hold8809`` HB4xp67 on the path to ``u_alloc.out_free[3]``, 123.0 ps; ``hold8838`` to ``u_inbuf_4.slot_poison[3]``, 106.3 ps; ``hold11125`` to ``u_inbuf_2.head_min[21]``, 120.4 ps), and stopped the stage at 22:49. Both nets that GRT-0183 named are plain signal nets of two pins without a non-default rule. The full reroutes move the wires under repairs that the earlier sessions chose on other wires, and the setup slacks from which the repair keeps its cells off critical nets are those of the earlier wires. Not mended in this session; the build stands there.
+The hold stage did not pass. The fast session's incremental route stopped on GRT-0183 (``Net net416: heap underflow during 3D maze routing``), and its full reroute read −21.1 ps of hold at FF and stopped the stage (the reroute session repairs nothing). With the again sessions (commits 30bca83, d4f58bf, 586574a) the shift session's incremental route stopped on GRT-0183 too (``_13937_``), and its reroute read −15.0 ps; again_fast and again_shift then repaired hold at FF to +14.9 and +15.0 ps. The hold guard, fast mode at SS, then found three hold cells on the worst 100 setup paths, 349.7 ps in all (``hold8809`` HB4xp67 on the path to ``u_alloc.out_free[3]``, 123.0 ps; ``hold8838`` to ``u_inbuf_4.slot_poison[3]``, 106.3 ps; ``hold11125`` to ``u_inbuf_2.head_min[21]``, 120.4 ps), and stopped the stage at 22:49. Both nets that GRT-0183 named are plain signal nets of two pins without a non-default rule. The full reroutes move the wires under repairs that the earlier sessions chose on other wires, and the setup slacks from which the repair keeps its cells off critical nets are those of the earlier wires. Not mended yet; the build stands there.
 
 The first pass of the detailed route was run apart on the hold stage's last database (``5_1_hold_again_shift.odb``, one session, 8 threads, ``-droute_end_iter 1``, not a stage): 18,985 markers after it, against 25,106 on the second build, in 12 min 13 s and 1 h 31 min of CPU time (the second build: 19 min 33 s on 13 threads, 3 h 30 min of CPU), and 5,629 after the second pass, against 9,332, in 19 min 32 s. The placement under it is not the second build's (other partition views, other hold repairs), so the layer adjustments are not shown alone to have made the difference.
 

@@ -6,7 +6,7 @@ Drammen-RTR is the four-port router of a 2D-torus supercomputer node, built in A
 
 Release 1.2 is not signed off, and no run of `make signoff` from an empty build folder has reached its end. Its third build (run record Release 1.2, third build) mends the partition's link clocks, whose insertion below the mux had read 447.7 ps at FAST on the second build against 420 ps: the tree stage removes the buffers left driving nothing and puts the transmit mux beside its OR gate, and the forwarded clock's trim guards the latest transmit register as well as the mean. Its partition `rtr_port` ends SIGNOFF PASS with 27 checks passed, with link insertion of 381.9 ps at FAST and 370.3 ps at COMPAT at SS and shorter `tx_clk` phases of 499.9 ps at SS and 494.1 ps at FF (own checks). Its top stopped at the global-route hold stage: both sessions' incremental routes stopped on GRT-0183, and after their full reroutes and a second repair of each mode the hold guard found three hold cells on the worst setup paths of fast mode at SS.
 
-The second build's top was taken on from its route passes to sign-off with the second build's partition (same run record): its route ended with no marker after one marker round, its ECO and finish ran as the flow defines them, and `signoff run` on it ends SIGNOFF FAIL. Setup at SS is −44.9 ps on 78 endpoints (release 1.1: −45.1 ps on 130), phytx output setup −13.6 ps on 148 of 512 endpoints, one clock pin has 103.4 ps of slew at TT against 60 ps, the rows for routing and electrical in `signoff/pending` had nothing left under them (both are clean), and the `record` check reads the figures recorded on release 1.1 (cell area, exceptions, largest max delay, wire length), which a release build renews. Hold (+5.9 ps at FF), IR and every register-port bound pass there: `reg_rdata[4]` 198.3 ps at SS against 300 ps, `reg_ack` 935.4 ps at SS and 408.0 ps at FF within 400 to 1000 ps.
+The second build's top was taken on from its route passes to sign-off with the second build's partition (same run record): its route ended with no marker after one marker round, its ECO and finish ran as the flow defines them, and `signoff run` on it ends SIGNOFF FAIL. Setup at SS is −44.9 ps on 78 endpoints (release 1.1: −45.1 ps on 130), phytx output setup −13.6 ps on 148 of 512 endpoints, one clock pin has 103.4 ps of slew at TT against 60 ps, the rows for routing and electrical in `signoff/pending` had nothing left under them (both are clean) and are removed, and the `record` check reads the figures recorded on release 1.1 (cell area, exceptions, largest max delay, wire length), which a release build renews. Hold (+5.9 ps at FF), IR and every register-port bound pass there: `reg_rdata[4]` 198.3 ps at SS against 300 ps, `reg_ack` 935.4 ps at SS and 408.0 ps at FF within 400 to 1000 ps.
 
 The third build ran on a fresh clone with an empty build folder from 19:52 on 27 December 2026: `make THREADS=8 SIGNOFF_JOBS=4 signoff` at 1cc0c18, with later commits pulled in before the first stage that reads their files, the ECO stopped and run again at b0e4621, and the top run again from its hold stage at d4f58bf and 586574a (`make -j2 -o signoff-port THREADS=9 SIGNOFF_JOBS=3 signoff`, the partition's sign-off run already done on the same database); every stage that had finished read as unchanged. A figure in the targets table comes from that build unless it names the second build's top, release 1.1 (commit bb653cc, run record Release 1.1), the first or second build of release 1.2 or another run.
 

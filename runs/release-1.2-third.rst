@@ -123,7 +123,7 @@ The partition took 1 h 38 min from synthesis to its views, with 25 min of detail
      - 27 of 30, 19 of 20 control
      - 27 of 30
 
-The own clock check on the final partition alone gives link insertion below the mux of 381.9 ps at FAST and 370.3 ps at COMPAT at SS, skew 56.8 ps, and 211.7 and 212.3 ps at FF; the latest register is ``u_txfifo.rd_position[1]`` at SS. Its ten mux control registers stand at 433.3 ps at SS, where the tree builder balanced them against the slower tree. ``make txclk-phase`` gives shorter FAST phases of 499.9 ps at SS (the high phase) and 494.1 ps at FF (the low phase).
+The own clock check on the final partition alone gives link insertion below the mux of 381.9 ps at FAST and 370.3 ps at COMPAT at SS, skew 56.8 ps, and 211.7 and 212.3 ps at FF; the latest register is ``u_txfifo.rd_position[1]`` at SS. Its ten mux control registers stand at 433.3 ps at SS, where the tree builder balanced them against the slower tree. ``make txclk-phase`` gives shorter FAST phases of 499.9 ps at SS (the high phase) and 494.1 ps at FF (the low phase). ``make scan-shift-port`` with the mended reader (below) passes its 4 chains.
 
 The third build's top
 ---------------------

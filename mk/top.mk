@@ -44,32 +44,45 @@ cts-top: place-top
 
 # global route with repair, judged before the detailed route starts, and
 # hold at FF repaired after it in fast and shift. A session whose incremental
-# route stops is routed again from the start, which moves the wires under its
-# own repair and the sessions before it, so both modes are repaired once more
-# after such a reroute (again_fast, again_shift): reg_ack's 400 ps minimum at
-# FF was lost so on release 1.2's second build, and on the third both
-# sessions were rerouted and read -21.1 and -15.0 ps at FF. The setup repair's database
-# is kept as 5_1_grt_setup.odb, and the last hold session's is copied over
-# 5_1_grt.odb for the route once fast mode at SS has been judged on it
+# route stops (GRT-0183) is routed again from the start, which moves the wires
+# under the repairs of every session before it, so another round follows:
+# fast mode at SS reads its setup slacks again, the hold cells left on
+# critical paths are taken out, and both modes are repaired once more
+# (again_fast, again_shift, then again2_ if that round is rerouted too). The
+# setup repair's database is kept as 5_1_grt_setup.odb, and the last hold
+# session's is copied over 5_1_grt.odb for the route once fast mode at SS has
+# been judged on it
 grt-top: cts-top
 	$(call stage,$(TOP),grt,$(TOP)/cts_repair.key flow/drammen_rtr/global_route.tcl $(TOP_STAGE_LIB) $(HOLD_GUARD),,\
 	  $(TOP_ENV) $(call openroad_run,$(TOP)/grt,flow/drammen_rtr/global_route.tcl) && \
 	  cp $(TOP)/5_1_grt.odb $(TOP)/5_1_grt_setup.odb)
 	$(call stage,$(TOP),grt_hold,$(TOP)/grt.key flow/drammen_rtr/grt_hold.tcl flow/lib/scan_timing.tcl $(HOLD_GUARD),fast shift,\
 	  input=$(TOP)/5_1_grt_setup.odb; rerouted=0; \
-	  for session in fast shift again_fast again_shift; do \
-	    mode=$${session#again_}; \
-	    if [ $$mode != $$session ] && [ $$rerouted = 0 ]; then continue; fi; \
-	    output=$(TOP)/5_1_hold_$$session.odb; \
-	    rm -f $$output.reroute; \
-	    $(TOP_ENV) MODE=$$mode CORNER=FF LABEL=$$session INPUT_ODB=$$input OUTPUT_ODB=$$output \
-	      $(call openroad_run,$(TOP)/grt_hold_$$session,flow/drammen_rtr/grt_hold.tcl) || exit 1; \
-	    if [ -f $$output.reroute ]; then \
-	      rm -f $$output.reroute; rerouted=1; \
-	      $(TOP_ENV) MODE=$$mode CORNER=FF LABEL=$$session REROUTE=1 INPUT_ODB=$$output OUTPUT_ODB=$$output \
-	        $(call openroad_run,$(TOP)/grt_hold_$${session}_reroute,flow/drammen_rtr/grt_hold.tcl) || exit 1; \
+	  for round in first again again2; do \
+	    if [ $$round != first ] && [ $$rerouted = 0 ]; then break; fi; \
+	    remove=; follows=1; \
+	    if [ $$round = again2 ]; then follows=0; fi; \
+	    if [ $$round != first ]; then \
+	      $(TOP_ENV) MODE=fast CORNER=SS SLACKS=$$round INPUT_ODB=$$input \
+	        $(call openroad_run,$(TOP)/grt_hold_slacks_$$round,flow/drammen_rtr/grt_hold.tcl) || exit 1; \
+	      remove=$(TOP)/costly_hold_$$round.txt; \
 	    fi; \
-	    input=$$output; \
+	    rerouted=0; \
+	    for mode in fast shift; do \
+	      session=$$mode; \
+	      if [ $$round != first ]; then session=$${round}_$$mode; fi; \
+	      output=$(TOP)/5_1_hold_$$session.odb; \
+	      rm -f $$output.reroute; \
+	      $(TOP_ENV) MODE=$$mode CORNER=FF LABEL=$$session REMOVE_HOLD=$$remove INPUT_ODB=$$input OUTPUT_ODB=$$output \
+	        $(call openroad_run,$(TOP)/grt_hold_$$session,flow/drammen_rtr/grt_hold.tcl) || exit 1; \
+	      remove=; \
+	      if [ -f $$output.reroute ]; then \
+	        rm -f $$output.reroute; rerouted=1; \
+	        $(TOP_ENV) MODE=$$mode CORNER=FF LABEL=$$session REROUTE=1 REPAIR_FOLLOWS=$$follows INPUT_ODB=$$output OUTPUT_ODB=$$output \
+	          $(call openroad_run,$(TOP)/grt_hold_$${session}_reroute,flow/drammen_rtr/grt_hold.tcl) || exit 1; \
+	      fi; \
+	      input=$$output; \
+	    done; \
 	  done; \
 	  $(TOP_ENV) MODE=fast CORNER=SS INPUT_ODB=$$input $(call openroad_run,$(TOP)/grt_hold_guard,flow/drammen_rtr/grt_hold.tcl) || exit 1; \
 	  cp $$input $(TOP)/5_1_grt.odb)

@@ -695,6 +695,103 @@ for {set index 0} {$index < [llength $nets]} {incr index} {
   puts "clock leaf: [llength $registers] registers of [$net getName]"
 }
 reroute_tree
+
+# clock pin slew
+# A clock gate or buffer can stand far from the few registers it drives (a
+# five-register crossbar leaf at the notch's inner corner read 103.4 ps at TT
+# on the routed top, against the 60 ps limit), so every driver of a register,
+# clock gate or SRAM clock pin over the target at SS is upsized, in steps of
+# two sizes, before the balance times the tree. On global-route wires the
+# partition's register clock pins read at most 43 ps at SS.
+set clock_size_ladders {
+  {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
+}
+
+proc clock_pins_over {block limit} {
+  set over [dict create]
+  foreach net [$block getNets] {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set driver_master [[[$driver getInst] getMaster] getName]
+    if {[$net getSigType] ne "CLOCK" && ![string match ICG* $driver_master]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$iterm isInputSignal] || !([$master isSequential] || [$master isBlock])} {
+        continue
+      }
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq ""} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {[string is double -strict $slew] && $slew > $limit
+          && (![dict exists $over [$net getName]] || $slew > [lindex [dict get $over [$net getName]] 1])} {
+        dict set over [$net getName] [list $driver $slew [get_full_name $pin]]
+      }
+    }
+  }
+  return $over
+}
+
+# slews are read on the routes written out and read back, because after a
+# swap the estimate in place kept the old driver's slew on its loads
+proc read_tree_spef {} {
+  global out_dir corners
+  set spef $out_dir/tree_slew.spef
+  estimate_parasitics -global_routing -spef_file $spef
+  foreach corner $corners {
+    read_spef -corner $corner [file rootname $spef]_$corner.spef
+    file delete [file rootname $spef]_$corner.spef
+  }
+}
+
+proc repair_clock_slew {block limit label} {
+  global clock_size_ladders
+  read_tree_spef
+  for {set round 1} {$round <= 3} {incr round} {
+    set over [clock_pins_over $block $limit]
+    set swaps {}
+    dict for {name entry} $over {
+      lassign $entry driver slew pin
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^([A-Za-z0-9]+)_(ASAP7_75t_[A-Z]+)$} $master -> size suffix]} {
+        continue
+      }
+      foreach ladder $clock_size_ladders {
+        set index [lsearch -exact $ladder $size]
+        if {$index >= 0} {
+          set bigger [lindex $ladder [expr {min($index + 2, [llength $ladder] - 1)}]]
+          if {$bigger ne $size} {
+            lappend swaps [list $inst ${bigger}_$suffix]
+            puts [format "clock slew %s round %d: %s %.1f ps at SS, %s %s to %s" $label $round $pin $slew [$inst getName] $master ${bigger}_$suffix]
+          }
+        }
+      }
+    }
+    if {[llength $swaps] == 0} {
+      break
+    }
+    global_route -start_incremental
+    foreach swap $swaps {
+      [lindex $swap 0] swapMaster [[ord::get_db] findMaster [lindex $swap 1]]
+    }
+    reroute_tree
+    read_tree_spef
+  }
+  set over [clock_pins_over $block $limit]
+  dict for {name entry} $over {
+    lassign $entry driver slew pin
+    puts [format "clock slew %s: %s %.1f ps at SS left over %.1f ps" $label $pin $slew $limit]
+  }
+  return [dict size $over]
+}
+repair_clock_slew $block $clock_slew_target before_balance
 set sram_counted 0
 puts [format "clock balance: partitions' latest %.1f ps, top's latest register %.1f ps before any chain" \
   [partition_latest core_clk] [natural_latest $root]]
@@ -748,6 +845,8 @@ for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
 }
 puts [format "clock balance: %d chains of %d stages" [llength [lsort -unique [lmap name [dict keys $chain_stages] {regsub {_balance_[0-9]+$} $name {}}]]] [dict size $chain_stages]]
 
+set clock_slew_left [repair_clock_slew $block $clock_slew_target after_balance]
+
 # report the SRAM window
 set sram_arrivals {}
 dict for {name net} $sram_buffers {
@@ -761,6 +860,7 @@ puts [format "sram clock pins: %.1f to %.1f ps, aim %.1f ps" [lindex $sram_arriv
 # setup before repair, with derates
 apply_derates
 set figures [dict merge [utilization_figures [core_area_um2]] [slack_figures]]
+dict set figures clock_slew_over_SS_pins $clock_slew_left
 set handle [open $out_dir/clock_tree.rpt w]
 foreach corner $corners {
   lassign [core_clock_figures $corner] latency skew log

@@ -47,6 +47,14 @@ if {$mode eq "shift"} {
   time_gated_scan_rows
 }
 
+# after a full reroute, fast mode at SS writes the setup slacks and the hold
+# cells for the next round
+if {$corner eq "SS" && [info exists ::env(SLACKS)]} {
+  write_setup_slacks $::env(SLACKS)
+  write_costly_hold_cells $out_dir/costly_hold_$::env(SLACKS).txt
+  exit
+}
+
 # fast mode at SS judged only, with FIGURES naming the file for the ECO's result
 if {$corner eq "SS"} {
   set figures_path $out_dir/grt_hold_${mode}_SS.txt
@@ -68,6 +76,9 @@ if {$reroute} {
   # the phy nets take no hold cell, as in the repair after the tree
   set phy_nets [get_nets {phyrx_* phytx_* rx_clk_* tx_clk_*}]
   set_dont_touch $phy_nets
+  if {[info exists ::env(REMOVE_HOLD)] && $::env(REMOVE_HOLD) ne ""} {
+    remove_hold_cells $::env(REMOVE_HOLD)
+  }
   unset_dont_use [get_lib_cells $hold_cells]
   guarded_hold_repair $hold_margin -max_buffer_percent 10
   set_dont_use [get_lib_cells $hold_cells]
@@ -109,8 +120,9 @@ if {$reroute} {
   close $handle
 }
 write_figures $out_dir/grt_hold_$label.txt $figures
-# a first session routed from the start is repaired again by its again_
-# session, so its hold is judged there
-if {$hold < 0.0 && !($reroute && ![string match again_* $label])} {
+# a session routed from the start is repaired again in the next round, when
+# one follows
+set repair_follows [expr {[info exists ::env(REPAIR_FOLLOWS)] && $::env(REPAIR_FOLLOWS)}]
+if {$hold < 0.0 && !($reroute && $repair_follows)} {
   error [format "grt hold %s: hold at FF %.1f ps after repair, below 0 before the detailed route" $label $hold]
 }

@@ -159,9 +159,10 @@ proc guarded_hold_repair {margin args} {
   }
 }
 
-# hold cells that the worst setup paths pass through, with their delay
+# hold cells that the worst setup paths pass through, with their delay, also
+# left by name in hold_guard_found
 proc hold_cells_on_worst_paths {count} {
-  global hold_cells
+  global hold_cells hold_guard_found
   set patterns [lmap cell $hold_cells {string map {* .*} ^$cell$}]
   set paths [lrange [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack] 0 [expr {$count - 1}]]
   if {[llength $paths] == 0} {
@@ -195,6 +196,7 @@ proc hold_cells_on_worst_paths {count} {
       }
     }
   }
+  set hold_guard_found $cells
   set last [get_property [lindex $paths end] slack]
   return [dict create hold_guard_paths [llength $paths] hold_guard_last_path_slack_ps [format %.1f $last] \
     hold_guard_cells [dict size $cells] hold_guard_delay_ps [format %.1f $delay]]
@@ -207,5 +209,68 @@ proc judge_hold_guard {label figures_path {figures {}} {stop 1}} {
   write_figures $figures_path $figures
   if {$stop && [dict get $check hold_guard_cells] > 0} {
     error "$label: [dict get $check hold_guard_cells] hold cells ([dict get $check hold_guard_delay_ps] ps) on the worst 100 setup paths of fast mode at SS"
+  }
+}
+
+# hold cells of earlier sessions that a full reroute left on critical paths
+# The reroute moves the wires under repairs that were chosen on the old wires,
+# so the next round takes out every hold cell on the worst 100 setup paths of
+# fast mode at SS or on a net with less setup slack than the global route's
+# margin, and repairs hold again from the slacks read here.
+proc write_costly_hold_cells {path} {
+  global grt_setup_margin hold_cells hold_guard_found
+  set patterns [lmap cell $hold_cells {string map {* .*} ^$cell$}]
+  hold_cells_on_worst_paths 100
+  set costly $hold_guard_found
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    set is_hold 0
+    foreach pattern $patterns {
+      set is_hold [expr {$is_hold || [regexp $pattern $master]}]
+    }
+    if {!$is_hold || [dict exists $costly [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set slack [setup_slack_of [sta_pin_of $output]]
+    if {$slack ne "" && $slack < $grt_setup_margin} {
+      dict set costly [$inst getName] $slack
+    }
+  }
+  set handle [open $path w]
+  foreach name [dict keys $costly] {
+    puts $handle $name
+  }
+  close $handle
+  puts [format "hold guard: %d hold cells on the worst 100 setup paths or under %.1f ps, written to %s" \
+    [dict size $costly] $grt_setup_margin [file tail $path]]
+}
+
+proc remove_hold_cells {path} {
+  set handle [open $path]
+  set names [split [string trim [read $handle]] "\n"]
+  close $handle
+  set cells {}
+  foreach name $names {
+    set cell [get_cells -quiet $name]
+    if {$name ne "" && $cell ne ""} {
+      lappend cells $cell
+    }
+  }
+  if {[llength $cells] > 0} {
+    remove_buffers $cells
+  }
+  set left 0
+  foreach name $names {
+    if {$name ne "" && [get_cells -quiet $name] ne ""} {
+      incr left
+    }
+  }
+  puts "hold guard: [llength $cells] hold cells of [file tail $path] taken out, $left left"
+  if {$left > 0} {
+    error "hold guard: $left hold cells of [file tail $path] could not be taken out"
   }
 }

@@ -173,6 +173,9 @@ def judge(text):
     if "BENCH PASS" not in text:
         errors = [line for line in text.splitlines() if line.startswith("ERROR")]
         problems.append(f"no BENCH PASS{', first error: ' + errors[0] if errors else ''}")
+    pins = re.findall(r"^ERROR: .*?(neighbor \d+: transmit pins .*, all zero expected)$", text, re.MULTILINE)
+    if pins:
+        problems.append(f"{len(pins)} transmit pin samples not all zero in reset, the first: {pins[0]}")
     phases = {}
     for name, high, low, short, unknown, first in re.findall(
             r"^TIMED PHASE (\w+) high (\S+) low (\S+) under 0.5 ns (\d+) unknown (\d+) first at (\S+)", text, re.MULTILINE):

@@ -377,7 +377,7 @@ module rtr_tb_neighbor
       released_at = $realtime;
 
   function automatic void pins_zero(string when);
-    if (!released() && (tx_data != '0 || tx_ctl != '0))
+    if (!released() && (tx_data !== '0 || tx_ctl !== '0))
       fail($sformatf("neighbor %0d: transmit pins %h/%h %s, all zero expected", port, tx_data, tx_ctl, when));
   endfunction
 
@@ -440,25 +440,28 @@ module rtr_tb_neighbor
       reset_check = CHECK_IDLE;
       check_first = 0;
     end else if (reset_check == CHECK_IDLE) begin
-      if (ctl[0] && !check_first) begin
+      if (ctl[0] === 1'b1 && !check_first) begin
         check_data = data;
         check_ctl = ctl;
         check_at = last_rise;
         check_first = 1;
         return;
       end
-      if (ctl[0] || !check_first) begin
+      if (ctl[0] !== 1'b0 || !check_first) begin
         fail($sformatf("neighbor %0d: word %h/%h out of step with the pairs after a transmit reset", port, data, ctl));
         reset_check = CHECK_OFF;
         return;
       end
 
       // The DOWN that follows a transmit reset writes nothing, so idle pairs leave until INIT.
+      // Unknown message bits still give crc16 a known result and need their own test. Each signal
+      // takes its own $isunknown, because Icarus 13 returned 1 for the concatenation of known values.
       check_first = 0;
       crc = crc16(data, check_data, check_ctl[14:0]);
-      if (crc != {check_ctl[15], ctl[15:1]} || ctl[0]) begin
-        fail($sformatf("neighbor %0d: pair %h/%h %h/%h with a bad CRC after a transmit reset", port, check_data,
-                       check_ctl, data, ctl));
+      if (crc !== {check_ctl[15], ctl[15:1]} || ctl[0] || $isunknown(check_data) || $isunknown(check_ctl) ||
+          $isunknown(data)) begin
+        fail($sformatf("neighbor %0d: pair %h/%h %h/%h with a bad CRC or unknown bits after a transmit reset", port,
+                       check_data, check_ctl, data, ctl));
         reset_check = CHECK_OFF;
       end else if (check_ctl[2:1] == 2'd1) begin
         if (check_at - released_at < down_hold_ns)

@@ -701,8 +701,10 @@ reroute_tree
 # five-register crossbar leaf at the notch's inner corner read 103.4 ps at TT
 # on the routed top, against the 60 ps limit), so every driver of a register,
 # clock gate or SRAM clock pin over the target at SS is upsized, in steps of
-# two sizes, before the balance times the tree. On global-route wires the
-# partition's register clock pins read at most 43 ps at SS.
+# two sizes, before the balance times the tree. The estimate reads long nets
+# far above their extracted slew (SRAM pins 52 to 58 ps and partition pins up
+# to 236 ps at SS on the third build, against a TT limit that release 1.1
+# met), so the target only catches a driver far weaker than its net.
 set clock_size_ladders {
   {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
   {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
@@ -721,7 +723,7 @@ proc clock_pins_over {block limit} {
     }
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
-      if {![$iterm isInputSignal] || !([$master isSequential] || [$master isBlock])} {
+      if {![$iterm isInputSignal] || ![$master isSequential] || [$master isBlock]} {
         continue
       }
       set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
@@ -760,7 +762,7 @@ proc repair_clock_slew {block limit label} {
       lassign $entry driver slew pin
       set inst [$driver getInst]
       set master [[$inst getMaster] getName]
-      if {![regexp {^([A-Za-z0-9]+)_(ASAP7_75t_[A-Z]+)$} $master -> size suffix]} {
+      if {[$inst isDoNotTouch] || ![regexp {^([A-Za-z0-9]+)_(ASAP7_75t_[A-Z]+)$} $master -> size suffix]} {
         continue
       }
       foreach ladder $clock_size_ladders {

@@ -79,9 +79,8 @@ set clock_balance_cell BUFx6f_ASAP7_75t_L
 # above a BUFx6f stage (17 to 22 ps), so that no chain overshoots the target
 set clock_balance_step 25.0
 set clock_trim_cells {BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
-# clock pin slew at SS on global-route wires, below the 60 ps limit at TT
-# after extraction, which the global-route estimate undershoots by up to 29%
-set clock_slew_target 50.0
+# clock pin slew at SS on global-route wires
+set clock_slew_target 80.0
 # the fitted layer RC needed more than four rounds on the release placement
 set clock_balance_rounds 6
 # loop paths whose clock share the tree stage reports

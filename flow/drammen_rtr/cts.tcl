@@ -703,7 +703,7 @@ reroute_tree
 # clock gate or SRAM clock pin over the target at SS is upsized, in steps of
 # two sizes, before the balance times the tree. The estimate reads long nets
 # far above their extracted slew (SRAM pins 52 to 58 ps and partition pins up
-# to 236 ps at SS on the third build, against a TT limit that release 1.1
+# to 236 ps at SS before this pass, against a TT limit that release 1.1
 # met), so the target only catches a driver far weaker than its net.
 set clock_size_ladders {
   {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}

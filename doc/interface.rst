@@ -184,7 +184,7 @@ When a port leaves UP while a packet is being sent on it, the rest of that packe
 
 A port therefore learns within a bounded time that its peer has left UP, however long the peer stays DOWN. The peer's INIT pairs with ack 0, or its all-zero words after a reset of its transmit side, take an UP port DOWN, which closes its open packets with poisoned tails, counts them in LOST and frees the outputs that they hold. This happens within 400 ns after the peer leaves UP on a link whose flight time is 256 ns, when the peer's transmit clock runs: up to 15 pairs in the peer's transmit FIFO ahead of the INIT (48 ns in COMPAT), the flight time, and both ends' pipelines and crossings.
 
-A reset that reaches the transmit side (``lnk_rst_n`` or ``core_rst_n``) clears its outputs to all-zero words at once, whether ``tx_clk_p`` runs or not, and they stay all zero until the first pair after the reset. No word or state from before the reset is sent after it. After ``lnk_rst_n`` falls, ``tx_clk_p`` makes at most four more rising edges and then stops until the reset ends.
+A reset that reaches the transmit side (``lnk_rst_n`` or ``core_rst_n``) clears its outputs to all-zero words at once, whether ``tx_clk_p`` runs or not, and they stay all zero until the first pair after the reset. The clear is asynchronous and passes through the partition's reset gating, so the outputs are all zero within 1 ns of the reset pin falling (about 0.42 ns at SS on the routed partition). No word or state from before the reset is sent after it. After ``lnk_rst_n`` falls, ``tx_clk_p`` makes at most four more rising edges and then stops until the reset ends.
 
 After ``lnk_rst_n`` rises, the first rising edge of ``tx_clk_p`` comes from the eighth rising edge of the selected link clock (``lnk_fast_clk`` in FAST, ``lnk_slow_clk`` in COMPAT) that reaches the reset synchronizer of the transmit clock mux after the release has reached it. This holds when the release reaches the synchronizer at least 100 ps away from a rising edge of that clock there, and the rate in PORT_CTRL does not change while the reset is low.
 

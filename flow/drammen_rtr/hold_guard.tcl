@@ -255,11 +255,11 @@ proc remove_hold_cells {path} {
   close $handle
   set cells {}
   foreach name $names {
-    set cell [get_cells -quiet $name]
-    if {$name ne "" && $cell ne ""} {
-      lappend cells $cell
+    if {$name ne ""} {
+      lappend cells {*}[get_cells -quiet $name]
     }
   }
+  # remove_buffers without an instance takes out every buffer
   if {[llength $cells] > 0} {
     remove_buffers $cells
   }

@@ -261,7 +261,7 @@ proc remove_hold_cells {path} {
   }
   # remove_buffers without an instance takes out every buffer
   if {[llength $cells] > 0} {
-    remove_buffers $cells
+    remove_buffers {*}$cells
   }
   set left 0
   foreach name $names {

@@ -345,17 +345,24 @@ module rtr_tb_neighbor
     end
 
   // Transmit side reset. From the fourth tx_clk rise after lnk_rst_n or core_rst_n falls,
-  // or as soon as the clock has stopped, the pins must hold all-zero words until the first
-  // pair after the release. That pair is idle, and only idle pairs without returns follow
-  // until the first INIT, which cannot leave within the DOWN hold after the release.
+  // or as soon as the clock has stopped, but never before CLEAR_NS after the latest fall,
+  // the pins must hold all-zero words until the first pair after the release. That pair is
+  // idle, and only idle pairs without returns follow until the first INIT, which cannot
+  // leave within the DOWN hold after the release.
   localparam int CHECK_OFF = 0;
   localparam int CHECK_RISES = 1;
   localparam int CHECK_ZERO = 2;
   localparam int CHECK_PAIR = 3;
   localparam int CHECK_IDLE = 4;
 
+  // reset pin to all-zero transmit pins
+  localparam real CLEAR_NS = 1.0;
+
   int          reset_check = CHECK_OFF;
   int          reset_rises;
+  int          reset_falls;
+  real         fell_at;
+  bit          clearing;
   real         released_at = 0.0;
   bit          check_first;
   logic [63:0] check_data;
@@ -370,6 +377,9 @@ module rtr_tb_neighbor
   always @(negedge lnk_rst_n or negedge core_rst_n) begin
     reset_check = CHECK_RISES;
     reset_rises = 0;
+    reset_falls++;
+    fell_at = $realtime;
+    clearing = 1;
   end
 
   always @(posedge lnk_rst_n or posedge core_rst_n)
@@ -381,10 +391,27 @@ module rtr_tb_neighbor
       fail($sformatf("neighbor %0d: transmit pins %h/%h %s, all zero expected", port, tx_data, tx_ctl, when));
   endfunction
 
+  // The asynchronous clear takes up to CLEAR_NS to reach the pins, so neither arming can
+  // come earlier. A fall during the wait restarts it, and an arming that came due meanwhile
+  // is taken at its end.
+  initial forever begin
+    int falls_seen;
+    wait (clearing);
+    do begin
+      falls_seen = reset_falls;
+      #(fell_at + CLEAR_NS - $realtime);
+    end while (reset_falls != falls_seen);
+    clearing = 0;
+    if (reset_check == CHECK_RISES && (reset_rises >= 4 || $realtime - last_rise >= 2.0)) begin
+      reset_check = CHECK_ZERO;
+      pins_zero($sformatf("%0.2f ns after the reset fell", $realtime - fell_at));
+    end
+  end
+
   // a stopped clock leaves the reset to clear the pins without an edge
   initial forever begin
     #0.5;
-    if (reset_check == CHECK_RISES && $realtime - last_rise >= 2.0) begin
+    if (reset_check == CHECK_RISES && !clearing && $realtime - last_rise >= 2.0) begin
       reset_check = CHECK_ZERO;
       pins_zero($sformatf("with tx_clk stopped %0.2f ns", $realtime - last_rise));
     end
@@ -406,7 +433,7 @@ module rtr_tb_neighbor
     last_rise = $realtime;
     if (reset_check == CHECK_RISES) begin
       reset_rises++;
-      if (reset_rises == 4)
+      if (reset_rises >= 4 && !clearing)
         reset_check = CHECK_ZERO;
     end
   end

@@ -10,6 +10,8 @@ The second build's top was taken on from its route passes to sign-off with the s
 
 The third build ran on a fresh clone with an empty build folder from 19:52 on 27 December 2026: `make THREADS=8 SIGNOFF_JOBS=4 signoff` at 1cc0c18, with later commits pulled in before the first stage that reads their files, the ECO stopped and run again at b0e4621, and the top run again from its hold stage at d4f58bf and 586574a (`make -j2 -o signoff-port THREADS=9 SIGNOFF_JOBS=3 signoff`, the partition's sign-off run already done on the same database); every stage that had finished read as unchanged. A figure in the targets table comes from that build unless it names the second build's top, release 1.1 (commit bb653cc, run record Release 1.1), the first or second build of release 1.2 or another run.
 
+A fourth build (fresh clone of 3f22d77 with an empty build folder, from 06:26 on 28 December 2026, `make -j2 THREADS=12 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record signoff`, later commits pulled in before the stages that read them) did not reach its end either. Its partition ends SIGNOFF PASS with 26 checks (setup +10.1 ps, hold +5.3 ps, 20,084 cells at 60.15%, its figures recorded in `runs/signoff.csv`). Its top passed the tree stage with the new clock slew pass (two clock gate pins at 129.3 and 153.5 ps at SS on global-route wires left over before the balance, none after it) and global route at +17.1 ps at SS. Its hold stage was rerouted once (GRT-0183 on `_28624_`); the new round after the reroute read the slacks again and took out two hold cells, and, run by hand on that database at 2581059 after the stage had stopped on a bug of the removal (mended in 3c236e7 and 2581059), it repaired both modes to +3.7 ps at FF and the hold guard then found no hold cell on the worst 100 setup paths. The stage has not run as a whole at 2581059, and the route, ECO and sign-off of the top did not run. `make timed-sim` on this partition no longer finds unknown transmit pins in reset (the zero check now waits the 1 ns that the interface specification gives; the pins clear 0.42 ns after `lnk_rst_n` at SS) but still fails on tx_clk phases (see `signoff/pending`).
+
 ## Targets
 
 "Sign-off" marks `signoff run` on the release build; "own" marks the project's scripts (`make own-checks`, `make timed-sim`) on the same final databases and their extracted parasitics; "flow" marks the flow's own stage reports (`build/flow/LEVEL/*.txt`).
